@@ -1,0 +1,9 @@
+# ---------------------------------------------------------------------------
+# func.sdc    Functional mode
+# ---------------------------------------------------------------------------
+
+# Functional mode holds both test straps low
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] functional.sdc]

@@ -1,0 +1,79 @@
+# ---------------------------------------------------------------------------
+# config.mk    Layout settings of segment_fitter, by stage
+# ---------------------------------------------------------------------------
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+
+include $(PROJECT_ROOT)/tools/tools.mk
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export PLATFORM            = ihp-sg13g2
+export DESIGN_NAME         = segment_fitter
+export DESIGN_NICKNAME     = segment_fitter
+export OPENROAD_EXE        = $(LAYOUT_EXE)
+export NUM_CORES          ?= 8
+export WORK_HOME          ?= $(PROJECT_ROOT)/build/flow
+export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/$(DESIGN_NAME).v
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/flow.sdc
+export SKIP_REPORT_METRICS = 1
+
+# ---------------------------------------------------------------------------
+# Macros and corners
+# ---------------------------------------------------------------------------
+
+PDK_ROOT ?= /opt/pdk
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS     = RM_IHPSG13_1P_256x16_c2_bm_bist \
+            RM_IHPSG13_1P_256x32_c2_bm_bist \
+            RM_IHPSG13_1P_256x48_c2_bm_bist \
+            RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS       = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS              = slow fast
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+export OUTLINE_UTILIZATION = 53
+export OUTLINE_ASPECT      = 1.3
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
+
+# The placer shares tie cells by place, so the floorplan keeps the
+# synthesized ones rather than giving every tied pin its own
+export SKIP_REPAIR_TIE_FANOUT = 1
+
+# Plain flops and the scan flops that replace them
+export SCAN_FLOP_MAP       = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+                             sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+                             sg13g2_dfrbp_1  sg13g2_sdfrbp_1  \
+                             sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+export MACRO_PLACE_HALO    = 40 40
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/rows.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/supply_taps.tcl
+
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+export IO_PLACER_V         = Metal2
+export IO_PLACER_H         = Metal3
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export SCAN_CHAINS                   = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
+export PLACE_DENSITY                 = 0.60

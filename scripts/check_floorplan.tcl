@@ -1,0 +1,393 @@
+# ---------------------------------------------------------------------------
+# check_floorplan.tcl    Floorplan and scan targets of the layout
+# ---------------------------------------------------------------------------
+
+# STAGE=floorplan takes the floorplan's DEF, STAGE=placed the placed one.
+# A file or setting that is missing fails the check.
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+set target(utilization)    53.0
+set target(tolerance)      1.0
+set target(aspect)         1.3
+set target(halo)           40.0
+set target(chains)         8
+set target(min_layer)      Metal2
+set target(max_layer)      Metal5
+set target(pin_layers)     {Metal2 Metal3}
+set target(grid_layers)    {Metal1 Metal4 Metal5 TopMetal1}
+set target(supply_pins)    5
+set target(clock_corner)   50.0
+
+set failures 0
+proc check {ok text} {
+    upvar #0 failures failures
+    if {$ok} {
+        puts "floorplan: pass  $text"
+    } else {
+        puts "floorplan: FAIL  $text"
+        incr failures
+    }
+}
+
+proc finish {} {
+    upvar #0 failures failures
+    if {$failures} {
+        puts "floorplan: FAIL, $failures findings"
+        exit 1
+    }
+    puts "floorplan: PASS"
+    exit 0
+}
+
+foreach name {STAGE DEF CONFIG LEFS} {
+    if {![info exists ::env($name)]} {
+        check 0 "$name is not given"
+        finish
+    }
+}
+foreach file [concat $::env(DEF) $::env(CONFIG) $::env(LEFS)] {
+    if {![file readable $file]} {
+        check 0 "$file cannot be read"
+        finish
+    }
+}
+set stage $::env(STAGE)
+
+# ---------------------------------------------------------------------------
+# Flow settings
+# ---------------------------------------------------------------------------
+
+set channel [open $::env(CONFIG)]
+set text [string map [list "\\\n" " "] [read $channel]]
+close $channel
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
+        set setting($key) [regsub -all {\s+} $value " "]
+    }
+}
+
+foreach {key expected} [list OUTLINE_UTILIZATION $target(utilization) OUTLINE_ASPECT $target(aspect) \
+                             MACRO_PLACE_HALO "$target(halo) $target(halo)" SCAN_CHAINS $target(chains) \
+                             MIN_ROUTING_LAYER $target(min_layer) MAX_ROUTING_LAYER $target(max_layer)] {
+    if {![info exists setting($key)]} {
+        check 0 "setting $key is missing"
+    } elseif {[string is double -strict [lindex $expected 0]]} {
+        set equal [expr {[llength $setting($key)] == [llength $expected]}]
+        foreach value $setting($key) goal $expected {
+            if {![string is double -strict $value] || abs($value - $goal) > 1e-6} { set equal 0 }
+        }
+        check $equal "setting $key = $setting($key), target $expected"
+    } else {
+        check [expr {$setting($key) eq $expected}] "setting $key = $setting($key), target $expected"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+proc um {value} { expr {$value / double($::dbu)} }
+
+set die_x0 [um [$die xMin]]
+set die_y0 [um [$die yMin]]
+set die_x1 [um [$die xMax]]
+set die_y1 [um [$die yMax]]
+set middle [expr {([um [$core yMin]] + [um [$core yMax]]) / 2.0}]
+
+# Macros by master and instance name, wherever the hierarchy separator is
+set macro_rules {
+    table    {*_256x16_* *_256x32_*}  {u_(t0|rt|geom)_ml[01]\M}
+    seed     {*_256x48_*}             {u_seed_mem\M}
+    segment  {*_256x64_*}             {u_segment_mem\M}
+    bank     {*_256x64_*}             {gen_engine\\?\[(\d+)\\?\]\W+u_bank\W+u_bank_([ab])\M}
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set kind ""
+    foreach {rule masters pattern} $macro_rules {
+        set master_ok 0
+        foreach master $masters { if {[string match $master [[$inst getMaster] getName]]} { set master_ok 1 } }
+        if {$master_ok && [regexp $pattern [$inst getName] -> engine side]} {
+            set kind $rule
+            if {$rule eq "bank"} { set kind [list bank $engine $side] }
+        }
+    }
+    check [expr {$kind ne ""}] "macro [$inst getName] is known to the floorplan"
+    lappend macros $inst $kind
+}
+check [expr {[llength $macros] == 24}] "[expr {[llength $macros] / 2}] macros, target 12"
+
+# Pin edge of a macro whose pins lie on its south edge in R0
+proc pin_edge {orient} {
+    dict get {R0 south MY south R180 north MX north R90 east MYR90 east R270 west MXR90 west} $orient
+}
+
+# ---------------------------------------------------------------------------
+# Floorplan stage: outline, utilization and grid
+# ---------------------------------------------------------------------------
+
+if {$stage eq "floorplan"} {
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set area [expr {[um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+        if {[[$inst getMaster] isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    check [expr {abs($utilization - $target(utilization)) <= $target(tolerance)}] \
+        [format "utilization %.2f %% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.1f +- %.1f %%" \
+            $utilization $cell_area $macro_area $core_area $target(utilization) $target(tolerance)]
+
+    set aspect [expr {double([$core dy]) / [$core dx]}]
+    check [expr {abs($aspect - $target(aspect)) <= 0.01}] \
+        [format "core %.2f x %.2f um, aspect %.3f with the long side north-south, target %.2f" \
+            [um [$core dx]] [um [$core dy]] $aspect $target(aspect)]
+
+    # Grid layers and the chip's taps
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            check 0 "supply net $net_name exists"
+            continue
+        }
+        set layers {}
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} { dict set layers [[$box getTechLayer] getName] 1 }
+            }
+        }
+        set stray [lmap layer [dict keys $layers] { if {$layer in $target(grid_layers)} continue; set layer }]
+        check [expr {![llength $stray]}] "$net_name grid on [lsort [dict keys $layers]], none outside $target(grid_layers)"
+
+        set pins 0
+        set pin_layers {}
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    incr pins
+                    dict set pin_layers [[$box getTechLayer] getName] 1
+                }
+            }
+        }
+        check [expr {$pins == $target(supply_pins) && [dict keys $pin_layers] eq "TopMetal1"}] \
+            "$net_name has $pins pins on [dict keys $pin_layers], target $target(supply_pins) on TopMetal1"
+    }
+    finish
+}
+
+# ---------------------------------------------------------------------------
+# Placed stage: macros, halos, pins and scan chains
+# ---------------------------------------------------------------------------
+
+if {$stage ne "placed"} {
+    check 0 "STAGE is floorplan or placed, not $stage"
+    finish
+}
+
+# Columns and orientations
+set banks {}
+foreach {inst kind} $macros {
+    set name   [$inst getName]
+    set box    [$inst getBBox]
+    set orient [$inst getOrient]
+    set x_centre [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    set y_centre [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+    switch [lindex $kind 0] {
+        table - seed {
+            set facing [expr {$y_centre > $middle ? "south" : "north"}]
+            check [expr {[$box getDX] > [$box getDY] && [pin_edge $orient] eq $facing
+                         && $x_centre < $die_x0 + ($die_x1 - $die_x0) / 3.0}] \
+                "$name in the west column, long side east-west, pins facing $facing ($orient)"
+        }
+        segment {
+            check [expr {$x_centre > $die_x0 + 2.0 * ($die_x1 - $die_x0) / 3.0
+                         && [um [$box yMin]] < $middle && [um [$box yMax]] > $middle}] \
+                "$name in the east column at mid-height ($orient)"
+        }
+        bank {
+            lassign $kind - engine side
+            dict set banks $engine $side [list $inst $x_centre $y_centre $orient]
+        }
+    }
+}
+dict for {engine sides} $banks {
+    if {![dict exists $sides a] || ![dict exists $sides b]} {
+        check 0 "engine $engine has both banks"
+        continue
+    }
+    lassign [dict get $sides a] bank_a x_a y_a orient_a
+    lassign [dict get $sides b] bank_b x_b y_b orient_b
+    set half [expr {$engine == 0 ? "south" : "north"}]
+    check [expr {[[$bank_a getBBox] getDY] > [[$bank_a getBBox] getDX] && [[$bank_b getBBox] getDY] > [[$bank_b getBBox] getDX]}] \
+        "engine $engine banks stand north-south ($orient_a, $orient_b)"
+    check [expr {$x_a < $x_b && [pin_edge $orient_a] eq "east" && [pin_edge $orient_b] eq "west"}] \
+        "engine $engine banks face the multiplier column between them"
+    check [expr {($half eq "south") == ($y_a < $middle && $y_b < $middle)}] \
+        "engine $engine lies $half of the mid-line"
+}
+
+# Halos: macros two halos apart, and no standard cell inside a halo
+set halo [expr {round($target(halo) * $dbu)}]
+set boxes {}
+foreach {inst kind} $macros {
+    set box [$inst getBBox]
+    foreach {other other_box} $boxes {
+        lassign $other_box u0 v0 u1 v1
+        set gap [expr {max($u0 - [$box xMax], [$box xMin] - $u1, $v0 - [$box yMax], [$box yMin] - $v1)}]
+        if {$gap < 2 * $halo} {
+            check 0 [format "%s and %s are %.2f um apart, under two halos" [$inst getName] $other [um $gap]]
+        }
+    }
+    lappend boxes [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach {name macro_box} $boxes {
+        lassign $macro_box x0 y0 x1 y1
+        if {[$box xMax] > $x0 - $halo && [$box xMin] < $x1 + $halo && [$box yMax] > $y0 - $halo && [$box yMin] < $y1 + $halo} {
+            incr intruders
+            if {$intruders <= 5} { puts "floorplan: [$inst getName] lies in the halo of $name" }
+            break
+        }
+    }
+}
+check [expr {!$intruders}] "macros at least two halos apart, and $intruders standard cells inside a halo"
+
+# Pins: edge, span and layer
+set height [expr {$die_y1 - $die_y0}]
+set rules [list \
+    {hit_* seed_*} west  [expr {$middle - $height / 6.0}] [expr {$middle + $height / 6.0}] \
+    {seg_*}        east  [expr {$middle - $height / 6.0}] [expr {$middle + $height / 6.0}] \
+    {ring_* scan_* test_* rst_* clk_ring} south $die_x0 $die_x1]
+set misplaced {}
+set pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set port [$bterm getName]
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} {
+        lappend misplaced "$port (no pin)"
+        continue
+    }
+    set box   [lindex [[lindex $bpins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+    set edge [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east"
+                  : [$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" : "inside"}]
+    incr pins
+    if {$layer ni $target(pin_layers)} { lappend misplaced "$port ($layer)" }
+    if {$port eq "clk_core"} {
+        set corner [expr {hypot($x - $die_x0, $y - $die_y0)}]
+        check [expr {$edge in {south west} && $corner <= $target(clock_corner)}] \
+            [format "clk_core %.1f um from the south-west corner, on the %s edge" $corner $edge]
+        continue
+    }
+    set expected ""
+    foreach {patterns side low high} $rules {
+        foreach pattern $patterns {
+            if {[string match $pattern $port]} { lassign [list $side $low $high] expected span_low span_high }
+        }
+    }
+    set along [expr {$expected in {west east} ? $y : $x}]
+    if {$expected eq "" || $edge ne $expected || $along < $span_low || $along > $span_high} {
+        lappend misplaced "$port ($edge)"
+    }
+}
+check [expr {![llength $misplaced]}] "$pins signal pins on their edges, spans and layers; misplaced: [lrange $misplaced 0 9]"
+
+# Scan chains, traced from each scan input through scan data pins and
+# lockup latches
+set scan_masters [dict values $setting(SCAN_FLOP_MAP)]
+set plain_masters [dict keys $setting(SCAN_FLOP_MAP)]
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $scan_masters} { incr scan_flops }
+    if {$master in $plain_masters} { incr plain_flops }
+}
+check [expr {!$plain_flops}] "$plain_flops flops without scan"
+
+# The next scan stage behind a net, seen through buffers: {flop inst},
+# {latch inst}, {end} at the scan output, or nothing
+proc next_stage {net end_net scan_masters} {
+    set waiting [list $net]
+    set seen {}
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {$net eq $end_net} { return end }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            set pin    [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" && [$master getName] in $scan_masters} { return [list flop $inst] }
+            if {$pin eq "D" && [string match *lockup* [$inst getName]]} { return [list latch $inst] }
+            set inputs [lmap other [$inst getITerms] { if {![$other isInputSignal]} continue; set other }]
+            if {[llength $inputs] == 1 && ![$master isSequential] && [$inst getFirstOutput] ne "NULL"} {
+                lappend waiting [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+set lengths {}
+set traced 0
+for {set chain 0} {$chain < $target(chains)} {incr chain} {
+    set scan_in  [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL" || [$scan_out getNet] eq "NULL"} {
+        check 0 "chain $chain has connected scan_in and scan_out ports"
+        continue
+    }
+    set net [$scan_in getNet]
+    set length 0
+    set complete 0
+    while {$length <= $scan_flops} {
+        set stage [next_stage $net [$scan_out getNet] $scan_masters]
+        if {$stage eq "end"} {
+            set complete 1
+            break
+        }
+        if {$stage eq ""} break
+        lassign $stage kind inst
+        if {$kind eq "flop"} { incr length }
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} break
+    }
+    check $complete "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] through $length flops"
+    lappend lengths $length
+    incr traced $length
+}
+if {[llength $lengths]} {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    check [expr {[llength $lengths] == $target(chains) && $spread <= 1}] \
+        "[llength $lengths] chains of [lsort -integer -unique $lengths] flops, within one flop of each other"
+}
+check [expr {$traced == $scan_flops}] "$traced of $scan_flops scan flops on the chains"
+
+finish
