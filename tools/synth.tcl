@@ -48,7 +48,15 @@ set_keep_registers
 # Design and constraints
 # ---------------------------------------------------------------------------
 
-read_rtl -top [dict get $setting top] {*}[dict get $setting rtl]
+# Optional parameter overrides of the top, as NAME=VALUE words
+set overrides {}
+if {[dict exists $setting parameters]} {
+    foreach pair [dict get $setting parameters] {
+        lappend overrides -parameter $pair
+    }
+}
+
+read_rtl -top [dict get $setting top] {*}$overrides {*}[dict get $setting rtl]
 read_sdc -read_dir [dict get $setting sdc_dir] [dict get $setting sdc]
 
 synthesize
