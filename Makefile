@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# Makefile    Synthesis, floorplan and placement of segment_fitter
+# Makefile    Synthesis, layout and hand-off views of segment_fitter
 # ---------------------------------------------------------------------------
 
 DESIGN     := segment_fitter
@@ -15,15 +15,37 @@ SRAMS      := $(foreach size,256x16 256x32 256x48 256x64,RM_IHPSG13_1P_$(size)_c
 TECH_LEF       := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEF       := $(PLATFORM)/lef/sg13g2_stdcell.lef
 CELL_SLOW_LIB  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_TYP_LIB   := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_FAST_LIB  := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_SLOW_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_TYP_LIBS  := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+SRAM_FAST_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+SLOW_LIBS      := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
+TYP_LIBS       := $(CELL_TYP_LIB) $(SRAM_TYP_LIBS)
+FAST_LIBS      := $(CELL_FAST_LIB) $(SRAM_FAST_LIBS)
+LIBS_slow      := $(SLOW_LIBS)
+LIBS_typ       := $(TYP_LIBS)
+LIBS_fast      := $(FAST_LIBS)
+RC_FILE        := $(PLATFORM)/setRC.tcl
+RCX_RULES      := $(PLATFORM)/rcx_patterns.rules
 LEFS           := $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
 BUILD      := build/flow
 SUMS       := $(BUILD)/sums
 NETLIST    := $(BUILD)/synth/$(DESIGN).v
 RESULTS    := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
+LOGS       := $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/base
+REPORTS    := $(BUILD)/reports/ihp-sg13g2/$(DESIGN)/base
 FLOORPLAN  := $(RESULTS)/2_floorplan.odb
 PLACED     := $(RESULTS)/3_place.odb
+CTS_DB     := $(RESULTS)/4_cts.odb
+GRT_DB     := $(RESULTS)/5_1_grt.odb
+ROUTED     := $(RESULTS)/5_route.odb
+ECO_DB     := $(RESULTS)/5_4_eco.odb
+FINAL      := $(RESULTS)/6_final.odb
+GDS        := $(RESULTS)/6_final.gds
+VIEWS      := $(BUILD)/views
+CORNERS    := slow typ fast
 MODES      := func bist shift capture flow
 
 include tools/tools.mk
@@ -31,8 +53,10 @@ include tools/tools.mk
 SHELL      := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
-.PHONY: all synth floorplan place flow-ci check-constraints check-placed \
-        check-floorplan check-floorplan-bad picture clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route eco final gds handoff views flow-ci \
+        check-constraints check-placed check-floorplan check-floorplan-bad \
+        check-clock check-clock-bad check-hold-buffers check-hold-buffers-bad \
+        report-place report-cts report-grt report-route report-final picture clean-flow FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -51,6 +75,14 @@ SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constr
 FLOORPLAN_INPUTS = $(NETLIST) tools/tools.mk flow/config.mk flow/outline.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_taps.tcl $(wildcard constraints/*.sdc)
 PLACE_INPUTS     = $(SUMS)/floorplan.sum tools/tools.mk flow/config.mk flow/scan_stitch.tcl flow/pins.tcl
+CTS_INPUTS       = $(SUMS)/place.sum tools/tools.mk flow/config.mk flow/cts_prepare.tcl \
+                   flow/scan_enable_tree.tcl flow/clock_trunk.tcl flow/cts_repair.tcl $(wildcard constraints/*.sdc)
+GRT_INPUTS       = $(SUMS)/cts.sum tools/tools.mk flow/config.mk flow/route_setup.tcl
+ROUTE_INPUTS     = $(SUMS)/grt.sum tools/tools.mk flow/config.mk
+ECO_INPUTS       = $(SUMS)/route.sum tools/tools.mk flow/config.mk flow/eco.tcl
+FINAL_INPUTS     = $(SUMS)/eco.sum tools/tools.mk flow/config.mk
+GDS_INPUTS       = $(SUMS)/final.sum tools/tools.mk flow/config.mk flow/gds_pins.py
+VIEWS_INPUTS     = $(SUMS)/final.sum tools/tools.mk flow/abstract.tcl flow/timing_model.tcl
 
 $(SUMS)/synth.sum: FORCE
 	@test -n "$(RTL_FILES)" || { echo "No RTL: rtl/*.v is empty and RTL_FILES is unset"; exit 1; }
@@ -61,6 +93,27 @@ $(SUMS)/floorplan.sum: $(NETLIST) FORCE
 
 $(SUMS)/place.sum: $(FLOORPLAN) FORCE
 	$(call content_sum,$(PLACE_INPUTS),threads=$(THREADS))
+
+$(SUMS)/cts.sum: $(PLACED) FORCE
+	$(call content_sum,$(CTS_INPUTS),threads=$(THREADS))
+
+$(SUMS)/grt.sum: $(CTS_DB) FORCE
+	$(call content_sum,$(GRT_INPUTS),threads=$(THREADS))
+
+$(SUMS)/route.sum: $(GRT_DB) FORCE
+	$(call content_sum,$(ROUTE_INPUTS),threads=$(THREADS))
+
+$(SUMS)/eco.sum: $(ROUTED) FORCE
+	$(call content_sum,$(ECO_INPUTS),threads=$(THREADS))
+
+$(SUMS)/final.sum: $(ECO_DB) FORCE
+	$(call content_sum,$(FINAL_INPUTS),threads=$(THREADS))
+
+$(SUMS)/gds.sum: $(FINAL) FORCE
+	$(call content_sum,$(GDS_INPUTS),threads=$(THREADS))
+
+$(SUMS)/views.sum: $(FINAL) FORCE
+	$(call content_sum,$(VIEWS_INPUTS),threads=$(THREADS))
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -94,6 +147,136 @@ $(FLOORPLAN): $(SUMS)/floorplan.sum
 $(PLACED): $(SUMS)/place.sum
 	$(FLOW) do-place
 	DB=$@ DEF=$(@:.odb=.def) $(LAYOUT_RUN) flow/write_def.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree and routing
+# ---------------------------------------------------------------------------
+
+cts: $(CTS_DB)
+grt: $(GRT_DB)
+route: $(ROUTED)
+
+$(CTS_DB): $(SUMS)/cts.sum
+	$(FLOW) do-cts
+	DB=$@ DEF=$(@:.odb=.def) $(LAYOUT_RUN) flow/write_def.tcl
+
+# Global routing stops on overflow, so detailed routing never starts on it
+$(GRT_DB): $(SUMS)/grt.sum
+	$(FLOW) do-5_1_grt
+	DB=$@ DEF=$(@:.odb=.def) $(LAYOUT_RUN) flow/write_def.tcl
+
+$(ROUTED): $(SUMS)/route.sum
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	DB=$(RESULTS)/5_2_route.odb DEF=$(RESULTS)/5_2_route.def $(LAYOUT_RUN) flow/write_def.tcl
+	DB=$@ DEF=$(@:.odb=.def) $(LAYOUT_RUN) flow/write_def.tcl
+
+# ---------------------------------------------------------------------------
+# ECO and final
+# ---------------------------------------------------------------------------
+
+eco: $(ECO_DB)
+final: $(FINAL)
+
+# The ECO repairs what the routed layout still misses, in place
+$(ECO_DB): $(SUMS)/eco.sum
+	DB=$(ROUTED) SDC=$(ROUTED:.odb=.sdc) OUTPUT=$@ REPORTS=$(REPORTS) \
+	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) \
+	    $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+	DB=$@ DEF=$(@:.odb=.def) $(LAYOUT_RUN) flow/write_def.tcl
+
+# The flow's final report starts from the ECO's layout in place of its
+# own fill stage, which adds no metal fill here
+$(FINAL): $(SUMS)/final.sum
+	cp $(ECO_DB) $(RESULTS)/6_1_fill.odb
+	cp $(ECO_DB:.odb=.sdc) $(RESULTS)/6_1_fill.sdc
+	$(FLOW) do-6_final.sdc do-6_report
+
+# ---------------------------------------------------------------------------
+# GDS and hand-off views
+# ---------------------------------------------------------------------------
+
+gds: $(GDS)
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+       $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc
+handoff: gds views
+
+# The pin stage makes sure that every pin of the block is also drawn on its
+# metal's drawing datatype, which DRC and LVS read. In this kit a metal's pin
+# purpose is datatype 2 and its drawing datatype 0 (20 is its mask purpose).
+PIN_DATATYPE     := 2
+DRAWING_DATATYPE := 0
+
+$(GDS): $(SUMS)/gds.sum
+	$(FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+	klayout -b -r flow/gds_pins.py -rd input_gds=$(RESULTS)/6_1_merged.gds -rd output_gds=$@ \
+	    -rd pin_datatype=$(PIN_DATATYPE) -rd drawing_datatype=$(DRAWING_DATATYPE) 2>&1 | tee $(LOGS)/6_gds_pins.log
+
+$(VIEWS)/$(DESIGN).v: $(SUMS)/views.sum
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.v $@
+
+$(VIEWS)/$(DESIGN).sdc: $(SUMS)/views.sum
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.sdc $@
+
+$(VIEWS)/$(DESIGN).lef: $(SUMS)/views.sum
+	@mkdir -p $(@D)
+	DB=$(FINAL) LEF=$@ $(LAYOUT_RUN) flow/abstract.tcl 2>&1 | tee $(VIEWS)/abstract.log
+
+# Each corner's parasitics scale the extracted capacitance by that corner's
+# spread, as sign-off does, from the final report's nominal extraction
+SPREAD_slow := 1.12
+SPREAD_typ  := 1
+SPREAD_fast := 0.88
+
+$(VIEWS)/$(DESIGN)_%.spef: $(SUMS)/views.sum
+	@mkdir -p $(@D)
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(SPREAD_$*) PF/' $(RESULTS)/6_final.spef > $@
+	grep -q '^\*C_UNIT $(SPREAD_$*) PF' $@
+
+# Each corner's timing view is written in a session of its own, since a
+# session with several corners gives the fast view the slow clock-to-output.
+# The constraints lose the ports' driving cells, which the integrating level
+# gives again.
+$(VIEWS)/$(DESIGN)_views.sdc: $(SUMS)/views.sum
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN)_views.sdc
+	DB=$(FINAL) SDC=$(VIEWS)/$(DESIGN)_views.sdc SPEF=$< CORNER=$* LIBERTY="$(LIBS_$*)" \
+	    LIB=$@ RC_FILE=$(RC_FILE) $(LAYOUT_RUN) flow/timing_model.tcl 2>&1 | tee $(VIEWS)/$(DESIGN)_$*.log
+
+# ---------------------------------------------------------------------------
+# Stage reports
+# ---------------------------------------------------------------------------
+
+# Slack at both corners, area and utilization of a stage, with the
+# parasitics that the stage has
+STAGE_REPORT = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) \
+               $(LAYOUT_RUN) flow/stage_report.tcl
+
+report-place: $(PLACED)
+	STAGE=place DB=$< SDC=$(<:.odb=.sdc) PARASITICS=placement $(STAGE_REPORT) > $(REPORTS)/report_place.txt
+	@grep "^stage" $(REPORTS)/report_place.txt
+
+report-cts: $(CTS_DB)
+	STAGE=cts DB=$< SDC=$(<:.odb=.sdc) PARASITICS=placement $(STAGE_REPORT) > $(REPORTS)/report_cts.txt
+	@grep "^stage" $(REPORTS)/report_cts.txt
+
+report-grt: $(GRT_DB)
+	STAGE=grt DB=$< SDC=$(<:.odb=.sdc) PARASITICS=global_routing $(STAGE_REPORT) > $(REPORTS)/report_grt.txt
+	@grep "^stage" $(REPORTS)/report_grt.txt
+	@grep -h "GRT-9010\|GRT-9011" $(LOGS)/5_1_grt.log | tail -2
+
+report-route: $(ROUTED)
+	STAGE=route DB=$< SDC=$(<:.odb=.sdc) PARASITICS=extract $(STAGE_REPORT) > $(REPORTS)/report_route.txt
+	@grep "^stage" $(REPORTS)/report_route.txt
+	@echo "route: $$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt || true) violations left by the router"
+
+report-final: $(FINAL) views
+	STAGE=final DB=$< SDC=$(<:.odb=.sdc) PARASITICS=extracted SPEF_SLOW=$(VIEWS)/$(DESIGN)_slow.spef \
+	    SPEF_FAST=$(VIEWS)/$(DESIGN)_fast.spef $(STAGE_REPORT) > $(REPORTS)/report_final.txt
+	@grep "^stage" $(REPORTS)/report_final.txt
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -133,6 +316,50 @@ check-floorplan-bad: $(PLACED)
 	grep -q "FAIL .*under two halos" $$log && grep -q "FAIL .*t0_ml0.*pins facing north" $$log \
 	    || { echo "check-floorplan-bad: the check failed, but not on the case's faults"; exit 1; }; \
 	echo "check-floorplan-bad: the check failed on both faults, as it must"
+
+# ---------------------------------------------------------------------------
+# Clock tree and hold buffer checks
+# ---------------------------------------------------------------------------
+
+CLOCK_REPORT = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RC_FILE=$(RC_FILE) \
+               $(LAYOUT_RUN) scripts/clock_report.tcl
+
+# clk_core insertion and skew on the routed layout, with each corner's
+# extracted parasitics
+check-clock: $(FINAL) views
+	DB=$(FINAL) SDC=$(FINAL:.odb=.sdc) SPEF_SLOW=$(VIEWS)/$(DESIGN)_slow.spef SPEF_FAST=$(VIEWS)/$(DESIGN)_fast.spef \
+	    $(CLOCK_REPORT) 2>&1 | tee $(REPORTS)/clock_report.log | grep "^clock:"
+
+# The bad case must fail the clock check on both insertion and skew
+check-clock-bad: $(CTS_DB)
+	@mkdir -p $(BUILD)/cases
+	DB=$(CTS_DB) OUTPUT=$(BUILD)/cases/late_macro_clock.odb \
+	    $(LAYOUT_RUN) tests/cases/late_macro_clock.tcl > $(BUILD)/cases/late_macro_clock.log 2>&1
+	@log=$(BUILD)/cases/clock_report.log; \
+	if DB=$(BUILD)/cases/late_macro_clock.odb SDC=$(CTS_DB:.odb=.sdc) $(CLOCK_REPORT) > $$log 2>&1; then \
+	    echo "check-clock-bad: the check passed a late macro clock"; exit 1; \
+	fi; \
+	grep -h "^clock:" $$log; \
+	grep -q "FAIL slow: insertion" $$log && grep -q "FAIL slow: skew" $$log \
+	    || { echo "check-clock-bad: the check failed, but not on insertion and skew"; exit 1; }; \
+	echo "check-clock-bad: the check failed on insertion and skew, as it must"
+
+check-hold-buffers: $(FINAL)
+	DB=$(FINAL) $(LAYOUT_RUN) scripts/hold_buffers.tcl 2>&1 | tee $(REPORTS)/hold_buffers.log | grep "^hold_buffers:"
+
+# The bad case must fail the hold buffer check on its share of the area
+check-hold-buffers-bad: $(FINAL)
+	@mkdir -p $(BUILD)/cases
+	DB=$(FINAL) OUTPUT=$(BUILD)/cases/hold_padding.odb \
+	    $(LAYOUT_RUN) tests/cases/hold_padding.tcl > $(BUILD)/cases/hold_padding.log 2>&1
+	@log=$(BUILD)/cases/hold_buffers.log; \
+	if DB=$(BUILD)/cases/hold_padding.odb $(LAYOUT_RUN) scripts/hold_buffers.tcl > $$log 2>&1; then \
+	    echo "check-hold-buffers-bad: the check passed a padded layout"; exit 1; \
+	fi; \
+	grep -h "^hold_buffers:" $$log; \
+	grep -q "FAIL, .* limit 8.0 %" $$log \
+	    || { echo "check-hold-buffers-bad: the check failed, but not on the share"; exit 1; }; \
+	echo "check-hold-buffers-bad: the check failed on the share, as it must"
 
 # ---------------------------------------------------------------------------
 # Picture and cleaning

@@ -64,6 +64,7 @@ export TAPCELL_TCL         = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_SCRIPTS)/supply_taps.tcl
 
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
 export IO_PLACER_V         = Metal2
@@ -77,3 +78,58 @@ export SCAN_CHAINS                   = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
 export PLACE_DENSITY                 = 0.60
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The scan enable tree and the clk_core trunk to the die centre come first,
+# and the tree builder branches from the trunk's end
+export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export SCAN_ENABLE_FANOUT      = 8
+export SCAN_ENABLE_LEAF_BUFFER = sg13g2_buf_4
+export SCAN_ENABLE_BUFFER      = sg13g2_buf_8
+export CLOCK_TRUNK_BUFFER      = sg13g2_buf_16
+export CLOCK_TRUNK_SPACING     = 300
+
+# The cells' fanout limit of 8 holds on clock nets too
+export CTS_CLUSTER_SIZE        = 8
+export CTS_BUF_DISTANCE        = 200
+export CTS_ARGS                = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                 -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                 -max_skew 0.3 -apply_ndr none
+
+# Repair runs after the port budgets are read again from the built tree
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_repair.tcl
+export CONSTRAINTS_SDC         = $(PROJECT_ROOT)/constraints/flow.sdc
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+# Hold into the SRAMs needs the margin
+export SETUP_SLACK_MARGIN      = 0
+export HOLD_SLACK_MARGIN       = 0.1
+
+# ---------------------------------------------------------------------------
+# Global and detailed routing
+# ---------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_setup.tcl
+export CLOCK_MIN_ROUTING_LAYER = Metal4
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export DETAILED_ROUTE_ARGS     = -bottom_routing_layer $(MIN_ROUTING_LAYER) \
+                                 -top_routing_layer $(MAX_ROUTING_LAYER) \
+                                 -droute_end_iter 64 -verbose 1
+
+# Decap cells break rule M1.b, so the rows are filled with plain fill cells
+export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ---------------------------------------------------------------------------
+# Final report
+# ---------------------------------------------------------------------------
+
+# Static IR drop is analysed at sign-off from the power-virus workload
+export PWR_NETS_VOLTAGES       =
+export GND_NETS_VOLTAGES       =

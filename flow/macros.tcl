@@ -84,7 +84,14 @@ set plan {}
 # West column: tables stacked away from the pipeline band at mid-height,
 # long side east-west. The north ones stand upright with their pins (south
 # edge) facing the band, the south ones are mirrored to face it too.
+#
+# Two stacked tables of one width leave only halos between them, and the
+# outer table's pins would face a channel without rows: its read data then
+# ran 300 to 450 um to the first cell, past the SRAM outputs' load limit.
+# Each gap in the stack therefore holds a few rows for the capture
+# registers beyond the two halos.
 set pipeline_band 40.0
+set pin_channel   [expr {8 * $row_height}]
 set north_y [expr {$middle + $pipeline_band / 2.0 + $halo}]
 set south_y [expr {$middle - $pipeline_band / 2.0 - $halo}]
 set west_edge $core_x0
@@ -92,13 +99,13 @@ foreach name {rt_ml1 geom_ml1 t0_ml1} {
     lassign [placed_size $macro($name) R0] width height
     set y [expr {ceil(($north_y - $core_y0) / $row_height) * $row_height + $core_y0}]
     lappend plan [list $macro($name) R0 $west_edge $y]
-    set north_y [expr {$y + $height + 2 * $halo}]
+    set north_y [expr {$y + $height + 2 * $halo + $pin_channel}]
 }
 foreach name {rt_ml0 geom_ml0 t0_ml0} {
     lassign [placed_size $macro($name) MX] width height
     set y [expr {floor(($south_y - $height - $core_y0) / $row_height) * $row_height + $core_y0}]
     lappend plan [list $macro($name) MX $west_edge $y]
-    set south_y [expr {$y - 2 * $halo}]
+    set south_y [expr {$y - 2 * $halo - $pin_channel}]
 }
 
 # Seed memory at the north end of the west column, facing the tables
