@@ -49,6 +49,8 @@ CORNERS    := slow typ fast
 MODES      := func bist shift capture flow
 
 include tools/tools.mk
+include tools/sim.mk
+include scripts/checks.mk
 
 SHELL      := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
