@@ -55,7 +55,7 @@ include scripts/checks.mk
 SHELL      := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
-.PHONY: all synth floorplan place cts grt route eco final gds handoff views flow-ci \
+.PHONY: all synth floorplan place cts grt route eco final gds handoff views flow-ci equivalence equivalence-bad \
         check-constraints check-placed check-floorplan check-floorplan-bad \
         check-clock check-clock-bad check-hold-buffers check-hold-buffers-bad \
         report-place report-cts report-grt report-route report-final picture clean-flow FORCE
@@ -318,6 +318,37 @@ check-floorplan-bad: $(PLACED)
 	grep -q "FAIL .*under two halos" $$log && grep -q "FAIL .*t0_ml0.*pins facing north" $$log \
 	    || { echo "check-floorplan-bad: the check failed, but not on the case's faults"; exit 1; }; \
 	echo "check-floorplan-bad: the check failed on both faults, as it must"
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# The placed netlist, with its scan chains stitched, against the RTL. The
+# scan outputs leave the netlist's port list, as the RTL ties them low.
+$(BUILD)/equivalence/in/rtl.v: $(SUMS)/synth.sum
+	@mkdir -p $(@D)
+	$(EQUIV_REF) > $(BUILD)/equivalence/rtl.log 2>&1 || { tail $(BUILD)/equivalence/rtl.log; exit 1; }
+
+$(BUILD)/equivalence/in/placed.v: $(PLACED)
+	@mkdir -p $(@D)
+	DB=$(PLACED) NETLIST=$@.full $(LAYOUT_RUN) flow/write_netlist.tcl > $(BUILD)/equivalence/netlist.log 2>&1
+	sed -e '/^module $(DESIGN) (/,/);/{/^    scan_out,$$/d}' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $@.full > $@
+	grep -q '^ wire \[7:0\] scan_out;' $@
+
+equivalence: $(BUILD)/equivalence/in/rtl.v $(BUILD)/equivalence/in/placed.v
+	$(call EQUIV_JOB,placed)
+	$(call EQUIV_COMMAND,placed)
+
+# The bad case must be found not equivalent
+equivalence-bad: $(BUILD)/equivalence/in/rtl.v $(BUILD)/equivalence/in/placed.v
+	tests/cases/swapped_gate.sh $(BUILD)/equivalence/in/placed.v $(BUILD)/equivalence/in/swapped_gate.v
+	$(call EQUIV_JOB,swapped_gate)
+	@if ( $(call EQUIV_COMMAND,swapped_gate) ); then \
+	    echo "equivalence-bad: a netlist with a swapped gate passed"; exit 1; \
+	fi; \
+	grep -q "NOT-EQUIVALENT (exit 1)" $(BUILD)/equivalence/swapped_gate.out \
+	    || { echo "equivalence-bad: the check failed, but gave no difference"; exit 1; }; \
+	echo "equivalence-bad: the swapped gate was found, as it must"
 
 # ---------------------------------------------------------------------------
 # Clock tree and hold buffer checks
