@@ -50,12 +50,13 @@ MODES      := func bist shift capture flow
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/equivalence.mk
 include scripts/checks.mk
 
 SHELL      := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
-.PHONY: all synth floorplan place cts grt route eco final gds handoff views flow-ci equivalence equivalence-bad \
+.PHONY: all synth floorplan place cts grt route eco final gds handoff views ci flow-ci equivalence equivalence-bad \
         check-constraints check-placed check-floorplan check-floorplan-bad \
         check-clock check-clock-bad check-hold-buffers check-hold-buffers-bad \
         report-place report-cts report-grt report-route report-final picture clean-flow FORCE
@@ -283,6 +284,10 @@ report-final: $(FINAL) views
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
+
+# The README's test command: every landing check, with a pass count
+ci:
+	scripts/ci.sh
 
 # CI: synthesis to placement, then constraints, legality and floorplan targets
 flow-ci: check-constraints check-placed check-floorplan
