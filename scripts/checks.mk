@@ -1,3 +1,105 @@
 # ---------------------------------------------------------------------------
 # checks.mk    Own checks of the reset state and the scan chains
 # ---------------------------------------------------------------------------
+
+.PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad
+
+CHECKS      := build/checks
+SIM_SECONDS := 600
+SRAM_MODELS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# ---------------------------------------------------------------------------
+# Reset from X
+# ---------------------------------------------------------------------------
+
+# The RTL top starts with every register at X, and its control outputs must
+# be known from the end of the reset on
+RESET_FILES = $(RTL_FILES) tests/models/kit_cells.v $(SRAM_MODELS) tests/reset/reset_x_tb.sv
+
+# $(1) file list, $(2) log
+reset_x_sim = timeout $(SIM_SECONDS) $(SIM_RUN) -f $(1) --top reset_x_tb > $(2) 2>&1
+
+check-reset-x:
+	@mkdir -p $(CHECKS)/reset
+	@printf '%s\n' $(RESET_FILES) > $(CHECKS)/reset/files.f
+	@log=$(CHECKS)/reset/reset_x.log; status=0; \
+	$(call reset_x_sim,$(CHECKS)/reset/files.f,$$log) || status=$$?; \
+	grep -h '^reset_x:\|ERROR' $$log || true; \
+	result=$$(sed -n 's/^reset_x: \([0-9]* control outputs, [0-9]* with X\),.*/\1/p' $$log); \
+	[ $$status -ne 124 ] || result="timed out after $(SIM_SECONDS) s"; \
+	if [ $$status -eq 0 ] && grep -q '^reset_x: [0-9]* control outputs, 0 with X,' $$log; then \
+	    echo "check-reset-x: PASS, $$result in reset and after release"; \
+	else \
+	    echo "check-reset-x: FAIL, $${result:-no result} (exit $$status), see $$log"; exit 1; \
+	fi
+
+# The bad case must fail the reset check on seg_valid, and on nothing else
+check-reset-x-bad:
+	@mkdir -p $(CHECKS)/cases
+	python3 tests/cases/seg_valid_no_reset.py rtl/segment_output.v $(CHECKS)/cases/segment_output.v
+	@printf '%s\n' $(filter-out rtl/segment_output.v,$(RESET_FILES)) $(CHECKS)/cases/segment_output.v \
+	    > $(CHECKS)/cases/reset_x_files.f
+	@log=$(CHECKS)/cases/reset_x.log; \
+	if $(call reset_x_sim,$(CHECKS)/cases/reset_x_files.f,$$log); then \
+	    echo "check-reset-x-bad: the check passed a seg_valid without reset"; exit 1; \
+	fi; \
+	grep -h 'FAIL\|ERROR\|with X' $$log; \
+	grep -q '^reset_x: seg_valid FAIL' $$log && grep -q '^reset_x: [0-9]* control outputs, 1 with X,' $$log \
+	    || { echo "check-reset-x-bad: the check failed, but not on seg_valid alone"; exit 1; }; \
+	echo "check-reset-x-bad: the check failed on seg_valid, as it must"
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+
+# The check reads the layout as it stands and never starts the flow. It takes
+# the layout's own netlist where that is as new as its database, and writes
+# one from the database otherwise.
+NETLIST_STAGE ?= place
+SCAN_DB_place := $(PLACED)
+SCAN_DB_final := $(FINAL)
+SCAN_DB        = $(SCAN_DB_$(NETLIST_STAGE))
+SCAN_WORK      = $(CHECKS)/scan_$(NETLIST_STAGE)
+SCAN_CHAINS   := $(shell sed -n 's/^export SCAN_CHAINS *= *\([0-9]*\).*/\1/p' flow/config.mk)
+
+SCAN_SHIFT = LIBERTY=$(CELL_TYP_LIB) SRAM_MODELS="$(SRAM_MODELS)" CHAINS=$(SCAN_CHAINS) \
+             BENCH=tests/scan/scan_shift_tb.sv SIMULATE="$(SIM_RUN)" SECONDS=$(SIM_SECONDS) scripts/scan_shift.sh
+
+# $(1) name for messages; leaves the netlist's path in the shell variable netlist
+define scan_netlist
+mkdir -p $(SCAN_WORK); \
+[ -n "$(SCAN_DB)" ] || { echo "$(1): FAIL, NETLIST_STAGE=$(NETLIST_STAGE) is neither place nor final"; exit 1; }; \
+[ -s $(SCAN_DB) ] || { echo "$(1): FAIL, no layout at $(SCAN_DB)"; exit 1; }; \
+netlist=$(SCAN_DB:.odb=.v); \
+if [ ! -s $$netlist ] || [ $$netlist -ot $(SCAN_DB) ]; then \
+    netlist=$(SCAN_WORK)/$(notdir $(SCAN_DB:.odb=.v)); \
+    DB=$(SCAN_DB) NETLIST=$$netlist $(NETLIST_RUN) flow/write_netlist.tcl > $(SCAN_WORK)/netlist.log 2>&1 \
+        || { tail -5 $(SCAN_WORK)/netlist.log; echo "$(1): FAIL, no netlist written from $(SCAN_DB)"; exit 1; }; \
+fi; \
+echo "scan_shift: netlist $$netlist"
+endef
+
+check-scan-shift:
+	@$(call scan_netlist,check-scan-shift); \
+	NAME=check-scan-shift NETLIST=$$netlist WORK=$(SCAN_WORK) $(SCAN_SHIFT)
+
+# The bad case must fail the trace on its cut chain and the simulation on
+# its clock gate
+check-scan-shift-bad:
+	@$(call scan_netlist,check-scan-shift-bad); \
+	cases=$(CHECKS)/cases; mkdir -p $$cases; \
+	python3 scripts/scan_chains.py --liberty $(CELL_TYP_LIB) --netlist $$netlist --chains $(SCAN_CHAINS) \
+	    --include $$cases/scan_intact.svh --report $$cases/scan_intact.txt > $$cases/scan_intact.log 2>&1 \
+	    || { tail -3 $$cases/scan_intact.log; echo "check-scan-shift-bad: the intact netlist fails the trace already"; exit 1; }; \
+	python3 tests/cases/scan_faults.py $$netlist $$cases/scan_intact.txt $$cases/scan_faults.v; \
+	log=$$cases/scan_faults.log; \
+	if NAME=check-scan-shift NETLIST=$$cases/scan_faults.v WORK=$$cases/scan_faults $(SCAN_SHIFT) > $$log 2>&1; then \
+	    echo "check-scan-shift-bad: the check passed a netlist with scan faults"; exit 1; \
+	fi; \
+	grep -h 'FAIL' $$log; \
+	grep -q '^scan_chains: FAIL chains are unbalanced' $$log \
+	    && grep -q '^scan_chains: FAIL [0-9]* scan flops are on no chain' $$log \
+	    && grep -q 'scan_shift: chain [0-9]* FAIL' $$log \
+	    || { echo "check-scan-shift-bad: the check failed, but not on both faults"; exit 1; }; \
+	echo "check-scan-shift-bad: the check failed on the cut chain and the gated clock, as it must"
