@@ -2,19 +2,25 @@
 Segment fitter station block: design review
 =====================================================
 
-1 Scope
-=======
+1 Review
+========
 
-The plan was reviewed against the requirements before design work started.
-Each finding below was shown with a concrete failing case, and the plan was
-changed as its row says. A second reading of the plan added the cases R1 to
-R5. The last column names the bench run, check or flow run that covers the
-case. Runs are those of the top-level testbench (``+test=NAME``).
+The architecture was reviewed against the Segment Fitter Station Block
+Requirements before design work started. Each finding was shown with a
+concrete failing case, and the architecture was changed as its row says. The
+O cases concern ordinary operation, the L cases limits, errors and mode
+changes, and the B cases budgets. A second reading of the changed architecture
+gave the five cases of section 3.
+
+The last column of each table names the testbench run (``tb run
++test=NAME``), the check or the flow run that covers the case. A case that no
+existing test or run covers yet is marked open.
 
 2 Findings
 ==========
 
-The table lists every finding with its severity and its fix.
+The table lists every finding of the first reading with its severity and its
+fix.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -30,62 +36,70 @@ The table lists every finding with its severity and its fix.
        later hits still arrive, which splits it or puts two users on one
        macro.
      - serious
-     - Roles swap only when the fit bank is finished, the fill bank holds a
-       complete candidate and none is being written (interface, section 5).
-     - ``random`` runs with gaps between hits; bench assertion on bank users
+     - Roles swap only when the engine has issued the last read of every
+       candidate in the fit bank, the fill bank holds a complete candidate
+       and none is being written (interface, section 5).
+     - tb run +test=random, with gaps between hits. The bench assertion on
+       bank users is open.
    * - O2
      - At the fourth pass the segment carried line 4 with the chi-square and
        mask measured against line 3.
      - serious
-     - The segment's line, mask and chi-square all belong to the last pass
-       (specification, section 2.5; see also R2).
-     - ``edge`` run, candidates stopping at four passes
+     - The segment's mask and chi-square are those of the last pass, and its
+       line is solved from that pass's sums (specification, section 2.5, and
+       R2).
+     - tb run +test=edge, candidates that stop at four passes
    * - O3
-     - Table writes every five ring cycles overrun the four-phase handshake and
+     - Table writes every five ring cycles overrun the four-phase handshake, and
        the second write was lost silently.
      - serious
-     - Minimum spacing of 16 ring cycles per node; a packet that meets a busy
-       bridge is marked not accepted (interface, section 3.1).
-     - ``ring`` run, back-to-back packets and retry
+     - A minimum spacing of 16 ring cycles per node, and a packet that meets a
+       busy bridge is marked not accepted (interface, section 3.1).
+     - tb run +test=ring, back-to-back packets and the retry
    * - O4
      - Two noise hits saturate a 16-bit chi-square, the fit settles with a
        noise hit, and 0xFFFF also meant not fitted.
      - serious
      - Chi-square is 24 bits inside, a pass with a drop never settles, the
        output saturates at 0xFFFE and 0xFFFF means not fitted.
-     - ``edge`` run, far noise hits and unfittable candidates
+     - tb run +test=edge, far noise hits and unfittable candidates
    * - O5
      - Cosine and sine four cycles after the line met the first distance
        multiply with no slack.
      - minor
-     - Cosine and sine in three cycles (specification, section 5.1).
+     - The sine is written in cycle 3 of the next pass and first used in
+       cycle 5 (specification, section 5.1).
      - placed timing of the loop at the slow corner
    * - O6
      - Dispatch by candidate ID modulo three sends two candidates to one
        engine at the ID wrap.
      - minor
      - Dispatch and collection by an internal modulo-ENGINES counter.
-     - ``random`` runs over more than 256 candidates
+     - tb run +test=random +seed=1 (300 candidates) at ENGINES = 2. A run at
+       ENGINES = 3, where the wrap matters, is open.
    * - O7
      - An intercept of 1053 mm does not fit 16 bits at 1/32 mm.
      - minor
      - Positions and intercept at 1/16 mm, origin at the chamber centre.
-     - ``edge`` run, outermost tubes at steep slopes
+     - tb run +test=edge, outermost tubes at steep slopes
    * - L1
      - After a core reset in mid-candidate, pairing by arrival order fits
        every later candidate with the wrong seed.
      - serious
-     - Pairing by candidate ID, stale groups discarded and counted, a seed
-       without hits becomes an unfittable candidate.
-     - ``resets`` run, first-cycle access after reset; ``edge`` run
+     - Pairing by candidate ID, stale groups discarded and counted, and a
+       seed without hits becomes an unfittable candidate.
+     - tb run +test=resets, with an access in the first cycle after the
+       reset. tb run +test=edge, hitless seeds.
    * - L2
      - After BIST or a core reset the block fits with test patterns or default
        cuts, and a reset during BIST dropped the BIST enable with the macro
        enables.
      - serious
-     - Configured bit gates both inputs, cleared by reset and BIST start; the
-       BIST enable changes only with every macro enable low around it.
-     - ``bist`` run, including a core reset during BIST
+     - The configured bit gates both inputs and is cleared by a core reset
+       and a BIST start. The BIST enable changes only with every macro enable
+       low around it.
+     - tb run +test=bist, including a core reset during BIST. An assertion on
+       the BIST enable against the macro enables is open.
    * - L3
      - In scan capture the ring-to-core paths miss hold and no mode timed them.
      - serious
@@ -101,74 +115,104 @@ The table lists every finding with its severity and its fix.
      - A ninth hit overwrote the first or spilled into the next candidate.
      - minor
      - Hits beyond the eighth are discarded and counted.
-     - ``edge`` run, nine hits
+     - tb run +test=edge, nine and ten hits
    * - B1
      - The multiplier inventory gives far more than 32,000 cells.
      - serious
      - Inventory counted, solver operands of 18 bits, size set by the trial
        synthesis at ENGINES = 1, 2 and 3.
-     - trial synthesis record in runs/
+     - Open. The trial synthesis has no run record yet.
    * - B2
      - The west column cannot hold the seed memory, and banks laid east-west
        leave no east column.
      - serious
      - Banks stand north-south around the engines, rotated macros are joined
-       by TopMetal1 via stacks, 40 um halos.
-     - floorplan check script; sign-off grid and macros checks
+       by TopMetal1 via stacks, and every macro has a 40 um halo
+       (specification, section 8.2).
+     - floorplan check of the floorplan and the placed layout, sign-off grid
+       and macro checks
    * - B3
      - BIST on five macros at once draws six times the virus's macro current.
      - serious
-     - BIST tests one macro at a time with the engines gated.
-     - IR run on the BIST workload beside the virus run
+     - BIST tests one macro at a time with the engines and the solver gated.
+     - Open. No IR run on the BIST workload is set up.
    * - B4
      - A candidate can wait about 4,096 cycles behind a full bank.
      - not accepted
      - The requirements fix 32-candidate banks and limit passes, not
        queueing. The bound is stated (specification, section 5.3).
-     - ``random`` runs, latency figures
+     - tb run +test=random. The latency figure is open, because the bench
+       prints none.
    * - B5
      - Hold repair on every macro input pin takes about 7% of the cell area.
      - minor
      - Shared write-data, address and BIST registers, so hold is repaired
        once per net.
-     - hold-buffer share script
+     - hold-buffer share check
    * - B6
      - Counted from the bank read, the loop took exactly 32 cycles.
      - minor
-     - Accumulators are the solver's input registers, one cycle of margin.
-     - placed timing; bench throughput figure
+     - The budget counts from the first read and ends with the broadcast in
+       cycle 30, with two cycles of margin (specification, section 5.1).
+     - placed timing, and the throughput figure of tb run +test=power_virus
+
+3 Second reading
+================
+
+The second reading worked five further cases through the changed
+architecture. Each is listed below with the fix as built.
+
+.. list-table:: Cases of the second reading
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
    * - R1
-     - After a core reset under a full seed queue, 8-bit IDs pair new seeds
-       with hit groups 256 candidates old.
+     - A core reset under a full seed queue loses candidates whose hit groups
+       the seeder still sends. With 8-bit IDs a new seed can meet a group 256
+       candidates older and pair with it.
      - serious
-     - Candidate IDs are 12 bits in both input words and compared in full; the
-       seed queue and banks hold far fewer than 2048 candidates.
-     - ``resets`` run, reset under saturated load
+     - Candidate IDs are 12 bits in both input words and compared in full.
+       The block holds at most 256 seeds, far fewer than the 2048 of the
+       comparison window (specification, section 2.1).
+     - tb run +test=resets
    * - R2
-     - At the four-pass stop the reported line still contained the hit that
-       the mask says was dropped.
+     - At the four-pass stop the reported line rested on a hit that the
+       reported mask shows as dropped.
      - serious
-     - The segment reports the line solved from the last pass's sums, which
-       rest on exactly the reported mask. Its chi-square is the last pass's,
-       an upper bound on that of the reported line (specification, 2.5).
-     - ``edge`` run, three hits beyond the cut
+     - The segment reports the line solved from the sums of its last pass,
+       which rest on exactly the hits of the reported mask. Its chi-square is
+       that of the last pass, an upper bound for the reported line
+       (specification, section 2.5).
+     - tb run +test=edge
    * - R3
-     - A BIST start in mid-traffic waited for a drain that could never end.
+     - A BIST start in mid-traffic waited for the datapath to drain, but a
+       half-received candidate and the unpaired seeds can never complete
+       with the input ports closed, so BIST never started.
      - serious
-     - A BIST start drops every candidate, seed and hit in flight, as a core
-       reset does, and does not wait (interface, section 6).
-     - ``bist`` run, start in mid-traffic
+     - A BIST start flushes the datapath for two cycles, as a core reset
+       does. The partial candidate, the unpaired seeds and every segment not
+       yet sent are dropped, and no segment is sent for them (interface,
+       section 6).
+     - tb run +test=bist
    * - R4
-     - A ring table access that wins the port corrupts the lookup of a hit
-       already in the pipeline.
+     - A ring table access that took a table port directly changed the lookup
+       of a hit already in the conversion pipeline.
      - serious
-     - The ring access travels down the conversion pipeline in place of a hit
-       and reaches its table at a hit's stage (interface, section 5).
-     - ``ring_traffic`` run
+     - The ring access travels down the conversion pipeline in place of a
+       hit and reaches each table at a hit's stage, so a hit sees the old or
+       the new value by its order of acceptance (interface, section 5).
+     - tb run +test=ring_traffic
    * - R5
-     - Sums in the chamber frame lose their low bits at 18-bit normalization,
-       so a flat line far from the centre gets a wrong slope.
+     - With positions in the chamber frame, the sums of a flat line far from
+       the centre lose their low bits at the 18-bit normalization, and the
+       slope comes out wrong.
      - serious
      - Positions and the line are kept relative to the candidate's first hit
-       and converted only at seed load and output (specification, 2.2).
-     - ``edge`` run, three hits on a flat line at y = 875 mm
+       and converted only at seed load and segment output (specification,
+       section 2.2).
+     - tb run +test=edge, three hits on a flat line at y = 875 mm

@@ -102,9 +102,34 @@ every cycle in which both valid and ready are high at the rising edge of
 ``clk_core``. A sender holds valid and the word until the transfer. Ready may
 change in any cycle and does not wait for valid.
 
-``hit_ready`` and ``seed_ready`` are low while the core reset is active, while
-the configured bit is clear, and while a BIST run is in progress.
-``seg_valid`` is low while the core reset is active.
+``hit_ready`` and ``seed_ready`` are low while the core reset is active and
+while the configured bit is clear, which includes every BIST run. They are
+also low in the cases listed below.
+
+.. list-table:: Further cases of ready low
+   :header-rows: 1
+
+   * - Port
+     - Ready is low
+   * - ``hit_ready``
+     - while four accepted hits have not yet been written to a hit bank or
+       discarded (conversion pipeline and the four-entry buffer ahead of
+       pairing)
+   * - ``hit_ready``
+     - in the cycle in which a ring table access enters the conversion
+       pipeline
+   * - ``hit_ready``
+     - for the first hit of a group, while no seed is stored that pairing has
+       not yet taken
+   * - ``seed_ready``
+     - while 256 accepted seeds have not yet had their segments written into
+       the segment memory
+   * - ``seed_ready``
+     - while an accepted seed waits for the seed memory port
+
+``seg_valid`` is low while the core reset is active. It falls without a
+transfer only at a core reset or a BIST start, which drop the segment it
+offers.
 
 2.2 Words
 ---------
@@ -193,29 +218,43 @@ other length is passed on unchanged and not performed.
 
 Every packet leaves ``ring_out`` exactly 16 ``clk_ring`` cycles after it
 entered ``ring_in``, with its hop count decremented by one, modulo 16. A packet
-whose hop count is 0 on entry is addressed to this node, and a node performs a
+whose hop count is 0 on entry is addressed to this node, and a node starts a
 packet only when it is addressed to it, its command is 0 or 1, and both
-flags are clear on entry. The outcome is marked in the leaving packet.
+flags are clear on entry. The node decides in the cycle after the fifth byte,
+and the outcome is marked in the leaving packet.
 
 .. list-table:: Outcome of an addressed packet
    :header-rows: 1
 
    * - Condition on entry
      - Outcome
-   * - bridge idle, core out of reset
-     - performed; a read returns the register in bytes 3 and 4
+   * - bridge idle, core answers in time
+     - Performed with both flags clear. A read returns the register in bytes
+       3 and 4.
    * - bridge busy with an earlier packet
-     - not performed; not-accepted flag set
-   * - core reset active, or core reset during the transfer
-     - not performed; error flag set
+     - Not performed, and the not-accepted flag is set.
+   * - bridge idle, no answer from the core in time
+     - Error flag set, bytes 3 and 4 unchanged. A write may have taken
+       effect.
    * - reserved command, or a flag set on entry
-     - not performed; passed on unchanged but for the hop count
+     - Not performed, and passed on unchanged but for the hop count.
 
-The bridge is busy from the fifth byte of a performed packet until its
-four-phase handshake has returned to idle. The minimum spacing between two
-packets addressed to one node is 16 ``clk_ring`` cycles, header to header. A
-packet sent earlier than that can meet a busy bridge and is then marked not
-accepted, so the ring master can send it again.
+The bridge is busy from the decision on a started packet until that packet
+has left the node and its four-phase handshake has returned to idle. The
+minimum spacing between two packets addressed to one node is 16 ``clk_ring``
+cycles, header to header. A packet sent earlier than that can meet a busy
+bridge and is then marked not accepted, so the ring master can send it again.
+
+The answer to a started packet is due when its header reaches the last stage
+of the node, nine ``clk_ring`` cycles after the decision. A register or table
+access takes a fixed number of ``clk_core`` cycles, so with the core out of
+reset the answer, with its two synchronizer crossings, always comes in time.
+An answer that has not arrived by then sets the error flag. This happens when
+the core reset is active, when the core leaves reset while the request is
+high, and when the core is reset before it answers. A read with the error
+flag returns no data. A write with the error flag may or may not have been
+performed. A register write is undone by the core reset in either case, but a
+table write can have reached its table, so the ring master repeats it.
 
 3.2 Bridge
 ----------
@@ -226,7 +265,11 @@ read or write) and the response are held in registers while their strobe
 crosses through a two-stage synchronizer. A reset of either side returns its
 half to idle, and no command is ever performed twice or without a request. A
 core half that leaves reset while a request is still high waits for the
-request to fall and does not perform it.
+request to fall and does not perform it. A ring reset drops the packet in the
+node, but a command whose request the core has already seen is still
+performed. The ring half then starts no new command until the acknowledge of
+the core has fallen. After a ring reset the ring master reads back what it
+last wrote.
 
 4 Registers
 ===========
@@ -327,13 +370,47 @@ and ignores writes.
      - 0x0000
      - segments sent, modulo 2^16
 
-The tables are 32-bit words where two addresses are given per entry. A write
-to the even address is held in a staging register, and a write to the odd
-address writes the whole word with the staged half. A read returns the
-addressed half. Table accesses are not performed while BIST is running, and
-their reads then return 0.
+4.2 Tables
+----------
 
-4.2 Macro numbers
+The r(t) and geometry tables hold one 32-bit word per entry at two
+addresses. The even address is bits 15:0 of the word (r(t) value, tube y), and
+the odd address is bits 31:16 (r(t) slope, tube z). A write to an even address
+goes to one staging register, shared by all these tables, and leaves the
+table unchanged. A write to an odd address writes the whole word, with bits
+15:0 from the staging register. A read returns the addressed half of the
+stored word, never the staging register. A core reset clears the staging
+register.
+
+Table accesses are not performed while BIST is busy, and their reads then
+return 0. A write to an even address is still staged during BIST.
+
+4.3 Control and BIST
+--------------------
+
+A write to CONTROL with bit 1 set starts a BIST run and clears the configured
+bit, whatever bit 0 holds. While BIST is busy (from the start until STATUS
+shows it done), a write to CONTROL starts nothing and leaves the configured
+bit clear, so the configured bit can be set only after the run. A run ends
+with the configured bit clear and the tested tables holding test patterns.
+
+A run tests the macros whose BIST_MASK bit is 1, one at a time in macro
+number order. BIST_MASK is read as each macro's turn comes, so a write to it
+during a run applies to the macros not yet reached. STATUS bit 2 stays set and
+BIST_FAIL keeps its bits until the next start or core reset. STATUS bit 3 is
+set when any BIST_FAIL bit is set.
+
+4.4 Status counters
+-------------------
+
+STALE_GROUPS counts a stale hit group once, when its first hit is compared
+with a seed, and its hits do not count in DROPPED_HITS. DROPPED_HITS counts
+every hit after the eighth of a paired group, up to and including the one with
+the last-hit flag. SEGMENTS counts transfers on the segment port. A read
+returns the counter as it stood before any increment in the cycle of the
+read.
+
+4.5 Macro numbers
 -----------------
 
 BIST_MASK and BIST_FAIL number the macros as follows.
@@ -360,7 +437,7 @@ BIST_MASK and BIST_FAIL number the macros as follows.
 ==================
 
 Where two requests can meet on one address or resource, the outcome is fixed
-as follows.
+as follows, or the table says that the order is free.
 
 .. list-table:: Arbitration
    :header-rows: 1
@@ -374,31 +451,63 @@ as follows.
        ``hit_ready`` low for that cycle, and reaches its table at the stage
        where a hit would. A hit accepted before it sees the old value, and a
        hit accepted after it sees the new one.
+   * - Table macros
+     - ring access and BIST
+     - The ring access is not performed and a read returns 0 (section 4.2).
+   * - Seed memory
+     - start reads of two engines
+     - The lower-numbered engine reads first, and the other waits one cycle.
    * - Seed memory
      - engine start read, pairing read, seed write
      - Engine start read first, then pairing read, then seed write.
        ``seed_ready`` is low while an accepted seed waits to be written.
    * - Hit banks
      - converter write, engine read
-     - Never both on one bank. A bank is either the fill bank or the fit bank,
-       and the roles swap only when the engine has finished every candidate
-       of the fit bank, the fill bank holds at least one complete candidate,
-       and no candidate is being written into it.
+     - Never both on one bank. A bank is either the fill bank or the fit bank.
+       The roles swap only when the engine has issued the last pass read of
+       every candidate of the fit bank, the fill bank holds at least one
+       complete candidate, and no candidate is being written into it.
+   * - Hit banks
+     - pass reads and the read ahead of the next candidate
+     - The pass reads own cycles 0 to 7 of the engine's beat. The read of the
+       next candidate's slot 0 is issued only in another cycle.
    * - Segment memory
      - segment write, output prefetch read
-     - The segment write goes first.
+     - The segment write goes first, and the read follows in a later cycle.
+   * - Segment output
+     - results of the engines
+     - Collected in dispatch order. An engine whose result has not been taken
+       starts no new candidate.
    * - Solver
      - engines
-     - Fixed slots, engine e at offset e * 32 / ENGINES cycles. Never shared in
-       one cycle.
+     - Fixed slots, engine e in cycle 16 of its beat, which is offset by
+       ``e * floor(32 / ENGINES)`` cycles. Never shared in one cycle.
    * - Macros
      - BIST and function
      - BIST owns every macro from its start until it ends. The BIST enable of
        the macros changes only with every macro enable low in the cycle before
        and the cycle after.
+   * - RESIDUAL_CUT, SETTLE_TOL, WEIGHT_0 to WEIGHT_3
+     - ring write and candidates in flight
+     - Order free. The cut is read at every pass, the tolerance at every
+       decision and the weights at every hit's conversion, so candidates in
+       flight can see either value. These registers are written while the
+       configured bit is clear and the block is empty.
+   * - Status counters
+     - ring read and increment
+     - The read returns the count before an increment in the same cycle.
+   * - CONTROL
+     - ring write and BIST run
+     - The run wins, as section 4.3 gives.
+   * - BIST_MASK
+     - ring write and BIST run
+     - The write applies to macros not yet reached (section 4.3).
    * - Ring bridge
      - two packets
      - The second packet meets a busy bridge and is marked not accepted.
+   * - Ring bridge
+     - packet and core reset
+     - The packet returns with the error flag (section 3.1).
 
 6 Resets and BIST start
 =======================
@@ -415,18 +524,24 @@ No port accepts a transfer while the logic behind it is in reset.
        dropped. The registers return to their reset values, so the configured
        bit is clear and the input ports stay closed until the ring sets it.
        The tables keep their contents, except after a reset during BIST. A
-       BIST run in progress stops, and the BIST enable of the macros falls
-       only after every macro enable has been low for one cycle. A ring
-       packet that meets the core in reset is answered with the error flag.
+       BIST run in progress stops without a result, so STATUS and BIST_FAIL
+       read 0, and the tables hold what the run had written until they are
+       loaded again. The BIST enable of the macros falls only after every
+       macro enable has been low for one cycle. A ring packet that meets the
+       core in reset is answered with the error flag.
    * - Ring reset alone
      - The packet inside the node is dropped, ``ring_out_valid`` is low until
        new packets pass, and the ring half of the bridge returns to idle. The
        node ignores input bytes until it sees a cycle with
        ``ring_in_valid`` low. The core is untouched.
    * - BIST start
-     - Both input ports close at once. Every candidate in flight, every stored
-       seed and hit and every segment not yet sent is dropped, as at a core
-       reset, so that the start can never wait on input that cannot enter.
-       The configured bit is cleared, and the macros are handed to the BIST
-       controller. After BIST the tables hold test patterns and must be
-       loaded again before the configured bit is set.
+     - Both input ports close within two cycles of the write to CONTROL, and
+       a word they accept in those cycles is dropped with the rest. A
+       two-cycle flush then empties the datapath as a core reset does. Every
+       candidate in flight, every stored seed and hit and every segment not
+       yet sent is dropped, and no segment is sent for a dropped seed. The
+       start therefore never waits on input that cannot enter. The
+       configuration registers and the status counters keep their values,
+       the configured bit is cleared, and the macros are handed to the BIST
+       controller at the end of the flush. After BIST the tables hold test
+       patterns and must be loaded again before the configured bit is set.

@@ -52,11 +52,25 @@ next hit group (H). The difference ``(S - H) mod 4096`` decides the outcome.
      - The seed is older than the group. The seed becomes a candidate with no
        hits, and the next seed is compared with the same group.
 
-A hit waits at the port, with ``hit_ready`` low, while no unpaired seed is
-stored. Hits beyond the eighth of a candidate are discarded up to and
-including the one with the last-hit flag, and each counts once in the
-dropped-hit counter. A 12-bit ID wraps after 4096 candidates, so the 256-entry
-seed queue and the hit banks can never hold two candidates with equal IDs.
+Accepted hits are converted and then wait in a four-entry buffer ahead of
+pairing. At most four accepted hits are in the conversion pipeline and the
+buffer together, and the comparison above is made when the first hit of a
+group reaches the head of the buffer. The first hit of a group is accepted only
+while a seed is stored that pairing has not yet taken. The rest of the group
+is accepted without that condition.
+
+A seed whose hit group never arrives is resolved only when the first hit of a
+later group reaches the head of the buffer. Until then its segment, and every
+later segment, waits. A stale group is counted once in STALE_GROUPS, when its
+first hit is compared, and none of its hits count as dropped.
+
+Hits beyond the eighth of a candidate are discarded up to and including the
+one with the last-hit flag, and each of them counts once in DROPPED_HITS. The
+candidate is complete with its eighth hit, so its segment may leave before
+the discarded hits arrive.
+
+A 12-bit ID wraps after 4096 candidates, so the 256-entry seed queue and the
+hit banks can never hold two candidates with equal IDs.
 
 Every seed produces exactly one segment, in seed order, unless a core reset or
 a BIST start (section 6) drops it.
@@ -112,13 +126,15 @@ After pass p the following rules are applied in order.
 2. The pass has a drop when a worst hit exists and at least four hits are in
    the mask.
 3. The candidate stops when p is 4, or when p is at least 2, the pass has no
-   drop, and chi-square differs from that of pass p - 1 by no more than the
-   settle tolerance.
+   drop, and its chi-square differs from that of pass p - 1 by no more than
+   the settle tolerance.
 4. Otherwise the worst hit of a pass with a drop is removed from the mask, and
    pass p + 1 starts with the line solved in pass p.
 
-A hit is never dropped below three hits, so a fit that starts with three or
-more hits never runs short of them.
+The settle test compares the 24-bit chi-square values of section 4.3, after
+their saturation at 2^24 - 1, and never the 16-bit segment field. A hit is
+never dropped below three hits, so a fit that starts with three or more hits
+never runs short of them.
 
 2.5 The segment
 ---------------
@@ -171,12 +187,13 @@ The following formats are used inside the block. F stands for the fine unit of
    * - r(t) value and slope
      - 16-bit unsigned F, 16-bit signed F per bin
    * - Weight code k
-     - 4 bits, w = 2^-k for k up to 8; codes 9 to 14 act as 8; 15 masks the hit
+     - 4 bits, w = 2^-k for k up to 8, codes 9 to 14 act as 8, and 15 masks
+       the hit
    * - cos, sin
      - 16-bit, 14 fraction bits (sin signed)
    * - Chi-square
-     - 24-bit unsigned inside, LSB 1/256 mm^2 at unit weight; 16 bits in the
-       segment word
+     - 24-bit unsigned inside, LSB 1/256 mm^2 at unit weight, and 16 bits in
+       the segment word
    * - Residual cut
      - 16-bit unsigned, F
    * - Settle tolerance
@@ -297,11 +314,17 @@ A fitted candidate's line is returned to the chamber frame as
 5.1 The iteration loop
 ----------------------
 
-The loop runs from the first hit-bank read of a pass to the new line at the
-engine's input and closes in 32 cycles, so four passes take 128 cycles. Each
-engine runs on a fixed 32-cycle beat, and the shared solver accepts one solve
-every 32 / ENGINES cycles. Engine e's solver slot is offset by
-e * 32 / ENGINES cycles, so two engines never contend for it.
+A pass runs on a beat of 32 cycles, counted from cycle 0, in which the engine
+issues its first hit-bank read. The line solved in the pass is in the
+engine's line register at the end of cycle 30, and the next pass issues its
+first read in cycle 0 of the following beat. Each engine keeps its own beat,
+offset from that of engine 0 by ``e * floor(32 / ENGINES)`` cycles (0 and 16
+with two engines, 0, 10 and 20 with three). The shared solver takes the sums
+of an engine in cycle 16 of that engine's beat, so two solves are at least ten
+cycles apart and never meet in one solver stage or multiplier.
+
+The loop budget below gives the last cycle of each step. A register that a
+step fills is written at the end of that cycle.
 
 .. list-table:: Pass budget, counted from the first bank read
    :header-rows: 1
@@ -312,36 +335,73 @@ e * 32 / ENGINES cycles, so two engines never contend for it.
    * - Eight bank reads issued, one per cycle
      - 8
      - 7
-   * - Read data registered at the engine
+   * - Read data in the capture register at the engine
      - 2
      - 9
-   * - Distance, side, tangent point, products, accumulation
-     - 9
-     - 18
-   * - Determinant and numerators
-     - 3
-     - 21
-   * - Reciprocal
+   * - b * z, distance, side and tangent point, products, accumulation of the
+       sums
      - 6
-     - 27
+     - 15
+   * - Normalization, determinant and numerators
+     - 5
+     - 20
+   * - Reciprocal (seed table and one Newton step)
+     - 5
+     - 25
    * - Slope and intercept
      - 2
+     - 27
+   * - Margin
+     - 2
      - 29
-   * - Broadcast register at the engine input
+   * - Broadcast of the new line into the engine's line register
      - 1
      - 30
 
-The cosine and sine of the new line take three cycles and are ready one cycle
-before the next pass's first distance multiply. Chi-square, the drop and the
-settle test run beside the reciprocal.
+The steps below run beside the loop. Each is given by the cycle at whose end
+its register is written.
+
+.. list-table:: Steps beside the loop
+   :header-rows: 1
+
+   * - Step
+     - Written at the end of cycle
+   * - Worst hit of the pass
+     - 14
+   * - Chi-square of the pass
+     - 16
+   * - Singular flag (valid from cycle 21)
+     - 20
+   * - Stop, drop and settle decision
+     - 24
+   * - Cosine of the new line
+     - 1 of the next pass
+   * - Sine of the new line
+     - 3 of the next pass
+
+The cosine table is read in cycle 31, and the interpolation and the sine
+product take cycles 0 to 3 of the next pass. The sine product uses the
+engine's shared multiplier in cycle 2, one cycle before the first b * z
+product. The first hit needs the cosine and sine in cycle 5, so one cycle
+remains.
 
 5.2 Throughput
 --------------
 
-With two engines the block sustains one eight-hit candidate every 64 cycles
-when every candidate runs four passes. The next candidate's seed is read
-during the current candidate's passes, so an engine starts a new candidate on
-the beat after its last pass.
+An engine reads the slot 0 word and the seed of its next candidate during the
+passes of the current one. It starts the next candidate in cycle 30 of the
+last pass, the cycle in which that pass finishes, when the read-ahead is done
+and the segment output has taken the previous result. A candidate of four
+passes therefore occupies its engine for exactly 128 cycles. A candidate that
+is not fitted for lack of hits takes one pass (32 cycles), and one that is
+singular ends with the pass in which the solve failed.
+
+With two engines the block delivers one four-pass candidate every 64 cycles
+in the steady state. A bench of the datapath alone measured 63.76 cycles per
+candidate with two engines. The figure of the whole block is the
+``cycles_per_candidate`` figure of the testbench's power_virus run
+(``+test=power_virus``), which measures it over the last 112 of its 128
+segments.
 
 5.3 Queueing bound
 ------------------
@@ -419,4 +479,310 @@ Clock gates are ``sg13g2_slgcp_1`` cells with their test enable on
 ``scan_en``. The block has no internal tristates.
 
 Memory BIST runs March C- at 140 MHz through the BIST ports of one macro at a
-time, with the engines' clock gates off.
+time, with the clock gates of the engines and the solver off.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The core holds the standard cells and the twelve macros at 53% utilization,
+with an aspect of 1.3:1 and the long side north-south. The standard-cell
+area is that of the synthesized netlist, with every flop counted at the area
+of the scan flop that replaces it. The outline is derived again from the
+netlist at every floorplan, so it follows the cell area at the same
+utilization and aspect. The derivation in the placed run is given below.
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Standard cells
+     - 739,533 um2
+     - 54,781 cells of the synthesized netlist
+   * - Scan flop increase
+     - 83,564 um2
+     - 5,757 flops at the area of their scan flops
+   * - Macros
+     - 790,961 um2
+     - twelve SRAM macros
+   * - Area at the floorplan
+     - 1,614,058 um2
+     - sum of the three above
+   * - Core area
+     - 3,045,392 um2
+     - 1,614,058 / 0.53
+   * - Core width
+     - 1530.72 um
+     - sqrt(3,045,392 / 1.3) = 1530.6 um, rounded to 3189 sites of 0.48 um
+   * - Core height
+     - 1988.28 um
+     - 1.3 x 1530.72 = 1989.9 um, rounded to 526 rows of 3.78 um
+   * - Utilization
+     - 53.0%
+     - 1,614,058 / (1530.72 x 1988.28)
+   * - Die
+     - 1550.88 x 2010.96 um
+     - core plus 10.08 um (21 sites) east and west and 11.34 um (three rows)
+       north and south
+
+8.2 Macros
+----------
+
+The macros are placed by rule along the data flow, before any standard cell,
+and are fixed. Each has a 40 um halo without rows, so facing macros are at
+least 80 um apart. The floorplan stops with an error when a macro would leave
+the core or enter another macro's halo. Every SRAM has its signal pins on one
+long edge, and the orientation turns that edge toward the logic it serves.
+
+The west column holds the six tables with their long side east-west, against
+the west core edge. The multilayer 1 tables stand north of a pipeline band
+at mid-height (y = 1005.48 um) with their pins facing south, and the
+multilayer 0 tables are mirrored south of it with their pins facing north.
+The band is planned at 40 um and is 43.1 um wide once the tables are snapped
+to rows. Each gap in the stack holds eight rows (30.24 um) between the two halos for
+the tables' capture registers. Without them the read data of the outer table
+ran 300 to 450 um to its first cell, beyond the load limit of the SRAM
+outputs. The seed memory closes the column at its north end.
+
+The centre column holds the hit banks as north-south strips, engine 0 south
+and engine 1 north of mid-height. Each engine's bank A stands west of its
+multiplier column with its pins east, and bank B east of it with its pins
+west. The multiplier column between their halos is 197.2 um wide. The east
+column holds the segment memory at mid-height with its pins east, toward the
+segment pins. Beside the segment memory the rows are 232.7 um wide between
+the B banks' halos and its own, and 47.6 um wide east of it.
+
+The positions in the placed run are listed below.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower-left corner (um)
+     - Pins face
+   * - ``t0_ml1``
+     - R0
+     - 10.08, 1527.12
+     - south
+   * - ``geom_ml1``
+     - R0
+     - 10.08, 1296.54
+     - south
+   * - ``rt_ml1``
+     - R0
+     - 10.08, 1065.96
+     - south
+   * - ``rt_ml0``
+     - MX
+     - 10.08, 824.04
+     - north
+   * - ``geom_ml0``
+     - MX
+     - 10.08, 593.46
+     - north
+   * - ``t0_ml0``
+     - MX
+     - 10.08, 362.88
+     - north
+   * - ``seed_mem``
+     - R0
+     - 10.08, 1878.66
+     - south
+   * - ``bank_a``, engine 0
+     - R90
+     - 506.88, 147.42
+     - east
+   * - ``bank_b``, engine 0
+     - R270
+     - 902.88, 147.42
+     - west
+   * - ``bank_a``, engine 1
+     - R90
+     - 506.88, 1013.04
+     - east
+   * - ``bank_b``, engine 1
+     - R270
+     - 902.88, 1013.04
+     - west
+   * - ``segment_mem``
+     - R90
+     - 1334.40, 612.36
+     - east
+
+The standard cells are not fenced. In the placed run 72% of the registers of
+engine 0 lie in its multiplier column, but 86% of those of engine 1 lie east
+of its B bank, in the east column. The solver's registers lie in the east
+column too, 92% of them in its southern half.
+
+8.3 Pins
+--------
+
+Each port group has an edge and a span, within which the placer orders the
+pins. Pins are on Metal3 on the west and east edges and on Metal2 on the
+south edge. The spans are given below.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span
+   * - ``hit_*``, ``seed_*``
+     - west
+     - middle 30% of the die height (703.8 to 1307.1 um)
+   * - ``seg_*``
+     - east
+     - middle 30% of the die height (703.8 to 1307.1 um)
+   * - ``clk_core``
+     - south
+     - fixed at x = 8.16 um, beside the south-west corner
+   * - ``test_clk``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``,
+       ``test_mode``, ``scan_en``
+     - south
+     - 3% to 25% of the die width (46.5 to 387.7 um)
+   * - ``ring_*``, ``scan_in``, ``scan_out``
+     - south
+     - 25% to 50% of the die width (387.7 to 775.4 um)
+
+Signals route on Metal2 to Metal5. TopMetal1 carries the supply grid, and
+TopMetal2 belongs to the chip.
+
+9 Power grid
+============
+
+The grid has Metal1 rails along the rows, TopMetal1 straps running
+north-south and Metal5 straps running east-west. TopMetal1 carries the bulk
+current and reaches every rail through via stacks. Metal5 spreads the current
+across the width and lies in the gaps between rails, clear of those stacks.
+The grid is the same over the multiplier columns as elsewhere. Its layers are
+given below.
+
+.. list-table:: Core grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Placement
+   * - Metal1
+     - east-west
+     - 0.44 um
+     - one rail on every row boundary (3.78 um), VDD and VSS alternating
+   * - Metal5
+     - east-west
+     - 2.0 um
+     - one VDD and one VSS strap every 14 rows (52.92 um), 7 rows apart
+   * - Metal5, tap bands
+     - east-west
+     - 2.0 um
+     - one regular pair widened to eight straps at a one-row pitch, near the
+       south edge, at mid-height and near the north edge
+   * - TopMetal1
+     - north-south
+     - 5.0 um
+     - VDD and VSS alternating every 30 um, 60 um apart on one net
+
+Each macro gets a grid by its orientation. A macro lying east-west (the
+tables and the seed memory) has upright Metal4 supply pins, and Metal5 straps
+of 2.0 um at a 10 um pitch cross them and join them to TopMetal1. A macro
+standing north-south (the hit banks and the segment memory) has east-west
+Metal4 pins, which the TopMetal1 straps cross and reach through via stacks.
+The macros obstruct only Metal1 to Metal4, so these stacks pass Metal5.
+
+The chip feeds each net from TopMetal2 at five taps, one near each corner and
+one at the centre. Each tap is a 10 um pin of the block on the nearest
+full-height TopMetal1 strap of its net. The corner taps lie 10% of the core's
+shorter side (153 um) in from the core corner. These ten pins are the only
+supply sources of the block, and nothing of the block is drawn on TopMetal2.
+Their positions in the placed run are listed below.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Tap
+     - VDD pin (um)
+     - VSS pin (um)
+   * - south-west
+     - 160.08, 164.41
+     - 190.08, 164.41
+   * - south-east
+     - 1360.08, 164.41
+     - 1390.08, 164.41
+   * - north-west
+     - 160.08, 1846.55
+     - 190.08, 1846.55
+   * - north-east
+     - 1360.08, 1846.55
+     - 1390.08, 1846.55
+   * - centre
+     - 760.08, 1005.48
+     - 790.08, 1005.48
+
+The static IR drop limit is 2% per rail at 1.25 times the power-virus power,
+or 1.6% at the virus power (19.2 mV at 1.2 V). It is checked at sign-off with
+the activity of the power_virus run. No IR analysis of this grid has been
+recorded yet, and no analysis with the BIST workload is set up.
+
+10 Clock trees and scan chains
+==============================
+
+10.1 Clocks
+-----------
+
+``clk_core`` enters on Metal2 at the south-west corner and passes its clock
+mux, which the placer puts at the corner. A trunk of ``sg13g2_buf_16``
+buffers, at most 300 um apart, runs east along the mux's row to the die's
+north-south centre line and then north to the die centre. Its nets have
+double width and spacing, and neither the tree builder nor the timing repair
+may change them. In the placed run the trunk has six buffers over 1716 um and
+ends at (775.4, 1005.5) um.
+
+The tree builder starts the ``clk_core`` tree at the trunk's end, with
+clusters of at most eight sinks, a buffer about every 200 um and a skew target
+of 0.3 ns. The clock pins of the macros are sinks of the same tree as the
+registers, and the clock gates are nodes of it. Clock nets route on Metal4
+and Metal5.
+
+``clk_ring`` passes its own mux beside that of ``clk_core`` and feeds a small
+tree local to the south band. In the placed run the ring node and the bridge
+lie within x = 10 to 368 um and y = 42 to 363 um. ``test_clk`` feeds only the
+test inputs of the two muxes, so in shift and capture both trees run from
+``test_clk`` through their muxes.
+
+The limits of the ``clk_core`` tree are given below. They hold over every
+register and macro clock pin at each corner, and the clock check measures
+them on the routed layout with extracted parasitics.
+
+.. list-table:: Clock tree limits
+   :header-rows: 1
+
+   * - Quantity
+     - Limit
+   * - Insertion delay
+     - 3.0 ns
+   * - Skew
+     - 0.6 ns
+
+At the clock-tree stage of the placed run, with placement parasitics, the
+tree builder reported a ``clk_core`` latency of 2.54 to 2.78 ns and a skew of
+0.25 ns over 5570 sinks. The latency leaves little margin to the insertion
+limit.
+
+10.2 Scan chains
+----------------
+
+Every flop is replaced by its mux-scan flop after the floorplan, and the
+chains are stitched by location after a first global placement. Each chain
+begins and ends on ``clk_core`` flops. The ``clk_ring`` flops join one chain
+as a block, with a lockup latch (``sg13g2_dllrq_1``, open while the launching
+clock is low) at each change of tree. ``scan_en`` is driven by a buffer tree
+of at most eight loads per buffer.
+
+In the placed run the 5,757 flops form five chains of 720 and three of 719,
+with two lockup latches, and the ``scan_en`` tree has four levels below its
+port buffer.
