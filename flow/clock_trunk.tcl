@@ -67,7 +67,7 @@ set trunk_nets [list $root_net]
 set index 0
 foreach place $places {
     lassign $place x y
-    set buffer [odb::dbInst_create $block $master "clk_core_trunk_$index"]
+    set buffer [odb::dbInst_create $block $master "clk_core_trunk_buf_$index"]
     set net    [odb::dbNet_create $block "clk_core_trunk_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input_net
@@ -102,7 +102,7 @@ foreach net $trunk_nets {
     if {$net ne $tap_net} { set_dont_touch [get_nets [$net getName]] }
 }
 for {set index 0} {$index < $count} {incr index} {
-    set_dont_touch [get_cells "clk_core_trunk_$index"]
+    set_dont_touch [get_cells "clk_core_trunk_buf_$index"]
 }
 
 # The tree builder starts from the tap net

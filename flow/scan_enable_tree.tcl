@@ -77,7 +77,7 @@ while {[llength $nodes] > $fanout} {
     set index 0
     foreach group [split_by_place $nodes $fanout] {
         set name   "scan_enable_${level}_$index"
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block $master ${name}_buf]
         set net    [odb::dbNet_create $block $name]
         [$buffer findITerm X] connect $net
         set x 0
@@ -100,7 +100,7 @@ while {[llength $nodes] > $fanout} {
 
 # The port buffer stands at the pin and drives the top level
 set master [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
-set root   [odb::dbInst_create $block $master scan_enable_port]
+set root   [odb::dbInst_create $block $master scan_enable_port_buf]
 set net    [odb::dbNet_create $block scan_enable_port]
 [$root findITerm A] connect $port_net
 [$root findITerm X] connect $net
