@@ -40,3 +40,18 @@ set_input_delay  {*}$test_outside -max $test_budget -add_delay [get_ports scan_i
 set_input_delay  {*}$test_outside -min 0.0          -add_delay [get_ports scan_in[*]]
 set_output_delay {*}$test_outside -max $test_budget -add_delay [get_ports scan_out[*]]
 set_output_delay {*}$test_outside -min 0.0          -add_delay [get_ports scan_out[*]]
+
+# ---------------------------------------------------------------------------
+# test_clk: data ports
+# ---------------------------------------------------------------------------
+
+# In shift and capture test_clk also clocks every data port, whose hold at
+# the ring and core registers then differs from the functional one, so the
+# layout repairs it here too
+set test_inputs  [get_ports {hit_valid hit_data[*] seed_valid seed_data[*] seg_ready ring_in_valid ring_in_data[*]}]
+set test_outputs [get_ports {hit_ready seed_ready seg_valid seg_data[*] ring_out_valid ring_out_data[*]}]
+
+set_input_delay  {*}$test_outside -max $test_budget -add_delay $test_inputs
+set_input_delay  {*}$test_outside -min 0.0          -add_delay $test_inputs
+set_output_delay {*}$test_outside -max $test_budget -add_delay $test_outputs
+set_output_delay {*}$test_outside -min 0.0          -add_delay $test_outputs

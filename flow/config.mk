@@ -92,12 +92,14 @@ export SCAN_ENABLE_BUFFER      = sg13g2_buf_8
 export CLOCK_TRUNK_BUFFER      = sg13g2_buf_16
 export CLOCK_TRUNK_SPACING     = 300
 
-# The cells' fanout limit of 8 holds on clock nets too
+# The cells' fanout limit of 8 holds on clock nets too. The tree is built
+# of the two largest buffers alone: with every size and a 200 um buffer
+# distance it took 25 levels and 2.8 ns, and with these 15 levels and 2.4 ns
+# against the 3.0 ns insertion limit.
 export CTS_CLUSTER_SIZE        = 8
-export CTS_BUF_DISTANCE        = 200
-export CTS_ARGS                = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                                 -distance_between_buffers $(CTS_BUF_DISTANCE) \
-                                 -max_skew 0.3 -apply_ndr none
+export CTS_BUFFERS             = sg13g2_buf_8 sg13g2_buf_16
+export CTS_ARGS                = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.3 -apply_ndr none \
+                                 -buf_list "$(CTS_BUFFERS)" -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16
 
 # Repair runs after the port budgets are read again from the built tree
 export SKIP_CTS_REPAIR_TIMING  = 1
@@ -108,9 +110,13 @@ export CONSTRAINTS_SDC         = $(PROJECT_ROOT)/constraints/flow.sdc
 # Timing repair
 # ---------------------------------------------------------------------------
 
-# Hold into the SRAMs needs the margin
+# Hold into the SRAMs needs the margin. Sign-off's extraction gave the
+# tied mask pins of the SRAMs 15% more slew than the layout's estimate, so
+# slew and load are repaired to 80% of their limits.
 export SETUP_SLACK_MARGIN      = 0
 export HOLD_SLACK_MARGIN       = 0.1
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 20
 
 # ---------------------------------------------------------------------------
 # Global and detailed routing
