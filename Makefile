@@ -5,6 +5,7 @@
 DESIGN     := segment_fitter
 RTL_FILES  ?= $(sort $(wildcard rtl/*.v))
 THREADS    ?= 8
+FLOW_CONFIG ?= flow/config.mk
 
 FLOW_HOME  ?= /opt/orfs/flow
 PDK_ROOT   ?= /opt/pdk
@@ -59,7 +60,7 @@ SHELL      := /bin/bash
 .PHONY: all synth floorplan place cts grt route eco final gds handoff views ci flow-ci equivalence equivalence-bad \
         check-constraints check-placed check-floorplan check-floorplan-bad \
         check-clock check-clock-bad check-hold-buffers check-hold-buffers-bad \
-        report-place report-cts report-grt report-route report-final picture clean-flow FORCE
+        report-place report-cts report-grt report-route report-final picture picture-final clean-flow FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -75,16 +76,16 @@ define content_sum
 endef
 
 SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc)
-FLOORPLAN_INPUTS = $(NETLIST) tools/tools.mk flow/config.mk flow/outline.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) tools/tools.mk $(FLOW_CONFIG) flow/outline.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_taps.tcl $(wildcard constraints/*.sdc)
-PLACE_INPUTS     = $(SUMS)/floorplan.sum tools/tools.mk flow/config.mk flow/scan_stitch.tcl flow/pins.tcl
-CTS_INPUTS       = $(SUMS)/place.sum tools/tools.mk flow/config.mk flow/cts_prepare.tcl \
+PLACE_INPUTS     = $(SUMS)/floorplan.sum tools/tools.mk $(FLOW_CONFIG) flow/scan_stitch.tcl flow/pins.tcl
+CTS_INPUTS       = $(SUMS)/place.sum tools/tools.mk $(FLOW_CONFIG) flow/cts_prepare.tcl \
                    flow/scan_enable_tree.tcl flow/clock_trunk.tcl flow/cts_repair.tcl $(wildcard constraints/*.sdc)
-GRT_INPUTS       = $(SUMS)/cts.sum tools/tools.mk flow/config.mk flow/route_setup.tcl
-ROUTE_INPUTS     = $(SUMS)/grt.sum tools/tools.mk flow/config.mk
-ECO_INPUTS       = $(SUMS)/route.sum tools/tools.mk flow/config.mk flow/eco.tcl
-FINAL_INPUTS     = $(SUMS)/eco.sum tools/tools.mk flow/config.mk
-GDS_INPUTS       = $(SUMS)/final.sum tools/tools.mk flow/config.mk flow/gds_pins.py
+GRT_INPUTS       = $(SUMS)/cts.sum tools/tools.mk $(FLOW_CONFIG) flow/route_setup.tcl
+ROUTE_INPUTS     = $(SUMS)/grt.sum tools/tools.mk $(FLOW_CONFIG)
+ECO_INPUTS       = $(SUMS)/route.sum tools/tools.mk $(FLOW_CONFIG) flow/eco.tcl
+FINAL_INPUTS     = $(SUMS)/eco.sum tools/tools.mk $(FLOW_CONFIG)
+GDS_INPUTS       = $(SUMS)/final.sum tools/tools.mk $(FLOW_CONFIG) flow/gds_pins.py
 VIEWS_INPUTS     = $(SUMS)/final.sum tools/tools.mk flow/abstract.tcl flow/timing_model.tcl
 
 $(SUMS)/synth.sum: FORCE
@@ -133,7 +134,7 @@ $(NETLIST): $(SUMS)/synth.sum
 # ---------------------------------------------------------------------------
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
+       DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(BUILD)) \
        SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=$(THREADS)
 
 floorplan: $(FLOORPLAN)
@@ -404,9 +405,15 @@ check-hold-buffers-bad: $(FINAL)
 # ---------------------------------------------------------------------------
 
 picture: $(BUILD)/$(DESIGN)_placed.png
+picture-final: $(BUILD)/$(DESIGN)_final.png
 
+# The layout tool draws no pictures, so OpenROAD draws them from the DEF
 $(BUILD)/$(DESIGN)_placed.png: $(PLACED)
 	DEF=$(PLACED:.odb=.def) LEFS="$(LEFS)" PNG=$@ RESOLUTION=4.0 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+
+$(BUILD)/$(DESIGN)_final.png: $(FINAL)
+	DEF=$(FINAL:.odb=.def) LEFS="$(LEFS)" PNG=$@ RESOLUTION=4.0 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
 clean-flow:

@@ -5,10 +5,14 @@
 include = "signoff/segment_fitter.limits.toml"
 design  = "design.json"
 
+# The layout's build folder; another run is judged with -D layout=NAME
+[vars]
+layout = "flow"
+
 [files]
-synth = "build/flow/synth/segment_fitter.v"
-def   = "build/flow/results/ihp-sg13g2/segment_fitter/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/segment_fitter/base/6_final.gds"
+synth = "build/$layout/synth/segment_fitter.v"
+def   = "build/$layout/results/ihp-sg13g2/segment_fitter/base/6_final.def"
+gds   = "build/$layout/results/ihp-sg13g2/segment_fitter/base/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Macros
@@ -55,3 +59,20 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow after the floorplan"
+
+# ---------------------------------------------------------------------------
+# Power and static drop
+# ---------------------------------------------------------------------------
+
+# The power-virus run is the workload. Each rail is fed only at its five
+# TopMetal1 supply pins, one near each corner of the core and one at the
+# centre, where the chip's TopMetal2 taps land.
+[power]
+workload = "test=power_virus"
+mode     = "func"
+sources.VDD = [["TopMetal1",  160.08,  164.41], ["TopMetal1", 1360.08,  164.41],
+               ["TopMetal1",  160.08, 1846.55], ["TopMetal1", 1360.08, 1846.55],
+               ["TopMetal1",  760.08, 1005.48]]
+sources.VSS = [["TopMetal1",  190.08,  164.41], ["TopMetal1", 1390.08,  164.41],
+               ["TopMetal1",  190.08, 1846.55], ["TopMetal1", 1390.08, 1846.55],
+               ["TopMetal1",  790.08, 1005.48]]
