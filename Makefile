@@ -60,7 +60,7 @@ SHELL      := /bin/bash
 .PHONY: all synth floorplan place cts grt route eco final gds handoff views ci flow-ci equivalence equivalence-bad \
         check-constraints check-placed check-floorplan check-floorplan-bad \
         check-clock check-clock-bad check-hold-buffers check-hold-buffers-bad \
-        report-place report-cts report-grt report-route report-final picture picture-final clean-flow FORCE
+        report-place report-cts report-grt report-route report-final picture picture-final signoff ir-map-bad clean-flow FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -399,6 +399,49 @@ check-hold-buffers-bad: $(FINAL)
 	grep -q "FAIL, .* limit 8.0 %" $$log \
 	    || { echo "check-hold-buffers-bad: the check failed, but not on the share"; exit 1; }; \
 	echo "check-hold-buffers-bad: the check failed on the share, as it must"
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# The whole sign-off of the final layout, the own checks of the layout and
+# the drop maps at the power-virus and BIST workloads. Every step runs, and
+# the target fails at the end if any of them failed.
+SIGNOFF_DIR  := build/signoff
+SIGNOFF_CONF := signoff/$(DESIGN).toml
+SUPPLY_VOLTS := 1.2
+IR_LIMIT_PCT  = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(DESIGN).limits.toml)
+IR_MAP        = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct $(IR_LIMIT_PCT)
+
+signoff: handoff picture-final
+	@failed=""; \
+	for check in check-clock check-hold-buffers check-reset-x; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory check-scan-shift NETLIST_STAGE=final || failed="$$failed check-scan-shift"; \
+	signoff run $(SIGNOFF_CONF) --out $(SIGNOFF_DIR)/full 2>&1 | tee $(SIGNOFF_DIR)/full.log \
+	    || failed="$$failed signoff"; \
+	$(IR_MAP) --name ir_map_virus --ir-dir $(SIGNOFF_DIR)/full/ir --png $(SIGNOFF_DIR)/ir_virus_RAIL.png \
+	    || failed="$$failed ir_map_virus"; \
+	signoff run $(SIGNOFF_CONF) --only power,ir -D workload=test=bist --out $(SIGNOFF_DIR)/bist 2>&1 \
+	    | tee $(SIGNOFF_DIR)/bist.log || failed="$$failed signoff-bist"; \
+	$(IR_MAP) --name ir_map_bist --ir-dir $(SIGNOFF_DIR)/bist/ir --png $(SIGNOFF_DIR)/ir_bist_RAIL.png \
+	    || failed="$$failed ir_map_bist"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# The bad case must fail the drop map on its one hot pin
+ir-map-bad:
+	@mkdir -p $(BUILD)/cases/ir
+	@test -s $(SIGNOFF_DIR)/full/ir/VDD.voltage.csv || { echo "ir-map-bad: no sign-off drop files yet"; exit 1; }
+	tests/cases/ir_hot_pin.py $(SIGNOFF_DIR)/full/ir/VDD.voltage.csv $(BUILD)/cases/ir/VDD.voltage.csv 1.0
+	@log=$(BUILD)/cases/ir/ir_map.log; \
+	if $(IR_MAP) --rails VDD:supply --ir-dir $(BUILD)/cases/ir --png $(BUILD)/cases/ir/RAIL.png > $$log 2>&1; then \
+	    echo "ir-map-bad: the map passed a pin 200 mV low"; exit 1; \
+	fi; \
+	cat $$log; grep -q "VDD FAIL, worst tile .* 200.00 mV" $$log \
+	    || { echo "ir-map-bad: the map failed, but not on the hot pin"; exit 1; }; \
+	echo "ir-map-bad: the map failed on the hot pin, as it must"
 
 # ---------------------------------------------------------------------------
 # Picture and cleaning

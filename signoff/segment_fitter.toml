@@ -5,9 +5,11 @@
 include = "signoff/segment_fitter.limits.toml"
 design  = "design.json"
 
-# The layout's build folder; another run is judged with -D layout=NAME
+# The layout's build folder and the power workload; another run is judged
+# with -D layout=NAME, and the BIST workload with -D workload=test=bist
 [vars]
-layout = "flow"
+layout   = "flow"
+workload = "test=power_virus"
 
 [files]
 synth = "build/$layout/synth/segment_fitter.v"
@@ -68,7 +70,7 @@ reason = "scan flops and chains are added by the layout flow after the floorplan
 # TopMetal1 supply pins, one near each corner of the core and one at the
 # centre, where the chip's TopMetal2 taps land.
 [power]
-workload = "test=power_virus"
+workload = "$workload"
 mode     = "func"
 sources.VDD = [["TopMetal1",  160.08,  164.41], ["TopMetal1", 1360.08,  164.41],
                ["TopMetal1",  160.08, 1846.55], ["TopMetal1", 1360.08, 1846.55],
