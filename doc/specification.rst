@@ -743,8 +743,8 @@ may change them. In the placed run the trunk has six buffers over 1716 um and
 ends at (775.4, 1005.5) um.
 
 The tree builder starts the ``clk_core`` tree at the trunk's end, with
-clusters of at most eight sinks, a buffer about every 200 um and a skew target
-of 0.3 ns. The clock pins of the macros are sinks of the same tree as the
+clusters of at most eight sinks, ``sg13g2_buf_8`` and ``sg13g2_buf_16``
+buffers only and a skew target of 0.3 ns. The clock pins of the macros are sinks of the same tree as the
 registers, and the clock gates are nodes of it. Clock nets route on Metal4
 and Metal5.
 
@@ -768,10 +768,12 @@ them on the routed layout with extracted parasitics.
    * - Skew
      - 0.6 ns
 
-At the clock-tree stage of the placed run, with placement parasitics, the
-tree builder reported a ``clk_core`` latency of 2.54 to 2.78 ns and a skew of
-0.25 ns over 5570 sinks. The latency leaves little margin to the insertion
-limit.
+The first full layout pass built the tree of every buffer size with a
+buffer at least every 200 um, which gave 25 levels and an insertion delay of
+3.033 ns at the slow corner, over the limit. With the two largest buffers
+alone the tree has 15 levels. On the routed layout of the second pass the
+clock check measured an insertion delay of 2.327 ns and a skew of 0.127 ns at
+the slow corner, and 0.967 ns and 0.068 ns at the fast corner.
 
 10.2 Scan chains
 ----------------

@@ -78,3 +78,43 @@ sources.VDD = [["TopMetal1",  160.08,  164.41], ["TopMetal1", 1360.08,  164.41],
 sources.VSS = [["TopMetal1",  190.08,  164.41], ["TopMetal1", 1390.08,  164.41],
                ["TopMetal1",  190.08, 1846.55], ["TopMetal1", 1390.08, 1846.55],
                ["TopMetal1",  790.08, 1005.48]]
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk_ring and clk_core trees, added by the chain stitching"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_bridge.ack_q", "u_ring_bridge.req_q"]
+reason = "four-phase request and acknowledge of the ring bridge, two stages each way"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_bridge.held_write_q", "u_ring_bridge.held_addr_q", "u_ring_bridge.held_wdata_q"]
+reason = "the ring side holds the command while its request is high; the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_bridge.response_q"]
+reason = "the core side holds the response while its acknowledge is high; the ring takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_rst_core_sync.stage1_q"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer of clk_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_rst_ring_sync.stage1_q"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer of clk_ring"
