@@ -7,12 +7,17 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# Supply straps and signal wires cover the cells, so only the clock wires
-# are drawn over the placement
-foreach group {Power Ground Signal Reset Tie Scan Analog} {
-    gui::set_display_controls "Nets/$group" visible false
+# Supply straps and signal wires cover the cells, so the copy in memory
+# keeps only the clock wires over the placement
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+    } elseif {[$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
 }
-gui::set_display_controls "Nets/Clock" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
 
 save_image -resolution $::env(RESOLUTION) $::env(PNG)
