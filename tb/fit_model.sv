@@ -66,7 +66,20 @@ package fit_model_pkg;
     int          chi_pass[4];
     int          mask_pass[4];
     int          above_cut[4];
+    int          saturations;
+    longint      sy_lengths;
+    logic [63:0] entry_word;
   } fit_result_t;
+
+  // Saturation events of a fit, as bits of fit_result_t.saturations
+  localparam int SAT_SEED_HIGH  = 1;
+  localparam int SAT_SEED_LOW   = 2;
+  localparam int SAT_SOLVE_HIGH = 4;
+  localparam int SAT_SOLVE_LOW  = 8;
+  localparam int SAT_SLOPE      = 16;
+  localparam int SAT_OUT_HIGH   = 32;
+  localparam int SAT_OUT_LOW    = 64;
+  localparam int SAT_CHI        = 128;
 
   // -------------------------------------------------------------------------
   // Arithmetic of the fit
@@ -196,6 +209,8 @@ package fit_model_pkg;
       return r;
     endfunction
 
+    static int solve_saturations;
+
     // Returns 0 on a singular system
     static function bit solve_line(sums_t s, output longint b, output longint a);
       scaled_t d;
@@ -223,9 +238,17 @@ package fit_model_pkg;
       t = ((64'sd1 <<< 34) - md * r0) >>> 17;
       rcp = (r0 * t) >>> 16;
       mb = norm(nb.v);
-      b = sat(shift_right(mb.v * rcp, 21 - nb.e - mb.e + n + d.e), 16);
+      b = shift_right(mb.v * rcp, 21 - nb.e - mb.e + n + d.e);
+      if (b != sat(b, 16))
+        solve_saturations |= SAT_SLOPE;
+      b = sat(b, 16);
       ma = norm(na.v);
-      a = sat(shift_right(ma.v * rcp, 33 - na.e - ma.e + n + d.e), 20);
+      a = shift_right(ma.v * rcp, 33 - na.e - ma.e + n + d.e);
+      if (a > sat(a, 20))
+        solve_saturations |= SAT_SOLVE_HIGH;
+      if (a < sat(a, 20))
+        solve_saturations |= SAT_SOLVE_LOW;
+      a = sat(a, 20);
       return 1;
     endfunction
 
@@ -259,12 +282,16 @@ package fit_model_pkg;
       res.flips = 0;
       res.flip_chances = 0;
       res.drops = 0;
+      res.saturations = 0;
+      res.sy_lengths = 0;
+      solve_saturations = 0;
       for (int p = 0; p < 4; p++) begin
         res.chi_pass[p] = -1;
         res.mask_pass[p] = 0;
         res.above_cut[p] = 0;
       end
       res.word = {8'(seed.id), 8'h00, 16'hFFFF, 16'(seed.intercept), 16'(seed.slope)};
+      res.entry_word = res.word;
 
       // Relative frame
       y0 = (hits.size() > 0) ? hits[0].y : 0;
@@ -288,7 +315,12 @@ package fit_model_pkg;
 
       // Seed load
       b = sign_extend(seed.slope, 16);
-      a = sat(4 * (sign_extend(seed.intercept, 16) - y0) + ((b * z0) >>> 10), 20);
+      a = 4 * (sign_extend(seed.intercept, 16) - y0) + ((b * z0) >>> 10);
+      if (a > sat(a, 20))
+        res.saturations |= SAT_SEED_HIGH;
+      if (a < sat(a, 20))
+        res.saturations |= SAT_SEED_LOW;
+      a = sat(a, 20);
       prev_chi = 0;
 
       for (int p = 1; p <= 4; p++) begin
@@ -349,23 +381,35 @@ package fit_model_pkg;
           end
           side[i] = int'(g);
         end
-        if (chi > CHI_MAX)
+        if (chi > CHI_MAX) begin
           chi = CHI_MAX;
+          res.saturations |= SAT_CHI;
+        end
+        res.sy_lengths |= 64'd1 << bitlen(sums.sy);
         res.chi_pass[p - 1] = int'(chi);
         res.mask_pass[p - 1] = mask_bits;
 
         // Rules after the pass
         if (!solve_line(sums, nb, na)) begin
           res.singular = 1;
+          res.saturations |= solve_saturations;
           return res;
         end
+        res.saturations |= solve_saturations;
         drop = (worst >= 0) && (count >= 4);
         stop = (p == 4) || (p >= 2 && !drop && abs64(chi - prev_chi) <= tol);
+        chi_word = (chi > 16'hFFFE) ? 16'hFFFE : 16'(chi);
+        intercept = sat((a + 4 * y0 - ((b * z0) >>> 10)) >>> 2, 16);
+        res.entry_word = {8'(seed.id), 8'(mask_bits), chi_word, 16'(intercept), 16'(b)};
         b = nb;
         a = na;
         if (stop) begin
-          intercept = sat((a + 4 * y0 - ((b * z0) >>> 10)) >>> 2, 16);
-          chi_word = (chi > 16'hFFFE) ? 16'hFFFE : 16'(chi);
+          intercept = (a + 4 * y0 - ((b * z0) >>> 10)) >>> 2;
+          if (intercept > sat(intercept, 16))
+            res.saturations |= SAT_OUT_HIGH;
+          if (intercept < sat(intercept, 16))
+            res.saturations |= SAT_OUT_LOW;
+          intercept = sat(intercept, 16);
           res.fitted = 1;
           res.word = {8'(seed.id), 8'(mask_bits), chi_word, 16'(intercept), 16'(b)};
           return res;

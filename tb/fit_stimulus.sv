@@ -332,6 +332,7 @@ package fit_stimulus_pkg;
     int           ring_reset_at;
     bit           release_ring_reset;
     bit           release_core_reset;
+    int           release_core_after;
 
     function new(string name, int hop, int command, int flags, int addr, int data, ring_expect_t e);
       what = name;
@@ -350,6 +351,7 @@ package fit_stimulus_pkg;
       ring_reset_at = -1;
       release_ring_reset = 0;
       release_core_reset = 0;
+      release_core_after = -1;
     endfunction
 
     function int address();

@@ -135,6 +135,7 @@ module segment_fitter_tb;
   longint        hits_accepted     = 0;
   longint        segments_checked  = 0;
   longint        seg_times[$];
+  realtime       seg_stamps[$];
   longint        sum_passes        = 0;
   longint        sum_fitted        = 0;
   longint        sum_flips         = 0;
@@ -171,6 +172,41 @@ module segment_fitter_tb;
     bist_done = 0;
   endtask
 
+  // Fields that a directed case requires of its segment, by candidate ID,
+  // checked on top of the model. A word that equals 'avoid' is a failure.
+  typedef struct {
+    string       what;
+    logic [63:0] value;
+    logic [63:0] care;
+    logic [63:0] avoid;
+  } directed_t;
+
+  directed_t directed[int];
+  int        directed_seen = 0;
+
+  function automatic void expect_fields(int id, string what, logic [63:0] value, logic [63:0] care,
+                                        logic [63:0] avoid = 64'hFFFF_FFFF_FFFF_FFFF);
+    directed_t d;
+    d.what = what;
+    d.value = value;
+    d.care = care;
+    d.avoid = avoid;
+    directed[id] = d;
+  endfunction
+
+  function automatic void check_directed(int id, logic [63:0] word);
+    directed_t d;
+    if (!directed.exists(id))
+      return;
+    d = directed[id];
+    directed.delete(id);
+    directed_seen++;
+    if ((word & d.care) !== (d.value & d.care))
+      fail($sformatf("%s: got %s, required %s in the fields %016h", d.what, seg_fields(word), seg_fields(d.value), d.care));
+    if ((word & 64'h00FF_FFFF_FFFF_FFFF) === (d.avoid & 64'h00FF_FFFF_FFFF_FFFF))
+      fail($sformatf("%s: got %s, the word of the line that entered the last pass", d.what, seg_fields(word)));
+  endfunction
+
   task automatic check_segment(logic [63:0] word);
     candidate_t  cand;
     fit_result_t r;
@@ -182,10 +218,12 @@ module segment_fitter_tb;
       return;
     end
     cand = pairing.candidates.pop_front();
+    check_directed(cand.seed.id, word);
     r = fit_candidate(cand.seed, cand.hits, cand.cut, cand.tol);
     segments_checked++;
     regs.segments = (regs.segments + 1) & 16'hFFFF;
     seg_times.push_back(core_cycle);
+    seg_stamps.push_back($realtime);
     if (r.singular)
       sum_singular++;
     if (r.fitted)
@@ -529,6 +567,10 @@ module segment_fitter_tb;
           end
           ring_in_valid <= 1'b0;
           ring_in_data <= 8'h00;
+          if (p.release_core_after >= 0) begin
+            repeat (p.release_core_after) @(negedge clk_ring);
+            rst_core_n <= 1'b1;
+          end
           ring_busy = 0;
         end
       end
@@ -812,6 +854,8 @@ module segment_fitter_tb;
     check_counters();
     if (seg_times.size() == count) begin
       $display("FIGURE cycles_per_candidate %0.2f", real'(seg_times[count - 1] - seg_times[first]) / (count - 1 - first));
+      $display("FIGURE virus_start_ns %0.1f", seg_stamps[first]);
+      $display("FIGURE virus_end_ns %0.1f", seg_stamps[count - 1]);
       $display("FIGURE virus_passes_per_candidate %0.3f", real'(sum_passes) / ((sum_fitted > 0) ? sum_fitted : 1));
       $display("FIGURE virus_sign_flip_share %0.3f", real'(sum_flips) / ((sum_flip_chances > 0) ? sum_flip_chances : 1));
       if (sum_passes != 4 * count)
@@ -965,10 +1009,21 @@ module segment_fitter_tb;
   endtask
 
   // Memory BIST through the ring
+  // March C- takes ten accesses per word, so a run cannot be done before
+  // 2560 core cycles per tested macro (twelve macros with two engines).
+  localparam int MACROS = 12;
+  localparam int MARCH_CYCLES = 10 * 256;
+
+  longint bist_queued_at  = 0;
+  int     bist_macros     = 0;
+
   task automatic start_bist(int mask);
     ring_packet p;
     if (mask != regs.bist_mask)
       ring_write(ADDR_BIST_MASK, mask);
+    ring_drain();
+    bist_macros = $countones(mask & ((1 << MACROS) - 1));
+    bist_queued_at = core_cycle;
     p = new("BIST start", 0, 0, 0, ADDR_CONTROL, 16'h0002, EXPECT_PERFORMED);
     drop_window = 1;
     ports = PORTS_CLOSING;
@@ -996,8 +1051,12 @@ module segment_fitter_tb;
         fail($sformatf("STATUS %04h: configured during BIST", status));
       if (status[3])
         fail($sformatf("STATUS %04h: BIST failed on a good memory", status));
-      if (status[2])
+      if (status[2]) begin
+        if (core_cycle - bist_queued_at < longint'(MARCH_CYCLES) * bist_macros)
+          fail($sformatf("STATUS %04h: BIST of %0d macros done %0d core cycles after its start, below %0d for March C-",
+                         status, bist_macros, core_cycle - bist_queued_at, MARCH_CYCLES * bist_macros));
         break;
+      end
       if (!status[1])
         fail($sformatf("STATUS %04h: neither running nor done after a BIST start", status));
       if (read_table && polls == 2)
@@ -1026,9 +1085,11 @@ module segment_fitter_tb;
     // BIST of every macro on good memories; the input ports stay closed,
     // with words offered, until the tables are loaded and configured is set
     start_bist(16'hFFFF);
+    $display("FIGURE bist_start_ns %0.1f", $realtime);
     for (int k = 0; k < 6; k++)
       random_candidate(8, 0, 0);
     poll_bist(1);
+    $display("FIGURE bist_end_ns %0.1f", $realtime);
     repeat (100) @(posedge clk_core);
     load_tables();
     ring_read_model(ADDR_RESIDUAL_CUT);
@@ -1065,6 +1126,10 @@ module segment_fitter_tb;
     while (!hit_pause || seed_queue.size() > 0)
       @(posedge clk_core);
     repeat (30) @(posedge clk_core);
+    check_construction(pairing.seeds.size() >= 3 && pairing.group_state == GROUP_PAIRED
+                       && pairing.candidates.size() > 0 && !pairing.candidates[$].complete,
+                       "BIST start with unpaired seeds and a candidate partly received");
+    $display("BIST start with %0d candidates in flight and %0d unpaired seeds", pairing.candidates.size(), pairing.seeds.size());
     start_bist(16'h0001);
     for (int k = 0; k < 8; k++)
       random_candidate(8, 0, 0);
@@ -1103,6 +1168,27 @@ module segment_fitter_tb;
     ring_write(ADDR_BIST_MASK, 16'hFFFF);
     ring_read(ADDR_BIST_MASK, 16'hFFFF);
     ring_drain();
+  endtask
+
+  function automatic int seed_id(logic [47:0] word);
+    return {word[43:40], word[39:32]};
+  endfunction
+
+  // Offer traffic with the segment port stalled until both input ports have
+  // stayed closed for 1000 cycles
+  task automatic saturate(int count);
+    int blocked;
+    seed_gap_percent = 0;
+    hit_gap_percent = 0;
+    seg_ready_percent = 0;
+    add_random(count, 0);
+    blocked = 0;
+    while (blocked < 1000) begin
+      @(posedge clk_core);
+      blocked = (seed_valid && !seed_ready && hit_valid && !hit_ready) ? blocked + 1 : 0;
+    end
+    $display("saturated: %0d seeds and %0d hits waiting at the ports, %0d unpaired seeds in the model",
+             seed_queue.size(), hit_queue.size(), pairing.seeds.size());
   endtask
 
   task automatic run_resets();
@@ -1188,6 +1274,50 @@ module segment_fitter_tb;
     wait_idle();
     check_counters();
 
+    // Segment port stalled with traffic until the segment memory, the banks
+    // and the seed queue are full, then released
+    saturate(560);
+    seg_ready_percent = 100;
+    wait_idle();
+    check_counters();
+
+    // Core reset under the same load. The seeder resumes with the candidate
+    // 256 after the next hit group, so that every waiting group is stale and
+    // the first is exactly 256 candidates older than the oldest seed.
+    saturate(560);
+    begin
+      int group_id;
+      int target;
+      int stale_before;
+      group_id = {hit_queue[0].word[22:19], hit_queue[0].word[30:23]};
+      target = (group_id + 256) & 12'hFFF;
+      $display("core reset under saturated load: %0d unpaired seeds, %0d candidates in flight, next group %03h, seeds resume at %03h",
+               pairing.seeds.size(), pairing.candidates.size(), group_id, target);
+      @(negedge clk_core);
+      rst_core_n <= 1'b0;
+      repeat (10) @(negedge clk_core);
+      while (seed_queue.size() > 0 && ((seed_id(seed_queue[0].word) - target) & 12'hFFF) >= 2048)
+        void'(seed_queue.pop_front());
+      seed_shown = 0;
+      seed_wait = -1;
+      if (seed_queue.size() == 0)
+        next_id = target;
+      check_construction(seed_queue.size() == 0 || seed_id(seed_queue[0].word) == target, "seeds resume 256 after the next group");
+      rst_core_n <= 1'b1;
+      @(posedge clk_core);
+      seg_ready_percent = 100;
+      repeat (20) @(posedge clk_core);
+      stale_before = regs.stale_groups;
+      for (int k = 0; k < 40; k++)
+        random_candidate(8, 0, 0);
+      load_tables();
+      configure();
+      wait_idle();
+      check_counters();
+      $display("%0d stale groups after the reset", regs.stale_groups - stale_before);
+      check_construction(regs.stale_groups - stale_before >= 100, "stale groups after the reset under load");
+    end
+
     // Ring reset alone in mid-packet while core traffic flows
     seed_gap_percent = 20;
     hit_gap_percent = 20;
@@ -1208,6 +1338,19 @@ module segment_fitter_tb;
     p = new("write during core reset", 0, 0, 0, ADDR_RESIDUAL_CUT, 16'h0099, EXPECT_ERROR);
     ring_send(p);
     ring_wait(p);
+
+    // The core leaves reset while the request of a packet is high: it waits
+    // for the request to fall, and the packet leaves with the error flag
+    p = new("write while the core leaves reset under its request", 0, 0, 0, ADDR_RESIDUAL_CUT, 16'h0077, EXPECT_ERROR);
+    p.release_core_after = 3;
+    ring_send(p);
+    ring_wait(p);
+    ring_read(ADDR_RESIDUAL_CUT, 16'h0140);
+    ring_read(ADDR_CONTROL, 0);
+    ring_drain();
+    @(negedge clk_core);
+    rst_core_n <= 1'b0;
+    repeat (20) @(posedge clk_core);
     p = new("set configured in the first cycle after core reset", 0, 0, 0, ADDR_CONTROL, 1, EXPECT_PERFORMED);
     p.release_core_reset = 1;
     ring_send(p);
@@ -1364,13 +1507,25 @@ module segment_fitter_tb;
       push_candidate(lines[k][1] + rng.range(-100, 100), lines[k][0] + rng.range(-30, 30), hits);
     end
 
-    // A flat line far from the chamber centre
+    // A flat line far from the chamber centre: three equal-weight tangent
+    // points give slope 0 and intercept 14004 exactly, from either seed
     hits.delete();
     hits.push_back(special(0, 14004, 3000, 0, 0));
     hits.push_back(special(0, 14004, 3400, 0, 0));
     hits.push_back(special(0, 14004, 3800, 0, 0));
-    push_candidate(100, 14000, hits);
-    push_candidate(0, 14004, hits);
+    for (int k = 0; k < 2; k++) begin
+      t.hits = hits;
+      t.slope = k ? 0 : 100;
+      t.intercept = k ? 14004 : 14000;
+      r = template_fit(ch, t, 16'h0140, 16'h0040);
+      check_construction(ch.convert(hits[0]).radius == 0 && ch.convert(hits[0]).k == ch.convert(hits[2]).k,
+                         "three equal-weight tangent points on the tube centres");
+      if (r.word[55:0] !== {8'h07, 16'h0000, 16'd14004, 16'h0000})
+        fail($sformatf("model: flat line at y = 14004 gives %s", seg_fields(r.word)));
+      expect_fields(next_id, "flat line at y = 14004", {8'h00, 8'h07, 16'h0000, 16'd14004, 16'h0000},
+                    64'h00FF_FFFF_FFFF_FFFF);
+      push_candidate(t.slope, t.intercept, hits);
+    end
 
     // Three hits beyond the cut that stop at four passes
     hits.delete();
@@ -1394,10 +1549,134 @@ module segment_fitter_tb;
     check_construction(found, "three hits beyond the cut at four passes");
     push_candidate(t.slope, t.intercept, hits);
 
+    // Eight hits, three of them beyond the cut, dropped after passes 1, 2
+    // and 3. The segment must carry the line solved from the fourth pass's
+    // sums with that pass's mask, not the line that entered the pass.
+    found = 0;
+    for (int attempt = 0; attempt < 2000 && !found; attempt++) begin
+      int outliers;
+      int slots[3];
+      track_hits(ch, rng, rng.range(-600, 600), rng.range(-300, 300), 8, 0, hits);
+      outliers = 0;
+      for (int i = 0; i < 3; i++) begin
+        do
+          slots[i] = rng.range(0, 7);
+        while (outliers[slots[i]]);
+        outliers[slots[i]] = 1;
+      end
+      foreach (slots[i]) begin
+        raw_hit_t h;
+        int radius;
+        int offset;
+        h = hits[slots[i]];
+        radius = ch.convert(h).radius;
+        offset = 380 + 110 * i + rng.range(0, 60);
+        radius = (radius + offset < 740) ? radius + offset : radius - offset;
+        if (radius >= 0)
+          hits[slots[i]].drift = ch.drift_for(h.ml, h.layer * 64 + h.tube, radius);
+      end
+      t.hits = hits;
+      t.slope = rng.range(-300, 300);
+      t.intercept = rng.range(-600, 600);
+      r = template_fit(ch, t, 16'h0140, 16'h0040);
+      found = r.fitted && r.passes == 4 && r.drops == 3 && r.mask_pass[0] == 8'hFF
+              && r.mask_pass[3] == (8'hFF & ~outliers)
+              && ((r.word[15:0] - r.entry_word[15:0] + 16'd8) & 16'hFFFF) > 16
+              && ((r.word[31:16] - r.entry_word[31:16] + 16'd2) & 16'hFFFF) > 4;
+    end
+    check_construction(found, "eight hits with three dropped after passes 1 to 3");
+    $display("eight hits, three dropped: expected %s, line entering the last pass %s", seg_fields(r.word), seg_fields(r.entry_word));
+    expect_fields(next_id, "eight hits, three dropped", r.word, 64'h00FF_0000_0000_0000, r.entry_word);
+    push_candidate(t.slope, t.intercept, hits);
+
+    // Seed slopes over every interval of the cosine table, both signs
+    for (int j = 0; j <= 128; j++) begin
+      int slope;
+      slope = (j == 128) ? -32768 : 256 * j + rng.range(0, 255);
+      if (j % 2 == 1 && j < 128)
+        slope = -slope;
+      track_hits(ch, rng, rng.range(-600, 600), rng.range(-400, 400), 4, 0, hits);
+      push_candidate(slope, rng.range(-600, 600), hits);
+    end
+
+    // Steep lines far out in z, with a masked reference hit at z = -14000:
+    // the seed load, the solved relative intercept and the segment
+    // intercept all saturate, on both sides
+    for (int side = 0; side < 2; side++) begin
+      int sign;
+      int needed;
+      sign = side ? -1 : 1;
+      hits.delete();
+      hits.push_back(special(1, 0, -14000, 0, 0));
+      hits[0].drift = ch.drift_for(1, hits[0].layer * 64 + hits[0].tube, 800);
+      for (int i = 0; i < 3; i++)
+        hits.push_back(special(1, sign * 2400 * i, 14000 + 400 * i, 0, 0));
+      t.hits = hits;
+      t.slope = sign * 32767;
+      t.intercept = side ? 32767 : -32768;
+      r = template_fit(ch, t, 16'h0140, 16'h0040);
+      needed = side ? (SAT_SEED_HIGH | SAT_SOLVE_HIGH | SAT_OUT_HIGH) : (SAT_SEED_LOW | SAT_SOLVE_LOW | SAT_OUT_LOW);
+      check_construction(ch.convert(hits[0]).k == 15 && r.fitted && (r.saturations & needed) == needed,
+                         "saturated seed load, relative intercept and segment intercept");
+      push_candidate(t.slope, t.intercept, hits);
+    end
+
+    // Hits spread over the chamber: the sums cross the normalizers' ranges
+    // and chi-square saturates
+    begin
+      int spreads[12][3];
+      longint lengths;
+      int saturations;
+      spreads = '{'{1, 0, 0}, '{1, 1, 1}, '{2, 2, 2}, '{4, 3, 3}, '{6, 6, 6}, '{10, 10, 10},
+                  '{20, 20, 20}, '{30, 30, 30}, '{-3, -3, -3}, '{-4, -4, -3}, '{-20, -20, -20}, '{-31, -31, -31}};
+      lengths = 0;
+      saturations = 0;
+      foreach (spreads[k]) begin
+        hits.delete();
+        for (int i = 0; i < 4; i++) begin
+          raw_hit_t h;
+          h.ml = i / 2;
+          h.layer = i;
+          h.tube = 32 + ((i == 0) ? 0 : spreads[k][i - 1]);
+          h.drift = 0;
+          hits.push_back(h);
+        end
+        t.hits = hits;
+        t.slope = 0;
+        t.intercept = ch.y[0][32];
+        r = template_fit(ch, t, 16'h0140, 16'h0040);
+        lengths |= r.sy_lengths;
+        saturations |= r.saturations;
+        push_candidate(t.slope, t.intercept, hits);
+      end
+      check_construction(lengths[26] && lengths[21], "sums of widths 21 and 26");
+      check_construction((saturations & SAT_CHI) != 0, "saturated chi-square");
+    end
+
+    // Radius beyond both ends of 16 bits, from r(t) bins 100 and 101
+    for (int m = 0; m < 2; m++) begin
+      ch.rt_value[m][100] = 65500;
+      ch.rt_slope[m][100] = 4000;
+      ch.rt_value[m][101] = 50;
+      ch.rt_slope[m][101] = -4000;
+    end
+    track_hits(ch, rng, rng.range(-600, 600), rng.range(-300, 300), 8, 0, hits);
+    for (int i = 1; i <= 2; i++) begin
+      int index;
+      index = hits[i].layer * 64 + hits[i].tube;
+      hits[i].drift = (6400 + 64 * (i - 1) + 16 + ch.t0[hits[i].ml][index] + 15) / 16;
+    end
+    check_construction(ch.convert(hits[1]).radius == 65535 && ch.convert(hits[2]).radius == 0,
+                       "radius clamped at 65535 and at 0");
+    push_candidate(rng.range(-300, 300), rng.range(-600, 600), hits);
+
     random_candidate(8, 0, 0);
     setup(16'h0140, 16'h0040);
     wait_idle();
     check_counters();
+    if (directed.size() != 0)
+      fail($sformatf("%0d directed edge cases never came out", directed.size()));
+    $display("%0d directed edge cases checked", directed_seen);
   endtask
 
   // Table writes and reads during hit traffic
@@ -1491,6 +1770,52 @@ module segment_fitter_tb;
     end
     wait_idle();
     check_counters();
+
+    // Table accesses inside a continuous hit stream, aimed at the entries of
+    // the hits about to enter: reads, rewrites with the value they hold and
+    // writes to unused r(t) bins next to them. Every access enters the
+    // conversion pipeline between hits, and none may change a hit's lookup.
+    begin
+      int     overlapped;
+      int     accesses;
+      longint accepted_before;
+      seed_gap_percent = 0;
+      hit_gap_percent = 0;
+      seg_ready_percent = 100;
+      add_random(400, 0);
+      overlapped = 0;
+      accesses = 0;
+      while (hit_queue.size() > 200) begin
+        int m;
+        int index;
+        int bin;
+        int rt_addr;
+        logic [31:0] word;
+        word = hit_queue[rng.range(0, 3)].word;
+        m = word[18];
+        index = word[17:10];
+        bin = ((16 * word[9:0] - ch.t0[m][index] < 0) ? 0 : (16 * word[9:0] - ch.t0[m][index])) >> 6;
+        rt_addr = ADDR_RT + 512 * m + 2 * bin;
+        accepted_before = hits_accepted;
+        ring_read_model(rt_addr + rng.range(0, 1));
+        ring_write(rt_addr, regs.read(rt_addr));
+        ring_write(rt_addr + 1, regs.read(rt_addr + 1));
+        ring_write(ADDR_RT + 512 * m + 2 * (RT_BINS + rng.range(0, 40)), rng.range(0, 65535));
+        ring_write(ADDR_RT + 512 * m + 2 * (RT_BINS + rng.range(0, 40)) + 1, rng.range(0, 65535));
+        ring_write(ADDR_T0 + 256 * m + index, regs.read(ADDR_T0 + 256 * m + index));
+        ring_read_model(ADDR_GEOM + 512 * m + 2 * index + rng.range(0, 1));
+        ring_drain();
+        accesses += 7;
+        if (hits_accepted - accepted_before >= 7)
+          overlapped++;
+      end
+      wait_idle();
+      check_counters();
+      $display("%0d table accesses in a continuous hit stream, %0d of %0d groups with hits accepted throughout",
+               accesses, overlapped, accesses / 7);
+      check_construction(overlapped * 7 > accesses / 2, "table accesses inside a hit stream");
+    end
+
     both_sides = 0;
     foreach (rewritten_m[i])
       if (before_count[i] > 0 && entry_hits[rewritten_m[i]][rewritten_index[i]] > before_count[i])
