@@ -7,9 +7,12 @@ design  = "design.json"
 
 # The layout's build folder and the power workload; another run is judged
 # with -D layout=NAME, and the BIST workload with -D workload=test=bist
+# -D window_from=bist_start_ns -D window_to=bist_end_ns
 [vars]
-layout   = "flow"
-workload = "test=power_virus"
+layout      = "flow"
+workload    = "test=power_virus"
+window_from = "virus_start_ns"
+window_to   = "virus_end_ns"
 
 [files]
 synth = "build/$layout/synth/segment_fitter.v"
@@ -66,11 +69,14 @@ reason = "scan flops and chains are added by the layout flow after the floorplan
 # Power and static drop
 # ---------------------------------------------------------------------------
 
-# The power-virus run is the workload. Each rail is fed only at its five
+# The power-virus run is the workload, from its first steady segment to its
+# last, when both engines iterate four times. Each rail is fed only at its five
 # TopMetal1 supply pins, one near each corner of the core and one at the
 # centre, where the chip's TopMetal2 taps land.
 [power]
 workload = "$workload"
+from_ns  = "$window_from"
+to_ns    = "$window_to"
 mode     = "func"
 sources.VDD = [["TopMetal1",  160.08,  164.41], ["TopMetal1", 1360.08,  164.41],
                ["TopMetal1",  160.08, 1846.55], ["TopMetal1", 1360.08, 1846.55],
@@ -118,3 +124,22 @@ scheme = "reset"
 from   = ["rst_ring_n"]
 to     = ["u_rst_ring_sync.stage1_q"]
 reason = "asynchronous assertion, release through the two-stage reset synchronizer of clk_ring"
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "fit_cos_table"
+text   = ["default: begin base = 15'd0; step = 9'd0; end"]
+reason = "the index is the magnitude of a 16-bit slope shifted right by 8, at most 128"
+
+[[coverage.exclude]]
+module = "fit_engine"
+text   = ["PF_CALC: if (seed_issue_q) prefetch_state <= PF_READY;"]
+reason = "PF_CALC follows the seed pick, and seed_issue_q is that pick registered, so it is always high in PF_CALC"
+
+[[coverage.exclude]]
+module = "fit_engine"
+text   = ["default: prefetch_state <= PF_IDLE;"]
+reason = "prefetch_state takes only its seven state codes"
