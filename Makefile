@@ -321,7 +321,7 @@ check-floorplan-bad: $(PLACED)
 	    echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	fi; \
 	grep -h "FAIL" $$log; \
-	grep -q "FAIL .*under two halos" $$log && grep -q "FAIL .*t0_ml0.*pins facing north" $$log \
+	grep -q "FAIL .*two halos apart" $$log && grep -q "FAIL .*t0_ml0.*pins facing north" $$log \
 	    || { echo "check-floorplan-bad: the check failed, but not on the case's faults"; exit 1; }; \
 	echo "check-floorplan-bad: the check failed on both faults, as it must"
 
@@ -423,7 +423,7 @@ signoff: handoff picture-final
 	    || failed="$$failed signoff"; \
 	$(IR_MAP) --name ir_map_virus --ir-dir $(SIGNOFF_DIR)/full/ir --png $(SIGNOFF_DIR)/ir_virus_RAIL.png \
 	    || failed="$$failed ir_map_virus"; \
-	signoff run $(SIGNOFF_CONF) --only power,ir -D workload=test=bist --out $(SIGNOFF_DIR)/bist 2>&1 \
+	signoff run $(SIGNOFF_CONF) --only power,ir -D workload=test=bist -D window_from=bist_start_ns -D window_to=bist_end_ns --out $(SIGNOFF_DIR)/bist 2>&1 \
 	    | tee $(SIGNOFF_DIR)/bist.log || failed="$$failed signoff-bist"; \
 	$(IR_MAP) --name ir_map_bist --ir-dir $(SIGNOFF_DIR)/bist/ir --png $(SIGNOFF_DIR)/ir_bist_RAIL.png \
 	    || failed="$$failed ir_map_bist"; \
