@@ -12,6 +12,10 @@ set dbu    [$block getDbUnitsPerMicron]
 set layer  [$tech findLayer TopMetal1]
 set core   [$block getCoreArea]
 
+# Pin edges must lie on the manufacturing grid, or DRC flags them off-grid
+set grid [$tech getManufacturingGrid]
+if {$grid <= 0} { error "supply_taps: the technology has no manufacturing grid" }
+
 set inset      [expr {round(0.1 * min([$core dx], [$core dy]))}]
 set pin_length [expr {round(10.0 * $dbu)}]
 set taps [list \
@@ -51,6 +55,7 @@ foreach net_name {VDD VSS} {
             }
         }
         set y0 [expr {max([$best yMin], min($y - $pin_length / 2, [$best yMax] - $pin_length))}]
+        set y0 [expr {$y0 - $y0 % $grid}]
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin $layer [$best xMin] $y0 [$best xMax] [expr {$y0 + $pin_length}]
         $bpin setPlacementStatus FIRM

@@ -78,12 +78,12 @@ workload = "$workload"
 from_ns  = "$window_from"
 to_ns    = "$window_to"
 mode     = "func"
-sources.VDD = [["TopMetal1",  160.08,  164.41], ["TopMetal1", 1360.08,  164.41],
-               ["TopMetal1",  160.08, 1846.55], ["TopMetal1", 1360.08, 1846.55],
-               ["TopMetal1",  760.08, 1005.48]]
-sources.VSS = [["TopMetal1",  190.08,  164.41], ["TopMetal1", 1390.08,  164.41],
-               ["TopMetal1",  190.08, 1846.55], ["TopMetal1", 1390.08, 1846.55],
-               ["TopMetal1",  790.08, 1005.48]]
+sources.VDD = [["TopMetal1",  160.08,  164.46], ["TopMetal1", 1360.08,  164.46],
+               ["TopMetal1",  160.08, 1850.28], ["TopMetal1", 1360.08, 1850.28],
+               ["TopMetal1",  760.08, 1007.37]]
+sources.VSS = [["TopMetal1",  190.08,  164.46], ["TopMetal1", 1390.08,  164.46],
+               ["TopMetal1",  190.08, 1850.28], ["TopMetal1", 1390.08, 1850.28],
+               ["TopMetal1",  790.08, 1007.37]]
 
 # ---------------------------------------------------------------------------
 # Structure
