@@ -492,7 +492,8 @@ with an aspect of 1.3:1 and the long side north-south. The standard-cell
 area is that of the synthesized netlist, with every flop counted at the area
 of the scan flop that replaces it. The outline is derived again from the
 netlist at every floorplan, so it follows the cell area at the same
-utilization and aspect. The derivation in the placed run is given below.
+utilization and aspect. The derivation in the final run (R04) is given
+below. The die area is 3,125,587 um2.
 
 .. list-table:: Outline derivation
    :header-rows: 1
@@ -501,8 +502,8 @@ utilization and aspect. The derivation in the placed run is given below.
      - Value
      - Derivation
    * - Standard cells
-     - 739,533 um2
-     - 54,781 cells of the synthesized netlist
+     - 741,271 um2
+     - 54,798 cells of the synthesized netlist
    * - Scan flop increase
      - 83,564 um2
      - 5,757 flops at the area of their scan flops
@@ -510,22 +511,22 @@ utilization and aspect. The derivation in the placed run is given below.
      - 790,961 um2
      - twelve SRAM macros
    * - Area at the floorplan
-     - 1,614,058 um2
+     - 1,615,796 um2
      - sum of the three above
    * - Core area
-     - 3,045,392 um2
-     - 1,614,058 / 0.53
+     - 3,048,672 um2
+     - 1,615,796 / 0.53
    * - Core width
-     - 1530.72 um
-     - sqrt(3,045,392 / 1.3) = 1530.6 um, rounded to 3189 sites of 0.48 um
+     - 1531.20 um
+     - sqrt(3,048,672 / 1.3) = 1531.4 um, rounded to 3190 sites of 0.48 um
    * - Core height
-     - 1988.28 um
-     - 1.3 x 1530.72 = 1989.9 um, rounded to 526 rows of 3.78 um
+     - 1992.06 um
+     - 1.3 x 1531.20 = 1990.6 um, rounded to 527 rows of 3.78 um
    * - Utilization
      - 53.0%
-     - 1,614,058 / (1530.72 x 1988.28)
+     - 1,615,796 / (1531.20 x 1992.06) = 52.97%
    * - Die
-     - 1550.88 x 2010.96 um
+     - 1551.36 x 2014.74 um
      - core plus 10.08 um (21 sites) east and west and 11.34 um (three rows)
        north and south
 
@@ -540,7 +541,7 @@ long edge, and the orientation turns that edge toward the logic it serves.
 
 The west column holds the six tables with their long side east-west, against
 the west core edge. The multilayer 1 tables stand north of a pipeline band
-at mid-height (y = 1005.48 um) with their pins facing south, and the
+at mid-height (y = 1007.37 um) with their pins facing south, and the
 multilayer 0 tables are mirrored south of it with their pins facing north.
 The band is planned at 40 um and is 43.1 um wide once the tables are snapped
 to rows. Each gap in the stack holds eight rows (30.24 um) between the two halos for
@@ -556,7 +557,7 @@ column holds the segment memory at mid-height with its pins east, toward the
 segment pins. Beside the segment memory the rows are 232.7 um wide between
 the B banks' halos and its own, and 47.6 um wide east of it.
 
-The positions in the placed run are listed below.
+The positions in the final run (R04) are listed below.
 
 .. list-table:: Macro placement
    :header-rows: 1
@@ -567,47 +568,47 @@ The positions in the placed run are listed below.
      - Pins face
    * - ``t0_ml1``
      - R0
-     - 10.08, 1527.12
+     - 10.08, 1530.90
      - south
    * - ``geom_ml1``
      - R0
-     - 10.08, 1296.54
+     - 10.08, 1300.32
      - south
    * - ``rt_ml1``
      - R0
-     - 10.08, 1065.96
+     - 10.08, 1069.74
      - south
    * - ``rt_ml0``
      - MX
-     - 10.08, 824.04
+     - 10.08, 827.82
      - north
    * - ``geom_ml0``
      - MX
-     - 10.08, 593.46
+     - 10.08, 597.24
      - north
    * - ``t0_ml0``
      - MX
-     - 10.08, 362.88
+     - 10.08, 366.66
      - north
    * - ``seed_mem``
      - R0
-     - 10.08, 1878.66
+     - 10.08, 1882.44
      - south
    * - ``bank_a``, engine 0
      - R90
-     - 506.88, 147.42
+     - 506.88, 151.20
      - east
    * - ``bank_b``, engine 0
      - R270
-     - 902.88, 147.42
+     - 902.88, 151.20
      - west
    * - ``bank_a``, engine 1
      - R90
-     - 506.88, 1013.04
+     - 506.88, 1016.82
      - east
    * - ``bank_b``, engine 1
      - R270
-     - 902.88, 1013.04
+     - 902.88, 1016.82
      - west
    * - ``segment_mem``
      - R90
@@ -634,20 +635,20 @@ south edge. The spans are given below.
      - Span
    * - ``hit_*``, ``seed_*``
      - west
-     - middle 30% of the die height (703.8 to 1307.1 um)
+     - middle 30% of the die height (705.2 to 1309.6 um)
    * - ``seg_*``
      - east
-     - middle 30% of the die height (703.8 to 1307.1 um)
+     - middle 30% of the die height (705.2 to 1309.6 um)
    * - ``clk_core``
      - south
      - fixed at x = 8.16 um, beside the south-west corner
    * - ``test_clk``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``,
        ``test_mode``, ``scan_en``
      - south
-     - 3% to 25% of the die width (46.5 to 387.7 um)
+     - 3% to 25% of the die width (46.5 to 387.8 um)
    * - ``ring_*``, ``scan_in``, ``scan_out``
      - south
-     - 25% to 50% of the die width (387.7 to 775.4 um)
+     - 25% to 50% of the die width (387.8 to 775.7 um)
 
 Signals route on Metal2 to Metal5. TopMetal1 carries the supply grid, and
 TopMetal2 belongs to the chip.
@@ -699,7 +700,7 @@ one at the centre. Each tap is a 10 um pin of the block on the nearest
 full-height TopMetal1 strap of its net. The corner taps lie 10% of the core's
 shorter side (153 um) in from the core corner. These ten pins are the only
 supply sources of the block, and nothing of the block is drawn on TopMetal2.
-Their positions in the placed run are listed below.
+Their positions in the final run (R04) are listed below.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -708,20 +709,20 @@ Their positions in the placed run are listed below.
      - VDD pin (um)
      - VSS pin (um)
    * - south-west
-     - 160.08, 164.41
-     - 190.08, 164.41
+     - 160.08, 164.46
+     - 190.08, 164.46
    * - south-east
-     - 1360.08, 164.41
-     - 1390.08, 164.41
+     - 1360.08, 164.46
+     - 1390.08, 164.46
    * - north-west
-     - 160.08, 1846.55
-     - 190.08, 1846.55
+     - 160.08, 1850.28
+     - 190.08, 1850.28
    * - north-east
-     - 1360.08, 1846.55
-     - 1390.08, 1846.55
+     - 1360.08, 1850.28
+     - 1390.08, 1850.28
    * - centre
-     - 760.08, 1005.48
-     - 790.08, 1005.48
+     - 760.08, 1007.37
+     - 790.08, 1007.37
 
 The static IR drop limit is 2% per rail at 1.25 times the power-virus power,
 or 1.6% at the virus power (19.2 mV at 1.2 V). It is checked at sign-off with
@@ -739,8 +740,8 @@ mux, which the placer puts at the corner. A trunk of ``sg13g2_buf_16``
 buffers, at most 300 um apart, runs east along the mux's row to the die's
 north-south centre line and then north to the die centre. Its nets have
 double width and spacing, and neither the tree builder nor the timing repair
-may change them. In the placed run the trunk has six buffers over 1716 um and
-ends at (775.4, 1005.5) um.
+may change them. In the final run (R04) the trunk has five buffers over
+1388 um and ends at (775.7, 1007.4) um.
 
 The tree builder starts the ``clk_core`` tree at the trunk's end, with
 clusters of at most eight sinks, ``sg13g2_buf_8`` and ``sg13g2_buf_16``
