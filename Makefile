@@ -406,20 +406,22 @@ check-hold-buffers-bad: $(FINAL)
 
 # The whole sign-off of the final layout, the own checks of the layout and
 # the drop maps at the power-virus and BIST workloads. Every step runs, and
-# the target fails at the end if any of them failed.
+# the target fails at the end if any of them failed. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_DIR  := build/signoff
 SIGNOFF_CONF := signoff/$(DESIGN).toml
+SIGNOFF_ARGS ?=
 SUPPLY_VOLTS := 1.2
 IR_LIMIT_PCT  = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(DESIGN).limits.toml)
 IR_MAP        = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct $(IR_LIMIT_PCT)
 
 signoff: handoff picture-final
-	@failed=""; \
+	@mkdir -p $(SIGNOFF_DIR); failed=""; \
 	for check in check-clock check-hold-buffers check-reset-x; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory check-scan-shift NETLIST_STAGE=final || failed="$$failed check-scan-shift"; \
-	signoff run $(SIGNOFF_CONF) --out $(SIGNOFF_DIR)/full 2>&1 | tee $(SIGNOFF_DIR)/full.log \
+	signoff run $(SIGNOFF_CONF) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full 2>&1 | tee $(SIGNOFF_DIR)/full.log \
 	    || failed="$$failed signoff"; \
 	$(IR_MAP) --name ir_map_virus --ir-dir $(SIGNOFF_DIR)/full/ir --png $(SIGNOFF_DIR)/ir_virus_RAIL.png \
 	    || failed="$$failed ir_map_virus"; \
