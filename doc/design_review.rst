@@ -121,7 +121,8 @@ fix.
      - serious
      - Inventory counted, solver operands of 18 bits, size set by the trial
        synthesis at ENGINES = 1, 2 and 3.
-     - Open. The trial synthesis has no run record yet.
+     - trial synthesis run R01 at ENGINES = 1, 2 and 3, and the sign-off
+       size check
    * - B2
      - The west column cannot hold the seed memory, and banks laid east-west
        leave no east column.
@@ -135,7 +136,8 @@ fix.
      - BIST on five macros at once draws six times the virus's macro current.
      - serious
      - BIST tests one macro at a time with the engines and the solver gated.
-     - Open. No IR run on the BIST workload is set up.
+     - sign-off power and static drop at the BIST workload, over its March
+       test (make signoff, run R04)
    * - B4
      - A candidate can wait about 4,096 cycles behind a full bank.
      - not accepted
@@ -179,7 +181,8 @@ architecture. Each is listed below with the fix as built.
      - Candidate IDs are 12 bits in both input words and compared in full.
        The block holds at most 256 seeds, far fewer than the 2048 of the
        comparison window (specification, section 2.1).
-     - tb run +test=resets
+     - tb run +test=resets, a core reset with the seed queue, banks and
+       segment memory full, and the STALE_GROUPS read-back
    * - R2
      - At the four-pass stop the reported line rested on a hit that the
        reported mask shows as dropped.
@@ -206,7 +209,9 @@ architecture. Each is listed below with the fix as built.
      - The ring access travels down the conversion pipeline in place of a
        hit and reaches each table at a hit's stage, so a hit sees the old or
        the new value by its order of acceptance (interface, section 5).
-     - tb run +test=ring_traffic
+     - tb run +test=ring_traffic, 133 table reads and same-value writes
+       aimed at the entries of hits about to enter. A write that changes a
+       used entry while its hits are in flight is not tested and is open.
    * - R5
      - With positions in the chamber frame, the sums of a flat line far from
        the centre lose their low bits at the 18-bit normalization, and the
