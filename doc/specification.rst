@@ -726,8 +726,28 @@ Their positions in the final run (R04) are listed below.
 
 The static IR drop limit is 2% per rail at 1.25 times the power-virus power,
 or 1.6% at the virus power (19.2 mV at 1.2 V). It is checked at sign-off with
-the activity of the power_virus run. No IR analysis of this grid has been
-recorded yet, and no analysis with the BIST workload is set up.
+the activity of the power_virus run over its steady window, at the typical
+corner, with these ten pins as the only sources. The results of the final
+run (R04) are given below.
+
+.. list-table:: Static drop of the final run
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - Worst VDD tile
+     - Worst VSS tile
+   * - power_virus, steady window
+     - 58.4 mW
+     - 5.91 mV (0.492%)
+     - 5.75 mV (0.479%)
+   * - bist, March test
+     - 32.1 mW
+     - 4.06 mV (0.338%)
+     - 3.90 mV (0.325%)
+
+The worst tiles lie between the engine 1 bank B column and the segment
+memory, farthest from the pins.
 
 10 Clock trees and scan chains
 ==============================
@@ -772,7 +792,7 @@ them on the routed layout with extracted parasitics.
 The first full layout pass built the tree of every buffer size with a
 buffer at least every 200 um, which gave 25 levels and an insertion delay of
 3.033 ns at the slow corner, over the limit. With the two largest buffers
-alone the tree has 15 levels. On the routed layout of the second pass the
+alone the tree has 14 levels. On the routed layout of the second pass the
 clock check measured an insertion delay of 2.327 ns and a skew of 0.127 ns at
 the slow corner, and 0.967 ns and 0.068 ns at the fast corner.
 
