@@ -1,0 +1,73 @@
+=====
+Runs
+=====
+
+Each run that decided something has a record beside this table. The
+figures are the slow corner's setup and the fast corner's hold, from the
+stage reports of ``make report-STAGE`` and the sign-off's own figures.
+Overflow is that of global routing, and DRC counts the router's
+violations. The picture ``segment_fitter_final.png`` is drawn by ``make
+picture-final`` from the final layout of R04, and the drop maps
+``ir_*.png`` by ``scripts/ir_map.py`` in ``make signoff``. ``signoff.csv``
+holds the figures that the sign-off wrote with ``--record`` in R04, and
+``signoff_r04.txt`` is an excerpt of that run's report.
+
+RTL freeze is declared at commit 54e63f0, the commit of R04. The RTL files
+have not changed since commit 0581459, since no report, review or failing
+test called for a change. Later RTL changes need such a reason. The
+outline that the 53% utilization gives is 1551.36 x 2014.74 um, a die area
+of 3,125,587 um2.
+
+.. list-table:: Table of runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R01
+     - 0581459
+     - synthesis, ENGINES 1 to 3
+     - -1.13 (estimate, ENGINES 2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 739,285 (ENGINES 2)
+     - r01_trial_synthesis.rst
+   * - R02
+     - 6c206c6
+     - placement
+     - +0.209
+     - 0
+     - n/a (ideal clocks)
+     - n/a
+     - n/a
+     - 869,742
+     - r02_placement.rst
+   * - R03
+     - 6c206c6
+     - GDS, whole sign-off (FAIL)
+     - +0.425
+     - 0
+     - -0.093 (shift, sign-off)
+     - 0
+     - 0
+     - 897,791
+     - r03_first_full_pass.rst
+   * - R04
+     - 54e63f0
+     - GDS, whole sign-off (PASS)
+     - +0.406
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 899,895
+     - r04_second_full_pass.rst
