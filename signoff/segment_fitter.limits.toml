@@ -90,3 +90,13 @@ load_ff    = 20.0
 [[goal]]
 figure = "bench_cycles_per_candidate"
 max    = 64.0
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# 1551.36 x 2014.74 um die, 1.3:1 with the long side north-south, at the
+# 53% starting utilization of the RTL frozen at sign-off run R04
+[[goal]]
+figure = "die_area_um2"
+max    = 3125600.0
