@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# checks.mk    Own checks of the reset state and the scan chains
+# checks.mk    Own checks of reset, scan chains and the virus search
 # ---------------------------------------------------------------------------
 
-.PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad
+.PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad virus-search
 
 CHECKS      := build/checks
 SIM_SECONDS := 600
@@ -103,3 +103,23 @@ check-scan-shift-bad:
 	    && grep -q 'scan_shift: chain [0-9]* FAIL' $$log \
 	    || { echo "check-scan-shift-bad: the check failed, but not on both faults"; exit 1; }; \
 	echo "check-scan-shift-bad: the check failed on the cut chain and the gated clock, as it must"
+
+# ---------------------------------------------------------------------------
+# Virus search
+# ---------------------------------------------------------------------------
+
+# A wider search than the power-virus run's own, for the highest share of
+# hits that change side in a pass. It reports and checks nothing else.
+VIRUS_FILES  := tb/fit_model.sv tb/fit_stimulus.sv tb/virus_search_tb.sv
+VIRUS_STARTS ?= 24
+VIRUS_STEPS  ?= 20000
+
+virus-search:
+	@mkdir -p $(CHECKS)/virus
+	@printf '%s\n' $(VIRUS_FILES) > $(CHECKS)/virus/files.f
+	@timeout $(SIM_SECONDS) $(SIM_RUN) -f $(CHECKS)/virus/files.f --top virus_search_tb \
+	    +starts=$(VIRUS_STARTS) +steps=$(VIRUS_STEPS) > $(CHECKS)/virus/search.log 2>&1 \
+	    || { tail -5 $(CHECKS)/virus/search.log; echo "virus-search: FAIL, the search did not finish"; exit 1; }
+	@grep '^virus_search:' $(CHECKS)/virus/search.log
+	@grep -q '^virus_search: [0-9]* starts' $(CHECKS)/virus/search.log \
+	    || { echo "virus-search: FAIL, no summary line"; exit 1; }

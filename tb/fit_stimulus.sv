@@ -392,7 +392,11 @@ package fit_stimulus_pkg;
     int          score;
     int          best_score;
     int          moved_ml;
+    int          y;
+    int          z;
 
+    // One draw a statement, since simulators order a call's arguments
+    // differently
     cur.hits.delete();
     for (int i = 0; i < 8; i++) begin
       raw_hit_t h;
@@ -400,7 +404,9 @@ package fit_stimulus_pkg;
       h.layer = i % 4;
       h.tube = tube;
       h.drift = rng.range(0, 30);
-      ch.place(h.ml, h.layer * 64 + tube, rng.range(-300, 300), rng.range(-300, 300), 0);
+      y = rng.range(-300, 300);
+      z = rng.range(-300, 300);
+      ch.place(h.ml, h.layer * 64 + tube, y, z, 0);
       cur.hits.push_back(h);
     end
     cur.slope = rng.range(-8000, 8000);

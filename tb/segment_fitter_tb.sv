@@ -832,13 +832,21 @@ module segment_fitter_tb;
     check_counters();
   endtask
 
+  // Each template's search starts from its own seed, one that reaches a side
+  // change of every hit in every pass (found with tb/virus_search_tb.sv)
+  localparam int     VIRUS_SEARCH_STEPS    = 20000;
+  localparam longint VIRUS_SEARCH_SEEDS[4] = '{1008, 1009, 1018, 1007};
+
   task automatic run_power_virus();
     template_t templates[4];
     int        count;
     int        first;
     ch.linear_rt(16);
-    for (int j = 0; j < 4; j++)
-      virus_search(ch, rng, j, 1500, templates[j]);
+    for (int j = 0; j < 4; j++) begin
+      prng search_rng;
+      search_rng = new(VIRUS_SEARCH_SEEDS[j]);
+      virus_search(ch, search_rng, j, VIRUS_SEARCH_STEPS, templates[j]);
+    end
     count = 128;
     first = 16;
     next_id = rng.range(0, 4095);
@@ -860,6 +868,8 @@ module segment_fitter_tb;
       $display("FIGURE virus_sign_flip_share %0.3f", real'(sum_flips) / ((sum_flip_chances > 0) ? sum_flip_chances : 1));
       if (sum_passes != 4 * count)
         fail("a virus candidate ran fewer than four passes in the model");
+      if (sum_flips != sum_flip_chances)
+        fail("a virus candidate kept a hit on the same side in some pass");
     end
   endtask
 
