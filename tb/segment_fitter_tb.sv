@@ -4,7 +4,11 @@
 
 `timescale 1ns/1ps
 
-module segment_fitter_tb;
+// The engine count of the design is its own default. A run at another count
+// sets ENGINES here and in the design together, from outside the bench.
+module segment_fitter_tb #(
+  parameter int ENGINES = 2
+);
 
   import fit_model_pkg::*;
   import fit_stimulus_pkg::*;
@@ -836,6 +840,7 @@ module segment_fitter_tb;
     template_t templates[4];
     int        count;
     int        first;
+    real       per_candidate;
     ch.linear_rt(16);
     for (int j = 0; j < 4; j++)
       virus_search(ch, rng, j, 1500, templates[j]);
@@ -853,13 +858,21 @@ module segment_fitter_tb;
     wait_idle();
     check_counters();
     if (seg_times.size() == count) begin
-      $display("FIGURE cycles_per_candidate %0.2f", real'(seg_times[count - 1] - seg_times[first]) / (count - 1 - first));
+      per_candidate = real'(seg_times[count - 1] - seg_times[first]) / (count - 1 - first);
+      $display("FIGURE cycles_per_candidate %0.2f", per_candidate);
       $display("FIGURE virus_start_ns %0.1f", seg_stamps[first]);
       $display("FIGURE virus_end_ns %0.1f", seg_stamps[count - 1]);
       $display("FIGURE virus_passes_per_candidate %0.3f", real'(sum_passes) / ((sum_fitted > 0) ? sum_fitted : 1));
       $display("FIGURE virus_sign_flip_share %0.3f", real'(sum_flips) / ((sum_flip_chances > 0) ? sum_flip_chances : 1));
       if (sum_passes != 4 * count)
         fail("a virus candidate ran fewer than four passes in the model");
+
+      // A four-pass candidate holds its engine for 128 cycles. The window's
+      // ends fall anywhere in the engines' rotation, which moves the mean by
+      // less than one cycle.
+      if (per_candidate < 128.0 / ENGINES - 1.0 || per_candidate > 128.0 / ENGINES + 1.0)
+        fail($sformatf("%0.2f cycles per four-pass candidate, expected %0.2f with %0d engines",
+                       per_candidate, 128.0 / ENGINES, ENGINES));
     end
   endtask
 
@@ -1010,9 +1023,11 @@ module segment_fitter_tb;
 
   // Memory BIST through the ring
   // March C- takes ten accesses per word, so a run cannot be done before
-  // 2560 core cycles per tested macro (twelve macros with two engines).
-  localparam int MACROS = 12;
+  // 2560 core cycles per tested macro. The start, the macro steps and the
+  // status polls add less than BIST_SLACK cycles, which is below one macro.
+  localparam int MACROS       = 8 + 2 * ENGINES;
   localparam int MARCH_CYCLES = 10 * 256;
+  localparam int BIST_SLACK   = 1500;
 
   longint bist_queued_at  = 0;
   int     bist_macros     = 0;
@@ -1055,6 +1070,10 @@ module segment_fitter_tb;
         if (core_cycle - bist_queued_at < longint'(MARCH_CYCLES) * bist_macros)
           fail($sformatf("STATUS %04h: BIST of %0d macros done %0d core cycles after its start, below %0d for March C-",
                          status, bist_macros, core_cycle - bist_queued_at, MARCH_CYCLES * bist_macros));
+        if (core_cycle - bist_queued_at > longint'(MARCH_CYCLES) * bist_macros + BIST_SLACK)
+          fail($sformatf("STATUS %04h: BIST of %0d macros done %0d core cycles after its start, above %0d",
+                         status, bist_macros, core_cycle - bist_queued_at, MARCH_CYCLES * bist_macros + BIST_SLACK));
+        $display("BIST of %0d macros done %0d core cycles after its start", bist_macros, core_cycle - bist_queued_at);
         break;
       end
       if (!status[1])
@@ -1844,6 +1863,7 @@ module segment_fitter_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", run_seed));
+    $display("test %s, seed %0d, ENGINES = %0d", test_name, run_seed, ENGINES);
     rng = new(run_seed);
     port_rng = new(run_seed + 1000);
     regs = new();
