@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# checks.mk    Own checks of the reset state and the scan chains
+# checks.mk    Own checks of reset, scan chains and engine count
 # ---------------------------------------------------------------------------
 
-.PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad
+.PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-engines check-engines-bad
 
 CHECKS      := build/checks
 SIM_SECONDS := 600
@@ -103,3 +103,47 @@ check-scan-shift-bad:
 	    && grep -q 'scan_shift: chain [0-9]* FAIL' $$log \
 	    || { echo "check-scan-shift-bad: the check failed, but not on both faults"; exit 1; }; \
 	echo "check-scan-shift-bad: the check failed on the cut chain and the gated clock, as it must"
+
+# ---------------------------------------------------------------------------
+# Engine count
+# ---------------------------------------------------------------------------
+
+# The testbench at the engine counts that the specification allows besides
+# the design's own. A second top sets the count in the design and in the
+# testbench, whose own source stays the one that sign-off runs.
+ENGINE_COUNTS := 1 3
+ENGINE_RUNS   := +test=smoke,+test=random +seed=1,+test=bist,+test=power_virus
+ENGINE_FILES   = $(RTL_FILES) tests/models/kit_cells.v $(SRAM_MODELS) \
+                 tb/fit_model.sv tb/fit_stimulus.sv tb/segment_fitter_tb.sv tests/engines/engine_count.sv
+ENGINE_SIM     = $(SIM_RUN) $(call SIM_TOPS,segment_fitter_tb engine_count)
+
+# $(1) work folder
+engine_files = mkdir -p $(1) && printf '%s\n' $(ENGINE_FILES) > $(1)/files.f
+
+check-engines:
+	@$(call engine_files,$(CHECKS)/engines)
+	@start=$$(date +%s); failed=""; \
+	for count in $(ENGINE_COUNTS); do \
+	    NAME=check-engines ENGINES=$$count RUNS='$(ENGINE_RUNS)' FILES=$(CHECKS)/engines/files.f \
+	        WORK=$(CHECKS)/engines SIMULATE="$(ENGINE_SIM)" TIME_LIMIT=$(SIM_SECONDS) \
+	        scripts/engine_runs.sh || failed="$$failed $$count"; \
+	done; \
+	counts=$$(echo $(ENGINE_COUNTS) | sed 's/ /, /g'); \
+	if [ -n "$$failed" ]; then echo "check-engines: FAIL at ENGINES =$$failed of $$counts"; exit 1; fi; \
+	echo "check-engines: PASS at ENGINES = $$counts in $$(( $$(date +%s) - start )) s"
+
+# The bad case tells the testbench two engines of a design with three, and
+# must fail on the BIST time and on the throughput
+check-engines-bad:
+	@$(call engine_files,$(CHECKS)/cases/engines)
+	@log=$(CHECKS)/cases/engines/engine_runs.log; \
+	if NAME=check-engines ENGINES=3 BENCH_ENGINES=2 RUNS='+test=bist,+test=power_virus' \
+	    FILES=$(CHECKS)/cases/engines/files.f WORK=$(CHECKS)/cases/engines SIMULATE="$(ENGINE_SIM)" \
+	    TIME_LIMIT=$(SIM_SECONDS) scripts/engine_runs.sh > $$log 2>&1; then \
+	    cat $$log; echo "check-engines-bad: the check passed a testbench told two engines of three"; exit 1; \
+	fi; \
+	grep -h 'FAIL' $$log; \
+	grep -q '^BENCH FAIL bist: .*BIST of 12 macros done [0-9]* core cycles after its start, above' $$log \
+	    && grep -q '^BENCH FAIL power_virus: .*cycles per four-pass candidate, expected 64.00 with 2 engines' $$log \
+	    || { echo "check-engines-bad: the check failed, but not on the BIST time and the throughput"; exit 1; }; \
+	echo "check-engines-bad: the check failed on the BIST time and the throughput, as it must"
