@@ -13,8 +13,9 @@ SRAM_MODELS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
 # Reset from X
 # ---------------------------------------------------------------------------
 
-# The RTL top starts with every register at X, and its control outputs must
-# be known from the end of the reset on
+# Every reset order that the interface allows, each on its own copy of the
+# RTL top. The control outputs must be known from the end of each reset on,
+# and each order must pass its checks of the state after it.
 RESET_FILES = $(RTL_FILES) tests/models/kit_cells.v $(SRAM_MODELS) tests/reset/reset_x_tb.sv
 
 # $(1) file list, $(2) log
@@ -26,10 +27,10 @@ check-reset-x:
 	@log=$(CHECKS)/reset/reset_x.log; status=0; \
 	$(call reset_x_sim,$(CHECKS)/reset/files.f,$$log) || status=$$?; \
 	grep -h '^reset_x:\|ERROR' $$log || true; \
-	result=$$(sed -n 's/^reset_x: \([0-9]* control outputs, [0-9]* with X\),.*/\1/p' $$log); \
+	result=$$(sed -n 's/^reset_x: \([0-9]* control outputs, [0-9]* with X, [0-9]* of [0-9]* orders passed\),.*/\1/p' $$log); \
 	[ $$status -ne 124 ] || result="timed out after $(SIM_SECONDS) s"; \
-	if [ $$status -eq 0 ] && grep -q '^reset_x: [0-9]* control outputs, 0 with X,' $$log; then \
-	    echo "check-reset-x: PASS, $$result in reset and after release"; \
+	if [ $$status -eq 0 ] && grep -q '^reset_x: [0-9]* control outputs, 0 with X, \([0-9]*\) of \1 orders passed,' $$log; then \
+	    echo "check-reset-x: PASS, $$result"; \
 	else \
 	    echo "check-reset-x: FAIL, $${result:-no result} (exit $$status), see $$log"; exit 1; \
 	fi
@@ -46,6 +47,7 @@ check-reset-x-bad:
 	fi; \
 	grep -h 'FAIL\|ERROR\|with X' $$log; \
 	grep -q '^reset_x: seg_valid FAIL' $$log && grep -q '^reset_x: [0-9]* control outputs, 1 with X,' $$log \
+	    && ! grep -q '^reset_x: order .* [1-9][0-9]* of [0-9]* state checks failed$$' $$log \
 	    || { echo "check-reset-x-bad: the check failed, but not on seg_valid alone"; exit 1; }; \
 	echo "check-reset-x-bad: the check failed on seg_valid, as it must"
 
