@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
-# checks.mk    Own checks of reset, scan chains and the virus search
+# checks.mk    Own checks of reset, scan chains, engine count and virus search
 # ---------------------------------------------------------------------------
 
-.PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad virus-search
+.PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-engines check-engines-bad \
+        virus-search
 
 CHECKS      := build/checks
 SIM_SECONDS := 600
@@ -13,8 +14,9 @@ SRAM_MODELS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
 # Reset from X
 # ---------------------------------------------------------------------------
 
-# The RTL top starts with every register at X, and its control outputs must
-# be known from the end of the reset on
+# Every reset order that the interface allows, each on its own copy of the
+# RTL top. The control outputs must be known from the end of each reset on,
+# and each order must pass its checks of the state after it.
 RESET_FILES = $(RTL_FILES) tests/models/kit_cells.v $(SRAM_MODELS) tests/reset/reset_x_tb.sv
 
 # $(1) file list, $(2) log
@@ -26,10 +28,10 @@ check-reset-x:
 	@log=$(CHECKS)/reset/reset_x.log; status=0; \
 	$(call reset_x_sim,$(CHECKS)/reset/files.f,$$log) || status=$$?; \
 	grep -h '^reset_x:\|ERROR' $$log || true; \
-	result=$$(sed -n 's/^reset_x: \([0-9]* control outputs, [0-9]* with X\),.*/\1/p' $$log); \
+	result=$$(sed -n 's/^reset_x: \([0-9]* control outputs, [0-9]* with X, [0-9]* of [0-9]* orders passed\),.*/\1/p' $$log); \
 	[ $$status -ne 124 ] || result="timed out after $(SIM_SECONDS) s"; \
-	if [ $$status -eq 0 ] && grep -q '^reset_x: [0-9]* control outputs, 0 with X,' $$log; then \
-	    echo "check-reset-x: PASS, $$result in reset and after release"; \
+	if [ $$status -eq 0 ] && grep -q '^reset_x: [0-9]* control outputs, 0 with X, \([0-9]*\) of \1 orders passed,' $$log; then \
+	    echo "check-reset-x: PASS, $$result"; \
 	else \
 	    echo "check-reset-x: FAIL, $${result:-no result} (exit $$status), see $$log"; exit 1; \
 	fi
@@ -46,6 +48,7 @@ check-reset-x-bad:
 	fi; \
 	grep -h 'FAIL\|ERROR\|with X' $$log; \
 	grep -q '^reset_x: seg_valid FAIL' $$log && grep -q '^reset_x: [0-9]* control outputs, 1 with X,' $$log \
+	    && ! grep -q '^reset_x: order .* [1-9][0-9]* of [0-9]* state checks failed$$' $$log \
 	    || { echo "check-reset-x-bad: the check failed, but not on seg_valid alone"; exit 1; }; \
 	echo "check-reset-x-bad: the check failed on seg_valid, as it must"
 
@@ -103,6 +106,50 @@ check-scan-shift-bad:
 	    && grep -q 'scan_shift: chain [0-9]* FAIL' $$log \
 	    || { echo "check-scan-shift-bad: the check failed, but not on both faults"; exit 1; }; \
 	echo "check-scan-shift-bad: the check failed on the cut chain and the gated clock, as it must"
+
+# ---------------------------------------------------------------------------
+# Engine count
+# ---------------------------------------------------------------------------
+
+# The testbench at the engine counts that the specification allows besides
+# the design's own. A second top sets the count in the design and in the
+# testbench, whose own source stays the one that sign-off runs.
+ENGINE_COUNTS := 1 3
+ENGINE_RUNS   := +test=smoke,+test=random +seed=1,+test=bist,+test=power_virus
+ENGINE_FILES   = $(RTL_FILES) tests/models/kit_cells.v $(SRAM_MODELS) \
+                 tb/fit_model.sv tb/fit_stimulus.sv tb/segment_fitter_tb.sv tests/engines/engine_count.sv
+ENGINE_SIM     = $(SIM_RUN) $(call SIM_TOPS,segment_fitter_tb engine_count)
+
+# $(1) work folder
+engine_files = mkdir -p $(1) && printf '%s\n' $(ENGINE_FILES) > $(1)/files.f
+
+check-engines:
+	@$(call engine_files,$(CHECKS)/engines)
+	@start=$$(date +%s); failed=""; \
+	for count in $(ENGINE_COUNTS); do \
+	    NAME=check-engines ENGINES=$$count RUNS='$(ENGINE_RUNS)' FILES=$(CHECKS)/engines/files.f \
+	        WORK=$(CHECKS)/engines SIMULATE="$(ENGINE_SIM)" TIME_LIMIT=$(SIM_SECONDS) \
+	        scripts/engine_runs.sh || failed="$$failed $$count"; \
+	done; \
+	counts=$$(echo $(ENGINE_COUNTS) | sed 's/ /, /g'); \
+	if [ -n "$$failed" ]; then echo "check-engines: FAIL at ENGINES =$$failed of $$counts"; exit 1; fi; \
+	echo "check-engines: PASS at ENGINES = $$counts in $$(( $$(date +%s) - start )) s"
+
+# The bad case tells the testbench two engines of a design with three, and
+# must fail on the BIST time and on the throughput
+check-engines-bad:
+	@$(call engine_files,$(CHECKS)/cases/engines)
+	@log=$(CHECKS)/cases/engines/engine_runs.log; \
+	if NAME=check-engines ENGINES=3 BENCH_ENGINES=2 RUNS='+test=bist,+test=power_virus' \
+	    FILES=$(CHECKS)/cases/engines/files.f WORK=$(CHECKS)/cases/engines SIMULATE="$(ENGINE_SIM)" \
+	    TIME_LIMIT=$(SIM_SECONDS) scripts/engine_runs.sh > $$log 2>&1; then \
+	    cat $$log; echo "check-engines-bad: the check passed a testbench told two engines of three"; exit 1; \
+	fi; \
+	grep -h 'FAIL' $$log; \
+	grep -q '^BENCH FAIL bist: .*BIST of 12 macros done [0-9]* core cycles after its start, above' $$log \
+	    && grep -q '^BENCH FAIL power_virus: .*cycles per four-pass candidate, expected 64.00 with 2 engines' $$log \
+	    || { echo "check-engines-bad: the check failed, but not on the BIST time and the throughput"; exit 1; }; \
+	echo "check-engines-bad: the check failed on the BIST time and the throughput, as it must"
 
 # ---------------------------------------------------------------------------
 # Virus search
