@@ -727,8 +727,28 @@ Their positions in the final run (R04) are listed below.
 The static IR drop limit is 2% per rail at 1.25 times the power-virus power,
 or 1.6% at the virus power (19.2 mV at 1.2 V). It is checked at sign-off with
 the activity of the power_virus run over its steady window, at the typical
-corner, with these ten pins as the only sources. The results of the final
-run (R04) are given below.
+corner, with these ten pins as the only sources.
+
+The power_virus run meets the workload's definition. Both engines run four
+passes on every candidate, with the residual cut at its maximum and a settle
+tolerance of zero, and the input streams are never stalled, so the tables and
+hit banks are accessed at the rate the input sustains. Every hit changes its
+left-right side from each pass to the next. The run fails when any hit keeps
+its side in a pass, and prints ``virus_sign_flip_share`` (1.000). Its 128
+candidates repeat four templates, one per tube column, each found by a hill
+climb of 20,000 steps with the reference model over the template's tube
+geometry, drift times and seed, from a seed that reaches the full share.
+
+A side change of every hit is reached only by steep lines. The wider search
+of ``make virus-search`` (48 starts of 20,000 steps) reached it from 6
+starts, all with a seed slope of 2.68 or more (70 degrees from the chamber
+plane), and reached a mean share of 0.593 over all starts. A hill climb of
+1,500 steps from the run's own generator gave a share of 0.406. The power of
+the workload hardly depends on the share, since the clock tree and the
+registers take most of it: on the same layout the share of 0.406 gave
+58.43 mW and the full share 58.14 mW.
+
+The results of the final run are given below.
 
 .. list-table:: Static drop of the final run
    :header-rows: 1
