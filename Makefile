@@ -446,6 +446,36 @@ ir-map-bad:
 	echo "ir-map-bad: the map failed on the hot pin, as it must"
 
 # ---------------------------------------------------------------------------
+# Liberty read-back
+# ---------------------------------------------------------------------------
+
+.PHONY: check-liberty check-liberty-bad
+
+# Each corner's Liberty view beside kit registers at the port budgets, against
+# the port figures of a sign-off run
+READBACK_SIGNOFF ?= $(SIGNOFF_DIR)/full
+READBACK = python3 scripts/liberty_readback.py --signoff $(READBACK_SIGNOFF) \
+           --cell-lib slow=$(CELL_SLOW_LIB) --cell-lib typ=$(CELL_TYP_LIB) --cell-lib fast=$(CELL_FAST_LIB)
+READBACK_VIEWS = $(foreach corner,$(CORNERS),--view $(corner)=$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+check-liberty: views
+	$(READBACK) $(READBACK_VIEWS) --work $(BUILD)/readback 2>&1 | tee $(BUILD)/readback.log
+
+# The bad case must fail the read-back on the dropped setup arc of seed_valid
+check-liberty-bad: views
+	@mkdir -p $(BUILD)/cases
+	tests/cases/liberty_drop_arc.py $(VIEWS)/$(DESIGN)_slow.lib $(BUILD)/cases/$(DESIGN)_slow_drop_arc.lib
+	@log=$(BUILD)/cases/readback.log; \
+	if $(READBACK) --corners slow --view slow=$(BUILD)/cases/$(DESIGN)_slow_drop_arc.lib \
+	    --work $(BUILD)/cases/readback > $$log 2>&1; then \
+	    echo "check-liberty-bad: the read-back passed a view without a setup arc"; exit 1; \
+	fi; \
+	grep -h "out: slow seed_valid\|FAIL" $$log; \
+	grep -q "out: slow seed_valid: no setup check in the view" $$log \
+	    || { echo "check-liberty-bad: the read-back failed, but not on the dropped arc"; exit 1; }; \
+	echo "check-liberty-bad: the read-back failed on the dropped arc, as it must"
+
+# ---------------------------------------------------------------------------
 # Picture and cleaning
 # ---------------------------------------------------------------------------
 
