@@ -449,7 +449,7 @@ ir-map-bad:
 # Liberty read-back
 # ---------------------------------------------------------------------------
 
-.PHONY: check-liberty check-liberty-bad
+.PHONY: check-liberty check-liberty-bad pin-table
 
 # Each corner's Liberty view beside kit registers at the port budgets, against
 # the port figures of a sign-off run
@@ -460,6 +460,11 @@ READBACK_VIEWS = $(foreach corner,$(CORNERS),--view $(corner)=$(VIEWS)/$(DESIGN)
 
 check-liberty: views
 	$(READBACK) $(READBACK_VIEWS) --work $(BUILD)/readback 2>&1 | tee $(BUILD)/readback.log
+
+# The pin tables of the integration document, from the LEF view
+PIN_TABLE_RUN ?= R04
+pin-table: $(VIEWS)/$(DESIGN).lef
+	python3 scripts/pin_table.py $< doc/integration_pins.rst --run $(PIN_TABLE_RUN)
 
 # The bad case must fail the read-back on the dropped setup arc of seed_valid
 check-liberty-bad: views

@@ -1,0 +1,522 @@
+=====================================================
+Segment fitter station block: integration
+=====================================================
+
+1 Block
+=======
+
+The segment fitter is a hard block (``segment_fitter``) in IHP SG13G2 that
+the sector trigger chip places three times, one per chamber station. Each
+copy takes hits and seeds on its west edge, sends segments from its east
+edge, and is loaded, tested and read over the register ring on its south
+edge. The three copies are identical and independent of each other.
+
+The block was signed off in run R04 (SIGNOFF PASS). Every figure below is
+from that run and names it. Each kind of figure stands in a table of its
+own, so that a later run replaces whole tables.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The outline of run R04 is given below. The origin is the lower-left corner
+of the block, and the block is drawn north up.
+
+.. list-table:: Outline of run R04
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - Die
+     - 1551.36 x 2014.74 um (3,125,587 um2)
+   * - Core
+     - 1531.20 x 1992.06 um, 10.08 um in from the east and west edges,
+       11.34 um from the north and south edges
+   * - Standard cell rows
+     - 527 rows of 3.78 um, sites of 0.48 um
+   * - Macros
+     - twelve single-port SRAMs inside the core, each with a 40 um halo
+
+2.2 Pins
+--------
+
+Hits and seeds enter on the west edge and segments leave on the east edge,
+both on Metal3 within the middle 30% of the die height. The ring, test, reset and
+scan pins lie on the south edge on Metal2, and ``clk_core`` is fixed on the
+south edge at the south-west corner. The north edge has no pins. Each port
+group keeps its edge and span from run to run, and the router orders the
+pins within it (specification, section 8.3). The two tables below are
+generated from the LEF view by ``make pin-table`` (``scripts/pin_table.py``).
+
+.. include:: integration_pins.rst
+
+2.3 Layers
+----------
+
+The block uses the layers below. The LEF view obstructs Metal1 to TopMetal1
+over the whole die apart from the pins, so the chip routes over the block on
+TopMetal2 alone.
+
+.. list-table:: Layers of the block
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Use in the block
+   * - Metal1
+     - cell rails on every row boundary, cell wiring
+   * - Metal2 to Metal5
+     - signal routing, south pins on Metal2, west and east pins on Metal3,
+       clock nets on Metal4 and Metal5, Metal5 supply straps
+   * - TopMetal1
+     - supply straps running north-south and the ten supply pins
+   * - TopMetal2
+     - not used, left to the chip
+
+3 Supply
+========
+
+Each rail of the block is fed only at its five TopMetal1 supply pins, one
+near each corner of the core and one at the centre (section 2.2). The chip
+must land a TopMetal2 tap of its own grid on each of the ten pins, with a
+TopVia2 array over the whole pin. Nothing of the block is drawn on
+TopMetal2, so the chip's TopMetal2 straps may cross the block anywhere.
+
+Inside the block, TopMetal1 straps of 5.0 um alternate between VDD and VSS
+every 30 um and reach the Metal1 rails through via stacks. Metal5 straps of
+2.0 um run east-west every 52.92 um. The supply is 1.2 V at the typical
+corner.
+
+4 Clocks
+========
+
+4.1 Insertion delay
+-------------------
+
+``clk_core`` enters at the south-west corner, passes its clock mux and a
+trunk of five ``sg13g2_buf_16`` buffers to the die centre, and branches
+there into a tree of 14 levels that reaches every register and the clock
+pins of the twelve SRAMs. The chip's spine must balance the chip's own
+registers against the insertion delay below. The figures are those of the
+clock check (``make check-clock``) on the routed layout with its extracted
+parasitics, over every register and macro clock pin, with the late derate.
+
+.. list-table:: clk_core insertion delay and skew of run R04
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Insertion delay
+     - Skew
+     - Limit
+   * - slow
+     - 2.327 ns
+     - 0.127 ns
+     - 3.0 ns, 0.6 ns
+   * - fast
+     - 0.967 ns
+     - 0.068 ns
+     - 3.0 ns, 0.6 ns
+
+The port budgets of section 5 count from the mean clock arrival at the
+block's registers, which sign-off derates like any clock arrival. The
+sign-off of run R04 measured the mean arrivals below, in functional mode for
+``clk_core`` and ``clk_ring`` and in shift mode for ``test_clk``.
+
+.. list-table:: Mean clock arrival at the registers, sign-off of run R04
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - slow
+     - typ
+     - fast
+   * - clk_core
+     - 2.185 ns
+     - 1.403 ns
+     - 0.961 ns
+   * - clk_ring
+     - 1.554 ns
+     - 1.013 ns
+     - 0.702 ns
+   * - test_clk
+     - 2.266 ns
+     - 1.453 ns
+     - 0.998 ns
+
+4.2 Ring and test clocks
+------------------------
+
+``clk_ring`` passes its own clock mux beside that of ``clk_core`` and feeds
+a small tree in the south band, where the ring node and the ring half of the
+bridge lie (x = 10 to 368 um, y = 42 to 363 um). ``clk_ring`` is
+asynchronous to ``clk_core``, and the block crosses between the two only
+through its own synchronizers.
+
+``test_clk`` drives only the test inputs of the two clock muxes. While
+``test_mode`` is high, both trees run from ``test_clk`` through their muxes,
+so every register of the block is clocked by ``test_clk`` in shift and
+capture.
+
+5 Port timing
+=============
+
+5.1 Budgets
+-----------
+
+Every data port is timed against its clock in the budgets below. An input
+budget is the latest arrival at the pin after the mean clock arrival of
+section 4.1, and an output budget is the time that the chip's path from the
+pin may take before the next mean arrival. The minimum delay of every port
+is 0 ns, so an input must not change before the mean arrival, and an output
+may change from the mean arrival on. Sign-off adds 0.21 ns of setup and 0.05 ns of
+hold uncertainty and derates cells and nets by 5% early and late.
+
+.. list-table:: Port budgets in functional mode
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Period
+   * - ``hit_valid``, ``hit_data``, ``seed_valid``, ``seed_data``,
+       ``hit_ready``, ``seed_ready``
+     - clk_core
+     - 2.9 ns
+     - 2.9 ns
+     - 7.142 ns
+   * - ``seg_valid``, ``seg_data``, ``seg_ready``
+     - clk_core
+     - 3.6 ns
+     - 3.6 ns
+     - 7.142 ns
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``
+     - clk_ring
+     - 22.5 ns
+     - 22.5 ns
+     - 50 ns
+   * - ``scan_in``, ``scan_out``
+     - clk_core
+     - 3.214 ns
+     - 3.214 ns
+     - 7.142 ns
+
+In shift and capture every data port is timed against ``test_clk`` with
+18 ns in and out (45% of 40 ns). ``test_mode`` and ``scan_en`` are constant
+in each sign-off mode and are not timed there. ``rst_core_n`` and
+``rst_ring_n`` are asynchronous and bounded to 7.142 ns up to their
+synchronizers, with no hold check.
+
+5.2 Drivers and loads
+---------------------
+
+Sign-off assumed the drivers and loads below at the pins. A chip driver that
+is weaker, or a load that is larger, must be checked against the budgets at
+chip level.
+
+.. list-table:: Drivers and loads at the pins
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Driver
+     - Load
+   * - ``clk_core``, ``clk_ring``, ``test_clk``
+     - ``sg13g2_buf_8``
+     -
+   * - every other input
+     - ``sg13g2_buf_4``
+     -
+   * - ``hit_ready``, ``seed_ready``
+     -
+     - 20 fF
+   * - ``seg_valid``, ``seg_data``
+     -
+     - 50 fF
+   * - ``ring_out_valid``, ``ring_out_data``, ``scan_out``
+     -
+     - 20 fF
+
+6 Resets
+========
+
+Each reset input passes a two-stage synchronizer on its own clock, which
+delays both its assertion and its release by two cycles. The clock of a
+domain must therefore run while its reset is asserted. During shift and
+capture, ``test_mode`` holds both synchronized resets inactive.
+
+The block is started as follows.
+
+1. Hold ``test_mode`` and ``scan_en`` low and start ``clk_core`` and
+   ``clk_ring``.
+2. Drive ``rst_core_n`` and ``rst_ring_n`` low, in either order, for at least
+   four cycles of their own clocks. The testbench counts the block as reset
+   from the fourth ``clk_core`` edge.
+3. Release both resets, in either order. A ring packet that meets the core in
+   reset returns with its error flag set, and is sent again.
+4. Load the t0, r(t) and geometry tables and the cut, tolerance and weight
+   registers over the ring.
+5. Write CONTROL (0x1000) with bit 0 set. ``hit_ready`` and ``seed_ready``
+   stay low until this write.
+
+A core reset alone empties every queue and drops the candidates in flight,
+but keeps the tables. A ring reset alone drops the packet in the ring node
+and leaves the core untouched. The effect of each reset and of a BIST start
+is given in the interface specification, section 6.
+
+7 Test
+======
+
+7.1 Modes
+---------
+
+The block has the four modes below, set by the two straps and by the BIST
+select register.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Mode
+     - Straps
+     - Use
+   * - func
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - normal operation on ``clk_core`` and ``clk_ring``
+   * - bist
+     - as func, BIST started over the ring
+     - March C- test of the SRAMs at 140 MHz
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - scan load and unload on ``test_clk``
+   * - capture
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - scan capture on ``test_clk``
+
+7.2 Scan chains
+---------------
+
+Every register is a mux-scan flip-flop. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The eight chains of run R04 are given below.
+
+.. list-table:: Scan chains of run R04
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Value
+   * - Chains
+     - 8, ``scan_in[7:0]`` to ``scan_out[7:0]``
+   * - Length
+     - five chains of 720 flops and three of 719 (5,757 flops)
+   * - Lockup latches
+     - 2, ``scan_lockup_0`` and ``scan_lockup_1`` (``sg13g2_dllrq_1``)
+   * - Clock gates
+     - ``sg13g2_slgcp_1``, test enable on ``scan_en``
+
+Every chain begins and ends on ``clk_core`` flops. The ``clk_ring`` flops
+form one block inside one chain, with a lockup latch at each change between
+the two trees. No chain ends on a synchronizer's first stage. The chip
+connects the eight chains to its own test access, and shifts at up to
+25 MHz.
+
+7.3 BIST over the ring
+----------------------
+
+The memory BIST tests the macros whose bit is set in BIST_MASK (0x1001, all
+twelve after reset), one at a time. A run is started and read as follows.
+
+1. Write BIST_MASK if a subset is wanted.
+2. Write CONTROL (0x1000) with bit 1 set. The input ports close and the
+   datapath is flushed, and the configured bit is cleared.
+3. Read STATUS (0x1010) until bit 2 (done) is set. Bit 1 is set while the
+   run is busy.
+4. Read STATUS bit 3 (failed) and BIST_FAIL (0x1011), which holds one bit
+   per macro in the numbering of the interface specification, section 4.5.
+5. Load the tables again and set the configured bit, since the tested tables
+   hold test patterns.
+
+Each ring packet is five bytes, with the command in bits 5:4 of the header
+(0 write, 1 read) and a hop count in bits 3:0. A block performs a packet
+whose hop count is 0 on entry and passes every packet on 16 ``clk_ring``
+cycles later with its hop count decremented, so the ring master addresses
+the three blocks by their order on the chip's ring. Packets to one block
+must be at least 16 ``clk_ring`` cycles apart. The testbench's BIST run of
+R04 took 223.2 us from the start to STATUS done, over all twelve macros.
+
+8 Power
+=======
+
+The power of run R04 was computed at the typical corner from the
+testbench's activity over the windows below.
+
+.. list-table:: Power of run R04, typical corner
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Workload
+     - Power
+     - Window
+   * - power_virus, both engines at four passes
+     - 58.4 mW
+     - steady window of the run (115.3 to 165.6 us)
+   * - bist, March test of every macro
+     - 32.1 mW
+     - from the BIST start to its end
+
+The worst static drop of each rail, with the ten supply pins as ideal
+sources, is given below. The limit is 1.6% at the virus power.
+
+.. list-table:: Worst static drop of run R04
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Workload
+     - VDD
+     - VSS
+   * - power_virus
+     - 5.91 mV (0.492%)
+     - 5.75 mV (0.479%)
+   * - bist
+     - 4.06 mV (0.338%)
+     - 3.90 mV (0.325%)
+
+The worst tiles lie between the engine 1 bank B column and the segment
+memory, farthest from the pins. The chip's own drop up to the ten pins comes
+on top of these figures.
+
+9 Hand-off views
+================
+
+9.1 Views
+---------
+
+The views are built from the final layout by ``make gds`` and ``make
+views``, which rebuild every stage whose inputs have changed. The views of
+run R04 and what each rests on are listed below.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - View
+     - File
+     - Built from
+   * - GDS
+     - ``6_final.gds`` in the flow's results folder
+     - the routed layout merged with the kit's SRAM GDS, every pin also on
+       its metal's drawing datatype
+   * - LEF
+     - ``build/flow/views/segment_fitter.lef``
+     - the routed layout, pins and a full obstruction of Metal1 to TopMetal1
+   * - Liberty
+     - ``segment_fitter_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the routed layout, one session a corner, from the
+       layout's constraints without port drivers, the kit's cell Liberty and
+       the SRAM Liberty, and that corner's parasitics
+   * - Parasitics
+     - ``segment_fitter_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the final report's nominal extraction, capacitance scaled by 1.12,
+       1.0 and 0.88
+   * - Netlist
+     - ``segment_fitter.v``
+     - the routed netlist with the scan chains
+   * - Constraints
+     - ``segment_fitter.sdc``
+     - the layout's constraints, in which ``test_mode`` and ``scan_en`` are
+       free and all three clocks are defined
+
+The Liberty views rest on estimates in three places. The slow and fast
+parasitics scale one nominal extraction, where sign-off extracts each
+corner afresh. The kit's SRAM Liberty has a characterized view at each of
+the three corners, so no figure rests on a typical-only view, but its fast
+view is at 1.32 V and -55 C against -40 C for the cells. The early and late
+arcs of each view differ by about 5 ps, so the views carry no on-chip
+variation, and the chip must apply its own derates to them.
+
+9.2 Liberty read-back
+---------------------
+
+``make check-liberty`` places each corner's Liberty view beside kit
+registers at the budgets of section 5, with the drivers and loads of
+section 5.2 and the sign-off's derates, and compares the worst setup and
+hold slack of each port group in functional mode with those of a sign-off
+run (``READBACK_SIGNOFF``, by default ``build/signoff/full``). The window is 50 ps both ways, a little over half the smallest
+port hold slack of the sign-off (0.088 ns at the fast corner), since a
+larger error could hide a hold violation. An output may be lower by 10% of
+its clock's mean arrival more, because sign-off credits the common clock
+path inside the block to an output check, which a view cannot carry.
+``make check-liberty-bad`` must fail on a copy of the slow view without the
+setup arc of ``seed_valid``.
+
+On the views of run R04 the read-back fails, with 44 of its 54 figures out
+of their window. The spread of view minus sign-off is given below.
+
+.. list-table:: Liberty read-back of run R04, view minus sign-off
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Check
+     - slow
+     - typ
+     - fast
+   * - Input setup
+     - -0.160 to +0.168 ns
+     - -0.159 to +0.053 ns
+     - -0.139 to +0.012 ns
+   * - Input hold
+     - +0.130 to +0.208 ns
+     - +0.122 to +0.174 ns
+     - +0.115 to +0.152 ns
+   * - Output setup
+     - -0.076 to +0.084 ns
+     - +0.003 to +0.107 ns
+     - +0.021 to +0.092 ns
+   * - Output hold
+     - -0.303 to -0.225 ns
+     - -0.242 to -0.169 ns
+     - -0.206 to -0.136 ns
+
+The views are optimistic on input hold by 0.12 to 0.21 ns, and pessimistic
+on output hold by 0.14 to 0.30 ns. Until the views agree, the chip must time
+the block's ports with these differences as margin, or time the block flat
+with its netlist and parasitics.
+
+10 Chip-level checks
+====================
+
+The sign-off of run R04 covers the block alone. A chip-level check must
+still cover the items below.
+
+.. list-table:: Left to the chip
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Reason
+   * - TopMetal2 taps
+     - The ten supply pins are the block's only sources. The taps, their
+       TopVia2 arrays and the chip's drop up to them are not in the block's
+       sign-off.
+   * - Density and fill
+     - The block's DRC checked the kit's rules without density, and the
+       block has no metal fill.
+   * - SRAM macros
+     - DRC and LVS treated the twelve SRAMs as black boxes. Their own
+       layout is the kit's and is checked only at chip level.
+   * - Port timing
+     - The budgets of section 5 hold only if the chip's spine balances
+       against section 4.1. The Liberty views differ from sign-off as
+       section 9.2 gives.
+   * - Register ring
+     - The path from one block's ``ring_out`` to the next block's
+       ``ring_in`` and the ring's hop order are the chip's.
+   * - Antennas at the pins
+     - The LEF view gives each pin's antenna areas, and nets that cross
+       the block's edge are checked only at chip level.
