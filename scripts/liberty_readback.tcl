@@ -202,12 +202,13 @@ set_timing_derate -late  -net_delay  $late_derate
 # Latency of the chip's registers at the budgets
 # ---------------------------------------------------------------------------
 
+# The later arrival of both edges for a maximum, else the lower value
 proc worst {pin kind} {
     set values {}
     foreach edge {rise fall} {
         lappend values [get_property [get_pins $pin] ${kind}_$edge]
     }
-    if {[string match *max* $kind]} {
+    if {$kind eq "arrival_max"} {
         return [tcl::mathfunc::max {*}$values]
     }
     return [tcl::mathfunc::min {*}$values]
