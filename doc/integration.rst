@@ -455,8 +455,9 @@ path inside the block to an output check, which a view cannot carry.
 ``make check-liberty-bad`` must fail on a copy of the slow view without the
 setup arc of ``seed_valid``.
 
-On the views of run R04 the read-back fails, with 44 of its 54 figures out
-of their window. The spread of view minus sign-off is given below.
+On the views of run R04 the read-back fails, with 41 of its 54 figures out
+of their window. The spread of view minus sign-off over the port groups is
+given below.
 
 .. list-table:: Liberty read-back of run R04, view minus sign-off
    :header-rows: 1
@@ -467,26 +468,27 @@ of their window. The spread of view minus sign-off is given below.
      - typ
      - fast
    * - Input setup
-     - -0.160 to +0.168 ns
-     - -0.159 to +0.053 ns
-     - -0.139 to +0.012 ns
+     - -0.230 to -0.086 ns
+     - -0.179 to -0.071 ns
+     - -0.147 to -0.065 ns
    * - Input hold
      - +0.130 to +0.208 ns
      - +0.122 to +0.174 ns
      - +0.115 to +0.152 ns
    * - Output setup
-     - -0.076 to +0.084 ns
-     - +0.003 to +0.107 ns
-     - +0.021 to +0.092 ns
+     - -0.181 to -0.079 ns
+     - -0.079 to -0.023 ns
+     - -0.024 to +0.012 ns
    * - Output hold
      - -0.303 to -0.225 ns
      - -0.242 to -0.169 ns
      - -0.206 to -0.136 ns
 
 The views are optimistic on input hold by 0.12 to 0.21 ns, and pessimistic
-on output hold by 0.14 to 0.30 ns. Until the views agree, the chip must time
-the block's ports with these differences as margin, or time the block flat
-with its netlist and parasitics.
+on input setup and output hold. Only output setup lies within its window at
+every corner. Until the views agree, the chip must time the block's ports
+with these differences as margin, or time the block flat with its netlist
+and parasitics.
 
 10 Chip-level checks
 ====================
