@@ -60,7 +60,8 @@ SHELL      := /bin/bash
 .PHONY: all synth floorplan place cts grt route eco final gds handoff views ci flow-ci equivalence equivalence-bad \
         check-constraints check-placed check-floorplan check-floorplan-bad \
         check-clock check-clock-bad check-hold-buffers check-hold-buffers-bad \
-        report-place report-cts report-grt report-route report-final picture picture-final signoff ir-map-bad clean-flow FORCE
+        report-place report-cts report-grt report-route report-final picture picture-final signoff ir-map-bad worst-paths worst-paths-bad \
+        clean-flow FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -431,6 +432,32 @@ signoff: handoff picture-final
 	    || failed="$$failed ir_map_bist"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Five worst setup and hold paths of each mode by unit, from the path
+# reports of a sign-off run
+RUN        ?= R04
+SIGNOFF_RUN ?= $(SIGNOFF_DIR)/full
+
+worst-paths:
+	python3 scripts/worst_paths.py --signoff $(SIGNOFF_RUN) --run $(RUN) \
+	    --output runs/worst_paths_$(shell echo $(RUN) | tr A-Z a-z).txt
+
+# The bad case must fail on a copy of the run whose func hold report is cut
+# after three paths
+worst-paths-bad:
+	@rm -rf $(BUILD)/cases/short_run; mkdir -p $(BUILD)/cases/short_run
+	cp -r $(SIGNOFF_RUN)/report.json $(SIGNOFF_RUN)/timing $(BUILD)/cases/short_run/
+	for report in $(BUILD)/cases/short_run/timing/func/fast_*/hold.rpt; do \
+	    awk '/^Startpoint:/ { paths++ } paths <= 3' $$report > $$report.cut && mv $$report.cut $$report; \
+	done
+	@log=$(BUILD)/cases/worst_paths.log; \
+	if python3 scripts/worst_paths.py --signoff $(BUILD)/cases/short_run --run bad \
+	    --output $(BUILD)/cases/worst_paths_bad.txt > $$log 2>&1; then \
+	    echo "worst-paths-bad: a run with three hold paths passed"; exit 1; \
+	fi; \
+	cat $$log; grep -q "FAIL func hold: 3 paths in hold.rpt" $$log \
+	    || { echo "worst-paths-bad: the script failed, but not on the short report"; exit 1; }; \
+	echo "worst-paths-bad: the short report was refused, as it must"
 
 # The bad case must fail the drop map on its one hot pin
 ir-map-bad:
