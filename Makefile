@@ -46,6 +46,7 @@ ECO_DB     := $(RESULTS)/5_4_eco.odb
 FINAL      := $(RESULTS)/6_final.odb
 GDS        := $(RESULTS)/6_final.gds
 VIEWS      := $(BUILD)/views
+HANDOFF    := build/handoff
 CORNERS    := slow typ fast
 MODES      := func bist shift capture flow
 
@@ -55,12 +56,14 @@ include tools/equivalence.mk
 include scripts/checks.mk
 
 SHELL      := /bin/bash
+, := ,
 .SHELLFLAGS := -o pipefail -ec
 
 .PHONY: all synth floorplan place cts grt route eco final gds handoff views ci flow-ci equivalence equivalence-bad \
         check-constraints check-placed check-floorplan check-floorplan-bad \
         check-clock check-clock-bad check-hold-buffers check-hold-buffers-bad \
         report-place report-cts report-grt report-route report-final picture picture-final signoff ir-map-bad worst-paths worst-paths-bad \
+        check-lef check-lef-bad check-views-timing check-views-timing-bad \
         clean-flow FORCE
 all: place
 
@@ -201,8 +204,9 @@ $(FINAL): $(SUMS)/final.sum
 # ---------------------------------------------------------------------------
 
 gds: $(GDS)
-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
-       $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+              $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc
+views: $(VIEW_FILES) $(HANDOFF)/MANIFEST.txt
 handoff: gds views
 
 # The pin stage makes sure that every pin of the block is also drawn on its
@@ -250,6 +254,117 @@ $(VIEWS)/$(DESIGN)_views.sdc: $(SUMS)/views.sum
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN)_views.sdc
 	DB=$(FINAL) SDC=$(VIEWS)/$(DESIGN)_views.sdc SPEF=$< CORNER=$* LIBERTY="$(LIBS_$*)" \
 	    LIB=$@ RC_FILE=$(RC_FILE) $(LAYOUT_RUN) flow/timing_model.tcl 2>&1 | tee $(VIEWS)/$(DESIGN)_$*.log
+
+# ---------------------------------------------------------------------------
+# Hand-off folder
+# ---------------------------------------------------------------------------
+
+# The views, the GDS and the constraints of every sign-off mode in one
+# folder, with a manifest. The mode files source the mode-independent ones,
+# which travel with them.
+SIGNOFF_MODES := func bist shift capture
+MODE_SDCS     := $(foreach mode,$(SIGNOFF_MODES),constraints/$(mode).sdc)
+SOURCED_SDCS  := constraints/functional.sdc constraints/test.sdc constraints/environment.sdc
+
+# $(1) file, $(2) corner or mode, $(3) producer
+manifest_line = printf '%-30s %-22s %s\n' '$(1)' '$(2)' '$(3)'
+
+$(HANDOFF)/MANIFEST.txt: $(VIEW_FILES) $(GDS) $(MODE_SDCS) $(SOURCED_SDCS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints
+	cp $(VIEW_FILES) $(HANDOFF)/
+	cp $(GDS) $(HANDOFF)/$(DESIGN).gds
+	cp $(MODE_SDCS) $(SOURCED_SDCS) $(HANDOFF)/constraints/
+	@{ echo "Hand-off views of $(DESIGN), written by make views at commit $$(git rev-parse --short HEAD)"; \
+	  echo "from the final layout $(FINAL:.odb=.def)"; echo; \
+	  $(call manifest_line,File,Corner or mode,Produced by); \
+	  $(call manifest_line,$(DESIGN).gds,all,GDS merge of the final layout with pins on the drawing datatype (make gds)); \
+	  $(call manifest_line,$(DESIGN).lef,all,abstract of the final layout (flow/abstract.tcl)); \
+	  $(call manifest_line,$(DESIGN).v,all,netlist of the final layout without physical cells); \
+	  $(call manifest_line,$(DESIGN).sdc,all modes at once,layout constraints (constraints/flow.sdc) as written by the final stage); \
+	  $(foreach corner,$(CORNERS), \
+	    $(call manifest_line,$(DESIGN)_$(corner).spef,$(corner),final extraction with capacitance times $(SPREAD_$(corner))); \
+	    $(call manifest_line,$(DESIGN)_$(corner).lib,$(corner),timing model of the final layout and that SPEF (flow/timing_model.tcl));) \
+	  $(foreach mode,$(SIGNOFF_MODES), \
+	    $(call manifest_line,constraints/$(mode).sdc,$(mode),sign-off constraints of the mode);) \
+	  $(call manifest_line,constraints/functional.sdc,func and bist,clocks$(,) ports and crossings$(,) sourced by those modes); \
+	  $(call manifest_line,constraints/test.sdc,shift and capture,test clock and ports$(,) sourced by those modes); \
+	  $(call manifest_line,constraints/environment.sdc,every mode,drivers$(,) loads and derates$(,) sourced by the above); \
+	  echo; \
+	  echo "The mode constraints take their port budgets from the mean clock arrival, through"; \
+	  echo "/opt/signoff/sdc.tcl of the sign-off installation, and need the parasitics read first."; \
+	} > $@
+	@cat $@
+
+# ---------------------------------------------------------------------------
+# Read-back of the hand-off views
+# ---------------------------------------------------------------------------
+
+VIEWS_CHECK := $(BUILD)/views_check
+
+# The LEF abstract in OpenROAD with the kit's technology LEF, against the
+# routed DEF
+CHECK_LEF = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(filter-out $(TECH_LEF),$(LEFS))" DEF=$(FINAL:.odb=.def) \
+            openroad -no_init -no_splash -threads 1 -exit scripts/check_lef.tcl
+
+check-lef: views
+	@mkdir -p $(VIEWS_CHECK)
+	@log=$(VIEWS_CHECK)/check_lef.log; status=0; \
+	LEF=$(HANDOFF)/$(DESIGN).lef $(CHECK_LEF) > $$log 2>&1 || status=$$?; \
+	grep -h "^check_lef:" $$log || tail -20 $$log; \
+	[ $$status -eq 0 ] && grep -q "^check_lef: PASS$$" $$log
+
+# The bad case must fail the LEF check on its moved pin and its open layer
+check-lef-bad: views
+	@mkdir -p $(BUILD)/cases
+	python3 tests/cases/lef_faults.py $(HANDOFF)/$(DESIGN).lef $(BUILD)/cases/lef_faults.lef
+	@log=$(BUILD)/cases/check_lef.log; \
+	if LEF=$(BUILD)/cases/lef_faults.lef $(CHECK_LEF) > $$log 2>&1; then \
+	    echo "check-lef-bad: the check passed a LEF with a moved pin"; exit 1; \
+	fi; \
+	grep -h "^check_lef:" $$log || tail -20 $$log; \
+	grep -q "FAIL pins: 192 of 193" $$log && grep -q "^check_lef:   hit_valid at Metal3 W" $$log \
+	    && grep -q "FAIL obstruction Metal3" $$log \
+	    || { echo "check-lef-bad: the check failed, but not on the moved pin and the open layer"; exit 1; }; \
+	echo "check-lef-bad: the check failed on the moved pin and the open layer, as it must"
+
+# The final netlist with each corner's SPEF and each mode's SDC from the
+# hand-off folder, one corner per OpenROAD session, against the worst slack
+# of the sign-off run
+VIEWS_JOBS ?= 4
+
+# $(1) mode, $(2) corner, $(3) SPEF, $(4) log
+views_timing = LEFS="$(LEFS)" LIBERTY="$(LIBS_$(2))" NETLIST=$(HANDOFF)/$(DESIGN).v DESIGN=$(DESIGN) \
+               SPEF=$(3) SDC=$(HANDOFF)/constraints/$(1).sdc MODE=$(1) CORNER=$(2) \
+               openroad -no_init -no_splash -threads 1 -exit scripts/views_timing.tcl > $(4) 2>&1
+
+$(VIEWS_CHECK)/timing_%.log: $(HANDOFF)/MANIFEST.txt scripts/views_timing.tcl
+	@mkdir -p $(@D)
+	$(call views_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(HANDOFF)/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef,$@) \
+	    || { tail -20 $@; exit 1; }
+
+VIEWS_TIMING_LOGS := $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,slow fast,$(VIEWS_CHECK)/timing_$(mode)_$(corner).log))
+
+check-views-timing: views
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_TIMING_LOGS)
+	python3 scripts/views_slack.py --report $(SIGNOFF_RUN)/report.json --modes "$(SIGNOFF_MODES)" $(VIEWS_TIMING_LOGS)
+
+# The bad case drops the parasitics of the net into the worst setup
+# endpoint, and must fail on that net
+BAD_SPEF_NET := _049505_
+
+check-views-timing-bad: views
+	@mkdir -p $(BUILD)/cases
+	python3 tests/cases/spef_drop_net.py $(HANDOFF)/$(DESIGN)_slow.spef $(BUILD)/cases/dropped_net.spef $(BAD_SPEF_NET)
+	$(call views_timing,func,slow,$(BUILD)/cases/dropped_net.spef,$(BUILD)/cases/views_timing.log)
+	@log=$(BUILD)/cases/views_slack.log; \
+	if python3 scripts/views_slack.py --name check-views-timing-bad --report $(SIGNOFF_RUN)/report.json \
+	    --modes func $(BUILD)/cases/views_timing.log $(VIEWS_CHECK)/timing_func_fast.log > $$log 2>&1; then \
+	    cat $$log; echo "check-views-timing-bad: the check passed a SPEF without $(BAD_SPEF_NET)"; exit 1; \
+	fi; \
+	cat $$log; grep -q "FAIL func     setup slow: .* 1 unannotated" $$log \
+	    || { echo "check-views-timing-bad: the check failed, but not on the dropped net"; exit 1; }; \
+	echo "check-views-timing-bad: the check failed on the dropped net, as it must"
 
 # ---------------------------------------------------------------------------
 # Stage reports
