@@ -62,7 +62,7 @@ SHELL      := /bin/bash
 .PHONY: all synth floorplan place cts grt route eco final gds handoff views ci flow-ci equivalence equivalence-bad \
         check-constraints check-placed check-floorplan check-floorplan-bad \
         check-clock check-clock-bad check-hold-buffers check-hold-buffers-bad \
-        report-place report-cts report-grt report-route report-final picture picture-final signoff ir-map-bad worst-paths worst-paths-bad \
+        report-place report-cts report-grt report-route report-final picture picture-final picture-units signoff ir-map-bad worst-paths worst-paths-bad \
         check-lef check-lef-bad check-views-timing check-views-timing-bad \
         clean-flow FORCE
 all: place
@@ -602,6 +602,13 @@ $(BUILD)/$(DESIGN)_placed.png: $(PLACED)
 $(BUILD)/$(DESIGN)_final.png: $(FINAL)
 	DEF=$(FINAL:.odb=.def) LEFS="$(LEFS)" PNG=$@ RESOLUTION=4.0 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+
+# Cells coloured by unit, drawn by KLayout from the final DEF
+picture-units: $(BUILD)/$(DESIGN)_units.png
+
+$(BUILD)/$(DESIGN)_units.png: $(FINAL) scripts/unit_picture.py
+	klayout -zz -r scripts/unit_picture.py -rd def_file=$(FINAL:.odb=.def) \
+	    -rd lefs="$(filter-out $(TECH_LEF),$(LEFS))" -rd png=$@ -rd height=800
 
 clean-flow:
 	rm -rf $(BUILD)

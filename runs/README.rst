@@ -12,6 +12,19 @@ picture-final`` from the final layout of R04, and the drop maps
 holds the figures that the sign-off wrote with ``--record`` in R04, and
 ``signoff_r04.txt`` is an excerpt of that run's report.
 
+``worst_paths_r04.txt`` lists the five worst setup paths of each mode at
+the slow corner and the five worst hold paths at the fast corner of the
+R04 sign-off, with the unit of each end. It is written by ``make
+worst-paths`` from the sign-off's own path reports. The picture
+``segment_fitter_units_r04.png`` is drawn by ``make picture-units`` from
+the final DEF of R04. It colours the cells by unit: converter and tables
+dark blue, engine 0 red, engine 1 pink, solver green, sequencer violet,
+output yellow, seed queue cyan, ring and BIST brown, and the clock, reset
+and scan cells grey. The SRAM macros are outlined and named. Synthesis
+keeps unit names on registers and macros only (6,655 of the 62,447
+placed cells), so each numbered logic cell takes the unit that most of
+its nearest named cells have through nets of at most 24 pins.
+
 RTL freeze is declared at commit 54e63f0, the commit of R04. The RTL files
 have not changed since commit 0581459, since no report, review or failing
 test called for a change. Later RTL changes need such a reason. The
