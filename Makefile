@@ -90,7 +90,7 @@ ROUTE_INPUTS     = $(SUMS)/grt.sum tools/tools.mk $(FLOW_CONFIG)
 ECO_INPUTS       = $(SUMS)/route.sum tools/tools.mk $(FLOW_CONFIG) flow/eco.tcl
 FINAL_INPUTS     = $(SUMS)/eco.sum tools/tools.mk $(FLOW_CONFIG)
 GDS_INPUTS       = $(SUMS)/final.sum tools/tools.mk $(FLOW_CONFIG) flow/gds_pins.py
-VIEWS_INPUTS     = $(SUMS)/final.sum tools/tools.mk flow/abstract.tcl flow/timing_model.tcl
+VIEWS_INPUTS     = $(SUMS)/final.sum tools/tools.mk flow/abstract.tcl flow/timing_model.tcl flow/extract.tcl
 
 $(SUMS)/synth.sum: FORCE
 	@test -n "$(RTL_FILES)" || { echo "No RTL: rtl/*.v is empty and RTL_FILES is unset"; exit 1; }
@@ -232,15 +232,22 @@ $(VIEWS)/$(DESIGN).lef: $(SUMS)/views.sum
 	@mkdir -p $(@D)
 	DB=$(FINAL) LEF=$@ $(LAYOUT_RUN) flow/abstract.tcl 2>&1 | tee $(VIEWS)/abstract.log
 
+# OpenROAD extracts the hand-off parasitics from the final DEF. The layout
+# tool's own extraction of R04 held 2% more wire capacitance and missed the
+# sign-off's func setup slack by 0.103 ns in make check-views-timing.
+$(VIEWS)/$(DESIGN)_nominal.spef: $(SUMS)/views.sum
+	@mkdir -p $(@D)
+	LEFS="$(LEFS)" DEF=$(FINAL:.odb=.def) RCX_RULES=$(RCX_RULES) SPEF=$@ \
+	    openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl 2>&1 | tee $(VIEWS)/extract.log
+
 # Each corner's parasitics scale the extracted capacitance by that corner's
-# spread, as sign-off does, from the final report's nominal extraction
+# spread, as sign-off does
 SPREAD_slow := 1.12
 SPREAD_typ  := 1
 SPREAD_fast := 0.88
 
-$(VIEWS)/$(DESIGN)_%.spef: $(SUMS)/views.sum
-	@mkdir -p $(@D)
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(SPREAD_$*) PF/' $(RESULTS)/6_final.spef > $@
+$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_nominal.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(SPREAD_$*) PF/' $< > $@
 	grep -q '^\*C_UNIT $(SPREAD_$*) PF' $@
 
 # Each corner's timing view is written in a session of its own, since a
@@ -283,7 +290,7 @@ $(HANDOFF)/MANIFEST.txt: $(VIEW_FILES) $(GDS) $(MODE_SDCS) $(SOURCED_SDCS)
 	  $(call manifest_line,$(DESIGN).v,all,netlist of the final layout without physical cells); \
 	  $(call manifest_line,$(DESIGN).sdc,all modes at once,layout constraints (constraints/flow.sdc) as written by the final stage); \
 	  $(foreach corner,$(CORNERS), \
-	    $(call manifest_line,$(DESIGN)_$(corner).spef,$(corner),final extraction with capacitance times $(SPREAD_$(corner))); \
+	    $(call manifest_line,$(DESIGN)_$(corner).spef,$(corner),OpenROAD extraction of the final DEF (flow/extract.tcl)$(,) capacitance times $(SPREAD_$(corner))); \
 	    $(call manifest_line,$(DESIGN)_$(corner).lib,$(corner),timing model of the final layout and that SPEF (flow/timing_model.tcl));) \
 	  $(foreach mode,$(SIGNOFF_MODES), \
 	    $(call manifest_line,constraints/$(mode).sdc,$(mode),sign-off constraints of the mode);) \
