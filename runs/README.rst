@@ -12,6 +12,9 @@ picture-final`` from the final layout of R04, and the drop maps
 holds the figures that the sign-off wrote with ``--record`` in R04, and
 ``signoff_r04.txt`` is an excerpt of that run's report.
 
+The hand-off views of R04 were read back after the run, and
+``r04_handoff_views.rst`` records the parasitics that this changed.
+
 ``worst_paths_r04.txt`` lists the five worst setup paths of each mode at
 the slow corner and the five worst hold paths at the fast corner of the
 R04 sign-off, with the unit of each end. It is written by ``make
