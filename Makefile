@@ -360,7 +360,7 @@ check-views-timing: views
 # endpoint, and must fail on that net
 BAD_SPEF_NET := _049505_
 
-check-views-timing-bad: views
+check-views-timing-bad: views $(VIEWS_CHECK)/timing_func_fast.log
 	@mkdir -p $(BUILD)/cases
 	python3 tests/cases/spef_drop_net.py $(HANDOFF)/$(DESIGN)_slow.spef $(BUILD)/cases/dropped_net.spef $(BAD_SPEF_NET)
 	$(call views_timing,func,slow,$(BUILD)/cases/dropped_net.spef,$(BUILD)/cases/views_timing.log)
