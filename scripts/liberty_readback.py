@@ -14,20 +14,13 @@ import sys
 from pathlib import Path
 
 # A view that reproduces the sign-off's port figures does so within the
-# tolerance below, both ways. The view's arcs are read at other slews and
-# loads than the layout's own cells, and the views' parasitics of each corner
-# scale one nominal extraction where sign-off extracts afresh.
+# tolerance below, both ways. It is a little over half the smallest port hold
+# slack of sign-off, so that a larger error cannot hide a hold miss. The
+# views' extraction is not sign-off's, and the view's arcs are read at lumped
+# pin loads, so a few tens of picoseconds remain.
 TOLERANCE_NS = 0.05
 
-# Sign-off credits an output check with the common clock path of the
-# launching register and the mean-arrival register that the budget counts
-# from (clock reconvergence pessimism). Both lie inside the block, so a view
-# can never carry it. The harness may be lower by up to 10% of the clock's
-# mean arrival more, the spread of the 5% early and late derates over it.
-CRPR_SHARE = 0.10
-
 CLOCKS = ("clk_core", "clk_ring")
-CLOCK_OF_GROUP = {"ring_in": "clk_ring", "ring_out": "clk_ring"}
 GROUPS = {
     "hit_in": ("hit_valid", "hit_data"),
     "seed_in": ("seed_valid", "seed_data"),
@@ -184,8 +177,6 @@ def main():
                 failures.append(f"{corner} {group}: no port of the group in the view")
 
         for group in GROUPS:
-            output = group.endswith("_out")
-            allowance = CRPR_SHARE * means[CLOCK_OF_GROUP.get(group, "clk_core")] if output else 0.0
             for check in ("setup", "hold"):
                 if (group, check) not in signoff:
                     failures.append(f"{corner} {group} {check}: no sign-off figure")
@@ -194,12 +185,12 @@ def main():
                     continue
                 ours, theirs = harness[(group, check)], signoff[(group, check)]
                 difference = ours - theirs
-                good = -(TOLERANCE_NS + allowance) <= difference <= TOLERANCE_NS
+                good = abs(difference) <= TOLERANCE_NS
                 verdict = "ok" if good else "OUT"
                 if not good:
                     failures.append(f"{corner} {group} {check}: {ours:+.3f} ns against {theirs:+.3f} ns")
                 lines.append(f"{corner:5} {group:10} {check:6} {ours:9.3f} {theirs:9.3f} {difference:+8.3f}"
-                             f"   -{TOLERANCE_NS + allowance:.3f} to +{TOLERANCE_NS:.3f}  {verdict}")
+                             f"   -{TOLERANCE_NS:.3f} to +{TOLERANCE_NS:.3f}  {verdict}")
 
     print(f"liberty-readback: view slack against sign-off, mode {args.mode}, run folder {args.signoff}")
     print(f"{'corner':5} {'group':10} {'check':6} {'view':>9} {'sign-off':>9} {'diff':>8}   window           verdict")
