@@ -86,7 +86,7 @@ ROUTE_INPUTS     = $(SUMS)/grt.sum tools/tools.mk $(FLOW_CONFIG)
 ECO_INPUTS       = $(SUMS)/route.sum tools/tools.mk $(FLOW_CONFIG) flow/eco.tcl
 FINAL_INPUTS     = $(SUMS)/eco.sum tools/tools.mk $(FLOW_CONFIG)
 GDS_INPUTS       = $(SUMS)/final.sum tools/tools.mk $(FLOW_CONFIG) flow/gds_pins.py
-VIEWS_INPUTS     = $(SUMS)/final.sum tools/tools.mk flow/abstract.tcl flow/timing_model.tcl
+VIEWS_INPUTS     = $(SUMS)/final.sum tools/tools.mk flow/abstract.tcl flow/view_parasitics.tcl flow/timing_model.tcl
 
 $(SUMS)/synth.sum: FORCE
 	@test -n "$(RTL_FILES)" || { echo "No RTL: rtl/*.v is empty and RTL_FILES is unset"; exit 1; }
@@ -227,15 +227,21 @@ $(VIEWS)/$(DESIGN).lef: $(SUMS)/views.sum
 	@mkdir -p $(@D)
 	DB=$(FINAL) LEF=$@ $(LAYOUT_RUN) flow/abstract.tcl 2>&1 | tee $(VIEWS)/abstract.log
 
-# Each corner's parasitics scale the extracted capacitance by that corner's
-# spread, as sign-off does, from the final report's nominal extraction
+# Each corner's parasitics scale the capacitance of one nominal extraction by
+# that corner's spread, as sign-off does. The extraction is the views' own,
+# since the final report's rests on the platform's via resistances.
 SPREAD_slow := 1.12
 SPREAD_typ  := 1
 SPREAD_fast := 0.88
+VIEWS_EXTRACTION := $(VIEWS)/extraction/$(DESIGN)_nominal.spef
 
-$(VIEWS)/$(DESIGN)_%.spef: $(SUMS)/views.sum
+$(VIEWS_EXTRACTION): $(SUMS)/views.sum
 	@mkdir -p $(@D)
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(SPREAD_$*) PF/' $(RESULTS)/6_final.spef > $@
+	DB=$(FINAL) TECH_LEF=$(TECH_LEF) RCX_RULES=$(RCX_RULES) SPEF=$@ \
+	    $(LAYOUT_RUN) flow/view_parasitics.tcl 2>&1 | tee $(@D)/extraction.log
+
+$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_EXTRACTION)
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(SPREAD_$*) PF/' $< > $@
 	grep -q '^\*C_UNIT $(SPREAD_$*) PF' $@
 
 # Each corner's timing view is written in a session of its own, since a
@@ -451,7 +457,7 @@ ir-map-bad:
 
 .PHONY: check-liberty check-liberty-bad pin-table
 
-# Each corner's Liberty view beside kit registers at the port budgets, against
+# Each corner's Liberty view under the port constraints of sign-off, against
 # the port figures of a sign-off run
 READBACK_SIGNOFF ?= $(SIGNOFF_DIR)/full
 READBACK = python3 scripts/liberty_readback.py --signoff $(READBACK_SIGNOFF) \
