@@ -422,8 +422,8 @@ run R04 and what each rests on are listed below.
        the SRAM Liberty, and that corner's parasitics
    * - Parasitics
      - ``segment_fitter_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - the final report's nominal extraction, capacitance scaled by 1.12,
-       1.0 and 0.88
+     - one nominal extraction of the routed layout with the via resistances
+       of the kit's technology LEF, capacitance scaled by 1.12, 1.0 and 0.88
    * - Netlist
      - ``segment_fitter.v``
      - the routed netlist with the scan chains
@@ -432,32 +432,45 @@ run R04 and what each rests on are listed below.
      - the layout's constraints, in which ``test_mode`` and ``scan_en`` are
        free and all three clocks are defined
 
-The Liberty views rest on estimates in three places. The slow and fast
-parasitics scale one nominal extraction, where sign-off extracts each
-corner afresh. The kit's SRAM Liberty has a characterized view at each of
-the three corners, so no figure rests on a typical-only view, but its fast
-view is at 1.32 V and -55 C against -40 C for the cells. The early and late
-arcs of each view differ by about 5 ps, so the views carry no on-chip
-variation, and the chip must apply its own derates to them.
+The Liberty views rest on estimates in three places. Sign-off also scales
+one extraction for each corner, but with another extractor, whose clock
+tree at the slow corner arrives about 30 ps earlier than in the views. The
+kit's SRAM Liberty has a characterized view at each of the three corners,
+so no figure rests on a typical-only view, but its fast view is at 1.32 V
+and -55 C against -40 C for the cells. Each pin's load is the total
+capacitance of its net, lumped, where sign-off sees the net's resistance.
+
+The setup and hold arcs of each view already hold the block's own on-chip
+variation (late data against the early clock for setup, and the reverse for
+hold). The clock-to-output arcs hold none, since their early and late tables
+differ by about 5 ps, so the chip must apply its own derates to them.
 
 9.2 Liberty read-back
 ---------------------
 
-``make check-liberty`` places each corner's Liberty view beside kit
-registers at the budgets of section 5, with the drivers and loads of
-section 5.2 and the sign-off's derates, and compares the worst setup and
-hold slack of each port group in functional mode with those of a sign-off
-run (``READBACK_SIGNOFF``, by default ``build/signoff/full``). The window is 50 ps both ways, a little over half the smallest
-port hold slack of the sign-off (0.088 ns at the fast corner), since a
-larger error could hide a hold violation. An output may be lower by 10% of
-its clock's mean arrival more, because sign-off credits the common clock
-path inside the block to an output check, which a view cannot carry.
-``make check-liberty-bad`` must fail on a copy of the slow view without the
-setup arc of ``seed_valid``.
+``make check-liberty`` times each corner's Liberty view under the port
+constraints of sign-off in functional mode and compares the worst setup and
+hold slack of each port group with those of a sign-off run
+(``READBACK_SIGNOFF``, by default ``build/signoff/full``). The inputs have
+the drivers of section 5.2 and the outputs its loads. Each budget counts from
+the mean clock arrival of section 4.1, scaled by the late derate for setup
+and by the early derate for hold. Sign-off counts it from the arrival at a
+reference register near the mean on the same side of the derate, at inputs
+and outputs alike, and takes no reconvergence credit there. The delay arcs
+of the view are derated by 5% early and late, and its check arcs are used
+as they stand.
 
-On the views of run R04 the read-back fails, with 41 of its 54 figures out
-of their window. The spread of view minus sign-off over the port groups is
-given below.
+The window is 50 ps both ways for every group. That is a little over half
+the smallest port hold slack of the sign-off (0.088 ns at the fast corner),
+so that no larger error can hide a hold violation. The views cannot match
+sign-off exactly, since they rest on another extraction and on lumped pin
+loads (section 9.1). ``make check-liberty-bad`` must fail on a copy of the
+slow view without the setup arc of ``seed_valid``.
+
+On the views of run R04 the read-back fails, with 2 of its 54 figures out of
+their window: the setup of ``ring_in`` at the slow corner (-0.058 ns) and
+that of ``seg_out`` (-0.050 ns, just over the window). Both are pessimistic.
+The spread of view minus sign-off over the port groups is given below.
 
 .. list-table:: Liberty read-back of run R04, view minus sign-off
    :header-rows: 1
@@ -468,27 +481,27 @@ given below.
      - typ
      - fast
    * - Input setup
-     - -0.230 to -0.086 ns
-     - -0.179 to -0.071 ns
-     - -0.147 to -0.065 ns
+     - -0.058 to +0.038 ns
+     - -0.041 to +0.018 ns
+     - -0.031 to +0.006 ns
    * - Input hold
-     - +0.130 to +0.208 ns
-     - +0.122 to +0.174 ns
-     - +0.115 to +0.152 ns
+     - -0.032 to +0.027 ns
+     - -0.015 to +0.020 ns
+     - -0.002 to +0.016 ns
    * - Output setup
-     - -0.181 to -0.079 ns
-     - -0.079 to -0.023 ns
-     - -0.024 to +0.012 ns
+     - -0.050 to -0.005 ns
+     - -0.024 to -0.003 ns
+     - -0.007 to -0.002 ns
    * - Output hold
-     - -0.303 to -0.225 ns
-     - -0.242 to -0.169 ns
-     - -0.206 to -0.136 ns
+     - -0.003 to +0.034 ns
+     - 0.000 to +0.014 ns
+     - -0.004 to +0.002 ns
 
-The views are optimistic on input hold by 0.12 to 0.21 ns, and pessimistic
-on input setup and output hold. Only output setup lies within its window at
-every corner. Until the views agree, the chip must time the block's ports
-with these differences as margin, or time the block flat with its netlist
-and parasitics.
+The views are optimistic on hold by at most 34 ps at the slow corner and
+16 ps at the fast one, where the smallest port hold slack is 0.088 ns. The
+remaining differences at the slow corner follow the earlier clock of
+sign-off's extraction. The chip can time the block's ports with the views
+and the margins above.
 
 10 Chip-level checks
 ====================
