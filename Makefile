@@ -600,7 +600,7 @@ ir-map-bad:
 
 .PHONY: check-liberty check-liberty-bad pin-table
 
-# Each corner's Liberty view beside kit registers at the port budgets, against
+# Each corner's Liberty view under the port constraints of sign-off, against
 # the port figures of a sign-off run
 READBACK_SIGNOFF ?= $(SIGNOFF_DIR)/full
 READBACK = python3 scripts/liberty_readback.py --signoff $(READBACK_SIGNOFF) \
