@@ -552,12 +552,15 @@ signoff: handoff picture-final
 	    | tee $(SIGNOFF_DIR)/bist.log || failed="$$failed signoff-bist"; \
 	$(IR_MAP) --name ir_map_bist --ir-dir $(SIGNOFF_DIR)/bist/ir --png $(SIGNOFF_DIR)/ir_bist_RAIL.png \
 	    || failed="$$failed ir_map_bist"; \
+	for check in check-views-timing check-liberty check-lef picture-units worst-paths; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 # Five worst setup and hold paths of each mode by unit, from the path
 # reports of a sign-off run
-RUN        ?= R04
+RUN        ?= R05
 SIGNOFF_RUN ?= $(SIGNOFF_DIR)/full
 
 worst-paths:
