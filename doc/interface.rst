@@ -385,6 +385,36 @@ register.
 Table accesses are not performed while BIST is busy, and their reads then
 return 0. A write to an even address is still staged during BIST.
 
+A table read or write takes one ``clk_core`` cycle of the conversion pipeline,
+its access slot, in which ``hit_ready`` is low and no hit is accepted. The
+slot lies after the node's decision on the packet and before the answer is
+due (section 3.1). A write to an even address takes no slot, because it changes
+no table. From its slot on, the access passes the pipeline as a hit would
+from its acceptance and reaches each table at the edge at which a hit reads
+it, as the table below gives.
+
+.. list-table:: Table reads of a hit and of an access
+   :header-rows: 1
+
+   * - Table
+     - Rising edge of ``clk_core`` that reads or writes it, counted from the
+       edge that accepts the hit or ends the slot
+   * - t0
+     - 1
+   * - r(t)
+     - 4
+   * - geometry
+     - 6
+
+Hits therefore see a table write in the order of the hit port. Every hit
+accepted before the slot converts with the old entry and every hit accepted
+after it with the new one, in all three tables. A geometry or r(t) write
+replaces the whole 32-bit word, so no hit sees one half changed. A t0 write
+also moves the hits after the slot to the r(t) bin of their new corrected
+time. Where ``hit_ready`` is low in more cycles between the decision and the
+answer, the port does not show which of them is the slot, but the order holds
+for that one cycle.
+
 4.3 Control and BIST
 --------------------
 
@@ -447,10 +477,9 @@ as follows, or the table says that the order is free.
      - Outcome
    * - Table macros
      - ring access and hit lookup
-     - The ring access enters the conversion pipeline in place of a hit, with
-       ``hit_ready`` low for that cycle, and reaches its table at the stage
-       where a hit would. A hit accepted before it sees the old value, and a
-       hit accepted after it sees the new one.
+     - The ring access enters the conversion pipeline in a slot of its own,
+       and a hit accepted before the slot sees the old entry, a hit accepted
+       after it the new one (section 4.2).
    * - Table macros
      - ring access and BIST
      - The ring access is not performed and a read returns 0 (section 4.2).
