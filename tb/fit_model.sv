@@ -42,11 +42,19 @@ package fit_model_pkg;
   // Converted hit, seed and fit result
   // -------------------------------------------------------------------------
 
+  // A hit accepted while a table write could still enter the conversion
+  // pipeline carries its conversion with that write in effect as well
   typedef struct {
     int y;
     int z;
     int radius;
     int k;
+    int order;
+    int write;
+    int new_y;
+    int new_z;
+    int new_radius;
+    int new_k;
   } conv_hit_t;
 
   typedef struct {
@@ -442,6 +450,21 @@ package fit_model_pkg;
   // Registers and calibration tables
   // -------------------------------------------------------------------------
 
+  localparam int TABLE_T0   = 0;
+  localparam int TABLE_RT   = 1;
+  localparam int TABLE_GEOM = 2;
+
+  // A table write sent on the ring, with the entry as it stood before it
+  typedef struct {
+    int serial;
+    int kind;
+    int ml;
+    int index;
+    int value;
+    int other;
+    bit loaded;
+  } table_write_t;
+
   class register_model;
     int t0[2][256];
     int rt_value[2][256];
@@ -462,6 +485,12 @@ package fit_model_pkg;
     int segments;
     string unloaded_use;
 
+    // The tables hold every write sent. Hits see a write only from its
+    // access slot on, so the writes whose slot has not passed are listed
+    // here, oldest first, and undone for the conversion.
+    table_write_t in_flight[$];
+    int           write_serial;
+
     function new();
       for (int m = 0; m < 2; m++)
         for (int i = 0; i < 256; i++) begin
@@ -476,6 +505,7 @@ package fit_model_pkg;
         end
       staged = 0;
       unloaded_use = "";
+      write_serial = 0;
       core_reset();
     endfunction
 
@@ -500,6 +530,68 @@ package fit_model_pkg;
           rt_loaded[m][i] = 0;
           geom_loaded[m][i] = 0;
         end
+      in_flight.delete();
+    endfunction
+
+    local function void note_write(int kind, int ml, int index);
+      table_write_t w;
+      w.serial = ++write_serial;
+      w.kind = kind;
+      w.ml = ml;
+      w.index = index;
+      case (kind)
+        TABLE_T0: begin
+          w.value = t0[ml][index];
+          w.other = 0;
+          w.loaded = t0_loaded[ml][index];
+        end
+        TABLE_RT: begin
+          w.value = rt_value[ml][index];
+          w.other = rt_slope[ml][index];
+          w.loaded = rt_loaded[ml][index];
+        end
+        default: begin
+          w.value = geom_y[ml][index];
+          w.other = geom_z[ml][index];
+          w.loaded = geom_loaded[ml][index];
+        end
+      endcase
+      in_flight.push_back(w);
+    endfunction
+
+    // The oldest write's slot has passed
+    function void retire_write();
+      if (in_flight.size() > 0)
+        void'(in_flight.pop_front());
+    endfunction
+
+    // An entry as the hits see it with only the first 'applied' writes in
+    // flight in effect
+    local function void entry(int kind, int ml, int index, int applied,
+                              output int value, output int other, output bit loaded);
+      case (kind)
+        TABLE_T0: begin
+          value = t0[ml][index];
+          other = 0;
+          loaded = t0_loaded[ml][index];
+        end
+        TABLE_RT: begin
+          value = rt_value[ml][index];
+          other = rt_slope[ml][index];
+          loaded = rt_loaded[ml][index];
+        end
+        default: begin
+          value = geom_y[ml][index];
+          other = geom_z[ml][index];
+          loaded = geom_loaded[ml][index];
+        end
+      endcase
+      for (int j = in_flight.size() - 1; j >= applied; j--)
+        if (in_flight[j].kind == kind && in_flight[j].ml == ml && in_flight[j].index == index) begin
+          value = in_flight[j].value;
+          other = in_flight[j].other;
+          loaded = in_flight[j].loaded;
+        end
     endfunction
 
     function int weight_code(int bin);
@@ -512,6 +604,7 @@ package fit_model_pkg;
       data &= 16'hFFFF;
       if (addr < 16'h0200) begin
         ml = addr >> 8;
+        note_write(TABLE_T0, ml, addr & 255);
         t0[ml][addr & 255] = data;
         t0_loaded[ml][addr & 255] = 1;
       end else if (addr < 16'h0A00) begin
@@ -520,12 +613,14 @@ package fit_model_pkg;
         end else if (addr < 16'h0600) begin
           ml = (addr - ADDR_RT) >> 9;
           n = ((addr - ADDR_RT) & 16'h1FF) >> 1;
+          note_write(TABLE_RT, ml, n);
           rt_value[ml][n] = staged;
           rt_slope[ml][n] = data;
           rt_loaded[ml][n] = 1;
         end else begin
           ml = (addr - ADDR_GEOM) >> 9;
           n = ((addr - ADDR_GEOM) & 16'h1FF) >> 1;
+          note_write(TABLE_GEOM, ml, n);
           geom_y[ml][n] = staged;
           geom_z[ml][n] = data;
           geom_loaded[ml][n] = 1;
@@ -586,11 +681,21 @@ package fit_model_pkg;
       endcase
     endfunction
 
-    // Conversion of one raw hit word with the tables as they stand
-    function conv_hit_t convert(logic [31:0] hit);
+    // Conversion of one raw hit word with the tables as the hit sees them,
+    // the first 'applied' writes in flight in effect
+    function conv_hit_t convert(logic [31:0] hit, int applied = 0);
       conv_hit_t h;
       int ml;
       int index;
+      int t0_value;
+      int rt_value_at;
+      int rt_slope_at;
+      int y;
+      int z;
+      int unused;
+      bit t0_ok;
+      bit rt_ok;
+      bit geom_ok;
       longint tc;
       int bin;
       int fraction;
@@ -598,17 +703,20 @@ package fit_model_pkg;
       int wbin;
       ml = hit[18];
       index = {hit[17:16], hit[15:10]};
-      if (!t0_loaded[ml][index] || !geom_loaded[ml][index])
+      entry(TABLE_T0, ml, index, applied, t0_value, unused, t0_ok);
+      entry(TABLE_GEOM, ml, index, applied, y, z, geom_ok);
+      if (!t0_ok || !geom_ok)
         unloaded_use = $sformatf("ml %0d index %0d", ml, index);
-      tc = 16 * longint'(hit[9:0]) - t0[ml][index];
+      tc = 16 * longint'(hit[9:0]) - t0_value;
       if (tc < 0)
         tc = 0;
       tc &= 16'h3FFF;
       bin = int'(tc >>> 6);
       fraction = int'(tc & 63);
-      if (!rt_loaded[ml][bin])
+      entry(TABLE_RT, ml, bin, applied, rt_value_at, rt_slope_at, rt_ok);
+      if (!rt_ok)
         unloaded_use = $sformatf("ml %0d r(t) bin %0d", ml, bin);
-      radius = rt_value[ml][bin] + ((sign_extend(rt_slope[ml][bin], 16) * fraction) >>> 6);
+      radius = rt_value_at + ((sign_extend(rt_slope_at, 16) * fraction) >>> 6);
       if (radius < 0)
         radius = 0;
       if (radius > 65535)
@@ -616,10 +724,16 @@ package fit_model_pkg;
       wbin = int'(radius >>> 7);
       if (wbin > 15)
         wbin = 15;
-      h.y = int'(sign_extend(geom_y[ml][index], 16));
-      h.z = int'(sign_extend(geom_z[ml][index], 16));
+      h.y = int'(sign_extend(y, 16));
+      h.z = int'(sign_extend(z, 16));
       h.radius = int'(radius);
       h.k = weight_code(wbin);
+      h.order = 0;
+      h.write = 0;
+      h.new_y = h.y;
+      h.new_z = h.z;
+      h.new_radius = h.radius;
+      h.new_k = h.k;
       return h;
     endfunction
   endclass

@@ -333,6 +333,7 @@ package fit_stimulus_pkg;
     bit           release_ring_reset;
     bit           release_core_reset;
     int           release_core_after;
+    int           table_write;
 
     function new(string name, int hop, int command, int flags, int addr, int data, ring_expect_t e);
       what = name;
@@ -352,6 +353,7 @@ package fit_stimulus_pkg;
       release_ring_reset = 0;
       release_core_reset = 0;
       release_core_after = -1;
+      table_write = 0;
     endfunction
 
     function int address();

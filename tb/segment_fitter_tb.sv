@@ -147,6 +147,21 @@ module segment_fitter_tb;
   bit            bist_running      = 0;
   bit            bist_done         = 0;
 
+  // Table writes on the ring, oldest first, and the switch points that each
+  // may have: the count of hits accepted before a possible access slot
+  typedef struct {
+    candidate_t  cand;
+    logic [63:0] word;
+    longint      number;
+  } held_segment_t;
+
+  ring_packet    table_packets[$];
+  longint        switch_points[int][$];
+  bit            write_placed[int];
+  held_segment_t held_segments[$];
+  int            straddled         = 0;
+  int            split_seen        = 0;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 25)
@@ -207,23 +222,111 @@ module segment_fitter_tb;
       fail($sformatf("%s: got %s, the word of the line that entered the last pass", d.what, seg_fields(word)));
   endfunction
 
-  task automatic check_segment(logic [63:0] word);
-    candidate_t  cand;
+  // The switch point of each write that some hit of the candidate straddles
+  // is one of its possible slots, and every segment must agree on it
+  function automatic void judge_segment(candidate_t cand, logic [63:0] word, longint number);
     fit_result_t r;
-    if (!pairing.front_ready()) begin
-      fail($sformatf("segment with no candidate complete in the model: %s (model: %0d candidates%s, %0d unpaired seeds, group %03h state %0d with %0d hits waiting)",
-                     seg_fields(word), pairing.candidates.size(),
-                     (pairing.candidates.size() > 0) ? $sformatf(", oldest %03h with %0d hits", pairing.candidates[0].seed.id, pairing.candidates[0].hits.size()) : "",
-                     pairing.seeds.size(), pairing.group_id, pairing.group_state, pairing.pending.size()));
-      return;
+    fit_result_t first;
+    int          writes[$];
+    longint      orders[$][$];
+    int          splits[$][$];
+    bit          allowed[$][int];
+    int          combos;
+    int          matched;
+    logic [63:0] words[$];
+    string       expected;
+
+    foreach (cand.hits[i])
+      if (cand.hits[i].write != 0) begin
+        int found[$];
+        found = writes.find_first_index(x) with (x == cand.hits[i].write);
+        if (found.size() == 0) begin
+          longint none[$];
+          int     none_split[$];
+          bit     none_allowed[int];
+          writes.push_back(cand.hits[i].write);
+          orders.push_back(none);
+          splits.push_back(none_split);
+          allowed.push_back(none_allowed);
+          found.push_back(writes.size() - 1);
+        end
+        orders[found[0]].push_back(cand.hits[i].order);
+      end
+    combos = 1;
+    foreach (writes[w]) begin
+      longint slots[$];
+      slots = switch_points[writes[w]];
+      orders[w].sort();
+      foreach (slots[j]) begin
+        int split;
+        split = 0;
+        foreach (orders[w][o])
+          if (orders[w][o] < slots[j])
+            split++;
+        if (!(split inside {splits[w]}))
+          splits[w].push_back(split);
+      end
+      combos *= splits[w].size();
     end
-    cand = pairing.candidates.pop_front();
-    check_directed(cand.seed.id, word);
-    r = fit_candidate(cand.seed, cand.hits, cand.cut, cand.tol);
-    segments_checked++;
-    regs.segments = (regs.segments + 1) & 16'hFFFF;
-    seg_times.push_back(core_cycle);
-    seg_stamps.push_back($realtime);
+
+    matched = 0;
+    for (int c = 0; c < combos; c++) begin
+      conv_hit_t hits[$];
+      int        rest;
+      int        pick[$];
+      rest = c;
+      foreach (writes[w]) begin
+        pick.push_back(splits[w][rest % splits[w].size()]);
+        rest /= splits[w].size();
+      end
+      hits = cand.hits;
+      foreach (hits[i])
+        foreach (writes[w])
+          if (hits[i].write == writes[w]) begin
+            int earlier;
+            earlier = 0;
+            foreach (orders[w][o])
+              if (orders[w][o] < hits[i].order)
+                earlier++;
+            if (earlier >= pick[w]) begin
+              hits[i].y = hits[i].new_y;
+              hits[i].z = hits[i].new_z;
+              hits[i].radius = hits[i].new_radius;
+              hits[i].k = hits[i].new_k;
+            end
+          end
+      r = fit_candidate(cand.seed, hits, cand.cut, cand.tol);
+      if (!(r.word inside {words}))
+        words.push_back(r.word);
+      if (c == 0 || (r.word === word && matched == 0))
+        first = r;
+      if (r.word === word) begin
+        matched++;
+        foreach (writes[w])
+          allowed[w][pick[w]] = 1;
+      end
+    end
+    r = first;
+
+    // A segment that differs with the write before and after all its hits
+    // in the window tells the sides of the slot apart
+    if (writes.size() > 0) begin
+      conv_hit_t hits[$];
+      fit_result_t r_new;
+      straddled++;
+      hits = cand.hits;
+      foreach (hits[i])
+        if (hits[i].write != 0) begin
+          hits[i].y = hits[i].new_y;
+          hits[i].z = hits[i].new_z;
+          hits[i].radius = hits[i].new_radius;
+          hits[i].k = hits[i].new_k;
+        end
+      r_new = fit_candidate(cand.seed, hits, cand.cut, cand.tol);
+      if (r_new.word !== fit_candidate(cand.seed, cand.hits, cand.cut, cand.tol).word)
+        split_seen++;
+    end
+
     if (r.singular)
       sum_singular++;
     if (r.fitted)
@@ -234,14 +337,69 @@ module segment_fitter_tb;
       sum_flips += r.flips;
       sum_flip_chances += r.flip_chances;
     end
-    if (word !== r.word) begin
+    if (matched == 0) begin
       string passes;
       passes = "";
       for (int p = 0; p < r.passes; p++)
         passes = {passes, $sformatf(" [pass %0d chi %0d mask %02h above cut %0d]", p + 1, r.chi_pass[p], r.mask_pass[p], r.above_cut[p])};
-      fail($sformatf("segment %0d (candidate %03h, %0d hits): got %s, expected %s; model: %0d passes%s%s",
-                     segments_checked, cand.seed.id, cand.hits.size(), seg_fields(word), seg_fields(r.word),
-                     r.passes, r.singular ? " singular" : "", passes));
+      expected = seg_fields(r.word);
+      for (int i = 1; i < words.size() && i < 4; i++)
+        expected = {expected, " or ", seg_fields(words[i])};
+      fail($sformatf("segment %0d (candidate %03h, %0d hits%s): got %s, expected %s; model: %0d passes%s%s",
+                     number, cand.seed.id, cand.hits.size(),
+                     (writes.size() > 0) ? $sformatf(", across %0d table writes", writes.size()) : "",
+                     seg_fields(word), expected, r.passes, r.singular ? " singular" : "", passes));
+      return;
+    end
+
+    // Keep the slots that give this segment
+    foreach (writes[w]) begin
+      longint slots[$];
+      longint kept[$];
+      slots = switch_points[writes[w]];
+      foreach (slots[j]) begin
+        int split;
+        split = 0;
+        foreach (orders[w][o])
+          if (orders[w][o] < slots[j])
+            split++;
+        if (allowed[w].exists(split))
+          kept.push_back(slots[j]);
+      end
+      switch_points[writes[w]] = kept;
+    end
+  endfunction
+
+  task automatic check_segment(logic [63:0] word);
+    candidate_t cand;
+    bit         held;
+    if (!pairing.front_ready()) begin
+      fail($sformatf("segment with no candidate complete in the model: %s (model: %0d candidates%s, %0d unpaired seeds, group %03h state %0d with %0d hits waiting)",
+                     seg_fields(word), pairing.candidates.size(),
+                     (pairing.candidates.size() > 0) ? $sformatf(", oldest %03h with %0d hits", pairing.candidates[0].seed.id, pairing.candidates[0].hits.size()) : "",
+                     pairing.seeds.size(), pairing.group_id, pairing.group_state, pairing.pending.size()));
+      return;
+    end
+    cand = pairing.candidates.pop_front();
+    check_directed(cand.seed.id, word);
+    segments_checked++;
+    regs.segments = (regs.segments + 1) & 16'hFFFF;
+    seg_times.push_back(core_cycle);
+    seg_stamps.push_back($realtime);
+
+    // A segment waits until every write its hits straddle has been placed
+    held = 0;
+    foreach (cand.hits[i])
+      if (cand.hits[i].write != 0 && !write_placed.exists(cand.hits[i].write))
+        held = 1;
+    if (held) begin
+      held_segment_t h;
+      h.cand = cand;
+      h.word = word;
+      h.number = segments_checked;
+      held_segments.push_back(h);
+    end else begin
+      judge_segment(cand, word, segments_checked);
     end
   endtask
 
@@ -268,6 +426,7 @@ module segment_fitter_tb;
     bit hit_fire;
     bit seg_fire;
     bit in_reset;
+    int open_write;
     conv_hit_t conv;
 
     core_cycle = core_cycle + 1;
@@ -304,6 +463,13 @@ module segment_fitter_tb;
     seg_hold = seg_valid && !seg_ready && rst_core_n;
     seg_held = seg_data;
 
+    // Access slots of table writes
+    close_writes();
+    open_write = write_window();
+    if (open_write != 0 && rst_core_n && !hit_ready
+        && (switch_points[open_write].size() == 0 || switch_points[open_write][$] != hits_accepted))
+      switch_points[open_write].push_back(hits_accepted);
+
     // Transfers
     if (seed_fire) begin
       if (rst_core_n) begin
@@ -318,6 +484,18 @@ module segment_fitter_tb;
     if (hit_fire) begin
       if (rst_core_n) begin
         conv = regs.convert(hit_data);
+        conv.order = int'(hits_accepted);
+        if (open_write != 0) begin
+          conv_hit_t after;
+          after = regs.convert(hit_data, 1);
+          if (after.y != conv.y || after.z != conv.z || after.radius != conv.radius || after.k != conv.k) begin
+            conv.write = open_write;
+            conv.new_y = after.y;
+            conv.new_z = after.z;
+            conv.new_radius = after.radius;
+            conv.new_k = after.k;
+          end
+        end
         if (regs.unloaded_use != "") begin
           fail({"a hit uses a table entry that the bench did not load: ", regs.unloaded_use});
           regs.unloaded_use = "";
@@ -589,9 +767,57 @@ module segment_fitter_tb;
 
   function automatic void ring_write(int addr, int data, int spacing = RING_SPACING);
     ring_packet p;
+    int         sent;
     p = new($sformatf("write %04h = %04h", addr, data & 16'hFFFF), 0, 0, 0, addr, data, EXPECT_PERFORMED);
+    sent = regs.in_flight.size();
     regs.write(addr, data);
+    if (regs.in_flight.size() > sent) begin
+      p.table_write = regs.in_flight[$].serial;
+      table_packets.push_back(p);
+    end
     ring_send(p, spacing);
+  endfunction
+
+  // A table access enters the conversion pipeline in a slot of its own, with
+  // hit_ready low, after the node's decision on its packet and before the
+  // answer is due nine ring cycles later. Every clk_core edge in that window
+  // with hit_ready low may be the slot of the oldest write.
+  localparam int DECISION_CYCLES = 5;
+  localparam int ANSWER_CYCLES   = DECISION_CYCLES + 9;
+
+  function automatic int write_window();
+    if (table_packets.size() == 0 || table_packets[0].entry < 0
+        || ring_cycle < table_packets[0].entry + DECISION_CYCLES)
+      return 0;
+    return table_packets[0].table_write;
+  endfunction
+
+  function automatic void judge_held();
+    for (int i = 0; i < held_segments.size(); i++) begin
+      bit ready;
+      ready = 1;
+      foreach (held_segments[i].cand.hits[j])
+        if (held_segments[i].cand.hits[j].write != 0 && !write_placed.exists(held_segments[i].cand.hits[j].write))
+          ready = 0;
+      if (ready) begin
+        judge_segment(held_segments[i].cand, held_segments[i].word, held_segments[i].number);
+        held_segments.delete(i);
+        i--;
+      end
+    end
+  endfunction
+
+  function automatic void close_writes();
+    while (table_packets.size() > 0 && table_packets[0].entry >= 0
+           && ring_cycle >= table_packets[0].entry + ANSWER_CYCLES) begin
+      ring_packet p;
+      p = table_packets.pop_front();
+      regs.retire_write();
+      write_placed[p.table_write] = 1;
+      if (switch_points[p.table_write].size() == 0)
+        fail($sformatf("ring packet '%s': hit_ready never low between the decision and the answer", p.what));
+      judge_held();
+    end
   endfunction
 
   function automatic void ring_read(int addr, int expect_data, int spacing = RING_SPACING);
@@ -1674,6 +1900,7 @@ module segment_fitter_tb;
     setup(16'h0140, 16'h0040);
     wait_idle();
     check_counters();
+
     if (directed.size() != 0)
       fail($sformatf("%0d directed edge cases never came out", directed.size()));
     $display("%0d directed edge cases checked", directed_seen);
@@ -1771,49 +1998,75 @@ module segment_fitter_tb;
     wait_idle();
     check_counters();
 
-    // Table accesses inside a continuous hit stream, aimed at the entries of
-    // the hits about to enter: reads, rewrites with the value they hold and
-    // writes to unused r(t) bins next to them. Every access enters the
-    // conversion pipeline between hits, and none may change a hit's lookup.
+    // New values for the entries of hits in flight. Two tubes a layer make
+    // every entry recur every few hits, so that hits of a written entry enter
+    // on both sides of the write's slot. Short gaps leave hit_ready high but
+    // for the slots, so that most writes have one possible slot.
     begin
-      int     overlapped;
-      int     accesses;
-      longint accepted_before;
+      int     table_writes;
+      int     pinned;
+      int     serials[$];
       seed_gap_percent = 0;
-      hit_gap_percent = 0;
+      hit_gap_percent = 50;
       seg_ready_percent = 100;
-      add_random(400, 0);
-      overlapped = 0;
-      accesses = 0;
-      while (hit_queue.size() > 200) begin
-        int m;
-        int index;
-        int bin;
-        int rt_addr;
+      ch.standard(rng, 32, 33);
+      for (int m = 0; m < 2; m++)
+        for (int n = 0; n < RT_BINS; n++)
+          ch.rt_used[m][n] = 1;
+      straddled = 0;
+      split_seen = 0;
+      table_writes = 0;
+      add_random(200, 0);
+      while (hit_queue.size() > 40) begin
         logic [31:0] word;
-        word = hit_queue[rng.range(0, 3)].word;
+        int          op;
+        int          m;
+        int          index;
+        int          bin;
+        int          tc;
+        op = rng.range(0, 2);
+        word = hit_queue[(op == 0) ? rng.range(4, 14) : rng.range(12, 30)].word;
         m = word[18];
         index = word[17:10];
-        bin = ((16 * word[9:0] - ch.t0[m][index] < 0) ? 0 : (16 * word[9:0] - ch.t0[m][index])) >> 6;
-        rt_addr = ADDR_RT + 512 * m + 2 * bin;
-        accepted_before = hits_accepted;
-        ring_read_model(rt_addr + rng.range(0, 1));
-        ring_write(rt_addr, regs.read(rt_addr));
-        ring_write(rt_addr + 1, regs.read(rt_addr + 1));
-        ring_write(ADDR_RT + 512 * m + 2 * (RT_BINS + rng.range(0, 40)), rng.range(0, 65535));
-        ring_write(ADDR_RT + 512 * m + 2 * (RT_BINS + rng.range(0, 40)) + 1, rng.range(0, 65535));
-        ring_write(ADDR_T0 + 256 * m + index, regs.read(ADDR_T0 + 256 * m + index));
-        ring_read_model(ADDR_GEOM + 512 * m + 2 * index + rng.range(0, 1));
+        tc = 16 * word[9:0] - ch.t0[m][index];
+        bin = (tc < 0) ? 0 : (tc >> 6);
+        case (op)
+          0: begin
+            ch.t0[m][index] = ch.t0[m][index] + rng.range(1, 24);
+            ring_write(ADDR_T0 + 256 * m + index, ch.t0[m][index]);
+            serials.push_back(regs.write_serial);
+            ring_read_model(ADDR_T0 + 256 * m + index);
+          end
+          1: begin
+            ch.y[m][index] = ch.y[m][index] + (rng.chance(50) ? 1 : -1) * rng.range(4, 40);
+            ch.z[m][index] = ch.z[m][index] + rng.range(-10, 10);
+            ring_write(ADDR_GEOM + 512 * m + 2 * index, ch.y[m][index] & 16'hFFFF);
+            ring_write(ADDR_GEOM + 512 * m + 2 * index + 1, ch.z[m][index] & 16'hFFFF);
+            serials.push_back(regs.write_serial);
+            ring_read_model(ADDR_GEOM + 512 * m + 2 * index);
+          end
+          default: begin
+            ch.rt_value[m][bin] = ch.rt_value[m][bin] + (rng.chance(50) ? 1 : -1) * rng.range(2, 12);
+            ch.rt_slope[m][bin] = ch.rt_slope[m][bin] + rng.range(-3, 3);
+            ring_write(ADDR_RT + 512 * m + 2 * bin, ch.rt_value[m][bin] & 16'hFFFF);
+            ring_write(ADDR_RT + 512 * m + 2 * bin + 1, ch.rt_slope[m][bin] & 16'hFFFF);
+            serials.push_back(regs.write_serial);
+            ring_read_model(ADDR_RT + 512 * m + 2 * bin + 1);
+          end
+        endcase
+        table_writes++;
         ring_drain();
-        accesses += 7;
-        if (hits_accepted - accepted_before >= 7)
-          overlapped++;
       end
       wait_idle();
       check_counters();
-      $display("%0d table accesses in a continuous hit stream, %0d of %0d groups with hits accepted throughout",
-               accesses, overlapped, accesses / 7);
-      check_construction(overlapped * 7 > accesses / 2, "table accesses inside a hit stream");
+      pinned = 0;
+      foreach (serials[i])
+        if (switch_points[serials[i]].size() == 1)
+          pinned++;
+      $display("%0d table writes of new values among hits, %0d with one possible slot; %0d segments with hits of a written entry in the write's window, %0d of them changed by the write",
+               table_writes, pinned, straddled, split_seen);
+      check_construction(pinned * 3 > table_writes, "table writes with one possible slot");
+      check_construction(split_seen >= 10, "segments that tell the slot of a table write");
     end
 
     both_sides = 0;
@@ -1829,6 +2082,8 @@ module segment_fitter_tb;
   // -------------------------------------------------------------------------
 
   task automatic finish_run();
+    if (held_segments.size() != 0)
+      fail($sformatf("%0d segments never judged, their table writes still open", held_segments.size()));
     $display("FIGURE cycles %0d", core_cycle);
     $display("%0d seeds, %0d hits accepted, %0d segments checked", seeds_accepted, hits_accepted, segments_checked);
     $display("model: %0d fitted in 1/2/3/4 passes %0d/%0d/%0d/%0d, %0d not fitted (%0d singular)",
