@@ -308,6 +308,46 @@ A fitted candidate's line is returned to the chamber frame as
 
    intercept = sat_16((a + 4 * y0 - ((b * z0) >>> 10)) >>> 2)
 
+4.6 Range of the solve's shifts
+-------------------------------
+
+With ``L = bitlen(vD) - 2``, the position of the leading one of vD, the shift
+of b' is ``5 - eB - gB + L + eD`` and that of a' is ``17 - eA - gA + L + eD``.
+For any hits the first is at least -16 and the second at least -20, so the
+solver's clamps of these shifts at -16 and -20 never act. The bound follows
+from the widths of section 4.3 alone.
+
+1. Every tangent point has ``|ty|, |tz| < 3 * 2^16``, since ``4y`` and ``4z``
+   are below 2^17 in magnitude and ``(r * c) >> 14`` and ``(r * s) >> 14``
+   below 2^16. With ``W <= 256`` and at most eight hits, ``Sw <= 2^11`` and
+   ``Syy = sum W*ty*ty < 2^46.2``.
+2. ``norm(x) = (m, e)`` leaves ``x = m * 2^e + p`` with ``0 <= p < 2^e`` and
+   ``|m| <= 2^17``, and ``|x| >= 2^(16 + e)`` when ``e > 0``.
+3. ``Sz^2 <= Sw * Szz`` and ``Szy^2 <= Szz * Syy`` (Cauchy-Schwarz). With
+   ``Szz < 2^(17 + ezz)`` the first gives ``2 ez <= ezz - 5`` when
+   ``ez > 0``, so ``eD = ezz``, and the second gives ``ezy < 15.6 + eD / 2``.
+   With ``ey <= 12`` it follows that ``eB < 15.6 + eD / 2`` and
+   ``eA < 15.6 + eD``.
+4. The truncations of item 2 and the alignment in ``sub`` move ``vD * 2^eD``
+   from ``D = Sw*Szz - Sz^2`` by less than ``2^13 * 2^eD``, ``vB * 2^eB``
+   from ``Nb = Sw*Szy - Sz*Sy`` by less than ``2^18.1 * 2^eB`` and
+   ``vA * 2^eA`` from ``Na = Szz*Sy - Sz*Szy`` by less than
+   ``2^19.1 * 2^eA``. Because ``vD < 2^(L + 1)``, ``D < 2^(L + 13.1 + eD)``.
+5. D, Nb and ``Dyy = Sw*Syy - Sy^2`` are sums over pairs of hits of
+   ``Wi * Wj`` times the squared z difference, the product of the z and y
+   differences and the squared y difference. Hence ``Nb^2 <= D * Dyy`` with
+   ``Dyy <= Sw * Syy < 2^57.2``, so ``|Nb| < 2^(35.2 + (L + eD) / 2)``.
+   ``Na = (Sy * D - Sz * Nb) / Sw`` gives ``|Na| < 2^17.6 * (D + |Nb|)``.
+6. A shift of b' below -16 needs ``eB + gB >= 22 + L + eD``. ``gB = 0`` is
+   ruled out by item 3. ``gB > 0`` needs ``|vB| * 2^eB >= 2^(38 + L + eD)``,
+   but items 3 to 5 bound it by
+   ``2^(35.2 + (L + eD) / 2) + 2^(33.7 + eD / 2) < 2^(38 + L + eD)``.
+7. A shift of a' below -20 needs ``eA + gA >= 38 + L + eD``. ``gA = 0`` is
+   ruled out by item 3. ``gA > 0`` needs ``|vA| * 2^eA >= 2^(54 + L + eD)``,
+   but items 3 to 5 bound it by
+   ``2^(30.7 + L + eD) + 2^(52.8 + (L + eD) / 2) + 2^(34.7 + eD)``, which is
+   smaller.
+
 5 Throughput and latency
 ========================
 

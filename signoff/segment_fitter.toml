@@ -143,3 +143,13 @@ reason = "PF_CALC follows the seed pick, and seed_issue_q is that pick registere
 module = "fit_engine"
 text   = ["default: prefetch_state <= PF_IDLE;"]
 reason = "prefetch_state takes only its seven state codes"
+
+[[coverage.exclude]]
+module = "fit_solver"
+text   = ["wire [5:0] shift_b_clamp = (shift_b_raw < -9'sd16) ? 6'd0 :"]
+reason = "the shift of the slope is at least -16 for any hits, as Specification, section 4.6 derives from the widths of the sums"
+
+[[coverage.exclude]]
+module = "fit_solver"
+text   = ["wire [5:0] shift_a_clamp = (shift_a_raw < -9'sd20) ? 6'd0 :"]
+reason = "the shift of the intercept is at least -20 for any hits, as Specification, section 4.6 derives from the widths of the sums"
