@@ -1901,6 +1901,29 @@ module segment_fitter_tb;
     wait_idle();
     check_counters();
 
+    // Two hitless seeds ahead of a candidate with hits, whose first hit is
+    // offered at each of the 32 offsets to the beat. The hitless candidates
+    // reach the two engines eight cycles apart, and at some offsets both
+    // engines ask for their seeds in one cycle.
+    for (int offset = 0; offset < 32; offset++) begin
+      raw_hit_t none[$];
+      hit_pause = 1;
+      push_candidate(rng.range(-400, 400), rng.range(-600, 600), none);
+      push_candidate(rng.range(-400, 400), rng.range(-600, 600), none);
+      track_hits(ch, rng, rng.range(-600, 600), rng.range(-300, 300), 8, 0, hits);
+      push_candidate(rng.range(-300, 300), rng.range(-600, 600), hits);
+      load_tables();
+      ring_drain();
+      while (seed_queue.size() > 0)
+        @(posedge clk_core);
+      repeat (20) @(posedge clk_core);
+      while (core_cycle % 32 != offset)
+        @(posedge clk_core);
+      hit_pause = 0;
+      wait_idle();
+    end
+    check_counters();
+
     if (directed.size() != 0)
       fail($sformatf("%0d directed edge cases never came out", directed.size()));
     $display("%0d directed edge cases checked", directed_seen);
