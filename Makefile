@@ -58,6 +58,7 @@ SHELL      := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
 .PHONY: all synth floorplan place cts grt route eco final gds handoff views ci flow-ci equivalence equivalence-bad \
+        equivalence-mutants \
         check-constraints check-placed check-floorplan check-floorplan-bad \
         check-clock check-clock-bad check-hold-buffers check-hold-buffers-bad \
         report-place report-cts report-grt report-route report-final picture picture-final signoff ir-map-bad clean-flow FORCE
@@ -355,6 +356,28 @@ equivalence-bad: $(BUILD)/equivalence/in/rtl.v $(BUILD)/equivalence/in/placed.v
 	grep -q "NOT-EQUIVALENT (exit 1)" $(BUILD)/equivalence/swapped_gate.out \
 	    || { echo "equivalence-bad: the check failed, but gave no difference"; exit 1; }; \
 	echo "equivalence-bad: the swapped gate was found, as it must"
+
+# Mutants of fit_engine that the sign-off's draw leaves alive, each proved
+# against the RTL from the reset
+ENGINE_MUTANTS := 24 96 109
+
+.SECONDARY: $(foreach n,$(ENGINE_MUTANTS),$(BUILD)/equivalence/in/mutant_$(n).v $(BUILD)/equivalence/mutant_$(n)/fit_engine.v)
+
+$(BUILD)/equivalence/mutant_%/fit_engine.v: tests/cases/engine_mutant.py $(RTL_FILES)
+	python3 tests/cases/engine_mutant.py $* rtl $(@D)
+
+$(BUILD)/equivalence/in/mutant_%.v: $(BUILD)/equivalence/mutant_%/fit_engine.v
+	@mkdir -p $(@D)
+	$(call MUTANT_SYNTH,$*) > $(BUILD)/equivalence/mutant_$*.synth.log 2>&1 \
+	    || { tail $(BUILD)/equivalence/mutant_$*.synth.log; exit 1; }
+	sed -e '/^module $(DESIGN)(/,/);/s/, scan_out);/);/' -e 's/^  output \[7:0\] scan_out;/  wire [7:0] scan_out;/' $(@:.v=.full.v) > $@
+	grep -q '^  wire \[7:0\] scan_out;' $@
+
+equivalence-mutant-%: $(BUILD)/equivalence/in/rtl.v $(BUILD)/equivalence/in/mutant_%.v
+	$(call MUTANT_JOB,$*)
+	$(call EQUIV_COMMAND,mutant_$*)
+
+equivalence-mutants: $(foreach n,$(ENGINE_MUTANTS),equivalence-mutant-$(n))
 
 # ---------------------------------------------------------------------------
 # Clock tree and hold buffer checks
