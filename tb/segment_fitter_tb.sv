@@ -1016,6 +1016,8 @@ module segment_fitter_tb;
 
   longint bist_queued_at  = 0;
   int     bist_macros     = 0;
+  int     bist_fail_macro = -1;
+  int     bist_fail_mask  = 0;
 
   task automatic start_bist(int mask);
     ring_packet p;
@@ -1023,6 +1025,7 @@ module segment_fitter_tb;
       ring_write(ADDR_BIST_MASK, mask);
     ring_drain();
     bist_macros = $countones(mask & ((1 << MACROS) - 1));
+    bist_fail_mask = (bist_fail_macro >= 0) ? mask & (1 << bist_fail_macro) & ((1 << MACROS) - 1) : 0;
     bist_queued_at = core_cycle;
     p = new("BIST start", 0, 0, 0, ADDR_CONTROL, 16'h0002, EXPECT_PERFORMED);
     drop_window = 1;
@@ -1043,13 +1046,14 @@ module segment_fitter_tb;
   task automatic poll_bist(bit read_table);
     int status;
     int polls;
+    int fail_bits;
     polls = 0;
     forever begin
       ring_read_value(ADDR_STATUS, status);
       polls++;
       if (status[0])
         fail($sformatf("STATUS %04h: configured during BIST", status));
-      if (status[3])
+      if (status[3] && bist_fail_mask == 0)
         fail($sformatf("STATUS %04h: BIST failed on a good memory", status));
       if (status[2]) begin
         if (core_cycle - bist_queued_at < longint'(MARCH_CYCLES) * bist_macros)
@@ -1064,14 +1068,32 @@ module segment_fitter_tb;
     end
     bist_running = 0;
     bist_done = 1;
-    ring_read(ADDR_STATUS, 16'h0004);
-    ring_read(ADDR_BIST_FAIL, 0);
+    ring_read(ADDR_STATUS, (bist_fail_mask != 0) ? 16'h000C : 16'h0004);
+    ring_read_value(ADDR_BIST_FAIL, fail_bits);
+    $display("BIST result: %0d of %0d macros pass, BIST_FAIL %04h", bist_macros - $countones(fail_bits), bist_macros, fail_bits);
+    if (fail_bits != bist_fail_mask)
+      fail($sformatf("BIST_FAIL %04h, expected %04h", fail_bits, bist_fail_mask));
     ring_read(ADDR_CONTROL, 0);
     ring_drain();
   endtask
 
+  // A macro with a planted fault (+bist_fail=N) must fail alone, and a run
+  // that leaves it out must pass. The faulty macro would also fail the
+  // traffic of the run below, so none is sent.
+  task automatic run_bist_fault();
+    start_bist(16'hFFFF);
+    poll_bist(0);
+    start_bist(16'hFFFF & ~(1 << bist_fail_macro));
+    poll_bist(0);
+  endtask
+
   task automatic run_bist();
     int status;
+
+    if (bist_fail_macro >= 0) begin
+      run_bist_fault();
+      return;
+    end
 
     // Traffic before BIST
     ch.standard(rng, 31, 33);
@@ -1844,6 +1866,7 @@ module segment_fitter_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", run_seed));
+    void'($value$plusargs("bist_fail=%d", bist_fail_macro));
     rng = new(run_seed);
     port_rng = new(run_seed + 1000);
     regs = new();
