@@ -39,8 +39,8 @@ fix.
      - Roles swap only when the engine has issued the last read of every
        candidate in the fit bank, the fill bank holds a complete candidate
        and none is being written (interface, section 5).
-     - tb run +test=random, with gaps between hits. The bench assertion on
-       bank users is open.
+     - tb run +test=random, with gaps between hits.
+       Assertion o1_fill_not_fit of the fault bench, runs +test=random +seed=1 and +test=bist.
    * - O2
      - At the fourth pass the segment carried line 4 with the chi-square and
        mask measured against line 3.
@@ -98,8 +98,8 @@ fix.
      - The configured bit gates both inputs and is cleared by a core reset
        and a BIST start. The BIST enable changes only with every macro enable
        low around it.
-     - tb run +test=bist, including a core reset during BIST. An assertion on
-       the BIST enable against the macro enables is open.
+     - tb run +test=bist, including a core reset during BIST.
+       Assertion l2_bist_en_quiet of the fault bench, run +test=bist.
    * - L3
      - In scan capture the ring-to-core paths miss hold and no mode timed them.
      - serious

@@ -479,7 +479,11 @@ Clock gates are ``sg13g2_slgcp_1`` cells with their test enable on
 ``scan_en``. The block has no internal tristates.
 
 Memory BIST runs March C- at 140 MHz through the BIST ports of one macro at a
-time, with the clock gates of the engines and the solver off.
+time, with the clock gates of the engines and the solver off. Its six
+elements over the 256 words of a macro are a write of 0, then read 0 and
+write 1, and read 1 and write 0, both at ascending addresses, the same two at
+descending addresses, and a read of 0. The first and the last element may
+take either address order.
 
 8 Floorplan
 ===========

@@ -126,6 +126,23 @@ to     = ["u_rst_ring_sync.stage1_q"]
 reason = "asynchronous assertion, release through the two-stage reset synchronizer of clk_ring"
 
 # ---------------------------------------------------------------------------
+# Extra bench
+# ---------------------------------------------------------------------------
+
+# The testbench inside a wrapper that plants stuck-at bits on a macro's read
+# data and binds checks into the design: the hit bank roles, the BIST select
+# against the macro enables and the March order. Each fault run names the
+# macro that must fail with +bist_fail.
+[[extra_bench]]
+top      = "segment_fitter_fault_tb"
+files    = ["tb/fit_model.sv", "tb/fit_stimulus.sv", "tb/segment_fitter_tb.sv", "tb/segment_fitter_fault_tb.sv"]
+plusargs = ["+test=bist",
+            "+test=random +seed=1",
+            "+test=bist +fault_macro=1 +fault_bit=5 +fault_value=0 +bist_fail=1",
+            "+test=bist +fault_macro=6 +fault_bit=40 +fault_value=1 +bist_fail=6",
+            "+test=bist +fault_macro=10 +fault_bit=63 +fault_value=1 +bist_fail=10"]
+
+# ---------------------------------------------------------------------------
 # Coverage
 # ---------------------------------------------------------------------------
 
