@@ -53,6 +53,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/equivalence.mk
 include scripts/checks.mk
+include scripts/bist.mk
 
 SHELL      := /bin/bash
 .SHELLFLAGS := -o pipefail -ec

@@ -45,6 +45,8 @@ step function signoff_step PARTIAL signoff/segment_fitter.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/function
 step reset-x make check-reset-x
 step reset-x-bad make check-reset-x-bad
+step bist-fault make check-bist-fault
+step bist-fault-bad make check-bist-fault-bad
 
 # ---------------------------------------------------------------------------
 # Synthesis to placement
