@@ -143,6 +143,28 @@ plusargs = ["+test=bist",
             "+test=bist +fault_macro=10 +fault_bit=63 +fault_value=1 +bist_fail=10"]
 
 # ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# The bench check runs the design's bench alone, and only the fault runs of
+# the extra bench can see a BIST that misses a fault, so each fault here is
+# caught by the target that runs the extra bench in the simulator
+[[fault]]
+patch   = "tests/faults/bist_compare_low_bits.patch"
+command = "make check-bist-fault"
+says    = "BIST_FAIL 0000, expected 0040"
+
+[[fault]]
+patch   = "tests/faults/bank_swap_while_fitting.patch"
+command = "make check-bist-fault"
+says    = "o1_fill_not_fit"
+
+[[fault]]
+patch   = "tests/faults/bist_select_with_enables.patch"
+command = "make check-bist-fault"
+says    = "l2_bist_en_quiet"
+
+# ---------------------------------------------------------------------------
 # Coverage
 # ---------------------------------------------------------------------------
 
