@@ -10,3 +10,14 @@ SIM_RUN = poppy sim --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_
 
 # Netlist of a saved layout
 NETLIST_RUN = $(LAYOUT_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# Netlist with routed delays: the kit's timing models, one thread a run
+# since a corner's runs go side by side. Timing checks are written to a
+# report and never turn a value to X.
+DELAY_SIM_RUN = poppy sim --seed 1 --threads 1 --build-threads $(CHECK_THREADS)
+
+# $(1) min or max, $(2) instance, $(3) SDF, $(4) timing-check report
+SIM_SDF = -sdf $(1):$(2)=$(3) -tchk_report $(4)
+
+# The simulator's own summary lines of annotation and timing checks
+SIM_DELAY_NOTES = grep -h '^\[sdf\]\|^\[tchk\]'
