@@ -1,0 +1,111 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# bist_final.sh    Memory BIST of a routed netlist, clean and faulty
+# ---------------------------------------------------------------------------
+
+# Settings come from bist.mk in the environment. SIMULATE_<corner> holds the
+# simulator's command line with that corner's delays, where @RUN@ stands for
+# the run's name, FILES its file list, and NOTES the command that picks the
+# simulator's summary of annotation and timing checks from a log.
+
+set -u -o pipefail
+
+for setting in NAME TOP FILES WORK CORNERS SECONDS FAULT_MACRO FAULT_BIT FAULT_VALUE NOTES; do
+    [ -n "${!setting:-}" ] || { echo "${NAME:-bist_final}: FAIL, $setting is not set"; exit 1; }
+done
+for corner in $CORNERS; do
+    simulate=SIMULATE_$corner
+    [ -n "${!simulate:-}" ] || { echo "$NAME: FAIL, $simulate is not set"; exit 1; }
+done
+
+clean_args="+test=bist"
+fault_args="+test=bist +fault_macro=$FAULT_MACRO +fault_bit=$FAULT_BIT +fault_value=$FAULT_VALUE +bist_fail=$FAULT_MACRO"
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+
+# Every corner's clean and fault runs go side by side
+for corner in $CORNERS; do
+    simulate=SIMULATE_$corner
+    for run in clean fault; do
+        args=${run}_args
+        log=$WORK/$corner.$run.log
+        rm -f "$log" "$log.status"
+        command=${!simulate}
+        ( timeout "$SECONDS" ${command//@RUN@/$run} -f "$FILES" --top "$TOP" ${!args} > "$log" 2>&1
+          echo $? > "$log.status" ) &
+    done
+done
+wait
+
+# ---------------------------------------------------------------------------
+# Verdicts
+# ---------------------------------------------------------------------------
+
+# Bits set in a hexadecimal BIST_FAIL word, as a list of macro numbers
+failing_macros() {
+    local word=$((16#$1)) list="" bit
+    for bit in $(seq 0 15); do
+        (( (word >> bit) & 1 )) && list="$list${list:+, }$bit"
+    done
+    echo "${list:-none}"
+}
+
+# $1 log; sets bench (PASS or the reason it failed) and first, the first
+# BIST result line without its label
+judge() {
+    local log=$1 status
+    status=$(cat "$log.status" 2>/dev/null || echo 1)
+    first=$(grep -m1 '^BIST result:' "$log" | sed 's/^BIST result: //')
+    if [ "$status" -eq 124 ]; then
+        bench="timed out after $SECONDS s"
+    elif [ "$status" -ne 0 ]; then
+        bench="simulator exit $status"
+    elif grep -q '^BENCH FAIL\|^ERROR' "$log" || ! grep -q '^BENCH PASS$' "$log"; then
+        bench="bench failed"
+    else
+        bench=PASS
+    fi
+}
+
+passed=0
+total=0
+for corner in $CORNERS; do
+    clean=$WORK/$corner.clean.log
+    fault=$WORK/$corner.fault.log
+
+    judge "$clean"
+    total=$((total + 1))
+    if [ "$bench" = PASS ] && [[ "$first" =~ ^([0-9]+)\ of\ ([0-9]+)\ macros\ pass,\ BIST_FAIL\ 0000$ ]] \
+       && [ "${BASH_REMATCH[1]}" = "${BASH_REMATCH[2]}" ]; then
+        passed=$((passed + 1))
+        echo "$NAME $corner: clean PASS, ${BASH_REMATCH[1]} of ${BASH_REMATCH[2]} macros pass"
+    else
+        echo "$NAME $corner: clean FAIL, ${first:-no BIST result} ($bench), see $clean"
+        grep -h '^BENCH FAIL\|^ERROR' "$clean" | head -5
+    fi
+
+    judge "$fault"
+    total=$((total + 1))
+    reported=$(echo "$first" | sed -n 's/.*BIST_FAIL \([0-9a-fA-F]*\)$/\1/p')
+    macros=$(failing_macros "${reported:-0}")
+    if [ "$bench" = PASS ] && [ -n "$reported" ] && [ $((16#$reported)) -eq $((1 << FAULT_MACRO)) ]; then
+        passed=$((passed + 1))
+        echo "$NAME $corner: fault on macro $FAULT_MACRO bit $FAULT_BIT stuck at $FAULT_VALUE, reported macro $macros only, PASS"
+    else
+        echo "$NAME $corner: fault on macro $FAULT_MACRO bit $FAULT_BIT stuck at $FAULT_VALUE, reported ${reported:+macro }$macros, FAIL ($bench), see $fault"
+        grep -h '^BENCH FAIL\|^ERROR' "$fault" | head -5
+    fi
+
+    for run in clean fault; do
+        eval "$NOTES" "$WORK/$corner.$run.log" | sed "s/^/$NAME $corner: $run: /"
+    done
+done
+
+if [ $passed -eq $total ]; then
+    echo "$NAME: PASS, $passed of $total runs"
+    exit 0
+fi
+echo "$NAME: FAIL, $((total - passed)) of $total runs failed"
+exit 1
