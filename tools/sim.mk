@@ -12,9 +12,9 @@ SIM_RUN = poppy sim --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_
 NETLIST_RUN = $(LAYOUT_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 # Netlist with routed delays: the kit's timing models, one thread a run
-# since a corner's runs go side by side. Timing checks are written to a
+# since the runs of both corners go side by side. Timing checks are written to a
 # report and never turn a value to X.
-DELAY_SIM_RUN = poppy sim --seed 1 --threads 1 --build-threads $(CHECK_THREADS)
+DELAY_SIM_RUN = poppy sim --seed 1 --threads 1 --build-threads 1
 
 # $(1) min or max, $(2) instance, $(3) SDF, $(4) timing-check report
 SIM_SDF = -sdf $(1):$(2)=$(3) -tchk_report $(4)
