@@ -2,7 +2,7 @@
 # bist.mk    Memory BIST with planted faults, on RTL and routed netlist
 # ---------------------------------------------------------------------------
 
-.PHONY: check-bist-fault check-bist-fault-bad bist-final
+.PHONY: check-bist-fault check-bist-fault-bad bist-final bist-final-bad
 
 BIST_WORK    := $(CHECKS)/bist
 FAULT_TOP    := segment_fitter_fault_tb
@@ -64,22 +64,40 @@ CELL_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 FINAL_FILES     = $(CELL_MODELS) $(SRAM_MODELS) $(BIST_NETLIST) $(BENCH_FILES)
 
+# $(1) name, $(2) corners, $(3) expected macro, $(4) work folder
+define bist_final
+mkdir -p $(4); \
+for file in $(BIST_NETLIST) $(FINAL) $(VIEWS)/$(DESIGN)_views.sdc \
+    $(foreach corner,$(2),$(VIEWS)/$(DESIGN)_$(corner).spef); do \
+    [ -s $$file ] || { echo "$(1): FAIL, no $$file (make views writes the views)"; exit 1; }; \
+done; \
+for corner in $(2); do \
+    DB=$(FINAL) SDC=$(VIEWS)/$(DESIGN)_views.sdc SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+        LIBERTY="$$(case $$corner in slow) echo $(LIBS_slow);; fast) echo $(LIBS_fast);; esac)" \
+        RC_FILE=$(RC_FILE) SDF=$(4)/$$corner.sdf \
+        $(NETLIST_RUN) flow/write_sdf.tcl > $(4)/$$corner.sdf.log 2>&1 \
+        || { tail -5 $(4)/$$corner.sdf.log; echo "$(1): FAIL, no $$corner SDF"; exit 1; }; \
+done; \
+printf '%s\n' $(FINAL_FILES) > $(4)/files.f; \
+NAME=$(1) TOP=$(FAULT_TOP) FILES=$(4)/files.f WORK=$(4) \
+    CORNERS="$(2)" SECONDS=$(BIST_SECONDS) FAULT_MACRO=3 FAULT_BIT=5 FAULT_VALUE=0 EXPECT_MACRO=$(3) \
+    NOTES="$(SIM_DELAY_NOTES)" \
+    $(foreach corner,$(2),SIMULATE_$(corner)="$(DELAY_SIM_RUN) $(call SIM_SDF,$(SDF_PICK_$(corner)),$(SDF_SCOPE),$(4)/$(corner).sdf,$(4)/$(corner).@RUN@.tchk.txt)") \
+    scripts/bist_final.sh
+endef
+
 bist-final:
-	@mkdir -p $(BIST_FINAL)
-	@for file in $(BIST_NETLIST) $(FINAL) $(VIEWS)/$(DESIGN)_views.sdc \
-	    $(foreach corner,$(BIST_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef); do \
-	    [ -s $$file ] || { echo "bist-final: FAIL, no $$file (make views writes the views)"; exit 1; }; \
-	done
-	@for corner in $(BIST_CORNERS); do \
-	    DB=$(FINAL) SDC=$(VIEWS)/$(DESIGN)_views.sdc SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
-	        LIBERTY="$$(case $$corner in slow) echo $(LIBS_slow);; fast) echo $(LIBS_fast);; esac)" \
-	        RC_FILE=$(RC_FILE) SDF=$(BIST_FINAL)/$$corner.sdf \
-	        $(NETLIST_RUN) flow/write_sdf.tcl > $(BIST_FINAL)/$$corner.sdf.log 2>&1 \
-	        || { tail -5 $(BIST_FINAL)/$$corner.sdf.log; echo "bist-final: FAIL, no $$corner SDF"; exit 1; }; \
-	done
-	@printf '%s\n' $(FINAL_FILES) > $(BIST_FINAL)/files.f
-	@NAME=bist-final TOP=$(FAULT_TOP) FILES=$(BIST_FINAL)/files.f WORK=$(BIST_FINAL) \
-	    CORNERS="$(BIST_CORNERS)" SECONDS=$(BIST_SECONDS) FAULT_MACRO=3 FAULT_BIT=5 FAULT_VALUE=0 \
-	    NOTES="$(SIM_DELAY_NOTES)" \
-	    $(foreach corner,$(BIST_CORNERS),SIMULATE_$(corner)="$(DELAY_SIM_RUN) $(call SIM_SDF,$(SDF_PICK_$(corner)),$(SDF_SCOPE),$(BIST_FINAL)/$(corner).sdf,$(BIST_FINAL)/$(corner).@RUN@.tchk.txt)") \
-	    scripts/bist_final.sh
+	@$(call bist_final,bist-final,$(BIST_CORNERS),3,$(BIST_FINAL))
+
+# The bad case has the bench expect macro 4 at the fast corner, so the fault
+# run must fail with macro 3 reported
+bist-final-bad:
+	@log=$(CHECKS)/cases/bist_final.log; mkdir -p $(CHECKS)/cases; \
+	if ( $(call bist_final,bist-final,fast,4,$(CHECKS)/cases/bist_final) ) > $$log 2>&1; then \
+	    cat $$log; echo "bist-final-bad: the fault run passed with macro 4 expected"; exit 1; \
+	fi; \
+	grep '^bist-final fast: \(clean\|fault\)\|^BENCH FAIL' $$log; \
+	grep -q '^bist-final fast: clean PASS' $$log \
+	    && grep -q '^bist-final fast: fault on macro 3 bit 5 stuck at 0, reported macro 3, FAIL' $$log \
+	    || { echo "bist-final-bad: the check failed, but not on the fault run alone"; exit 1; }; \
+	echo "bist-final-bad: the fault run failed with macro 3 reported against macro 4, as it must"

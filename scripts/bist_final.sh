@@ -18,8 +18,11 @@ for corner in $CORNERS; do
     [ -n "${!simulate:-}" ] || { echo "$NAME: FAIL, $simulate is not set"; exit 1; }
 done
 
+# The bench expects the planted macro to fail, unless EXPECT_MACRO names
+# another one for a bad case
+EXPECT_MACRO=${EXPECT_MACRO:-$FAULT_MACRO}
 clean_args="+test=bist"
-fault_args="+test=bist +fault_macro=$FAULT_MACRO +fault_bit=$FAULT_BIT +fault_value=$FAULT_VALUE +bist_fail=$FAULT_MACRO"
+fault_args="+test=bist +fault_macro=$FAULT_MACRO +fault_bit=$FAULT_BIT +fault_value=$FAULT_VALUE +bist_fail=$EXPECT_MACRO"
 
 # ---------------------------------------------------------------------------
 # Runs
@@ -90,7 +93,8 @@ for corner in $CORNERS; do
     total=$((total + 1))
     reported=$(echo "$first" | sed -n 's/.*BIST_FAIL \([0-9a-fA-F]*\)$/\1/p')
     macros=$(failing_macros "${reported:-0}")
-    if [ "$bench" = PASS ] && [ -n "$reported" ] && [ $((16#$reported)) -eq $((1 << FAULT_MACRO)) ]; then
+    if [ "$bench" = PASS ] && [ -n "$reported" ] && [ $((16#$reported)) -eq $((1 << FAULT_MACRO)) ] \
+       && [ "$EXPECT_MACRO" = "$FAULT_MACRO" ]; then
         passed=$((passed + 1))
         echo "$NAME $corner: fault on macro $FAULT_MACRO bit $FAULT_BIT stuck at $FAULT_VALUE, reported macro $macros only, PASS"
     else
