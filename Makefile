@@ -54,6 +54,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/equivalence.mk
 include scripts/checks.mk
+include scripts/bist.mk
 
 SHELL      := /bin/bash
 , := ,

@@ -126,6 +126,45 @@ to     = ["u_rst_ring_sync.stage1_q"]
 reason = "asynchronous assertion, release through the two-stage reset synchronizer of clk_ring"
 
 # ---------------------------------------------------------------------------
+# Extra bench
+# ---------------------------------------------------------------------------
+
+# The testbench inside a wrapper that plants stuck-at bits on a macro's read
+# data and binds checks into the design: the hit bank roles, the BIST select
+# against the macro enables and the March order. Each fault run names the
+# macro that must fail with +bist_fail.
+[[extra_bench]]
+top      = "segment_fitter_fault_tb"
+files    = ["tb/fit_model.sv", "tb/fit_stimulus.sv", "tb/segment_fitter_tb.sv", "tb/segment_fitter_fault_tb.sv"]
+plusargs = ["+test=bist",
+            "+test=random +seed=1",
+            "+test=bist +fault_macro=1 +fault_bit=5 +fault_value=0 +bist_fail=1",
+            "+test=bist +fault_macro=6 +fault_bit=40 +fault_value=1 +bist_fail=6",
+            "+test=bist +fault_macro=10 +fault_bit=63 +fault_value=1 +bist_fail=10"]
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# The bench check runs the design's bench alone, and only the fault runs of
+# the extra bench can see a BIST that misses a fault, so each fault here is
+# caught by the target that runs the extra bench in the simulator
+[[fault]]
+patch   = "tests/faults/bist_compare_low_bits.patch"
+command = "make check-bist-fault"
+says    = "BIST_FAIL 0000, expected 0040"
+
+[[fault]]
+patch   = "tests/faults/bank_swap_while_fitting.patch"
+command = "make check-bist-fault"
+says    = "o1_fill_not_fit"
+
+[[fault]]
+patch   = "tests/faults/bist_select_with_enables.patch"
+command = "make check-bist-fault"
+says    = "l2_bist_en_quiet"
+
+# ---------------------------------------------------------------------------
 # Coverage
 # ---------------------------------------------------------------------------
 

@@ -1,0 +1,103 @@
+# ---------------------------------------------------------------------------
+# bist.mk    Memory BIST with planted faults, on RTL and routed netlist
+# ---------------------------------------------------------------------------
+
+.PHONY: check-bist-fault check-bist-fault-bad bist-final bist-final-bad
+
+BIST_WORK    := $(CHECKS)/bist
+FAULT_TOP    := segment_fitter_fault_tb
+BENCH_FILES  := tb/fit_model.sv tb/fit_stimulus.sv tb/segment_fitter_tb.sv tb/segment_fitter_fault_tb.sv
+FAULT_FILES   = $(RTL_FILES) tests/models/kit_cells.v $(SRAM_MODELS) $(BENCH_FILES)
+
+# The runs are those of the extra bench in the sign-off configuration
+FAULT_RUNS = python3 -c 'import sys, tomllib; \
+    config = tomllib.load(open(sys.argv[1], "rb")); \
+    print("\n".join(run for bench in config.get("extra_bench", []) if bench["top"] == sys.argv[2] \
+                    for run in bench["plusargs"]))' signoff/$(DESIGN).toml $(FAULT_TOP)
+
+# $(1) name for messages, $(2) work folder
+BENCH_RUNS = NAME=$(1) TOP=$(FAULT_TOP) FILES=$(2)/files.f WORK=$(2) SIMULATE="$(SIM_RUN)" \
+             SECONDS=$(SIM_SECONDS) scripts/bench_runs.sh
+
+# ---------------------------------------------------------------------------
+# Fault runs
+# ---------------------------------------------------------------------------
+
+# Every run of the extra bench: stuck-at bits that the BIST must find in
+# exactly their macro, and clean runs under the checks bound inside
+check-bist-fault:
+	@mkdir -p $(BIST_WORK)
+	@printf '%s\n' $(FAULT_FILES) > $(BIST_WORK)/files.f
+	@$(FAULT_RUNS) > $(BIST_WORK)/runs.txt
+	@$(call BENCH_RUNS,check-bist-fault,$(BIST_WORK)) < $(BIST_WORK)/runs.txt
+
+# The bad case plants the fault in macro 3 and has the bench expect macro 4,
+# so the run must fail on the BIST_FAIL read-back
+check-bist-fault-bad:
+	@mkdir -p $(CHECKS)/cases/bist
+	@printf '%s\n' $(FAULT_FILES) > $(CHECKS)/cases/bist/files.f
+	@log=$(CHECKS)/cases/bist/bench_runs.log; \
+	if echo "+test=bist +fault_macro=3 +fault_bit=5 +fault_value=0 +bist_fail=4" \
+	    | $(call BENCH_RUNS,check-bist-fault,$(CHECKS)/cases/bist) > $$log 2>&1; then \
+	    cat $$log; echo "check-bist-fault-bad: the run passed with the fault in another macro"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep -q 'BIST_FAIL 0008, expected 0010' $$log \
+	    || { echo "check-bist-fault-bad: the run failed, but not on the BIST_FAIL read-back"; exit 1; }; \
+	echo "check-bist-fault-bad: the run failed on macro 3 against the expected macro 4, as it must"
+
+# ---------------------------------------------------------------------------
+# Routed netlist
+# ---------------------------------------------------------------------------
+
+# The bench's BIST run and one fault run on the final netlist, with the
+# routed delays of each corner and scan held off by the bench. Like the scan
+# check it reads the layout as it stands and never starts the flow.
+BIST_FINAL     := $(CHECKS)/bist_final
+BIST_NETLIST   ?= $(RESULTS)/6_final.v
+BIST_CORNERS   := slow fast
+BIST_SECONDS   := 1800
+SDF_PICK_slow  := max
+SDF_PICK_fast  := min
+SDF_SCOPE      := $(FAULT_TOP).bench.dut
+CELL_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+FINAL_FILES     = $(CELL_MODELS) $(SRAM_MODELS) $(BIST_NETLIST) $(BENCH_FILES)
+
+# $(1) name, $(2) corners, $(3) expected macro, $(4) work folder
+define bist_final
+mkdir -p $(4); \
+for file in $(BIST_NETLIST) $(FINAL) $(VIEWS)/$(DESIGN)_views.sdc \
+    $(foreach corner,$(2),$(VIEWS)/$(DESIGN)_$(corner).spef); do \
+    [ -s $$file ] || { echo "$(1): FAIL, no $$file (make views writes the views)"; exit 1; }; \
+done; \
+for corner in $(2); do \
+    DB=$(FINAL) SDC=$(VIEWS)/$(DESIGN)_views.sdc SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+        LIBERTY="$$(case $$corner in slow) echo $(LIBS_slow);; fast) echo $(LIBS_fast);; esac)" \
+        RC_FILE=$(RC_FILE) SDF=$(4)/$$corner.sdf \
+        $(NETLIST_RUN) flow/write_sdf.tcl > $(4)/$$corner.sdf.log 2>&1 \
+        || { tail -5 $(4)/$$corner.sdf.log; echo "$(1): FAIL, no $$corner SDF"; exit 1; }; \
+done; \
+printf '%s\n' $(FINAL_FILES) > $(4)/files.f; \
+NAME=$(1) TOP=$(FAULT_TOP) FILES=$(4)/files.f WORK=$(4) \
+    CORNERS="$(2)" SECONDS=$(BIST_SECONDS) FAULT_MACRO=3 FAULT_BIT=5 FAULT_VALUE=0 EXPECT_MACRO=$(3) \
+    NOTES="$(SIM_DELAY_NOTES)" \
+    $(foreach corner,$(2),SIMULATE_$(corner)="$(DELAY_SIM_RUN) $(call SIM_SDF,$(SDF_PICK_$(corner)),$(SDF_SCOPE),$(4)/$(corner).sdf,$(4)/$(corner).@RUN@.tchk.txt)") \
+    scripts/bist_final.sh
+endef
+
+bist-final:
+	@$(call bist_final,bist-final,$(BIST_CORNERS),3,$(BIST_FINAL))
+
+# The bad case has the bench expect macro 4 at the fast corner, so the fault
+# run must fail with macro 3 reported
+bist-final-bad:
+	@log=$(CHECKS)/cases/bist_final.log; mkdir -p $(CHECKS)/cases; \
+	if ( $(call bist_final,bist-final,fast,4,$(CHECKS)/cases/bist_final) ) > $$log 2>&1; then \
+	    cat $$log; echo "bist-final-bad: the fault run passed with macro 4 expected"; exit 1; \
+	fi; \
+	grep '^bist-final fast: \(clean\|fault\)\|^BENCH FAIL' $$log; \
+	grep -q '^bist-final fast: clean PASS' $$log \
+	    && grep -q '^bist-final fast: fault on macro 3 bit 5 stuck at 0, reported macro 3, FAIL' $$log \
+	    || { echo "bist-final-bad: the check failed, but not on the fault run alone"; exit 1; }; \
+	echo "bist-final-bad: the fault run failed with macro 3 reported against macro 4, as it must"
