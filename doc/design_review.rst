@@ -75,8 +75,9 @@ fix.
        engine at the ID wrap.
      - minor
      - Dispatch and collection by an internal modulo-ENGINES counter.
-     - tb run +test=random +seed=1 (300 candidates) at ENGINES = 2. A run at
-       ENGINES = 3, where the wrap matters, is open.
+     - tb run +test=random +seed=1 (300 candidates) at ENGINES = 2, and the
+       same run with smoke, bist and power_virus at ENGINES = 1 and 3
+       (make check-engines).
    * - O7
      - An intercept of 1053 mm does not fit 16 bits at 1/32 mm.
      - minor
@@ -207,11 +208,12 @@ architecture. Each is listed below with the fix as built.
        of a hit already in the conversion pipeline.
      - serious
      - The ring access travels down the conversion pipeline in place of a
-       hit and reaches each table at a hit's stage, so a hit sees the old or
-       the new value by its order of acceptance (interface, section 5).
-     - tb run +test=ring_traffic, 133 table reads and same-value writes
-       aimed at the entries of hits about to enter. A write that changes a
-       used entry while its hits are in flight is not tested and is open.
+       hit and reaches each table at a hit's stage, so every hit accepted
+       before the access slot sees the old value and every later hit the new
+       one (interface, section 4.2).
+     - tb run +test=ring_traffic, table reads and writes of new t0, r(t)
+       and geometry values aimed at the entries of hits about to enter,
+       each segment judged against the model at the write's slot.
    * - R5
      - With positions in the chamber frame, the sums of a flat line far from
        the centre lose their low bits at the 18-bit normalization, and the
