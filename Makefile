@@ -61,7 +61,7 @@ SHELL      := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
 .PHONY: all synth floorplan place cts grt route eco final gds handoff views ci flow-ci equivalence equivalence-bad \
-        equivalence-mutants \
+        equivalence-mutants prove-mutants \
         check-constraints check-placed check-floorplan check-floorplan-bad \
         check-clock check-clock-bad check-hold-buffers check-hold-buffers-bad \
         report-place report-cts report-grt report-route report-final picture picture-final picture-units signoff ir-map-bad worst-paths worst-paths-bad \
@@ -502,6 +502,12 @@ equivalence-mutant-%: $(BUILD)/equivalence/in/rtl.v $(BUILD)/equivalence/in/muta
 	$(call EQUIV_COMMAND,mutant_$*)
 
 equivalence-mutants: $(foreach n,$(ENGINE_MUTANTS),equivalence-mutant-$(n))
+
+# Invariant proofs of the same mutants by k-induction, with their bad cases
+FORMAL_JOBS ?= 2
+
+prove-mutants:
+	OUT=build/formal JOBS=$(FORMAL_JOBS) scripts/prove_mutants.sh
 
 # ---------------------------------------------------------------------------
 # Clock tree and hold buffer checks
