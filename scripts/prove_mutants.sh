@@ -34,12 +34,12 @@ seconds_of() {
     sed -n 's/.*Elapsed clock time .*(\([0-9]*\))$/\1/p' "$1/logfile.txt" | tail -1
 }
 
-# Steps that the induction needed: the depth less the last step it tried
+# Steps of the induction window: from the last step it tried to the depth
 induction_steps() {
     local dir=$1 depth last
     depth=$(awk '$1 == "depth" { print $2 }' "$dir/config.sby" | tail -1)
     last=$(sed -n 's/.*Trying induction in step \([0-9]*\)\..*/\1/p' "$dir/engine_0/logfile_induction.txt" | tail -1)
-    [ -n "$depth" ] && [ -n "$last" ] && echo $((depth - last))
+    [ -n "$depth" ] && [ -n "$last" ] && echo $((depth - last + 1))
 }
 
 failed_step() {
@@ -61,7 +61,7 @@ for task in $PROOFS; do
     status=$(status_of "$dir")
     if [ "$status" = PASS ]; then
         steps=$(induction_steps "$dir")
-        echo "prove-mutants: $task PASS, k-induction in ${steps:-?} steps ($(( ${steps:-0} / 2 )) cycles), $(seconds_of "$dir") s"
+        echo "prove-mutants: $task PASS, k-induction over ${steps:-?} steps ($(( ${steps:-0} / 2 )) clock cycles), $(seconds_of "$dir") s"
     else
         echo "prove-mutants: $task $status, not proved (see $dir/logfile.txt)"
         failures=$((failures + 1))
