@@ -47,7 +47,7 @@ failed_step() {
 }
 
 failed_property() {
-    sed -n 's/.*failed assertion .* at \([^ ]*\)$/\1/p' "$1/logfile.txt" | head -1
+    sed -n 's/.*failed assertion [^ ]* at \([^ ]*\).*/\1/p' "$1/logfile.txt" | head -1
 }
 
 # ---------------------------------------------------------------------------
