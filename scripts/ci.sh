@@ -49,6 +49,7 @@ step engines make check-engines
 step engines-bad make check-engines-bad
 step bist-fault make check-bist-fault
 step bist-fault-bad make check-bist-fault-bad
+step mutant-proofs make prove-mutants
 
 # ---------------------------------------------------------------------------
 # Synthesis to placement
