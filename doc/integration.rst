@@ -11,8 +11,9 @@ copy takes hits and seeds on its west edge, sends segments from its east
 edge, and is loaded, tested and read over the register ring on its south
 edge. The three copies are identical and independent of each other.
 
-The block was signed off in run R04 (SIGNOFF PASS). Every figure below is
-from that run and names it. Each kind of figure stands in a table of its
+The block was signed off in run R05 (SIGNOFF PASS), which rebuilt the
+layout of run R04 unchanged. Every figure below names the run that made
+it. Each kind of figure stands in a table of its
 own, so that a later run replaces whole tables.
 
 2 Outline and pins
@@ -21,10 +22,10 @@ own, so that a later run replaces whole tables.
 2.1 Outline
 -----------
 
-The outline of run R04 is given below. The origin is the lower-left corner
+The outline of run R05 is given below. The origin is the lower-left corner
 of the block, and the block is drawn north up.
 
-.. list-table:: Outline of run R04
+.. list-table:: Outline of run R05
    :header-rows: 1
    :widths: 40 60
 
@@ -104,7 +105,7 @@ registers against the insertion delay below. The figures are those of the
 clock check (``make check-clock``) on the routed layout with its extracted
 parasitics, over every register and macro clock pin, with the late derate.
 
-.. list-table:: clk_core insertion delay and skew of run R04
+.. list-table:: clk_core insertion delay and skew of run R05
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -113,20 +114,20 @@ parasitics, over every register and macro clock pin, with the late derate.
      - Skew
      - Limit
    * - slow
-     - 2.327 ns
-     - 0.127 ns
+     - 2.381 ns
+     - 0.126 ns
      - 3.0 ns, 0.6 ns
    * - fast
-     - 0.967 ns
-     - 0.068 ns
+     - 1.058 ns
+     - 0.084 ns
      - 3.0 ns, 0.6 ns
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, which sign-off derates like any clock arrival. The
-sign-off of run R04 measured the mean arrivals below, in functional mode for
+sign-off of run R05 measured the mean arrivals below, in functional mode for
 ``clk_core`` and ``clk_ring`` and in shift mode for ``test_clk``.
 
-.. list-table:: Mean clock arrival at the registers, sign-off of run R04
+.. list-table:: Mean clock arrival at the registers, sign-off of run R05
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -303,9 +304,9 @@ select register.
 ---------------
 
 Every register is a mux-scan flip-flop. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The eight chains of run R04 are given below.
+``scan_out[i]``. The eight chains of run R05 are given below.
 
-.. list-table:: Scan chains of run R04
+.. list-table:: Scan chains of run R05
    :header-rows: 1
    :widths: 30 70
 
@@ -353,18 +354,19 @@ R04 took 223.2 us from the start to STATUS done, over all twelve macros.
 8 Power
 =======
 
-The power of run R04 was computed at the typical corner from the
+The power of run R05 was computed at the typical corner from the
 testbench's activity over the windows below.
 
-.. list-table:: Power of run R04, typical corner
+.. list-table:: Power of run R05, typical corner
    :header-rows: 1
    :widths: 40 20 40
 
    * - Workload
      - Power
      - Window
-   * - power_virus, both engines at four passes
-     - 58.4 mW
+   * - power_virus, both engines at four passes, every hit changing side
+       in every pass
+     - 58.1 mW
      - steady window of the run (115.3 to 165.6 us)
    * - bist, March test of every macro
      - 32.1 mW
@@ -373,7 +375,7 @@ testbench's activity over the windows below.
 The worst static drop of each rail, with the ten supply pins as ideal
 sources, is given below. The limit is 1.6% at the virus power.
 
-.. list-table:: Worst static drop of run R04
+.. list-table:: Worst static drop of run R05
    :header-rows: 1
    :widths: 40 30 30
 
@@ -385,7 +387,7 @@ sources, is given below. The limit is 1.6% at the virus power.
      - 5.75 mV (0.479%)
    * - bist
      - 4.06 mV (0.338%)
-     - 3.90 mV (0.325%)
+     - 3.89 mV (0.325%)
 
 The worst tiles lie between the engine 1 bank B column and the segment
 memory, farthest from the pins. The chip's own drop up to the ten pins comes
@@ -399,7 +401,7 @@ on top of these figures.
 
 The views are built from the final layout by ``make gds`` and ``make
 views``, which rebuild every stage whose inputs have changed. The views of
-run R04 and what each rests on are listed below.
+run R05 and what each rests on are listed below.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -422,8 +424,9 @@ run R04 and what each rests on are listed below.
        the SRAM Liberty, and that corner's parasitics
    * - Parasitics
      - ``segment_fitter_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - one nominal extraction of the routed layout with the via resistances
-       of the kit's technology LEF, capacitance scaled by 1.12, 1.0 and 0.88
+     - one nominal extraction of the final DEF by OpenROAD with the kit's
+       RC rules and the via resistances of its technology LEF, as in
+       sign-off, capacitance scaled by 1.12, 1.0 and 0.88
    * - Netlist
      - ``segment_fitter.v``
      - the routed netlist with the scan chains
@@ -432,10 +435,10 @@ run R04 and what each rests on are listed below.
      - the layout's constraints, in which ``test_mode`` and ``scan_en`` are
        free and all three clocks are defined
 
-The Liberty views rest on estimates in three places. Sign-off also scales
-one extraction for each corner, but with another extractor, whose clock
-tree at the slow corner arrives about 30 ps earlier than in the views. The
-kit's SRAM Liberty has a characterized view at each of the three corners,
+The Liberty views rest on estimates in two places. The corners' parasitics
+scale one nominal extraction, as sign-off's do. With them, the final netlist
+gives sign-off's worst setup and hold slack of every mode within 2.1 ps
+(``make check-views-timing``, run R05). The kit's SRAM Liberty has a characterized view at each of the three corners,
 so no figure rests on a typical-only view, but its fast view is at 1.32 V
 and -55 C against -40 C for the cells. Each pin's load is the total
 capacitance of its net, lumped, where sign-off sees the net's resistance.
@@ -467,12 +470,11 @@ sign-off exactly, since they rest on another extraction and on lumped pin
 loads (section 9.1). ``make check-liberty-bad`` must fail on a copy of the
 slow view without the setup arc of ``seed_valid``.
 
-On the views of run R04 the read-back fails, with 2 of its 54 figures out of
-their window: the setup of ``ring_in`` at the slow corner (-0.058 ns) and
-that of ``seg_out`` (-0.050 ns, just over the window). Both are pessimistic.
-The spread of view minus sign-off over the port groups is given below.
+On the views of run R05 the read-back passes, with all 54 figures within
+their window. The spread of view minus sign-off over the port groups is
+given below.
 
-.. list-table:: Liberty read-back of run R04, view minus sign-off
+.. list-table:: Liberty read-back of run R05, view minus sign-off
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -481,32 +483,31 @@ The spread of view minus sign-off over the port groups is given below.
      - typ
      - fast
    * - Input setup
-     - -0.058 to +0.038 ns
-     - -0.041 to +0.018 ns
-     - -0.031 to +0.006 ns
+     - -0.034 to +0.006 ns
+     - -0.027 to +0.004 ns
+     - -0.021 to +0.003 ns
    * - Input hold
-     - -0.032 to +0.027 ns
-     - -0.015 to +0.020 ns
-     - -0.002 to +0.016 ns
+     - 0.000 to +0.036 ns
+     - -0.001 to +0.026 ns
+     - -0.001 to +0.020 ns
    * - Output setup
-     - -0.050 to -0.005 ns
-     - -0.024 to -0.003 ns
-     - -0.007 to -0.002 ns
+     - -0.006 to -0.004 ns
+     - -0.006 to -0.003 ns
+     - -0.003 to -0.002 ns
    * - Output hold
-     - -0.003 to +0.034 ns
-     - 0.000 to +0.014 ns
-     - -0.004 to +0.002 ns
+     - -0.002 to 0.000 ns
+     - 0.000 to +0.001 ns
+     - -0.001 to 0.000 ns
 
-The views are optimistic on hold by at most 34 ps at the slow corner and
-16 ps at the fast one, where the smallest port hold slack is 0.088 ns. The
-remaining differences at the slow corner follow the earlier clock of
-sign-off's extraction. The chip can time the block's ports with the views
+The views are optimistic on input hold by at most 36 ps at the slow corner
+and 20 ps at the fast one, where the smallest port hold slack is 0.088 ns.
+The chip can time the block's ports with the views
 and the margins above.
 
 10 Chip-level checks
 ====================
 
-The sign-off of run R04 covers the block alone. A chip-level check must
+The sign-off of run R05 covers the block alone. A chip-level check must
 still cover the items below.
 
 .. list-table:: Left to the chip

@@ -792,7 +792,7 @@ the workload hardly depends on the share, since the clock tree and the
 registers take most of it: on the same layout the share of 0.406 gave
 58.43 mW and the full share 58.14 mW.
 
-The results of the final run are given below.
+The results of the final run (R05) are given below.
 
 .. list-table:: Static drop of the final run
    :header-rows: 1
@@ -802,16 +802,19 @@ The results of the final run are given below.
      - Worst VDD tile
      - Worst VSS tile
    * - power_virus, steady window
-     - 58.4 mW
+     - 58.1 mW
      - 5.91 mV (0.492%)
      - 5.75 mV (0.479%)
    * - bist, March test
      - 32.1 mW
      - 4.06 mV (0.338%)
-     - 3.90 mV (0.325%)
+     - 3.89 mV (0.325%)
 
 The worst tiles lie between the engine 1 bank B column and the segment
-memory, farthest from the pins.
+memory, farthest from the pins. The static drop scales with the power at a
+fixed distribution of the current, so the worst VDD tile would reach the
+1.6% limit at 189 mW, 3.25 times the virus power, and at 1.25 times the
+virus power (72.7 mW) it is 0.62% against the 2% of the requirement.
 
 10 Clock trees and scan chains
 ==============================

@@ -7,26 +7,28 @@ figures are the slow corner's setup and the fast corner's hold, from the
 stage reports of ``make report-STAGE`` and the sign-off's own figures.
 Overflow is that of global routing, and DRC counts the router's
 violations. The picture ``segment_fitter_final.png`` is drawn by ``make
-picture-final`` from the final layout of R04, and the drop maps
-``ir_*.png`` by ``scripts/ir_map.py`` in ``make signoff``. ``signoff.csv``
-holds the figures that the sign-off wrote with ``--record`` in R04, and
-``signoff_r04.txt`` is an excerpt of that run's report.
+picture-final`` from the final layout of R05, and the drop maps
+``ir_*.png`` by ``scripts/ir_map.py`` in ``make signoff`` of R05.
+``signoff.csv`` holds the figures that the sign-off wrote with
+``--record`` in R05, and ``signoff_r04.txt`` and ``signoff_r05.txt`` are
+excerpts of the reports of R04 and R05.
 
 The hand-off views of R04 were read back after the run, and
 ``r04_handoff_views.rst`` records the parasitics that this changed.
 
-``worst_paths_r04.txt`` lists the five worst setup paths of each mode at
+``worst_paths_r05.txt`` lists the five worst setup paths of each mode at
 the slow corner and the five worst hold paths at the fast corner of the
-R04 sign-off, with the unit of each end. It is written by ``make
+R05 sign-off, with the unit of each end. It is written by ``make
 worst-paths`` from the sign-off's own path reports. The picture
-``segment_fitter_units_r04.png`` is drawn by ``make picture-units`` from
-the final DEF of R04. It colours the cells by unit: converter and tables
+``segment_fitter_units_r05.png`` is drawn by ``make picture-units`` from
+the final DEF of R05. It colours the cells by unit: converter and tables
 dark blue, engine 0 red, engine 1 pink, solver green, sequencer violet,
 output yellow, seed queue cyan, ring and BIST brown, and the clock, reset
 and scan cells grey. The SRAM macros are outlined and named. Synthesis
 keeps unit names on registers and macros only (6,655 of the 62,447
 placed cells), so each numbered logic cell takes the unit that most of
-its nearest named cells have through nets of at most 24 pins.
+its nearest named cells have through nets of at most 24 pins. These
+colours are therefore an estimate for the logic cells.
 
 RTL freeze is declared at commit 54e63f0, the commit of R04. The RTL files
 have not changed since commit 0581459, since no report, review or failing
@@ -87,3 +89,13 @@ of 3,125,587 um2.
      - 0
      - 899,895
      - r04_second_full_pass.rst
+   * - R05
+     - 315a9db
+     - GDS, whole sign-off with the area goal (PASS)
+     - +0.406
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 899,895
+     - r05_closure.rst

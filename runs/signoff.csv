@@ -1,11 +1,11 @@
 name,figure,value
-segment_fitter,bench_bist_end_ns,318126
+segment_fitter,bench_bist_end_ns,318476
 segment_fitter,bench_bist_start_ns,94949.3
 segment_fitter,bench_cycles,23728
 segment_fitter,bench_cycles_per_candidate,63.47
 segment_fitter,bench_virus_end_ns,165619
 segment_fitter,bench_virus_passes_per_candidate,4
-segment_fitter,bench_virus_sign_flip_share,0.406
+segment_fitter,bench_virus_sign_flip_share,1
 segment_fitter,bench_virus_start_ns,115304
 segment_fitter,cell_area_um2,900140
 segment_fitter,core_area_um2,3.05024e+06
@@ -15,7 +15,7 @@ segment_fitter,exceptions,17
 segment_fitter,hold_slack_ns,0.044434
 segment_fitter,max_delays_ns,7.142
 segment_fitter,period_ns,7.142
-segment_fitter,power_mw,58.4318
+segment_fitter,power_mw,58.1443
 segment_fitter,setup_slack_ns,0.509667
 segment_fitter,synth_cells,54798
 segment_fitter,timed_endpoints,51689
