@@ -99,3 +99,13 @@ of 3,125,587 um2.
      - 0
      - 899,895
      - r05_closure.rst
+   * - R06
+     - 315a9db
+     - release run on the layout of R05 (PASS)
+     - +0.406
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 899,895
+     - r06_release.rst

@@ -143,6 +143,14 @@ latch on the ``clk_ring`` tree while ``scan_en`` is low. That flop's scan
 input is not selected in these runs, so the violation cannot change its
 state; this was judged by reading, not proved.
 
+After the run, the bad case of every own layout check was run on the
+layout of R05, and each failed as it must: the clock check on a late macro
+clock, the hold-buffer check on its padded copy, the drop map on one pin
+200 mV low, the LEF read-back on a moved pin and an open layer, the Liberty
+read-back on a dropped setup arc, the timing read-back on a dropped SPEF
+net, the BIST on the final netlist with the wrong macro expected, and the
+worst-path excerpt on a report cut to three paths.
+
 5 Worst paths and placement by unit
 ===================================
 
