@@ -75,9 +75,8 @@ fix.
        engine at the ID wrap.
      - minor
      - Dispatch and collection by an internal modulo-ENGINES counter.
-     - tb run +test=random +seed=1 (300 candidates) at ENGINES = 2, and the
-       same run with smoke, bist and power_virus at ENGINES = 1 and 3
-       (make check-engines).
+     - tb run +test=random +seed=1 (300 candidates) at ENGINES = 2, and
+       every bench run at ENGINES = 1 and 3 (make check-engines).
    * - O7
      - An intercept of 1053 mm does not fit 16 bits at 1/32 mm.
      - minor

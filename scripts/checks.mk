@@ -115,7 +115,9 @@ check-scan-shift-bad:
 # the design's own. A second top sets the count in the design and in the
 # testbench, whose own source stays the one that sign-off runs.
 ENGINE_COUNTS := 1 3
-ENGINE_RUNS   := +test=smoke,+test=random +seed=1,+test=bist,+test=power_virus
+ENGINE_RUNS   := +test=power_virus,+test=smoke,+test=random +seed=1,+test=random +seed=2,+test=random +seed=3,\
+                 +test=ring,+test=ring_traffic +seed=1,+test=ring_traffic +seed=2,+test=bist,\
+                 +test=resets +seed=1,+test=resets +seed=2,+test=edge
 ENGINE_FILES   = $(RTL_FILES) tests/models/kit_cells.v $(SRAM_MODELS) \
                  tb/fit_model.sv tb/fit_stimulus.sv tb/segment_fitter_tb.sv tests/engines/engine_count.sv
 ENGINE_SIM     = $(SIM_RUN) $(call SIM_TOPS,segment_fitter_tb engine_count)
