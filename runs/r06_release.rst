@@ -17,10 +17,10 @@ On the clean clone and build folder of R05 (commit 315a9db), after its
 ``signoff run signoff/segment_fitter.toml --release`` was run on the same
 layout. It took 28 minutes, beside a CI run on the same machine. The
 release commit adds to 315a9db the records of R05 and R06, the documents
-brought to them, and the proofs of the surviving mutants with their CI
-step. It changes no RTL, constraint, layout script, testbench or sign-off
-configuration, so the layout and the sign-off's inputs are those of this
-run.
+brought to them, the proofs of the surviving mutants with their CI step,
+and every bench run in the engine-count check. It changes no RTL,
+constraint, layout script, testbench or sign-off configuration, so the
+layout and the sign-off's inputs are those of this run.
 
 3 Result
 ========
