@@ -785,12 +785,12 @@ geometry, drift times and seed, from a seed that reaches the full share.
 
 A side change of every hit is reached only by steep lines. The wider search
 of ``make virus-search`` (48 starts of 20,000 steps) reached it from 6
-starts, all with a seed slope of 2.68 or more (70 degrees from the chamber
-plane), and reached a mean share of 0.593 over all starts. A hill climb of
-1,500 steps from the run's own generator gave a share of 0.406. The power of
-the workload hardly depends on the share, since the clock tree and the
-registers take most of it: on the same layout the share of 0.406 gave
-58.43 mW and the full share 58.14 mW.
+starts, all with a seed slope of 2.68 or more (70 degrees or more from the
+normal to the layers), and reached a mean share of 0.593 over all starts. A
+hill climb of 1,500 steps from the run's own generator gave a share of
+0.406. The power of the workload hardly depends on the share, since the
+clock tree and the registers take most of it. On the same layout the share
+of 0.406 gave 58.43 mW and the full share 58.14 mW.
 
 The results of the final run (R05) are given below.
 
