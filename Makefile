@@ -323,19 +323,31 @@ check-lef: views
 	grep -h "^check_lef:" $$log || tail -20 $$log; \
 	[ $$status -eq 0 ] && grep -q "^check_lef: PASS$$" $$log
 
-# The bad case must fail the LEF check on its moved pin and its open layer
-check-lef-bad: views
-	@mkdir -p $(BUILD)/cases
-	python3 tests/cases/lef_faults.py $(HANDOFF)/$(DESIGN).lef $(BUILD)/cases/lef_faults.lef
-	@log=$(BUILD)/cases/check_lef.log; \
-	if LEF=$(BUILD)/cases/lef_faults.lef $(CHECK_LEF) > $$log 2>&1; then \
-	    echo "check-lef-bad: the check passed a LEF with a moved pin"; exit 1; \
+# Each bad case must fail the LEF check on its own faults and on nothing
+# else: a moved pin with an open layer, the 1.0 abstract, whose
+# obstructions cover the pins, and a hole away from any pin
+LEF_CASES := lef_faults lef_whole_layers lef_stray_hole
+
+# $(1) case, $(2) its faults, $(3) patterns that its log must all hold
+lef_bad_case = log=$(BUILD)/cases/$(1).log; \
+	if LEF=$(BUILD)/cases/$(1).lef $(CHECK_LEF) > $$log 2>&1; then \
+	    echo "check-lef-bad: the check passed a LEF with $(2)"; exit 1; \
 	fi; \
 	grep -h "^check_lef:" $$log || tail -20 $$log; \
-	grep -q "FAIL pins: 192 of 193" $$log && grep -q "^check_lef:   hit_valid at Metal3 W" $$log \
-	    && grep -q "FAIL obstruction Metal3" $$log \
-	    || { echo "check-lef-bad: the check failed, but not on the moved pin and the open layer"; exit 1; }; \
-	echo "check-lef-bad: the check failed on the moved pin and the open layer, as it must"
+	for pattern in $(3); do \
+	    grep -q "$$pattern" $$log || { echo "check-lef-bad: the check failed, but not on $(2) ($$pattern)"; exit 1; }; \
+	done; \
+	echo "check-lef-bad: the check failed on $(2), as it must"
+
+check-lef-bad: views
+	@mkdir -p $(BUILD)/cases
+	$(foreach case,$(LEF_CASES),python3 tests/cases/$(case).py $(HANDOFF)/$(DESIGN).lef $(BUILD)/cases/$(case).lef;)
+	@$(call lef_bad_case,lef_faults,a moved pin and an open layer,\
+	    "FAIL pins: 192 of 193" "^check_lef:   hit_valid at Metal3 W" "FAIL obstruction Metal3")
+	@$(call lef_bad_case,lef_whole_layers,the obstructions of 1.0,\
+	    "FAIL clearance: 0 of 201" "FAIL access: 0 of 191" "FAIL$(,) 2 of the checks above failed")
+	@$(call lef_bad_case,lef_stray_hole,a hole away from any pin,\
+	    "FAIL obstruction Metal3: 1 regions" "FAIL$(,) 1 of the checks above failed")
 
 # The final netlist with each corner's SPEF and each mode's SDC from the
 # hand-off folder, one corner per OpenROAD session, against the worst slack

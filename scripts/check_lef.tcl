@@ -140,21 +140,119 @@ proc layer_set {boxes layer} {
     return $shapes
 }
 
+proc rect_set {rect} {
+    odb::newSetFromRect {*}$rect
+}
+
+proc overlaps {first second} {
+    expr {[llength [odb::getPolygons [odb::andSet $first $second]]] > 0}
+}
+
+# Nearest die edge of a pin, and the strip from it across the pin, as wide
+# as the pin and its spacing on both sides
+proc channel {box space} {
+    global die
+    set reach [dict create \
+        W [expr {[$box xMin] - [$die xMin]}] E [expr {[$die xMax] - [$box xMax]}] \
+        S [expr {[$box yMin] - [$die yMin]}] N [expr {[$die yMax] - [$box yMax]}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $reach] 0]
+    set x0 [expr {max([$box xMin] - $space, [$die xMin])}]
+    set y0 [expr {max([$box yMin] - $space, [$die yMin])}]
+    set x1 [expr {min([$box xMax] + $space, [$die xMax])}]
+    set y1 [expr {min([$box yMax] + $space, [$die yMax])}]
+    switch $edge {
+        W { list $edge [$die xMin] $y0 [$box xMax] $y1 }
+        E { list $edge [$box xMin] $y0 [$die xMax] $y1 }
+        S { list $edge $x0 [$die yMin] $x1 [$box yMax] }
+        N { list $edge $x0 [$box yMin] $x1 [$die yMax] }
+    }
+}
+
+# Pin box grown by the spacing of its layer
+proc ring {box space} {
+    global die
+    list [expr {max([$box xMin] - $space, [$die xMin])}] [expr {max([$box yMin] - $space, [$die yMin])}] \
+         [expr {min([$box xMax] + $space, [$die xMax])}] [expr {min([$box yMax] + $space, [$die yMax])}]
+}
+
 set obstructions [$master getObstructions]
 set pin_boxes {}
+set pins {}
 foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] { lappend pin_boxes {*}[$mpin getGeometry] }
+    set signal [expr {[$mterm getSigType] ni {POWER GROUND}}]
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend pin_boxes $box
+            lappend pins [list [$mterm getName] $signal $box]
+        }
+    }
 }
+
+# Each pin's spacing ring and, for a signal pin, its channel to the edge;
+# the layer's minimum spacing is that of the technology LEF
+set keepouts {}
+set clear 0
+set reached 0
+set signals 0
+set blocked_pins {}
+set cut_off {}
+foreach pin $pins {
+    lassign $pin name signal box
+    set layer [$box getTechLayer]
+    set space [$layer getSpacing]
+    set obstruction [layer_set $obstructions [$layer getName]]
+    set area [rect_set [ring $box $space]]
+    if {![overlaps $obstruction $area]} {
+        incr clear
+    } else {
+        lappend blocked_pins "$name on [$layer getName] within [um $space] um of an obstruction"
+    }
+    if {$signal} {
+        incr signals
+        set strip [channel $box $space]
+        set path [rect_set [lrange $strip 1 end]]
+        if {![overlaps $obstruction $path]} {
+            incr reached
+        } else {
+            lappend cut_off "$name on [$layer getName] blocked towards the [lindex $strip 0] edge"
+        }
+        set area [odb::orSet $area $path]
+    }
+    if {[dict exists $keepouts [$layer getName]]} {
+        set area [odb::orSet [dict get $keepouts [$layer getName]] $area]
+    }
+    dict set keepouts [$layer getName] $area
+}
+
 set die_set [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 foreach layer $covered_layers {
     set open [odb::subtractSet $die_set [odb::orSet [layer_set $obstructions $layer] [layer_set $pin_boxes $layer]]]
+    if {[dict exists $keepouts $layer]} {
+        set open [odb::subtractSet $open [dict get $keepouts $layer]]
+    }
     set regions [llength [odb::getPolygons $open]]
-    verdict [expr {$regions == 0}] "obstruction $layer: $regions regions of the die open apart from the pins"
+    set text "obstruction $layer: $regions regions of the die open outside the pins' spacing rings and channels"
+    if {$regions} {
+        set rect [lindex [odb::getRectangles $open] 0]
+        append text ", the first at ([um [$rect xMin]] [um [$rect yMin]]) to ([um [$rect xMax]] [um [$rect yMax]])"
+    }
+    verdict [expr {$regions == 0}] $text
 }
 foreach layer $free_layers {
     set blocked [llength [lsearch -all -index 0 [lmap box $obstructions { list [[$box getTechLayer] getName] }] $layer]]
-    set pins    [llength [lsearch -all -index 0 [lmap box $pin_boxes { list [[$box getTechLayer] getName] }] $layer]]
-    verdict [expr {$blocked == 0 && $pins == 0}] "free $layer: $blocked obstructions, $pins pin shapes"
+    set on_layer [llength [lsearch -all -index 0 [lmap box $pin_boxes { list [[$box getTechLayer] getName] }] $layer]]
+    verdict [expr {$blocked == 0 && $on_layer == 0}] "free $layer: $blocked obstructions, $on_layer pin shapes"
+}
+
+verdict [expr {$clear == [llength $pins]}] \
+    "clearance: $clear of [llength $pins] pin shapes with no obstruction within their layer's spacing"
+foreach item [lrange $blocked_pins 0 9] {
+    puts "check_lef:   $item"
+}
+verdict [expr {$reached == $signals}] \
+    "access: $reached of $signals signal pins reach their die edge free of obstructions"
+foreach item [lrange $cut_off 0 9] {
+    puts "check_lef:   $item"
 }
 
 if {$failed} {
