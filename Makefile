@@ -51,6 +51,7 @@ CORNERS    := slow typ fast
 MODES      := func bist shift capture flow
 
 include tools/tools.mk
+include tools/lef_route.mk
 include tools/sim.mk
 include tools/equivalence.mk
 include scripts/checks.mk
@@ -65,7 +66,7 @@ SHELL      := /bin/bash
         check-constraints check-placed check-floorplan check-floorplan-bad \
         check-clock check-clock-bad check-hold-buffers check-hold-buffers-bad \
         report-place report-cts report-grt report-route report-final picture picture-final picture-units signoff ir-map-bad worst-paths worst-paths-bad \
-        check-lef check-lef-bad check-views-timing check-views-timing-bad \
+        check-lef check-lef-bad check-lef-route check-lef-route-bad check-views-timing check-views-timing-bad \
         clean-flow FORCE
 all: place
 
@@ -348,6 +349,39 @@ check-lef-bad: views
 	    "FAIL clearance: 0 of 201" "FAIL access: 0 of 191" "FAIL$(,) 2 of the checks above failed")
 	@$(call lef_bad_case,lef_stray_hole,a hole away from any pin,\
 	    "FAIL obstruction Metal3: 1 regions" "FAIL$(,) 1 of the checks above failed")
+
+# The LEF abstract read back as the chip reads it. A scratch top of the
+# kit's rows holds the block as a macro, buffers beside its west, east and
+# south edges wired to pins there, and TopMetal2 straps tapped onto a VDD
+# and a VSS pin. The layout tool routes it, and the script judges pin
+# access, the nets, the taps and the router's violations.
+LEF_ROUTE = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) DESIGN=$(DESIGN) TRACKS=flow/tracks.tcl \
+            $(LEF_ROUTE_RUN) scripts/lef_route.tcl
+
+check-lef-route: views
+	@mkdir -p $(VIEWS_CHECK)
+	@log=$(VIEWS_CHECK)/lef_route.log; status=0; \
+	LEF=$(HANDOFF)/$(DESIGN).lef NETLIST=$(VIEWS_CHECK)/lef_route.v DRC_REPORT=$(VIEWS_CHECK)/lef_route_drc.rpt \
+	    $(LEF_ROUTE) > $$log 2>&1 || status=$$?; \
+	grep -h "^lef_route: \(PASS\|FAIL\|  \)" $$log || tail -20 $$log; \
+	[ $$status -eq 0 ] && grep -q "^lef_route: PASS$$" $$log
+
+# The routers at hand enter an edge pin under an obstruction of its own
+# block without a fault, so the bad case, the 1.0 abstract, must fail the
+# script's own access and tap checks, and nothing else
+check-lef-route-bad: views
+	@mkdir -p $(BUILD)/cases
+	python3 tests/cases/lef_whole_layers.py $(HANDOFF)/$(DESIGN).lef $(BUILD)/cases/lef_whole_layers.lef
+	@log=$(BUILD)/cases/lef_route.log; \
+	if LEF=$(BUILD)/cases/lef_whole_layers.lef NETLIST=$(BUILD)/cases/lef_route.v DRC_REPORT=$(BUILD)/cases/lef_route_drc.rpt \
+	    $(LEF_ROUTE) > $$log 2>&1; then \
+	    echo "check-lef-route-bad: the read-back passed the 1.0 abstract"; exit 1; \
+	fi; \
+	grep -h "^lef_route: \(PASS\|FAIL\)" $$log || tail -20 $$log; \
+	grep -q "FAIL access: 0 of " $$log && grep -q "FAIL taps: .* VDD on an obstruction" $$log \
+	    && grep -q "FAIL taps: .* VSS on an obstruction" $$log && grep -q "FAIL, 3 of the checks above failed" $$log \
+	    || { echo "check-lef-route-bad: the read-back failed, but not on pin access and the taps"; exit 1; }; \
+	echo "check-lef-route-bad: the 1.0 abstract failed on pin access and the taps, as it must"
 
 # The final netlist with each corner's SPEF and each mode's SDC from the
 # hand-off folder, one corner per OpenROAD session, against the worst slack
