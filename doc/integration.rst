@@ -58,8 +58,12 @@ generated from the LEF view by ``make pin-table`` (``scripts/pin_table.py``).
 ----------
 
 The block uses the layers below. The LEF view obstructs Metal1 to TopMetal1
-over the whole die apart from the pins, so the chip routes over the block on
-TopMetal2 alone.
+over the whole die, so the chip routes over the block on TopMetal2 alone.
+Each pin is left free on its own layer with the layer's minimum spacing
+around it, and each signal pin is also left free up to its edge. Since every
+signal pin touches its edge, the chip enters it on its own layer from
+outside the block. The ten supply pins are left free on TopMetal1 only,
+where the chip's TopVia2 taps land (section 3).
 
 .. list-table:: Layers of the block
    :header-rows: 1
@@ -76,6 +80,32 @@ TopMetal2 alone.
      - supply straps running north-south and the ten supply pins
    * - TopMetal2
      - not used, left to the chip
+
+The openings of the LEF view of the R05 layout are listed below. The spacing
+is the minimum spacing of the kit's technology LEF.
+
+.. list-table:: Openings in the obstructions of the LEF view, R05 layout
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Layer
+     - Pins
+     - Opening around each pin
+   * - Metal2
+     - 41 signal pins on the south edge
+     - the pin grown by 0.21 um, up to the south edge
+   * - Metal3
+     - 84 signal pins on the west edge, 66 on the east edge
+     - the pin grown by 0.21 um, up to its edge
+   * - TopMetal1
+     - 10 supply pins inside the die
+     - the pin grown by 1.64 um
+   * - Metal1, Metal4, Metal5
+     - none
+     - none
+   * - TopMetal2
+     - none
+     - not obstructed
 
 3 Supply
 ========
@@ -416,7 +446,8 @@ run R05 and what each rests on are listed below.
        its metal's drawing datatype
    * - LEF
      - ``build/flow/views/segment_fitter.lef``
-     - the routed layout, pins and a full obstruction of Metal1 to TopMetal1
+     - the routed layout, its pins and an obstruction of Metal1 to
+       TopMetal1 with the openings of section 2.3
    * - Liberty
      - ``segment_fitter_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the routed layout, one session a corner, from the
@@ -503,6 +534,55 @@ The views are optimistic on input hold by at most 36 ps at the slow corner
 and 20 ps at the fast one, where the smallest port hold slack is 0.088 ns.
 The chip can time the block's ports with the views
 and the margins above.
+
+9.3 LEF read-back
+-----------------
+
+``make check-lef`` reads the LEF view with the kit's technology LEF and
+compares it with the routed DEF. The outline, every pin's direction, use,
+layer and shape, and the ten supply pins on TopMetal1 must match. On Metal1
+to TopMetal1 the die may be open only inside the openings of section 2.3. No
+obstruction may lie within its layer's spacing of a pin, every signal pin
+must reach its edge clear of obstructions, and TopMetal2 must hold neither
+obstructions nor pins. ``make check-lef-bad`` must fail on a moved pin with
+an open layer, on the whole-layer obstructions of release 1.0, and on a hole
+away from any pin.
+
+``make check-lef-route`` reads the view as the chip does. A scratch top of
+the kit's rows holds the block as a macro, with six signal pins of each of
+the west, east and south edges wired to buffers beside them, and TopMetal2
+straps over a VDD and a VSS pin joined by TopVia2. After routing, every net
+must join its pin to its buffer, no routed metal or via may lie on an
+obstruction of the block, each strap must have cuts on its pin, and the
+router must leave no violation. The routers at hand enter an edge pin under
+an obstruction of its own block without a fault, so the check of the routed
+metal against the obstructions is the script's own. ``make
+check-lef-route-bad`` must fail on the 1.0 view. The results on the R05
+layout, with the view of release 1.0.1 and that of release 1.0, are given
+below.
+
+.. list-table:: LEF read-back of the R05 layout
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.0.1 view
+     - Release 1.0 view
+   * - Pins clear of obstructions within their spacing
+     - 201 of 201
+     - 0 of 201
+   * - Signal pins with a clear path to their edge
+     - 191 of 191
+     - 0 of 191
+   * - Routed pins reached clear of obstructions
+     - 18 of 18
+     - 0 of 18
+   * - Strap via shapes on an obstruction
+     - 0
+     - 3
+   * - Router violations
+     - 0
+     - 0
 
 10 Chip-level checks
 ====================
