@@ -22,5 +22,9 @@ DELAY_SIM_RUN = poppy sim --seed 1 --threads 1 --build-threads 1
 # $(1) min or max, $(2) instance, $(3) SDF, $(4) timing-check report
 SIM_SDF = -sdf $(1):$(2)=$(3) -tchk_report $(4)
 
+# The simulator leaves out the wires onto the annotated instance's own
+# ports unless told, so an output such as scan_out would miss its last wire
+SIM_SDF_PORTS = -sdf_port_wires
+
 # The simulator's own summary lines of annotation and timing checks
 SIM_DELAY_NOTES = grep -h '^\[sdf\]\|^\[tchk\]'
