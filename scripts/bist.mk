@@ -64,20 +64,25 @@ CELL_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 FINAL_FILES     = $(CELL_MODELS) $(SRAM_MODELS) $(BIST_NETLIST) $(BENCH_FILES)
 
-# $(1) name, $(2) corners, $(3) expected macro, $(4) work folder
-define bist_final
-mkdir -p $(4); \
-for file in $(BIST_NETLIST) $(FINAL) $(VIEWS)/$(DESIGN)_views.sdc \
+# $(1) name, $(2) corners, $(3) work folder, $(4) files that must exist besides
+define routed_sdf
+mkdir -p $(3); \
+for file in $(4) $(FINAL) $(VIEWS)/$(DESIGN)_views.sdc \
     $(foreach corner,$(2),$(VIEWS)/$(DESIGN)_$(corner).spef); do \
     [ -s $$file ] || { echo "$(1): FAIL, no $$file (make views writes the views)"; exit 1; }; \
 done; \
 for corner in $(2); do \
     DB=$(FINAL) SDC=$(VIEWS)/$(DESIGN)_views.sdc SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
         LIBERTY="$$(case $$corner in slow) echo $(LIBS_slow);; fast) echo $(LIBS_fast);; esac)" \
-        RC_FILE=$(RC_FILE) SDF=$(4)/$$corner.sdf \
-        $(NETLIST_RUN) flow/write_sdf.tcl > $(4)/$$corner.sdf.log 2>&1 \
-        || { tail -5 $(4)/$$corner.sdf.log; echo "$(1): FAIL, no $$corner SDF"; exit 1; }; \
-done; \
+        RC_FILE=$(RC_FILE) SDF=$(3)/$$corner.sdf \
+        $(NETLIST_RUN) flow/write_sdf.tcl > $(3)/$$corner.sdf.log 2>&1 \
+        || { tail -5 $(3)/$$corner.sdf.log; echo "$(1): FAIL, no $$corner SDF"; exit 1; }; \
+done
+endef
+
+# $(1) name, $(2) corners, $(3) expected macro, $(4) work folder
+define bist_final
+$(call routed_sdf,$(1),$(2),$(4),$(BIST_NETLIST)); \
 printf '%s\n' $(FINAL_FILES) > $(4)/files.f; \
 NAME=$(1) TOP=$(FAULT_TOP) FILES=$(4)/files.f WORK=$(4) \
     CORNERS="$(2)" SECONDS=$(BIST_SECONDS) FAULT_MACRO=3 FAULT_BIT=5 FAULT_VALUE=0 EXPECT_MACRO=$(3) \
