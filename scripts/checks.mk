@@ -2,8 +2,8 @@
 # checks.mk    Own checks of reset, scan chains, engine count and virus search
 # ---------------------------------------------------------------------------
 
-.PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-engines check-engines-bad \
-        virus-search
+.PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-scan-shift-sdf \
+        check-engines check-engines-bad virus-search
 
 CHECKS      := build/checks
 SIM_SECONDS := 600
@@ -106,6 +106,39 @@ check-scan-shift-bad:
 	    && grep -q 'scan_shift: chain [0-9]* FAIL' $$log \
 	    || { echo "check-scan-shift-bad: the check failed, but not on both faults"; exit 1; }; \
 	echo "check-scan-shift-bad: the check failed on the cut chain and the gated clock, as it must"
+
+# ---------------------------------------------------------------------------
+# Scan shift with routed delays
+# ---------------------------------------------------------------------------
+
+# The shift bench on the final netlist with the routed delays and timing
+# checks of both sign-off corners, side by side, and a second top that
+# times scan_out against the bench's strobe. The delays are those that
+# bist-final takes. The SDF comes from the final layout, so the netlist is
+# the final one whatever NETLIST_STAGE says.
+SHIFT_SDF_WORK    := $(CHECKS)/scan_sdf
+SHIFT_SDF_CORNERS := slow fast
+SHIFT_SDF_SCOPE   := scan_shift_tb.dut
+SHIFT_SDF_FILES    = $(CELL_MODELS) $(SRAM_MODELS) tests/scan/scan_shift_tb.sv tests/scan/scan_strobe.sv
+PHYSICAL_CELLS    := sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp
+
+# $(1) name, $(2) corners, $(3) work folder; the netlist is in the shell
+# variable netlist
+define shift_sdf
+NAME=$(1) NETLIST=$$netlist WORK=$(3) LIBERTY=$(CELL_TYP_LIB) CHAINS=$(SCAN_CHAINS) \
+    FILES="$(SHIFT_SDF_FILES)" MODELS="$(CELL_MODELS) $(SRAM_MODELS)" DEF=$(FINAL:.odb=.def) \
+    PHYSICAL="$(PHYSICAL_CELLS)" SCOPE=$(SHIFT_SDF_SCOPE) CORNERS="$(2)" SECONDS=$(SIM_SECONDS) \
+    $(foreach corner,$(2),SDF_$(corner)=$(3)/$(corner).sdf PICK_$(corner)=$(SDF_PICK_$(corner)) \
+        SIMULATE_$(corner)="$(DELAY_SIM_RUN) $(SIM_SDF_PORTS) $(call SIM_SDF,$(SDF_PICK_$(corner)),$(SHIFT_SDF_SCOPE),$(3)/$(corner).sdf,$(3)/$(corner).tchk.txt)") \
+    scripts/scan_shift_sdf.sh
+endef
+
+check-scan-shift-sdf: override NETLIST_STAGE = final
+
+check-scan-shift-sdf:
+	@$(call scan_netlist,check-scan-shift-sdf); \
+	$(call routed_sdf,check-scan-shift-sdf,$(SHIFT_SDF_CORNERS),$(SHIFT_SDF_WORK)); \
+	$(call shift_sdf,check-scan-shift-sdf,$(SHIFT_SDF_CORNERS),$(SHIFT_SDF_WORK))
 
 # ---------------------------------------------------------------------------
 # Engine count
