@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 .PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-scan-shift-sdf \
-        check-engines check-engines-bad virus-search
+        check-scan-shift-sdf-bad check-engines check-engines-bad virus-search
 
 CHECKS      := build/checks
 SIM_SECONDS := 600
@@ -133,12 +133,36 @@ NAME=$(1) NETLIST=$$netlist WORK=$(3) LIBERTY=$(CELL_TYP_LIB) CHAINS=$(SCAN_CHAI
     scripts/scan_shift_sdf.sh
 endef
 
-check-scan-shift-sdf: override NETLIST_STAGE = final
+check-scan-shift-sdf check-scan-shift-sdf-bad: override NETLIST_STAGE = final
 
 check-scan-shift-sdf:
 	@$(call scan_netlist,check-scan-shift-sdf); \
 	$(call routed_sdf,check-scan-shift-sdf,$(SHIFT_SDF_CORNERS),$(SHIFT_SDF_WORK)); \
 	$(call shift_sdf,check-scan-shift-sdf,$(SHIFT_SDF_CORNERS),$(SHIFT_SDF_WORK))
+
+# The bad case makes one scan flop's clock late in the fast SDF, so that a
+# scan data change falls inside its hold window. The run must fail on a
+# timing check of that flop's scan input.
+check-scan-shift-sdf-bad:
+	@$(call scan_netlist,check-scan-shift-sdf-bad); \
+	work=$(CHECKS)/cases/scan_sdf; \
+	$(call routed_sdf,check-scan-shift-sdf-bad,fast,$(CHECKS)/cases/scan_sdf); \
+	python3 scripts/scan_chains.py --liberty $(CELL_TYP_LIB) --netlist $$netlist --chains $(SCAN_CHAINS) \
+	    --include $$work/intact.svh --report $$work/intact.txt > $$work/intact.log 2>&1 \
+	    || { tail -3 $$work/intact.log; echo "check-scan-shift-sdf-bad: the intact netlist fails the trace already"; exit 1; }; \
+	mv $$work/fast.sdf $$work/intact.sdf; \
+	python3 tests/cases/scan_clock_delay.py $$netlist $$work/intact.txt $$work/intact.sdf $$work/fast.sdf \
+	    > $$work/edit.log 2>&1 || { cat $$work/edit.log; echo "check-scan-shift-sdf-bad: no SDF edited"; exit 1; }; \
+	head -1 $$work/edit.log; \
+	victim=$$(sed -n 's/^victim //p' $$work/edit.log); \
+	log=$$work/run.log; \
+	if ( $(call shift_sdf,check-scan-shift-sdf,fast,$(CHECKS)/cases/scan_sdf) ) > $$log 2>&1; then \
+	    cat $$log; echo "check-scan-shift-sdf-bad: the run passed with the clock of $$victim late"; exit 1; \
+	fi; \
+	grep -F "$$victim" $$log | head -3; grep '^check-scan-shift-sdf: ' $$log; \
+	grep -F "timing check \$$setup" $$log | grep -F "on $$victim: " | grep -q 'SCD of a chain flop' \
+	    || { echo "check-scan-shift-sdf-bad: the run failed, but not on the scan input of $$victim"; exit 1; }; \
+	echo "check-scan-shift-sdf-bad: the run failed on the scan input of $$victim, as it must"
 
 # ---------------------------------------------------------------------------
 # Engine count
