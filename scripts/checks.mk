@@ -2,8 +2,8 @@
 # checks.mk    Own checks of reset, scan chains, engine count and virus search
 # ---------------------------------------------------------------------------
 
-.PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-engines check-engines-bad \
-        virus-search
+.PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-scan-shift-sdf \
+        check-scan-shift-sdf-bad check-engines check-engines-bad virus-search
 
 CHECKS      := build/checks
 SIM_SECONDS := 600
@@ -106,6 +106,63 @@ check-scan-shift-bad:
 	    && grep -q 'scan_shift: chain [0-9]* FAIL' $$log \
 	    || { echo "check-scan-shift-bad: the check failed, but not on both faults"; exit 1; }; \
 	echo "check-scan-shift-bad: the check failed on the cut chain and the gated clock, as it must"
+
+# ---------------------------------------------------------------------------
+# Scan shift with routed delays
+# ---------------------------------------------------------------------------
+
+# The shift bench on the final netlist with the routed delays and timing
+# checks of both sign-off corners, side by side, and a second top that
+# times scan_out against the bench's strobe. The delays are those that
+# bist-final takes. The SDF comes from the final layout, so the netlist is
+# the final one whatever NETLIST_STAGE says.
+SHIFT_SDF_WORK    := $(CHECKS)/scan_sdf
+SHIFT_SDF_CORNERS := slow fast
+SHIFT_SDF_SCOPE   := scan_shift_tb.dut
+SHIFT_SDF_FILES    = $(CELL_MODELS) $(SRAM_MODELS) tests/scan/scan_shift_tb.sv tests/scan/scan_strobe.sv
+PHYSICAL_CELLS    := sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp
+
+# $(1) name, $(2) corners, $(3) work folder; the netlist is in the shell
+# variable netlist
+define shift_sdf
+NAME=$(1) NETLIST=$$netlist WORK=$(3) LIBERTY=$(CELL_TYP_LIB) CHAINS=$(SCAN_CHAINS) \
+    FILES="$(SHIFT_SDF_FILES)" MODELS="$(CELL_MODELS) $(SRAM_MODELS)" DEF=$(FINAL:.odb=.def) \
+    PHYSICAL="$(PHYSICAL_CELLS)" SCOPE=$(SHIFT_SDF_SCOPE) CORNERS="$(2)" SECONDS=$(SIM_SECONDS) \
+    $(foreach corner,$(2),SDF_$(corner)=$(3)/$(corner).sdf PICK_$(corner)=$(SDF_PICK_$(corner)) \
+        SIMULATE_$(corner)="$(DELAY_SIM_RUN) $(SIM_SDF_PORTS) $(call SIM_SDF,$(SDF_PICK_$(corner)),$(SHIFT_SDF_SCOPE),$(3)/$(corner).sdf,$(3)/$(corner).tchk.txt)") \
+    scripts/scan_shift_sdf.sh
+endef
+
+check-scan-shift-sdf check-scan-shift-sdf-bad: override NETLIST_STAGE = final
+
+check-scan-shift-sdf:
+	@$(call scan_netlist,check-scan-shift-sdf); \
+	$(call routed_sdf,check-scan-shift-sdf,$(SHIFT_SDF_CORNERS),$(SHIFT_SDF_WORK)); \
+	$(call shift_sdf,check-scan-shift-sdf,$(SHIFT_SDF_CORNERS),$(SHIFT_SDF_WORK))
+
+# The bad case makes one scan flop's clock late in the fast SDF, so that a
+# scan data change falls inside its hold window. The run must fail on a
+# timing check of that flop's scan input.
+check-scan-shift-sdf-bad:
+	@$(call scan_netlist,check-scan-shift-sdf-bad); \
+	work=$(CHECKS)/cases/scan_sdf; \
+	$(call routed_sdf,check-scan-shift-sdf-bad,fast,$(CHECKS)/cases/scan_sdf); \
+	python3 scripts/scan_chains.py --liberty $(CELL_TYP_LIB) --netlist $$netlist --chains $(SCAN_CHAINS) \
+	    --include $$work/intact.svh --report $$work/intact.txt > $$work/intact.log 2>&1 \
+	    || { tail -3 $$work/intact.log; echo "check-scan-shift-sdf-bad: the intact netlist fails the trace already"; exit 1; }; \
+	mv $$work/fast.sdf $$work/intact.sdf; \
+	python3 tests/cases/scan_clock_delay.py $$netlist $$work/intact.txt $$work/intact.sdf $$work/fast.sdf \
+	    > $$work/edit.log 2>&1 || { cat $$work/edit.log; echo "check-scan-shift-sdf-bad: no SDF edited"; exit 1; }; \
+	head -1 $$work/edit.log; \
+	victim=$$(sed -n 's/^victim //p' $$work/edit.log); \
+	log=$$work/run.log; \
+	if ( $(call shift_sdf,check-scan-shift-sdf,fast,$(CHECKS)/cases/scan_sdf) ) > $$log 2>&1; then \
+	    cat $$log; echo "check-scan-shift-sdf-bad: the run passed with the clock of $$victim late"; exit 1; \
+	fi; \
+	grep -F "$$victim" $$log | head -3; grep '^check-scan-shift-sdf: ' $$log; \
+	grep -F "timing check \$$setup" $$log | grep -F "on $$victim: " | grep -q 'SCD of a chain flop' \
+	    || { echo "check-scan-shift-sdf-bad: the run failed, but not on the scan input of $$victim"; exit 1; }; \
+	echo "check-scan-shift-sdf-bad: the run failed on the scan input of $$victim, as it must"
 
 # ---------------------------------------------------------------------------
 # Engine count
