@@ -628,7 +628,7 @@ signoff: handoff picture-final
 	    | tee $(SIGNOFF_DIR)/bist.log || failed="$$failed signoff-bist"; \
 	$(IR_MAP) --name ir_map_bist --ir-dir $(SIGNOFF_DIR)/bist/ir --png $(SIGNOFF_DIR)/ir_bist_RAIL.png \
 	    || failed="$$failed ir_map_bist"; \
-	for check in check-views-timing check-liberty check-lef check-lef-route bist-final picture-units worst-paths; do \
+	for check in check-views-timing check-liberty check-lef check-lef-route bist-final check-scan-shift-sdf picture-units worst-paths; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

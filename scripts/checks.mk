@@ -141,8 +141,9 @@ check-scan-shift-sdf:
 	$(call shift_sdf,check-scan-shift-sdf,$(SHIFT_SDF_CORNERS),$(SHIFT_SDF_WORK))
 
 # The bad case makes one scan flop's clock late in the fast SDF, so that a
-# scan data change falls inside its hold window. The run must fail on a
-# timing check of that flop's scan input.
+# scan data change falls inside its hold window, and the wire to scan_out[3]
+# 25 ns late, past the strobe. The run must fail on a timing check of that
+# flop's scan input and on the strobe.
 check-scan-shift-sdf-bad:
 	@$(call scan_netlist,check-scan-shift-sdf-bad); \
 	work=$(CHECKS)/cases/scan_sdf; \
@@ -154,6 +155,7 @@ check-scan-shift-sdf-bad:
 	python3 tests/cases/scan_clock_delay.py $$netlist $$work/intact.txt $$work/intact.sdf $$work/fast.sdf \
 	    > $$work/edit.log 2>&1 || { cat $$work/edit.log; echo "check-scan-shift-sdf-bad: no SDF edited"; exit 1; }; \
 	head -1 $$work/edit.log; \
+	python3 tests/cases/scan_out_late.py $$work/fast.sdf 'scan_out[3]' 25; \
 	victim=$$(sed -n 's/^victim //p' $$work/edit.log); \
 	log=$$work/run.log; \
 	if ( $(call shift_sdf,check-scan-shift-sdf,fast,$(CHECKS)/cases/scan_sdf) ) > $$log 2>&1; then \
@@ -162,7 +164,9 @@ check-scan-shift-sdf-bad:
 	grep -F "$$victim" $$log | head -3; grep '^check-scan-shift-sdf: ' $$log; \
 	grep -F "timing check \$$setup" $$log | grep -F "on $$victim: " | grep -q 'SCD of a chain flop' \
 	    || { echo "check-scan-shift-sdf-bad: the run failed, but not on the scan input of $$victim"; exit 1; }; \
-	echo "check-scan-shift-sdf-bad: the run failed on the scan input of $$victim, as it must"
+	grep -q 'scan_strobe: FAIL, [1-9][0-9]* of [0-9]* scan_out changes at or after the strobe' $$log \
+	    || { echo "check-scan-shift-sdf-bad: the run failed, but not on the late scan_out[3]"; exit 1; }; \
+	echo "check-scan-shift-sdf-bad: the run failed on the scan input of $$victim and on the late scan_out[3], as it must"
 
 # ---------------------------------------------------------------------------
 # Engine count
