@@ -110,7 +110,7 @@ for corner in $CORNERS; do
         problem=""
     fi
 
-    result="$corner $verdict, $shifted of $CHAINS chains shifted right, ${messages:-timing checks unread}, scan_out settles ${settle:-late or never} ns after the rising edge${problem:+, $problem}"
+    result="$corner $verdict, $shifted of $CHAINS chains shifted right, ${messages:-timing checks unread}, ${settle:+scan_out settles $settle ns after the rising edge}${settle:-scan_out late or never seen}${problem:+, $problem}"
     echo "$NAME: $result"
     {
         echo
