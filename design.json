@@ -65,7 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=power_virus",
-      "+test=smoke",
+      "+test=bank_fill",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

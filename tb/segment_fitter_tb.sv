@@ -140,6 +140,10 @@ module segment_fitter_tb #(
   longint        segments_checked  = 0;
   longint        seg_times[$];
   realtime       seg_stamps[$];
+  bit            latency_on        = 0;
+  longint        latency_bound     = 0;
+  longint        accept_times[$];
+  longint        latencies[$];
   longint        sum_passes        = 0;
   longint        sum_fitted        = 0;
   longint        sum_flips         = 0;
@@ -174,6 +178,61 @@ module segment_fitter_tb #(
 
   function automatic string seg_fields(logic [63:0] w);
     return $sformatf("id %02h mask %02h chi %04h intercept %04h slope %04h", w[63:56], w[55:48], w[47:32], w[31:16], w[15:0]);
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Queueing latency
+  // -------------------------------------------------------------------------
+
+  // Bound of Specification, section 5.3, which holds while seg_ready is high
+  // and every hit group is offered without gaps. Only the runs that keep
+  // both conditions measure.
+  localparam int SEED_QUEUE       = 256;
+  localparam int ENTRY_CYCLES     = 80;
+  localparam int GROUP_CYCLES     = 22;
+  localparam int CANDIDATE_CYCLES = 160;
+  localparam int FIT_CYCLES       = 128;
+  localparam int OUTPUT_CYCLES    = 8;
+  localparam int SEGMENT_CYCLES   = 6;
+
+  function automatic longint latency_limit();
+    longint per_engine;
+    per_engine = (SEED_QUEUE + ENGINES - 1) / ENGINES;
+    return ENTRY_CYCLES + (GROUP_CYCLES + SEGMENT_CYCLES) * (ENGINES - 1)
+           + CANDIDATE_CYCLES * (per_engine - 1) + FIT_CYCLES + OUTPUT_CYCLES;
+  endfunction
+
+  // Cycles from the seed's acceptance to the transfer of its segment
+  function automatic void take_latency(int id);
+    longint latency;
+    if (accept_times.size() == 0) begin
+      fail($sformatf("segment of candidate %03h with no seed acceptance on record", id));
+      return;
+    end
+    latency = core_cycle - accept_times.pop_front();
+    latencies.push_back(latency);
+    if (latency > latency_bound)
+      fail($sformatf("candidate %03h: %0d cycles from seed acceptance to segment, above the bound of %0d",
+                     id, latency, latency_bound));
+  endfunction
+
+  function automatic void report_latency(string prefix, int count);
+    longint worst;
+    longint sum;
+    if (latencies.size() != count) begin
+      fail($sformatf("%0d latencies measured for %0d candidates", latencies.size(), count));
+      return;
+    end
+    worst = 0;
+    sum = 0;
+    foreach (latencies[i]) begin
+      sum += latencies[i];
+      if (latencies[i] > worst)
+        worst = latencies[i];
+    end
+    $display("FIGURE %slatency_worst_cycles %0d", prefix, worst);
+    $display("FIGURE %slatency_mean_cycles %0.1f", prefix, real'(sum) / count);
+    $display("latency bound %0d cycles at ENGINES = %0d", latency_bound, ENGINES);
   endfunction
 
   // -------------------------------------------------------------------------
@@ -386,6 +445,8 @@ module segment_fitter_tb #(
     end
     cand = pairing.candidates.pop_front();
     check_directed(cand.seed.id, word);
+    if (latency_on)
+      take_latency(cand.seed.id);
     segments_checked++;
     regs.segments = (regs.segments + 1) & 16'hFFFF;
     seg_times.push_back(core_cycle);
@@ -479,6 +540,8 @@ module segment_fitter_tb #(
       if (rst_core_n) begin
         pairing.push_seed(seed_data);
         seeds_accepted++;
+        if (latency_on)
+          accept_times.push_back(core_cycle);
       end
       if (seed_queue.size() > 0)
         void'(seed_queue.pop_front());
@@ -1067,19 +1130,15 @@ module segment_fitter_tb #(
   localparam int     VIRUS_SEARCH_STEPS    = 20000;
   localparam longint VIRUS_SEARCH_SEEDS[4] = '{1008, 1009, 1018, 1007};
 
-  task automatic run_power_virus();
+  // Seeds and hit groups of the four templates in turn
+  task automatic push_virus(int count);
     template_t templates[4];
-    int        count;
-    int        first;
-    real       per_candidate;
     ch.linear_rt(16);
     for (int j = 0; j < 4; j++) begin
       prng search_rng;
       search_rng = new(VIRUS_SEARCH_SEEDS[j]);
       virus_search(ch, search_rng, j, VIRUS_SEARCH_STEPS, templates[j]);
     end
-    count = 128;
-    first = 16;
     next_id = rng.range(0, 4095);
     for (int k = 0; k < count; k++) begin
       int id;
@@ -1088,9 +1147,20 @@ module segment_fitter_tb #(
       push_seed(templates[k % 4].slope, templates[k % 4].intercept, id);
       push_group(templates[k % 4].hits, id);
     end
+  endtask
+
+  task automatic run_power_virus();
+    int  count;
+    int  first;
+    real per_candidate;
+    count = 128;
+    first = 16;
+    push_virus(count);
+    latency_on = 1;
     setup(16'hFFFF, 0);
     wait_idle();
     check_counters();
+    report_latency("virus_", count);
     if (seg_times.size() == count) begin
       per_candidate = real'(seg_times[count - 1] - seg_times[first]) / (count - 1 - first);
       $display("FIGURE cycles_per_candidate %0.2f", per_candidate);
@@ -1110,6 +1180,56 @@ module segment_fitter_tb #(
         fail($sformatf("%0.2f cycles per four-pass candidate, expected %0.2f with %0d engines",
                        per_candidate, 128.0 / ENGINES, ENGINES));
     end
+  endtask
+
+  // The virus workload, long enough that the input outruns the engines until
+  // both banks of an engine are full and the seed queue holds 256 seeds.
+  // A hit stall of BANK_STALL_CYCLES means that the converter waits for a
+  // full fill bank. Four hits then hold the credits, so with groups of eight
+  // the waiting candidate is number (hits - 4) / 8. A second stall on the
+  // same engine exactly 32 of its candidates later leaves no bank swap
+  // between the two, so the fit bank still holds the 32 candidates of the
+  // first.
+  localparam int BANK_FILL_COUNT   = 480;
+  localparam int BANK_STALL_CYCLES = 64;
+
+  bit     bank_watch   = 0;
+  longint stall_cycles = 0;
+  longint last_stall[int];
+  int     banks_full[int];
+
+  always @(posedge clk_core) begin : bank_monitor
+    longint waiting;
+    int     engine;
+    if (bank_watch) begin
+      stall_cycles = (hit_valid && !hit_ready) ? stall_cycles + 1 : 0;
+      if (stall_cycles == BANK_STALL_CYCLES) begin
+        waiting = (hits_accepted - 4) / 8;
+        engine = int'(waiting % ENGINES);
+        check_construction((hits_accepted - 4) % 8 == 0, "hit stall at the first hit of a group");
+        if (last_stall.exists(engine) && waiting - last_stall[engine] == 32 * ENGINES)
+          banks_full[engine] = banks_full.exists(engine) ? banks_full[engine] + 1 : 1;
+        last_stall[engine] = waiting;
+      end
+    end
+  end
+
+  task automatic run_bank_fill();
+    int full;
+    push_virus(BANK_FILL_COUNT);
+    latency_on = 1;
+    setup(16'hFFFF, 0);
+    bank_watch = 1;
+    wait_idle();
+    check_counters();
+    bank_watch = 0;
+    full = 0;
+    foreach (banks_full[e]) begin
+      $display("engine %0d: both banks full at %0d hit stalls", e, banks_full[e]);
+      full += banks_full[e];
+    end
+    check_construction(full > 0, "both hit banks of an engine full");
+    report_latency("bank_fill_", BANK_FILL_COUNT);
   endtask
 
   // Register ring: every register kind, spacing, hop count, flags and runs
@@ -2175,6 +2295,8 @@ module segment_fitter_tb #(
     void'($value$plusargs("seed=%d", run_seed));
     $display("test %s, seed %0d, ENGINES = %0d", test_name, run_seed, ENGINES);
     void'($value$plusargs("bist_fail=%d", bist_fail_macro));
+    latency_bound = latency_limit();
+    void'($value$plusargs("latency_bound=%d", latency_bound));
     rng = new(run_seed);
     port_rng = new(run_seed + 1000);
     regs = new();
@@ -2185,6 +2307,7 @@ module segment_fitter_tb #(
       "smoke":        run_smoke();
       "random":       run_random((run_seed == 1) ? 300 : 120);
       "power_virus":  run_power_virus();
+      "bank_fill":    run_bank_fill();
       "ring":         run_ring();
       "bist":         run_bist();
       "resets":       run_resets();
