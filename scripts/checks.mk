@@ -1,9 +1,9 @@
 # ---------------------------------------------------------------------------
-# checks.mk    Own checks of reset, scan chains, engine count and virus search
+# checks.mk    Own reset, scan, engine, latency and virus search checks
 # ---------------------------------------------------------------------------
 
 .PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-engines check-engines-bad \
-        virus-search
+        check-latency check-latency-bad virus-search
 
 CHECKS      := build/checks
 SIM_SECONDS := 600
@@ -115,7 +115,7 @@ check-scan-shift-bad:
 # the design's own. A second top sets the count in the design and in the
 # testbench, whose own source stays the one that sign-off runs.
 ENGINE_COUNTS := 1 3
-ENGINE_RUNS   := +test=power_virus,+test=smoke,+test=random +seed=1,+test=random +seed=2,+test=random +seed=3,\
+ENGINE_RUNS   := +test=power_virus,+test=bank_fill,+test=random +seed=1,+test=random +seed=2,+test=random +seed=3,\
                  +test=ring,+test=ring_traffic +seed=1,+test=ring_traffic +seed=2,+test=bist,\
                  +test=resets +seed=1,+test=resets +seed=2,+test=edge
 ENGINE_FILES   = $(RTL_FILES) tests/models/kit_cells.v $(SRAM_MODELS) \
@@ -152,6 +152,53 @@ check-engines-bad:
 	    && grep -q '^BENCH FAIL power_virus: .*cycles per four-pass candidate, expected 64.00 with 2 engines' $$log \
 	    || { echo "check-engines-bad: the check failed, but not on the BIST time and the throughput"; exit 1; }; \
 	echo "check-engines-bad: the check failed on the BIST time and the throughput, as it must"
+
+# ---------------------------------------------------------------------------
+# Queueing latency
+# ---------------------------------------------------------------------------
+
+# The two bench runs that hold seg_ready high and offer every hit group
+# without gaps. Each measures every seed's latency and fails on one above the
+# bound of its engine count.
+LATENCY_FILES  = $(RTL_FILES) tests/models/kit_cells.v $(SRAM_MODELS) \
+                 tb/fit_model.sv tb/fit_stimulus.sv tb/segment_fitter_tb.sv
+LATENCY_RUNS  := +test=power_virus +test=bank_fill
+
+# $(1) name for messages, $(2) work folder
+LATENCY_BENCH = NAME=$(1) TOP=segment_fitter_tb FILES=$(2)/files.f WORK=$(2) SIMULATE="$(SIM_RUN)" \
+                SECONDS=$(SIM_SECONDS) scripts/bench_runs.sh
+
+check-latency:
+	@mkdir -p $(CHECKS)/latency
+	@printf '%s\n' $(LATENCY_FILES) > $(CHECKS)/latency/files.f
+	@printf '%s\n' $(LATENCY_RUNS) | $(call LATENCY_BENCH,check-latency,$(CHECKS)/latency)
+	@worst=""; \
+	for run in $(patsubst +test=%,%,$(LATENCY_RUNS)); do \
+	    log=$(CHECKS)/latency/run.test=$$run.log; \
+	    grep -h '^FIGURE .*latency\|^latency bound' $$log; \
+	    cycles=$$(sed -n 's/^FIGURE .*latency_worst_cycles //p' $$log); \
+	    bound=$$(sed -n 's/^latency bound \([0-9]*\) cycles.*/\1/p' $$log); \
+	    [ -n "$$cycles" ] && [ -n "$$bound" ] || { echo "check-latency: FAIL, no latency figure in $$log"; exit 1; }; \
+	    worst="$$worst$${worst:+, }$$run $$cycles"; \
+	done; \
+	echo "check-latency: PASS, worst latency $$worst cycles, bound $$bound"
+
+# The bad case lowers the bound below the worst latency of the power_virus
+# run, which must then fail on the latency and on nothing else
+check-latency-bad:
+	@mkdir -p $(CHECKS)/cases/latency
+	@printf '%s\n' $(LATENCY_FILES) > $(CHECKS)/cases/latency/files.f
+	@log=$(CHECKS)/cases/latency/bench_runs.log; \
+	run=$(CHECKS)/cases/latency/run.test=power_virus,latency_bound=8000.log; \
+	if echo '+test=power_virus +latency_bound=8000' \
+	    | $(call LATENCY_BENCH,check-latency,$(CHECKS)/cases/latency) > $$log 2>&1; then \
+	    cat $$log; echo "check-latency-bad: the run passed with its worst latency above the bound"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep -q '^BENCH FAIL power_virus: .*cycles from seed acceptance to segment, above the bound of 8000$$' $$run \
+	    && ! grep '^BENCH FAIL' $$run | grep -v 'above the bound of 8000$$\|: [0-9]* errors$$' | grep -q . \
+	    || { echo "check-latency-bad: the run failed, but not on the latency alone"; exit 1; }; \
+	echo "check-latency-bad: the run failed on a latency above 8000 cycles, as it must"
 
 # ---------------------------------------------------------------------------
 # Virus search

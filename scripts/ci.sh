@@ -47,6 +47,8 @@ step reset-x make check-reset-x
 step reset-x-bad make check-reset-x-bad
 step engines make check-engines
 step engines-bad make check-engines-bad
+step latency make check-latency
+step latency-bad make check-latency-bad
 step bist-fault make check-bist-fault
 step bist-fault-bad make check-bist-fault-bad
 step mutant-proofs make prove-mutants
