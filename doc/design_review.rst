@@ -143,8 +143,8 @@ fix.
      - not accepted
      - The requirements fix 32-candidate banks and limit passes, not
        queueing. The bound is stated (specification, section 5.3).
-     - tb run +test=random. The latency figure is open, because the bench
-       prints none.
+     - tb runs +test=power_virus and +test=bank_fill, which print the worst
+       and mean latency and fail on a latency above the bound
    * - B5
      - Hold repair on every macro input pin takes about 7% of the cell area.
      - minor

@@ -446,12 +446,112 @@ segments.
 5.3 Queueing bound
 ------------------
 
-Each engine owns two hit banks of 32 candidates, one being filled and one being
-fitted. A candidate waits at most for the candidates ahead of it in its
-engine's two banks, which is 63 candidates of at most 128 cycles each, or 8064
-cycles, plus its own fit. The trigger latency budget limits the passes, not
-this queueing, and a seeder that offers candidates faster than the block fits
-them is held off by ``seed_ready`` and ``hit_ready``.
+The latency of a candidate runs from the cycle in which its seed is accepted
+(``seed_valid`` and ``seed_ready`` high) to the cycle in which its segment is
+transferred (``seg_valid`` and ``seg_ready`` high). It is bounded while
+``seg_ready`` is held high and the hits of every accepted seed are offered
+without gaps, in seed order, in groups of at most eight hits and with no
+stale group. The latency is unbounded while ``seg_ready`` is held low,
+because the segment memory fills and the engines then stop. It is also
+unbounded when the hit group of a seed never arrives, because that seed and
+every later one wait for the first hit of a later group (section 2.1).
+
+The seed queue accepts a seed only while fewer than 256 accepted seeds have
+not had their segments written into the segment memory, so at most 255
+candidates are ahead of a new one. The candidates are dealt to the engines in
+turn, and at most ``ceil(256 / ENGINES)`` of these 256 fall to one engine.
+Each engine's two hit banks of 32 candidates hold those that wait for it, and
+the seed queue holds the rest. A seeder that offers candidates faster than the
+block fits them is held off by ``seed_ready`` and ``hit_ready``.
+
+A candidate runs at most four passes. It starts only in cycle 30 of its
+engine's beat, once the read-ahead of its slot 0 word and seed is done and
+the result before the previous one has been collected. The first candidate of
+a new fit bank waits for the bank swap, which waits while a candidate is being
+written into the fill bank, and a candidate that stops early frees its bank
+entry only in cycle 25 of its last pass. Either case can cost one beat, so
+successive starts on one engine are at most 160 cycles apart. With
+``seg_ready`` high the segment memory passes one segment every 5 cycles, and
+only the results of the other engines can be ahead of a new one.
+
+The bound with two engines is derived in the table below, in cycles of
+``clk_core``.
+
+.. list-table:: Latency bound with two engines
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+     - Derivation
+   * - Entry into an idle engine
+     - 80
+     - first hit accepted 2 cycles after the seed and at the head of the hit
+       buffer 9 cycles later, eighth hit written 14 cycles after the first
+       through the four credits, bank swap 2, read-ahead at most 22, start in
+       cycle 30 of the beat at most 31 cycles later
+   * - Hit group dealt to the other engine just before
+     - 22
+     - eight hits through the four credits
+   * - Earlier candidates of the engine
+     - 20,320
+     - 127 candidates, 160 cycles from start to start
+   * - Own fit
+     - 128
+     - four passes of 32 cycles
+   * - Output
+     - 14
+     - result word 3, segment memory write 1, read 3 and output register 1,
+       and the other engine's result ahead 6
+   * - Bound
+     - 20,564
+     - 146.9 us at 7.142 ns
+
+The read-ahead allows up to 9 cycles for the pass reads to leave the bank
+port, 11 for the two reads and the seed load, and 2 behind other engines at
+the seed port. With ``ENGINES`` engines the bound is
+``80 + 28 * (ENGINES - 1) + 160 * (ceil(256 / ENGINES) - 1) + 136`` cycles,
+which is 41,016 cycles with one engine and 13,872 with three.
+
+The trigger latency budget of the requirements allows four iterations of at
+most 32 cycles, each from the hit-bank read to the updated line at the engine
+input. One pass of this block is one iteration. It issues its first bank
+read in cycle 0 of its beat and has the new line in the line register at the
+end of cycle 30 (section 5.1), so an iteration takes 31 cycles. A candidate
+runs at most four passes on successive beats, so its fit takes at most 128
+cycles and meets the budget. The rest of the bound is outside the budget.
+With two engines, 20,320 cycles are the wait for the candidates ahead on the
+engine and 116 cycles the entry and output paths.
+
+The testbench measures the latency of every candidate in its power_virus and
+bank_fill runs, and a run fails when one latency exceeds the bound of its
+engine count. The bank_fill run sends 480 candidates of the virus templates
+without gaps, so that both banks of each engine fill and the seed queue holds
+256 seeds. The bench confirms the full banks at the hit port. A hit stall of
+64 cycles marks a full fill bank, and two such stalls 32 candidates of one
+engine apart leave no bank swap between them, so the fit bank still holds 32
+candidates. The results with two engines are given below.
+
+.. list-table:: Measured latency, ENGINES = 2
+   :header-rows: 1
+
+   * - Run
+     - Candidates
+     - Worst (cycles)
+     - Mean (cycles)
+   * - power_virus
+     - 128
+     - 8,027
+     - 4,121.2
+   * - bank_fill
+     - 480
+     - 16,420
+     - 11,960.1
+
+The worst latency of the bank_fill run is 36 cycles above that of 256
+candidates at the steady 64 cycles each. The margin of the bound is mainly the
+beat that it allows before every earlier candidate. With one and three engines
+(``make check-engines``) the bank_fill run reaches 32,771 and 10,959 cycles
+against bounds of 41,016 and 13,872.
 
 6 Clocks, resets and modes
 ==========================
