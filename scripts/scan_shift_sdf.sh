@@ -110,7 +110,9 @@ for corner in $CORNERS; do
         problem=""
     fi
 
-    result="$corner $verdict, $shifted of $CHAINS chains shifted right, ${messages:-timing checks unread}, ${settle:+scan_out settles $settle ns after the rising edge}${settle:-scan_out late or never seen}${problem:+, $problem}"
+    settle_text="scan_out settles $settle ns after the rising edge"
+    [ -n "$settle" ] || settle_text="scan_out late or never seen"
+    result="$corner $verdict, $shifted of $CHAINS chains shifted right, ${messages:-timing checks unread}, $settle_text${problem:+, $problem}"
     echo "$NAME: $result"
     {
         echo
