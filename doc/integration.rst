@@ -274,6 +274,18 @@ chip level.
      -
      - 20 fF
 
+5.3 Latency
+-----------
+
+A segment leaves the block at most 20,564 cycles of ``clk_core``
+(146.9 us) after its seed was accepted, while ``seg_ready`` is held high and
+the hits of every accepted seed arrive without gaps (Specification,
+section 5.3). The fit itself takes at most 128 cycles, and the rest is the
+wait behind up to 255 earlier seeds. The latency is unbounded while
+``seg_ready`` is held low or while a seed's hit group is missing. The
+testbench measured a worst latency of 16,420 cycles in run R07, with both
+hit banks of each engine full.
+
 6 Resets
 ========
 
@@ -355,7 +367,9 @@ Every chain begins and ends on ``clk_core`` flops. The ``clk_ring`` flops
 form one block inside one chain, with a lockup latch at each change between
 the two trees. No chain ends on a synchronizer's first stage. The chip
 connects the eight chains to its own test access, and shifts at up to
-25 MHz.
+25 MHz. ``make check-scan-shift-sdf`` shifts every chain of the final
+netlist at 25 MHz with the routed delays of the slow and the fast corner,
+and fails on any timing-check message on a scan path.
 
 7.3 BIST over the ring
 ----------------------

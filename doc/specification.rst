@@ -529,9 +529,9 @@ without gaps, so that both banks of each engine fill and the seed queue holds
 256 seeds. The bench confirms the full banks at the hit port. A hit stall of
 64 cycles marks a full fill bank, and two such stalls 32 candidates of one
 engine apart leave no bank swap between them, so the fit bank still holds 32
-candidates. The results with two engines are given below.
+candidates. The results of run R07 with two engines are given below.
 
-.. list-table:: Measured latency, ENGINES = 2
+.. list-table:: Measured latency of run R07, ENGINES = 2
    :header-rows: 1
 
    * - Run
@@ -550,8 +550,8 @@ candidates. The results with two engines are given below.
 The worst latency of the bank_fill run is 36 cycles above that of 256
 candidates at the steady 64 cycles each. The margin of the bound is mainly the
 beat that it allows before every earlier candidate. With one and three engines
-(``make check-engines``) the bank_fill run reaches 32,771 and 10,959 cycles
-against bounds of 41,016 and 13,872.
+(``make check-engines`` at commit 3dc2757) the bank_fill run reaches 32,771
+and 10,959 cycles against bounds of 41,016 and 13,872.
 
 6 Clocks, resets and modes
 ==========================

@@ -10,8 +10,12 @@ violations. The picture ``segment_fitter_final.png`` is drawn by ``make
 picture-final`` from the final layout of R05, and the drop maps
 ``ir_*.png`` by ``scripts/ir_map.py`` in ``make signoff`` of R05.
 ``signoff.csv`` holds the figures that the sign-off wrote with
-``--record`` in R05, and ``signoff_r04.txt`` and ``signoff_r05.txt`` are
-excerpts of the reports of R04 and R05.
+``--record`` in R07, and ``signoff_r04.txt``, ``signoff_r05.txt`` and
+``signoff_r07.txt`` are excerpts of the reports of R04, R05 and R07. R07
+rebuilt the layout of R05 unchanged, and its picture, drop maps and worst
+paths equal those of R05, which stand for both runs.
+``lef_route_readback.txt`` is the excerpt of the routed read-back of the
+LEF abstract of release 1.0.1.
 
 The hand-off views of R04 were read back after the run, and
 ``r04_handoff_views.rst`` records the parasitics that this changed.
@@ -109,3 +113,23 @@ of 3,125,587 um2.
      - 0
      - 899,895
      - r06_release.rst
+   * - R07
+     - 3dc2757
+     - GDS, whole sign-off of release 1.0.1 (PASS), layout of R05
+     - +0.406
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 899,895
+     - r07_handoff_corrections.rst
+   * - R08
+     - 3dc2757
+     - release run on the layout of R07 (PASS)
+     - +0.406
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 899,895
+     - r08_release.rst

@@ -1,9 +1,13 @@
 name,figure,value
+segment_fitter,bench_bank_fill_latency_mean_cycles,11960.1
+segment_fitter,bench_bank_fill_latency_worst_cycles,16420
 segment_fitter,bench_bist_end_ns,318476
 segment_fitter,bench_bist_start_ns,94949.3
 segment_fitter,bench_cycles,23728
 segment_fitter,bench_cycles_per_candidate,63.47
 segment_fitter,bench_virus_end_ns,165619
+segment_fitter,bench_virus_latency_mean_cycles,4121.2
+segment_fitter,bench_virus_latency_worst_cycles,8027
 segment_fitter,bench_virus_passes_per_candidate,4
 segment_fitter,bench_virus_sign_flip_share,1
 segment_fitter,bench_virus_start_ns,115304
