@@ -370,6 +370,28 @@ and ignores writes.
      - 0x0000
      - segments sent, modulo 2^16
 
+Release 1.1 adds the two registers below (section 4.6). In 1.0 their
+addresses read as 0 and ignore writes.
+
+.. list-table:: Registers added in release 1.1
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x1008
+     - CHI_CEILING
+     - rw
+     - 0xFFFF
+     - highest chi-square of a segment that is sent
+   * - 0x1015
+     - SUPPRESSED
+     - ro
+     - 0x0000
+     - segments held back, modulo 2^16
+
 4.2 Tables
 ----------
 
@@ -463,6 +485,32 @@ BIST_MASK and BIST_FAIL number the macros as follows.
    * - 8 + 2e, 9 + 2e
      - hit banks A and B of engine e
 
+4.6 Chi-square ceiling (release 1.1)
+------------------------------------
+
+A segment is judged in the cycle after the output register takes it from the
+segment memory, with ``seg_valid`` low. If its chi-square is above
+CHI_CEILING as the register stands in that cycle, the segment is not sent,
+SUPPRESSED counts it and the output register is free again. Otherwise
+``seg_valid`` rises at the end of the cycle, and the segment is sent as in
+1.0. A segment offered on the port is always sent, whatever CHI_CEILING is
+written to while it waits for ``seg_ready``.
+
+A ring write to CHI_CEILING changes the register at the edge that ends its
+register cycle in the core, which lies between the node's decision on the
+packet and the answer (section 3.1). Every segment judged after that edge
+meets the new value and every segment judged before it the old one. The
+ports do not show the edge, so a segment judged between the last byte of
+the packet on ``ring_in`` and the answer on ``ring_out`` may meet either
+value.
+
+SUPPRESSED counts a held-back segment at the end of its judgement cycle, and
+SEGMENTS counts a sent segment in the cycle after its transfer. A read of
+either returns the count before any increment in the cycle of the read, so
+a segment that is being judged, or offered and not yet taken, is in neither
+count. SEGMENTS plus SUPPRESSED, modulo 2^16, counts every segment that has
+left the segment memory and been judged.
+
 5 Shared resources
 ==================
 
@@ -525,6 +573,10 @@ as follows, or the table says that the order is free.
    * - Status counters
      - ring read and increment
      - The read returns the count before an increment in the same cycle.
+   * - CHI_CEILING (release 1.1)
+     - ring write and segment judgement
+     - A judgement after the write's edge uses the new value
+       (section 4.6).
    * - CONTROL
      - ring write and BIST run
      - The run wins, as section 4.3 gives.

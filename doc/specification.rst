@@ -976,3 +976,74 @@ of at most eight loads per buffer.
 In the placed run the 5,757 flops form five chains of 720 and three of 719,
 with two lockup latches, and the ``scan_en`` tree has four levels below its
 port buffer.
+
+11 Chi-square ceiling (release 1.1)
+===================================
+
+Release 1.1 holds back segments of poor quality, since the track fitter
+rejects them at once and its load is set by the segments that it receives.
+The change is made as an ECO on the routed layout of release 1.0.1. The
+RTL, model and testbench of 1.0 stay in place, and the changes of 1.1 are
+patches in ``eco/`` that the build applies to a copy.
+
+11.1 Function
+-------------
+
+A segment whose chi-square (bits 47:32 of the segment word) is above the
+register CHI_CEILING is not sent on ``seg_data``. It is counted in the
+register SUPPRESSED instead of SEGMENTS. The ceiling resets to 0xFFFF, with
+which every segment is sent, exactly as in 1.0. A candidate that was not
+fitted reports chi-square 0xFFFF, so it is held back by any ceiling below
+0xFFFF. The registers are given in the interface specification, sections 4.1
+and 4.6.
+
+Both registers are reset by the core reset, as the other cuts and counters
+are. Segments that are sent keep their seed order. A held-back segment
+frees its entry of the segment memory as a sent one does, and the seed
+credit of its candidate is returned at the segment memory write, as in 1.0.
+The valid and ready rules of the segment stream do not change.
+
+A held-back segment leaves a gap in the candidate IDs on the port. Only ID
+bits 7:0 are sent, so a run of 256 or more held-back segments makes the IDs
+on either side of the gap alias. The rule of section 2.1 that every seed
+produces exactly one segment is amended for 1.1: every seed produces exactly
+one segment or one count in SUPPRESSED, in seed order, unless a core reset or
+a BIST start drops it.
+
+11.2 Timing of the decision
+---------------------------
+
+In 1.0 the output register takes a segment from the read data of the segment
+memory in the third cycle after its read. In 1.1 it still does, and the
+segment waits in the output register for one judgement cycle with
+``seg_valid`` low. In that cycle its chi-square is compared with CHI_CEILING
+as the register stands in that cycle. If it is at most the ceiling,
+``seg_valid`` rises at the end of the cycle. Otherwise ``seg_valid`` stays
+low, SUPPRESSED counts the segment, and the output register is free. The
+compare therefore starts at a register and never lies on the memory's read
+path.
+
+The next read of the segment memory starts once the output register is
+empty, no read is in flight and no segment is being judged. With
+``seg_ready`` high a sent segment then takes 6 cycles of the memory, against
+5 in 1.0, and a held-back one takes 5. Each segment is one cycle later on the
+port than in 1.0. The latency bound of section 5.3 grows by one cycle for
+the candidate's own output and one for each other engine's result ahead of
+it, which is 20,566 cycles with two engines. A segment already offered on
+the port is always sent, since ``seg_valid`` is held until the transfer.
+
+11.3 Register access
+--------------------
+
+When a ring write to CHI_CEILING takes effect, and what SUPPRESSED and
+SEGMENTS read while a segment is being judged, is given in the interface
+specification, section 4.6.
+
+11.4 Size
+---------
+
+The change adds 32 flip-flops (the ceiling and the count), a 16-bit
+comparator, a 16-bit incrementer, one flip-flop for the judgement cycle and
+the decode and read-back of the two addresses, about 300 cells with their
+buffers. The new flip-flops are scan flip-flops on the test clock's control,
+four in each of the eight chains.
