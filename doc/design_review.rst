@@ -222,3 +222,88 @@ architecture. Each is listed below with the fix as built.
        and converted only at seed load and segment output (specification,
        section 2.2).
      - tb run +test=edge, three hits on a flat line at y = 875 mm
+
+4 Release 1.1
+=============
+
+The plan of the chi-square ceiling (specification, section 11, and
+interface, section 4.6) was read by a reviewer who had no part in it, with
+the requirements, the specification and the architecture plan, and worked
+cycle by cycle against the 1.0 RTL. The plan was changed as each row says
+before the patch was written. The tests named are those of the patched
+copy.
+
+.. list-table:: Cases of the release 1.1 reading
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The sign-off list of bench runs is full at twelve. A thirteenth run
+       fails the design check, an extra bench is not judged at a release,
+       and the new logic's coverage and mutants count only through the list.
+     - serious
+     - The new cases join existing runs as phases behind a plusarg, and the
+       twelve runs of 1.0 also run unchanged on the patched RTL
+       (specification, section 11.5).
+     - the ECO configuration's bench, coverage and mutant checks, and the
+       1.0 runs on the patched copy
+   * - C2
+     - A segment offered under a low ``seg_ready`` has left the memory and
+       been judged but is in neither counter, which the sum rule of the plan
+       denied. SEGMENTS also lags a transfer by one cycle.
+     - minor
+     - The interface gives what each counter holds at a read in cycle r, with
+       that lag, and drops the sum rule.
+     - counter read-backs against the model at rest
+   * - C3
+     - A transfer in the first cycle of a BIST start's flush is not counted in
+       SEGMENTS (also true of 1.0), and the outcome of a segment judged in
+       that cycle was not stated.
+     - minor
+     - Interface, section 6 states both: the transfer is not counted, and the
+       judged segment is dropped without a count.
+     - open: no run raises ``seg_ready`` in that cycle yet
+   * - C4
+     - The change adds 33 flip-flops, not 32, so four in each chain leaves
+       one over and unbalances the chains.
+     - minor
+     - Five join one chain of 719 and four each of the others, giving six
+       chains of 724 and two of 723.
+     - chain check and scan shift of the ECO netlist
+   * - C5
+     - The interface named the cycle of the decision, not the memory read
+       from which a CHI_CEILING write takes effect.
+     - minor
+     - Interface, section 4.6: a write in register cycle c applies to
+       segments whose read starts in cycle c - 3 or later.
+     - the ceiling write during traffic
+   * - C6
+     - A segment behind k sent segments is k + 1 cycles later than in 1.0,
+       not one, and the bounds for one and three engines were missing.
+     - minor
+     - Specification, section 11.2 gives the rule and the bound formula:
+       20,566, 41,017 and 13,875 cycles for two, one and three engines.
+     - latency check of the patched copy
+   * - C7
+     - The ID gap of held-back segments was stated loosely. A run of 255
+       shows two equal IDs, a run of 256 shows none, and a segment of
+       chi-square 0 is sent even at a ceiling of 0.
+     - minor
+     - Interface, section 4.6 gives the count of a gap modulo 256 and the
+       two special runs, and that chi-square 0 is always sent.
+     - ceiling 0 with runs of 255 and 256 held back and a candidate of
+       chi-square 0
+
+The reading found sound: the reset value sends every segment, 0xFFFE holds
+back only candidates that were not fitted, a write in the judgement cycle
+leaves the old value for that segment, a lower ceiling under a low
+``seg_ready`` leaves the offered segment to be sent, a core reset during a
+judgement counts nothing, the seed credit and the 256-seed bound are
+unchanged, the throughput of one segment in 6 cycles is far above one
+candidate in 64, and the compare runs from a register, off the memory's
+read path.

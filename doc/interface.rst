@@ -488,28 +488,38 @@ BIST_MASK and BIST_FAIL number the macros as follows.
 4.6 Chi-square ceiling (release 1.1)
 ------------------------------------
 
-A segment is judged in the cycle after the output register takes it from the
-segment memory, with ``seg_valid`` low. If its chi-square is above
+A segment is judged in the fourth cycle after its read from the segment
+memory starts, the cycle after the output register takes it, with
+``seg_valid`` low. If its chi-square is above
 CHI_CEILING as the register stands in that cycle, the segment is not sent,
 SUPPRESSED counts it and the output register is free again. Otherwise
 ``seg_valid`` rises at the end of the cycle, and the segment is sent as in
-1.0. A segment offered on the port is always sent, whatever CHI_CEILING is
-written to while it waits for ``seg_ready``.
+1.0. A segment with chi-square 0 is therefore sent at any ceiling. A segment
+offered on the port is always sent, whatever CHI_CEILING is written to while
+it waits for ``seg_ready``.
 
 A ring write to CHI_CEILING changes the register at the edge that ends its
 register cycle in the core, which lies between the node's decision on the
 packet and the answer (section 3.1). Every segment judged after that edge
-meets the new value and every segment judged before it the old one. The
-ports do not show the edge, so a segment judged between the last byte of
-the packet on ``ring_in`` and the answer on ``ring_out`` may meet either
-value.
+meets the new value and every segment judged before it the old one. A write
+whose register cycle is c therefore applies to every segment whose read
+starts in cycle c - 3 or later, and to none read earlier. The ports do not
+show the edge, so a segment judged between the last byte of the packet on
+``ring_in`` and the answer on ``ring_out`` may meet either value. Its
+outcome changes once, in seed order.
 
 SUPPRESSED counts a held-back segment at the end of its judgement cycle, and
-SEGMENTS counts a sent segment in the cycle after its transfer. A read of
-either returns the count before any increment in the cycle of the read, so
-a segment that is being judged, or offered and not yet taken, is in neither
-count. SEGMENTS plus SUPPRESSED, modulo 2^16, counts every segment that has
-left the segment memory and been judged.
+SEGMENTS counts a sent segment at the end of the cycle after its transfer. A
+read in cycle r therefore returns in SUPPRESSED the segments held back in
+cycles before r, and in SEGMENTS the segments transferred at edges up to the
+start of cycle r - 1. A segment that is being judged, or offered and not yet
+taken, is in neither count.
+
+A held-back segment leaves a gap in the candidate IDs on ``seg_data``, whose
+bits 63:56 are ID bits 7:0. The number of segments held back between two
+sent ones is (ID after - ID before - 1) modulo 256, which is exact for
+fewer than 256. A run of 255 shows two equal IDs in a row, and a run of 256
+looks like no gap. SUPPRESSED gives the total.
 
 5 Shared resources
 ==================
@@ -626,3 +636,6 @@ No port accepts a transfer while the logic behind it is in reset.
        the configured bit is cleared, and the macros are handed to the BIST
        controller at the end of the flush. After BIST the tables hold test
        patterns and must be loaded again before the configured bit is set.
+       A segment transferred in the first cycle of the flush is not counted
+       in SEGMENTS. In release 1.1 a segment judged in that cycle is dropped
+       and counted in neither SEGMENTS nor SUPPRESSED.

@@ -1026,11 +1026,15 @@ path.
 The next read of the segment memory starts once the output register is
 empty, no read is in flight and no segment is being judged. With
 ``seg_ready`` high a sent segment then takes 6 cycles of the memory, against
-5 in 1.0, and a held-back one takes 5. Each segment is one cycle later on the
-port than in 1.0. The latency bound of section 5.3 grows by one cycle for
-the candidate's own output and one for each other engine's result ahead of
-it, which is 20,566 cycles with two engines. A segment already offered on
-the port is always sent, since ``seg_valid`` is held until the transfer.
+5 in 1.0, and a held-back one takes 5. A segment is therefore one cycle
+later on the port than in 1.0, and one more for each sent segment ahead of
+it in the segment memory. The latency bound of section 5.3 grows by one
+cycle for the candidate's own output and one for each other engine's result
+ahead of it, to ``80 + 29 * (ENGINES - 1) + 160 * (ceil(256 / ENGINES) - 1)
++ 137`` cycles. That is 20,566 cycles with two engines, and 41,017 and
+13,875 with one and three. A held-back segment never leaves the block, so
+it has no latency. A segment already offered on the port is always sent,
+since ``seg_valid`` is held until the transfer.
 
 11.3 Register access
 --------------------
@@ -1042,8 +1046,23 @@ specification, section 4.6.
 11.4 Size
 ---------
 
-The change adds 32 flip-flops (the ceiling and the count), a 16-bit
-comparator, a 16-bit incrementer, one flip-flop for the judgement cycle and
-the decode and read-back of the two addresses, about 300 cells with their
-buffers. The new flip-flops are scan flip-flops on the test clock's control,
-four in each of the eight chains.
+The change adds 33 flip-flops (the ceiling, the count and the judgement
+flag), a 16-bit comparator, a 16-bit incrementer and the decode and
+read-back of the two addresses, with the scan multiplexers and the hold
+buffers of the new scan hops and ring inputs about 350 to 450 cells. The new
+flip-flops are scan flip-flops on the test clock's control. Four join each
+of the five chains of 720 and of two chains of 719, and five join the third
+chain of 719, so the chains become six of 724 and two of 723.
+
+11.5 Verification
+-----------------
+
+The testbench of the patched copy keeps the twelve runs of the sign-off
+list, which is full. The new cases join existing runs as phases behind a
+plusarg, so that every run of 1.0 still runs with the ceiling at its reset
+value and its segments unchanged. A make target runs the twelve runs of
+1.0 on the patched RTL as well. The cases are a ceiling that holds back
+part of a run, a ceiling of 0 over more than 256 candidates with runs of
+exactly 255 and 256 held back and a candidate of chi-square 0, a write to
+CHI_CEILING during traffic and one under a low ``seg_ready``, the counters
+against the model, and the new registers after a core reset.
