@@ -266,7 +266,8 @@ copy.
        that cycle was not stated.
      - minor
      - Interface, section 6 states both: the transfer is not counted, and the
-       judged segment is dropped without a count.
+       judged segment is dropped, counted in SUPPRESSED if it is held back,
+       since the counters are not flushed.
      - open: no run raises ``seg_ready`` in that cycle yet
    * - C4
      - The change adds 33 flip-flops, not 32, so four in each chain leaves

@@ -637,5 +637,5 @@ No port accepts a transfer while the logic behind it is in reset.
        controller at the end of the flush. After BIST the tables hold test
        patterns and must be loaded again before the configured bit is set.
        A segment transferred in the first cycle of the flush is not counted
-       in SEGMENTS. In release 1.1 a segment judged in that cycle is dropped
-       and counted in neither SEGMENTS nor SUPPRESSED.
+       in SEGMENTS. In release 1.1 a segment judged in that cycle is dropped,
+       and counted in SUPPRESSED if it is held back.
