@@ -56,6 +56,7 @@ include tools/sim.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/bist.mk
+include eco/eco.mk
 
 SHELL      := /bin/bash
 , := ,

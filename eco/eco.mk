@@ -1,0 +1,189 @@
+# ---------------------------------------------------------------------------
+# eco.mk    Patched copy of release 1.1 and its checks
+# ---------------------------------------------------------------------------
+
+.PHONY: eco-src eco-src-bad eco-bench eco-bench-bad eco-synth eco-bist-fault eco-bist-fault-bad
+
+ECO         := build/eco
+ECO_SRC     := $(ECO)/src
+ECO_DESIGN  := $(ECO)/design.json
+ECO_COPIED  := $(sort $(wildcard rtl/* tb/*)) design.json doc/specification.rst
+
+# Patches apply in this order, the testbench's on top of the RTL's
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
+
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.v)))
+
+# $(1) key of the design file, such as files or bench.plusargs
+eco_design_list = python3 -c 'import functools, json, sys; \
+    print("\n".join(functools.reduce(lambda value, key: value[key], sys.argv[2].split("."), \
+                                     json.load(open(sys.argv[1])))))' $(ECO_DESIGN) $(1)
+
+# ---------------------------------------------------------------------------
+# Patched copy
+# ---------------------------------------------------------------------------
+
+# patch runs without fuzz and refuses a reversed patch, so a hunk whose
+# context has moved stops the copy instead of landing near its place.
+# $(1) name for messages, $(2) copy folder, $(3) patches
+define eco_copy
+rm -rf $(2); \
+mkdir -p $(2); \
+cp --parents $(ECO_COPIED) $(2)/; \
+for patch in $(3); do \
+    echo "$(1): $$patch"; \
+    patch -d $(2) -p1 --fuzz=0 --forward --no-backup-if-mismatch -s < $$patch \
+        || { echo "$(1): FAIL, $$patch does not apply to the copy"; exit 1; }; \
+done
+endef
+
+$(ECO)/sums/src.sum: FORCE
+	$(call content_sum,$(ECO_COPIED) $(ECO_PATCHES) eco/design_paths.py,patches=$(ECO_PATCHES))
+
+$(ECO_DESIGN): $(ECO)/sums/src.sum
+	@rm -f $@
+	@$(call eco_copy,eco-src,$(ECO_SRC),$(ECO_PATCHES))
+	@python3 eco/design_paths.py $(ECO_SRC) > $@.new
+	@mv $@.new $@
+	@echo "eco-src: $(ECO_SRC) patched, design file $@"
+
+eco-src: $(ECO_DESIGN)
+
+# The bad case moves one context line of a hunk by a line, which patch
+# would take with its default fuzz. The copy must stop on that patch.
+eco-src-bad:
+	@log=$(CHECKS)/cases/eco_src.log; mkdir -p $(CHECKS)/cases; \
+	if ( $(call eco_copy,eco-src,$(CHECKS)/cases/eco_src,$(ECO_PATCHES) tests/cases/eco_moved_context.patch) ) \
+	    > $$log 2>&1; then \
+	    cat $$log; echo "eco-src-bad: the copy took a patch whose context has moved"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep -q '^eco-src: FAIL, tests/cases/eco_moved_context.patch does not apply' $$log \
+	    && ! grep -q 'FAIL, eco/' $$log \
+	    || { echo "eco-src-bad: the copy failed, but not on the moved context"; exit 1; }; \
+	echo "eco-src-bad: the copy stopped on the moved context, as it must"
+
+# ---------------------------------------------------------------------------
+# Bench runs
+# ---------------------------------------------------------------------------
+
+# Every run of the patched design file in the simulator, with the kit's
+# models of the macros, as sign-off runs them in Verilator
+ECO_BENCH_WORK := $(CHECKS)/eco_bench
+
+# $(1) name for messages, $(2) work folder, $(3) RTL files
+define eco_bench_files
+mkdir -p $(2); \
+{ printf '%s\n' $(3) tests/models/kit_cells.v $(SRAM_MODELS); \
+  $(call eco_design_list,bench.files); } > $(2)/files.f
+endef
+
+# $(1) name for messages, $(2) work folder
+ECO_BENCH = NAME=$(1) TOP=$$($(call eco_design_list,bench.top)) FILES=$(2)/files.f WORK=$(2) \
+            SIMULATE="$(SIM_RUN)" SECONDS=$(SIM_SECONDS) scripts/bench_runs.sh
+
+eco-bench: $(ECO_DESIGN)
+	@$(call eco_bench_files,eco-bench,$(ECO_BENCH_WORK),$(ECO_RTL_FILES))
+	@$(call eco_design_list,bench.plusargs) | $(call ECO_BENCH,eco-bench,$(ECO_BENCH_WORK))
+
+# The bad case resets the ceiling to 0x0400 in a copy of the patched RTL, so
+# the random run must lose the segments above it against the model
+ECO_BAD_CASE := $(CHECKS)/cases/eco_bench
+
+eco-bench-bad: $(ECO_DESIGN)
+	@mkdir -p $(ECO_BAD_CASE)/rtl
+	@sed 's/chi_ceiling  <= 16'"'"'hFFFF;/chi_ceiling  <= 16'"'"'h0400;/' $(ECO_SRC)/rtl/config_registers.v \
+	    > $(ECO_BAD_CASE)/rtl/config_registers.v
+	@! cmp -s $(ECO_SRC)/rtl/config_registers.v $(ECO_BAD_CASE)/rtl/config_registers.v \
+	    || { echo "eco-bench-bad: no reset value of the ceiling to change"; exit 1; }
+	@$(call eco_bench_files,eco-bench,$(ECO_BAD_CASE), \
+	    $(filter-out %/config_registers.v,$(ECO_RTL_FILES)) $(ECO_BAD_CASE)/rtl/config_registers.v)
+	@log=$(ECO_BAD_CASE)/bench_runs.log; \
+	if echo '+test=random +seed=1' | $(call ECO_BENCH,eco-bench,$(ECO_BAD_CASE)) > $$log 2>&1; then \
+	    cat $$log; echo "eco-bench-bad: the run passed with the ceiling reset to 0x0400"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep -q '$(ECO_BAD_SAYS)' $(ECO_BAD_CASE)/run.test=random,seed=1.log \
+	    || { echo "eco-bench-bad: the run failed, but not on a missing segment"; exit 1; }; \
+	echo "eco-bench-bad: the run failed on the segments held back at reset, as it must"
+
+# ---------------------------------------------------------------------------
+# Synthesis estimate
+# ---------------------------------------------------------------------------
+
+# The patched copy and the 1.0 RTL, each with the settings of the block's
+# own synthesis, so that the difference comes from the same run of the tool
+ECO_NETLIST      := $(ECO)/synth/$(DESIGN).v
+ECO_BASE_NETLIST := $(ECO)/base/synth/$(DESIGN).v
+ECO_THREADS      ?= 4
+
+# Cells and flip-flops of a synthesis report: $(1) report
+synth_count = awk '$$3 == "cells" && !cells { cells = $$1 } $$NF ~ /^sg13g2_(s?df|dfrbp)/ { flops += $$1 } \
+    END { if (!cells) exit 1; print cells, flops + 0 }' $(1)
+
+$(ECO)/sums/synth.sum: $(ECO_DESIGN) FORCE
+	$(call content_sum,$(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc),top=$(DESIGN))
+
+$(ECO)/sums/synth_base.sum: FORCE
+	$(call content_sum,$(sort $(wildcard rtl/*.v)) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc),top=$(DESIGN))
+
+$(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_NETLIST): NETLIST = $(ECO_NETLIST)
+$(ECO_NETLIST): BUILD = $(ECO)
+$(ECO_NETLIST): THREADS = $(ECO_THREADS)
+$(ECO_NETLIST): $(ECO)/sums/synth.sum
+	@mkdir -p $(@D)
+	$(SYNTH_COMMAND) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(ECO_BASE_NETLIST): RTL_FILES = $(sort $(wildcard rtl/*.v))
+$(ECO_BASE_NETLIST): NETLIST = $(ECO_BASE_NETLIST)
+$(ECO_BASE_NETLIST): BUILD = $(ECO)/base
+$(ECO_BASE_NETLIST): THREADS = $(ECO_THREADS)
+$(ECO_BASE_NETLIST): $(ECO)/sums/synth_base.sum
+	@mkdir -p $(@D)
+	$(SYNTH_COMMAND) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+eco-synth: $(ECO_NETLIST) $(ECO_BASE_NETLIST)
+	@read base base_flops < <($(call synth_count,$(ECO)/base/synth/synth_cells.txt)) \
+	    || { echo "eco-synth: FAIL, no cell count in $(ECO)/base/synth/synth_cells.txt"; exit 1; }; \
+	read eco eco_flops < <($(call synth_count,$(ECO)/synth/synth_cells.txt)) \
+	    || { echo "eco-synth: FAIL, no cell count in $(ECO)/synth/synth_cells.txt"; exit 1; }; \
+	echo "eco-synth: 1.0 $$base cells with $$base_flops flip-flops, 1.1 $$eco cells with $$eco_flops flip-flops"; \
+	echo "eco-synth: $$((eco - base)) cells and $$((eco_flops - base_flops)) flip-flops added"
+
+# ---------------------------------------------------------------------------
+# Fault runs
+# ---------------------------------------------------------------------------
+
+# The runs of the fault bench in the ECO's sign-off configuration, on the
+# patched copy. A fault planted in the project's RTL reaches the copy, since
+# the copy is made again whenever that RTL changes.
+ECO_CONFIG     := eco/segment_fitter_eco.toml
+ECO_FAULT_WORK := $(CHECKS)/eco_bist
+ECO_FAULT_FILES = $(ECO_RTL_FILES) tests/models/kit_cells.v $(SRAM_MODELS) $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+
+ECO_FAULT_RUNS = python3 -c 'import sys, tomllib; \
+    config = tomllib.load(open(sys.argv[1], "rb")); \
+    print("\n".join(run for bench in config.get("extra_bench", []) if bench["top"] == sys.argv[2] \
+                    for run in bench["plusargs"]))' $(ECO_CONFIG) $(FAULT_TOP)
+
+eco-bist-fault: $(ECO_DESIGN)
+	@mkdir -p $(ECO_FAULT_WORK)
+	@printf '%s\n' $(ECO_FAULT_FILES) > $(ECO_FAULT_WORK)/files.f
+	@$(ECO_FAULT_RUNS) > $(ECO_FAULT_WORK)/runs.txt
+	@$(call BENCH_RUNS,eco-bist-fault,$(ECO_FAULT_WORK)) < $(ECO_FAULT_WORK)/runs.txt
+
+# The bad case plants the fault in macro 3 and has the bench expect macro 4,
+# so the run must fail on the BIST_FAIL read-back
+eco-bist-fault-bad: $(ECO_DESIGN)
+	@mkdir -p $(CHECKS)/cases/eco_bist
+	@printf '%s\n' $(ECO_FAULT_FILES) > $(CHECKS)/cases/eco_bist/files.f
+	@log=$(CHECKS)/cases/eco_bist/bench_runs.log; \
+	if echo "+test=bist +fault_macro=3 +fault_bit=5 +fault_value=0 +bist_fail=4" \
+	    | $(call BENCH_RUNS,eco-bist-fault,$(CHECKS)/cases/eco_bist) > $$log 2>&1; then \
+	    cat $$log; echo "eco-bist-fault-bad: the run passed with the fault in another macro"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep -q 'BIST_FAIL 0008, expected 0010' $$log \
+	    || { echo "eco-bist-fault-bad: the run failed, but not on the BIST_FAIL read-back"; exit 1; }; \
+	echo "eco-bist-fault-bad: the run failed on macro 3 against the expected macro 4, as it must"
