@@ -14,10 +14,11 @@ ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.v)))
 
-# $(1) key of the design file, such as files or bench.plusargs
+# A value of the patched design file, a list one item a line: $(1) key,
+# such as bench.top or bench.plusargs
 eco_design_list = python3 -c 'import functools, json, sys; \
-    print("\n".join(functools.reduce(lambda value, key: value[key], sys.argv[2].split("."), \
-                                     json.load(open(sys.argv[1])))))' $(ECO_DESIGN) $(1)
+    value = functools.reduce(lambda value, key: value[key], sys.argv[2].split("."), json.load(open(sys.argv[1]))); \
+    print(value if isinstance(value, str) else "\n".join(value))' $(ECO_DESIGN) $(1)
 
 # ---------------------------------------------------------------------------
 # Patched copy
@@ -86,13 +87,13 @@ eco-bench: $(ECO_DESIGN)
 	@$(call eco_bench_files,eco-bench,$(ECO_BENCH_WORK),$(ECO_RTL_FILES))
 	@$(call eco_design_list,bench.plusargs) | $(call ECO_BENCH,eco-bench,$(ECO_BENCH_WORK))
 
-# The bad case resets the ceiling to 0x0400 in a copy of the patched RTL, so
-# the random run must lose the segments above it against the model
+# The bad case resets the ceiling to 0x00FF in a copy of the patched RTL, so
+# the random run must miss a segment above it that the model expects
 ECO_BAD_CASE := $(CHECKS)/cases/eco_bench
 
 eco-bench-bad: $(ECO_DESIGN)
 	@mkdir -p $(ECO_BAD_CASE)/rtl
-	@sed 's/chi_ceiling  <= 16'"'"'hFFFF;/chi_ceiling  <= 16'"'"'h0400;/' $(ECO_SRC)/rtl/config_registers.v \
+	@sed 's/chi_ceiling  <= 16'"'"'hFFFF;/chi_ceiling  <= 16'"'"'h00FF;/' $(ECO_SRC)/rtl/config_registers.v \
 	    > $(ECO_BAD_CASE)/rtl/config_registers.v
 	@! cmp -s $(ECO_SRC)/rtl/config_registers.v $(ECO_BAD_CASE)/rtl/config_registers.v \
 	    || { echo "eco-bench-bad: no reset value of the ceiling to change"; exit 1; }
@@ -100,11 +101,12 @@ eco-bench-bad: $(ECO_DESIGN)
 	    $(filter-out %/config_registers.v,$(ECO_RTL_FILES)) $(ECO_BAD_CASE)/rtl/config_registers.v)
 	@log=$(ECO_BAD_CASE)/bench_runs.log; \
 	if echo '+test=random +seed=1' | $(call ECO_BENCH,eco-bench,$(ECO_BAD_CASE)) > $$log 2>&1; then \
-	    cat $$log; echo "eco-bench-bad: the run passed with the ceiling reset to 0x0400"; exit 1; \
+	    cat $$log; echo "eco-bench-bad: the run passed with the ceiling reset to 0x00FF"; exit 1; \
 	fi; \
 	cat $$log; \
-	grep -q '$(ECO_BAD_SAYS)' $(ECO_BAD_CASE)/run.test=random,seed=1.log \
-	    || { echo "eco-bench-bad: the run failed, but not on a missing segment"; exit 1; }; \
+	grep '^BENCH FAIL random: .* segment [0-9]* (candidate ' $(ECO_BAD_CASE)/run.test=random,seed=1.log \
+	    | grep -q ', expected id [0-9a-f]* mask [0-9a-f]* chi \(0[1-9a-f]\|[1-9a-f][0-9a-f]\)[0-9a-f][0-9a-f] ' \
+	    || { echo "eco-bench-bad: the run failed, but not on a missing segment above the ceiling"; exit 1; }; \
 	echo "eco-bench-bad: the run failed on the segments held back at reset, as it must"
 
 # ---------------------------------------------------------------------------
@@ -143,7 +145,37 @@ $(ECO_BASE_NETLIST): $(ECO)/sums/synth_base.sum
 	@mkdir -p $(@D)
 	$(SYNTH_COMMAND) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
-eco-synth: $(ECO_NETLIST) $(ECO_BASE_NETLIST)
+# The changed modules alone, at both releases, where the cells of the change
+# are not lost among the moves of a whole synthesis
+ECO_UNITS := config_registers segment_output
+
+$(ECO)/units/eco/%/synth/netlist.v: RTL_FILES = $(ECO_SRC)/rtl/$*.v $(ECO_SRC)/rtl/sram_sp.v
+$(ECO)/units/eco/%/synth/netlist.v: BUILD = $(ECO)/units/eco/$*
+$(ECO)/units/base/%/synth/netlist.v: RTL_FILES = rtl/$*.v rtl/sram_sp.v
+$(ECO)/units/base/%/synth/netlist.v: BUILD = $(ECO)/units/base/$*
+$(ECO)/units/%/synth/netlist.v: DESIGN = $(notdir $(patsubst %/synth/netlist.v,%,$@))
+$(ECO)/units/%/synth/netlist.v: NETLIST = $@
+$(ECO)/units/%/synth/netlist.v: THREADS = $(ECO_THREADS)
+
+$(ECO)/units/eco/%/synth/netlist.v: $(ECO)/sums/synth.sum
+	@mkdir -p $(@D)
+	@$(SYNTH_COMMAND) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(ECO)/units/base/%/synth/netlist.v: $(ECO)/sums/synth_base.sum
+	@mkdir -p $(@D)
+	@$(SYNTH_COMMAND) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+ECO_UNIT_NETLISTS = $(foreach unit,$(ECO_UNITS),$(ECO)/units/base/$(unit)/synth/netlist.v \
+                                                 $(ECO)/units/eco/$(unit)/synth/netlist.v)
+
+eco-synth: $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(ECO_UNIT_NETLISTS)
+	@for unit in $(ECO_UNITS); do \
+	    read base base_flops < <($(call synth_count,$(ECO)/units/base/$$unit/synth/synth_cells.txt)) \
+	        || { echo "eco-synth: FAIL, no cell count of $$unit at 1.0"; exit 1; }; \
+	    read eco eco_flops < <($(call synth_count,$(ECO)/units/eco/$$unit/synth/synth_cells.txt)) \
+	        || { echo "eco-synth: FAIL, no cell count of $$unit at 1.1"; exit 1; }; \
+	    echo "eco-synth: $$unit alone, $$base cells at 1.0, $$eco at 1.1, $$((eco - base)) and $$((eco_flops - base_flops)) flip-flops added"; \
+	done
 	@read base base_flops < <($(call synth_count,$(ECO)/base/synth/synth_cells.txt)) \
 	    || { echo "eco-synth: FAIL, no cell count in $(ECO)/base/synth/synth_cells.txt"; exit 1; }; \
 	read eco eco_flops < <($(call synth_count,$(ECO)/synth/synth_cells.txt)) \
