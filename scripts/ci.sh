@@ -12,6 +12,7 @@ mkdir -p build/ci
 passed=0
 failed=0
 failed_steps=()
+declare -A step_pids
 
 step() {
     local name=$1
@@ -37,6 +38,37 @@ signoff_step() {
     signoff run "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF $verdict "
 }
 
+# A long step that runs beside the next ones, and is counted at its wait
+start_step() {
+    local name=$1
+    shift
+    echo "=== $name (beside the next steps): $*"
+    rm -f "build/ci/$name.status"
+    (
+        start=$SECONDS
+        status=0
+        "$@" > "build/ci/$name.log" 2>&1 || status=$?
+        echo "$status $((SECONDS - start))" > "build/ci/$name.status"
+    ) &
+    step_pids[$name]=$!
+}
+
+wait_step() {
+    local name=$1
+    local status seconds
+    wait "${step_pids[$name]}"
+    read -r status seconds < "build/ci/$name.status" || status=missing
+    if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
+        echo "--- $name: PASS ($seconds s, beside other steps)"
+    else
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+        tail -25 "build/ci/$name.log"
+        echo "--- $name: FAIL (exit $status, ${seconds:-?} s), log in build/ci/$name.log"
+    fi
+}
+
 # ---------------------------------------------------------------------------
 # Function
 # ---------------------------------------------------------------------------
@@ -51,7 +83,19 @@ step latency make check-latency
 step latency-bad make check-latency-bad
 step bist-fault make check-bist-fault
 step bist-fault-bad make check-bist-fault-bad
+
+# The patched copy's sign-off runs beside the mutant proofs, which take
+# longer and use two cores
+step eco-src make eco-src
+step eco-src-bad make eco-src-bad
+start_step eco-function signoff_step PARTIAL eco/segment_fitter_eco.toml -j 4 \
+    --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+step eco-bench make eco-bench
+step eco-bench-bad make eco-bench-bad
+step eco-bist-fault make eco-bist-fault
+step eco-bist-fault-bad make eco-bist-fault-bad
 step mutant-proofs make prove-mutants
+wait_step eco-function
 
 # ---------------------------------------------------------------------------
 # Synthesis to placement
