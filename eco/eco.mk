@@ -219,3 +219,69 @@ eco-bist-fault-bad: $(ECO_DESIGN)
 	grep -q 'BIST_FAIL 0008, expected 0010' $$log \
 	    || { echo "eco-bist-fault-bad: the run failed, but not on the BIST_FAIL read-back"; exit 1; }; \
 	echo "eco-bist-fault-bad: the run failed on macro 3 against the expected macro 4, as it must"
+
+# ---------------------------------------------------------------------------
+# Bad cases of the ceiling checks
+# ---------------------------------------------------------------------------
+
+.PHONY: eco-ceiling-bad
+
+# Each case patches a copy of the patched RTL with tests/cases/eco_CASE.patch
+# and runs one bench run, whose first failures must include the case's
+# message. The target passes only when every case fails for its reason.
+ECO_CASE_WORK := $(CHECKS)/cases/eco_ceiling
+ECO_CASES     := or_equal wrong_field gap_renumbered suppressed_8bit late_ceiling offered_dropped \
+                 segments_at_offer kept_over_reset
+
+ECO_CASE_RUN_or_equal           := +test=random +seed=2
+ECO_CASE_RUN_wrong_field        := +test=random +seed=2
+ECO_CASE_RUN_gap_renumbered     := +test=random +seed=1
+ECO_CASE_RUN_suppressed_8bit    := +test=random +seed=1
+ECO_CASE_RUN_late_ceiling       := +test=random +seed=2
+ECO_CASE_RUN_offered_dropped    := +test=random +seed=3
+ECO_CASE_RUN_segments_at_offer  := +test=random +seed=3
+ECO_CASE_RUN_kept_over_reset    := +test=resets +seed=1
+
+ECO_CASE_SAYS_or_equal          := , expected id [0-9a-f]{2} mask 00 chi ffff
+ECO_CASE_SAYS_wrong_field       := not sent, though CHI_CEILING [0-9a-f]{4} sends
+ECO_CASE_SAYS_gap_renumbered    := segment after [0-9]{3} held back carries ID
+ECO_CASE_SAYS_suppressed_8bit   := read of 1015 returned 00[0-9a-f]{2}, expected 0[1-9a-f]
+ECO_CASE_SAYS_late_ceiling      := not sent, though CHI_CEILING|above CHI_CEILING
+ECO_CASE_SAYS_offered_dropped   := seg_valid fell before the transfer
+ECO_CASE_SAYS_segments_at_offer := read of 1014 returned
+ECO_CASE_SAYS_kept_over_reset   := read 1008 in the first cycle after core reset.* expected ffff
+
+ECO_CASE_WHAT_or_equal          := a segment not fitted, lost at the reset ceiling
+ECO_CASE_WHAT_wrong_field       := a segment below the ceiling held back
+ECO_CASE_WHAT_gap_renumbered    := the ID after a gap of more than 256
+ECO_CASE_WHAT_suppressed_8bit   := the SUPPRESSED count after a gap of more than 256
+ECO_CASE_WHAT_late_ceiling      := a segment judged after the answer of a write
+ECO_CASE_WHAT_offered_dropped   := an offered segment withdrawn
+ECO_CASE_WHAT_segments_at_offer := SEGMENTS read while a segment is offered
+ECO_CASE_WHAT_kept_over_reset   := CHI_CEILING read in the first cycle after a core reset
+
+# $(1) case; adds a failed case to the shell variable failed
+define eco_case
+work=$(ECO_CASE_WORK)/$(1); rm -rf $$work; mkdir -p $$work; cp -r $(ECO_SRC)/rtl $$work/; \
+run=$$(echo '$(ECO_CASE_RUN_$(1))' | sed 's/^+//; s/ +/,/g'); \
+if ! patch -d $$work -p1 --fuzz=0 --forward --no-backup-if-mismatch -s < tests/cases/eco_$(1).patch; then \
+    echo "eco-ceiling-bad: $(1): FAIL, tests/cases/eco_$(1).patch does not apply to the copy"; failed="$$failed $(1)"; \
+else \
+    $(call eco_bench_files,eco-ceiling-bad,$$work,$(addprefix $$work/rtl/,$(notdir $(ECO_RTL_FILES)))); \
+    if echo '$(ECO_CASE_RUN_$(1))' | $(call ECO_BENCH,eco-ceiling-bad,$$work) > $$work/bench_runs.log 2>&1; then \
+        echo "eco-ceiling-bad: $(1): FAIL, run $$run passed"; failed="$$failed $(1)"; \
+    elif grep -m3 '^BENCH FAIL' $$work/run.$$run.log | grep -qE '$(ECO_CASE_SAYS_$(1))'; then \
+        grep -m1 -E '$(ECO_CASE_SAYS_$(1))' $$work/run.$$run.log | cut -c1-160; \
+        echo "eco-ceiling-bad: $(1): run $$run failed on $(ECO_CASE_WHAT_$(1)), as it must"; \
+    else \
+        grep -m3 '^BENCH FAIL\|^ERROR' $$work/run.$$run.log | cut -c1-160; \
+        echo "eco-ceiling-bad: $(1): FAIL, run $$run failed, but not on $(ECO_CASE_WHAT_$(1))"; failed="$$failed $(1)"; \
+    fi; \
+fi;
+endef
+
+eco-ceiling-bad: $(ECO_DESIGN)
+	@failed=""; \
+	$(foreach case,$(ECO_CASES),$(call eco_case,$(case))) \
+	if [ -n "$$failed" ]; then echo "eco-ceiling-bad: FAIL in$$failed"; exit 1; fi; \
+	echo "eco-ceiling-bad: all $(words $(ECO_CASES)) cases failed for their reason, as they must"
