@@ -50,8 +50,9 @@ $(ECO_DESIGN): $(ECO)/sums/src.sum
 
 eco-src: $(ECO_DESIGN)
 
-# The bad case moves one context line of a hunk by a line, which patch
-# would take with its default fuzz. The copy must stop on that patch.
+# The bad case adds a patch whose first context line no longer matches the
+# copy, which patch would take with its default fuzz. The copy must stop on
+# that patch.
 eco-src-bad:
 	@log=$(CHECKS)/cases/eco_src.log; mkdir -p $(CHECKS)/cases; \
 	if ( $(call eco_copy,eco-src,$(CHECKS)/cases/eco_src,$(ECO_PATCHES) tests/cases/eco_moved_context.patch) ) \
