@@ -94,6 +94,7 @@ step eco-bench make eco-bench
 step eco-bench-bad make eco-bench-bad
 step eco-bist-fault make eco-bist-fault
 step eco-bist-fault-bad make eco-bist-fault-bad
+step eco-ceiling-bad make eco-ceiling-bad
 step mutant-proofs make prove-mutants
 wait_step eco-function
 
