@@ -250,8 +250,9 @@ copy.
      - The new cases join existing runs as phases behind a plusarg, and the
        twelve runs of 1.0 also run unchanged on the patched RTL
        (specification, section 11.5).
-     - the ECO configuration's bench, coverage and mutant checks, and the
-       1.0 runs on the patched copy
+     - the ECO configuration's bench, coverage and mutant checks (``make
+       eco-src``, then ``signoff run eco/segment_fitter_eco.toml``), with the
+       cases as phases of five runs (specification, section 11.5)
    * - C2
      - A segment offered under a low ``seg_ready`` has left the memory and
        been judged but is in neither counter, which the sum rule of the plan
@@ -259,7 +260,8 @@ copy.
      - minor
      - The interface gives what each counter holds at a read in cycle r, with
        that lag, and drops the sum rule.
-     - counter read-backs against the model at rest
+     - counter read-backs against the model at the end of each phase, and
+       while a segment waits (random, seed 3)
    * - C3
      - A transfer in the first cycle of a BIST start's flush is not counted in
        SEGMENTS (also true of 1.0), and the outcome of a segment judged in
@@ -297,8 +299,8 @@ copy.
      - minor
      - Interface, section 4.6 gives the count of a gap modulo 256 and the
        two special runs, and that chi-square 0 is always sent.
-     - ceiling 0 with runs of 255 and 256 held back and a candidate of
-       chi-square 0
+     - ceiling 0 with 280 held back in a row and a candidate of chi-square
+       0 (random, seed 1); runs of exactly 255 and 256 are not yet tested
 
 The reading found sound: the reset value sends every segment, 0xFFFE holds
 back only candidates that were not fitted, a write in the judgement cycle

@@ -1058,11 +1058,34 @@ chain of 719, so the chains become six of 724 and two of 723.
 -----------------
 
 The testbench of the patched copy keeps the twelve runs of the sign-off
-list, which is full. The new cases join existing runs as phases behind a
-plusarg, so that every run of 1.0 still runs with the ceiling at its reset
-value and its segments unchanged. A make target runs the twelve runs of
-1.0 on the patched RTL as well. The cases are a ceiling that holds back
-part of a run, a ceiling of 0 over more than 256 candidates with runs of
-exactly 255 and 256 held back and a candidate of chi-square 0, a write to
-CHI_CEILING during traffic and one under a low ``seg_ready``, the counters
-against the model, and the new registers after a core reset.
+list, which is full, with the stimulus of 1.0. Every run starts with the
+ceiling at its reset value, sends every segment of 1.0 and reads SUPPRESSED
+as 0, and the new cases follow as phases of existing runs, as the table
+below gives. The model holds both registers and judges every segment.
+
+.. list-table:: Ceiling cases of the patched testbench
+   :header-rows: 1
+
+   * - Run
+     - Case
+   * - random, seed 1
+     - ceiling 0 over 280 candidates in a row, then a candidate of
+       chi-square 0, which is sent, with its ID checked after the gap
+   * - random, seed 2
+     - a ceiling at the median chi-square, which holds back about half the
+       run, and 16 ceiling writes during traffic judged at their packets'
+       windows (interface, section 4.6)
+   * - random, seed 3
+     - a lower ceiling written while a segment is offered under a low
+       ``seg_ready``, in three rounds, with the counters read while it waits
+   * - ring
+     - reset values and read-back of both registers, writes to SUPPRESSED
+       ignored
+   * - resets, seeds 1 and 2
+     - both registers after a core reset, read in the first ring cycle after
+       it ends
+
+Sent segments are judged at their exact judgement cycle, the cycle before
+``seg_valid`` rises. A held-back segment shows at no port, so it is placed
+between the last transfer and the next segment offered, and the bench reads
+SUPPRESSED at the end of each phase until it equals the model's count.
