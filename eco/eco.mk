@@ -187,3 +187,55 @@ eco-bist-fault-bad: $(ECO_DESIGN)
 	grep -q 'BIST_FAIL 0008, expected 0010' $$log \
 	    || { echo "eco-bist-fault-bad: the run failed, but not on the BIST_FAIL read-back"; exit 1; }; \
 	echo "eco-bist-fault-bad: the run failed on macro 3 against the expected macro 4, as it must"
+
+# ---------------------------------------------------------------------------
+# Layout ECO
+# ---------------------------------------------------------------------------
+
+# The ECO starts from the signed-off layout of release 1.0.1. Only the new
+# and resized cells are placed, and only the nets whose pins changed are
+# routed again.
+ECO_START    := $(RESULTS)/6_final.odb
+ECO_PATCH    := $(ECO)/patch/patch.txt
+ECO_LAYOUT   := $(ECO)/layout
+ECO_PLACED   := $(ECO_LAYOUT)/eco_place.odb
+ECO_ROUTED   := $(ECO_LAYOUT)/eco_route.odb
+ECO_NEW_FLOPS := 33
+
+ECO_LAYOUT_ENV = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) \
+                 REPORTS=$(ECO_LAYOUT) SCAN_FLOP_MAP="$(SCAN_FLOP_MAP)" SCAN_CHAINS=$(SCAN_CHAINS)
+
+# The flow's settings, read from its configuration, which names the
+# platform in a way that this Makefile can't include
+flow_setting = $(shell awk '/^export $(1) /{on = 1} on {line = $$0; more = line ~ /\\$$/; \
+                      sub(/^export $(1) *= */, "", line); sub(/\\$$/, "", line); printf "%s ", line; \
+                      if (!more) on = 0}' $(FLOW_CONFIG))
+SCAN_FLOP_MAP := $(strip $(call flow_setting,SCAN_FLOP_MAP))
+SCAN_CHAINS   := $(strip $(call flow_setting,SCAN_CHAINS))
+
+.PHONY: eco-netlist eco-place eco-route
+
+$(ECO)/sums/patch.sum: $(ECO_NETLIST) FORCE
+	$(call content_sum,$(ECO_NETLIST) $(RESULTS)/6_final.v eco/changed_registers.txt eco/eco_netlist.py,flops=$(ECO_NEW_FLOPS))
+
+$(ECO_PATCH): $(ECO)/sums/patch.sum
+	@mkdir -p $(@D)
+	python3 eco/eco_netlist.py --old $(RESULTS)/6_final.v --new $(ECO_NETLIST) \
+	    --registers eco/changed_registers.txt --lef $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+	    --new-flops $(ECO_NEW_FLOPS) --patch $@.new --report $(@D)/report.txt
+	@mv $@.new $@
+
+eco-netlist: $(ECO_PATCH)
+	@cat $(ECO)/patch/report.txt | grep -v '^  '
+
+$(ECO)/sums/place.sum: $(ECO_PATCH) FORCE
+	$(call content_sum,$(ECO_PATCH) $(ECO_START) eco/eco_place.tcl tools/tools.mk $(FLOW_CONFIG),threads=$(ECO_THREADS))
+
+$(ECO_PLACED): THREADS = $(ECO_THREADS)
+$(ECO_PLACED): $(ECO)/sums/place.sum
+	@mkdir -p $(@D)
+	DB=$(ECO_START) SDC=$(RESULTS)/6_final.sdc PATCH=$(ECO_PATCH) OUTPUT=$@ TOUCHED=$(ECO_LAYOUT)/touched_nets.txt \
+	    $(ECO_LAYOUT_ENV) $(LAYOUT_RUN) eco/eco_place.tcl 2>&1 | tee $(ECO_LAYOUT)/eco_place.log
+
+eco-place: $(ECO_PLACED)
+	@grep '^eco_place: \(cells\|chain\|estimated\)' $(ECO_LAYOUT)/eco_place.log
