@@ -239,3 +239,13 @@ $(ECO_PLACED): $(ECO)/sums/place.sum
 
 eco-place: $(ECO_PLACED)
 	@grep '^eco_place: \(cells\|chain\|estimated\)' $(ECO_LAYOUT)/eco_place.log
+
+$(ECO_ROUTED): THREADS = $(ECO_THREADS)
+$(ECO_ROUTED): $(ECO_PLACED) eco/eco_route.tcl
+	DB=$(ECO_PLACED) SDC=$(RESULTS)/6_final.sdc OUTPUT=$@ TOUCHED=$(ECO_LAYOUT)/touched_nets.txt \
+	    FILL=$(ECO_PLACED:.odb=.fill) $(ECO_LAYOUT_ENV) $(LAYOUT_RUN) eco/eco_route.tcl 2>&1 | tee $(ECO_LAYOUT)/eco_route.log
+	DB=$@ DEF=$(@:.odb=.def) $(LAYOUT_RUN) flow/write_def.tcl
+
+eco-route: $(ECO_ROUTED)
+	@grep '^eco_route: ' $(ECO_LAYOUT)/eco_route.log
+	@grep 'Number of violations' $(ECO_LAYOUT)/eco_route.log | tail -1

@@ -2,7 +2,8 @@
 # eco_place.tcl    Release 1.1 cells placed on the routed layout
 # ---------------------------------------------------------------------------
 
-set hold_margin 0.05
+set setup_margin 0.0
+set hold_margin  0.05
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -376,14 +377,18 @@ detailed_placement
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
-# Hold on the new paths
+# Timing of the new paths
 # ---------------------------------------------------------------------------
 
+# The routed nets are estimated as placed nets here too. On the 1.0 layout
+# no unchanged endpoint misses setup at this estimate, so the repair works
+# on the new paths alone.
 estimate_parasitics -placement
 foreach corner {slow fast} {
     puts [format "eco_place: placed %-4s setup WNS %7.3f  hold WNS %7.3f" $corner \
         [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
 }
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
