@@ -243,7 +243,7 @@ eco-place: $(ECO_PLACED)
 $(ECO_ROUTED): THREADS = $(ECO_THREADS)
 $(ECO_ROUTED): $(ECO_PLACED) eco/eco_route.tcl
 	DB=$(ECO_PLACED) SDC=$(RESULTS)/6_final.sdc OUTPUT=$@ TOUCHED=$(ECO_LAYOUT)/touched_nets.txt \
-	    FILL=$(ECO_PLACED:.odb=.fill) $(ECO_LAYOUT_ENV) $(LAYOUT_RUN) eco/eco_route.tcl 2>&1 | tee $(ECO_LAYOUT)/eco_route.log
+	    FILL=$(ECO_PLACED:.odb=.fill) NEW_CELLS=$(ECO_PLACED:.odb=.cells) $(ECO_LAYOUT_ENV) $(LAYOUT_RUN) eco/eco_route.tcl 2>&1 | tee $(ECO_LAYOUT)/eco_route.log
 	DB=$@ DEF=$(@:.odb=.def) $(LAYOUT_RUN) flow/write_def.tcl
 
 eco-route: $(ECO_ROUTED)

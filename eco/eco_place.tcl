@@ -437,6 +437,11 @@ foreach name [lsort [dict keys $touched]] {
     if {[$block findNet $name] ne "NULL"} { puts $channel $name }
 }
 close $channel
+set channel [open [file rootname $::env(OUTPUT)].cells w]
+foreach inst [$block getInsts] {
+    if {![info exists before([$inst getName])]} { puts $channel [$inst getName] }
+}
+close $channel
 set channel [open [file rootname $::env(OUTPUT)].fill w]
 puts $channel $fill_masters
 close $channel

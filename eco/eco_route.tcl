@@ -71,31 +71,98 @@ if {$antennas} {
     puts "eco_route: [check_antennas] antenna nets after the repair"
 }
 
-# ---------------------------------------------------------------------------
-# Fill and result
-# ---------------------------------------------------------------------------
-
 set channel [open $::env(FILL)]
-filler_placement [string trim [read $channel]]
+set fill_masters [string trim [read $channel]]
 close $channel
+filler_placement $fill_masters
 global_connect
 check_placement
 
+# ---------------------------------------------------------------------------
+# Parasitics and a repair round
+# ---------------------------------------------------------------------------
+
 # One extraction, with capacitance scaled for each corner as sign-off
 # scales it
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set nominal [file join $::env(REPORTS) eco_nominal.spef]
-write_spef $nominal
-set channel [open $nominal]
-set text [read $channel]
-close $channel
-foreach {corner spread} {slow 1.12 fast 0.88} {
-    set file [file join $::env(REPORTS) eco_$corner.spef]
-    set channel [open $file w]
-    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $spread PF"]
+proc read_corner_parasitics {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set nominal [file join $::env(REPORTS) eco_nominal.spef]
+    write_spef $nominal
+    set channel [open $nominal]
+    set text [read $channel]
     close $channel
-    read_spef -corner $corner $file
+    foreach {corner spread} {slow 1.12 fast 0.88} {
+        set file [file join $::env(REPORTS) eco_$corner.spef]
+        set channel [open $file w]
+        puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $spread PF"]
+        close $channel
+        read_spef -corner $corner $file
+    }
 }
+
+read_corner_parasitics
 report_slack routed
+
+# The placement estimate came out 0.7 ns kinder than the extraction on the
+# new incrementer, so the routed new paths get one repair round as the 1.0
+# layout did, with the cells of 1.0 locked
+set channel [open $::env(NEW_CELLS)]
+foreach name [split [string trim [read $channel]] \n] { set new_cell($name) 1 }
+close $channel
+
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+    foreach inst [$block getInsts] {
+        set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    remove_fillers
+    global_route -start_incremental
+
+    repair_timing -setup -setup_margin 0.0
+    repair_timing -hold -hold_margin 0.05
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists before($name)] && ![info exists new_cell($name)] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {[info exists before($name)] && $before($name) eq $now} continue
+        if {![info exists before($name)]} { set new_cell($name) 1 }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco_route: repair round, [dict size $touched] nets routed again"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_end_iter 64 \
+        -output_drc [file join $::env(REPORTS) eco_route_drc.rpt] -verbose 1
+    puts "eco_route: [check_antennas] antenna nets after the repair round"
+    filler_placement $fill_masters
+    global_connect
+    check_placement
+    read_corner_parasitics
+    report_slack repaired
+}
+
+# ---------------------------------------------------------------------------
+# Result
+# ---------------------------------------------------------------------------
+
+set channel [open [file rootname $::env(OUTPUT)].cells w]
+puts $channel [join [lsort [array names new_cell]] \n]
+close $channel
 write_db $::env(OUTPUT)
 write_verilog [file rootname $::env(OUTPUT)].v
