@@ -211,9 +211,8 @@ flow_setting = $(shell awk '/^export $(1) /{on = 1} on {line = $$0; more = line 
                       sub(/^export $(1) *= */, "", line); sub(/\\$$/, "", line); printf "%s ", line; \
                       if (!more) on = 0}' $(FLOW_CONFIG))
 SCAN_FLOP_MAP := $(strip $(call flow_setting,SCAN_FLOP_MAP))
-SCAN_CHAINS   := $(strip $(call flow_setting,SCAN_CHAINS))
 
-.PHONY: eco-netlist eco-place eco-route
+.PHONY: eco-netlist eco-place eco-route eco-compare-bad eco-scan-shift
 
 $(ECO)/sums/patch.sum: $(ECO_NETLIST) FORCE
 	$(call content_sum,$(ECO_NETLIST) $(RESULTS)/6_final.v eco/changed_registers.txt eco/eco_netlist.py,flops=$(ECO_NEW_FLOPS))
@@ -246,6 +245,50 @@ $(ECO_ROUTED): $(ECO_PLACED) eco/eco_route.tcl
 	    FILL=$(ECO_PLACED:.odb=.fill) NEW_CELLS=$(ECO_PLACED:.odb=.cells) $(ECO_LAYOUT_ENV) $(LAYOUT_RUN) eco/eco_route.tcl 2>&1 | tee $(ECO_LAYOUT)/eco_route.log
 	DB=$@ DEF=$(@:.odb=.def) $(LAYOUT_RUN) flow/write_def.tcl
 
-eco-route: $(ECO_ROUTED)
+# The flow's own GDS merge and pin step, in a work folder of the ECO, so
+# that the 1.0 results are never written
+ECO_WORK    := $(ECO)/flow
+ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+ECO_GDS     := $(ECO_RESULTS)/6_final.gds
+ECO_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(ECO_WORK)) \
+               SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) NUM_CORES=$(ECO_THREADS)
+
+$(ECO_GDS): $(ECO_ROUTED) flow/gds_pins.py
+	@mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
+	cp $(ECO_ROUTED:.odb=.def) $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+	klayout -b -r flow/gds_pins.py -rd input_gds=$(ECO_RESULTS)/6_1_merged.gds -rd output_gds=$@ \
+	    -rd pin_datatype=$(PIN_DATATYPE) -rd drawing_datatype=$(DRAWING_DATATYPE) 2>&1 | tee $(ECO_LAYOUT)/gds_pins.log
+
+# Cells and wires against the start, with the pins and the outline
+ECO_COMPARE = python3 eco/eco_compare.py --start $(RESULTS)/6_final.def
+
+eco-route: $(ECO_GDS)
 	@grep '^eco_route: ' $(ECO_LAYOUT)/eco_route.log
 	@grep 'Number of violations' $(ECO_LAYOUT)/eco_route.log | tail -1
+	@$(ECO_COMPARE) --result $(ECO_ROUTED:.odb=.def) --report $(ECO_LAYOUT)/compare.txt | grep -v '^eco-compare:   '
+	@ls -l $(ECO_GDS)
+
+# The bad case moves one cell of 1.0 by a site in a copy of the result,
+# which the comparison must report
+eco-compare-bad: $(ECO_ROUTED)
+	@mkdir -p $(CHECKS)/cases
+	@awk '!done && /^    - _0[0-9]*_ sg13g2_(inv|nand2)_1 \+ PLACED/ { $$7 = $$7 + 480; done = 1 } { print }' \
+	    $(ECO_ROUTED:.odb=.def) > $(CHECKS)/cases/eco_moved.def
+	@log=$(CHECKS)/cases/eco_compare.log; \
+	if $(ECO_COMPARE) --result $(CHECKS)/cases/eco_moved.def --report $(CHECKS)/cases/eco_compare.txt > $$log 2>&1; then \
+	    cat $$log; echo "eco-compare-bad: the comparison passed a moved cell"; exit 1; \
+	fi; \
+	grep -v '^eco-compare:   ' $$log; \
+	grep -q '^eco-compare: FAIL, 1 unchanged cells moved' $$log \
+	    || { echo "eco-compare-bad: the comparison failed, but not on the moved cell"; exit 1; }; \
+	echo "eco-compare-bad: the comparison failed on the moved cell, as it must"
+
+# ---------------------------------------------------------------------------
+# Checks of the ECO netlist
+# ---------------------------------------------------------------------------
+
+# The scan shift bench and its chain trace on the routed ECO netlist
+eco-scan-shift: $(ECO_ROUTED)
+	@NAME=eco-scan-shift NETLIST=$(ECO_ROUTED:.odb=.v) WORK=$(CHECKS)/eco_scan $(SCAN_SHIFT)

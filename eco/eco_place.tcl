@@ -128,7 +128,18 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
-puts "eco_place: [llength $added] cells added ([llength $flops] scan flops), $removed removed"
+
+# Nets that the removed cells leave without any pin
+set emptied 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
+        incr emptied
+    }
+}
+puts "eco_place: [llength $added] cells added ([llength $flops] scan flops), $removed removed, $emptied empty nets removed"
 
 # ---------------------------------------------------------------------------
 # First places

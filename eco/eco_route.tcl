@@ -117,17 +117,16 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
     remove_fillers
     global_route -start_incremental
 
-    repair_timing -setup -setup_margin 0.0
-    repair_timing -hold -hold_margin 0.05
-
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[info exists before($name)] && ![info exists new_cell($name)] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {![info exists new_cell($name)] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
+    repair_timing -setup -setup_margin 0.0
+    repair_timing -hold -hold_margin 0.05
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
