@@ -212,7 +212,7 @@ flow_setting = $(shell awk '/^export $(1) /{on = 1} on {line = $$0; more = line 
                       if (!more) on = 0}' $(FLOW_CONFIG))
 SCAN_FLOP_MAP := $(strip $(call flow_setting,SCAN_FLOP_MAP))
 
-.PHONY: eco-netlist eco-place eco-route eco-compare-bad eco-scan-shift
+.PHONY: eco-netlist eco-place eco-route eco-compare-bad eco-scan-shift eco-check-floorplan
 
 $(ECO)/sums/patch.sum: $(ECO_NETLIST) FORCE
 	$(call content_sum,$(ECO_NETLIST) $(RESULTS)/6_final.v eco/changed_registers.txt eco/eco_netlist.py,flops=$(ECO_NEW_FLOPS))
@@ -292,3 +292,8 @@ eco-compare-bad: $(ECO_ROUTED)
 # The scan shift bench and its chain trace on the routed ECO netlist
 eco-scan-shift: $(ECO_ROUTED)
 	@NAME=eco-scan-shift NETLIST=$(ECO_ROUTED:.odb=.v) WORK=$(CHECKS)/eco_scan $(SCAN_SHIFT)
+
+# The floorplan check of the placed stage on the routed ECO layout
+eco-check-floorplan: $(ECO_ROUTED)
+	STAGE=placed DEF=$(ECO_ROUTED:.odb=.def) CONFIG=flow/config.mk LEFS="$(LEFS)" \
+	    $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_LAYOUT)/check_floorplan.log
