@@ -212,7 +212,7 @@ flow_setting = $(shell awk '/^export $(1) /{on = 1} on {line = $$0; more = line 
                       if (!more) on = 0}' $(FLOW_CONFIG))
 SCAN_FLOP_MAP := $(strip $(call flow_setting,SCAN_FLOP_MAP))
 
-.PHONY: eco-netlist eco-place eco-route eco-compare-bad eco-scan-shift eco-check-floorplan
+.PHONY: eco-netlist eco-place eco-route eco-compare-bad eco-scan-shift eco-check-floorplan eco-scan-hold eco-scan-hold-bad
 
 $(ECO)/sums/patch.sum: $(ECO_NETLIST) FORCE
 	$(call content_sum,$(ECO_NETLIST) $(RESULTS)/6_final.v eco/changed_registers.txt eco/eco_netlist.py,flops=$(ECO_NEW_FLOPS))
@@ -297,3 +297,27 @@ eco-scan-shift: $(ECO_ROUTED)
 eco-check-floorplan: $(ECO_ROUTED)
 	STAGE=placed DEF=$(ECO_ROUTED:.odb=.def) CONFIG=flow/config.mk LEFS="$(LEFS)" \
 	    $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_LAYOUT)/check_floorplan.log
+
+# Hold of the scan hops into and out of the new flops in shift mode, from
+# the ECO's own extraction. The margin is that of the repair.
+# $(1) margin in ns
+eco_scan_hold = MARGIN=$(1) DB=$(ECO_ROUTED) MODE_SDC=constraints/shift.sdc NEW_CELLS=$(ECO_ROUTED:.odb=.cells) \
+                SPEF_SLOW=$(ECO_LAYOUT)/eco_slow.spef SPEF_FAST=$(ECO_LAYOUT)/eco_fast.spef \
+                $(ECO_LAYOUT_ENV) $(LAYOUT_RUN) eco/eco_scan_hold.tcl
+
+eco-scan-hold: $(ECO_ROUTED)
+	@$(call eco_scan_hold,0.05) > $(ECO_LAYOUT)/scan_hold.log 2>&1; status=$$?; \
+	grep '^scan_hold:\|Error' $(ECO_LAYOUT)/scan_hold.log; \
+	[ $$status -eq 0 ] && echo "eco-scan-hold: PASS" || { echo "eco-scan-hold: FAIL"; exit 1; }
+
+# The bad case asks for a margin of 1 ns, which no scan hop has
+eco-scan-hold-bad: $(ECO_ROUTED)
+	@mkdir -p $(CHECKS)/cases
+	@log=$(CHECKS)/cases/eco_scan_hold.log; \
+	if $(call eco_scan_hold,1.0) > $$log 2>&1; then \
+	    grep '^scan_hold:' $$log; echo "eco-scan-hold-bad: the check passed a 1 ns margin"; exit 1; \
+	fi; \
+	grep '^scan_hold: [0-9]* scan hops\|Error' $$log; \
+	grep -q '^scan_hold: [0-9]* scan hops of the new flops, worst .* [1-9][0-9]* under 1.000 ns' $$log \
+	    || { echo "eco-scan-hold-bad: the check failed, but not on the hops"; exit 1; }; \
+	echo "eco-scan-hold-bad: the check failed on the hops under 1 ns, as it must"
