@@ -149,7 +149,10 @@ eco-synth: $(ECO_NETLIST) $(ECO_BASE_NETLIST)
 	read eco eco_flops < <($(call synth_count,$(ECO)/synth/synth_cells.txt)) \
 	    || { echo "eco-synth: FAIL, no cell count in $(ECO)/synth/synth_cells.txt"; exit 1; }; \
 	echo "eco-synth: 1.0 $$base cells with $$base_flops flip-flops, 1.1 $$eco cells with $$eco_flops flip-flops"; \
-	echo "eco-synth: $$((eco - base)) cells and $$((eco_flops - base_flops)) flip-flops added"
+	echo "eco-synth: $$((eco - base)) cells and $$((eco_flops - base_flops)) flip-flops added"; \
+	read flow flow_flops < <($(call synth_count,$(BUILD)/synth/synth_cells.txt)) \
+	    || { echo "eco-synth: FAIL, no cell count in $(BUILD)/synth/synth_cells.txt"; exit 1; }; \
+	echo "eco-synth: the layout's 1.0 netlist has $$flow cells with the macros, $$((eco - flow)) fewer than 1.1"
 
 # ---------------------------------------------------------------------------
 # Fault runs

@@ -61,6 +61,18 @@ def read_def(path):
     return header, pins, cells, nets
 
 
+def wire_length(wires):
+    """Length of a net's routed segments in DEF units; vias count nothing."""
+    total = 0
+    for segment in wires:
+        points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment)
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            total += abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True)
@@ -110,6 +122,11 @@ def main():
         f"nets without new pins {len(untouched)}, of which {len(rerouted_untouched)} have new wires",
         f"pins and die area {'unchanged' if not failures[:2] or (header == start_header and pins == start_pins) else 'CHANGED'}",
     ]
+    before = sum(wire_length(start_nets[name][1]) for name in rerouted_untouched)
+    after = sum(wire_length(nets[name][1]) for name in rerouted_untouched)
+    grown = sum(wire_length(nets[name][1]) > wire_length(start_nets[name][1]) for name in rerouted_untouched)
+    lines.append(f"untouched nets with new wires: {before / 1000:.1f} um before, {after / 1000:.1f} um after, "
+                 f"{grown} grew")
     lines += [f"  new wires on untouched net {name}" for name in rerouted_untouched[:40]]
     if len(rerouted_untouched) > 40:
         lines.append(f"  and {len(rerouted_untouched) - 40} more")
