@@ -224,6 +224,7 @@ $(ECO_PATCH): $(ECO)/sums/patch.sum
 	@mkdir -p $(@D)
 	python3 eco/eco_netlist.py --old $(RESULTS)/6_final.v --new $(ECO_NETLIST) \
 	    --registers eco/changed_registers.txt --lef $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+	    --liberty $(CELL_SLOW_LIB) \
 	    --new-flops $(ECO_NEW_FLOPS) --patch $@.new --report $(@D)/report.txt
 	@mv $@.new $@
 

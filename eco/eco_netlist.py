@@ -6,18 +6,19 @@
 # Gate and net names differ between two synthesis runs, but register, macro
 # and port names do not. The changed registers' fan-in cones are copied from
 # the new netlist, down to register outputs, ports and macro outputs, and the
-# old cones' cells that then feed nothing are removed from the layout.
+# old cones' cells that then feed nothing are removed from the layout. A cone
+# net that the layout already computes, as the solver proves, is not copied.
 
 import argparse
+import random
 import re
+import subprocess
 import sys
 from collections import Counter, defaultdict
 
 SEQUENTIAL = re.compile(r"^sg13g2_(s?dfr|dll|dlh|s?lgcp|sighold)")
 TIE        = {"sg13g2_tiehi": "1", "sg13g2_tielo": "0"}
 CLOCK_PINS = {"CLK", "GATE_N", "GATE"}
-BUFFER     = re.compile(r"^sg13g2_(buf|dlygate)")
-SYMMETRIC  = re.compile(r"^sg13g2_(n?and|n?or|xn?or)\d$")
 
 
 def fail(message):
@@ -169,24 +170,6 @@ def dead_cells(netlist, cone, rewired, kept):
     return [name for name in cone if name in dead]
 
 
-def gate_key(netlist, master, inputs, directions, _):
-    """Gate family and its input nets, seen through buffers."""
-    family = re.sub(r"_\d+$", "", master)
-    nets = {pin: through_buffers(netlist, net) for pin, net in inputs.items()
-            if directions[master].get(pin) != "OUTPUT"}
-    if SYMMETRIC.match(family):
-        return family, tuple(sorted(nets.values()))
-    return family, tuple(sorted(nets.items()))
-
-
-def through_buffers(netlist, net):
-    while True:
-        driver = netlist.drivers.get(net)
-        if not driver or driver[0] == "port" or not BUFFER.match(netlist.cells[driver[0]][0]):
-            return net
-        net = netlist.cells[driver[0]][1]["A"]
-
-
 def topological(netlist, cone):
     members, order, done = set(cone), [], set()
     for root in cone:
@@ -205,6 +188,186 @@ def topological(netlist, cone):
                 if driver and driver[0] in members and driver[0] not in done and driver != (name, pin):
                     stack.append((driver[0], False))
     return order
+
+
+MASK = (1 << 256) - 1
+FUNCTION_TEXT = {}
+
+
+def read_functions(path):
+    """Output functions of the Liberty's cells as Python expressions."""
+    functions, cell, pin = {}, None, None
+    for line in open(path):
+        match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+        if match:
+            cell, pin = match.group(1), None
+            continue
+        match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if match and cell and pin:
+            FUNCTION_TEXT[(cell, pin)] = match.group(1)
+            text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+            text = re.sub(r"\b1\b", "MASK", text)
+            functions[(cell, pin)] = compile(text, f"{cell}/{pin}", "eval")
+    return functions
+
+
+def simulate(netlist, functions, directions, registers):
+    """Random values of every net, from values of the registers, ports and macro outputs keyed by name."""
+    names = {instance: name for name, instance in registers.items()}
+    values = {}
+
+    def leaf(key):
+        return random.Random(key).getrandbits(256)
+
+    for net in list(netlist.drivers):
+        if net in values:
+            continue
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            driver = netlist.drivers.get(current)
+            if driver is None:
+                values[current] = 0
+                stack.pop()
+                continue
+            if driver[0] == "port":
+                values[current] = leaf(f"port:{current}")
+                stack.pop()
+                continue
+            instance, pin = driver
+            master, connections = netlist.cells[instance]
+            if netlist.is_boundary(master) or (master, pin) not in functions:
+                values[current] = leaf(f"{names.get(instance, instance)}/{pin}")
+                stack.pop()
+                continue
+            inputs = {input_pin: input_net for input_pin, input_net in connections.items()
+                      if directions[master][input_pin] != "OUTPUT"}
+            missing = [input_net for input_net in inputs.values() if input_net not in values]
+            if missing:
+                stack += missing
+                continue
+            scope = {input_pin: values[input_net] for input_pin, input_net in inputs.items()}
+            scope["MASK"] = MASK
+            values[current] = eval(functions[(master, pin)], {}, scope) & MASK
+            stack.pop()
+    return values
+
+
+def smt_function(text):
+    """A Liberty function as an SMT-LIB expression over its pin names."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!*+^()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def binary(parse_next, operator, word):
+        terms = [parse_next()]
+        while peek() == operator:
+            take()
+            terms.append(parse_next())
+        return terms[0] if len(terms) == 1 else f"({word} {' '.join(terms)})"
+
+    def unary():
+        token = take()
+        if token == "!":
+            return f"(not {unary()})"
+        if token == "(":
+            inner = disjunction()
+            take()
+            return inner
+        if token in ("0", "1"):
+            return "false" if token == "0" else "true"
+        return "{" + token + "}"
+
+    def conjunction():
+        return binary(unary, "*", "and")
+
+    def exclusive():
+        return binary(conjunction, "^", "xor")
+
+    def disjunction():
+        return binary(exclusive, "+", "or")
+
+    return disjunction()
+
+
+def prove(old, new, candidates, functions, directions, old_registers, new_registers, solver):
+    """Pairs of a new net and a layout net that the solver proves equal for every state."""
+    liberty = {}
+    symbols = {}
+    lines = ["(set-option :produce-models false)"]
+    leaves = {}
+
+    def leaf(key):
+        if key not in leaves:
+            leaves[key] = f"l{len(leaves)}"
+            lines.append(f"(declare-const {leaves[key]} Bool)")
+        return leaves[key]
+
+    def define(netlist, tag, names, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (tag, current) in symbols:
+                stack.pop()
+                continue
+            driver = netlist.drivers.get(current)
+            symbol = f"{tag}{len(symbols)}"
+            if driver is None:
+                symbols[(tag, current)] = "false"
+                stack.pop()
+                continue
+            if driver[0] == "port":
+                symbols[(tag, current)] = leaf(f"port:{current}")
+                stack.pop()
+                continue
+            instance, pin = driver
+            master, connections = netlist.cells[instance]
+            if netlist.is_boundary(master) or (master, pin) not in functions:
+                symbols[(tag, current)] = leaf(f"{names.get(instance, instance)}/{pin}")
+                stack.pop()
+                continue
+            inputs = {input_pin: input_net for input_pin, input_net in connections.items()
+                      if directions[master][input_pin] != "OUTPUT"}
+            missing = [input_net for input_net in inputs.values() if (tag, input_net) not in symbols]
+            if missing:
+                stack += missing
+                continue
+            if (master, pin) not in liberty:
+                liberty[(master, pin)] = smt_function(FUNCTION_TEXT[(master, pin)])
+            body = re.sub(r"\{(\w+)\}", lambda match: symbols[(tag, inputs[match.group(1)])], liberty[(master, pin)])
+            lines.append(f"(define-fun {symbol} () Bool {body})")
+            symbols[(tag, current)] = symbol
+            stack.pop()
+
+    old_names = {instance: name for name, instance in old_registers.items()}
+    new_names = {instance: name for name, instance in new_registers.items()}
+    order = sorted(candidates)
+    for net in order:
+        define(new, "n", new_names, net)
+        define(old, "o", old_names, candidates[net])
+    for net in order:
+        lines.append(f"(push 1) (assert (not (= {symbols[('n', net)]} {symbols[('o', candidates[net])]}))) "
+                     f"(check-sat) (pop 1)")
+    result = subprocess.run([solver, "-in", "-smt2"], input="\n".join(lines) + "\n", capture_output=True,
+                            text=True, timeout=1200)
+    answers = result.stdout.split()
+    if result.returncode != 0 or len(answers) != len(order) or any(a not in ("sat", "unsat") for a in answers):
+        fail(f"the solver gave no answer for every pair ({result.stderr.strip()[:200] or result.stdout[:200]})")
+    return {net: candidates[net] for net, answer in zip(order, answers) if answer == "unsat"}
 
 
 def matches(name, pattern):
@@ -231,6 +394,8 @@ def main():
     parser.add_argument("--new", required=True, help="synthesized 1.1 netlist")
     parser.add_argument("--registers", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--solver", default="z3", help="SMT-LIB solver that reads the query on stdin")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--new-flops", type=int, required=True)
@@ -291,18 +456,59 @@ def main():
             if outside or new.ports.get(net) == "output":
                 fail(f"new register {name} also feeds {outside[:3] or net}, which is not in the list")
 
-    # Each net of the new cones takes a layout net where the routed netlist
-    # already has the same gate on the same inputs, seen through buffers, so
-    # that only the logic that differs is added
+    # Each net of the new cones takes a layout net of the same function where
+    # the routed netlist has one. Functions are compared by simulating both
+    # netlists on the same random values of the shared registers, ports and
+    # macro outputs; equivalence then proves the result.
+    functions = read_functions(arguments.liberty)
+    old_values = simulate(old, functions, directions, old_registers)
+    new_values = simulate(new, functions, directions, new_registers)
+    old_cone_all, _ = fan_in(old, [(old_registers[name], "D") for name, kind in kinds.items() if kind == "cone"])
+    old_cone_all = set(old_cone_all)
     index = {}
-    for name, (master, connections) in old.cells.items():
-        if old.is_boundary(master) or master in TIE or BUFFER.match(master):
+    for net, value in old_values.items():
+        if value in (0, MASK) or old.ports.get(net) == "output":
             continue
-        output = [net for pin, net in connections.items() if directions[master][pin] == "OUTPUT"]
-        if len(output) == 1:
-            index.setdefault(gate_key(old, master, connections, directions, lambda net: net), (name, output[0]))
+        driver = old.drivers.get(net)
+        outside = driver is None or driver[0] == "port" or driver[0] not in old_cone_all
+        if value not in index or (outside and not index[value][1]):
+            index[value] = (net, outside)
 
-    layout, created, reused = {}, [], set()
+    set_cone = set(new_cone)
+    candidates = {}
+    for name in new_cone:
+        master, connections = new.cells[name]
+        if master in TIE:
+            continue
+        for pin, net in connections.items():
+            if directions[master][pin] == "OUTPUT" and new_values[net] in index:
+                candidates[net] = index[new_values[net]][0]
+    proven = prove(old, new, candidates, functions, directions, old_registers, new_registers, arguments.solver)
+
+    def matched(net):
+        return proven.get(net)
+
+    layout, reused = {}, set()
+    needed, stack = set(), [new.cells[name][1][pin] for name, pin in roots if pin in new.cells[name][1]]
+    while stack:
+        net = stack.pop()
+        driver = new.drivers[net]
+        if driver[0] == "port" or driver[0] not in set_cone or driver[0] in needed:
+            continue
+        old_net = matched(net)
+        if old_net is not None:
+            layout[net] = ("net", old_net)
+            old_driver = old.drivers.get(old_net)
+            if old_driver and old_driver[0] != "port":
+                reused.add(old_driver[0])
+            continue
+        name = driver[0]
+        master, connections = new.cells[name]
+        if master in TIE:
+            layout[net] = ("tie", TIE[master])
+            continue
+        needed.add(name)
+        stack += [input_net for pin, input_net in connections.items() if directions[master][pin] != "OUTPUT"]
 
     def resolve(net):
         if net in layout:
@@ -326,24 +532,7 @@ def main():
             fail(f"leaf {instance}/{pin} is open in the routed netlist")
         return ("net", old_net)
 
-    for name in topological(new, new_cone):
-        master, connections = new.cells[name]
-        output = [net for pin, net in connections.items() if directions[master][pin] == "OUTPUT"][0]
-        if master in TIE:
-            layout[output] = ("tie", TIE[master])
-            continue
-        inputs = {pin: resolve(net) for pin, net in connections.items() if directions[master][pin] != "OUTPUT"}
-        if all(kind == "net" for kind, _ in inputs.values()):
-            if BUFFER.match(master):
-                layout[output] = inputs["A"]
-                continue
-            key = gate_key(old, master, {pin: net for pin, (_, net) in inputs.items()}, directions, None)
-            if key in index:
-                reused.add(index[key][0])
-                layout[output] = ("net", index[key][1])
-                continue
-        layout[output] = ("new", output)
-        created.append(name)
+    created = [name for name in topological(new, new_cone) if name in needed]
 
     # D pins that take another net, and the old cells that then feed nothing
     rewired = {}
@@ -393,8 +582,10 @@ def main():
     with open(arguments.report, "w") as report:
         report.write(f"registers: {len(added_flops)} new, {len(kinds) - len(added_flops)} with a changed cone, "
                      f"{len(unchanged_new)} unchanged with the same names\n")
-        report.write(f"new cones: {len(new_cone)} cells, {len(reused)} layout gates reused, {len(ties)} tie cells "
+        report.write(f"new cones: {len(new_cone)} cells, {len(reused)} layout nets of the same function reused, {len(ties)} tie cells "
                      f"as tie pins, {len(new_leaves)} leaf nets\n")
+        report.write(f"nets of equal simulated value: {len(candidates)} pairs, {len(proven)} proved equal by the solver, "
+                     f"{len(candidates) - len(proven)} refuted\n")
         report.write(f"registers whose D pin takes another net: {len(rewired)} of {len(kinds) - len(added_flops)}\n")
         report.write(f"old cones: {len(old_cone)} cells, {len(removed)} feed nothing else and are removed\n")
         report.write(f"cells to add: {sum(added.values()) + len(added_flops)} "

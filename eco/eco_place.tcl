@@ -147,7 +147,7 @@ puts "eco_place: [llength $added] cells added ([llength $flops] scan flops), $re
 
 # Each new cell starts at the mean of its placed neighbours, in passes, so
 # that a chain of new gates spreads between its placed ends
-for {set pass 0} {$pass < 6} {incr pass} {
+for {set pass 0} {$pass < 25} {incr pass} {
     foreach name $added {
         set inst [$block findInst $name]
         set x 0; set y 0; set count 0

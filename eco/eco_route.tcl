@@ -125,8 +125,14 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
             lappend locked $inst
         }
     }
-    repair_timing -setup -setup_margin 0.0
-    repair_timing -hold -hold_margin 0.05
+    # Each repair runs only on a miss. The hold repair also pads endpoints
+    # that meet hold narrowly, which put 22 buffers on unchanged ring paths.
+    if {[worst_slack -max] < 0} {
+        repair_timing -setup -setup_margin 0.0
+    }
+    if {[worst_slack -min] < 0.05} {
+        repair_timing -hold -hold_margin 0.05
+    }
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 

@@ -21,14 +21,28 @@ set channel [open $::env(NEW_CELLS)]
 set names [split [string trim [read $channel]] \n]
 close $channel
 
-# The scan data pin of every new flop, and the hop into the flop behind it
+# The scan data pin of every new flop, and the hop into the element behind
+# it, through the buffers and inverters of the repairs
 set pins {}
 foreach name $names {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
     lappend pins "[$inst getName]/SCD"
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} { lappend pins "[[$iterm getInst] getName]/SCD" }
+    set pending [list [[$inst findITerm Q] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load   [$iterm getInst]
+            set master [[$load getMaster] getName]
+            switch -glob -- "$master/[[$iterm getMTerm] getName]" {
+                */SCD              { lappend pins "[$load getName]/SCD" }
+                sg13g2_dllrq_1/D   { lappend pins "[$load getName]/D" }
+                sg13g2_buf_*/A     -
+                sg13g2_dlygate*/A  { lappend pending [[$load findITerm X] getNet] }
+                sg13g2_inv_*/A     { lappend pending [[$load findITerm Y] getNet] }
+            }
+        }
     }
 }
 if {![llength $pins]} { error "scan_hold: no new scan flops in $::env(NEW_CELLS)" }
