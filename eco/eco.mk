@@ -215,7 +215,7 @@ flow_setting = $(shell awk '/^export $(1) /{on = 1} on {line = $$0; more = line 
                       if (!more) on = 0}' $(FLOW_CONFIG))
 SCAN_FLOP_MAP := $(strip $(call flow_setting,SCAN_FLOP_MAP))
 
-.PHONY: eco-netlist eco-place eco-route eco-compare-bad eco-scan-shift eco-check-floorplan eco-scan-hold eco-scan-hold-bad
+.PHONY: eco-netlist eco-netlist-bad eco-place eco-route eco-compare-bad eco-scan-shift eco-check-floorplan eco-scan-hold eco-scan-hold-bad eco-scan-shift-sdf
 
 $(ECO)/sums/patch.sum: $(ECO_NETLIST) FORCE
 	$(call content_sum,$(ECO_NETLIST) $(RESULTS)/6_final.v eco/changed_registers.txt eco/eco_netlist.py,flops=$(ECO_NEW_FLOPS))
@@ -230,6 +230,23 @@ $(ECO_PATCH): $(ECO)/sums/patch.sum
 
 eco-netlist: $(ECO_PATCH)
 	@cat $(ECO)/patch/report.txt | grep -v '^  '
+
+# The bad case leaves SUPPRESSED out of the register list, so the names
+# outside the list must differ between the netlists
+eco-netlist-bad: $(ECO_NETLIST)
+	@mkdir -p $(CHECKS)/cases
+	@grep -v 'suppressed_q' eco/changed_registers.txt > $(CHECKS)/cases/eco_registers.txt
+	@log=$(CHECKS)/cases/eco_netlist.log; \
+	if python3 eco/eco_netlist.py --old $(RESULTS)/6_final.v --new $(ECO_NETLIST) \
+	    --registers $(CHECKS)/cases/eco_registers.txt --lef $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+	    --liberty $(CELL_SLOW_LIB) --new-flops $(ECO_NEW_FLOPS) --patch $(CHECKS)/cases/eco_patch.txt \
+	    --report $(CHECKS)/cases/eco_patch_report.txt > $$log 2>&1; then \
+	    cat $$log; echo "eco-netlist-bad: the patch was written without SUPPRESSED in the list"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep -q '^eco-netlist: FAIL, 16 registers outside the list differ in name' $$log \
+	    || { echo "eco-netlist-bad: the script failed, but not on the 16 registers"; exit 1; }; \
+	echo "eco-netlist-bad: the script failed on the registers left out, as it must"
 
 $(ECO)/sums/place.sum: $(ECO_PATCH) FORCE
 	$(call content_sum,$(ECO_PATCH) $(ECO_START) eco/eco_place.tcl tools/tools.mk $(FLOW_CONFIG),threads=$(ECO_THREADS))
@@ -296,6 +313,19 @@ eco-compare-bad: $(ECO_ROUTED)
 # The scan shift bench and its chain trace on the routed ECO netlist
 eco-scan-shift: $(ECO_ROUTED)
 	@NAME=eco-scan-shift NETLIST=$(ECO_ROUTED:.odb=.v) WORK=$(CHECKS)/eco_scan $(SCAN_SHIFT)
+
+# The routed scan shift on the ECO netlist, with SDF from the ECO's own
+# extraction and the 1.0 views' constraints, which the ECO leaves as they are
+ECO_VIEWS := $(ECO)/views
+
+eco-scan-shift-sdf: $(ECO_ROUTED)
+	@mkdir -p $(ECO_VIEWS)
+	@cp $(VIEWS)/$(DESIGN)_views.sdc $(ECO_VIEWS)/
+	@$(foreach corner,$(SHIFT_SDF_CORNERS),ln -sf $(abspath $(ECO_LAYOUT)/eco_$(corner).spef) \
+	    $(ECO_VIEWS)/$(DESIGN)_$(corner).spef;)
+	@$(MAKE) --no-print-directory -s check-scan-shift-sdf FINAL=$(ECO_ROUTED) VIEWS=$(ECO_VIEWS) \
+	    SHIFT_SDF_WORK=$(CHECKS)/eco_scan_sdf 2>&1 | grep -v 'overriding recipe\|ignoring old recipe' \
+	    | sed 's/^check-scan-shift-sdf:/eco-scan-shift-sdf:/'
 
 # The floorplan check of the placed stage on the routed ECO layout
 eco-check-floorplan: $(ECO_ROUTED)

@@ -170,4 +170,4 @@ set channel [open [file rootname $::env(OUTPUT)].cells w]
 puts $channel [join [lsort [array names new_cell]] \n]
 close $channel
 write_db $::env(OUTPUT)
-write_verilog [file rootname $::env(OUTPUT)].v
+write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp} [file rootname $::env(OUTPUT)].v
