@@ -510,12 +510,20 @@ def main():
         needed.add(name)
         stack += [input_net for pin, input_net in connections.items() if directions[master][pin] != "OUTPUT"]
 
+    # A port reaches the layout's logic through its input buffer, which new
+    # loads share, so that the port keeps one load
+    def port_net(port):
+        loads = old.loads.get(port, [])
+        if len(loads) == 1 and old.cells[loads[0][0]][0].startswith("sg13g2_buf_"):
+            return old.cells[loads[0][0]][1]["X"]
+        return port
+
     def resolve(net):
         if net in layout:
             return layout[net]
         driver = new.drivers[net]
         if driver[0] == "port":
-            return ("net", net)
+            return ("net", port_net(net))
         instance, pin = driver
         register = instance.split("$", 1)[0]
         if instance in copied:

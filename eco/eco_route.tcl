@@ -105,12 +105,14 @@ report_slack routed
 
 # The placement estimate came out 0.7 ns kinder than the extraction on the
 # new incrementer, so the routed new paths get one repair round as the 1.0
-# layout did, with the cells of 1.0 locked
+# layout did, with the cells of 1.0 locked. Slew and load misses are
+# repaired in the same round.
 set channel [open $::env(NEW_CELLS)]
 foreach name [split [string trim [read $channel]] \n] { set new_cell($name) 1 }
 close $channel
 
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $limits} {
     foreach inst [$block getInsts] {
         set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
@@ -127,6 +129,9 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
     }
     # Each repair runs only on a miss. The hold repair also pads endpoints
     # that meet hold narrowly, which put 22 buffers on unchanged ring paths.
+    if {$limits} {
+        repair_design
+    }
     if {[worst_slack -max] < 0} {
         repair_timing -setup -setup_margin 0.0
     }
