@@ -182,7 +182,10 @@ eco-synth: $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(ECO_UNIT_NETLISTS)
 	read eco eco_flops < <($(call synth_count,$(ECO)/synth/synth_cells.txt)) \
 	    || { echo "eco-synth: FAIL, no cell count in $(ECO)/synth/synth_cells.txt"; exit 1; }; \
 	echo "eco-synth: 1.0 $$base cells with $$base_flops flip-flops, 1.1 $$eco cells with $$eco_flops flip-flops"; \
-	echo "eco-synth: $$((eco - base)) cells and $$((eco_flops - base_flops)) flip-flops added"
+	echo "eco-synth: $$((eco - base)) cells and $$((eco_flops - base_flops)) flip-flops added"; \
+	read flow flow_flops < <($(call synth_count,$(BUILD)/synth/synth_cells.txt)) \
+	    || { echo "eco-synth: FAIL, no cell count in $(BUILD)/synth/synth_cells.txt"; exit 1; }; \
+	echo "eco-synth: the layout's 1.0 netlist has $$flow cells with the macros, $$((eco - flow)) fewer than 1.1"
 
 # ---------------------------------------------------------------------------
 # Fault runs
@@ -286,3 +289,168 @@ eco-ceiling-bad: $(ECO_DESIGN)
 	$(foreach case,$(ECO_CASES),$(call eco_case,$(case))) \
 	if [ -n "$$failed" ]; then echo "eco-ceiling-bad: FAIL in$$failed"; exit 1; fi; \
 	echo "eco-ceiling-bad: all $(words $(ECO_CASES)) cases failed for their reason, as they must"
+
+# ---------------------------------------------------------------------------
+# Layout ECO
+# ---------------------------------------------------------------------------
+
+# The ECO starts from the signed-off layout of release 1.0.1. Only the new
+# and resized cells are placed, and only the nets whose pins changed are
+# routed again.
+ECO_START    := $(RESULTS)/6_final.odb
+ECO_PATCH    := $(ECO)/patch/patch.txt
+ECO_LAYOUT   := $(ECO)/layout
+ECO_PLACED   := $(ECO_LAYOUT)/eco_place.odb
+ECO_ROUTED   := $(ECO_LAYOUT)/eco_route.odb
+ECO_NEW_FLOPS := 33
+
+ECO_LAYOUT_ENV = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) \
+                 REPORTS=$(ECO_LAYOUT) SCAN_FLOP_MAP="$(SCAN_FLOP_MAP)" SCAN_CHAINS=$(SCAN_CHAINS)
+
+# The flow's settings, read from its configuration, which names the
+# platform in a way that this Makefile can't include
+flow_setting = $(shell awk '/^export $(1) /{on = 1} on {line = $$0; more = line ~ /\\$$/; \
+                      sub(/^export $(1) *= */, "", line); sub(/\\$$/, "", line); printf "%s ", line; \
+                      if (!more) on = 0}' $(FLOW_CONFIG))
+SCAN_FLOP_MAP := $(strip $(call flow_setting,SCAN_FLOP_MAP))
+
+.PHONY: eco-netlist eco-netlist-bad eco-place eco-route eco-compare-bad eco-scan-shift eco-check-floorplan eco-scan-hold eco-scan-hold-bad eco-scan-shift-sdf
+
+$(ECO)/sums/patch.sum: $(ECO_NETLIST) FORCE
+	$(call content_sum,$(ECO_NETLIST) $(RESULTS)/6_final.v eco/changed_registers.txt eco/eco_netlist.py,flops=$(ECO_NEW_FLOPS))
+
+$(ECO_PATCH): $(ECO)/sums/patch.sum
+	@mkdir -p $(@D)
+	python3 eco/eco_netlist.py --old $(RESULTS)/6_final.v --new $(ECO_NETLIST) \
+	    --registers eco/changed_registers.txt --lef $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+	    --liberty $(CELL_SLOW_LIB) \
+	    --new-flops $(ECO_NEW_FLOPS) --patch $@.new --report $(@D)/report.txt
+	@mv $@.new $@
+
+eco-netlist: $(ECO_PATCH)
+	@cat $(ECO)/patch/report.txt | grep -v '^  '
+
+# The bad case leaves SUPPRESSED out of the register list, so the names
+# outside the list must differ between the netlists
+eco-netlist-bad: $(ECO_NETLIST)
+	@mkdir -p $(CHECKS)/cases
+	@grep -v 'suppressed_q' eco/changed_registers.txt > $(CHECKS)/cases/eco_registers.txt
+	@log=$(CHECKS)/cases/eco_netlist.log; \
+	if python3 eco/eco_netlist.py --old $(RESULTS)/6_final.v --new $(ECO_NETLIST) \
+	    --registers $(CHECKS)/cases/eco_registers.txt --lef $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+	    --liberty $(CELL_SLOW_LIB) --new-flops $(ECO_NEW_FLOPS) --patch $(CHECKS)/cases/eco_patch.txt \
+	    --report $(CHECKS)/cases/eco_patch_report.txt > $$log 2>&1; then \
+	    cat $$log; echo "eco-netlist-bad: the patch was written without SUPPRESSED in the list"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep -q '^eco-netlist: FAIL, 16 registers outside the list differ in name' $$log \
+	    || { echo "eco-netlist-bad: the script failed, but not on the 16 registers"; exit 1; }; \
+	echo "eco-netlist-bad: the script failed on the registers left out, as it must"
+
+$(ECO)/sums/place.sum: $(ECO_PATCH) FORCE
+	$(call content_sum,$(ECO_PATCH) $(ECO_START) eco/eco_place.tcl tools/tools.mk $(FLOW_CONFIG),threads=$(ECO_THREADS))
+
+$(ECO_PLACED): THREADS = $(ECO_THREADS)
+$(ECO_PLACED): $(ECO)/sums/place.sum
+	@mkdir -p $(@D)
+	DB=$(ECO_START) SDC=$(RESULTS)/6_final.sdc PATCH=$(ECO_PATCH) OUTPUT=$@ TOUCHED=$(ECO_LAYOUT)/touched_nets.txt \
+	    $(ECO_LAYOUT_ENV) $(LAYOUT_RUN) eco/eco_place.tcl 2>&1 | tee $(ECO_LAYOUT)/eco_place.log
+
+eco-place: $(ECO_PLACED)
+	@grep '^eco_place: \(cells\|chain\|estimated\)' $(ECO_LAYOUT)/eco_place.log
+
+$(ECO_ROUTED): THREADS = $(ECO_THREADS)
+$(ECO_ROUTED): $(ECO_PLACED) eco/eco_route.tcl
+	DB=$(ECO_PLACED) SDC=$(RESULTS)/6_final.sdc OUTPUT=$@ TOUCHED=$(ECO_LAYOUT)/touched_nets.txt \
+	    FILL=$(ECO_PLACED:.odb=.fill) NEW_CELLS=$(ECO_PLACED:.odb=.cells) $(ECO_LAYOUT_ENV) $(LAYOUT_RUN) eco/eco_route.tcl 2>&1 | tee $(ECO_LAYOUT)/eco_route.log
+	DB=$@ DEF=$(@:.odb=.def) $(LAYOUT_RUN) flow/write_def.tcl
+
+# The flow's own GDS merge and pin step, in a work folder of the ECO, so
+# that the 1.0 results are never written
+ECO_WORK    := $(ECO)/flow
+ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+ECO_GDS     := $(ECO_RESULTS)/6_final.gds
+ECO_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(ECO_WORK)) \
+               SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) NUM_CORES=$(ECO_THREADS)
+
+$(ECO_GDS): $(ECO_ROUTED) flow/gds_pins.py
+	@mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
+	cp $(ECO_ROUTED:.odb=.def) $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+	klayout -b -r flow/gds_pins.py -rd input_gds=$(ECO_RESULTS)/6_1_merged.gds -rd output_gds=$@ \
+	    -rd pin_datatype=$(PIN_DATATYPE) -rd drawing_datatype=$(DRAWING_DATATYPE) 2>&1 | tee $(ECO_LAYOUT)/gds_pins.log
+
+# Cells and wires against the start, with the pins and the outline
+ECO_COMPARE = python3 eco/eco_compare.py --start $(RESULTS)/6_final.def
+
+eco-route: $(ECO_GDS)
+	@grep '^eco_route: ' $(ECO_LAYOUT)/eco_route.log
+	@grep 'Number of violations' $(ECO_LAYOUT)/eco_route.log | tail -1
+	@$(ECO_COMPARE) --result $(ECO_ROUTED:.odb=.def) --report $(ECO_LAYOUT)/compare.txt | grep -v '^eco-compare:   '
+	@ls -l $(ECO_GDS)
+
+# The bad case moves one cell of 1.0 by a site in a copy of the result,
+# which the comparison must report
+eco-compare-bad: $(ECO_ROUTED)
+	@mkdir -p $(CHECKS)/cases
+	@awk '!done && /^    - _0[0-9]*_ sg13g2_(inv|nand2)_1 \+ PLACED/ { $$7 = $$7 + 480; done = 1 } { print }' \
+	    $(ECO_ROUTED:.odb=.def) > $(CHECKS)/cases/eco_moved.def
+	@log=$(CHECKS)/cases/eco_compare.log; \
+	if $(ECO_COMPARE) --result $(CHECKS)/cases/eco_moved.def --report $(CHECKS)/cases/eco_compare.txt > $$log 2>&1; then \
+	    cat $$log; echo "eco-compare-bad: the comparison passed a moved cell"; exit 1; \
+	fi; \
+	grep -v '^eco-compare:   ' $$log; \
+	grep -q '^eco-compare: FAIL, 1 unchanged cells moved' $$log \
+	    || { echo "eco-compare-bad: the comparison failed, but not on the moved cell"; exit 1; }; \
+	echo "eco-compare-bad: the comparison failed on the moved cell, as it must"
+
+# ---------------------------------------------------------------------------
+# Checks of the ECO netlist
+# ---------------------------------------------------------------------------
+
+# The scan shift bench and its chain trace on the routed ECO netlist
+eco-scan-shift: $(ECO_ROUTED)
+	@NAME=eco-scan-shift NETLIST=$(ECO_ROUTED:.odb=.v) WORK=$(CHECKS)/eco_scan $(SCAN_SHIFT)
+
+# The routed scan shift on the ECO netlist, with SDF from the ECO's own
+# extraction and the 1.0 views' constraints, which the ECO leaves as they are
+ECO_VIEWS := $(ECO)/views
+
+eco-scan-shift-sdf: $(ECO_ROUTED)
+	@mkdir -p $(ECO_VIEWS)
+	@cp $(VIEWS)/$(DESIGN)_views.sdc $(ECO_VIEWS)/
+	@$(foreach corner,$(SHIFT_SDF_CORNERS),ln -sf $(abspath $(ECO_LAYOUT)/eco_$(corner).spef) \
+	    $(ECO_VIEWS)/$(DESIGN)_$(corner).spef;)
+	@$(MAKE) --no-print-directory -s check-scan-shift-sdf FINAL=$(ECO_ROUTED) VIEWS=$(ECO_VIEWS) \
+	    SHIFT_SDF_WORK=$(CHECKS)/eco_scan_sdf 2>&1 | grep -v 'overriding recipe\|ignoring old recipe' \
+	    | sed 's/^check-scan-shift-sdf:/eco-scan-shift-sdf:/'
+
+# The floorplan check of the placed stage on the routed ECO layout
+eco-check-floorplan: $(ECO_ROUTED)
+	STAGE=placed DEF=$(ECO_ROUTED:.odb=.def) CONFIG=flow/config.mk LEFS="$(LEFS)" \
+	    $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_LAYOUT)/check_floorplan.log
+
+# Hold of the scan hops into and out of the new flops in shift mode, from
+# the ECO's own extraction. The margin is that of the repair.
+# $(1) margin in ns
+eco_scan_hold = MARGIN=$(1) DB=$(ECO_ROUTED) MODE_SDC=constraints/shift.sdc NEW_CELLS=$(ECO_ROUTED:.odb=.cells) \
+                SPEF_SLOW=$(ECO_LAYOUT)/eco_slow.spef SPEF_FAST=$(ECO_LAYOUT)/eco_fast.spef \
+                $(ECO_LAYOUT_ENV) $(LAYOUT_RUN) eco/eco_scan_hold.tcl
+
+eco-scan-hold: $(ECO_ROUTED)
+	@$(call eco_scan_hold,0.05) > $(ECO_LAYOUT)/scan_hold.log 2>&1; status=$$?; \
+	grep '^scan_hold:\|Error' $(ECO_LAYOUT)/scan_hold.log; \
+	[ $$status -eq 0 ] && echo "eco-scan-hold: PASS" || { echo "eco-scan-hold: FAIL"; exit 1; }
+
+# The bad case asks for a margin of 1 ns, which no scan hop has
+eco-scan-hold-bad: $(ECO_ROUTED)
+	@mkdir -p $(CHECKS)/cases
+	@log=$(CHECKS)/cases/eco_scan_hold.log; \
+	if $(call eco_scan_hold,1.0) > $$log 2>&1; then \
+	    grep '^scan_hold:' $$log; echo "eco-scan-hold-bad: the check passed a 1 ns margin"; exit 1; \
+	fi; \
+	grep '^scan_hold: [0-9]* scan hops\|Error' $$log; \
+	grep -q '^scan_hold: [0-9]* scan hops of the new flops, worst .* [1-9][0-9]* under 1.000 ns' $$log \
+	    || { echo "eco-scan-hold-bad: the check failed, but not on the hops"; exit 1; }; \
+	echo "eco-scan-hold-bad: the check failed on the hops under 1 ns, as it must"
