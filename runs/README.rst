@@ -133,3 +133,14 @@ of 3,125,587 um2.
      - 0
      - 899,895
      - r08_release.rst
+   * - R09
+     - d146fd1
+     - trial of the release 1.1 layout ECO on the layout of R07 (not signed
+       off)
+     - +0.027
+     - n/a
+     - +0.060
+     - 0
+     - 0
+     - n/a
+     - r09_eco_trial.rst
