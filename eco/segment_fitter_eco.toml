@@ -7,15 +7,43 @@
 include = "signoff/segment_fitter.limits.toml"
 design  = "build/eco/design.json"
 
+# The synthesized netlist is the patched RTL's, synthesized with the block's
+# own settings (make eco-synth). The layout is the ECO's routed database with
+# its fill (make eco-route), streamed by the flow's own GDS merge.
+[files]
+synth = "build/eco/synth/segment_fitter.v"
+def   = "build/eco/flow/results/ihp-sg13g2/segment_fitter/base/6_final.def"
+gds   = "build/eco/flow/results/ihp-sg13g2/segment_fitter/base/6_final.gds"
+
 # ---------------------------------------------------------------------------
 # Frozen layout
 # ---------------------------------------------------------------------------
 
 # The ECO places its cells on the routed layout of release 1.0.1, which
-# keeps its ports, pin shapes and outline
+# keeps its ports, pin shapes, pin order and outline. A functional change
+# can keep neither the netlist nor its logic. No unchanged cell may move:
+# that is the goal on cells_moved below, since the placement keep would also
+# count the cells that the ECO removes from the changed cones.
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/segment_fitter/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 is a functional ECO on the routed layout of release 1.0.1"
+
+# ---------------------------------------------------------------------------
+# Goals of the ECO
+# ---------------------------------------------------------------------------
+
+# About twice the estimate of 32 flip-flops, a 16-bit comparator, a 16-bit
+# counter and the ring decode and read mux, buffers included
+[[goal]]
+figure = "cells_added"
+max    = 600
+
+# Only the new cells are placed; every cell of release 1.0.1 that the ECO
+# keeps stays where it was
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 # ---------------------------------------------------------------------------
 # Macros
@@ -34,6 +62,27 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+# The sign-off constraints of release 1.0, which the ECO leaves as they are
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
@@ -42,6 +91,67 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow after the floorplan"
+
+# ---------------------------------------------------------------------------
+# Power and static drop
+# ---------------------------------------------------------------------------
+
+# The power-virus run of the patched bench, with the ceiling at its reset
+# value, is the workload, from its first steady segment to its
+# last, when both engines iterate four times. Each rail is fed only at its five
+# TopMetal1 supply pins, one near each corner of the core and one at the
+# centre, where the chip's TopMetal2 taps land.
+[power]
+workload = "test=power_virus"
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"
+mode     = "func"
+sources.VDD = [["TopMetal1",  160.08,  164.46], ["TopMetal1", 1360.08,  164.46],
+               ["TopMetal1",  160.08, 1850.28], ["TopMetal1", 1360.08, 1850.28],
+               ["TopMetal1",  760.08, 1007.37]]
+sources.VSS = [["TopMetal1",  190.08,  164.46], ["TopMetal1", 1390.08,  164.46],
+               ["TopMetal1",  190.08, 1850.28], ["TopMetal1", 1390.08, 1850.28],
+               ["TopMetal1",  790.08, 1007.37]]
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk_ring and clk_core trees, added by the chain stitching"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_bridge.ack_q", "u_ring_bridge.req_q"]
+reason = "four-phase request and acknowledge of the ring bridge, two stages each way"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_bridge.held_write_q", "u_ring_bridge.held_addr_q", "u_ring_bridge.held_wdata_q"]
+reason = "the ring side holds the command while its request is high; the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_bridge.response_q"]
+reason = "the core side holds the response while its acknowledge is high; the ring takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_rst_core_sync.stage1_q"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer of clk_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_rst_ring_sync.stage1_q"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer of clk_ring"
 
 # ---------------------------------------------------------------------------
 # Extra bench
