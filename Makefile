@@ -66,7 +66,7 @@ SHELL      := /bin/bash
         equivalence-mutants prove-mutants \
         check-constraints check-placed check-floorplan check-floorplan-bad \
         check-clock check-clock-bad check-hold-buffers check-hold-buffers-bad \
-        report-place report-cts report-grt report-route report-final picture picture-final picture-units signoff ir-map-bad worst-paths worst-paths-bad \
+        report-place report-cts report-grt report-route report-final picture picture-final picture-units signoff signoff-block ir-map-bad worst-paths worst-paths-bad \
         check-lef check-lef-bad check-lef-route check-lef-route-bad check-views-timing check-views-timing-bad \
         clean-flow FORCE
 all: place
@@ -604,23 +604,38 @@ check-hold-buffers-bad: $(FINAL)
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off of the final layout, the own checks of the layout and
+# The whole sign-off of a final layout, the own checks of the layout and
 # the drop maps at the power-virus and BIST workloads. Every step runs, and
 # the target fails at the end if any of them failed. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
-SIGNOFF_DIR  := build/signoff
-SIGNOFF_CONF := signoff/$(DESIGN).toml
-SIGNOFF_ARGS ?=
-SUPPLY_VOLTS := 1.2
-IR_LIMIT_PCT  = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(DESIGN).limits.toml)
-IR_MAP        = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct $(IR_LIMIT_PCT)
+# renews runs/signoff.csv. The ECO of release 1.1 runs the same steps on its
+# own layout (make eco-signoff), with its own lists of checks, and make
+# signoff runs both.
+SIGNOFF_DIR    := build/signoff
+SIGNOFF_CONF   := signoff/$(DESIGN).toml
+SIGNOFF_NAME   := signoff-block
+SIGNOFF_ARGS   ?=
+SIGNOFF_BEFORE := check-clock check-hold-buffers check-reset-x
+SIGNOFF_AFTER  := check-views-timing check-liberty check-lef check-lef-route bist-final check-scan-shift-sdf \
+                  picture-units worst-paths
+SIGNOFF_KEEP   :=
+SUPPLY_VOLTS   := 1.2
+IR_LIMIT_PCT    = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(DESIGN).limits.toml)
+IR_MAP          = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct $(IR_LIMIT_PCT)
 
-signoff: handoff picture-final
+# Both layouts side by side, since the ECO needs only the 1.0 layout
+signoff:
+	@status=0; $(MAKE) --no-print-directory -k -j2 signoff-block eco-signoff || status=$$?; \
+	grep -h '^signoff: \|^eco-signoff: \|^SIGNOFF ' $(SIGNOFF_DIR)/full.log $(ECO)/signoff/full.log \
+	    $(SIGNOFF_DIR)/steps.log $(ECO)/signoff/steps.log 2>/dev/null || true; \
+	[ $$status -eq 0 ] && echo "signoff: both layouts passed every step" \
+	    || { echo "signoff: FAIL, see $(SIGNOFF_DIR)/steps.log and $(ECO)/signoff/steps.log"; exit 1; }
+
+signoff-block: handoff picture-final
 	@mkdir -p $(SIGNOFF_DIR); failed=""; \
-	for check in check-clock check-hold-buffers check-reset-x; do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for check in $(SIGNOFF_BEFORE); do \
+	    $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $$check || failed="$$failed $$check"; \
 	done; \
-	$(MAKE) --no-print-directory check-scan-shift NETLIST_STAGE=final || failed="$$failed check-scan-shift"; \
+	$(MAKE) --no-print-directory $(SIGNOFF_KEEP) check-scan-shift NETLIST_STAGE=final || failed="$$failed check-scan-shift"; \
 	signoff run $(SIGNOFF_CONF) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full 2>&1 | tee $(SIGNOFF_DIR)/full.log \
 	    || failed="$$failed signoff"; \
 	$(IR_MAP) --name ir_map_virus --ir-dir $(SIGNOFF_DIR)/full/ir --png $(SIGNOFF_DIR)/ir_virus_RAIL.png \
@@ -629,11 +644,11 @@ signoff: handoff picture-final
 	    | tee $(SIGNOFF_DIR)/bist.log || failed="$$failed signoff-bist"; \
 	$(IR_MAP) --name ir_map_bist --ir-dir $(SIGNOFF_DIR)/bist/ir --png $(SIGNOFF_DIR)/ir_bist_RAIL.png \
 	    || failed="$$failed ir_map_bist"; \
-	for check in check-views-timing check-liberty check-lef check-lef-route bist-final check-scan-shift-sdf picture-units worst-paths; do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for check in $(SIGNOFF_AFTER); do \
+	    $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "$(SIGNOFF_NAME): failed:$$failed" | tee $(SIGNOFF_DIR)/steps.log; exit 1; fi; \
+	echo "$(SIGNOFF_NAME): every step passed" | tee $(SIGNOFF_DIR)/steps.log
 
 # Five worst setup and hold paths of each mode by unit, from the path
 # reports of a sign-off run

@@ -5,6 +5,12 @@
 .PHONY: eco-src eco-src-bad eco-bench eco-bench-bad eco-synth eco-bist-fault eco-bist-fault-bad
 
 ECO         := build/eco
+
+# The 1.0 layout by its own path, which stays put when the block's checks
+# run on the ECO with BUILD set to the ECO's folder
+BASE_BUILD   := build/flow
+BASE_RESULTS := $(BASE_BUILD)/results/ihp-sg13g2/$(DESIGN)/base
+BASE_FINAL   := $(BASE_RESULTS)/6_final.odb
 ECO_SRC     := $(ECO)/src
 ECO_DESIGN  := $(ECO)/design.json
 ECO_COPIED  := $(sort $(wildcard rtl/* tb/*)) design.json doc/specification.rst
@@ -183,8 +189,8 @@ eco-synth: $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(ECO_UNIT_NETLISTS)
 	    || { echo "eco-synth: FAIL, no cell count in $(ECO)/synth/synth_cells.txt"; exit 1; }; \
 	echo "eco-synth: 1.0 $$base cells with $$base_flops flip-flops, 1.1 $$eco cells with $$eco_flops flip-flops"; \
 	echo "eco-synth: $$((eco - base)) cells and $$((eco_flops - base_flops)) flip-flops added"; \
-	read flow flow_flops < <($(call synth_count,$(BUILD)/synth/synth_cells.txt)) \
-	    || { echo "eco-synth: FAIL, no cell count in $(BUILD)/synth/synth_cells.txt"; exit 1; }; \
+	read flow flow_flops < <($(call synth_count,$(BASE_BUILD)/synth/synth_cells.txt)) \
+	    || { echo "eco-synth: FAIL, no cell count in $(BASE_BUILD)/synth/synth_cells.txt"; exit 1; }; \
 	echo "eco-synth: the layout's 1.0 netlist has $$flow cells with the macros, $$((eco - flow)) fewer than 1.1"
 
 # ---------------------------------------------------------------------------
@@ -297,7 +303,7 @@ eco-ceiling-bad: $(ECO_DESIGN)
 # The ECO starts from the signed-off layout of release 1.0.1. Only the new
 # and resized cells are placed, and only the nets whose pins changed are
 # routed again.
-ECO_START    := $(RESULTS)/6_final.odb
+ECO_START    := $(BASE_FINAL)
 ECO_PATCH    := $(ECO)/patch/patch.txt
 ECO_LAYOUT   := $(ECO)/layout
 ECO_PLACED   := $(ECO_LAYOUT)/eco_place.odb
@@ -314,14 +320,14 @@ flow_setting = $(shell awk '/^export $(1) /{on = 1} on {line = $$0; more = line 
                       if (!more) on = 0}' $(FLOW_CONFIG))
 SCAN_FLOP_MAP := $(strip $(call flow_setting,SCAN_FLOP_MAP))
 
-.PHONY: eco-netlist eco-netlist-bad eco-place eco-route eco-compare-bad eco-scan-shift eco-check-floorplan eco-scan-hold eco-scan-hold-bad eco-scan-shift-sdf
+.PHONY: eco-netlist eco-netlist-bad eco-place eco-route eco-final eco-compare-bad eco-scan-shift eco-check-floorplan eco-scan-hold eco-scan-hold-bad eco-compare eco-signoff eco-picture
 
-$(ECO)/sums/patch.sum: $(ECO_NETLIST) FORCE
-	$(call content_sum,$(ECO_NETLIST) $(RESULTS)/6_final.v eco/changed_registers.txt eco/eco_netlist.py,flops=$(ECO_NEW_FLOPS))
+$(ECO)/sums/patch.sum: $(ECO_NETLIST) $(BASE_FINAL) FORCE
+	$(call content_sum,$(ECO_NETLIST) $(BASE_RESULTS)/6_final.v eco/changed_registers.txt eco/eco_netlist.py,flops=$(ECO_NEW_FLOPS))
 
 $(ECO_PATCH): $(ECO)/sums/patch.sum
 	@mkdir -p $(@D)
-	python3 eco/eco_netlist.py --old $(RESULTS)/6_final.v --new $(ECO_NETLIST) \
+	python3 eco/eco_netlist.py --old $(BASE_RESULTS)/6_final.v --new $(ECO_NETLIST) \
 	    --registers eco/changed_registers.txt --lef $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
 	    --liberty $(CELL_SLOW_LIB) \
 	    --new-flops $(ECO_NEW_FLOPS) --patch $@.new --report $(@D)/report.txt
@@ -336,7 +342,7 @@ eco-netlist-bad: $(ECO_NETLIST)
 	@mkdir -p $(CHECKS)/cases
 	@grep -v 'suppressed_q' eco/changed_registers.txt > $(CHECKS)/cases/eco_registers.txt
 	@log=$(CHECKS)/cases/eco_netlist.log; \
-	if python3 eco/eco_netlist.py --old $(RESULTS)/6_final.v --new $(ECO_NETLIST) \
+	if python3 eco/eco_netlist.py --old $(BASE_RESULTS)/6_final.v --new $(ECO_NETLIST) \
 	    --registers $(CHECKS)/cases/eco_registers.txt --lef $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
 	    --liberty $(CELL_SLOW_LIB) --new-flops $(ECO_NEW_FLOPS) --patch $(CHECKS)/cases/eco_patch.txt \
 	    --report $(CHECKS)/cases/eco_patch_report.txt > $$log 2>&1; then \
@@ -347,21 +353,25 @@ eco-netlist-bad: $(ECO_NETLIST)
 	    || { echo "eco-netlist-bad: the script failed, but not on the 16 registers"; exit 1; }; \
 	echo "eco-netlist-bad: the script failed on the registers left out, as it must"
 
-$(ECO)/sums/place.sum: $(ECO_PATCH) FORCE
+$(ECO)/sums/place.sum: $(ECO_PATCH) $(BASE_FINAL) FORCE
 	$(call content_sum,$(ECO_PATCH) $(ECO_START) eco/eco_place.tcl tools/tools.mk $(FLOW_CONFIG),threads=$(ECO_THREADS))
 
 $(ECO_PLACED): THREADS = $(ECO_THREADS)
 $(ECO_PLACED): $(ECO)/sums/place.sum
 	@mkdir -p $(@D)
-	DB=$(ECO_START) SDC=$(RESULTS)/6_final.sdc PATCH=$(ECO_PATCH) OUTPUT=$@ TOUCHED=$(ECO_LAYOUT)/touched_nets.txt \
+	DB=$(ECO_START) SDC=$(BASE_RESULTS)/6_final.sdc PATCH=$(ECO_PATCH) OUTPUT=$@ TOUCHED=$(ECO_LAYOUT)/touched_nets.txt \
 	    $(ECO_LAYOUT_ENV) $(LAYOUT_RUN) eco/eco_place.tcl 2>&1 | tee $(ECO_LAYOUT)/eco_place.log
 
 eco-place: $(ECO_PLACED)
 	@grep '^eco_place: \(cells\|chain\|estimated\)' $(ECO_LAYOUT)/eco_place.log
 
+$(ECO)/sums/route.sum: $(ECO_PLACED) FORCE
+	$(call content_sum,$(ECO_PLACED) $(ECO_PLACED:.odb=.fill) $(ECO_PLACED:.odb=.cells) $(ECO_LAYOUT)/touched_nets.txt \
+	    eco/eco_route.tcl flow/write_def.tcl tools/tools.mk,threads=$(ECO_THREADS))
+
 $(ECO_ROUTED): THREADS = $(ECO_THREADS)
-$(ECO_ROUTED): $(ECO_PLACED) eco/eco_route.tcl
-	DB=$(ECO_PLACED) SDC=$(RESULTS)/6_final.sdc OUTPUT=$@ TOUCHED=$(ECO_LAYOUT)/touched_nets.txt \
+$(ECO_ROUTED): $(ECO)/sums/route.sum
+	DB=$(ECO_PLACED) SDC=$(BASE_RESULTS)/6_final.sdc OUTPUT=$@ TOUCHED=$(ECO_LAYOUT)/touched_nets.txt \
 	    FILL=$(ECO_PLACED:.odb=.fill) NEW_CELLS=$(ECO_PLACED:.odb=.cells) $(ECO_LAYOUT_ENV) $(LAYOUT_RUN) eco/eco_route.tcl 2>&1 | tee $(ECO_LAYOUT)/eco_route.log
 	DB=$@ DEF=$(@:.odb=.def) $(LAYOUT_RUN) flow/write_def.tcl
 
@@ -374,21 +384,44 @@ ECO_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(ECO_WORK)) \
                SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) NUM_CORES=$(ECO_THREADS)
 
-$(ECO_GDS): $(ECO_ROUTED) flow/gds_pins.py
+$(ECO)/sums/gds.sum: $(ECO_ROUTED) FORCE
+	$(call content_sum,$(ECO_ROUTED:.odb=.def) flow/gds_pins.py tools/tools.mk $(FLOW_CONFIG),threads=$(ECO_THREADS))
+
+$(ECO_GDS): $(ECO)/sums/gds.sum
 	@mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
 	cp $(ECO_ROUTED:.odb=.def) $(ECO_RESULTS)/6_final.def
 	$(ECO_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
 	klayout -b -r flow/gds_pins.py -rd input_gds=$(ECO_RESULTS)/6_1_merged.gds -rd output_gds=$@ \
 	    -rd pin_datatype=$(PIN_DATATYPE) -rd drawing_datatype=$(DRAWING_DATATYPE) 2>&1 | tee $(ECO_LAYOUT)/gds_pins.log
 
+# The ECO's final layout beside its GDS, under the names of the flow's
+# final stage, so that the block's own views and checks read it as they
+# read the 1.0 layout. The constraints are those of 1.0.
+ECO_FINAL := $(ECO_RESULTS)/6_final.odb
+
+$(ECO_WORK)/sums/final.sum: $(ECO_GDS) FORCE
+	$(call content_sum,$(ECO_ROUTED) $(ECO_ROUTED:.odb=.v) $(ECO_GDS) $(BASE_RESULTS)/6_final.sdc,)
+
+$(ECO_FINAL): $(ECO_WORK)/sums/final.sum
+	@mkdir -p $(ECO_WORK)/reports/ihp-sg13g2/$(DESIGN)/base
+	cp $(ECO_ROUTED) $@
+	cp $(ECO_ROUTED:.odb=.v) $(@:.odb=.v)
+	cp $(BASE_RESULTS)/6_final.sdc $(@:.odb=.sdc)
+	cmp -s $(ECO_ROUTED:.odb=.def) $(@:.odb=.def)
+
+eco-final: $(ECO_FINAL)
+
 # Cells and wires against the start, with the pins and the outline
-ECO_COMPARE = python3 eco/eco_compare.py --start $(RESULTS)/6_final.def
+ECO_COMPARE = python3 eco/eco_compare.py --start $(BASE_RESULTS)/6_final.def
 
 eco-route: $(ECO_GDS)
 	@grep '^eco_route: ' $(ECO_LAYOUT)/eco_route.log
 	@grep 'Number of violations' $(ECO_LAYOUT)/eco_route.log | tail -1
 	@$(ECO_COMPARE) --result $(ECO_ROUTED:.odb=.def) --report $(ECO_LAYOUT)/compare.txt | grep -v '^eco-compare:   '
 	@ls -l $(ECO_GDS)
+
+eco-compare: $(ECO_ROUTED)
+	@$(ECO_COMPARE) --result $(ECO_ROUTED:.odb=.def) --report $(ECO_LAYOUT)/compare.txt | grep -v '^eco-compare:   '
 
 # The bad case moves one cell of 1.0 by a site in a copy of the result,
 # which the comparison must report
@@ -412,19 +445,6 @@ eco-compare-bad: $(ECO_ROUTED)
 # The scan shift bench and its chain trace on the routed ECO netlist
 eco-scan-shift: $(ECO_ROUTED)
 	@NAME=eco-scan-shift NETLIST=$(ECO_ROUTED:.odb=.v) WORK=$(CHECKS)/eco_scan $(SCAN_SHIFT)
-
-# The routed scan shift on the ECO netlist, with SDF from the ECO's own
-# extraction and the 1.0 views' constraints, which the ECO leaves as they are
-ECO_VIEWS := $(ECO)/views
-
-eco-scan-shift-sdf: $(ECO_ROUTED)
-	@mkdir -p $(ECO_VIEWS)
-	@cp $(VIEWS)/$(DESIGN)_views.sdc $(ECO_VIEWS)/
-	@$(foreach corner,$(SHIFT_SDF_CORNERS),ln -sf $(abspath $(ECO_LAYOUT)/eco_$(corner).spef) \
-	    $(ECO_VIEWS)/$(DESIGN)_$(corner).spef;)
-	@$(MAKE) --no-print-directory -s check-scan-shift-sdf FINAL=$(ECO_ROUTED) VIEWS=$(ECO_VIEWS) \
-	    SHIFT_SDF_WORK=$(CHECKS)/eco_scan_sdf 2>&1 | grep -v 'overriding recipe\|ignoring old recipe' \
-	    | sed 's/^check-scan-shift-sdf:/eco-scan-shift-sdf:/'
 
 # The floorplan check of the placed stage on the routed ECO layout
 eco-check-floorplan: $(ECO_ROUTED)
@@ -454,3 +474,32 @@ eco-scan-hold-bad: $(ECO_ROUTED)
 	grep -q '^scan_hold: [0-9]* scan hops of the new flops, worst .* [1-9][0-9]* under 1.000 ns' $$log \
 	    || { echo "eco-scan-hold-bad: the check failed, but not on the hops"; exit 1; }; \
 	echo "eco-scan-hold-bad: the check failed on the hops under 1 ns, as it must"
+
+# ---------------------------------------------------------------------------
+# Sign-off of the ECO
+# ---------------------------------------------------------------------------
+
+# The block's sign-off steps on the ECO's final layout: the folders of the
+# flow, the views, the checks and the sign-off move to the ECO's, the
+# fault bench is the patched one, and the ECO's own checks join the lists.
+# The final layout and its GDS are kept as they are, so that the 1.0 rules
+# never rebuild them in the ECO's folder.
+ECO_RUN ?= $(RUN)_eco
+ECO_KEEP = -o $(ECO_FINAL) -o $(ECO_GDS)
+ECO_AS_BLOCK = BUILD=$(ECO_WORK) HANDOFF=$(ECO)/handoff CHECKS=$(ECO)/checks SIGNOFF_DIR=$(ECO)/signoff \
+               SIGNOFF_CONF=$(ECO_CONFIG) SIGNOFF_NAME=eco-signoff RUN=$(ECO_RUN) \
+               BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))" SIGNOFF_KEEP="$(ECO_KEEP)" \
+               SIGNOFF_BEFORE="eco-compare eco-check-floorplan eco-scan-hold eco-reset-x check-clock check-hold-buffers" \
+               SIGNOFF_AFTER="$(SIGNOFF_AFTER) eco-picture"
+
+eco-signoff: eco-final $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory signoff-block $(ECO_AS_BLOCK) $(ECO_KEEP)
+
+# The ECO's cells over the placement of 1.0
+ECO_PICTURE := $(ECO)/$(DESIGN)_eco_cells.png
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FINAL) eco/eco_picture.tcl
+	DEF=$(ECO_FINAL:.odb=.def) LEFS="$(LEFS)" CELLS=$(ECO_ROUTED:.odb=.cells) PNG=$@ RESOLUTION=4.0 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit eco/eco_picture.tcl

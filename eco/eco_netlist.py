@@ -526,7 +526,10 @@ def main():
             return ("net", port_net(net))
         instance, pin = driver
         register = instance.split("$", 1)[0]
-        if instance in copied:
+
+        # A changed register stays the layout's flop, so its output is the
+        # layout's net, and only the new cells drive new nets
+        if instance in copied and kinds.get(register) != "cone":
             return ("new", net)
         if SEQUENTIAL.match(new.cells[instance][0]):
             if register not in old_registers:

@@ -141,6 +141,18 @@ foreach name [dict keys $touched] {
 }
 puts "eco_place: [llength $added] cells added ([llength $flops] scan flops), $removed removed, $emptied empty nets removed"
 
+# Every net that the patch touched must still have a driver
+set undriven {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getFirstOutput] ne "NULL"} continue
+    if {[llength [lmap port [$net getBTerms] { if {[$port getIoType] ne "INPUT"} continue; set port }]]} continue
+    lappend undriven "$name ([$net getITermCount] pins)"
+}
+if {[llength $undriven]} {
+    error "eco_place: FAIL, [llength $undriven] nets of the patch without a driver: [lrange $undriven 0 9]"
+}
+
 # ---------------------------------------------------------------------------
 # First places
 # ---------------------------------------------------------------------------
@@ -186,7 +198,9 @@ foreach name $added {
 # Clock, reset and scan enable of the new flops
 # ---------------------------------------------------------------------------
 
-# The source of a clock net through buffers, inverters and clock gates
+# The source of a clock net through buffers and inverters. A clock gate is
+# a source of its own, so that a new flop never joins a gated branch that
+# its partner is not on.
 proc net_source {net} {
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
@@ -196,9 +210,7 @@ proc net_source {net} {
         }
         set inst   [$driver getInst]
         set inputs [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
-        if {[$inst findITerm GCLK] ne "NULL"} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[llength $inputs] == 1 && ![[$inst getMaster] isSequential]} {
+        if {[llength $inputs] == 1 && ![[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL"} {
             set net [[lindex $inputs 0] getNet]
         } else {
             return [$inst getName]

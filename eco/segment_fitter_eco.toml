@@ -7,6 +7,13 @@
 include = "signoff/segment_fitter.limits.toml"
 design  = "build/eco/design.json"
 
+# The power workload; the BIST workload is judged with -D workload=test=bist
+# -D window_from=bist_start_ns -D window_to=bist_end_ns
+[vars]
+workload    = "test=power_virus"
+window_from = "virus_start_ns"
+window_to   = "virus_end_ns"
+
 # The synthesized netlist is the patched RTL's, synthesized with the block's
 # own settings (make eco-synth). The layout is the ECO's routed database with
 # its fill (make eco-route), streamed by the flow's own GDS merge.
@@ -97,14 +104,14 @@ reason = "scan flops and chains are added by the layout flow after the floorplan
 # ---------------------------------------------------------------------------
 
 # The power-virus run of the patched bench, with the ceiling at its reset
-# value, is the workload, from its first steady segment to its
-# last, when both engines iterate four times. Each rail is fed only at its five
+# value, is the workload, from its first steady segment to its last, when
+# both engines iterate four times. Each rail is fed only at its five
 # TopMetal1 supply pins, one near each corner of the core and one at the
 # centre, where the chip's TopMetal2 taps land.
 [power]
-workload = "test=power_virus"
-from_ns  = "virus_start_ns"
-to_ns    = "virus_end_ns"
+workload = "$workload"
+from_ns  = "$window_from"
+to_ns    = "$window_to"
 mode     = "func"
 sources.VDD = [["TopMetal1",  160.08,  164.46], ["TopMetal1", 1360.08,  164.46],
                ["TopMetal1",  160.08, 1850.28], ["TopMetal1", 1360.08, 1850.28],
