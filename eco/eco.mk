@@ -454,3 +454,65 @@ eco-scan-hold-bad: $(ECO_ROUTED)
 	grep -q '^scan_hold: [0-9]* scan hops of the new flops, worst .* [1-9][0-9]* under 1.000 ns' $$log \
 	    || { echo "eco-scan-hold-bad: the check failed, but not on the hops"; exit 1; }; \
 	echo "eco-scan-hold-bad: the check failed on the hops under 1 ns, as it must"
+
+# ---------------------------------------------------------------------------
+# Reset from X on the ECO netlist
+# ---------------------------------------------------------------------------
+
+.PHONY: eco-reset-x eco-reset-x-rtl
+
+# The reset check of 1.0, patched for the flat netlist and the registers of
+# 1.1, on the routed ECO netlist with the kit's cell and SRAM models. The
+# netlist is read as it stands, and no layout step is started for it.
+ECO_RESET_NETLIST ?= $(ECO_LAYOUT)/eco_route.v
+ECO_RESET_WORK    := $(CHECKS)/eco_reset
+ECO_RESET_BENCH   := $(ECO)/reset/tests/reset/reset_x_tb.sv
+
+$(ECO)/sums/reset.sum: FORCE
+	$(call content_sum,tests/reset/reset_x_tb.sv eco/reset_x.patch,patches=eco/reset_x.patch)
+
+# A copy that the patch did not take is removed, so that no run finds it
+$(ECO_RESET_BENCH): $(ECO)/sums/reset.sum
+	@rm -rf $(ECO)/reset
+	@mkdir -p $(ECO)/reset
+	@cp --parents tests/reset/reset_x_tb.sv $(ECO)/reset/
+	@patch -d $(ECO)/reset -p1 --fuzz=0 --forward --no-backup-if-mismatch -s < eco/reset_x.patch \
+	    || { rm -rf $(ECO)/reset; echo "eco-reset-x: FAIL, eco/reset_x.patch does not apply to the copy"; exit 1; }
+	@echo "eco-reset-x: $@ patched"
+
+# $(1) name for messages, $(2) netlist, $(3) work folder
+define eco_reset_files
+[ -s $(2) ] || { echo "$(1): FAIL, no netlist $(2)"; exit 1; }; \
+mkdir -p $(3); \
+printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(2) $(ECO_RESET_BENCH) > $(3)/files.f
+endef
+
+# $(1) file list, $(2) log, $(3) further options
+eco_reset_sim = timeout $(SIM_SECONDS) $(SIM_RUN) $(3) -f $(1) --top reset_x_tb > $(2) 2>&1
+
+# The bench gives the reason why the scan outputs are sampled but not judged
+# $(1) name for messages, $(2) work folder, $(3) further options
+define eco_reset_x
+log=$(2)/reset_x.log; status=0; \
+$(call eco_reset_sim,$(2)/files.f,$$log,$(3)) || status=$$?; \
+grep -h '^reset_x: \(order\|.* FAIL\)\|ERROR' $$log || true; \
+result=$$(sed -n 's/^reset_x: \([0-9]* control outputs, [0-9]* with X, [0-9]* of [0-9]* orders passed\),.*/\1/p' $$log); \
+scan=$$(grep -c '^reset_x: scan_out\[[0-9]\] unchecked, .* [1-9][0-9]* of [0-9]* after release$$' $$log || true); \
+[ $$status -ne 124 ] || result="timed out after $(SIM_SECONDS) s"; \
+if [ $$status -eq 0 ] && grep -q '^reset_x: [0-9]* control outputs, 0 with X, \([0-9]*\) of \1 orders passed,' $$log; then \
+    echo "$(1): PASS, $$result, scan_out unchecked with X on $$scan of 8 after release"; \
+else \
+    echo "$(1): FAIL, $${result:-no result} (exit $$status), see $$log"; exit 1; \
+fi
+endef
+
+eco-reset-x: $(ECO_RESET_BENCH)
+	@$(call eco_reset_files,eco-reset-x,$(ECO_RESET_NETLIST),$(ECO_RESET_WORK))
+	@$(call eco_reset_x,eco-reset-x,$(ECO_RESET_WORK))
+
+# The same bench on the patched RTL, with the macro pins at their RTL paths
+eco-reset-x-rtl: $(ECO_DESIGN) $(ECO_RESET_BENCH)
+	@mkdir -p $(ECO_RESET_WORK)/rtl
+	@printf '%s\n' $(ECO_RTL_FILES) tests/models/kit_cells.v $(SRAM_MODELS) $(ECO_RESET_BENCH) \
+	    > $(ECO_RESET_WORK)/rtl/files.f
+	@$(call eco_reset_x,eco-reset-x-rtl,$(ECO_RESET_WORK)/rtl,-DRESET_X_RTL)
