@@ -459,7 +459,7 @@ eco-scan-hold-bad: $(ECO_ROUTED)
 # Reset from X on the ECO netlist
 # ---------------------------------------------------------------------------
 
-.PHONY: eco-reset-x eco-reset-x-rtl
+.PHONY: eco-reset-x eco-reset-x-bad eco-reset-x-rtl
 
 # The reset check of 1.0, patched for the flat netlist and the registers of
 # 1.1, on the routed ECO netlist with the kit's cell and SRAM models. The
@@ -516,3 +516,26 @@ eco-reset-x-rtl: $(ECO_DESIGN) $(ECO_RESET_BENCH)
 	@printf '%s\n' $(ECO_RTL_FILES) tests/models/kit_cells.v $(SRAM_MODELS) $(ECO_RESET_BENCH) \
 	    > $(ECO_RESET_WORK)/rtl/files.f
 	@$(call eco_reset_x,eco-reset-x-rtl,$(ECO_RESET_WORK)/rtl,-DRESET_X_RTL)
+
+# The bad case holds bit 0 of CHI_CEILING through the core reset in a copy
+# of the netlist. The orders from X must read that bit as X, and the core
+# resets after a write of 0 must leave it at 0, with no control output X.
+ECO_RESET_CASE := $(CHECKS)/cases/eco_reset
+
+eco-reset-x-bad: $(ECO_RESET_BENCH)
+	@[ -s $(ECO_RESET_NETLIST) ] || { echo "eco-reset-x-bad: FAIL, no netlist $(ECO_RESET_NETLIST)"; exit 1; }
+	@mkdir -p $(ECO_RESET_CASE)
+	@python3 tests/cases/eco_ceiling_no_reset.py $(ECO_RESET_NETLIST) $(ECO_RESET_CASE)/netlist.v
+	@$(call eco_reset_files,eco-reset-x-bad,$(ECO_RESET_CASE)/netlist.v,$(ECO_RESET_CASE))
+	@log=$(ECO_RESET_CASE)/reset_x.log; \
+	if ( $(call eco_reset_x,eco-reset-x,$(ECO_RESET_CASE)) ) > $(ECO_RESET_CASE)/check.log 2>&1; then \
+	    cat $(ECO_RESET_CASE)/check.log; echo "eco-reset-x-bad: the check passed a CHI_CEILING bit without reset"; exit 1; \
+	fi; \
+	grep -h 'read 1008\|with X\|^reset_x: order' $$log | sed 's/^ERROR: [^ ]* //'; \
+	from_x=$$(grep -c 'reset_x: \(core released first\|ring released first\|both released together\): read 1008: header 1f and fff[xX], expected 1f and ffff' $$log || true); \
+	held=$$(grep -c 'reset_x: \(core reset alone\|core reset during BIST\): read 1008: header 1f and fffe, expected 1f and ffff' $$log || true); \
+	alone=$$(grep -c '^reset_x: order [1236], .*: FAIL, X on none in [0-9]* samples, 1 of [0-9]* state checks failed$$' $$log || true); \
+	[ $$from_x -eq 3 ] && [ $$held -eq 2 ] && [ $$alone -eq 4 ] \
+	    && grep -q '^reset_x: [0-9]* control outputs, 0 with X,' $$log \
+	    || { echo "eco-reset-x-bad: the check failed, but not on CHI_CEILING bit 0 alone"; exit 1; }; \
+	echo "eco-reset-x-bad: the check failed on the read-back of CHI_CEILING bit 0 in 5 orders, as it must"
