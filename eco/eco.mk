@@ -503,3 +503,86 @@ eco-picture: $(ECO_PICTURE)
 $(ECO_PICTURE): $(ECO_FINAL) eco/eco_picture.tcl
 	DEF=$(ECO_FINAL:.odb=.def) LEFS="$(LEFS)" CELLS=$(ECO_ROUTED:.odb=.cells) PNG=$@ RESOLUTION=4.0 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit eco/eco_picture.tcl
+# Reset from X on the ECO netlist
+# ---------------------------------------------------------------------------
+
+.PHONY: eco-reset-x eco-reset-x-bad eco-reset-x-rtl
+
+# The reset check of 1.0, patched for the flat netlist and the registers of
+# 1.1, on the routed ECO netlist with the kit's cell and SRAM models. The
+# netlist is read as it stands, and no layout step is started for it.
+ECO_RESET_NETLIST ?= $(ECO_LAYOUT)/eco_route.v
+ECO_RESET_WORK    := $(CHECKS)/eco_reset
+ECO_RESET_BENCH   := $(ECO)/reset/tests/reset/reset_x_tb.sv
+
+$(ECO)/sums/reset.sum: FORCE
+	$(call content_sum,tests/reset/reset_x_tb.sv eco/reset_x.patch,patches=eco/reset_x.patch)
+
+# A copy that the patch did not take is removed, so that no run finds it
+$(ECO_RESET_BENCH): $(ECO)/sums/reset.sum
+	@rm -rf $(ECO)/reset
+	@mkdir -p $(ECO)/reset
+	@cp --parents tests/reset/reset_x_tb.sv $(ECO)/reset/
+	@patch -d $(ECO)/reset -p1 --fuzz=0 --forward --no-backup-if-mismatch -s < eco/reset_x.patch \
+	    || { rm -rf $(ECO)/reset; echo "eco-reset-x: FAIL, eco/reset_x.patch does not apply to the copy"; exit 1; }
+	@echo "eco-reset-x: $@ patched"
+
+# $(1) name for messages, $(2) netlist, $(3) work folder
+define eco_reset_files
+[ -s $(2) ] || { echo "$(1): FAIL, no netlist $(2)"; exit 1; }; \
+mkdir -p $(3); \
+printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(2) $(ECO_RESET_BENCH) > $(3)/files.f
+endef
+
+# $(1) file list, $(2) log, $(3) further options
+eco_reset_sim = timeout $(SIM_SECONDS) $(SIM_RUN) $(3) -f $(1) --top reset_x_tb > $(2) 2>&1
+
+# The bench gives the reason why the scan outputs are sampled but not judged
+# $(1) name for messages, $(2) work folder, $(3) further options
+define eco_reset_x
+log=$(2)/reset_x.log; status=0; \
+$(call eco_reset_sim,$(2)/files.f,$$log,$(3)) || status=$$?; \
+grep -h '^reset_x: \(order\|.* FAIL\)\|ERROR' $$log || true; \
+result=$$(sed -n 's/^reset_x: \([0-9]* control outputs, [0-9]* with X, [0-9]* of [0-9]* orders passed\),.*/\1/p' $$log); \
+scan=$$(grep -c '^reset_x: scan_out\[[0-9]\] unchecked, .* [1-9][0-9]* of [0-9]* after release$$' $$log || true); \
+[ $$status -ne 124 ] || result="timed out after $(SIM_SECONDS) s"; \
+if [ $$status -eq 0 ] && grep -q '^reset_x: [0-9]* control outputs, 0 with X, \([0-9]*\) of \1 orders passed,' $$log; then \
+    echo "$(1): PASS, $$result, scan_out unchecked with X on $$scan of 8 after release"; \
+else \
+    echo "$(1): FAIL, $${result:-no result} (exit $$status), see $$log"; exit 1; \
+fi
+endef
+
+eco-reset-x: $(ECO_RESET_BENCH)
+	@$(call eco_reset_files,eco-reset-x,$(ECO_RESET_NETLIST),$(ECO_RESET_WORK))
+	@$(call eco_reset_x,eco-reset-x,$(ECO_RESET_WORK))
+
+# The same bench on the patched RTL, with the macro pins at their RTL paths
+eco-reset-x-rtl: $(ECO_DESIGN) $(ECO_RESET_BENCH)
+	@mkdir -p $(ECO_RESET_WORK)/rtl
+	@printf '%s\n' $(ECO_RTL_FILES) tests/models/kit_cells.v $(SRAM_MODELS) $(ECO_RESET_BENCH) \
+	    > $(ECO_RESET_WORK)/rtl/files.f
+	@$(call eco_reset_x,eco-reset-x-rtl,$(ECO_RESET_WORK)/rtl,-DRESET_X_RTL)
+
+# The bad case holds bit 0 of CHI_CEILING through the core reset in a copy
+# of the netlist. The orders from X must read that bit as X, and the core
+# resets after a write of 0 must leave it at 0, with no control output X.
+ECO_RESET_CASE := $(CHECKS)/cases/eco_reset
+
+eco-reset-x-bad: $(ECO_RESET_BENCH)
+	@[ -s $(ECO_RESET_NETLIST) ] || { echo "eco-reset-x-bad: FAIL, no netlist $(ECO_RESET_NETLIST)"; exit 1; }
+	@mkdir -p $(ECO_RESET_CASE)
+	@python3 tests/cases/eco_ceiling_no_reset.py $(ECO_RESET_NETLIST) $(ECO_RESET_CASE)/netlist.v
+	@$(call eco_reset_files,eco-reset-x-bad,$(ECO_RESET_CASE)/netlist.v,$(ECO_RESET_CASE))
+	@log=$(ECO_RESET_CASE)/reset_x.log; \
+	if ( $(call eco_reset_x,eco-reset-x,$(ECO_RESET_CASE)) ) > $(ECO_RESET_CASE)/check.log 2>&1; then \
+	    cat $(ECO_RESET_CASE)/check.log; echo "eco-reset-x-bad: the check passed a CHI_CEILING bit without reset"; exit 1; \
+	fi; \
+	grep -h 'read 1008\|with X\|^reset_x: order' $$log | sed 's/^ERROR: [^ ]* //'; \
+	from_x=$$(grep -c 'reset_x: \(core released first\|ring released first\|both released together\): read 1008: header 1f and fff[xX], expected 1f and ffff' $$log || true); \
+	held=$$(grep -c 'reset_x: \(core reset alone\|core reset during BIST\): read 1008: header 1f and fffe, expected 1f and ffff' $$log || true); \
+	alone=$$(grep -c '^reset_x: order [1236], .*: FAIL, X on none in [0-9]* samples, 1 of [0-9]* state checks failed$$' $$log || true); \
+	[ $$from_x -eq 3 ] && [ $$held -eq 2 ] && [ $$alone -eq 4 ] \
+	    && grep -q '^reset_x: [0-9]* control outputs, 0 with X,' $$log \
+	    || { echo "eco-reset-x-bad: the check failed, but not on CHI_CEILING bit 0 alone"; exit 1; }; \
+	echo "eco-reset-x-bad: the check failed on the read-back of CHI_CEILING bit 0 in 5 orders, as it must"
