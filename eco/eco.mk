@@ -586,3 +586,30 @@ eco-reset-x-bad: $(ECO_RESET_BENCH)
 	    && grep -q '^reset_x: [0-9]* control outputs, 0 with X,' $$log \
 	    || { echo "eco-reset-x-bad: the check failed, but not on CHI_CEILING bit 0 alone"; exit 1; }; \
 	echo "eco-reset-x-bad: the check failed on the read-back of CHI_CEILING bit 0 in 5 orders, as it must"
+
+# ---------------------------------------------------------------------------
+# Equivalence of the ECO netlist
+# ---------------------------------------------------------------------------
+
+.PHONY: eco-equivalence
+
+# The routed ECO netlist against the patched RTL, as make equivalence proves
+# the placed 1.0 netlist against the 1.0 RTL
+ECO_EQUIV := $(ECO)/equivalence
+
+$(ECO_EQUIV)/in/rtl.v: BUILD = $(ECO)
+$(ECO_EQUIV)/in/rtl.v: RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_EQUIV)/in/rtl.v: $(ECO)/sums/synth.sum
+	@mkdir -p $(@D)
+	$(EQUIV_REF) > $(ECO_EQUIV)/rtl.log 2>&1 || { tail $(ECO_EQUIV)/rtl.log; exit 1; }
+
+$(ECO_EQUIV)/in/final.v: $(ECO_WORK)/sums/final.sum
+	@mkdir -p $(@D)
+	sed -e '/^module $(DESIGN) (/,/);/{/^    scan_out,$$/d}' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
+	    $(ECO_ROUTED:.odb=.v) > $@
+	grep -q '^ wire \[7:0\] scan_out;' $@
+
+eco-equivalence: BUILD = $(ECO)
+eco-equivalence: $(ECO_EQUIV)/in/rtl.v $(ECO_EQUIV)/in/final.v
+	$(call EQUIV_JOB,final)
+	$(call EQUIV_COMMAND,final)

@@ -2,8 +2,9 @@
 # eco_place.tcl    Release 1.1 cells placed on the routed layout
 # ---------------------------------------------------------------------------
 
-set setup_margin 0.0
-set hold_margin  0.05
+set setup_margin      0.0
+set hold_margin       0.05
+set placement_density 0.7
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -390,12 +391,17 @@ global_connect
 # Legal places
 # ---------------------------------------------------------------------------
 
-# Unchanged cells are locked, so that only the new cells move
+# Unchanged cells are locked, so that only the new cells move. The global
+# placer spreads the new cells over free room near their first places. The
+# legaliser alone packed them site by site, up to 200 um away, and strung
+# the comparator over long wires: -5.3 ns at the placed estimate, against
+# -1.3 ns after the global placer.
 foreach inst [$block getInsts] {
     if {[info exists status([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
+global_placement -incremental -density $placement_density
 detailed_placement
 check_placement -verbose
 
@@ -411,6 +417,8 @@ foreach corner {slow fast} {
     puts [format "eco_place: placed %-4s setup WNS %7.3f  hold WNS %7.3f" $corner \
         [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
 }
+report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 3 \
+    > $::env(REPORTS)/eco_place_setup.rpt
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -95,6 +95,7 @@ step eco-bench-bad make eco-bench-bad
 step eco-bist-fault make eco-bist-fault
 step eco-bist-fault-bad make eco-bist-fault-bad
 step eco-ceiling-bad make eco-ceiling-bad
+step eco-reset-x-rtl make eco-reset-x-rtl
 step mutant-proofs make prove-mutants
 wait_step eco-function
 
