@@ -500,9 +500,9 @@ ECO_PICTURE := $(ECO)/$(DESIGN)_eco_cells.png
 
 eco-picture: $(ECO_PICTURE)
 
-$(ECO_PICTURE): $(ECO_FINAL) eco/eco_picture.tcl
-	DEF=$(ECO_FINAL:.odb=.def) LEFS="$(LEFS)" CELLS=$(ECO_ROUTED:.odb=.cells) PNG=$@ RESOLUTION=4.0 \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit eco/eco_picture.tcl
+$(ECO_PICTURE): $(ECO_FINAL) eco/eco_picture.py
+	klayout -zz -r eco/eco_picture.py -rd def_file=$(ECO_FINAL:.odb=.def) -rd lefs="$(filter-out $(TECH_LEF),$(LEFS))" \
+	    -rd cell_list=$(ECO_ROUTED:.odb=.cells) -rd png=$@ -rd height=800
 # Reset from X on the ECO netlist
 # ---------------------------------------------------------------------------
 
