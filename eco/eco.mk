@@ -136,18 +136,18 @@ $(ECO)/sums/synth.sum: $(ECO_DESIGN) FORCE
 $(ECO)/sums/synth_base.sum: FORCE
 	$(call content_sum,$(sort $(wildcard rtl/*.v)) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc),top=$(DESIGN))
 
-$(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_NETLIST): NETLIST = $(ECO_NETLIST)
-$(ECO_NETLIST): BUILD = $(ECO)
-$(ECO_NETLIST): THREADS = $(ECO_THREADS)
+$(ECO_NETLIST): private RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_NETLIST): private NETLIST = $(ECO_NETLIST)
+$(ECO_NETLIST): private BUILD = $(ECO)
+$(ECO_NETLIST): private THREADS = $(ECO_THREADS)
 $(ECO_NETLIST): $(ECO)/sums/synth.sum
 	@mkdir -p $(@D)
 	$(SYNTH_COMMAND) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
-$(ECO_BASE_NETLIST): RTL_FILES = $(sort $(wildcard rtl/*.v))
-$(ECO_BASE_NETLIST): NETLIST = $(ECO_BASE_NETLIST)
-$(ECO_BASE_NETLIST): BUILD = $(ECO)/base
-$(ECO_BASE_NETLIST): THREADS = $(ECO_THREADS)
+$(ECO_BASE_NETLIST): private RTL_FILES = $(sort $(wildcard rtl/*.v))
+$(ECO_BASE_NETLIST): private NETLIST = $(ECO_BASE_NETLIST)
+$(ECO_BASE_NETLIST): private BUILD = $(ECO)/base
+$(ECO_BASE_NETLIST): private THREADS = $(ECO_THREADS)
 $(ECO_BASE_NETLIST): $(ECO)/sums/synth_base.sum
 	@mkdir -p $(@D)
 	$(SYNTH_COMMAND) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -156,13 +156,13 @@ $(ECO_BASE_NETLIST): $(ECO)/sums/synth_base.sum
 # are not lost among the moves of a whole synthesis
 ECO_UNITS := config_registers segment_output
 
-$(ECO)/units/eco/%/synth/netlist.v: RTL_FILES = $(ECO_SRC)/rtl/$*.v $(ECO_SRC)/rtl/sram_sp.v
-$(ECO)/units/eco/%/synth/netlist.v: BUILD = $(ECO)/units/eco/$*
-$(ECO)/units/base/%/synth/netlist.v: RTL_FILES = rtl/$*.v rtl/sram_sp.v
-$(ECO)/units/base/%/synth/netlist.v: BUILD = $(ECO)/units/base/$*
-$(ECO)/units/%/synth/netlist.v: DESIGN = $(notdir $(patsubst %/synth/netlist.v,%,$@))
-$(ECO)/units/%/synth/netlist.v: NETLIST = $@
-$(ECO)/units/%/synth/netlist.v: THREADS = $(ECO_THREADS)
+$(ECO)/units/eco/%/synth/netlist.v: private RTL_FILES = $(ECO_SRC)/rtl/$*.v $(ECO_SRC)/rtl/sram_sp.v
+$(ECO)/units/eco/%/synth/netlist.v: private BUILD = $(ECO)/units/eco/$*
+$(ECO)/units/base/%/synth/netlist.v: private RTL_FILES = rtl/$*.v rtl/sram_sp.v
+$(ECO)/units/base/%/synth/netlist.v: private BUILD = $(ECO)/units/base/$*
+$(ECO)/units/%/synth/netlist.v: private DESIGN = $(notdir $(patsubst %/synth/netlist.v,%,$@))
+$(ECO)/units/%/synth/netlist.v: private NETLIST = $@
+$(ECO)/units/%/synth/netlist.v: private THREADS = $(ECO_THREADS)
 
 $(ECO)/units/eco/%/synth/netlist.v: $(ECO)/sums/synth.sum
 	@mkdir -p $(@D)
@@ -356,7 +356,7 @@ eco-netlist-bad: $(ECO_NETLIST)
 $(ECO)/sums/place.sum: $(ECO_PATCH) $(BASE_FINAL) FORCE
 	$(call content_sum,$(ECO_PATCH) $(ECO_START) eco/eco_place.tcl tools/tools.mk $(FLOW_CONFIG),threads=$(ECO_THREADS))
 
-$(ECO_PLACED): THREADS = $(ECO_THREADS)
+$(ECO_PLACED): private THREADS = $(ECO_THREADS)
 $(ECO_PLACED): $(ECO)/sums/place.sum
 	@mkdir -p $(@D)
 	DB=$(ECO_START) SDC=$(BASE_RESULTS)/6_final.sdc PATCH=$(ECO_PATCH) OUTPUT=$@ TOUCHED=$(ECO_LAYOUT)/touched_nets.txt \
@@ -369,7 +369,7 @@ $(ECO)/sums/route.sum: $(ECO_PLACED) FORCE
 	$(call content_sum,$(ECO_PLACED) $(ECO_PLACED:.odb=.fill) $(ECO_PLACED:.odb=.cells) $(ECO_LAYOUT)/touched_nets.txt \
 	    eco/eco_route.tcl flow/write_def.tcl tools/tools.mk,threads=$(ECO_THREADS))
 
-$(ECO_ROUTED): THREADS = $(ECO_THREADS)
+$(ECO_ROUTED): private THREADS = $(ECO_THREADS)
 $(ECO_ROUTED): $(ECO)/sums/route.sum
 	DB=$(ECO_PLACED) SDC=$(BASE_RESULTS)/6_final.sdc OUTPUT=$@ TOUCHED=$(ECO_LAYOUT)/touched_nets.txt \
 	    FILL=$(ECO_PLACED:.odb=.fill) NEW_CELLS=$(ECO_PLACED:.odb=.cells) $(ECO_LAYOUT_ENV) $(LAYOUT_RUN) eco/eco_route.tcl 2>&1 | tee $(ECO_LAYOUT)/eco_route.log
@@ -597,8 +597,8 @@ eco-reset-x-bad: $(ECO_RESET_BENCH)
 # the placed 1.0 netlist against the 1.0 RTL
 ECO_EQUIV := $(ECO)/equivalence
 
-$(ECO_EQUIV)/in/rtl.v: BUILD = $(ECO)
-$(ECO_EQUIV)/in/rtl.v: RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_EQUIV)/in/rtl.v: private BUILD = $(ECO)
+$(ECO_EQUIV)/in/rtl.v: private RTL_FILES = $(ECO_RTL_FILES)
 $(ECO_EQUIV)/in/rtl.v: $(ECO)/sums/synth.sum
 	@mkdir -p $(@D)
 	$(EQUIV_REF) > $(ECO_EQUIV)/rtl.log 2>&1 || { tail $(ECO_EQUIV)/rtl.log; exit 1; }
@@ -609,7 +609,7 @@ $(ECO_EQUIV)/in/final.v: $(ECO_WORK)/sums/final.sum
 	    $(ECO_ROUTED:.odb=.v) > $@
 	grep -q '^ wire \[7:0\] scan_out;' $@
 
-eco-equivalence: BUILD = $(ECO)
+eco-equivalence: private BUILD = $(ECO)
 eco-equivalence: $(ECO_EQUIV)/in/rtl.v $(ECO_EQUIV)/in/final.v
 	$(call EQUIV_JOB,final)
 	$(call EQUIV_COMMAND,final)
