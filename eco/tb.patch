@@ -137,7 +137,7 @@ that hold segments back
  
    function automatic longint latency_limit();
      longint per_engine;
-@@ -236,12 +238,264 @@
+@@ -236,12 +238,343 @@
    endfunction
  
    // -------------------------------------------------------------------------
@@ -160,6 +160,9 @@ that hold segments back
 +  int         held_run         = 0;
 +  int         held_run_longest = 0;
 +  int         judged_either    = 0;
++  int         last_sent_id     = -1;
++  int         last_sent_port   = 0;
++  bit         gap_closed[int];
 +
 +  // Verdicts with one possible ceiling, for the tally of a run's writes
 +  typedef struct {
@@ -271,6 +274,21 @@ that hold segments back
 +      void'(accept_times.pop_front());
 +  endfunction
 +
++  // The IDs on either side of a gap give its length modulo 256 (Interface,
++  // section 4.6), where the candidates in it have consecutive IDs
++  function automatic void gap_check(logic [63:0] word);
++    int gap;
++    if (last_sent_id < 0 || ((pairing.candidates[0].seed.id - last_sent_id - held_run - 1) & 12'hFFF) != 0)
++      return;
++    gap = (int'(word[63:56]) - last_sent_port - 1) & 8'hFF;
++    if (gap != held_run % 256)
++      fail($sformatf("IDs %02h and %02h on either side of %0d held-back segments give a gap of %0d, expected %0d",
++                     8'(last_sent_port), word[63:56], held_run, gap, held_run % 256));
++    gap_closed[held_run] = 1;
++    if (held_run == 255 || held_run == 256)
++      $display("%0d segments held back in a row between IDs %02h and %02h", held_run, 8'(last_sent_port), word[63:56]);
++  endfunction
++
 +  // A new word on the port, judged in the cycle before seg_valid rose. The
 +  // candidates ahead of it in the model were held back, each judged after
 +  // the last transfer and at least a cycle before this one.
@@ -315,6 +333,7 @@ that hold segments back
 +      break;
 +    end
 +    if (held_run > 0 && pairing.front_ready()) begin
++      gap_check(word);
 +      if (word[63:56] !== 8'(pairing.candidates[0].seed.id))
 +        fail($sformatf("segment after %0d held back carries ID %02h, expected %02h of candidate %03h",
 +                       held_run, word[63:56], 8'(pairing.candidates[0].seed.id), pairing.candidates[0].seed.id));
@@ -324,6 +343,10 @@ that hold segments back
 +          $display("%0d segments held back in a row, then candidate %03h sent as ID %02h",
 +                   held_run, pairing.candidates[0].seed.id, word[63:56]);
 +      end
++    end
++    if (pairing.front_ready()) begin
++      last_sent_id = pairing.candidates[0].seed.id;
++      last_sent_port = word[63:56];
 +    end
 +    held_run = 0;
 +    offer_open = 1;
@@ -389,6 +412,62 @@ that hold segments back
 +    judged_floor = core_cycle;
 +    offer_open = 0;
 +    held_run = 0;
++    last_sent_id = -1;
++  endfunction
++
++  // -------------------------------------------------------------------------
++  // BIST start at the segment port
++  // -------------------------------------------------------------------------
++
++  // Port events from the BIST start's packet on, and the cycle from which
++  // seg_ready is held high
++  bit     flush_watch     = 0;
++  longint flush_ready_low = -1;
++  longint flush_drop      = -1;
++  longint flush_sent[$];
++  longint seg_release_at  = -1;
++
++  typedef enum int { FLUSH_DROP, FLUSH_TRANSFER, FLUSH_HELD, FLUSH_SENT, FLUSH_AFTER } flush_case_t;
++
++  // Outcome of a flush that starts in cycle 'flush', with a segment offered
++  // and seg_ready high from cycle 'raise' on, and 'held' the verdicts of the
++  // segments behind it in the segment memory. With seg_ready high a sent
++  // segment takes 6 cycles from the start of its read and a held one 5
++  // (Specification, section 11.2). In the first cycle of the flush a
++  // transfer is not counted in SEGMENTS, a held-back segment is counted in
++  // SUPPRESSED and a segment to be sent is dropped (Interface, section 6).
++  function automatic flush_case_t flush_outcome(longint raise, longint flush, bit held[$], output longint sent[$],
++                                                output int counted, output int suppressed);
++    longint read;
++    sent.delete();
++    counted = 0;
++    suppressed = 0;
++    if (raise > flush)
++      return FLUSH_DROP;
++    sent.push_back(raise);
++    if (raise == flush)
++      return FLUSH_TRANSFER;
++    counted++;
++    read = raise + 1;
++    foreach (held[i]) begin
++      if (read + 4 > flush)
++        break;
++      if (held[i]) begin
++        suppressed++;
++        if (read + 4 == flush)
++          return FLUSH_HELD;
++        read += 5;
++      end else begin
++        if (read + 4 == flush)
++          return FLUSH_SENT;
++        sent.push_back(read + 5);
++        if (read + 5 == flush)
++          return FLUSH_TRANSFER;
++        counted++;
++        read += 6;
++      end
++    end
++    return FLUSH_AFTER;
 +  endfunction
 +
 +  // -------------------------------------------------------------------------
@@ -402,7 +481,22 @@ that hold segments back
      ports = PORTS_CLOSED;
      seg_hold = 0;
      if (bist_running)
-@@ -579,8 +833,15 @@
+@@ -525,6 +858,14 @@
+           fail($sformatf("seg_data changed from %s to %s before the transfer", seg_fields(seg_held), seg_fields(seg_data)));
+       end
+     end
++    if (flush_watch) begin
++      if (seg_fire)
++        flush_sent.push_back(core_cycle);
++      if (seg_hold && !seg_valid && flush_drop < 0)
++        flush_drop = core_cycle - 1;
++      if (!seed_ready && flush_ready_low < 0)
++        flush_ready_low = core_cycle;
++    end
+     seg_hold = seg_valid && !seg_ready && rst_core_n;
+     seg_held = seg_data;
+ 
+@@ -579,8 +920,15 @@
        hit_shown = 0;
        hit_wait = -1;
      end
@@ -419,18 +513,20 @@ that hold segments back
      if (!rst_core_n && core_reset_edges == 3)
        model_core_reset();
  
-@@ -609,7 +870,9 @@
+@@ -609,7 +957,11 @@
      if (hit_shown)
        hit_data_next = hit_queue[0].word;
  
 -    if (seg_stall_left > 0) begin
-+    if (seg_block) begin
++    if (seg_release_at >= 0 && core_cycle + 1 >= seg_release_at) begin
++      seg_ready_next = 1'b1;
++    end else if (seg_block) begin
 +      seg_ready_next = 1'b0;
 +    end else if (seg_stall_left > 0) begin
        seg_stall_left--;
        seg_ready_next = 1'b0;
      end else if (seg_stall_percent > 0 && port_rng.range(0, 999) < seg_stall_percent) begin
-@@ -638,6 +901,7 @@
+@@ -638,6 +990,7 @@
    longint     ring_killed_entry[$];
    longint     ring_killed_at[$];
    bit         in_run            = 0;
@@ -438,7 +534,7 @@ that hold segments back
    bit         out_run           = 0;
    longint     out_start         = 0;
    logic [7:0] out_bytes[$];
-@@ -726,8 +990,12 @@
+@@ -726,8 +1079,12 @@
              p.may_vanish = 1;
            ring_flight.push_back(p);
          end
@@ -451,7 +547,7 @@ that hold segments back
      end else begin
        in_run = 0;
      end
-@@ -742,6 +1010,9 @@
+@@ -742,6 +1099,9 @@
          if (!out_run) begin
            out_start = ring_cycle;
            out_bytes.delete();
@@ -461,7 +557,7 @@ that hold segments back
          end
          out_run = 1;
          out_bytes.push_back(ring_out_data);
-@@ -838,6 +1109,10 @@
+@@ -838,6 +1198,10 @@
      p = new($sformatf("write %04h = %04h", addr, data & 16'hFFFF), 0, 0, 0, addr, data, EXPECT_PERFORMED);
      sent = regs.in_flight.size();
      regs.write(addr, data);
@@ -472,7 +568,7 @@ that hold segments back
      if (regs.in_flight.size() > sent) begin
        p.table_write = regs.in_flight[$].serial;
        table_packets.push_back(p);
-@@ -1076,9 +1351,15 @@
+@@ -1076,9 +1440,15 @@
      hit_pause = paused;
    endtask
  
@@ -489,7 +585,7 @@ that hold segments back
      repeat (20) @(posedge clk_core);
    endtask
  
-@@ -1087,6 +1368,8 @@
+@@ -1087,6 +1457,8 @@
      ring_read(ADDR_STALE_GROUPS, regs.stale_groups);
      ring_read(ADDR_DROPPED_HITS, regs.dropped_hits);
      ring_read(ADDR_SEGMENTS, regs.segments);
@@ -498,7 +594,7 @@ that hold segments back
      ring_read(ADDR_STATUS, status_expected());
      ring_drain();
    endtask
-@@ -1123,6 +1406,15 @@
+@@ -1123,6 +1495,15 @@
      setup(16'h0140, 16'h0040);
      wait_idle();
      check_counters();
@@ -514,7 +610,7 @@ that hold segments back
    endtask
  
    // Each template's search starts from its own seed, one that reaches a side
-@@ -1253,7 +1545,9 @@
+@@ -1253,7 +1634,9 @@
      ring_read(ADDR_STALE_GROUPS, 0);
      ring_read(ADDR_DROPPED_HITS, 0);
      ring_read(ADDR_SEGMENTS, 0);
@@ -525,7 +621,7 @@ that hold segments back
      foreach (unlisted[i])
        ring_read(unlisted[i], 0);
  
-@@ -1289,29 +1583,35 @@
+@@ -1289,29 +1672,35 @@
      ring_write(ADDR_SETTLE_TOL, 16'h0077);
      for (int i = 0; i < 4; i++)
        ring_write(ADDR_WEIGHT + i, rng.range(0, 65535));
@@ -563,17 +659,216 @@ that hold segments back
      ring_drain();
  
      // Back to back: the second meets a busy bridge and is sent again
-@@ -1404,6 +1704,9 @@
+@@ -1404,6 +1793,10 @@
      ring_send(p);
      ring_wait(p);
      pairing.clear();
 +    offer_open = 0;
 +    held_run = 0;
++    last_sent_id = -1;
 +    judged_floor = core_cycle;
      regs.configured = 0;
      regs.forget_tables();
      ports = PORTS_CLOSED;
-@@ -1760,6 +2063,8 @@
+@@ -1536,6 +1929,197 @@
+     configure();
+     wait_idle();
+     check_counters();
++
++    flush_trials();
++  endtask
++
++  // BIST starts at the segment port
++  // The ports show the first cycle of the flush only where it drops an
++  // offered segment. The first start leaves seg_ready low and finds that
++  // cycle against the fall of seed_ready, and every later drop must keep that
++  // distance. The other starts are aimed from the packet's last byte, and one
++  // whose flush moved is repeated.
++  bit     flush_known  = 0;
++  longint flush_offset = 0;
++  longint flush_lead   = 0;
++
++  function automatic string cycle_list(longint cycles[$]);
++    string text;
++    if (cycles.size() == 0)
++      return "none";
++    text = "";
++    foreach (cycles[i])
++      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", cycles[i])};
++    return text;
++  endfunction
++
++  function automatic string flush_case_text(flush_case_t outcome);
++    case (outcome)
++      FLUSH_DROP:     return "the offered segment dropped";
++      FLUSH_TRANSFER: return "a transfer in its first cycle, not counted in SEGMENTS";
++      FLUSH_HELD:     return "a held-back segment judged in its first cycle, counted in SUPPRESSED";
++      FLUSH_SENT:     return "a segment to be sent judged in its first cycle and dropped";
++      default:        return "every segment judged or sent before it";
++    endcase
++  endfunction
++
++  // One BIST start with a segment offered under seg_ready low and two more in
++  // the segment memory, the first of them a seed without hits if 'hitless'.
++  // With 'lift' set, seg_ready rises 'offset' cycles from the expected
++  // first cycle of the flush and stays high.
++  task automatic flush_trial(bit hitless, bit lift, longint offset, output flush_case_t outcome);
++    raw_hit_t   none[$];
++    ring_packet p;
++    bit         held[$];
++    longint     expected[$];
++    longint     raise;
++    longint     flush;
++    longint     start;
++    int         segments_before;
++    int         suppressed_before;
++    int         counted;
++    int         suppressed;
++    int         value;
++
++    hit_pause = 1;
++    while (hit_shown)
++      @(posedge clk_core);
++    random_candidate(8, 0, 0);
++    if (hitless)
++      push_candidate(rng.range(-400, 400), rng.range(-600, 600), none);
++    else
++      random_candidate(8, 0, 0);
++    random_candidate(8, 0, 0);
++    load_tables();
++    ring_drain();
++    seg_block = 1;
++    hit_pause = 0;
++    while (!(seg_valid && offer_open && pairing.candidates.size() == 3 && pairing.candidates[2].complete))
++      @(posedge clk_core);
++    repeat (4 * CANDIDATE_CYCLES) @(posedge clk_core);
++    for (int i = 1; i < 3; i++)
++      held.push_back(held_back(ceiling_word(pairing.candidates[i]), regs.chi_ceiling));
++
++    segments_before = regs.segments;
++    suppressed_before = regs.suppressed;
++    flush_sent.delete();
++    flush_drop = -1;
++    flush_ready_low = -1;
++    start = core_cycle;
++    p = new("BIST start at the segment port", 0, 0, 0, ADDR_CONTROL, 16'h0002, EXPECT_PERFORMED);
++    drop_window = 1;
++    ports = PORTS_CLOSING;
++    flush_watch = 1;
++    ring_send(p);
++    while (p.last_byte_core < 0)
++      @(posedge clk_core);
++    raise = NEVER;
++    if (lift) begin
++      raise = p.last_byte_core + flush_lead + offset;
++      check_construction(raise > core_cycle + 1, "seg_ready raised after the last byte of the BIST start");
++      seg_release_at = raise;
++    end
++    ring_wait(p);
++    repeat (20) @(posedge clk_core);
++    flush_watch = 0;
++
++    pairing.clear();
++    offer_open = 0;
++    held_run = 0;
++    last_sent_id = -1;
++    judged_floor = core_cycle;
++    regs.configured = 0;
++    ports = PORTS_CLOSED;
++    seg_hold = 0;
++    drop_window = 0;
++    seg_block = 0;
++    seg_release_at = -1;
++
++    if (flush_ready_low <= p.last_byte_core) begin
++      fail($sformatf("BIST start: seed_ready %s after the packet's last byte in core cycle %0d",
++                     (flush_ready_low < 0) ? "never fell" : "fell before it", p.last_byte_core));
++      outcome = FLUSH_AFTER;
++      return;
++    end
++    if (flush_drop >= 0) begin
++      if (flush_known && flush_drop - flush_ready_low != flush_offset)
++        fail($sformatf("BIST start: offered segment dropped at the end of core cycle %0d, %0d cycles after seed_ready fell, where the first start dropped it after %0d",
++                       flush_drop, flush_drop - flush_ready_low, flush_offset));
++      flush = flush_drop;
++      flush_offset = flush_drop - flush_ready_low;
++      flush_known = 1;
++    end else begin
++      check_construction(flush_known, "a BIST start that shows the first cycle of its flush");
++      flush = flush_ready_low + flush_offset;
++    end
++    flush_lead = flush - p.last_byte_core;
++
++    outcome = flush_outcome(raise, flush, held, expected, counted, suppressed);
++    if (cycle_list(flush_sent) != cycle_list(expected))
++      fail($sformatf("BIST start with its flush from core cycle %0d and seg_ready high from %0d: transfers in cycles %s, expected %s",
++                     flush, raise, cycle_list(flush_sent), cycle_list(expected)));
++    regs.segments = (segments_before + counted) & 16'hFFFF;
++    regs.suppressed = (suppressed_before + suppressed) & 16'hFFFF;
++
++    do begin
++      ring_read_value(ADDR_STATUS, value);
++      if (core_cycle - start > BIST_SLACK) begin
++        fail($sformatf("STATUS %04h %0d core cycles after a BIST start with BIST_MASK 0", value, core_cycle - start));
++        break;
++      end
++    end while (!value[2]);
++    if (value != 16'h0004)
++      fail($sformatf("STATUS %04h after a BIST start with BIST_MASK 0, expected 0004", value));
++    bist_done = 1;
++
++    ring_read_value(ADDR_SEGMENTS, value);
++    if (value != regs.segments)
++      fail($sformatf("SEGMENTS %04h after a BIST start with %s (flush from core cycle %0d, transfers in %s), expected %04h",
++                     value, flush_case_text(outcome), flush, cycle_list(flush_sent), regs.segments));
++    ring_read_value(ADDR_SUPPRESSED, value);
++    if (value != regs.suppressed)
++      fail($sformatf("SUPPRESSED %04h after a BIST start with %s (flush from core cycle %0d), expected %04h",
++                     value, flush_case_text(outcome), flush, regs.suppressed));
++    $display("BIST start: flush from core cycle %0d, %0d after the last byte, seg_ready high from %0d, second segment %s: %s",
++             flush, flush_lead, raise, held[0] ? "held back" : "sent", flush_case_text(outcome));
++    configure();
++  endtask
++
++  // BIST_MASK 0 tests no macro, so the tables keep their contents and each
++  // start costs only its flush. CHI_CEILING 0xFFFE holds back the seeds
++  // without hits alone.
++  task automatic flush_trials();
++    flush_case_t outcome;
++    flush_case_t wanted[4];
++    longint      offsets[4];
++    bit          hitless[4];
++    bit          seen[int];
++    seed_gap_percent = 0;
++    hit_gap_percent = 0;
++    seg_ready_percent = 100;
++    seg_stall_percent = 0;
++    ring_write(ADDR_BIST_MASK, 16'h0000);
++    ring_write(ADDR_CHI_CEILING, 16'hFFFE);
++    ring_drain();
++
++    flush_trial(1, 0, 0, outcome);
++    seen[outcome] = 1;
++    wanted = '{FLUSH_TRANSFER, FLUSH_HELD, FLUSH_SENT, FLUSH_AFTER};
++    offsets = '{0, -5, -5, -1};
++    hitless = '{1, 1, 0, 0};
++    foreach (wanted[i])
++      for (int attempt = 0; attempt < 4 && !seen.exists(wanted[i]); attempt++) begin
++        flush_trial(hitless[i], 1, offsets[i], outcome);
++        seen[outcome] = 1;
++      end
++    foreach (wanted[i])
++      check_construction(seen.exists(wanted[i]), {"a BIST start with ", flush_case_text(wanted[i])});
++
++    ring_write(ADDR_CHI_CEILING, CEILING_RESET);
++    ring_write(ADDR_BIST_MASK, 16'hFFFF);
++    ring_drain();
++    wait_idle();
++    check_counters();
+   endtask
+ 
+   // Each reset alone in mid-traffic
+@@ -1760,6 +2344,8 @@
      add_random(6, 0);
      wait_idle();
      check_counters();
@@ -582,7 +877,7 @@ that hold segments back
    endtask
  
    // Edge cases
-@@ -2272,6 +2577,236 @@
+@@ -2272,6 +2858,264 @@
    endtask
  
    // -------------------------------------------------------------------------
@@ -727,9 +1022,16 @@ that hold segments back
 +  // Ceiling 0: a gap of more than 256 held-back segments, closed by a
 +  // candidate whose chi-square is exactly 0, a flat line through three
 +  // tangent points on tube centres. The hits of the gap are all noise,
-+  // since a track of the chamber often fits with chi-square 0.
++  // since a track of the chamber often fits with chi-square 0. Gaps of
++  // exactly 255 and 256 follow, of seeds without hits, which are never
++  // fitted and so are held back at any ceiling below 0xFFFF. Each gap is
++  // closed by a candidate of four hits on the line, which fill the hit buffer
++  // while the seeds of the gap are resolved, because the model would take a
++  // hit of the next group behind a waiting group as one of its own.
 +  task automatic ceiling_zero();
 +    raw_hit_t    hits[$];
++    raw_hit_t    line[$];
++    raw_hit_t    none[$];
 +    template_t   t;
 +    fit_result_t r;
 +    seed_gap_percent = 0;
@@ -759,6 +1061,27 @@ that hold segments back
 +    check_counters();
 +    $display("CHI_CEILING 0000: longest run of %0d segments held back", held_run_longest);
 +    check_construction(held_run_longest > 256, "more than 256 segments held back in a row");
++
++    for (int i = 0; i < 4; i++)
++      line.push_back(special(0, 14004, 5000 + 400 * i, 0, 0));
++    t.hits = line;
++    r = template_fit(ch, t, regs.residual_cut, regs.settle_tol);
++    check_construction(r.fitted && r.word[47:32] == 0, "a candidate of four hits with chi-square 0");
++    hit_pause = 1;
++    while (hit_shown)
++      @(posedge clk_core);
++    for (int run = 255; run <= 256; run++) begin
++      for (int k = 0; k < run; k++)
++        push_candidate(rng.range(-400, 400), rng.range(-600, 600), none);
++      push_candidate(t.slope, t.intercept, line);
++    end
++    load_tables();
++    ring_drain();
++    hit_pause = 0;
++    wait_idle();
++    check_counters();
++    check_construction(gap_closed.exists(255) && gap_closed.exists(256),
++                       "gaps of exactly 255 and 256 held-back segments between sent ones");
 +    ring_write(ADDR_CHI_CEILING, CEILING_RESET);
 +    ring_drain();
 +  endtask
@@ -819,7 +1142,7 @@ that hold segments back
    // Top
    // -------------------------------------------------------------------------
  
-@@ -2279,7 +2814,8 @@
+@@ -2279,7 +3123,8 @@
      if (held_segments.size() != 0)
        fail($sformatf("%0d segments never judged, their table writes still open", held_segments.size()));
      $display("FIGURE cycles %0d", core_cycle);
