@@ -235,7 +235,8 @@ eco-bist-fault-bad: $(ECO_DESIGN)
 # message. The target passes only when every case fails for its reason.
 ECO_CASE_WORK := $(CHECKS)/cases/eco_ceiling
 ECO_CASES     := or_equal wrong_field gap_renumbered suppressed_8bit late_ceiling offered_dropped \
-                 segments_at_offer kept_over_reset
+                 segments_at_offer kept_over_reset flush_counted flush_held_lost repeat_renumbered \
+                 gap_256_shown
 
 ECO_CASE_RUN_or_equal           := +test=random +seed=2
 ECO_CASE_RUN_wrong_field        := +test=random +seed=2
@@ -245,6 +246,10 @@ ECO_CASE_RUN_late_ceiling       := +test=random +seed=2
 ECO_CASE_RUN_offered_dropped    := +test=random +seed=3
 ECO_CASE_RUN_segments_at_offer  := +test=random +seed=3
 ECO_CASE_RUN_kept_over_reset    := +test=resets +seed=1
+ECO_CASE_RUN_flush_counted      := +test=bist
+ECO_CASE_RUN_flush_held_lost    := +test=bist
+ECO_CASE_RUN_repeat_renumbered  := +test=random +seed=1
+ECO_CASE_RUN_gap_256_shown      := +test=random +seed=1
 
 ECO_CASE_SAYS_or_equal          := , expected id [0-9a-f]{2} mask 00 chi ffff
 ECO_CASE_SAYS_wrong_field       := not sent, though CHI_CEILING [0-9a-f]{4} sends
@@ -254,6 +259,10 @@ ECO_CASE_SAYS_late_ceiling      := not sent, though CHI_CEILING|above CHI_CEILIN
 ECO_CASE_SAYS_offered_dropped   := seg_valid fell before the transfer
 ECO_CASE_SAYS_segments_at_offer := read of 1014 returned
 ECO_CASE_SAYS_kept_over_reset   := read 1008 in the first cycle after core reset.* expected ffff
+ECO_CASE_SAYS_flush_counted     := SEGMENTS [0-9a-f]{4} after a BIST start with a transfer in its first cycle
+ECO_CASE_SAYS_flush_held_lost   := SUPPRESSED [0-9a-f]{4} after a BIST start with a held-back segment judged in its first cycle
+ECO_CASE_SAYS_repeat_renumbered := on either side of 255 held-back segments give a gap of 0, expected 255
+ECO_CASE_SAYS_gap_256_shown     := on either side of 256 held-back segments give a gap of 1, expected 0
 
 ECO_CASE_WHAT_or_equal          := a segment not fitted, lost at the reset ceiling
 ECO_CASE_WHAT_wrong_field       := a segment below the ceiling held back
@@ -263,6 +272,10 @@ ECO_CASE_WHAT_late_ceiling      := a segment judged after the answer of a write
 ECO_CASE_WHAT_offered_dropped   := an offered segment withdrawn
 ECO_CASE_WHAT_segments_at_offer := SEGMENTS read while a segment is offered
 ECO_CASE_WHAT_kept_over_reset   := CHI_CEILING read in the first cycle after a core reset
+ECO_CASE_WHAT_flush_counted     := a transfer in the first cycle of a BIST flush
+ECO_CASE_WHAT_flush_held_lost   := a held-back segment judged in the first cycle of a BIST flush
+ECO_CASE_WHAT_repeat_renumbered := the equal IDs around a gap of 255
+ECO_CASE_WHAT_gap_256_shown     := the consecutive IDs around a gap of 256
 
 # $(1) case; adds a failed case to the shell variable failed
 define eco_case
