@@ -270,7 +270,9 @@ copy.
      - Interface, section 6 states both: the transfer is not counted, and the
        judged segment is dropped, counted in SUPPRESSED if it is held back,
        since the counters are not flushed.
-     - open: no run raises ``seg_ready`` in that cycle yet
+     - BIST starts with a segment offered, one each with a transfer, a
+       held-back segment and a segment to be sent in the first cycle of the
+       flush, and SEGMENTS and SUPPRESSED read after each (bist)
    * - C4
      - The change adds 33 flip-flops, not 32, so four in each chain leaves
        one over and unbalances the chains.
@@ -299,8 +301,9 @@ copy.
      - minor
      - Interface, section 4.6 gives the count of a gap modulo 256 and the
        two special runs, and that chi-square 0 is always sent.
-     - ceiling 0 with 280 held back in a row and a candidate of chi-square
-       0 (random, seed 1); runs of exactly 255 and 256 are not yet tested
+     - ceiling 0 with runs of 280, 255 and 256 held back in a row, each
+       closed by a candidate of chi-square 0, and the IDs on either side
+       checked against the run (random, seed 1)
 
 The reading found sound: the reset value sends every segment, 0xFFFE holds
 back only candidates that were not fitted, a write in the judgement cycle

@@ -1071,7 +1071,9 @@ below gives. The model holds both registers and judges every segment.
      - Case
    * - random, seed 1
      - ceiling 0 over 280 candidates in a row, then a candidate of
-       chi-square 0, which is sent, with its ID checked after the gap
+       chi-square 0, which is sent, with its ID checked after the gap, then
+       runs of exactly 255 and 256 seeds without hits, which show two equal
+       IDs and two consecutive IDs
    * - random, seed 2
      - a ceiling at the median chi-square, which holds back about half the
        run, and 16 ceiling writes during traffic judged at their packets'
@@ -1082,6 +1084,10 @@ below gives. The model holds both registers and judges every segment.
    * - ring
      - reset values and read-back of both registers, writes to SUPPRESSED
        ignored
+   * - bist
+     - BIST starts with BIST_MASK 0 and a segment offered, with a transfer,
+       a held-back segment and a segment to be sent in the first cycle of the
+       flush (interface, section 6)
    * - resets, seeds 1 and 2
      - both registers after a core reset, read in the first ring cycle after
        it ends
@@ -1090,3 +1096,10 @@ Sent segments are judged at their exact judgement cycle, the cycle before
 ``seg_valid`` rises. A held-back segment shows at no port, so it is placed
 between the last transfer and the next segment offered, and the bench reads
 SUPPRESSED at the end of each phase until it equals the model's count.
+
+The first cycle of a BIST start's flush shows at the ports only where the
+flush drops an offered segment. The bench finds it in a first start with
+``seg_ready`` low, measured from the fall of ``seed_ready``, and every later
+drop must show the same distance. The other starts raise ``seg_ready`` at
+that cycle or before it, and the bench predicts the transfers and both
+counters from the timing of section 11.2.
