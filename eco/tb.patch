@@ -670,7 +670,7 @@ that hold segments back
      regs.configured = 0;
      regs.forget_tables();
      ports = PORTS_CLOSED;
-@@ -1536,6 +1929,197 @@
+@@ -1536,6 +1929,204 @@
      configure();
      wait_idle();
      check_counters();
@@ -725,6 +725,8 @@ that hold segments back
 +    int         counted;
 +    int         suppressed;
 +    int         value;
++    string      raised;
++    string      second;
 +
 +    hit_pause = 1;
 +    while (hit_shown)
@@ -799,10 +801,15 @@ that hold segments back
 +    end
 +    flush_lead = flush - p.last_byte_core;
 +
++    raised = "low throughout";
++    if (raise != NEVER)
++      raised = $sformatf("high from core cycle %0d", raise);
++    second = held[0] ? "held back" : "sent";
++
 +    outcome = flush_outcome(raise, flush, held, expected, counted, suppressed);
 +    if (cycle_list(flush_sent) != cycle_list(expected))
-+      fail($sformatf("BIST start with its flush from core cycle %0d and seg_ready high from %0d: transfers in cycles %s, expected %s",
-+                     flush, raise, cycle_list(flush_sent), cycle_list(expected)));
++      fail($sformatf("BIST start with its flush from core cycle %0d and seg_ready %s: transfers in cycles %s, expected %s",
++                     flush, raised, cycle_list(flush_sent), cycle_list(expected)));
 +    regs.segments = (segments_before + counted) & 16'hFFFF;
 +    regs.suppressed = (suppressed_before + suppressed) & 16'hFFFF;
 +
@@ -825,8 +832,8 @@ that hold segments back
 +    if (value != regs.suppressed)
 +      fail($sformatf("SUPPRESSED %04h after a BIST start with %s (flush from core cycle %0d), expected %04h",
 +                     value, flush_case_text(outcome), flush, regs.suppressed));
-+    $display("BIST start: flush from core cycle %0d, %0d after the last byte, seg_ready high from %0d, second segment %s: %s",
-+             flush, flush_lead, raise, held[0] ? "held back" : "sent", flush_case_text(outcome));
++    $display("BIST start: flush from core cycle %0d, %0d after the last byte, seg_ready %s, second segment %s: %s",
++             flush, flush_lead, raised, second, flush_case_text(outcome));
 +    configure();
 +  endtask
 +
@@ -868,7 +875,7 @@ that hold segments back
    endtask
  
    // Each reset alone in mid-traffic
-@@ -1760,6 +2344,8 @@
+@@ -1760,6 +2351,8 @@
      add_random(6, 0);
      wait_idle();
      check_counters();
@@ -877,7 +884,7 @@ that hold segments back
    endtask
  
    // Edge cases
-@@ -2272,6 +2858,264 @@
+@@ -2272,6 +2865,264 @@
    endtask
  
    // -------------------------------------------------------------------------
@@ -1142,7 +1149,7 @@ that hold segments back
    // Top
    // -------------------------------------------------------------------------
  
-@@ -2279,7 +3123,8 @@
+@@ -2279,7 +3130,8 @@
      if (held_segments.size() != 0)
        fail($sformatf("%0d segments never judged, their table writes still open", held_segments.size()));
      $display("FIGURE cycles %0d", core_cycle);
