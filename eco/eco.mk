@@ -604,7 +604,7 @@ eco-reset-x-bad: $(ECO_RESET_BENCH)
 # Equivalence of the ECO netlist
 # ---------------------------------------------------------------------------
 
-.PHONY: eco-equivalence
+.PHONY: eco-equivalence eco-equivalence-bad
 
 # The routed ECO netlist against the patched RTL, as make equivalence proves
 # the placed 1.0 netlist against the 1.0 RTL
@@ -626,3 +626,19 @@ eco-equivalence: private BUILD = $(ECO)
 eco-equivalence: $(ECO_EQUIV)/in/rtl.v $(ECO_EQUIV)/in/final.v
 	$(call EQUIV_JOB,final)
 	$(call EQUIV_COMMAND,final)
+
+# The bad case turns the first NAND gate of the ECO's own cells into a NOR,
+# which the proof must find
+eco-equivalence-bad: private BUILD = $(ECO)
+eco-equivalence-bad: $(ECO_EQUIV)/in/rtl.v $(ECO_EQUIV)/in/final.v
+	awk 'done != 1 && /^ sg13g2_nand2_1 eco_/ { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' \
+	    $(ECO_EQUIV)/in/final.v > $(ECO_EQUIV)/in/eco_swapped.v
+	@! cmp -s $(ECO_EQUIV)/in/final.v $(ECO_EQUIV)/in/eco_swapped.v \
+	    || { echo "eco-equivalence-bad: no NAND gate among the ECO's cells"; exit 1; }
+	$(call EQUIV_JOB,eco_swapped)
+	@if ( $(call EQUIV_COMMAND,eco_swapped) ); then \
+	    echo "eco-equivalence-bad: a netlist with a swapped ECO gate passed"; exit 1; \
+	fi; \
+	grep -q "NOT-EQUIVALENT (exit 1)" $(ECO_EQUIV)/eco_swapped.out \
+	    || { echo "eco-equivalence-bad: the check failed, but gave no difference"; exit 1; }; \
+	echo "eco-equivalence-bad: the swapped gate was found, as it must"

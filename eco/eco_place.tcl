@@ -5,6 +5,7 @@
 set setup_margin      0.0
 set hold_margin       0.05
 set placement_density 0.7
+set max_fanout        8
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -245,7 +246,13 @@ foreach inst [$block getInsts] {
     set tree_of([$inst getName]) $root
 }
 
-# A clock leaf takes at most two new sinks, so that no leaf's load grows much
+# A new flop takes the clock leaf and the scan enable of its nearest flops
+# whose nets have room under the cells' fanout limit, which holds on clock
+# nets too. Each such net has one driver.
+proc has_room {net} {
+    expr {$net ne "NULL" && [$net getITermCount] - 1 < $::max_fanout}
+}
+
 set leaf_load {}
 foreach name $flops {
     set inst [$block findInst $name]
@@ -254,15 +261,26 @@ foreach name $flops {
     set nearest [lsort -integer -index 1 [lmap other [dict get $tree_flops $tree] {
         list $other [distance $here [centre $other]]
     }]]
+    set clock ""
     foreach entry $nearest {
         set other [lindex $entry 0]
-        set clock [[$other findITerm CLK] getNet]
-        if {[dict exists $leaf_load [$clock getName]] && [dict get $leaf_load [$clock getName]] >= 2} continue
-        dict incr leaf_load [$clock getName]
-        break
+        if {[has_room [[$other findITerm CLK] getNet]]} {
+            set clock [[$other findITerm CLK] getNet]
+            break
+        }
     }
+    if {$clock eq ""} { error "eco_place: no clock leaf of $tree has room for $name" }
+    set enable ""
+    foreach entry $nearest {
+        if {[has_room [[[lindex $entry 0] findITerm SCE] getNet]]} {
+            set enable [[[lindex $entry 0] findITerm SCE] getNet]
+            break
+        }
+    }
+    if {$enable eq ""} { error "eco_place: no scan enable net has room for $name" }
+    dict incr leaf_load [$clock getName]
     [$inst findITerm CLK] connect $clock
-    [$inst findITerm SCE] connect [[$other findITerm SCE] getNet]
+    [$inst findITerm SCE] connect $enable
     set tree_of($name) $tree
     set clock_neighbour($name) $other
 
@@ -273,7 +291,7 @@ foreach name $flops {
         set pin_name [lindex [split $pin ,] end]
         foreach entry $nearest {
             set tie_net [[[lindex $entry 0] findITerm $pin_name] getNet]
-            if {$tie_net ne "NULL" && [$tie_net getITermCount] < 12 && [tie_value $tie_net] eq $tied($pin)} break
+            if {[has_room $tie_net] && [tie_value $tie_net] eq $tied($pin)} break
             set tie_net ""
         }
         if {$tie_net eq ""} { error "eco_place: $name/$pin_name has no tie net of $tied($pin) nearby" }
@@ -281,7 +299,7 @@ foreach name $flops {
         dict set touched [$tie_net getName] 1
         unset tied($pin)
     }
-    foreach net [list $clock [[$other findITerm SCE] getNet]] { dict set touched [$net getName] 1 }
+    foreach net [list $clock $enable] { dict set touched [$net getName] 1 }
 }
 if {[array size tied]} { error "eco_place: tied pins left on gates: [array names tied]" }
 puts "eco_place: [llength $flops] flops on [dict size $leaf_load] clock leaves"

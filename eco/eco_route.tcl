@@ -2,6 +2,12 @@
 # eco_route.tcl    Incremental route of the release 1.1 cells
 # ---------------------------------------------------------------------------
 
+# Routed new paths under this setup slack get a repair round. No unchanged
+# path of 1.0 is under it in this reading (+0.406 ns at the slow corner).
+# Hold is repaired only on a miss, with the margin of the placement.
+set setup_margin 0.1
+set hold_margin  0.05
+
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
     read_liberty -corner slow $lib
@@ -103,16 +109,16 @@ proc read_corner_parasitics {} {
 read_corner_parasitics
 report_slack routed
 
-# The placement estimate came out 0.7 ns kinder than the extraction on the
-# new incrementer, so the routed new paths get one repair round as the 1.0
-# layout did, with the cells of 1.0 locked. Slew and load misses are
+# The placement estimate can come out kinder than the extraction on the new
+# paths, so the routed new paths get one repair round as the 1.0 layout
+# did, with the cells of 1.0 locked. Slew and load misses are
 # repaired in the same round.
 set channel [open $::env(NEW_CELLS)]
 foreach name [split [string trim [read $channel]] \n] { set new_cell($name) 1 }
 close $channel
 
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $limits} {
+if {[worst_slack -max] < $setup_margin || [worst_slack -min] < 0 || $limits} {
     foreach inst [$block getInsts] {
         set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
@@ -132,11 +138,11 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $limits} {
     if {$limits} {
         repair_design
     }
-    if {[worst_slack -max] < 0} {
-        repair_timing -setup -setup_margin 0.0
+    if {[worst_slack -max] < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin
     }
-    if {[worst_slack -min] < 0.05} {
-        repair_timing -hold -hold_margin 0.05
+    if {[worst_slack -min] < 0} {
+        repair_timing -hold -hold_margin $hold_margin
     }
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
