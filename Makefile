@@ -625,6 +625,7 @@ IR_MAP          = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct
 # Both layouts side by side, since the ECO needs only the 1.0 layout
 signoff:
 	@status=0; $(MAKE) --no-print-directory -k -j2 signoff-block eco-signoff || status=$$?; \
+	$(MAKE) --no-print-directory eco-figures || status=1; \
 	grep -h '^signoff: \|^eco-signoff: \|^SIGNOFF ' $(SIGNOFF_DIR)/full.log $(ECO)/signoff/full.log \
 	    $(SIGNOFF_DIR)/steps.log $(ECO)/signoff/steps.log 2>/dev/null || true; \
 	[ $$status -eq 0 ] && echo "signoff: both layouts passed every step" \

@@ -397,6 +397,9 @@ ECO_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(ECO_WORK)) \
                SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) NUM_CORES=$(ECO_THREADS)
 
+# In the ECO's sign-off steps the block's GDS is this one, and it is kept as
+# it stands, so the rule is left out there
+ifneq ($(abspath $(ECO_GDS)),$(abspath $(GDS)))
 $(ECO)/sums/gds.sum: $(ECO_ROUTED) FORCE
 	$(call content_sum,$(ECO_ROUTED:.odb=.def) flow/gds_pins.py tools/tools.mk $(FLOW_CONFIG),threads=$(ECO_THREADS))
 
@@ -406,6 +409,7 @@ $(ECO_GDS): $(ECO)/sums/gds.sum
 	$(ECO_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
 	klayout -b -r flow/gds_pins.py -rd input_gds=$(ECO_RESULTS)/6_1_merged.gds -rd output_gds=$@ \
 	    -rd pin_datatype=$(PIN_DATATYPE) -rd drawing_datatype=$(DRAWING_DATATYPE) 2>&1 | tee $(ECO_LAYOUT)/gds_pins.log
+endif
 
 # The ECO's final layout beside its GDS, under the names of the flow's
 # final stage, so that the block's own views and checks read it as they
@@ -642,3 +646,14 @@ eco-equivalence-bad: $(ECO_EQUIV)/in/rtl.v $(ECO_EQUIV)/in/final.v
 	grep -q "NOT-EQUIVALENT (exit 1)" $(ECO_EQUIV)/eco_swapped.out \
 	    || { echo "eco-equivalence-bad: the check failed, but gave no difference"; exit 1; }; \
 	echo "eco-equivalence-bad: the swapped gate was found, as it must"
+
+# ---------------------------------------------------------------------------
+# Figures against 1.0.1
+# ---------------------------------------------------------------------------
+
+.PHONY: eco-figures
+
+# The sign-off figures of both layouts in one table for the run record
+eco-figures:
+	python3 eco/compare_runs.py --before $(SIGNOFF_DIR)/full/report.json --after $(ECO)/signoff/full/report.json \
+	    --run $(RUN) --output runs/eco_figures_$(shell echo $(RUN) | tr A-Z a-z).rst
