@@ -884,7 +884,7 @@ that hold segments back
    endtask
  
    // Edge cases
-@@ -2272,6 +2865,264 @@
+@@ -2272,6 +2865,380 @@
    endtask
  
    // -------------------------------------------------------------------------
@@ -892,30 +892,36 @@ that hold segments back
 +  // -------------------------------------------------------------------------
 +
 +  // Candidates of eight hits, queued with the hit port paused and the tables
-+  // loaded, and the model's chi-square of each
++  // loaded, and the model's chi-square of each. The words are kept as they
++  // are queued, because the seed port stays open and the seeds accepted
++  // during the table load leave the queue.
 +  task automatic queue_ceiling_traffic(int count, int noise_percent, ref int chis[$]);
-+    int seed_from;
-+    int hit_from;
++    logic [47:0] seed_words[$];
++    logic [31:0] hit_words[$][$];
 +    hit_pause = 1;
 +    while (hit_shown)
 +      @(posedge clk_core);
-+    seed_from = seed_queue.size();
-+    hit_from = hit_queue.size();
-+    for (int k = 0; k < count; k++)
++    for (int k = 0; k < count; k++) begin
++      int          hit_from;
++      logic [31:0] words[$];
++      hit_from = hit_queue.size();
 +      random_candidate(8, noise_percent, 0);
++      seed_words.push_back(seed_queue[$].word);
++      for (int i = hit_from; i < hit_queue.size(); i++)
++        words.push_back(hit_queue[i].word);
++      hit_words.push_back(words);
++    end
 +    load_tables();
 +    ring_drain();
 +    chis.delete();
-+    for (int k = 0; k < count; k++) begin
-+      seed_t       seed;
-+      conv_hit_t   hits[$];
-+      logic [47:0] word;
-+      word = seed_queue[seed_from + k].word;
-+      seed.slope = word[15:0];
-+      seed.intercept = word[31:16];
-+      seed.id = seed_id(word);
-+      for (int i = 0; i < 8; i++)
-+        hits.push_back(regs.convert(hit_queue[hit_from + 8 * k + i].word));
++    foreach (seed_words[k]) begin
++      seed_t     seed;
++      conv_hit_t hits[$];
++      seed.slope = seed_words[k][15:0];
++      seed.intercept = seed_words[k][31:16];
++      seed.id = seed_id(seed_words[k]);
++      foreach (hit_words[k][i])
++        hits.push_back(regs.convert(hit_words[k][i]));
 +      chis.push_back(int'(fit_candidate(seed, hits, regs.residual_cut, regs.settle_tol).word[47:32]));
 +    end
 +  endtask
@@ -947,34 +953,144 @@ that hold segments back
 +                       "a ceiling that holds back part of a run");
 +  endtask
 +
-+  localparam int WINDOW_NEAR = 64;
++  localparam int WINDOW_NEAR    = 64;
++  localparam int CEILING_WRITES = 16;
++  localparam int BACKLOG_CYCLES = 400;
 +
-+  // Writes to CHI_CEILING while segments flow, each with a chi-square of the
-+  // traffic or one below it. Segments judged between the last byte of a
-+  // write and its answer may meet either value, and every other segment the
-+  // value of its side of the window.
++  localparam int SPLIT_AHEAD    = 8;
++
++  function automatic bit turns(int chi, int old_value, int new_value);
++    return held_back({16'h0, 16'(chi), 32'h0}, new_value) != held_back({16'h0, 16'(chi), 32'h0}, old_value);
++  endfunction
++
++  // A new ceiling for a write sent just after the oldest candidate is judged
++  // and offered on the port. It must turn the verdict of that segment or of
++  // one held back just before it. The candidates judged inside the window
++  // keep theirs up to the first one sent, which then waits on the port, and
++  // the one behind it, judged just after the answer, must turn. Each value
++  // is a chi-square of the traffic or one below it, and at least 'low' so
++  // that segments keep coming; -1 where none gives both sides.
++  function automatic int ceiling_split(int old_value, int low);
++    int ahead[$];
++    int recent[$];
++    int values[$];
++    int picks[$];
++    for (int i = 0; i < SPLIT_AHEAD && i < pairing.candidates.size() && pairing.candidates[i].complete; i++)
++      ahead.push_back(int'(ceiling_word(pairing.candidates[i])[47:32]));
++    if (ahead.size() < 3)
++      return -1;
++    recent.push_back(ahead[0]);
++    foreach (verdicts[i])
++      if (verdicts[i].held && verdicts[i].hi == core_cycle - 2)
++        recent.push_back(int'(verdicts[i].word[47:32]));
++    values = recent;
++    for (int i = 1; i < ahead.size(); i++)
++      values.push_back(ahead[i]);
++    foreach (values[j])
++      if (values[j] > 0)
++        values.push_back(values[j] - 1);
++    foreach (values[j]) begin
++      int v;
++      int i;
++      bit seen;
++      bit waits;
++      v = values[j];
++      if (v < low || v inside {picks})
++        continue;
++      seen = 0;
++      foreach (recent[k])
++        if (turns(recent[k], old_value, v))
++          seen = 1;
++      if (!seen)
++        continue;
++      waits = 0;
++      for (i = 1; i < ahead.size() && !waits; i++) begin
++        if (turns(ahead[i], old_value, v))
++          break;
++        waits = !held_back({16'h0, 16'(ahead[i]), 32'h0}, v);
++      end
++      if (waits && i < ahead.size() && turns(ahead[i], old_value, v))
++        picks.push_back(v);
++    end
++    if (picks.size() == 0)
++      return -1;
++    return picks[rng.range(0, picks.size() - 1)];
++  endfunction
++
++  // Let the offered segment go, and hold the port for the next one
++  task automatic pass_one();
++    seg_block = 0;
++    while (seg_valid)
++      @(posedge clk_core);
++    seg_block = 1;
++  endtask
++
++  // Writes to CHI_CEILING while segments flow. Segments judged between the
++  // last byte of a write and its answer may meet either value, and every
++  // other segment the value of its side of the window. Each write goes out
++  // just after a segment is judged and offered, with the port held and
++  // segments waiting in the segment memory. The port lets one segment go in
++  // the window and the rest after the answer, so that segments are judged
++  // on both sides of the window and inside it.
 +  task automatic ceiling_in_traffic();
 +    int chis[$];
 +    int old_side;
 +    int new_side;
++    int chis_sorted[$];
++    int low;
++    int writes;
++    int skipped;
 +    seed_gap_percent = 0;
 +    hit_gap_percent = 0;
 +    seg_ready_percent = 90;
 +    seg_stall_percent = 0;
 +    judged_either = 0;
 +    verdicts.delete();
-+    queue_ceiling_traffic(160, 8, chis);
++    seg_block = 1;
++    queue_ceiling_traffic(240, 8, chis);
 +    hit_pause = 0;
-+    for (int w = 0; w < 16; w++) begin
-+      ring_write(ADDR_CHI_CEILING, chis[rng.range(0, chis.size() - 1)] - rng.range(0, 1));
-+      repeat (rng.range(200, 500)) @(posedge clk_core);
++    writes = 0;
++    skipped = 0;
++    chis_sorted = chis;
++    chis_sorted.sort();
++    low = chis_sorted[chis_sorted.size() / 4];
++    while (writes < CEILING_WRITES) begin
++      int         value;
++      longint     start;
++      ring_packet p;
++      repeat (BACKLOG_CYCLES) @(posedge clk_core);
++      value = -1;
++      start = core_cycle;
++      while (value < 0 && core_cycle - start < 4 * BACKLOG_CYCLES) begin
++        if (seg_valid)
++          pass_one();
++        while (!(seg_valid && offer_open) && core_cycle - start < 4 * BACKLOG_CYCLES)
++          @(posedge clk_core);
++        if (seg_valid && offer_open) begin
++          value = ceiling_split(ceiling_value(ceiling_values.size()), low);
++          if (value < 0)
++            skipped++;
++        end
++      end
++      if (value < 0)
++        break;
++      ring_write(ADDR_CHI_CEILING, value);
++      p = ceiling_packets[$];
++      while (p.last_byte_core < 0)
++        @(posedge clk_core);
++      pass_one();
++      while (p.answer_core < 0)
++        @(posedge clk_core);
++      pass_one();
++      writes++;
 +    end
++    seg_block = 0;
 +    wait_idle();
 +    check_counters();
 +    ceiling_evidence(WINDOW_NEAR, old_side, new_side);
-+    $display("16 writes to CHI_CEILING in traffic: %0d segments judged in a write's window; within %0d cycles of it, %0d that only the old value gives and %0d that only the new one gives",
-+             judged_either, WINDOW_NEAR, old_side, new_side);
-+    check_construction(judged_either > 0 && old_side > 0 && new_side > 0,
++    $display("%0d writes to CHI_CEILING in traffic, %0d segments passed for want of a value: %0d segments judged in a write's window; within %0d cycles of it, %0d that only the old value gives and %0d that only the new one gives",
++             writes, skipped, judged_either, WINDOW_NEAR, old_side, new_side);
++    check_construction(writes == CEILING_WRITES && judged_either > 0 && old_side > 0 && new_side > 0,
 +                       "segments on both sides of a write to CHI_CEILING and inside its window");
 +    ring_write(ADDR_CHI_CEILING, CEILING_RESET);
 +    ring_drain();
@@ -1149,7 +1265,7 @@ that hold segments back
    // Top
    // -------------------------------------------------------------------------
  
-@@ -2279,7 +3130,8 @@
+@@ -2279,7 +3246,8 @@
      if (held_segments.size() != 0)
        fail($sformatf("%0d segments never judged, their table writes still open", held_segments.size()));
      $display("FIGURE cycles %0d", core_cycle);
