@@ -884,7 +884,7 @@ that hold segments back
    endtask
  
    // Edge cases
-@@ -2272,6 +2865,380 @@
+@@ -2272,6 +2865,392 @@
    endtask
  
    // -------------------------------------------------------------------------
@@ -897,20 +897,21 @@ that hold segments back
 +  // during the table load leave the queue.
 +  task automatic queue_ceiling_traffic(int count, int noise_percent, ref int chis[$]);
 +    logic [47:0] seed_words[$];
-+    logic [31:0] hit_words[$][$];
++    logic [31:0] hit_words[$];
++    int          hit_first[$];
 +    hit_pause = 1;
 +    while (hit_shown)
 +      @(posedge clk_core);
 +    for (int k = 0; k < count; k++) begin
-+      int          hit_from;
-+      logic [31:0] words[$];
++      int hit_from;
 +      hit_from = hit_queue.size();
 +      random_candidate(8, noise_percent, 0);
 +      seed_words.push_back(seed_queue[$].word);
++      hit_first.push_back(hit_words.size());
 +      for (int i = hit_from; i < hit_queue.size(); i++)
-+        words.push_back(hit_queue[i].word);
-+      hit_words.push_back(words);
++        hit_words.push_back(hit_queue[i].word);
 +    end
++    hit_first.push_back(hit_words.size());
 +    load_tables();
 +    ring_drain();
 +    chis.delete();
@@ -920,8 +921,9 @@ that hold segments back
 +      seed.slope = seed_words[k][15:0];
 +      seed.intercept = seed_words[k][31:16];
 +      seed.id = seed_id(seed_words[k]);
-+      foreach (hit_words[k][i])
-+        hits.push_back(regs.convert(hit_words[k][i]));
++      hits.delete();
++      for (int i = hit_first[k]; i < hit_first[k + 1]; i++)
++        hits.push_back(regs.convert(hit_words[i]));
 +      chis.push_back(int'(fit_candidate(seed, hits, regs.residual_cut, regs.settle_tol).word[47:32]));
 +    end
 +  endtask
@@ -957,7 +959,7 @@ that hold segments back
 +  localparam int CEILING_WRITES = 16;
 +  localparam int BACKLOG_CYCLES = 400;
 +
-+  localparam int SPLIT_AHEAD    = 8;
++  localparam int SPLIT_AHEAD    = 12;
 +
 +  function automatic bit turns(int chi, int old_value, int new_value);
 +    return held_back({16'h0, 16'(chi), 32'h0}, new_value) != held_back({16'h0, 16'(chi), 32'h0}, old_value);
@@ -967,7 +969,8 @@ that hold segments back
 +  // and offered on the port. It must turn the verdict of that segment or of
 +  // one held back just before it. The candidates judged inside the window
 +  // keep theirs up to the first one sent, which then waits on the port, and
-+  // the one behind it, judged just after the answer, must turn. Each value
++  // one of those judged just after the answer, up to the next one sent,
++  // must turn. Each value
 +  // is a chi-square of the traffic or one below it, and at least 'low' so
 +  // that segments keep coming; -1 where none gives both sides.
 +  function automatic int ceiling_split(int old_value, int low);
@@ -1009,7 +1012,14 @@ that hold segments back
 +          break;
 +        waits = !held_back({16'h0, 16'(ahead[i]), 32'h0}, v);
 +      end
-+      if (waits && i < ahead.size() && turns(ahead[i], old_value, v))
++      seen = 0;
++      for (; waits && i < ahead.size(); i++) begin
++        if (turns(ahead[i], old_value, v))
++          seen = 1;
++        if (seen || !held_back({16'h0, 16'(ahead[i]), 32'h0}, v))
++          break;
++      end
++      if (seen)
 +        picks.push_back(v);
 +    end
 +    if (picks.size() == 0)
@@ -1036,7 +1046,7 @@ that hold segments back
 +    int chis[$];
 +    int old_side;
 +    int new_side;
-+    int chis_sorted[$];
++    int sorted[$];
 +    int low;
 +    int writes;
 +    int skipped;
@@ -1051,9 +1061,9 @@ that hold segments back
 +    hit_pause = 0;
 +    writes = 0;
 +    skipped = 0;
-+    chis_sorted = chis;
-+    chis_sorted.sort();
-+    low = chis_sorted[chis_sorted.size() / 4];
++    sorted = chis;
++    sorted.sort();
++    low = sorted[sorted.size() / 4];
 +    while (writes < CEILING_WRITES) begin
 +      int         value;
 +      longint     start;
@@ -1072,8 +1082,10 @@ that hold segments back
 +            skipped++;
 +        end
 +      end
-+      if (value < 0)
++      if (value < 0 && pairing.candidates.size() < 3 && hit_queue.size() == 0)
 +        break;
++      if (value < 0)
++        continue;
 +      ring_write(ADDR_CHI_CEILING, value);
 +      p = ceiling_packets[$];
 +      while (p.last_byte_core < 0)
@@ -1265,7 +1277,7 @@ that hold segments back
    // Top
    // -------------------------------------------------------------------------
  
-@@ -2279,7 +3246,8 @@
+@@ -2279,7 +3258,8 @@
      if (held_segments.size() != 0)
        fail($sformatf("%0d segments never judged, their table writes still open", held_segments.size()));
      $display("FIGURE cycles %0d", core_cycle);
