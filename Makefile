@@ -619,6 +619,10 @@ SIGNOFF_AFTER  := check-views-timing check-liberty check-lef check-lef-route bis
                   picture-units worst-paths
 SIGNOFF_KEEP   :=
 SUPPLY_VOLTS   := 1.2
+
+# The sign-off runs the fault commands with make in a copy of the project,
+# which must not inherit this make's variables, such as the ECO's folders
+SIGNOFF_COMMAND := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run
 IR_LIMIT_PCT    = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(DESIGN).limits.toml)
 IR_MAP          = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct $(IR_LIMIT_PCT)
 
@@ -637,11 +641,11 @@ signoff-block: handoff picture-final
 	    $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory $(SIGNOFF_KEEP) check-scan-shift NETLIST_STAGE=final || failed="$$failed check-scan-shift"; \
-	signoff run $(SIGNOFF_CONF) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full 2>&1 | tee $(SIGNOFF_DIR)/full.log \
+	$(SIGNOFF_COMMAND) $(SIGNOFF_CONF) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full 2>&1 | tee $(SIGNOFF_DIR)/full.log \
 	    || failed="$$failed signoff"; \
 	$(IR_MAP) --name ir_map_virus --ir-dir $(SIGNOFF_DIR)/full/ir --png $(SIGNOFF_DIR)/ir_virus_RAIL.png \
 	    || failed="$$failed ir_map_virus"; \
-	signoff run $(SIGNOFF_CONF) --only power,ir -D workload=test=bist -D window_from=bist_start_ns -D window_to=bist_end_ns --out $(SIGNOFF_DIR)/bist 2>&1 \
+	$(SIGNOFF_COMMAND) $(SIGNOFF_CONF) --only power,ir -D workload=test=bist -D window_from=bist_start_ns -D window_to=bist_end_ns --out $(SIGNOFF_DIR)/bist 2>&1 \
 	    | tee $(SIGNOFF_DIR)/bist.log || failed="$$failed signoff-bist"; \
 	$(IR_MAP) --name ir_map_bist --ir-dir $(SIGNOFF_DIR)/bist/ir --png $(SIGNOFF_DIR)/ir_bist_RAIL.png \
 	    || failed="$$failed ir_map_bist"; \

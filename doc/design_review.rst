@@ -252,7 +252,7 @@ copy.
        (specification, section 11.5).
      - the ECO configuration's bench, coverage and mutant checks (``make
        eco-src``, then ``signoff run eco/segment_fitter_eco.toml``), with the
-       cases as phases of five runs (specification, section 11.5)
+       cases as phases of seven runs (specification, section 11.5)
    * - C2
      - A segment offered under a low ``seg_ready`` has left the memory and
        been judged but is in neither counter, which the sum rule of the plan

@@ -630,3 +630,134 @@ still cover the items below.
    * - Antennas at the pins
      - The LEF view gives each pin's antenna areas, and nets that cross
        the block's edge are checked only at chip level.
+
+11 Changes in release 1.1
+=========================
+
+Release 1.1 adds a chi-square ceiling on the segment output as an ECO on the
+routed layout of release 1.0.1. The outline, the pins and their order, the
+supply pins, the macros, the power grid and every cell of 1.0.1 that the
+change keeps stay where they were, so the chip's floorplan and its
+connections to the block do not change. The figures below come from run
+R10, the sign-off of both layouts in one ``make signoff``.
+
+11.1 Registers
+--------------
+
+Two registers join the ring's map (interface specification, sections 4.1
+and 4.6). With CHI_CEILING at its reset value the block sends every segment,
+exactly as 1.0.1 does.
+
+.. list-table:: Registers added in release 1.1
+   :header-rows: 1
+   :widths: 15 20 10 15 40
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x1008
+     - CHI_CEILING
+     - rw
+     - 0xFFFF
+     - a segment whose chi-square is above it is held back
+   * - 0x1015
+     - SUPPRESSED
+     - ro
+     - 0x0000
+     - segments held back, modulo 2^16
+
+11.2 Segment stream
+-------------------
+
+A held-back segment never appears on ``seg_data``, and its seed credit is
+returned as in 1.0.1. The track fitter must therefore not expect one segment
+for every seed. The candidate IDs of the segments sent skip the held-back
+ones, and since only ID bits 7:0 are sent, a run of 256 or more held-back
+segments makes the IDs on either side of the gap alias. SEGMENTS plus
+SUPPRESSED counts every segment read from the segment memory. A segment is
+one cycle later on the port than in 1.0.1, and one more for each segment
+sent ahead of it, which raises the latency bound to 20,566 cycles with two
+engines (specification, section 11.2). The valid and ready rules of the
+stream do not change.
+
+11.3 Timing views
+-----------------
+
+The ports keep the budgets of section 5.1, which the sign-off of the ECO
+layout checks in every mode and corner. The clock tree is that of 1.0.1
+with 33 more registers on its leaves, and ``make check-clock`` on the ECO
+layout measured the figures below.
+
+.. list-table:: clk_core insertion delay and skew of the ECO layout, run R10
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Insertion delay
+     - Skew
+     - Limit
+   * - slow
+     - 2.382 ns
+     - 0.126 ns
+     - 3.0 ns, 0.6 ns
+   * - fast
+     - 1.058 ns
+     - 0.085 ns
+     - 3.0 ns, 0.6 ns
+
+The Liberty views of 1.1 are written from the ECO layout as section 9
+describes, and differ from those of 1.0.1 where the new logic loads or
+lengthens a port's path. The table below gives the largest change of each
+port group at the slow and the fast corner, from ``eco/liberty_compare.py``
+on the views of both layouts. A positive change is a later output or a
+larger setup requirement. Port groups that moved by under 20 ps are left
+out.
+
+.. list-table:: Largest change of the Liberty arcs from 1.0.1 to 1.1, run R10
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Ports
+     - Arc
+     - slow
+     - fast
+   * - ``seg_data``
+     - clock to output
+     - +459 ps
+     - +149 ps
+   * - ``seed_ready``
+     - clock to output
+     - +304 ps
+     - -112 ps
+   * - ``seg_ready``
+     - setup
+     - +284 ps
+     - +99 ps
+   * - ``scan_en``
+     - setup
+     - +369 ps
+     - +127 ps
+   * - ``test_mode``
+     - setup
+     - +1096 ps
+     - +343 ps
+   * - ``clk_core``
+     - minimum period
+     - +248 ps
+     - +11 ps
+
+``seg_data`` bits 47:32 carry the chi-square, whose output register now
+also drives the comparator, and ``seg_ready`` now also steers the judgement
+of the next segment. ``test_mode`` and ``scan_en`` are constant in each
+mode, as section 5.1 states. The chip must read its port timing from the
+1.1 views, not from those of 1.0.1.
+
+11.4 Test
+---------
+
+The 33 new registers are scan flip-flops on the chains, which are now six
+of 724 flops and two of 723 (5,790 flops), with the same two lockup latches
+and the same ends. The BIST, its start over the ring and its read-back are
+those of 1.0.1.

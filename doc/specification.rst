@@ -1077,7 +1077,10 @@ below gives. The model holds both registers and judges every segment.
    * - random, seed 2
      - a ceiling at the median chi-square, which holds back about half the
        run, and 16 ceiling writes during traffic judged at their packets'
-       windows (interface, section 4.6)
+       windows (interface, section 4.6). Each write follows a judged
+       segment while the port is held, with a value that turns the verdict
+       of a segment on each side of the window, and one segment passes
+       inside the window
    * - random, seed 3
      - a lower ceiling written while a segment is offered under a low
        ``seg_ready``, in three rounds, with the counters read while it waits

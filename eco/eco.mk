@@ -416,6 +416,7 @@ endif
 # read the 1.0 layout. The constraints are those of 1.0.
 ECO_FINAL := $(ECO_RESULTS)/6_final.odb
 
+ifneq ($(abspath $(ECO_FINAL)),$(abspath $(FINAL)))
 $(ECO_WORK)/sums/final.sum: $(ECO_GDS) FORCE
 	$(call content_sum,$(ECO_ROUTED) $(ECO_ROUTED:.odb=.v) $(ECO_GDS) $(BASE_RESULTS)/6_final.sdc,)
 
@@ -425,6 +426,7 @@ $(ECO_FINAL): $(ECO_WORK)/sums/final.sum
 	cp $(ECO_ROUTED:.odb=.v) $(@:.odb=.v)
 	cp $(BASE_RESULTS)/6_final.sdc $(@:.odb=.sdc)
 	cmp -s $(ECO_ROUTED:.odb=.def) $(@:.odb=.def)
+endif
 
 eco-final: $(ECO_FINAL)
 
@@ -501,10 +503,11 @@ eco-scan-hold-bad: $(ECO_ROUTED)
 # fault bench is the patched one, and the ECO's own checks join the lists.
 # The final layout and its GDS are kept as they are, so that the 1.0 rules
 # never rebuild them in the ECO's folder.
-ECO_RUN ?= $(RUN)_eco
+ECO_RUN          ?= $(RUN)_eco
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO_KEEP = -o $(ECO_FINAL) -o $(ECO_GDS)
 ECO_AS_BLOCK = BUILD=$(ECO_WORK) HANDOFF=$(ECO)/handoff CHECKS=$(ECO)/checks SIGNOFF_DIR=$(ECO)/signoff \
-               SIGNOFF_CONF=$(ECO_CONFIG) SIGNOFF_NAME=eco-signoff RUN=$(ECO_RUN) \
+               SIGNOFF_CONF=$(ECO_CONFIG) SIGNOFF_NAME=eco-signoff RUN=$(ECO_RUN) SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" \
                BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))" SIGNOFF_KEEP="$(ECO_KEEP)" \
                SIGNOFF_BEFORE="eco-compare eco-check-floorplan eco-scan-hold eco-reset-x check-clock check-hold-buffers" \
                SIGNOFF_AFTER="$(SIGNOFF_AFTER) eco-picture"

@@ -81,6 +81,19 @@ def main():
                                       if worst_key else ""))
     for difference, key in sorted(moved, reverse=True)[:10]:
         print(f"liberty_compare {arguments.name}:   {difference * 1000:7.1f} ps  {key[0]} from {key[1] or '-'}, {key[2]}, {key[3]}")
+    # Largest move of each port group, apart for delays and constraints
+    groups = {}
+    for key in set(before) & set(after):
+        if len(before[key]) != len(after[key]):
+            continue
+        change = max((b - a for a, b in zip(before[key], after[key])), key=abs)
+        kind = "constraint" if key[3].endswith("constraint") else "delay"
+        group = (re.sub(r"\[\d+\]$", "", key[0]), kind)
+        if abs(change) > abs(groups.get(group, 0.0)):
+            groups[group] = change
+    for (port, kind), change in sorted(groups.items()):
+        if abs(change) > 0.001:
+            print(f"liberty_compare {arguments.name}: group {port:16s} {kind:10s} {change * 1000:+8.1f} ps")
     print(f"liberty_compare {arguments.name}: pin capacitance moved by at most {cap_worst * 1000:.2f} fF")
     for key in (only_before + only_after)[:10]:
         print(f"liberty_compare {arguments.name}:   in one view only: {key}")
