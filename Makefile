@@ -402,7 +402,7 @@ $(VIEWS_CHECK)/timing_%.log: $(HANDOFF)/MANIFEST.txt scripts/views_timing.tcl
 VIEWS_TIMING_LOGS := $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,slow fast,$(VIEWS_CHECK)/timing_$(mode)_$(corner).log))
 
 check-views-timing: views
-	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_TIMING_LOGS)
+	$(MAKE) --no-print-directory $(SIGNOFF_KEEP) -j $(VIEWS_JOBS) $(VIEWS_TIMING_LOGS)
 	python3 scripts/views_slack.py --report $(SIGNOFF_RUN)/report.json --modes "$(SIGNOFF_MODES)" $(VIEWS_TIMING_LOGS)
 
 # The bad case drops the parasitics of the net into the worst setup

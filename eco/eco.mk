@@ -515,6 +515,10 @@ ECO_AS_BLOCK = BUILD=$(ECO_WORK) HANDOFF=$(ECO)/handoff CHECKS=$(ECO)/checks SIG
 eco-signoff: eco-final $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory signoff-block $(ECO_AS_BLOCK) $(ECO_KEEP)
 
+# One of the block's steps on the ECO layout, such as eco-block-check-clock
+eco-block-%: eco-final $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory $* $(ECO_AS_BLOCK) $(ECO_KEEP)
+
 # The ECO's cells over the placement of 1.0
 ECO_PICTURE := $(ECO)/$(DESIGN)_eco_cells.png
 
