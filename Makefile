@@ -141,7 +141,9 @@ $(NETLIST): $(SUMS)/synth.sum
 # Floorplan and placement
 # ---------------------------------------------------------------------------
 
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stages run one after another, also where make signoff runs
+# the two layouts side by side
+FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(BUILD)) \
        SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=$(THREADS)
 

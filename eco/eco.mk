@@ -393,7 +393,7 @@ $(ECO_ROUTED): $(ECO)/sums/route.sum
 ECO_WORK    := $(ECO)/flow
 ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 ECO_GDS     := $(ECO_RESULTS)/6_final.gds
-ECO_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_FLOW     = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(ECO_WORK)) \
                SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) NUM_CORES=$(ECO_THREADS)
 
