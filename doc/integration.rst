@@ -12,7 +12,8 @@ edge, and is loaded, tested and read over the register ring on its south
 edge. The three copies are identical and independent of each other.
 
 The block was signed off in run R05 (SIGNOFF PASS), which rebuilt the
-layout of run R04 unchanged. Every figure below names the run that made
+layout of run R04 unchanged. Release 1.1 was signed off in run R10 as an
+ECO on that layout, and section 11 gives what it changes for the chip. Every figure below names the run that made
 it. Each kind of figure stands in a table of its
 own, so that a later run replaces whole tables.
 
@@ -711,7 +712,7 @@ The Liberty views of 1.1 are written from the ECO layout as section 9
 describes, and differ from those of 1.0.1 where the new logic loads or
 lengthens a port's path. The table below gives the largest change of each
 port group at the slow and the fast corner, from ``eco/liberty_compare.py``
-on the views of both layouts. A positive change is a later output or a
+on the views of both layouts of R10. A positive change is a later output or a
 larger setup requirement. Port groups that moved by under 20 ps are left
 out.
 
@@ -743,10 +744,14 @@ out.
      - setup
      - +1096 ps
      - +343 ps
-   * - ``clk_core``
+   * - ``seg_valid``
+     - clock to output
+     - +44 ps
+     - +13 ps
+   * - ``clk_core``, ``test_clk``
      - minimum period
      - +248 ps
-     - +11 ps
+     - +11 ps (``clk_core``)
 
 ``seg_data`` bits 47:32 carry the chi-square, whose output register now
 also drives the comparator, and ``seg_ready`` now also steers the judgement

@@ -1048,10 +1048,10 @@ specification, section 4.6.
 
 The change adds 33 flip-flops (the ceiling, the count and the judgement
 flag), a 16-bit comparator, a 16-bit incrementer and the decode and
-read-back of the two addresses. The trial ECO of run R09 added 593 cells
-and removed 254, against the limit of 600 added cells, since the changed
-cones are copied from a new synthesis and the repair buffers the new paths. The new
-flip-flops are scan flip-flops on the test clock's control. Four join each
+read-back of the two addresses. The ECO of run R10 added 561 cells and
+removed 254, against the limit of 600 added cells, since the changed cones
+are copied from a new synthesis and the repair buffers the new paths. The
+new flip-flops are scan flip-flops on the test clock's control. Four join each
 of the five chains of 720 and of two chains of 719, and five join the third
 chain of 719, so the chains become six of 724 and two of 723.
 

@@ -17,6 +17,20 @@ paths equal those of R05, which stand for both runs.
 ``lef_route_readback.txt`` is the excerpt of the routed read-back of the
 LEF abstract of release 1.0.1.
 
+R10 rebuilt the layout of R07 unchanged and signed it off again beside the
+ECO layout of release 1.1. ``signoff.csv`` now also holds the figures that
+the ECO's sign-off wrote with ``--record`` in R10 (name
+``segment_fitter_eco``), and ``signoff_r10.txt``, ``signoff_r10_eco.txt``
+and ``signoff_r11_release.txt`` are excerpts of the reports of R10 and R11.
+``eco_figures_r10.rst`` is the table of both layouts' figures that ``make
+eco-figures`` (``eco/compare_runs.py``) generated in R10, and
+``worst_paths_r10_eco.txt`` the worst paths of the ECO layout by unit from
+``make worst-paths`` in R10. ``segment_fitter_eco_cells_r10.png`` is drawn
+by ``make eco-picture`` (``eco/eco_picture.py``) from the final DEF of the
+ECO in R10, with the ECO's cells in red over the cells of 1.0.1 in grey,
+and ``ir_virus_VDD_r10_eco.png`` is the VDD drop map of the ECO layout at
+the virus workload from ``make signoff`` of R10.
+
 The hand-off views of R04 were read back after the run, and
 ``r04_handoff_views.rst`` records the parasitics that this changed.
 
@@ -144,3 +158,24 @@ of 3,125,587 um2.
      - 0
      - n/a
      - r09_eco_trial.rst
+   * - R10
+     - 213907e
+     - GDS, whole sign-off of the layout of R07 and of the release 1.1 ECO
+       on it (PASS for both)
+     - +0.406 (1.0.1), +0.247 (ECO)
+     - 0
+     - +0.057 (1.0.1), +0.061 (ECO)
+     - 0
+     - 0
+     - 904,627 (ECO, sign-off)
+     - r10_eco.rst
+   * - R11
+     - 213907e
+     - release run of release 1.1 on the ECO layout of R10 (PASS)
+     - +0.406 (1.0.1), +0.247 (ECO)
+     - 0
+     - +0.057 (1.0.1), +0.061 (ECO)
+     - 0
+     - 0
+     - 904,627 (ECO, sign-off)
+     - r11_release_1_1.rst

@@ -24,3 +24,28 @@ segment_fitter,setup_slack_ns,0.509667
 segment_fitter,synth_cells,54798
 segment_fitter,timed_endpoints,51689
 segment_fitter,wire_length_um,3.78175e+06
+segment_fitter_eco,bench_bank_fill_latency_mean_cycles,11961.6
+segment_fitter_eco,bench_bank_fill_latency_worst_cycles,16421
+segment_fitter_eco,bench_bist_end_ns,318476
+segment_fitter_eco,bench_bist_start_ns,94949.3
+segment_fitter_eco,bench_cycles,23952
+segment_fitter_eco,bench_cycles_per_candidate,63.48
+segment_fitter_eco,bench_virus_end_ns,165634
+segment_fitter_eco,bench_virus_latency_mean_cycles,4122.7
+segment_fitter_eco,bench_virus_latency_worst_cycles,8029
+segment_fitter_eco,bench_virus_passes_per_candidate,4
+segment_fitter_eco,bench_virus_sign_flip_share,1
+segment_fitter_eco,bench_virus_start_ns,115311
+segment_fitter_eco,cell_area_um2,904627
+segment_fitter_eco,core_area_um2,3.05024e+06
+segment_fitter_eco,die_area_um2,3.12559e+06
+segment_fitter_eco,excepted_endpoints,244
+segment_fitter_eco,exceptions,17
+segment_fitter_eco,hold_slack_ns,0.046213
+segment_fitter_eco,max_delays_ns,7.142
+segment_fitter_eco,period_ns,7.142
+segment_fitter_eco,power_mw,58.4502
+segment_fitter_eco,setup_slack_ns,0.26218
+segment_fitter_eco,synth_cells,54921
+segment_fitter_eco,timed_endpoints,51953
+segment_fitter_eco,wire_length_um,3.83616e+06
