@@ -57,6 +57,7 @@ include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/bist.mk
 include eco/eco.mk
+include grade160/grade.mk
 
 SHELL      := /bin/bash
 , := ,
@@ -83,18 +84,23 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc)
+# A grade or variant of the block names its own constraint folder and the
+# settings and scripts that its flow reads besides the block's
+SDC_DIR       ?= constraints
+LAYOUT_INPUTS ?=
+
+SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard $(SDC_DIR)/*.sdc) $(LAYOUT_INPUTS)
 FLOORPLAN_INPUTS = $(NETLIST) tools/tools.mk $(FLOW_CONFIG) flow/outline.tcl flow/scan_swap.tcl \
-                   flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_taps.tcl $(wildcard constraints/*.sdc)
-PLACE_INPUTS     = $(SUMS)/floorplan.sum tools/tools.mk $(FLOW_CONFIG) flow/scan_stitch.tcl flow/pins.tcl
+                   flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_taps.tcl $(wildcard $(SDC_DIR)/*.sdc) $(LAYOUT_INPUTS)
+PLACE_INPUTS     = $(SUMS)/floorplan.sum tools/tools.mk $(FLOW_CONFIG) flow/scan_stitch.tcl flow/pins.tcl $(LAYOUT_INPUTS)
 CTS_INPUTS       = $(SUMS)/place.sum tools/tools.mk $(FLOW_CONFIG) flow/cts_prepare.tcl \
-                   flow/scan_enable_tree.tcl flow/clock_trunk.tcl flow/cts_repair.tcl $(wildcard constraints/*.sdc)
-GRT_INPUTS       = $(SUMS)/cts.sum tools/tools.mk $(FLOW_CONFIG) flow/route_setup.tcl
-ROUTE_INPUTS     = $(SUMS)/grt.sum tools/tools.mk $(FLOW_CONFIG)
-ECO_INPUTS       = $(SUMS)/route.sum tools/tools.mk $(FLOW_CONFIG) flow/eco.tcl
-FINAL_INPUTS     = $(SUMS)/eco.sum tools/tools.mk $(FLOW_CONFIG)
-GDS_INPUTS       = $(SUMS)/final.sum tools/tools.mk $(FLOW_CONFIG) flow/gds_pins.py
-VIEWS_INPUTS     = $(SUMS)/final.sum tools/tools.mk flow/abstract.tcl flow/timing_model.tcl flow/extract.tcl
+                   flow/scan_enable_tree.tcl flow/clock_trunk.tcl flow/cts_repair.tcl $(wildcard $(SDC_DIR)/*.sdc) $(LAYOUT_INPUTS)
+GRT_INPUTS       = $(SUMS)/cts.sum tools/tools.mk $(FLOW_CONFIG) flow/route_setup.tcl $(LAYOUT_INPUTS)
+ROUTE_INPUTS     = $(SUMS)/grt.sum tools/tools.mk $(FLOW_CONFIG) $(LAYOUT_INPUTS)
+ECO_INPUTS       = $(SUMS)/route.sum tools/tools.mk $(FLOW_CONFIG) flow/eco.tcl $(LAYOUT_INPUTS)
+FINAL_INPUTS     = $(SUMS)/eco.sum tools/tools.mk $(FLOW_CONFIG) $(LAYOUT_INPUTS)
+GDS_INPUTS       = $(SUMS)/final.sum tools/tools.mk $(FLOW_CONFIG) flow/gds_pins.py $(LAYOUT_INPUTS)
+VIEWS_INPUTS     = $(SUMS)/final.sum tools/tools.mk flow/abstract.tcl flow/timing_model.tcl flow/extract.tcl $(LAYOUT_INPUTS)
 
 $(SUMS)/synth.sum: FORCE
 	@test -n "$(RTL_FILES)" || { echo "No RTL: rtl/*.v is empty and RTL_FILES is unset"; exit 1; }
@@ -154,7 +160,7 @@ place: $(PLACED)
 # that it sources go beside that copy
 $(FLOORPLAN): $(SUMS)/floorplan.sum
 	@mkdir -p $(RESULTS)
-	cp constraints/*.sdc $(RESULTS)/
+	cp $(SDC_DIR)/*.sdc $(RESULTS)/
 	$(FLOW) do-yosys do-1_synth do-floorplan
 	DB=$@ DEF=$(@:.odb=.def) $(LAYOUT_RUN) flow/write_def.tcl
 
@@ -276,8 +282,8 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN)_views.sdc
 # folder, with a manifest. The mode files source the mode-independent ones,
 # which travel with them.
 SIGNOFF_MODES := func bist shift capture
-MODE_SDCS     := $(foreach mode,$(SIGNOFF_MODES),constraints/$(mode).sdc)
-SOURCED_SDCS  := constraints/functional.sdc constraints/test.sdc constraints/environment.sdc
+MODE_SDCS      = $(foreach mode,$(SIGNOFF_MODES),$(SDC_DIR)/$(mode).sdc)
+SOURCED_SDCS   = $(SDC_DIR)/functional.sdc $(SDC_DIR)/test.sdc $(SDC_DIR)/environment.sdc
 
 # $(1) file, $(2) corner or mode, $(3) producer
 manifest_line = printf '%-30s %-22s %s\n' '$(1)' '$(2)' '$(3)'
@@ -470,7 +476,7 @@ flow-ci: check-constraints check-placed check-floorplan
 check-constraints: $(PLACED)
 	@for mode in $(MODES); do \
 	    log=$(BUILD)/check_constraints_$$mode.log; \
-	    DB=$(PLACED) SDC=constraints/$$mode.sdc LIBERTY="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
+	    DB=$(PLACED) SDC=$(SDC_DIR)/$$mode.sdc LIBERTY="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
 	        $(LAYOUT_RUN) flow/check_constraints.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
 	    grep -h "^constraints:" $$log; \
 	done

@@ -1,0 +1,130 @@
+# ---------------------------------------------------------------------------
+# grade.mk    160 MHz grade of release 1.1
+# ---------------------------------------------------------------------------
+
+include tools/grade.mk
+
+.PHONY: grade-src grade-constraints grade-constraints-bad grade-signoff grade-bist-fault grade-bist-fault-bad
+
+GRADE         := build/grade160
+GRADE_PERIOD  := 6.25
+GRADE_SDC     := $(GRADE)/constraints
+GRADE_DESIGN  := $(GRADE)/design.json
+GRADE_CONFIG  := signoff/segment_fitter_160.toml
+GRADE_FLOW    := grade160/config.mk
+GRADE_WORK    := $(GRADE)/flow
+GRADE_RESULTS := $(GRADE_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+GRADE_FINAL   := $(GRADE_RESULTS)/6_final.odb
+GRADE_THREADS ?= 8
+GRADE_SYNTH_EFFORT ?= high
+
+# The grade's own scripts and the block's settings, which its flow reads
+GRADE_INPUTS = flow/config.mk $(sort $(wildcard grade160/*.tcl)) tools/grade.mk tools/synth_grade.tcl
+
+# ---------------------------------------------------------------------------
+# Constraints and design file
+# ---------------------------------------------------------------------------
+
+# The block's constraints with clk_core at the grade's period: the core
+# period and the reset bound of one core period change, and nothing else
+GRADE_PERIOD_LINES := functional.sdc:core_period test.sdc:reset_bound
+
+$(GRADE)/sums/constraints.sum: FORCE
+	$(call content_sum,$(wildcard constraints/*.sdc),period=$(GRADE_PERIOD) lines=$(GRADE_PERIOD_LINES))
+
+# $(1) block's folder, $(2) folder of the copy
+define grade_constraints
+rm -rf $(2); mkdir -p $(2); \
+cp $(1)/*.sdc $(2)/; \
+for line in $(GRADE_PERIOD_LINES); do \
+    file=$${line%%:*}; name=$${line#*:}; \
+    sed -i "s/^set $$name 7\.142$$/set $$name $(GRADE_PERIOD)/" $(2)/$$file; \
+done; \
+changed=0; for file in $(1)/*.sdc; do \
+    changed=$$((changed + $$(diff $$file $(2)/$${file##*/} | grep -c '^>' || true))); \
+done; \
+[ "$$changed" = "$(words $(GRADE_PERIOD_LINES))" ] \
+    || { echo "grade-constraints: FAIL, $$changed lines changed, expected $(words $(GRADE_PERIOD_LINES))"; exit 1; }; \
+grep -q '^set core_period $(GRADE_PERIOD)$$' $(2)/functional.sdc \
+    || { echo "grade-constraints: FAIL, no core period of $(GRADE_PERIOD) ns"; exit 1; }
+endef
+
+$(GRADE_SDC)/flow.sdc: $(GRADE)/sums/constraints.sum
+	@$(call grade_constraints,constraints,$(GRADE_SDC).new)
+	@rm -rf $(GRADE_SDC); mv $(GRADE_SDC).new $(GRADE_SDC)
+	@echo "grade-constraints: $(GRADE_SDC) with clk_core at $(GRADE_PERIOD) ns"
+
+grade-constraints: $(GRADE_SDC)/flow.sdc
+
+# The bad case moves the block's core period, so that the copy's line no
+# longer matches and fewer lines change than the grade names
+grade-constraints-bad:
+	@rm -rf $(GRADE)/cases/constraints; mkdir -p $(GRADE)/cases/constraints/block
+	@cp constraints/*.sdc $(GRADE)/cases/constraints/block/
+	@sed -i 's/^set core_period 7\.142$$/set core_period 7.1420/' $(GRADE)/cases/constraints/block/functional.sdc
+	@log=$(GRADE)/cases/constraints/copy.log; \
+	if ( $(call grade_constraints,$(GRADE)/cases/constraints/block,$(GRADE)/cases/constraints/copy) ) > $$log 2>&1; then \
+	    echo "grade-constraints-bad: a block period that did not match was copied"; exit 1; \
+	fi; \
+	cat $$log; grep -q 'grade-constraints: FAIL, 1 lines changed, expected 2' $$log \
+	    || { echo "grade-constraints-bad: the copy failed, but not on the count"; exit 1; }; \
+	echo "grade-constraints-bad: the copy failed on the period line, as it must"
+
+$(GRADE_DESIGN): $(ECO_DESIGN) $(GRADE_SDC)/flow.sdc grade160/design_file.py
+	@mkdir -p $(@D)
+	python3 grade160/design_file.py --design $(ECO_DESIGN) --period $(GRADE_PERIOD) \
+	    --config $(GRADE_FLOW) --sdc $(GRADE_SDC)/flow.sdc > $@.new
+	@mv $@.new $@
+
+grade-src: $(GRADE_DESIGN)
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# The block's stages, rules and checks in the grade's folders, with the
+# patched RTL, the grade's constraints, synthesis and flow settings
+GRADE_RUN ?= $(RUN)_160
+GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+GRADE_AS_BLOCK = BUILD=$(GRADE_WORK) FLOW_CONFIG=$(GRADE_FLOW) SDC_DIR=$(GRADE_SDC) THREADS=$(GRADE_THREADS) \
+                 RTL_FILES="$(ECO_RTL_FILES)" SYNTH_COMMAND='$$(GRADE_SYNTH_COMMAND)' LAYOUT_INPUTS="$(GRADE_INPUTS)" \
+                 HANDOFF=$(GRADE)/handoff CHECKS=$(GRADE)/checks SIGNOFF_DIR=$(GRADE)/signoff \
+                 SIGNOFF_CONF=$(GRADE_CONFIG) SIGNOFF_NAME=grade-signoff RUN=$(GRADE_RUN) SIGNOFF_ARGS="$(GRADE_SIGNOFF_ARGS)" \
+                 BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))"
+
+# One of the block's steps on the grade, such as grade-place or grade-check-clock
+grade-%: $(GRADE_DESIGN) FORCE
+	@$(MAKE) --no-print-directory $* $(GRADE_AS_BLOCK)
+
+# ---------------------------------------------------------------------------
+# Fault runs
+# ---------------------------------------------------------------------------
+
+# The runs of the fault bench in the grade's configuration, on the patched
+# copy, each at the grade's period
+GRADE_FAULT_WORK := $(CHECKS)/grade_bist
+GRADE_FAULT_RUNS  = $(ECO_FAULT_RUNS) | sed 's/$$/ +period_ns=$(GRADE_PERIOD)/'
+
+grade-bist-fault: private ECO_CONFIG = $(GRADE_CONFIG)
+grade-bist-fault: $(ECO_DESIGN)
+	@mkdir -p $(GRADE_FAULT_WORK)
+	@printf '%s\n' $(ECO_FAULT_FILES) > $(GRADE_FAULT_WORK)/files.f
+	@$(GRADE_FAULT_RUNS) > $(GRADE_FAULT_WORK)/runs.txt
+	@grep -c 'period_ns=$(GRADE_PERIOD)$$' $(GRADE_FAULT_WORK)/runs.txt | grep -qv '^0$$' \
+	    || { echo "grade-bist-fault: FAIL, no run in $(GRADE_CONFIG)"; exit 1; }
+	@$(call BENCH_RUNS,grade-bist-fault,$(GRADE_FAULT_WORK)) < $(GRADE_FAULT_WORK)/runs.txt
+
+# The bad case plants the fault in macro 3 and has the bench expect macro 4
+# at the grade's period, so the run must fail on the BIST_FAIL read-back
+grade-bist-fault-bad: $(ECO_DESIGN)
+	@mkdir -p $(CHECKS)/cases/grade_bist
+	@printf '%s\n' $(ECO_FAULT_FILES) > $(CHECKS)/cases/grade_bist/files.f
+	@log=$(CHECKS)/cases/grade_bist/bench_runs.log; \
+	if echo "+test=bist +fault_macro=3 +fault_bit=5 +fault_value=0 +bist_fail=4 +period_ns=$(GRADE_PERIOD)" \
+	    | $(call BENCH_RUNS,grade-bist-fault,$(CHECKS)/cases/grade_bist) > $$log 2>&1; then \
+	    cat $$log; echo "grade-bist-fault-bad: the run passed with the fault in another macro"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep -q 'BIST_FAIL 0008, expected 0010' $$log \
+	    || { echo "grade-bist-fault-bad: the run failed, but not on the BIST_FAIL read-back"; exit 1; }; \
+	echo "grade-bist-fault-bad: the run failed on macro 3 against the expected macro 4, as it must"
