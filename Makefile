@@ -58,6 +58,7 @@ include scripts/checks.mk
 include scripts/bist.mk
 include eco/eco.mk
 include grade160/grade.mk
+include scripts/period_timing.mk
 
 SHELL      := /bin/bash
 , := ,
@@ -85,11 +86,12 @@ define content_sum
 endef
 
 # A grade or variant of the block names its own constraint folder and the
-# settings and scripts that its flow reads besides the block's
+# files that its synthesis and layout read besides the block's
 SDC_DIR       ?= constraints
+SYNTH_EXTRA   ?=
 LAYOUT_INPUTS ?=
 
-SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard $(SDC_DIR)/*.sdc) $(LAYOUT_INPUTS)
+SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard $(SDC_DIR)/*.sdc) $(SYNTH_EXTRA)
 FLOORPLAN_INPUTS = $(NETLIST) tools/tools.mk $(FLOW_CONFIG) flow/outline.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_taps.tcl $(wildcard $(SDC_DIR)/*.sdc) $(LAYOUT_INPUTS)
 PLACE_INPUTS     = $(SUMS)/floorplan.sum tools/tools.mk $(FLOW_CONFIG) flow/scan_stitch.tcl flow/pins.tcl $(LAYOUT_INPUTS)
@@ -571,8 +573,8 @@ prove-mutants:
 CLOCK_REPORT = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RC_FILE=$(RC_FILE) \
                $(LAYOUT_RUN) scripts/clock_report.tcl
 
-# clk_core insertion and skew on the routed layout, with each corner's
-# extracted parasitics
+# Insertion and skew of clk_core, clk_ring and test_clk on the routed
+# layout, with each corner's extracted parasitics
 check-clock: $(FINAL) views
 	DB=$(FINAL) SDC=$(FINAL:.odb=.sdc) SPEF_SLOW=$(VIEWS)/$(DESIGN)_slow.spef SPEF_FAST=$(VIEWS)/$(DESIGN)_fast.spef \
 	    $(CLOCK_REPORT) 2>&1 | tee $(REPORTS)/clock_report.log | grep "^clock:"
@@ -590,6 +592,24 @@ check-clock-bad: $(CTS_DB)
 	grep -q "FAIL slow: insertion" $$log && grep -q "FAIL slow: skew" $$log \
 	    || { echo "check-clock-bad: the check failed, but not on insertion and skew"; exit 1; }; \
 	echo "check-clock-bad: the check failed on insertion and skew, as it must"
+
+# The bad case feeds the ring's clock mux with test_clk from the port, past
+# the buffers that balance it, and must fail the skew of test_clk alone
+.PHONY: check-clock-ring-bad
+check-clock-ring-bad: $(CTS_DB)
+	@mkdir -p $(BUILD)/cases
+	DB=$(CTS_DB) OUTPUT=$(BUILD)/cases/unbalanced_test_clock.odb \
+	    $(LAYOUT_RUN) tests/cases/unbalanced_test_clock.tcl > $(BUILD)/cases/unbalanced_test_clock.log 2>&1
+	@log=$(BUILD)/cases/clock_report_ring.log; \
+	if DB=$(BUILD)/cases/unbalanced_test_clock.odb SDC=$(CTS_DB:.odb=.sdc) $(CLOCK_REPORT) > $$log 2>&1; then \
+	    echo "check-clock-ring-bad: the check passed a test_clk without its balance"; exit 1; \
+	fi; \
+	grep -h "^clock:" $$log; \
+	findings=$$(grep -c "^clock: FAIL [^,]" $$log || true); \
+	skews=$$(grep -c "^clock: FAIL test_clk \(slow\|fast\): skew" $$log || true); \
+	grep -q "^clock: FAIL test_clk slow: skew" $$log && [ "$$findings" = "$$skews" ] \
+	    || { echo "check-clock-ring-bad: the check failed, but not on the skew of test_clk alone"; exit 1; }; \
+	echo "check-clock-ring-bad: the check failed on the skew of test_clk alone, as it must"
 
 check-hold-buffers: $(FINAL)
 	DB=$(FINAL) $(LAYOUT_RUN) scripts/hold_buffers.tcl 2>&1 | tee $(REPORTS)/hold_buffers.log | grep "^hold_buffers:"
@@ -711,7 +731,12 @@ ir-map-bad:
 # Each corner's Liberty view under the port constraints of sign-off, against
 # the port figures of a sign-off run
 READBACK_SIGNOFF ?= $(SIGNOFF_DIR)/full
-READBACK = python3 scripts/liberty_readback.py --signoff $(READBACK_SIGNOFF) \
+
+# The harness runs clk_core at the period of the constraints in SDC_DIR,
+# unless CORE_PERIOD is given
+CORE_PERIOD ?= $(shell sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' $(SDC_DIR)/functional.sdc)
+
+READBACK = CORE_PERIOD=$(CORE_PERIOD) python3 scripts/liberty_readback.py --signoff $(READBACK_SIGNOFF) \
            --cell-lib slow=$(CELL_SLOW_LIB) --cell-lib typ=$(CELL_TYP_LIB) --cell-lib fast=$(CELL_FAST_LIB)
 READBACK_VIEWS = $(foreach corner,$(CORNERS),--view $(corner)=$(VIEWS)/$(DESIGN)_$(corner).lib)
 

@@ -52,11 +52,14 @@ check-bist-fault-bad:
 
 # The bench's BIST run and one fault run on the final netlist, with the
 # routed delays of each corner and scan held off by the bench. Like the scan
-# check it reads the layout as it stands and never starts the flow.
+# check it reads the layout as it stands and never starts the flow. The
+# bench runs clk_core at BENCH_PERIOD (ns) where given, else at its own
+# default period.
 BIST_FINAL     := $(CHECKS)/bist_final
 BIST_NETLIST   ?= $(RESULTS)/6_final.v
 BIST_CORNERS   := slow fast
 BIST_SECONDS   := 1800
+BENCH_PERIOD   ?=
 SDF_PICK_slow  := max
 SDF_PICK_fast  := min
 SDF_SCOPE      := $(FAULT_TOP).bench.dut
@@ -86,7 +89,7 @@ $(call routed_sdf,$(1),$(2),$(4),$(BIST_NETLIST)); \
 printf '%s\n' $(FINAL_FILES) > $(4)/files.f; \
 NAME=$(1) TOP=$(FAULT_TOP) FILES=$(4)/files.f WORK=$(4) \
     CORNERS="$(2)" SECONDS=$(BIST_SECONDS) FAULT_MACRO=3 FAULT_BIT=5 FAULT_VALUE=0 EXPECT_MACRO=$(3) \
-    NOTES="$(SIM_DELAY_NOTES)" \
+    PERIOD="$(BENCH_PERIOD)" NOTES="$(SIM_DELAY_NOTES)" \
     $(foreach corner,$(2),SIMULATE_$(corner)="$(DELAY_SIM_RUN) $(call SIM_SDF,$(SDF_PICK_$(corner)),$(SDF_SCOPE),$(4)/$(corner).sdf,$(4)/$(corner).@RUN@.tchk.txt)") \
     scripts/bist_final.sh
 endef

@@ -6,7 +6,8 @@
 # Settings come from bist.mk in the environment. SIMULATE_<corner> holds the
 # simulator's command line with that corner's delays, where @RUN@ stands for
 # the run's name, FILES its file list, and NOTES the command that picks the
-# simulator's summary of annotation and timing checks from a log.
+# simulator's summary of annotation and timing checks from a log. PERIOD,
+# where set, is the clk_core period in ns that both runs pass to the bench.
 
 set -u -o pipefail
 
@@ -23,6 +24,17 @@ done
 EXPECT_MACRO=${EXPECT_MACRO:-$FAULT_MACRO}
 clean_args="+test=bist"
 fault_args="+test=bist +fault_macro=$FAULT_MACRO +fault_bit=$FAULT_BIT +fault_value=$FAULT_VALUE +bist_fail=$EXPECT_MACRO"
+
+PERIOD=${PERIOD:-}
+if [ -n "$PERIOD" ]; then
+    [[ "$PERIOD" =~ ^[0-9]+(\.[0-9]+)?$ ]] && awk -v p="$PERIOD" 'BEGIN { exit !(p > 0) }' \
+        || { echo "$NAME: FAIL, period '$PERIOD' is no positive number of ns"; exit 1; }
+    clean_args="$clean_args +period_ns=$PERIOD"
+    fault_args="$fault_args +period_ns=$PERIOD"
+    at="at $PERIOD ns"
+else
+    at="at the bench's default period"
+fi
 
 # ---------------------------------------------------------------------------
 # Runs
@@ -108,8 +120,8 @@ for corner in $CORNERS; do
 done
 
 if [ $passed -eq $total ]; then
-    echo "$NAME: PASS, $passed of $total runs"
+    echo "$NAME: PASS, $passed of $total runs $at"
     exit 0
 fi
-echo "$NAME: FAIL, $((total - passed)) of $total runs failed"
+echo "$NAME: FAIL, $((total - passed)) of $total runs failed $at"
 exit 1

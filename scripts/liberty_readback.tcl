@@ -8,11 +8,15 @@
 # is required at its budget before the next one, so the slack at each pin is
 # that of the budget.
 
-foreach name {CORNER CELL_LIB MODEL_LIB HARNESS RESULT REF_clk_core REF_clk_ring} {
+foreach name {CORNER CELL_LIB MODEL_LIB HARNESS RESULT REF_clk_core REF_clk_ring CORE_PERIOD} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "readback: FAIL, $name is not given"
         exit 1
     }
+}
+if {![string is double -strict $::env(CORE_PERIOD)] || $::env(CORE_PERIOD) <= 0} {
+    puts "readback: FAIL, core period '$::env(CORE_PERIOD)' is no positive number"
+    exit 1
 }
 foreach file [list $::env(CELL_LIB) $::env(MODEL_LIB)] {
     if {![file readable $file]} {
@@ -25,25 +29,29 @@ foreach file [list $::env(CELL_LIB) $::env(MODEL_LIB)] {
 # Budgets and environment of functional mode
 # ---------------------------------------------------------------------------
 
-set period(clk_core) 7.142
+set period(clk_core) $::env(CORE_PERIOD)
 set period(clk_ring) 50.0
 set setup_uncertainty 0.21
 set hold_uncertainty  0.05
 set early_derate      0.95
 set late_derate       1.05
 
-# group         ports                                   clock     budget  load (pF)
-set groups {
-    hit_in      {hit_valid hit_data}                    clk_core  2.9     -
-    seed_in     {seed_valid seed_data}                  clk_core  2.9     -
-    seg_ready   {seg_ready}                             clk_core  3.6     -
-    ring_in     {ring_in_valid ring_in_data}            clk_ring  22.5    -
-    scan_in     {scan_in}                               clk_core  3.2139  -
-    ready_out   {hit_ready seed_ready}                  clk_core  2.9     0.020
-    seg_out     {seg_valid seg_data}                    clk_core  3.6     0.050
-    ring_out    {ring_out_valid ring_out_data}          clk_ring  22.5    0.020
-    scan_out    {scan_out}                              clk_core  3.2139  0.020
-}
+# The scan ports have 45% of the core period, as in the constraints
+set scan_budget [expr {0.45 * $period(clk_core)}]
+
+# group         ports                                   clock     budget        load (pF)
+set groups [subst {
+    hit_in      {hit_valid hit_data}                    clk_core  2.9           -
+    seed_in     {seed_valid seed_data}                  clk_core  2.9           -
+    seg_ready   {seg_ready}                             clk_core  3.6           -
+    ring_in     {ring_in_valid ring_in_data}            clk_ring  22.5          -
+    scan_in     {scan_in}                               clk_core  $scan_budget  -
+    ready_out   {hit_ready seed_ready}                  clk_core  2.9           0.020
+    seg_out     {seg_valid seg_data}                    clk_core  3.6           0.050
+    ring_out    {ring_out_valid ring_out_data}          clk_ring  22.5          0.020
+    scan_out    {scan_out}                              clk_core  $scan_budget  0.020
+}]
+puts "readback: clk_core at $period(clk_core) ns, scan budget $scan_budget ns"
 
 set clock_ports {clk_core clk_ring test_clk}
 set tied_high   {rst_core_n rst_ring_n}
