@@ -27,3 +27,25 @@ export PRE_FLOORPLAN_TCL = $(GRADE_SCRIPTS)/outline.tcl
 # Every pin at its place in the layout of release 1.1
 export PRE_IO_PLACEMENT_TCL = $(GRADE_SCRIPTS)/pins.tcl
 export GRADE_START_DEF      = $(WORK_HOME)/../../eco/flow/results/ihp-sg13g2/segment_fitter/base/6_final.def
+
+# Scan swap, then local tie cells for the tied SRAM pins
+export POST_FLOORPLAN_TCL = $(GRADE_SCRIPTS)/post_floorplan.tcl
+
+# The block's macro plan, and a placement region for each engine and the solver
+export MACRO_PLACEMENT_TCL = $(GRADE_SCRIPTS)/macros.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# SRAM clocks a level up the tree, then the block's repair
+export POST_CTS_TCL = $(GRADE_SCRIPTS)/cts_repair.tcl
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+# The routed layout read 0.26 ns below the global route's estimate on the
+# engines' datapaths, so the repairs after the tree and at global route aim
+# at that much in hand
+export SETUP_SLACK_MARGIN = 0.15

@@ -18,8 +18,10 @@ GRADE_FINAL   := $(GRADE_RESULTS)/6_final.odb
 GRADE_THREADS ?= 8
 GRADE_SYNTH_EFFORT ?= high
 
-# The grade's own scripts and the block's settings, which its flow reads
-GRADE_INPUTS = flow/config.mk $(sort $(wildcard grade160/*.tcl)) tools/grade.mk tools/synth_grade.tcl
+# The grade's own synthesis files, and the block's settings and the grade's
+# scripts, which its flow reads
+GRADE_SYNTH_INPUTS = tools/grade.mk tools/synth_grade.tcl
+GRADE_INPUTS       = flow/config.mk $(sort $(wildcard grade160/*.tcl))
 
 # ---------------------------------------------------------------------------
 # Constraints and design file
@@ -87,7 +89,8 @@ grade-src: $(GRADE_DESIGN)
 GRADE_RUN ?= $(RUN)_160
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 GRADE_AS_BLOCK = BUILD=$(GRADE_WORK) FLOW_CONFIG=$(GRADE_FLOW) SDC_DIR=$(GRADE_SDC) THREADS=$(GRADE_THREADS) \
-                 RTL_FILES="$(ECO_RTL_FILES)" SYNTH_COMMAND='$$(GRADE_SYNTH_COMMAND)' LAYOUT_INPUTS="$(GRADE_INPUTS)" \
+                 RTL_FILES="$(ECO_RTL_FILES)" SYNTH_COMMAND='$$(GRADE_SYNTH_COMMAND)' \
+                 SYNTH_EXTRA="$(GRADE_SYNTH_INPUTS)" LAYOUT_INPUTS="$(GRADE_INPUTS)" \
                  HANDOFF=$(GRADE)/handoff CHECKS=$(GRADE)/checks SIGNOFF_DIR=$(GRADE)/signoff \
                  SIGNOFF_CONF=$(GRADE_CONFIG) SIGNOFF_NAME=grade-signoff RUN=$(GRADE_RUN) SIGNOFF_ARGS="$(GRADE_SIGNOFF_ARGS)" \
                  BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))"
