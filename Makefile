@@ -199,11 +199,14 @@ $(ROUTED): $(SUMS)/route.sum
 eco: $(ECO_DB)
 final: $(FINAL)
 
-# The ECO repairs what the routed layout still misses, in place
+# The ECO repairs what the routed layout still misses, in place. A grade
+# may run the block's script through one of its own.
+ECO_SCRIPT ?= flow/eco.tcl
+
 $(ECO_DB): $(SUMS)/eco.sum
 	DB=$(ROUTED) SDC=$(ROUTED:.odb=.sdc) OUTPUT=$@ REPORTS=$(REPORTS) \
 	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) \
-	    $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+	    $(LAYOUT_RUN) $(ECO_SCRIPT) 2>&1 | tee $(LOGS)/5_4_eco.log
 	DB=$@ DEF=$(@:.odb=.def) $(LAYOUT_RUN) flow/write_def.tcl
 
 # The flow's final report starts from the ECO's layout in place of its

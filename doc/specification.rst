@@ -1106,3 +1106,182 @@ flush drops an offered segment. The bench finds it in a first start with
 drop must show the same distance. The other starts raise ``seg_ready`` at
 that cycle or before it, and the bench predicts the transfers and both
 counters from the timing of section 11.2.
+
+12 160 MHz grade (release 1.2)
+==============================
+
+Release 1.2 adds a second grade of the 1.1 design with ``clk_core`` at
+6.25 ns (160 MHz), laid out anew on the footprint of 1.1, so that the chip
+can take either grade into the same place. A fit of four iterations then
+takes 800 ns against 914 ns at 140 MHz. The RTL is that of 1.1 (the patched
+copy of section 11), and every cycle figure of this specification holds as
+it is. The 1.0.1 and 1.1 layouts stay as released.
+
+12.1 Targets
+------------
+
+The grade's limits are those of the block with ``clk_core`` at 6.25 ns in
+func and bist. The port budgets stay in nanoseconds, since the seeder's and
+the track fitter's distance sets them, so the block keeps 3.14 ns for the
+hit and seed ports and 2.44 ns for the segment ports. ``clk_ring`` (20 MHz),
+``test_clk`` (25 MHz), the clock tree limits of section 10.1, the hold-buffer
+share, the drop limit of 1.6% per rail, DRC, LVS and the scan chains are
+unchanged. The grade's constraints are the block's, with the core period and
+the reset bound of one core period at 6.25 ns, and no other line changed.
+
+12.2 Where the time goes
+------------------------
+
+The released layouts were timed at 6.25 ns with the layout's timer, the slow
+corner, the hand-off parasitics of each layout and 5% OCV (``make
+period-timing``). The table below gives the result by unit. At 7.142 ns the
+same runs give +0.509 ns (1.0.1) and +0.264 ns (1.1), within 2 ps of the
+sign-off's figures.
+
+.. list-table:: Setup misses of the released layouts at 6.25 ns
+   :header-rows: 1
+
+   * - Unit
+     - 1.0.1 endpoints
+     - 1.0.1 worst (ns)
+     - 1.1 endpoints
+     - 1.1 worst (ns)
+   * - Engine datapaths
+     - 232
+     - -0.383
+     - 233
+     - -0.392
+   * - Solver
+     - 148
+     - -0.300
+     - 148
+     - -0.300
+   * - Hit-bank read registers
+     - 98
+     - -0.366
+     - 98
+     - -0.365
+   * - Seed-queue read registers
+     - 25
+     - -0.362
+     - 25
+     - -0.361
+   * - Converter
+     - 16
+     - -0.294
+     - 16
+     - -0.303
+   * - Hit-bank macro inputs
+     - 6
+     - -0.034
+     - 6
+     - -0.052
+   * - Sequencer
+     - 2
+     - -0.261
+     - 2
+     - -0.447
+   * - Configuration registers
+     - 0
+     -
+     - 4
+     - -0.628
+   * - Total
+     - 527
+     - -0.383
+     - 532
+     - -0.628
+
+No port path misses. The engine and solver misses lie on logic synthesized
+for 7.142 ns, such as the 40-gate alignment adder from ``align_a1`` to
+``diff_a``. The SRAM read paths are bound by the macros. Their clock-to-output
+is 5.15 to 5.46 ns at the slow corner before OCV, so a read register has
+about 0.3 ns left for the wire, its setup and the clock. Every failing bank
+read of 1.0.1 passes a minimum-size buffer that the load repair placed after
+the macro output (0.42 ns), and each macro's late clock arrival lies 0.21 ns
+after the early arrival at its read registers, of which reconvergence gives
+back 0.17 ns. The next stage, from the read register into the multiplier,
+fails by up to 0.35 ns as well, so a later clock at the read registers alone
+would only move the miss.
+
+12.3 Synthesis and repair
+-------------------------
+
+The grade's netlist is synthesized against the grade's constraints at the
+high effort of the synthesis tool. Its estimate at 6.25 ns is -1.31 ns
+before layout, against -1.27 ns for 1.1 at 7.142 ns at the default effort,
+for 739,600 um2 of cells against 741,700 um2. The estimate counts wires by
+fanout and is pessimistic, so it sets no target of its own.
+
+The repairs after the clock tree and at global route keep 0.15 ns of setup
+slack in hand. Without it the first trial reached global route at -0.008 ns
+and the routed layout at -0.265 ns. The routed layout's ECO of the block's
+flow repairs the rest.
+
+12.4 Floorplan
+--------------
+
+The die, core, pins, pin order and the ten TopMetal1 supply pins are those of
+1.1. The floorplan sets the die and core and places each signal pin at its
+place in the routed DEF of 1.1, so the io placer has none to place. With the
+grade's netlist the macros and standard cells fill 52.94% of the core at the
+floorplan, inside the window of 53 +- 1%.
+
+The macros stand where the block's plan puts them (section 8.2). A placement
+region for each engine's registers around its own banks, with the solver and
+sequencer between the engines, was tried at global route and rejected (run
+R13). Since only the registers keep their unit's name in the flat netlist,
+the regions held the registers away from their logic, the wire length rose
+from 5.07 m to 9.42 m and global routing overflowed over 26.5% of the die.
+Without regions the placer keeps each engine's logic in one area, though not
+beside its own banks (section 12.8).
+
+The synthesis ties every mask pin of the SRAMs to two shared tie cells, and
+the block's flow keeps them, so the timing repair spreads those constant
+nets over the die as buffer trees. The sign-off times slew on those nets,
+which the layout's timer does not, and in the first trial five SRAM mask
+pins saw 0.684 ns against their limit of 0.595 ns. After the floorplan each
+group of up to eight tied pins along one macro edge therefore gets a tie
+cell of its own, 144 cells for 1,068 pins, which the placer puts beside
+them.
+
+12.5 Clock tree
+---------------
+
+The tree is built as for the block (section 10.1). After it is built, each
+SRAM clock pin whose leaf buffer drives that SRAM alone takes the buffer's
+input net, and the buffer is removed. The SRAM clock then arrives about one
+buffer delay (0.1 ns) ahead of its read registers' clock, which adds that
+time to each read path. The SRAM inputs, whose setup has several
+nanoseconds to spare, lose the same time, and their hold gains it. The read
+registers keep the clock of their tree, since the next stage has no time to
+give. The skew that the earlier SRAM clock adds counts in the clock check,
+which measures every register and SRAM clock pin of each clock.
+
+12.6 SRAM read and write paths
+------------------------------
+
+On the read side each SRAM output drives its read register alone. With the
+SRAM clock earlier and the read register within reach of the output pin no
+load repair is needed, and the grade's layouts are checked for buffers
+between the two by ``make period-timing``. On the write side the address,
+data, enable and BIST inputs keep the delay cells that their hold needs at
+both corners, about 0.4 ns at the fast corner and 1.0 ns at the slow corner
+for the data inputs. These cells count in the hold-buffer share of the
+clock check's limits.
+
+12.7 Power and the ring crossing
+--------------------------------
+
+The virus power rises with the clock, to about 58.45 mW x 160 / 140 =
+66.8 mW, and the worst tile's drop of 1.1 (0.494%) to about 0.57%, under a
+third of the 1.6% limit. The sign-off measures both at the grade's period.
+
+The testbench's ring clock of 50 ns is exactly eight periods of 6.25 ns, so
+at the grade's period every ring edge falls 3.125 ns after a core edge and
+the bench meets the crossing at that one phase. The crossing's function does
+not depend on the phase, since the ring bridge holds its words while the
+request or acknowledge crosses two synchronizer stages. ``make
+grade-ring-phases`` runs the bench's three ring runs at 6.17 and 6.33 ns
+besides, where the core edges slide over the ring's by 0.64 ns and 0.67 ns a
+ring cycle and so meet every phase.

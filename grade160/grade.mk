@@ -4,7 +4,8 @@
 
 include tools/grade.mk
 
-.PHONY: grade-src grade-constraints grade-constraints-bad grade-signoff grade-bist-fault grade-bist-fault-bad
+.PHONY: grade-src grade-constraints grade-constraints-bad grade-signoff grade-bist-fault grade-bist-fault-bad \
+        grade-ring-phases grade-ring-phases-bad
 
 GRADE         := build/grade160
 GRADE_PERIOD  := 6.25
@@ -90,7 +91,7 @@ GRADE_RUN ?= $(RUN)_160
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 GRADE_AS_BLOCK = BUILD=$(GRADE_WORK) FLOW_CONFIG=$(GRADE_FLOW) SDC_DIR=$(GRADE_SDC) THREADS=$(GRADE_THREADS) \
                  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_COMMAND='$$(GRADE_SYNTH_COMMAND)' \
-                 SYNTH_EXTRA="$(GRADE_SYNTH_INPUTS)" LAYOUT_INPUTS="$(GRADE_INPUTS)" \
+                 SYNTH_EXTRA="$(GRADE_SYNTH_INPUTS)" LAYOUT_INPUTS="$(GRADE_INPUTS)" ECO_SCRIPT=grade160/eco.tcl \
                  HANDOFF=$(GRADE)/handoff CHECKS=$(GRADE)/checks SIGNOFF_DIR=$(GRADE)/signoff \
                  SIGNOFF_CONF=$(GRADE_CONFIG) SIGNOFF_NAME=grade-signoff RUN=$(GRADE_RUN) SIGNOFF_ARGS="$(GRADE_SIGNOFF_ARGS)" \
                  BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))"
@@ -131,3 +132,43 @@ grade-bist-fault-bad: $(ECO_DESIGN)
 	grep -q 'BIST_FAIL 0008, expected 0010' $$log \
 	    || { echo "grade-bist-fault-bad: the run failed, but not on the BIST_FAIL read-back"; exit 1; }; \
 	echo "grade-bist-fault-bad: the run failed on macro 3 against the expected macro 4, as it must"
+
+# ---------------------------------------------------------------------------
+# Ring crossing at other phases
+# ---------------------------------------------------------------------------
+
+# The bench's ring clock is eight periods of 6.25 ns, so at the grade's
+# period it meets the crossing at one phase. The ring runs of the design
+# file run again at two periods beside it, at which the core edges slide
+# over the ring's through every phase.
+GRADE_RING_PERIODS := 6.17 6.33
+GRADE_RING_WORK    := $(CHECKS)/grade_ring
+
+grade_ring_runs = $(call eco_design_list,bench.plusargs) | grep '^+test=ring' \
+                  | while read -r run; do for period in $(GRADE_RING_PERIODS); do echo "$$run +period_ns=$$period"; done; done
+
+grade-ring-phases: $(ECO_DESIGN)
+	@$(call eco_bench_files,grade-ring-phases,$(GRADE_RING_WORK),$(ECO_RTL_FILES))
+	@$(grade_ring_runs) > $(GRADE_RING_WORK)/runs.txt
+	@[ $$(wc -l < $(GRADE_RING_WORK)/runs.txt) -eq 6 ] \
+	    || { echo "grade-ring-phases: FAIL, expected three ring runs at two periods"; exit 1; }
+	@$(call ECO_BENCH,grade-ring-phases,$(GRADE_RING_WORK)) < $(GRADE_RING_WORK)/runs.txt
+
+# The bad case hands the core the command word of the previous request, so
+# the ring runs must fail on the register values read back
+GRADE_RING_CASE := $(CHECKS)/cases/grade_ring
+
+grade-ring-phases-bad: $(ECO_DESIGN)
+	@mkdir -p $(GRADE_RING_CASE)/rtl
+	@sed 's/^\( *\)cmd_wdata <= held_wdata_q;/\1cmd_wdata <= cmd_wdata;/' $(ECO_SRC)/rtl/ring_bridge.v > $(GRADE_RING_CASE)/rtl/ring_bridge.v
+	@! cmp -s $(ECO_SRC)/rtl/ring_bridge.v $(GRADE_RING_CASE)/rtl/ring_bridge.v \
+	    || { echo "grade-ring-phases-bad: no command word to change"; exit 1; }
+	@$(call eco_bench_files,grade-ring-phases,$(GRADE_RING_CASE), \
+	    $(filter-out %/ring_bridge.v,$(ECO_RTL_FILES)) $(GRADE_RING_CASE)/rtl/ring_bridge.v)
+	@log=$(GRADE_RING_CASE)/bench_runs.log; \
+	if echo '+test=ring +period_ns=6.17' | $(call ECO_BENCH,grade-ring-phases,$(GRADE_RING_CASE)) > $$log 2>&1; then \
+	    cat $$log; echo "grade-ring-phases-bad: the ring run passed with a stale command word"; exit 1; \
+	fi; \
+	cat $$log; grep -q '^grade-ring-phases: test=ring,period_ns=6.17 FAIL' $$log \
+	    || { echo "grade-ring-phases-bad: the check failed, but not on the ring run"; exit 1; }; \
+	echo "grade-ring-phases-bad: the ring run failed with a stale command word, as it must"
