@@ -150,7 +150,7 @@ $(NETLIST): $(SUMS)/synth.sum
 # ---------------------------------------------------------------------------
 
 # The flow's stages run one after another, also where make signoff runs
-# the two layouts side by side
+# the layouts side by side
 FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(BUILD)) \
        SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=$(THREADS)
@@ -489,10 +489,13 @@ check-constraints: $(PLACED)
 check-placed: $(PLACED)
 	DB=$(PLACED) $(LAYOUT_RUN) flow/check_placed.tcl 2>&1 | tee $(BUILD)/check_placed.log
 
+# The block's settings, then those of a grade's own flow settings
+FLOORPLAN_CONFIGS = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+
 check-floorplan: $(PLACED)
-	STAGE=floorplan DEF=$(FLOORPLAN:.odb=.def) CONFIG=flow/config.mk LEFS="$(LEFS)" \
+	STAGE=floorplan DEF=$(FLOORPLAN:.odb=.def) CONFIG="$(FLOORPLAN_CONFIGS)" LEFS="$(LEFS)" \
 	    $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
-	STAGE=placed DEF=$(PLACED:.odb=.def) CONFIG=flow/config.mk LEFS="$(LEFS)" \
+	STAGE=placed DEF=$(PLACED:.odb=.def) CONFIG="$(FLOORPLAN_CONFIGS)" LEFS="$(LEFS)" \
 	    $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee -a $(BUILD)/check_floorplan.log
 
 # The bad case must make the floorplan check fail, and on both of its faults
@@ -638,9 +641,9 @@ check-hold-buffers-bad: $(FINAL)
 # The whole sign-off of a final layout, the own checks of the layout and
 # the drop maps at the power-virus and BIST workloads. Every step runs, and
 # the target fails at the end if any of them failed. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv. The ECO of release 1.1 runs the same steps on its
-# own layout (make eco-signoff), with its own lists of checks, and make
-# signoff runs both.
+# renews runs/signoff.csv. The ECO of release 1.1 and the 160 MHz grade run
+# the same steps on their own layouts (make eco-signoff, make grade-signoff),
+# with their own lists of checks, and make signoff runs all three.
 SIGNOFF_DIR    := build/signoff
 SIGNOFF_CONF   := signoff/$(DESIGN).toml
 SIGNOFF_NAME   := signoff-block
@@ -657,14 +660,19 @@ SIGNOFF_COMMAND := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run
 IR_LIMIT_PCT    = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(DESIGN).limits.toml)
 IR_MAP          = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct $(IR_LIMIT_PCT)
 
-# Both layouts side by side, since the ECO needs only the 1.0 layout
+# The three layouts side by side, since the ECO and the grade need only the
+# layouts before them. The final DEFs of 1.0.1 and 1.1 must equal those of
+# R10 byte for byte.
+FINAL_DEFS_R10 := runs/final_defs_r10.sha256
+
 signoff:
-	@status=0; $(MAKE) --no-print-directory -k -j2 signoff-block eco-signoff || status=$$?; \
+	@status=0; $(MAKE) --no-print-directory -k -j3 signoff-block eco-signoff grade-signoff || status=$$?; \
 	$(MAKE) --no-print-directory eco-figures || status=1; \
-	grep -h '^signoff: \|^eco-signoff: \|^SIGNOFF ' $(SIGNOFF_DIR)/full.log $(ECO)/signoff/full.log \
-	    $(SIGNOFF_DIR)/steps.log $(ECO)/signoff/steps.log 2>/dev/null || true; \
-	[ $$status -eq 0 ] && echo "signoff: both layouts passed every step" \
-	    || { echo "signoff: FAIL, see $(SIGNOFF_DIR)/steps.log and $(ECO)/signoff/steps.log"; exit 1; }
+	sha256sum --check --strict $(FINAL_DEFS_R10) | sed 's/^/signoff: final DEF as in R10: /' || status=1; \
+	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^SIGNOFF ' $(SIGNOFF_DIR)/full.log $(ECO)/signoff/full.log \
+	    $(GRADE)/signoff/full.log $(SIGNOFF_DIR)/steps.log $(ECO)/signoff/steps.log $(GRADE)/signoff/steps.log 2>/dev/null || true; \
+	[ $$status -eq 0 ] && echo "signoff: the three layouts passed every step" \
+	    || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff and $(GRADE)/signoff"; exit 1; }
 
 signoff-block: handoff picture-final
 	@mkdir -p $(SIGNOFF_DIR); failed=""; \

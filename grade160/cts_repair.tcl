@@ -32,6 +32,13 @@ foreach inst $macros {
         set input [$leaf findITerm A]
         set parent [$input getNet]
         if {$parent eq "NULL"} continue
+
+        # The cells' fanout limit of 8 holds on the parent net too
+        set loads [expr {[llength [$parent getITerms]] - 1 - 1 + [llength $sinks]}]
+        if {$loads > 8} {
+            puts "cts_repair: [$inst getName] $pin kept, its parent net would drive $loads pins"
+            continue
+        }
         foreach iterm $sinks { $iterm disconnect }
         $input disconnect
         odb::dbInst_destroy $leaf

@@ -5,7 +5,7 @@
 include tools/grade.mk
 
 .PHONY: grade-src grade-constraints grade-constraints-bad grade-signoff grade-bist-fault grade-bist-fault-bad \
-        grade-ring-phases grade-ring-phases-bad
+        grade-ring-phases grade-ring-phases-bad grade-check-floorplan-bad
 
 GRADE         := build/grade160
 GRADE_PERIOD  := 6.25
@@ -94,7 +94,15 @@ GRADE_AS_BLOCK = BUILD=$(GRADE_WORK) FLOW_CONFIG=$(GRADE_FLOW) SDC_DIR=$(GRADE_S
                  SYNTH_EXTRA="$(GRADE_SYNTH_INPUTS)" LAYOUT_INPUTS="$(GRADE_INPUTS)" ECO_SCRIPT=grade160/eco.tcl \
                  HANDOFF=$(GRADE)/handoff CHECKS=$(GRADE)/checks SIGNOFF_DIR=$(GRADE)/signoff \
                  SIGNOFF_CONF=$(GRADE_CONFIG) SIGNOFF_NAME=grade-signoff RUN=$(GRADE_RUN) SIGNOFF_ARGS="$(GRADE_SIGNOFF_ARGS)" \
-                 BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))"
+                 BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))" BENCH_PERIOD=$(GRADE_PERIOD) \
+                 ECO_RESET_NETLIST=$(GRADE_RESULTS)/6_final.v \
+                 SIGNOFF_BEFORE="check-floorplan eco-reset-x check-clock check-hold-buffers"
+
+# The block's sign-off steps on the grade's final layout, with the floorplan
+# check and the four-state reset check of the ECO's netlist bench on the
+# grade's netlist
+grade-signoff: $(GRADE_DESIGN)
+	@$(MAKE) --no-print-directory signoff-block $(GRADE_AS_BLOCK)
 
 # One of the block's steps on the grade, such as grade-place or grade-check-clock
 grade-%: $(GRADE_DESIGN) FORCE
@@ -172,3 +180,26 @@ grade-ring-phases-bad: $(ECO_DESIGN)
 	cat $$log; grep -q '^grade-ring-phases: test=ring,period_ns=6.17 FAIL' $$log \
 	    || { echo "grade-ring-phases-bad: the check failed, but not on the ring run"; exit 1; }; \
 	echo "grade-ring-phases-bad: the ring run failed with a stale command word, as it must"
+
+# ---------------------------------------------------------------------------
+# Floorplan check of the grade's settings
+# ---------------------------------------------------------------------------
+
+# The bad case gives the grade's settings a halo of 20 um, which the check
+# must refuse although the block's settings keep 40 um
+GRADE_PLACED := $(GRADE_RESULTS)/3_place.def
+
+grade-check-floorplan-bad:
+	@[ -s $(GRADE_PLACED) ] || { echo "grade-check-floorplan-bad: FAIL, no placed grade layout $(GRADE_PLACED)"; exit 1; }
+	@mkdir -p $(GRADE)/cases
+	@{ cat $(GRADE_FLOW); echo 'export MACRO_PLACE_HALO = 20 20'; } > $(GRADE)/cases/config.mk
+	@log=$(GRADE)/cases/check_floorplan.log; \
+	if STAGE=placed DEF=$(GRADE_PLACED) CONFIG="flow/config.mk $(GRADE)/cases/config.mk" LEFS="$(LEFS)" \
+	    $(LAYOUT_RUN) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "grade-check-floorplan-bad: the check passed a halo of 20 um in the grade's settings"; exit 1; \
+	fi; \
+	grep -h "FAIL" $$log; \
+	grep -q "FAIL  setting MACRO_PLACE_HALO = 20 20, target 40.0 40.0" $$log \
+	    && grep -q "^floorplan: FAIL, 1 findings$$" $$log \
+	    || { echo "grade-check-floorplan-bad: the check failed, but not on the halo alone"; exit 1; }; \
+	echo "grade-check-floorplan-bad: the check refused the grade's halo, as it must"

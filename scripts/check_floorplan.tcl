@@ -60,12 +60,16 @@ set stage $::env(STAGE)
 # Flow settings
 # ---------------------------------------------------------------------------
 
-set channel [open $::env(CONFIG)]
-set text [string map [list "\\\n" " "] [read $channel]]
-close $channel
-foreach line [split $text "\n"] {
-    if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
-        set setting($key) [regsub -all {\s+} $value " "]
+# CONFIG lists the block's settings first and a grade's own after them,
+# which win where both set a key
+foreach config $::env(CONFIG) {
+    set channel [open $config]
+    set text [string map [list "\\\n" " "] [read $channel]]
+    close $channel
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
+            set setting($key) [regsub -all {\s+} $value " "]
+        }
     }
 }
 

@@ -38,6 +38,13 @@ signoff_step() {
     signoff run "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF $verdict "
 }
 
+# The grade's synthesis, then its constraints and taps on that netlist
+grade_early() {
+    make grade-synth GRADE_THREADS=4 \
+        && signoff_step PARTIAL signoff/segment_fitter_160.toml \
+            --early build/grade160/flow/synth/segment_fitter.v --out build/signoff/grade_early
+}
+
 # A long step that runs beside the next ones, and is counted at its wait
 start_step() {
     local name=$1
@@ -96,8 +103,17 @@ step eco-bist-fault make eco-bist-fault
 step eco-bist-fault-bad make eco-bist-fault-bad
 step eco-ceiling-bad make eco-ceiling-bad
 step eco-reset-x-rtl make eco-reset-x-rtl
+
+# The 160 MHz grade's synthesis and its early sign-off on the synthesized
+# netlist run beside the mutant proofs too
+start_step grade-early grade_early
+step grade-constraints make grade-constraints
+step grade-constraints-bad make grade-constraints-bad
+step grade-bist-fault make grade-bist-fault
+step grade-bist-fault-bad make grade-bist-fault-bad
 step mutant-proofs make prove-mutants
 wait_step eco-function
+wait_step grade-early
 
 # ---------------------------------------------------------------------------
 # Synthesis to placement
