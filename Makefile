@@ -305,7 +305,7 @@ $(HANDOFF)/MANIFEST.txt: $(VIEW_FILES) $(GDS) $(MODE_SDCS) $(SOURCED_SDCS)
 	  $(call manifest_line,$(DESIGN).gds,all,GDS merge of the final layout with pins on the drawing datatype (make gds)); \
 	  $(call manifest_line,$(DESIGN).lef,all,abstract of the final layout (flow/abstract.tcl)); \
 	  $(call manifest_line,$(DESIGN).v,all,netlist of the final layout without physical cells); \
-	  $(call manifest_line,$(DESIGN).sdc,all modes at once,layout constraints (constraints/flow.sdc) as written by the final stage); \
+	  $(call manifest_line,$(DESIGN).sdc,all modes at once,layout constraints ($(SDC_DIR)/flow.sdc) as written by the final stage); \
 	  $(foreach corner,$(CORNERS), \
 	    $(call manifest_line,$(DESIGN)_$(corner).spef,$(corner),OpenROAD extraction of the final DEF (flow/extract.tcl)$(,) capacitance times $(SPREAD_$(corner))); \
 	    $(call manifest_line,$(DESIGN)_$(corner).lib,$(corner),timing model of the final layout and that SPEF (flow/timing_model.tcl));) \

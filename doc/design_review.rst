@@ -313,3 +313,113 @@ judgement counts nothing, the seed credit and the 256-seed bound are
 unchanged, the throughput of one segment in 6 cycles is far above one
 candidate in 64, and the compare runs from a register, off the memory's
 read path.
+
+5 Release 1.2
+=============
+
+The plan of the 160 MHz grade (specification, section 12) was read by a
+reviewer who had no part in it, with the requirements, the specification,
+the grade's limits, scripts and constraints, the timing of the released
+layouts at 6.25 ns (run R12) and the sign-off reports of the grade's first
+trials. The reviewer timed a trial layout in the layout's timer and ran no
+bench, drop analysis, antenna check or DRC. The plan was amended as each row
+says before the final layout.
+
+.. list-table:: Cases of the release 1.2 reading
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The read budget left out the read register's setup (0.32 to
+       0.35 ns). On ``geom_ml0`` a read kept 0.039 ns with one inverter
+       pair, and 20 of its 32 read registers stood on the far side of the
+       macro from its pins, behind repeaters.
+     - serious
+     - The read registers move to their SRAM output pins after global
+       placement (section 12.6), and the budget is restated with setup and
+       OCV (section 12.2).
+     - the sign-off's setup items of the grade, and ``make period-timing``
+       on the grade's layout, whose table counts the read bits behind
+       repeaters (22 of 528 remain, every read meets timing)
+   * - G2
+     - The margin of 0.15 ns before routing and the routed ECO left the
+       solver's multiplier select at -0.042 ns in sign-off (trial 3 of run
+       R14).
+     - serious
+     - The routed ECO keeps 0.1 ns of setup slack in hand (section 12.3).
+     - the sign-off's setup items of the grade (run R15)
+   * - G3
+     - The X read at 0x03FE in ring_traffic at 6.33 ns is the bench's: a
+       hit whose drift time lies below t0 gives an unsigned bin that wraps,
+       and the entry read was never loaded.
+     - serious
+     - None in the design. The bench is locked, so the run stays as a
+       listed miss (section 12.7).
+     - ``make grade-ring-phases``, which fails on that run alone
+   * - G4
+     - Each ring edge falls 4.425 ns after a core edge, not 3.125 ns, and
+       both extra periods slide by 0.64 ns a ring cycle.
+     - minor
+     - Section 12.7 corrected.
+     - ``make grade-ring-phases``
+   * - G5
+     - The placement's tie repair splits the 144 planned tie cells to one a
+       pin, each 40 to 125 um from its pin beyond the halo.
+     - minor
+     - Section 12.4 states what the layout holds.
+     - the sign-off's slew and antenna items of the grade
+   * - G6
+     - The SRAM inputs do not have several nanoseconds to spare. The BIST
+       data reaches every macro through a chain of buffers with about
+       0.3 ns at the slow corner, and the earlier SRAM clock takes 0.1 ns.
+     - minor
+     - Section 12.6 corrected. The chain was left as it is.
+     - the sign-off's setup items of the bist and func modes
+   * - G7
+     - The rejected regions held registers by name only, so the trial
+       rejects that form of region, not regions, and the boxes were 80%
+       full.
+     - minor
+     - Section 12.4 says which regions were tried and which were not.
+     - run R13
+   * - G8
+     - The line broadcast meets timing in both engines, but nothing holds
+       the solver in place, and the plan named a section on the placement
+       that did not exist.
+     - minor
+     - Section 12.8 describes the placement by unit and the broadcast's
+       slack.
+     - the unit picture and worst paths of run R15
+   * - G9
+     - The drop estimate of 0.57% is 35% of the limit, not under a third,
+       and rests on the current map of 1.1.
+     - minor
+     - Section 12.7 corrected and the figure marked as an estimate.
+     - the sign-off's power and drop items of the grade, and its drop maps
+   * - G10
+     - The SRAM clock move had no fanout guard. A parent net already at
+       eight pins would reach nine.
+     - minor
+     - The move is skipped where the parent would drive more than eight
+       pins (section 12.5). It kept the leaf buffer of ``rt_ml1``.
+     - the sign-off's fanout items, and the clock check
+   * - G11
+     - Run R13 had no record, the latency bound was not given at 6.25 ns,
+       and the floorplan check read the block's settings for the grade.
+     - minor
+     - Record ``runs/r13_regions_trial.rst``, the bound of 128.5 us in
+       section 12, and the floorplan check reads the grade's settings after
+       the block's.
+     - ``make grade-check-floorplan`` and its bad case, which gives the
+       grade a halo of 20 um
+
+The reading found sound: the port and scan budgets at 6.25 ns, the two
+changed constraint lines, the hold-buffer share (0.98% in a trial), the
+cycle figures, the skew with the earlier SRAM clocks (0.295 ns at the slow
+corner against 0.6 ns), the port skew, a read's hold margin, and the
+utilization of 52.94%.

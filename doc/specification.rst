@@ -1115,7 +1115,8 @@ Release 1.2 adds a second grade of the 1.1 design with ``clk_core`` at
 can take either grade into the same place. A fit of four iterations then
 takes 800 ns against 914 ns at 140 MHz. The RTL is that of 1.1 (the patched
 copy of section 11), and every cycle figure of this specification holds as
-it is. The 1.0.1 and 1.1 layouts stay as released.
+it is. The latency bound of section 11.2, 20,566 cycles with two engines,
+is 128.5 us at 6.25 ns. The 1.0.1 and 1.1 layouts stay as released.
 
 12.1 Targets
 ------------
@@ -1123,20 +1124,21 @@ it is. The 1.0.1 and 1.1 layouts stay as released.
 The grade's limits are those of the block with ``clk_core`` at 6.25 ns in
 func and bist. The port budgets stay in nanoseconds, since the seeder's and
 the track fitter's distance sets them, so the block keeps 3.14 ns for the
-hit and seed ports and 2.44 ns for the segment ports. ``clk_ring`` (20 MHz),
-``test_clk`` (25 MHz), the clock tree limits of section 10.1, the hold-buffer
-share, the drop limit of 1.6% per rail, DRC, LVS and the scan chains are
-unchanged. The grade's constraints are the block's, with the core period and
-the reset bound of one core period at 6.25 ns, and no other line changed.
+hit and seed ports and 2.44 ns for the segment ports. The scan ports keep
+0.45 of the core period (2.81 ns). ``clk_ring`` (20 MHz), ``test_clk``
+(25 MHz), the clock tree limits of section 10.1, the hold-buffer share, the
+drop limit of 1.6% per rail, DRC, LVS and the scan chains are unchanged. The
+grade's constraints are the block's, with the core period and the reset
+bound of one core period at 6.25 ns, and no other line changed.
 
 12.2 Where the time goes
 ------------------------
 
 The released layouts were timed at 6.25 ns with the layout's timer, the slow
 corner, the hand-off parasitics of each layout and 5% OCV (``make
-period-timing``). The table below gives the result by unit. At 7.142 ns the
-same runs give +0.509 ns (1.0.1) and +0.264 ns (1.1), within 2 ps of the
-sign-off's figures.
+period-timing``, run R12). The table below gives the misses by unit. At
+7.142 ns the same runs give +0.509 ns (1.0.1) and +0.264 ns (1.1), within
+2 ps of the sign-off's figures.
 
 .. list-table:: Setup misses of the released layouts at 6.25 ns
    :header-rows: 1
@@ -1194,15 +1196,17 @@ sign-off's figures.
 
 No port path misses. The engine and solver misses lie on logic synthesized
 for 7.142 ns, such as the 40-gate alignment adder from ``align_a1`` to
-``diff_a``. The SRAM read paths are bound by the macros. Their clock-to-output
-is 5.15 to 5.46 ns at the slow corner before OCV, so a read register has
-about 0.3 ns left for the wire, its setup and the clock. Every failing bank
-read of 1.0.1 passes a minimum-size buffer that the load repair placed after
-the macro output (0.42 ns), and each macro's late clock arrival lies 0.21 ns
-after the early arrival at its read registers, of which reconvergence gives
-back 0.17 ns. The next stage, from the read register into the multiplier,
-fails by up to 0.35 ns as well, so a later clock at the read registers alone
-would only move the miss.
+``diff_a``. The SRAM reads are bound by the macros. Their clock-to-output is
+5.15 to 5.57 ns at the slow corner before OCV (5.41 to 5.85 ns with it), and
+the read register, a scan flip-flop, needs 0.32 to 0.35 ns of setup. Of
+6.25 ns less 0.21 ns of uncertainty a read therefore keeps 0.1 to 0.3 ns for
+the wire and the clock. Every failing bank read of 1.0.1 passes a
+minimum-size buffer that the load repair placed after the macro output
+(0.42 ns), and each macro's late clock arrival lies 0.21 ns after the early
+arrival at its read registers, of which reconvergence gives back 0.17 ns.
+The next stage, from the read register into the multiplier, fails by up to
+0.35 ns as well, so a later clock at the read registers alone would only
+move the miss.
 
 12.3 Synthesis and repair
 -------------------------
@@ -1214,9 +1218,11 @@ for 739,600 um2 of cells against 741,700 um2. The estimate counts wires by
 fanout and is pessimistic, so it sets no target of its own.
 
 The repairs after the clock tree and at global route keep 0.15 ns of setup
-slack in hand. Without it the first trial reached global route at -0.008 ns
-and the routed layout at -0.265 ns. The routed layout's ECO of the block's
-flow repairs the rest.
+slack in hand, and the ECO of the routed layout keeps 0.1 ns. Without the
+first margin a trial reached global route at -0.008 ns and the routed layout
+at -0.265 ns. Without the second the ECO's repair reached +0.005 ns, and the
+nets that it routed again brought the solver's multiplier select back to
+-0.102 ns (run R14).
 
 12.4 Floorplan
 --------------
@@ -1225,35 +1231,41 @@ The die, core, pins, pin order and the ten TopMetal1 supply pins are those of
 1.1. The floorplan sets the die and core and places each signal pin at its
 place in the routed DEF of 1.1, so the io placer has none to place. With the
 grade's netlist the macros and standard cells fill 52.94% of the core at the
-floorplan, inside the window of 53 +- 1%.
+floorplan, inside the window of 53 +- 1%. The window leaves the grade
+between 28,700 um2 less and 32,300 um2 more cell area than it has.
 
 The macros stand where the block's plan puts them (section 8.2). A placement
-region for each engine's registers around its own banks, with the solver and
-sequencer between the engines, was tried at global route and rejected (run
-R13). Since only the registers keep their unit's name in the flat netlist,
-the regions held the registers away from their logic, the wire length rose
-from 5.07 m to 9.42 m and global routing overflowed over 26.5% of the die.
-Without regions the placer keeps each engine's logic in one area, though not
-beside its own banks (section 12.8).
+region for each engine around its own banks, with the solver and sequencer
+between the engines, was tried at global route and rejected (run R13). In
+the flat netlist only registers keep their unit's name, so the regions held
+about 1,500 registers of each engine but none of their logic, the wire
+length rose from 5.07 m to 9.42 m and global routing overflowed over 26.5%
+of the die. The trial rejects regions by register names. Regions whose
+members are found by logic cone, or a synthesis that keeps the engines'
+hierarchy, were not tried. The boxes were sized at 0.29 mm2 an engine
+against about 0.23 mm2 of its cells, 80% full against the 53% of the core.
 
 The synthesis ties every mask pin of the SRAMs to two shared tie cells, and
 the block's flow keeps them, so the timing repair spreads those constant
-nets over the die as buffer trees. The sign-off times slew on those nets,
-which the layout's timer does not, and in the first trial five SRAM mask
-pins saw 0.684 ns against their limit of 0.595 ns. After the floorplan each
-group of up to eight tied pins along one macro edge therefore gets a tie
-cell of its own, 144 cells for 1,068 pins, which the placer puts beside
-them.
+nets over the die as buffer trees. Sign-off times slew on those nets, which
+the layout's timer does not, and in the first trial five SRAM mask pins saw
+0.684 ns against their limit of 0.595 ns. After the floorplan the tied SRAM
+pins therefore leave the shared nets for tie cells of their own, 144 cells
+of at most eight pins along one edge, which the placement's tie repair then
+splits to one a pin. Each tied SRAM pin ends with its own tie cell beyond
+the halo, 40 to 125 um away.
 
 12.5 Clock tree
 ---------------
 
 The tree is built as for the block (section 10.1). After it is built, each
 SRAM clock pin whose leaf buffer drives that SRAM alone takes the buffer's
-input net, and the buffer is removed. The SRAM clock then arrives about one
-buffer delay (0.1 ns) ahead of its read registers' clock, which adds that
-time to each read path. The SRAM inputs, whose setup has several
-nanoseconds to spare, lose the same time, and their hold gains it. The read
+input net, and the buffer is removed, unless the parent net would then
+drive more than eight pins. In the grade's layout 22 of the 24 SRAM clock
+pins moved, and those of ``rt_ml1`` kept their leaf buffer. An SRAM's clock
+then arrives 0.10 to 0.18 ns before its read registers' (late arrivals,
+``make period-timing``), which adds that time to each read path, less what
+OCV takes from the part of the tree that they do not share. The read
 registers keep the clock of their tree, since the next stage has no time to
 give. The skew that the earlier SRAM clock adds counts in the clock check,
 which measures every register and SRAM clock pin of each clock.
@@ -1261,27 +1273,56 @@ which measures every register and SRAM clock pin of each clock.
 12.6 SRAM read and write paths
 ------------------------------
 
-On the read side each SRAM output drives its read register alone. With the
-SRAM clock earlier and the read register within reach of the output pin no
-load repair is needed, and the grade's layouts are checked for buffers
-between the two by ``make period-timing``. On the write side the address,
-data, enable and BIST inputs keep the delay cells that their hold needs at
-both corners, about 0.4 ns at the fast corner and 1.0 ns at the slow corner
-for the data inputs. These cells count in the hold-buffer share of the
-clock check's limits.
+On the read side, after global placement, each register that an SRAM
+output drives alone moves to the first rows beyond the halo, opposite its
+output pin, and detailed placement legalizes it there. In the grade's
+layout 419 of the 528 outputs were moved. The 109 kept are outputs with
+other loads, such as those of the seed memory, whose read passes a pair of
+inverters. After the repairs 22 of the 528 read bits pass a repeater, and
+every read meets timing, the closest by 0.06 ns (``make period-timing``).
+
+On the write side the inputs have less time to spare than the block's plan
+assumed. The BIST data register feeds the data pins of every macro through
+a chain of buffers, with about 0.3 ns of setup slack at the slow corner, and
+the earlier SRAM clock takes 0.1 ns of it. Hold into the SRAM inputs gains
+that time, and a read's own hold keeps over 1.7 ns, since the macros'
+clock-to-output is 1.77 ns at the fast corner. The delay cells that hold
+repair adds count in the hold-buffer share.
 
 12.7 Power and the ring crossing
 --------------------------------
 
 The virus power rises with the clock, to about 58.45 mW x 160 / 140 =
-66.8 mW, and the worst tile's drop of 1.1 (0.494%) to about 0.57%, under a
-third of the 1.6% limit. The sign-off measures both at the grade's period.
+66.8 mW, since leakage is about 0.03 mW and the bench runs the same cycles
+at either period. The worst tile's drop of 1.1 (0.494%) scales to about
+0.57%, 35% of the 1.6% limit. This is an estimate on the current map of 1.1,
+and the grade's placement differs, so the sign-off's drop analysis at the
+grade's period decides.
 
 The testbench's ring clock of 50 ns is exactly eight periods of 6.25 ns, so
-at the grade's period every ring edge falls 3.125 ns after a core edge and
-the bench meets the crossing at that one phase. The crossing's function does
-not depend on the phase, since the ring bridge holds its words while the
-request or acknowledge crosses two synchronizer stages. ``make
-grade-ring-phases`` runs the bench's three ring runs at 6.17 and 6.33 ns
-besides, where the core edges slide over the ring's by 0.64 ns and 0.67 ns a
-ring cycle and so meet every phase.
+at the grade's period every ring edge falls 4.425 ns after a core rising
+edge and the bench meets the crossing at that one phase. The crossing's
+function does not depend on the phase, since the ring bridge holds its words
+while the request or acknowledge crosses two synchronizer stages (section
+6), and its timing rests on the constraints' bound of one core period on
+every path between the two clocks. ``make grade-ring-phases`` runs the
+bench's three ring runs at 6.17 and 6.33 ns besides, where the core edges
+slide over the ring's by 0.64 ns a ring cycle and meet every phase within
+ten ring cycles. Five of the six runs pass. ring_traffic with seed 1 at
+6.33 ns reads the r(t) entry at 0x03FE, which no run loads, and the
+simulator's SRAM model returns X where the bench's register model expects
+0. The bench computes the bin of a hit whose drift time lies below t0 as an
+unsigned number, so it wraps, and the run at 6.33 ns picks such a hit. The
+fault is the bench's, which is locked, and the run is listed as a miss.
+
+12.8 Placement by unit
+----------------------
+
+In the grade's layout engine 1 fills the centre column from its own banks
+down past engine 0's, and the rows west of its banks. Engine 0 lies east of
+its B bank and up the east column beside the segment memory, and the solver
+holds the north-east corner. In 1.0.1, by contrast, 72% of engine 0's
+registers lay between its own banks. The line broadcast reaches both engines with time to spare: the
+solver's line registers feed the engines' line registers with over 2 ns of
+slack, and the frame conversion after them with about 0.5 ns. The picture
+is ``runs/segment_fitter_160_units_r15.png``.
