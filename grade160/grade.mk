@@ -100,8 +100,9 @@ GRADE_AS_BLOCK = BUILD=$(GRADE_WORK) FLOW_CONFIG=$(GRADE_FLOW) SDC_DIR=$(GRADE_S
 
 # The block's sign-off steps on the grade's final layout, with the floorplan
 # check and the four-state reset check of the ECO's netlist bench on the
-# grade's netlist
-grade-signoff: $(GRADE_DESIGN)
+# grade's netlist. The grade's pins and its frozen footprint come from the
+# final layout of 1.1, which make signoff builds beside it.
+grade-signoff: $(GRADE_DESIGN) $(ECO_FINAL)
 	@$(MAKE) --no-print-directory signoff-block $(GRADE_AS_BLOCK)
 
 # One of the block's steps on the grade, such as grade-place or grade-check-clock
