@@ -104,13 +104,14 @@ step eco-bist-fault-bad make eco-bist-fault-bad
 step eco-ceiling-bad make eco-ceiling-bad
 step eco-reset-x-rtl make eco-reset-x-rtl
 
-# The 160 MHz grade's synthesis and its early sign-off on the synthesized
-# netlist run beside the mutant proofs too
-start_step grade-early grade_early
+# The 160 MHz grade's checks of the patched copy, then its synthesis and
+# early sign-off on the synthesized netlist beside the mutant proofs, which
+# share no build file with it
 step grade-constraints make grade-constraints
 step grade-constraints-bad make grade-constraints-bad
 step grade-bist-fault make grade-bist-fault
 step grade-bist-fault-bad make grade-bist-fault-bad
+start_step grade-early grade_early
 step mutant-proofs make prove-mutants
 wait_step eco-function
 wait_step grade-early
