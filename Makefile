@@ -671,8 +671,12 @@ signoff:
 	sha256sum --check --strict $(FINAL_DEFS_R10) | sed 's/^/signoff: final DEF as in R10: /' || status=1; \
 	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^SIGNOFF ' $(SIGNOFF_DIR)/full.log $(ECO)/signoff/full.log \
 	    $(GRADE)/signoff/full.log $(SIGNOFF_DIR)/steps.log $(ECO)/signoff/steps.log $(GRADE)/signoff/steps.log 2>/dev/null || true; \
-	[ $$status -eq 0 ] && echo "signoff: the three layouts passed every step" \
-	    || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff and $(GRADE)/signoff"; exit 1; }
+	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff and $(GRADE)/signoff"; exit 1; }; \
+	if grep -q '^SIGNOFF OPEN ' $(SIGNOFF_DIR)/full.log $(ECO)/signoff/full.log $(GRADE)/signoff/full.log; then \
+	    echo "signoff: the three layouts passed every step, with items open on the pending list"; \
+	else \
+	    echo "signoff: the three layouts passed every step"; \
+	fi
 
 signoff-block: handoff picture-final
 	@mkdir -p $(SIGNOFF_DIR); failed=""; \
