@@ -31,9 +31,10 @@ export POST_FLOORPLAN_TCL = $(GRADE_SCRIPTS)/post_floorplan.tcl
 export PRE_IO_PLACEMENT_TCL = $(GRADE_SCRIPTS)/pins.tcl
 export GRADE_START_DEF      = $(WORK_HOME)/../../eco/flow/results/ihp-sg13g2/segment_fitter/base/6_final.def
 
-# SRAM read registers at their output pins after global placement, beyond
-# the macros' halo, which the placement stage does not see
-export POST_GLOBAL_PLACE_TCL = $(GRADE_SCRIPTS)/read_registers.tcl
+# SRAM read registers at their output pins and port buffers beside their
+# pins after global placement, the registers beyond the macros' halo, which
+# the placement stage does not see
+export POST_GLOBAL_PLACE_TCL = $(GRADE_SCRIPTS)/post_global_place.tcl
 export GRADE_MACRO_HALO      = $(firstword $(MACRO_PLACE_HALO))
 
 # ---------------------------------------------------------------------------
