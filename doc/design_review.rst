@@ -345,7 +345,7 @@ says before the final layout.
        OCV (section 12.2).
      - the sign-off's setup items of the grade, and ``make period-timing``
        on the grade's layout, whose table counts the read bits behind
-       repeaters (22 of 528 remain, every read meets timing)
+       repeaters (18 of 528 remain, every read meets timing)
    * - G2
      - The margin of 0.15 ns before routing and the routed ECO left the
        solver's multiplier select at -0.042 ns in sign-off (trial 3 of run
@@ -406,7 +406,7 @@ says before the final layout.
        eight pins would reach nine.
      - minor
      - The move is skipped where the parent would drive more than eight
-       pins (section 12.5). It kept the leaf buffer of ``rt_ml1``.
+       pins (section 12.5). It kept the leaf buffer of ``rt_ml0``.
      - the sign-off's fanout items, and the clock check
    * - G11
      - Run R13 had no record, the latency bound was not given at 6.25 ns,

@@ -766,3 +766,161 @@ The 33 new registers are scan flip-flops on the chains, which are now six
 of 724 flops and two of 723 (5,790 flops), with the same two lockup latches
 and the same ends. The BIST, its start over the ring and its read-back are
 those of 1.0.1.
+
+12 The 160 MHz grade (release 1.2)
+==================================
+
+Release 1.2 adds a second grade of the 1.1 design with ``clk_core`` at
+6.25 ns (160 MHz), laid out anew on the footprint of 1.1 (specification,
+section 12). The chip can take either grade into the same place. The grade
+is not signed off: its sign-off of run R15 is open on one run of the locked
+testbench, whose construction check fails at 6.25 ns in the sign-off's
+simulator, and with it on coverage, mutants and the gate-level runs
+(``signoff/pending``). Timing, the layout, power, DRC and LVS pass. The
+figures below come from run R15.
+
+12.1 What stays the same
+------------------------
+
+The outline, the pins with their shapes, layers and order, the ten
+TopMetal1 supply pins, the power grid and the places of the twelve macros
+are those of 1.1, so the chip's floorplan and its TopMetal2 taps do not
+change. The function, the registers of the ring, the BIST and the segment
+stream are those of 1.1 (section 11), and every cycle figure holds. The
+port budgets stay in nanoseconds (section 5.1), so the chip's paths to and
+from the block keep their budgets at either grade.
+
+12.2 Views
+----------
+
+The grade's views are built as section 9 describes, in ``build/grade160``,
+and its hand-off folder is ``build/grade160/handoff`` with its own manifest.
+The mode constraints in that folder are the block's with the core period
+and the reset bound at 6.25 ns. The views were read back as those of 1.1:
+the LEF against the routed DEF and by a routed top, the Liberty views
+against the grade's sign-off, and the netlist's timing.
+
+12.3 Timing views
+-----------------
+
+The grade's cells and wires are new, so every arc of its Liberty views
+differs from 1.1's. The table below gives the largest change of each port
+group from the views of 1.1 to those of the grade, by
+``eco/liberty_compare.py`` on the views of run R15. A positive change is a
+later output or a larger setup requirement. 180 tables of the slow view and
+160 of the fast view have another shape in the two views and are not
+compared.
+
+.. list-table:: Largest change of the Liberty arcs from 1.1 to the grade, run R15
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Ports
+     - Arc
+     - slow
+     - fast
+   * - ``hit_data``
+     - setup
+     - +1151 ps
+     - +554 ps
+   * - ``seed_data``
+     - setup
+     - +1217 ps
+     - +420 ps
+   * - ``hit_valid``
+     - setup
+     - -524 ps
+     - -130 ps
+   * - ``hit_ready``
+     - clock to output
+     - +456 ps
+     - +189 ps
+   * - ``seed_ready``
+     - clock to output
+     - -1001 ps
+     - -301 ps
+   * - ``seg_data``
+     - clock to output
+     - +942 ps
+     - +314 ps
+   * - ``seg_valid``
+     - clock to output
+     - +624 ps
+     - +230 ps
+   * - ``seg_ready``
+     - setup
+     - +279 ps
+     - +129 ps
+   * - ``ring_in_data``
+     - setup
+     - +1130 ps
+     - +568 ps
+   * - ``ring_out_data``
+     - clock to output
+     - -1234 ps
+     - -503 ps
+   * - ``scan_out``
+     - clock to output
+     - +220 ps
+     - +325 ps
+   * - ``clk_core``, ``test_clk``
+     - minimum period
+     - -626 ps
+     - -210 ps
+
+Each port meets its budget in the grade's sign-off, in every mode and
+corner. The port buffers stand beside their pins, so the largest input
+capacitance of the slow view is 0.031 pF, against 0.26 pF in 1.1. The chip
+must take the grade's port timing from the grade's views.
+
+12.4 Clock and power
+--------------------
+
+The clock trees are built as in 1.1, with the SRAM clocks a level up the
+tree (specification, section 12.5). ``make check-clock`` measured the
+figures below on the grade's layout.
+
+.. list-table:: Clock insertion delay and skew of the grade, run R15
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Corner
+     - Insertion delay
+     - Skew
+     - Limit
+   * - ``clk_core``
+     - slow
+     - 2.542 ns
+     - 0.266 ns
+     - 3.0 ns, 0.6 ns
+   * - ``clk_core``
+     - fast
+     - 1.134 ns
+     - 0.137 ns
+     - 3.0 ns, 0.6 ns
+   * - ``clk_ring``
+     - slow
+     - 1.270 ns
+     - 0.080 ns
+     - 3.0 ns, 0.6 ns
+   * - ``clk_ring``
+     - fast
+     - 0.561 ns
+     - 0.031 ns
+     - 3.0 ns, 0.6 ns
+   * - ``test_clk``
+     - slow
+     - 2.634 ns
+     - 0.266 ns
+     - 3.0 ns, 0.6 ns
+   * - ``test_clk``
+     - fast
+     - 1.176 ns
+     - 0.137 ns
+     - 3.0 ns, 0.6 ns
+
+The skew of ``clk_core`` is twice that of 1.1 (0.126 ns slow), since the
+SRAM clocks now arrive first. The virus power at 160 MHz is 66.7 mW against
+58.45 mW for 1.1 at 140 MHz, and the worst tile drops 0.541% on VDD against
+the 1.6% limit. The chip's supply taps serve either grade.

@@ -1255,6 +1255,15 @@ of at most eight pins along one edge, which the placement's tie repair then
 splits to one a pin. Each tied SRAM pin ends with its own tie cell beyond
 the halo, 40 to 125 um away.
 
+The pins stand where 1.1 has them, but the placer pulls each port buffer
+toward the logic that it feeds, which left the hit inputs up to 1 mm of
+wire before their buffers and 0.33 pF at a port in the slow Liberty view
+(1.1: up to 0.26 pF). After global placement each data port's buffer
+therefore moves to the core edge at its pin, and detailed placement
+legalizes it there. In the grade's layout 188 port buffers moved, no port
+cell stands more than 143 um from its pin, and the largest port
+capacitance of the slow view is 0.031 pF.
+
 12.5 Clock tree
 ---------------
 
@@ -1262,8 +1271,8 @@ The tree is built as for the block (section 10.1). After it is built, each
 SRAM clock pin whose leaf buffer drives that SRAM alone takes the buffer's
 input net, and the buffer is removed, unless the parent net would then
 drive more than eight pins. In the grade's layout 22 of the 24 SRAM clock
-pins moved, and those of ``rt_ml1`` kept their leaf buffer. An SRAM's clock
-then arrives 0.10 to 0.18 ns before its read registers' (late arrivals,
+pins moved, and those of ``rt_ml0`` kept their leaf buffer. An SRAM's clock
+then arrives 0.12 to 0.15 ns before its read registers' (late arrivals,
 ``make period-timing``), which adds that time to each read path, less what
 OCV takes from the part of the tree that they do not share. The read
 registers keep the clock of their tree, since the next stage has no time to
@@ -1278,8 +1287,11 @@ output drives alone moves to the first rows beyond the halo, opposite its
 output pin, and detailed placement legalizes it there. In the grade's
 layout 419 of the 528 outputs were moved. The 109 kept are outputs with
 other loads, such as those of the seed memory, whose read passes a pair of
-inverters. After the repairs 22 of the 528 read bits pass a repeater, and
-every read meets timing, the closest by 0.06 ns (``make period-timing``).
+inverters. After the repairs 18 of the 528 read bits pass a repeater, and
+every read meets timing. The closest are the reads of ``geom_ml0``, whose
+32 read registers and the logic around them fill the eight rows between its
+halo and that of ``rt_ml0``: +0.030 ns in the layout's timer and +0.005 ns
+in the sign-off (runs R14 and R15).
 
 On the write side the inputs have less time to spare than the block's plan
 assumed. The BIST data register feeds the data pins of every macro through

@@ -6,7 +6,7 @@ R14 Trials of the 160 MHz grade
 =========
 
 The grade is laid out on the footprint of 1.1 with clk_core at 6.25 ns.
-Five trials, each a full run of the grade's flow from its synthesis, judged
+Six trials, each a full run of the grade's flow from its synthesis, judged
 the plan's ideas one or two at a time. The regions trial between trials 3
 and 4 is run R13.
 
@@ -55,6 +55,11 @@ slack,electrical,clocks``.
      - -0.111
      - +0.060
      - +0.036, +0.057
+   * - 6
+     - port buffers beside their pins after global placement
+     - -0.069
+     - +0.030
+     - +0.005, +0.078
 
 3 Findings
 ==========
@@ -95,4 +100,43 @@ the layout's extraction:
    engine datapaths 0.087, hit-bank read registers 0.150, solver 0.061, seed-queue read registers 0.116,
    converter 0.060, sequencer 0.277, segment output 0.316, output ports 0.745
 
-The settings of trial 5 are those of the grade's sign-off (run R15).
+A whole sign-off of trial 5 (``make grade-signoff``) passed the floorplan,
+reset, clock, hold-buffer and scan checks and 27 of the sign-off's checks.
+The sign-off failed on one bench run, ring_traffic with seed 1, whose
+construction check fails at 6.25 ns (section 4), and so on coverage,
+mutants and the gate-level runs, and on its record, which had no row yet.
+The views, their read-backs, bist-final and the routed scan shift then ran
+on the layout of trial 6, which the build had started meanwhile. All passed
+but the Liberty read-back, which compared trial 6's views with trial 5's
+sign-off. Trial 5's port cells stood up to 1 mm from their pins, and
+``hit_data[10]`` showed 0.31 pF at the port in the slow Liberty view.
+Trial 6 moved the 188 data port buffers beside their pins after global
+placement. No port cell then stands more than 143 um from its pin, the
+largest port capacitance of the slow view fell to 0.031 pF, and the
+Liberty read-back against that layout's own sign-off passed 54 of 54
+figures. The setup slack fell to +0.005 ns, on the reads of ``geom_ml0``,
+whose read registers fill the eight rows between its halo and that of
+``rt_ml0``. Two
+builds of trial 6 from two build folders gave the same final DEF byte for
+byte.
+
+The settings of trial 6 are those of the grade's sign-off (run R15).
+
+4 Bench at 6.25 ns
+==================
+
+The locked bench's ring_traffic run asks that more than a third of its
+table writes among hits have one possible access slot. At 6.25 ns, exactly
+eight core periods to a ring period, the sign-off's simulator draws 9 of 30
+for seed 1, and the run fails. The design is cycle for cycle that of 1.1.
+
+.. code-block:: text
+
+   30 table writes of new values among hits, 9 with one possible slot; 34 segments with hits of a written entry in the write's window, 21 of them changed by the write
+   BENCH FAIL ring_traffic: core cycle 79924, ring cycle 9990: bench: edge case not constructed: table writes with one possible slot
+
+The same run draws 14 of 34 at 7.142 ns in the sign-off's simulator, and
+14 of 31 at 6.25 ns in the project's simulator, whose random draws differ.
+Seed 2 draws 16 of 28 at 6.25 ns and passes. Since the sign-off counts
+coverage and draws mutants only when every bench run passes, both checks
+stop on this run. The four items stand in ``signoff/pending``.
