@@ -13,7 +13,9 @@ edge. The three copies are identical and independent of each other.
 
 The block was signed off in run R05 (SIGNOFF PASS), which rebuilt the
 layout of run R04 unchanged. Release 1.1 was signed off in run R10 as an
-ECO on that layout, and section 11 gives what it changes for the chip. Every figure below names the run that made
+ECO on that layout, and section 11 gives what it changes for the chip. The
+160 MHz grade of release 1.2, laid out on the same footprint, is not signed
+off, and section 12 gives what differs for the chip. Every figure below names the run that made
 it. Each kind of figure stands in a table of its
 own, so that a later run replaces whole tables.
 
@@ -921,6 +923,7 @@ figures below on the grade's layout.
      - 3.0 ns, 0.6 ns
 
 The skew of ``clk_core`` is twice that of 1.1 (0.126 ns slow), since the
-SRAM clocks now arrive first. The virus power at 160 MHz is 66.7 mW against
-58.45 mW for 1.1 at 140 MHz, and the worst tile drops 0.541% on VDD against
-the 1.6% limit. The chip's supply taps serve either grade.
+SRAM clocks now arrive first. The virus power at 160 MHz is 66.2 mW against
+58.45 mW for 1.1 at 140 MHz, and the worst tile drops 0.535% (6.42 mV) on
+VDD and 0.514% on VSS against the 1.6% limit. The chip's supply taps serve
+either grade.
