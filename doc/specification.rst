@@ -1307,9 +1307,8 @@ repair adds count in the hold-buffer share.
 The virus power rises with the clock, to about 58.45 mW x 160 / 140 =
 66.8 mW, since leakage is about 0.03 mW and the bench runs the same cycles
 at either period. The worst tile's drop of 1.1 (0.494%) scales to about
-0.57%, 35% of the 1.6% limit. This is an estimate on the current map of 1.1,
-and the grade's placement differs, so the sign-off's drop analysis at the
-grade's period decides.
+0.57%, 35% of the 1.6% limit. The sign-off measured 66.2 mW and a worst
+tile of 0.535% on VDD for the grade's layout (run R15).
 
 The testbench's ring clock of 50 ns is exactly eight periods of 6.25 ns, so
 at the grade's period every ring edge falls 4.425 ns after a core rising
@@ -1334,7 +1333,9 @@ In the grade's layout engine 1 fills the centre column from its own banks
 down past engine 0's, and the rows west of its banks. Engine 0 lies east of
 its B bank and up the east column beside the segment memory, and the solver
 holds the north-east corner. In 1.0.1, by contrast, 72% of engine 0's
-registers lay between its own banks. The line broadcast reaches both engines with time to spare: the
-solver's line registers feed the engines' line registers with over 2 ns of
-slack, and the frame conversion after them with about 0.5 ns. The picture
+registers lay between its own banks. The line broadcast reaches both
+engines alike: the solver's line registers feed engine 0's and engine 1's
+line registers with 1.09 and 1.18 ns of slack, and their frame conversion
+with 0.69 and 0.66 ns (layout's timer, slow corner, hand-off parasitics of
+run R15). The picture
 is ``runs/segment_fitter_160_units_r15.png``.
