@@ -112,7 +112,7 @@ eco-bench-bad: $(ECO_DESIGN)
 	fi; \
 	cat $$log; \
 	grep '^BENCH FAIL random: .* segment [0-9]* (candidate ' $(ECO_BAD_CASE)/run.test=random,seed=1.log \
-	    | grep -q ', expected id [0-9a-f]* mask [0-9a-f]* chi \(0[1-9a-f]\|[1-9a-f][0-9a-f]\)[0-9a-f][0-9a-f] ' \
+	    | grep ', expected id [0-9a-f]* mask [0-9a-f]* chi \(0[1-9a-f]\|[1-9a-f][0-9a-f]\)[0-9a-f][0-9a-f] ' > /dev/null \
 	    || { echo "eco-bench-bad: the run failed, but not on a missing segment above the ceiling"; exit 1; }; \
 	echo "eco-bench-bad: the run failed on the segments held back at reset, as it must"
 
@@ -293,7 +293,7 @@ else \
     $(call eco_bench_files,eco-ceiling-bad,$$work,$(addprefix $$work/rtl/,$(notdir $(ECO_RTL_FILES)))); \
     if echo '$(ECO_CASE_RUN_$(1))' | $(call ECO_BENCH,eco-ceiling-bad,$$work) > $$work/bench_runs.log 2>&1; then \
         echo "eco-ceiling-bad: $(1): FAIL, run $$run passed"; failed="$$failed $(1)"; \
-    elif grep -m3 '^BENCH FAIL' $$work/run.$$run.log | grep -qE '$(ECO_CASE_SAYS_$(1))'; then \
+    elif grep -m3 '^BENCH FAIL' $$work/run.$$run.log | grep -E '$(ECO_CASE_SAYS_$(1))' > /dev/null; then \
         grep -m1 -E '$(ECO_CASE_SAYS_$(1))' $$work/run.$$run.log | cut -c1-160; \
         echo "eco-ceiling-bad: $(1): run $$run failed on $(ECO_CASE_WHAT_$(1)), as it must"; \
     else \

@@ -162,7 +162,7 @@ check-scan-shift-sdf-bad:
 	    cat $$log; echo "check-scan-shift-sdf-bad: the run passed with the clock of $$victim late"; exit 1; \
 	fi; \
 	grep -F "$$victim" $$log | head -3; grep '^check-scan-shift-sdf: ' $$log; \
-	grep -F "timing check \$$setup" $$log | grep -F "on $$victim: " | grep -q 'SCD of a chain flop' \
+	grep -F "timing check \$$setup" $$log | grep -F "on $$victim: " | grep 'SCD of a chain flop' > /dev/null \
 	    || { echo "check-scan-shift-sdf-bad: the run failed, but not on the scan input of $$victim"; exit 1; }; \
 	grep -q 'scan_strobe: FAIL, [1-9][0-9]* of [0-9]* scan_out changes at or after the strobe' $$log \
 	    || { echo "check-scan-shift-sdf-bad: the run failed, but not on the late scan_out[3]"; exit 1; }; \
@@ -257,7 +257,7 @@ check-latency-bad:
 	fi; \
 	cat $$log; \
 	grep -q '^BENCH FAIL power_virus: .*cycles from seed acceptance to segment, above the bound of 8000$$' $$run \
-	    && ! grep '^BENCH FAIL' $$run | grep -v 'above the bound of 8000$$\|: [0-9]* errors$$' | grep -q . \
+	    && ! grep '^BENCH FAIL' $$run | grep -v 'above the bound of 8000$$\|: [0-9]* errors$$' | grep . > /dev/null \
 	    || { echo "check-latency-bad: the run failed, but not on the latency alone"; exit 1; }; \
 	echo "check-latency-bad: the run failed on a latency above 8000 cycles, as it must"
 
