@@ -358,9 +358,11 @@ says before the final layout.
        hit whose drift time lies below t0 gives an unsigned bin that wraps,
        and the entry read was never loaded.
      - serious
-     - None in the design. The bench is locked, so the run stays as a
-       listed miss (section 12.7).
-     - ``make grade-ring-phases``, which fails on that run alone
+     - None in the design. The bench was locked, so the run stayed as a
+       listed miss in run R15. Release 1.2 computes the bin signed and
+       stops a run on a read of an unloaded entry (specification,
+       section 13.2).
+     - ``make grade-ring-phases`` and ``make check-unloaded-read-bad``
    * - G4
      - Each ring edge falls 4.425 ns after a core edge, not 3.125 ns, and
        both extra periods slide by 0.64 ns a ring cycle.

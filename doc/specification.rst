@@ -1310,21 +1310,17 @@ at either period. The worst tile's drop of 1.1 (0.494%) scales to about
 0.57%, 35% of the 1.6% limit. The sign-off measured 66.2 mW and a worst
 tile of 0.535% on VDD for the grade's layout (run R15).
 
-The testbench's ring clock of 50 ns is exactly eight periods of 6.25 ns, so
-at the grade's period every ring edge falls 4.425 ns after a core rising
-edge and the bench meets the crossing at that one phase. The crossing's
-function does not depend on the phase, since the ring bridge holds its words
-while the request or acknowledge crosses two synchronizer stages (section
-6), and its timing rests on the constraints' bound of one core period on
-every path between the two clocks. ``make grade-ring-phases`` runs the
-bench's three ring runs at 6.17 and 6.33 ns besides, where the core edges
-slide over the ring's by 0.64 ns a ring cycle and meet every phase within
-ten ring cycles. Five of the six runs pass. ring_traffic with seed 1 at
-6.33 ns reads the r(t) entry at 0x03FE, which no run loads, and the
-simulator's SRAM model returns X where the bench's register model expects
-0. The bench computes the bin of a hit whose drift time lies below t0 as an
-unsigned number, so it wraps, and the run at 6.33 ns picks such a hit. The
-fault is the bench's, which is locked, and the run is listed as a miss.
+Up to release 1.1 the testbench's ring clock ran at exactly 50 ns, eight
+periods of 6.25 ns, so at the grade's period every ring edge fell 4.425 ns
+after a core rising edge and the bench met the crossing at that one phase.
+Since release 1.2 its period wanders as section 13.1 gives, and every run
+meets every phase at any core period. The crossing's function does not
+depend on the phase, since the ring bridge holds its words while the
+request or acknowledge crosses two synchronizer stages (section 6), and its
+timing rests on the constraints' bound of one core period on every path
+between the two clocks. ``make grade-ring-phases`` runs the bench's three
+ring runs at 6.17, 6.33 and 10.0 ns besides, and 10.0 ns, like 6.25 ns,
+divides the ring's nominal period exactly.
 
 12.8 Placement by unit
 ----------------------
@@ -1339,3 +1335,67 @@ line registers with 1.09 and 1.18 ns of slack, and their frame conversion
 with 0.69 and 0.66 ns (layout's timer, slow corner, hand-off parasitics of
 run R15). The picture
 is ``runs/segment_fitter_160_units_r15.png``.
+
+13 Verification
+===============
+
+13.1 Testbench clocks
+---------------------
+
+The testbench drives the three clocks as the table below gives. The core
+period is 7.142 ns unless a run sets another with ``+period_ns``.
+
+.. list-table:: Testbench clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - First rising edge
+   * - clk_core
+     - ``+period_ns`` (7.142 ns)
+     - half a period
+   * - clk_ring
+     - 50 ns nominal, wandering from 49.975 to 50.025 ns
+     - 26.3 ns
+   * - test_clk
+     - 40 ns
+     - 20 ns
+
+The ring clock models a free-running oscillator. Its period rises in equal
+steps from 49.975 ns to 50.025 ns over 2,000 ring cycles and falls back
+over the next 2,000, so that its mean is exactly 50 ns and it drifts by up
+to 500 ppm. Within one ramp the ring edges move against any core clock by
+at least 25 ps x 2,000 / 4 = 12.5 ns, whatever the core period. Each run prints the share of 32 equal bins of
+the core period in which a ring rising edge fell. The shortest run of the
+sign-off list, power_virus, takes 3,273 ring cycles at 6.25 ns, and a model
+of the clock reaches every bin within 3,000 ring cycles at every core
+period from 4.000 to 12.000 ns in steps of 1 ps. Edge times are kept in
+femtoseconds and placed on the simulator's picosecond grid, so that both
+simulators place them alike.
+
+13.2 Table reads
+----------------
+
+The bench's register model knows which table entries a write has loaded.
+A ring read of an entry that no write has loaded returns whatever the SRAM
+holds, so such a read stops the run with the bench error "ring read of
+table entry ADDR, which no write has loaded". No run of the bench reads
+such an entry on purpose. The r(t) bin of a hit is computed in signed
+arithmetic, and a hit whose drift time lies below the tube's t0 takes
+bin 0.
+
+13.3 Random draws
+-----------------
+
+The two simulators evaluate the arguments of a call, and the operands of
+an expression, in opposite orders. The sign-off's simulator takes the last
+argument first, and the project's takes the first first. Every call and
+expression of the bench that took two random values now draws them in
+separate statements, in the order of the sign-off's simulator, so that the
+sign-off draws the values it drew before and the project's simulator draws
+the same. The patch of release 1.1 adds three calls that still draw the
+intercept and slope of a hitless seed as two arguments. At 6.25 ns the run
+random with seed 2 of the patched bench still differs between the two
+simulators, in the ceiling phase alone, whose choice of ceiling appends to
+a queue inside a loop over that queue. That loop is the likely cause, and
+it was not traced further.

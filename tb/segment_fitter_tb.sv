@@ -71,11 +71,70 @@ module segment_fitter_tb #(
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
-  // The ring clock starts off the core's edges; the two are asynchronous
+  // The ring clock runs free of the core clock, as on the chip, and rises
+  // first at 26.3 ns, off the core's edges. Its period wanders about 50 ns
+  // in a triangle of two ramps of RING_RAMP cycles, so that its rising edges
+  // sweep every phase of the core clock in each run, whatever the core
+  // period. Edge times are kept in femtoseconds, so that every simulator
+  // places them on the same picosecond.
+  localparam longint RING_PERIOD_FS = 64'd50_000_000;
+  localparam longint RING_WANDER_FS = 64'd25_000;
+  localparam int     RING_RAMP      = 2000;
+  localparam int     PHASE_BINS     = 32;
+
+  longint ring_edges       = 0;
+  longint ring_period_min  = 0;
+  longint ring_period_max  = 0;
+  bit     ring_phase_seen[PHASE_BINS];
+
   initial begin
-    #1.3;
-    forever #25.0 clk_ring = ~clk_ring;
+    longint edge_fs;
+    longint period_fs;
+    longint now_ps;
+    longint next_ps;
+    longint core_half_ps;
+    int     position;
+
+    #26.3;
+    edge_fs = 64'd26_300_000;
+    now_ps = 26300;
+    forever begin
+      clk_ring = 1'b1;
+
+      // Phase to the core clock, whose rising edges fall at odd multiples
+      // of its half period
+      core_half_ps = longint'(period_ns * 500.0);
+      ring_phase_seen[((now_ps + core_half_ps) % (2 * core_half_ps)) * PHASE_BINS / (2 * core_half_ps)] = 1;
+
+      position = ring_edges % (2 * RING_RAMP);
+      if (position >= RING_RAMP)
+        position = 2 * RING_RAMP - position;
+      period_fs = RING_PERIOD_FS - RING_WANDER_FS + 2 * RING_WANDER_FS * position / RING_RAMP;
+      if (ring_edges == 0 || period_fs < ring_period_min)
+        ring_period_min = period_fs;
+      if (ring_edges == 0 || period_fs > ring_period_max)
+        ring_period_max = period_fs;
+      ring_edges++;
+
+      next_ps = (edge_fs + period_fs / 2 + 500) / 1000;
+      #(real'(next_ps - now_ps) / 1000.0);
+      now_ps = next_ps;
+      clk_ring = 1'b0;
+
+      edge_fs += period_fs;
+      next_ps = (edge_fs + 500) / 1000;
+      #(real'(next_ps - now_ps) / 1000.0);
+      now_ps = next_ps;
+    end
   end
+
+  function automatic int ring_phase_bins();
+    int count;
+    count = 0;
+    foreach (ring_phase_seen[i])
+      count += ring_phase_seen[i];
+    return count;
+  endfunction
 
   initial forever #20.0 test_clk = ~test_clk;
 
@@ -894,7 +953,14 @@ module segment_fitter_tb #(
     ring_send(p, spacing);
   endfunction
 
+  // The SRAM's contents at an entry that no write has loaded are unknown,
+  // and a read of one is a fault of the stimulus, so the run stops there
   function automatic void ring_read_model(int addr);
+    if ((addr & 16'hFFFF) < 16'h0A00 && regs.read(addr & 16'hFFFF) < 0) begin
+      fail($sformatf("bench: ring read of table entry %04h, which no write has loaded", addr & 16'hFFFF));
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $finish;
+    end
     ring_read(addr, regs.read(addr));
   endfunction
 
@@ -1019,6 +1085,8 @@ module segment_fitter_tb #(
     int       intercept;
     int       slope;
     int       id;
+    int       seed_intercept;
+    int       seed_slope;
     intercept = rng.range(-1000, 800);
     slope = rng.range(-600, 600);
     id = next_id;
@@ -1027,11 +1095,19 @@ module segment_fitter_tb #(
     if (stale_before) begin
       raw_hit_t old[$];
       int       old_id;
+      int       old_intercept;
+      int       old_slope;
+      int       old_count;
       old_id = (last_group_id >= 0) ? ((last_group_id - rng.range(0, 3)) & 12'hFFF) : ((id - 1 - rng.range(0, 3)) & 12'hFFF);
-      track_hits(ch, rng, rng.range(-1000, 800), rng.range(-600, 600), rng.range(1, 8), 0, old);
+      old_count = rng.range(1, 8);
+      old_slope = rng.range(-600, 600);
+      old_intercept = rng.range(-1000, 800);
+      track_hits(ch, rng, old_intercept, old_slope, old_count, 0, old);
       push_group(old, old_id);
     end
-    push_seed(slope + rng.range(-150, 150), intercept + rng.range(-40, 40), id);
+    seed_intercept = intercept + rng.range(-40, 40);
+    seed_slope = slope + rng.range(-150, 150);
+    push_seed(seed_slope, seed_intercept, id);
     if (hits.size() > 0) begin
       push_group(hits, id);
       last_group_id = id;
@@ -1644,12 +1720,16 @@ module segment_fitter_tb #(
       int id;
       int intercept;
       int slope;
+      int seed_intercept;
+      int seed_slope;
       id = next_id;
       next_id = (next_id + 1) & 12'hFFF;
       intercept = rng.range(-1000, 800);
       slope = rng.range(-600, 600);
       track_hits(ch, rng, intercept, slope, (k < 270) ? 1 : 8, 0, hits);
-      push_seed(slope + rng.range(-100, 100), intercept + rng.range(-30, 30), id);
+      seed_intercept = intercept + rng.range(-30, 30);
+      seed_slope = slope + rng.range(-100, 100);
+      push_seed(seed_slope, seed_intercept, id);
       push_group(hits, id);
     end
     load_tables();
@@ -1791,7 +1871,11 @@ module segment_fitter_tb #(
 
   function automatic void push_stale(int distance, int count);
     raw_hit_t hits[$];
-    track_hits(ch, rng, rng.range(-1000, 800), rng.range(-600, 600), count, 0, hits);
+    int       intercept;
+    int       slope;
+    slope = rng.range(-600, 600);
+    intercept = rng.range(-1000, 800);
+    track_hits(ch, rng, intercept, slope, count, 0, hits);
     push_group(hits, (next_id - distance) & 12'hFFF);
   endfunction
 
@@ -1808,6 +1892,8 @@ module segment_fitter_tb #(
     fit_result_t r2;
     int          lines[6][2];
     bit          found;
+    int          intercept;
+    int          slope;
 
     ch.standard(rng, 0, 63);
     codes = '{0, 1, 2, 8, 9, 14, 15, 3, 3, 3, 3, 3, 3, 3, 3, 3};
@@ -1832,10 +1918,14 @@ module segment_fitter_tb #(
 
     // Hits masked by weight code 15
     for (int masked = 1; masked <= 2; masked++) begin
-      track_hits(ch, rng, rng.range(-600, 600), rng.range(-400, 400), (masked == 2) ? 4 : 6, 0, hits);
+      slope = rng.range(-400, 400);
+      intercept = rng.range(-600, 600);
+      track_hits(ch, rng, intercept, slope, (masked == 2) ? 4 : 6, 0, hits);
       for (int i = 1; i <= masked; i++)
         hits[i].drift = ch.drift_for(hits[i].ml, hits[i].layer * 64 + hits[i].tube, 800);
-      push_candidate(rng.range(-400, 400), rng.range(-600, 600), hits);
+      intercept = rng.range(-600, 600);
+      slope = rng.range(-400, 400);
+      push_candidate(slope, intercept, hits);
     end
 
     // Singular: one layer with equal z under a flat seed, three and five hits
@@ -1901,7 +1991,9 @@ module segment_fitter_tb #(
     for (int k = 0; k < 6; k++) begin
       track_hits(ch, rng, lines[k][0], lines[k][1], 8, 0, hits, 1);
       check_construction(hits.size() >= 3, "steep track through the outermost tubes");
-      push_candidate(lines[k][1] + rng.range(-100, 100), lines[k][0] + rng.range(-30, 30), hits);
+      intercept = lines[k][0] + rng.range(-30, 30);
+      slope = lines[k][1] + rng.range(-100, 100);
+      push_candidate(slope, intercept, hits);
     end
 
     // A flat line far from the chamber centre: three equal-weight tangent
@@ -1953,7 +2045,9 @@ module segment_fitter_tb #(
     for (int attempt = 0; attempt < 2000 && !found; attempt++) begin
       int outliers;
       int slots[3];
-      track_hits(ch, rng, rng.range(-600, 600), rng.range(-300, 300), 8, 0, hits);
+      slope = rng.range(-300, 300);
+      intercept = rng.range(-600, 600);
+      track_hits(ch, rng, intercept, slope, 8, 0, hits);
       outliers = 0;
       for (int i = 0; i < 3; i++) begin
         do
@@ -1992,7 +2086,12 @@ module segment_fitter_tb #(
       slope = (j == 128) ? -32768 : 256 * j + rng.range(0, 255);
       if (j % 2 == 1 && j < 128)
         slope = -slope;
-      track_hits(ch, rng, rng.range(-600, 600), rng.range(-400, 400), 4, 0, hits);
+      begin
+        int line_slope;
+        line_slope = rng.range(-400, 400);
+        intercept = rng.range(-600, 600);
+        track_hits(ch, rng, intercept, line_slope, 4, 0, hits);
+      end
       push_candidate(slope, rng.range(-600, 600), hits);
     end
 
@@ -2057,7 +2156,9 @@ module segment_fitter_tb #(
       ch.rt_value[m][101] = 50;
       ch.rt_slope[m][101] = -4000;
     end
-    track_hits(ch, rng, rng.range(-600, 600), rng.range(-300, 300), 8, 0, hits);
+    slope = rng.range(-300, 300);
+    intercept = rng.range(-600, 600);
+    track_hits(ch, rng, intercept, slope, 8, 0, hits);
     for (int i = 1; i <= 2; i++) begin
       int index;
       index = hits[i].layer * 64 + hits[i].tube;
@@ -2065,7 +2166,9 @@ module segment_fitter_tb #(
     end
     check_construction(ch.convert(hits[1]).radius == 65535 && ch.convert(hits[2]).radius == 0,
                        "radius clamped at 65535 and at 0");
-    push_candidate(rng.range(-300, 300), rng.range(-600, 600), hits);
+    intercept = rng.range(-600, 600);
+    slope = rng.range(-300, 300);
+    push_candidate(slope, intercept, hits);
 
     random_candidate(8, 0, 0);
     setup(16'h0140, 16'h0040);
@@ -2079,10 +2182,17 @@ module segment_fitter_tb #(
     for (int offset = 0; offset < 32; offset++) begin
       raw_hit_t none[$];
       hit_pause = 1;
-      push_candidate(rng.range(-400, 400), rng.range(-600, 600), none);
-      push_candidate(rng.range(-400, 400), rng.range(-600, 600), none);
-      track_hits(ch, rng, rng.range(-600, 600), rng.range(-300, 300), 8, 0, hits);
-      push_candidate(rng.range(-300, 300), rng.range(-600, 600), hits);
+      for (int n = 0; n < 2; n++) begin
+        intercept = rng.range(-600, 600);
+        slope = rng.range(-400, 400);
+        push_candidate(slope, intercept, none);
+      end
+      slope = rng.range(-300, 300);
+      intercept = rng.range(-600, 600);
+      track_hits(ch, rng, intercept, slope, 8, 0, hits);
+      intercept = rng.range(-600, 600);
+      slope = rng.range(-300, 300);
+      push_candidate(slope, intercept, hits);
       load_tables();
       ring_drain();
       while (seed_queue.size() > 0)
@@ -2147,18 +2257,21 @@ module segment_fitter_tb #(
       int m;
       int index;
       int bin;
+      int tc;
       op = rng.range(0, 9);
       pick = rng.range(hit_queue.size() / 2, hit_queue.size() - 1);
       m = hit_queue[pick].word[18];
       index = hit_queue[pick].word[17:10];
-      bin = ((16 * hit_queue[pick].word[9:0] - ch.t0[m][index] < 0) ? 0 : (16 * hit_queue[pick].word[9:0] - ch.t0[m][index])) >> 6;
+      tc = 16 * hit_queue[pick].word[9:0] - ch.t0[m][index];
+      bin = (tc < 0) ? 0 : (tc >> 6);
       if (op < 3) begin
         ring_read_model(ADDR_T0 + 256 * m + index);
         ring_read_model(ADDR_GEOM + 512 * m + 2 * index + op % 2);
         ring_read_model(ADDR_RT + 512 * m + 2 * bin + op % 2);
       end else if (op < 5) begin
         int spare;
-        spare = rng.range(0, 3) * 64 + 60 + rng.range(0, 3);
+        spare = 60 + rng.range(0, 3);
+        spare += rng.range(0, 3) * 64;
         ring_write(ADDR_T0 + 256 * m + spare, rng.range(0, 65535));
         ring_write(ADDR_GEOM + 512 * m + 2 * spare, rng.range(0, 65535));
         ring_write(ADDR_GEOM + 512 * m + 2 * spare + 1, rng.range(0, 65535));
@@ -2218,6 +2331,7 @@ module segment_fitter_tb #(
         int          index;
         int          bin;
         int          tc;
+        int          step;
         op = rng.range(0, 2);
         word = hit_queue[(op == 0) ? rng.range(4, 14) : rng.range(12, 30)].word;
         m = word[18];
@@ -2232,7 +2346,8 @@ module segment_fitter_tb #(
             ring_read_model(ADDR_T0 + 256 * m + index);
           end
           1: begin
-            ch.y[m][index] = ch.y[m][index] + (rng.chance(50) ? 1 : -1) * rng.range(4, 40);
+            step = rng.range(4, 40);
+            ch.y[m][index] = ch.y[m][index] + (rng.chance(50) ? step : -step);
             ch.z[m][index] = ch.z[m][index] + rng.range(-10, 10);
             ring_write(ADDR_GEOM + 512 * m + 2 * index, ch.y[m][index] & 16'hFFFF);
             ring_write(ADDR_GEOM + 512 * m + 2 * index + 1, ch.z[m][index] & 16'hFFFF);
@@ -2240,7 +2355,8 @@ module segment_fitter_tb #(
             ring_read_model(ADDR_GEOM + 512 * m + 2 * index);
           end
           default: begin
-            ch.rt_value[m][bin] = ch.rt_value[m][bin] + (rng.chance(50) ? 1 : -1) * rng.range(2, 12);
+            step = rng.range(2, 12);
+            ch.rt_value[m][bin] = ch.rt_value[m][bin] + (rng.chance(50) ? step : -step);
             ch.rt_slope[m][bin] = ch.rt_slope[m][bin] + rng.range(-3, 3);
             ring_write(ADDR_RT + 512 * m + 2 * bin, ch.rt_value[m][bin] & 16'hFFFF);
             ring_write(ADDR_RT + 512 * m + 2 * bin + 1, ch.rt_slope[m][bin] & 16'hFFFF);
@@ -2283,6 +2399,8 @@ module segment_fitter_tb #(
     $display("model: %0d fitted in 1/2/3/4 passes %0d/%0d/%0d/%0d, %0d not fitted (%0d singular)",
              sum_fitted, pass_count[0], pass_count[1], pass_count[2], pass_count[3],
              segments_checked - sum_fitted, sum_singular);
+    $display("ring clock: %0d cycles, period %0.3f to %0.3f ns, phase to clk_core in %0d of %0d bins",
+             ring_edges, ring_period_min / 1.0e6, ring_period_max / 1.0e6, ring_phase_bins(), PHASE_BINS);
     if (errors == 0)
       $display("BENCH PASS");
     else
