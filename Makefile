@@ -661,16 +661,19 @@ IR_LIMIT_PCT    = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff
 IR_MAP          = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct $(IR_LIMIT_PCT)
 
 # The three layouts side by side, since the ECO and the grade need only the
-# layouts before them. The final DEFs of 1.0.1 and 1.1 must equal those of
-# R10 byte for byte.
+# layouts before them, then the grade's ring runs at other core periods. The
+# final DEFs of 1.0.1 and 1.1 must equal those of R10 byte for byte.
 FINAL_DEFS_R10 := runs/final_defs_r10.sha256
 
 signoff:
 	@status=0; $(MAKE) --no-print-directory -k -j3 signoff-block eco-signoff grade-signoff || status=$$?; \
 	$(MAKE) --no-print-directory eco-figures || status=1; \
+	$(MAKE) --no-print-directory grade-ring-phases | tee $(GRADE)/signoff/ring_phases.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	sha256sum --check --strict $(FINAL_DEFS_R10) | sed 's/^/signoff: final DEF as in R10: /' || status=1; \
-	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^SIGNOFF ' $(SIGNOFF_DIR)/full.log $(ECO)/signoff/full.log \
-	    $(GRADE)/signoff/full.log $(SIGNOFF_DIR)/steps.log $(ECO)/signoff/steps.log $(GRADE)/signoff/steps.log 2>/dev/null || true; \
+	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF ' \
+	    $(SIGNOFF_DIR)/full.log $(ECO)/signoff/full.log $(GRADE)/signoff/full.log $(SIGNOFF_DIR)/steps.log \
+	    $(ECO)/signoff/steps.log $(GRADE)/signoff/steps.log $(GRADE)/signoff/ring_phases.log 2>/dev/null || true; \
 	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff and $(GRADE)/signoff"; exit 1; }; \
 	if grep -q '^SIGNOFF OPEN ' $(SIGNOFF_DIR)/full.log $(ECO)/signoff/full.log $(GRADE)/signoff/full.log; then \
 	    echo "signoff: the three layouts passed every step, with items open on the pending list"; \

@@ -5,7 +5,7 @@
 include tools/grade.mk
 
 .PHONY: grade-src grade-constraints grade-constraints-bad grade-signoff grade-bist-fault grade-bist-fault-bad \
-        grade-ring-phases grade-ring-phases-bad grade-check-floorplan-bad
+        grade-ring-phases grade-ring-phases-bad grade-ring-5ns grade-check-floorplan-bad
 
 GRADE         := build/grade160
 GRADE_PERIOD  := 6.25
@@ -146,29 +146,63 @@ grade-bist-fault-bad: $(ECO_DESIGN)
 # Ring crossing at other phases
 # ---------------------------------------------------------------------------
 
-# The bench's ring clock is eight periods of 6.25 ns, so at the grade's
-# period it meets the crossing at one phase. The ring runs of the design
-# file run again at two periods beside it, at which the core edges slide
-# over the ring's through every phase.
-GRADE_RING_PERIODS := 6.17 6.33
+# The ring runs of the design file at periods beside the grade's, one of
+# them a whole fraction of the ring's 50 ns. Every run must pass, and its
+# ring clock's rising edges must have met every phase bin of the core clock.
+GRADE_RING_PERIODS := 6.17 6.33 10.0
 GRADE_RING_WORK    := $(CHECKS)/grade_ring
 
+# $(1) periods
 grade_ring_runs = $(call eco_design_list,bench.plusargs) | grep '^+test=ring' \
-                  | while read -r run; do for period in $(GRADE_RING_PERIODS); do echo "$$run +period_ns=$$period"; done; done
+                  | while read -r run; do for period in $(1); do echo "$$run +period_ns=$$period"; done; done
+
+# $(1) name for messages, $(2) work folder: the last line of each run's ring
+# clock, which must give every bin
+define ring_phase_bins
+failed=0; \
+for log in $(2)/run.*.log; do \
+    run=$$(basename $$log .log); run=$${run#run.}; \
+    line=$$(grep -h '^ring clock: ' $$log | tail -n 1); \
+    if [ -z "$$line" ]; then \
+        echo "$(1): $$run: FAIL, no ring clock line"; failed=1; \
+    elif echo "$$line" | grep -q ' in \([0-9][0-9]*\) of \1 bins$$'; then \
+        echo "$(1): $$run: $${line#ring clock: }"; \
+    else \
+        echo "$(1): $$run: FAIL, $${line#ring clock: }"; failed=1; \
+    fi; \
+done; \
+[ $$failed -eq 0 ] && echo "$(1): PASS, every run met every phase bin of clk_core"
+endef
+
+# $(1) name for messages, $(2) work folder, $(3) periods, $(4) runs expected
+define grade_ring
+mkdir -p $(2) && rm -f $(2)/run.*.log; \
+$(call eco_bench_files,$(1),$(2),$(ECO_RTL_FILES)); \
+$(call grade_ring_runs,$(3)) > $(2)/runs.txt; \
+[ $$(wc -l < $(2)/runs.txt) -eq $(4) ] || { echo "$(1): FAIL, expected $(4) ring runs"; exit 1; }; \
+status=0; \
+$(call ECO_BENCH,$(1),$(2)) < $(2)/runs.txt || status=1; \
+( $(call ring_phase_bins,$(1),$(2)) ) || status=1; \
+exit $$status
+endef
 
 grade-ring-phases: $(ECO_DESIGN)
-	@$(call eco_bench_files,grade-ring-phases,$(GRADE_RING_WORK),$(ECO_RTL_FILES))
-	@$(grade_ring_runs) > $(GRADE_RING_WORK)/runs.txt
-	@[ $$(wc -l < $(GRADE_RING_WORK)/runs.txt) -eq 6 ] \
-	    || { echo "grade-ring-phases: FAIL, expected three ring runs at two periods"; exit 1; }
-	@$(call ECO_BENCH,grade-ring-phases,$(GRADE_RING_WORK)) < $(GRADE_RING_WORK)/runs.txt
+	@$(call grade_ring,grade-ring-phases,$(GRADE_RING_WORK),$(GRADE_RING_PERIODS),9)
 
-# The bad case hands the core the command word of the previous request, so
-# the ring runs must fail on the register values read back
+# The same runs at 5 ns, ten core periods to a ring period. ring_traffic
+# with seed 1 misses its bar of table writes with one possible slot there,
+# so the target is a listed miss and stays out of CI and make signoff.
+grade-ring-5ns: $(ECO_DESIGN)
+	@$(call grade_ring,grade-ring-5ns,$(CHECKS)/grade_ring_5ns,5.0,3)
+
+# The first bad case hands the core the command word of the previous
+# request, so the ring run must fail on the register values read back. The
+# second runs a copy of the bench whose ring clock keeps its period, so at
+# 10 ns the run must meet one phase bin and the check must fail on it.
 GRADE_RING_CASE := $(CHECKS)/cases/grade_ring
 
 grade-ring-phases-bad: $(ECO_DESIGN)
-	@mkdir -p $(GRADE_RING_CASE)/rtl
+	@mkdir -p $(GRADE_RING_CASE)/rtl $(GRADE_RING_CASE)/held/tb
 	@sed 's/^\( *\)cmd_wdata <= held_wdata_q;/\1cmd_wdata <= cmd_wdata;/' $(ECO_SRC)/rtl/ring_bridge.v > $(GRADE_RING_CASE)/rtl/ring_bridge.v
 	@! cmp -s $(ECO_SRC)/rtl/ring_bridge.v $(GRADE_RING_CASE)/rtl/ring_bridge.v \
 	    || { echo "grade-ring-phases-bad: no command word to change"; exit 1; }
@@ -181,6 +215,20 @@ grade-ring-phases-bad: $(ECO_DESIGN)
 	cat $$log; grep -q '^grade-ring-phases: test=ring,period_ns=6.17 FAIL' $$log \
 	    || { echo "grade-ring-phases-bad: the check failed, but not on the ring run"; exit 1; }; \
 	echo "grade-ring-phases-bad: the ring run failed with a stale command word, as it must"
+	@held=$(GRADE_RING_CASE)/held; \
+	sed 's/^\( *localparam longint RING_WANDER_FS *= *\).*;/\164'"'"'d0;/' $(ECO_SRC)/tb/segment_fitter_tb.sv > $$held/tb/segment_fitter_tb.sv; \
+	! cmp -s $(ECO_SRC)/tb/segment_fitter_tb.sv $$held/tb/segment_fitter_tb.sv \
+	    || { echo "grade-ring-phases-bad: no wander of the ring clock to take out"; exit 1; }; \
+	$(call eco_bench_files,grade-ring-phases,$$held,$(ECO_RTL_FILES)); \
+	sed -i 's#^$(ECO_SRC)/tb/segment_fitter_tb.sv$$#'$$held'/tb/segment_fitter_tb.sv#' $$held/files.f; \
+	grep -q "^$$held/tb/segment_fitter_tb.sv$$" $$held/files.f || { echo "grade-ring-phases-bad: bench copy not in the file list"; exit 1; }; \
+	rm -f $$held/run.*.log; log=$$held/check.log; \
+	if ( echo '+test=ring +period_ns=10.0' | $(call ECO_BENCH,grade-ring-phases,$$held) && $(call ring_phase_bins,grade-ring-phases,$$held) ) > $$log 2>&1; then \
+	    cat $$log; echo "grade-ring-phases-bad: the check passed a ring clock held at 50 ns"; exit 1; \
+	fi; \
+	cat $$log; grep -q '^grade-ring-phases: test=ring,period_ns=10.0: FAIL, .* in 1 of 32 bins$$' $$log \
+	    || { echo "grade-ring-phases-bad: the check failed, but not on the phase bins"; exit 1; }; \
+	echo "grade-ring-phases-bad: the check failed on a ring clock held at 50 ns, as it must"
 
 # ---------------------------------------------------------------------------
 # Floorplan check of the grade's settings

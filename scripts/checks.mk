@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------------------
 
 .PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-scan-shift-sdf \
-        check-scan-shift-sdf-bad check-engines check-engines-bad check-latency check-latency-bad virus-search
+        check-scan-shift-sdf-bad check-engines check-engines-bad check-unloaded-read-bad check-latency check-latency-bad \
+        virus-search
 
 CHECKS      := build/checks
 SIM_SECONDS := 600
@@ -213,6 +214,34 @@ check-engines-bad:
 	    && grep -q '^BENCH FAIL power_virus: .*cycles per four-pass candidate, expected 64.00 with 2 engines' $$log \
 	    || { echo "check-engines-bad: the check failed, but not on the BIST time and the throughput"; exit 1; }; \
 	echo "check-engines-bad: the check failed on the BIST time and the throughput, as it must"
+
+# ---------------------------------------------------------------------------
+# Reads of unloaded table entries
+# ---------------------------------------------------------------------------
+
+# The bad case has the first phase of ring_traffic read r(t) bin 255 of the
+# hit's multilayer, which no write of the run loads, so the run must stop on
+# the testbench's own error for that read
+UNLOADED_CASE := $(CHECKS)/cases/unloaded_read
+
+check-unloaded-read-bad:
+	@mkdir -p $(UNLOADED_CASE)/tb
+	@sed 's/^\( *ring_read_model(ADDR_RT + 512 \* m + 2 \* \)bin\( + op % 2);\)$$/\1255\2/' tb/segment_fitter_tb.sv \
+	    > $(UNLOADED_CASE)/tb/segment_fitter_tb.sv
+	@[ $$(diff tb/segment_fitter_tb.sv $(UNLOADED_CASE)/tb/segment_fitter_tb.sv | grep -c '^>') -eq 1 ] \
+	    || { echo "check-unloaded-read-bad: expected one read of the testbench to change"; exit 1; }
+	@printf '%s\n' $(RTL_FILES) tests/models/kit_cells.v $(SRAM_MODELS) tb/fit_model.sv tb/fit_stimulus.sv \
+	    $(UNLOADED_CASE)/tb/segment_fitter_tb.sv > $(UNLOADED_CASE)/files.f
+	@log=$(UNLOADED_CASE)/bench_runs.log; run=$(UNLOADED_CASE)/run.test=ring_traffic,seed=1.log; rm -f $$run; \
+	if echo '+test=ring_traffic +seed=1' | NAME=check-unloaded-read TOP=segment_fitter_tb FILES=$(UNLOADED_CASE)/files.f \
+	    WORK=$(UNLOADED_CASE) SIMULATE="$(SIM_RUN)" SECONDS=$(SIM_SECONDS) scripts/bench_runs.sh > $$log 2>&1; then \
+	    cat $$log; echo "check-unloaded-read-bad: the run passed with a read of r(t) bin 255"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep '^BENCH FAIL ring_traffic: .*: bench: ring read of table entry [0-9a-f]*, which no write has loaded$$' $$run > $$log.found; \
+	[ -s $$log.found ] && [ "$$(tail -n 1 $$run)" = "BENCH FAIL ring_traffic: 1 errors" ] \
+	    || { echo "check-unloaded-read-bad: the run failed, but not on the read of an unloaded entry"; exit 1; }; \
+	echo "check-unloaded-read-bad: the run stopped on the read of an unloaded entry, as it must"
 
 # ---------------------------------------------------------------------------
 # Queueing latency

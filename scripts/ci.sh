@@ -45,6 +45,13 @@ grade_early() {
             --early build/grade160/flow/synth/segment_fitter.v --out build/signoff/grade_early
 }
 
+# The grade's design file, then its function sign-off
+grade_function() {
+    make grade-src \
+        && signoff_step PARTIAL signoff/segment_fitter_160.toml -j 4 \
+            --only lock,design,bench,coverage,mutants --out build/signoff/grade_function
+}
+
 # A long step that runs beside the next ones, and is counted at its wait
 start_step() {
     local name=$1
@@ -104,16 +111,21 @@ step eco-bist-fault-bad make eco-bist-fault-bad
 step eco-ceiling-bad make eco-ceiling-bad
 step eco-reset-x-rtl make eco-reset-x-rtl
 
-# The 160 MHz grade's checks of the patched copy, then its synthesis and
-# early sign-off on the synthesized netlist beside the mutant proofs, which
-# share no build file with it
+# The 160 MHz grade's checks of the patched copy, then its function
+# sign-off, and its synthesis and early sign-off on the synthesized netlist,
+# beside the mutant proofs, which share no build file with them
 step grade-constraints make grade-constraints
 step grade-constraints-bad make grade-constraints-bad
 step grade-bist-fault make grade-bist-fault
 step grade-bist-fault-bad make grade-bist-fault-bad
+step grade-ring-phases make grade-ring-phases
+step grade-ring-phases-bad make grade-ring-phases-bad
+step unloaded-read-bad make check-unloaded-read-bad
+start_step grade-function grade_function
 start_step grade-early grade_early
 step mutant-proofs make prove-mutants
 wait_step eco-function
+wait_step grade-function
 wait_step grade-early
 
 # ---------------------------------------------------------------------------
