@@ -146,13 +146,17 @@ reason = "asynchronous assertion, release through the two-stage reset synchroniz
 # Extra bench
 # ---------------------------------------------------------------------------
 
-# The fault bench of release 1.1, with its runs
+# The fault bench of release 1.1, with its runs and the edge run. At 6.25 ns
+# with the wandering ring clock neither the bist nor the random run makes a
+# fill write into a bank whose candidates the engine still holds, which the
+# bank-swap fault needs to fire o1_fill_not_fit; the edge run makes one.
 [[extra_bench]]
 top      = "segment_fitter_fault_tb"
 files    = ["build/eco/src/tb/fit_model.sv", "build/eco/src/tb/fit_stimulus.sv",
             "build/eco/src/tb/segment_fitter_tb.sv", "build/eco/src/tb/segment_fitter_fault_tb.sv"]
 plusargs = ["+test=bist",
             "+test=random +seed=1",
+            "+test=edge",
             "+test=bist +fault_macro=1 +fault_bit=5 +fault_value=0 +bist_fail=1",
             "+test=bist +fault_macro=6 +fault_bit=40 +fault_value=1 +bist_fail=6",
             "+test=bist +fault_macro=10 +fault_bit=63 +fault_value=1 +bist_fail=10"]
