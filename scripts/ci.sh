@@ -45,11 +45,12 @@ grade_early() {
             --early build/grade160/flow/synth/segment_fitter.v --out build/signoff/grade_early
 }
 
-# The grade's design file, then its function sign-off
+# The grade's function sign-off, which reads the design file of the grade-src
+# step, since two make calls beside each other would both rewrite the
+# patched copy's checksum file
 grade_function() {
-    make grade-src \
-        && signoff_step PARTIAL signoff/segment_fitter_160.toml -j 4 \
-            --only lock,design,bench,coverage,mutants --out build/signoff/grade_function
+    signoff_step PARTIAL signoff/segment_fitter_160.toml -j 4 \
+        --only lock,design,bench,coverage,mutants --out build/signoff/grade_function
 }
 
 # A long step that runs beside the next ones, and is counted at its wait
@@ -121,6 +122,7 @@ step grade-bist-fault-bad make grade-bist-fault-bad
 step grade-ring-phases make grade-ring-phases
 step grade-ring-phases-bad make grade-ring-phases-bad
 step unloaded-read-bad make check-unloaded-read-bad
+step grade-src make grade-src
 start_step grade-function grade_function
 start_step grade-early grade_early
 step mutant-proofs make prove-mutants
