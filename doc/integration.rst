@@ -775,11 +775,9 @@ those of 1.0.1.
 Release 1.2 adds a second grade of the 1.1 design with ``clk_core`` at
 6.25 ns (160 MHz), laid out anew on the footprint of 1.1 (specification,
 section 12). The chip can take either grade into the same place. The grade
-is not signed off: its sign-off of run R15 is open on one run of the locked
-testbench, whose construction check fails at 6.25 ns in the sign-off's
-simulator, and with it on coverage, mutants and the gate-level runs
-(``signoff/pending``). Timing, the layout, power, DRC and LVS pass. The
-figures below come from run R15.
+is signed off in run R17 and released in run R18 (tag ``v1.2``). Its layout
+is that of run R15, which R16 and R17 rebuilt byte for byte, so the figures
+below, which come from run R15, stand for the release.
 
 12.1 What stays the same
 ------------------------

@@ -31,6 +31,19 @@ ECO in R10, with the ECO's cells in red over the cells of 1.0.1 in grey,
 and ``ir_virus_VDD_r10_eco.png`` is the VDD drop map of the ECO layout at
 the virus workload from ``make signoff`` of R10.
 
+R12 to R15 took the 160 MHz grade from the timing of the released layouts
+at 6.25 ns to its first sign-off beside 1.1. ``signoff_r15.txt``,
+``signoff_r15_eco.txt`` and ``signoff_r15_160.txt`` are excerpts of the
+reports of R15, ``worst_paths_r15_160.txt`` the grade's worst paths, and
+``segment_fitter_160_final_r15.png``, ``segment_fitter_160_units_r15.png``
+and ``ir_virus_VDD_r15_160.png`` its layout, units and VDD drop map, drawn
+as those of R05. R16 and R17 rebuilt the three layouts with the fixed
+testbench, the grade's byte for byte as in R15, so its pictures, drop map
+and worst paths stand for R17. ``signoff.csv`` holds the grade's figures
+as R17 recorded them. ``signoff_r17.txt``, ``signoff_r17_eco.txt``,
+``signoff_r17_160.txt`` and ``signoff_r18_release.txt`` are excerpts of the
+reports of R17 and of the release run R18.
+
 The hand-off views of R04 were read back after the run, and
 ``r04_handoff_views.rst`` records the parasitics that this changed.
 
@@ -179,3 +192,74 @@ of 3,125,587 um2.
      - 0
      - 904,627 (ECO, sign-off)
      - r11_release_1_1.rst
+   * - R12
+     - 8b99014
+     - the released layouts of R10 timed at 6.25 ns
+     - -0.383 (1.0.1), -0.628 (1.1)
+     - -75.8 (1.0.1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r12_period_timing.rst
+   * - R13
+     - c6ff3bb
+     - global route of a grade trial with placement regions (stopped)
+     - -1.62 (after the tree's repair)
+     - n/a
+     - n/a
+     - 26.5% of the die
+     - n/a
+     - n/a
+     - r13_regions_trial.rst
+   * - R14
+     - 399430b onwards
+     - seven trials of the grade to the routed ECO
+     - +0.005 (trial 6, sign-off)
+     - n/a
+     - +0.078 (trial 6, sign-off)
+     - 0
+     - 0
+     - n/a
+     - r14_grade_trials.rst
+   * - R15
+     - 0df579c
+     - GDS, whole sign-off of 1.0.1, 1.1 and the grade (PASS, PASS, OPEN)
+     - +0.510, +0.262, +0.005 (sign-off)
+     - 0
+     - +0.044, +0.046, +0.078 (sign-off)
+     - 0
+     - 0
+     - 900,519 (grade, sign-off)
+     - r15_three_layouts.rst
+   * - R16
+     - a45988d
+     - the three layouts with the fixed bench (PASS, PASS, FAIL on one
+       fault item)
+     - as R15
+     - 0
+     - as R15
+     - 0
+     - 0
+     - 900,519 (grade, sign-off)
+     - r16_r17_bench_fix.rst
+   * - R17
+     - 986b24a
+     - the three layouts with the fixed bench (PASS for all three)
+     - as R15
+     - 0
+     - as R15
+     - 0
+     - 0
+     - 900,519 (grade, sign-off)
+     - r16_r17_bench_fix.rst
+   * - R18
+     - 986b24a
+     - release run of the grade on the layout of R17 (PASS)
+     - +0.005 (grade)
+     - 0
+     - +0.078 (grade)
+     - 0
+     - 0
+     - 900,519 (grade, sign-off)
+     - r18_release_1_2.rst

@@ -24,15 +24,15 @@ segment_fitter,setup_slack_ns,0.509667
 segment_fitter,synth_cells,54798
 segment_fitter,timed_endpoints,51689
 segment_fitter,wire_length_um,3.78175e+06
-segment_fitter_160,bench_bank_fill_latency_mean_cycles,11949.6
+segment_fitter_160,bench_bank_fill_latency_mean_cycles,11947.6
 segment_fitter_160,bench_bank_fill_latency_worst_cycles,16388
-segment_fitter_160,bench_bist_end_ns,290426
+segment_fitter_160,bench_bist_end_ns,290422
 segment_fitter_160,bench_bist_start_ns,94496.9
-segment_fitter_160,bench_cycles,26183
+segment_fitter_160,bench_cycles,26185
 segment_fitter_160,bench_cycles_per_candidate,63.86
 segment_fitter_160,bench_virus_end_ns,158241
-segment_fitter_160,bench_virus_latency_mean_cycles,4104.1
-segment_fitter_160,bench_virus_latency_worst_cycles,8030
+segment_fitter_160,bench_virus_latency_mean_cycles,4103.1
+segment_fitter_160,bench_virus_latency_worst_cycles,8027
 segment_fitter_160,bench_virus_passes_per_candidate,4
 segment_fitter_160,bench_virus_sign_flip_share,1
 segment_fitter_160,bench_virus_start_ns,113941
@@ -44,7 +44,7 @@ segment_fitter_160,exceptions,17
 segment_fitter_160,hold_slack_ns,0.07765
 segment_fitter_160,max_delays_ns,6.25
 segment_fitter_160,period_ns,6.25
-segment_fitter_160,power_mw,66.2157
+segment_fitter_160,power_mw,66.2164
 segment_fitter_160,setup_slack_ns,0.005158
 segment_fitter_160,synth_cells,53965
 segment_fitter_160,timed_endpoints,51945

@@ -1,0 +1,687 @@
+=============
+Release notes
+=============
+
+The notes of each release of the segment fitter follow, oldest first,
+with the closure findings of release 1.0, the proofs of its surviving
+mutants and the work items closed on the way. The current targets and
+results and the open items are in the README, and the run records in
+``runs/``.
+
+1 Release 1.0
+=============
+
+Version 1.0 of the block is released. The release run R06 (``signoff run
+signoff/segment_fitter.toml --release``) followed ``make signoff
+SIGNOFF_ARGS=--record`` (R05) in a clean clone of commit 315a9db with an
+empty build folder, and both gave SIGNOFF PASS (31 and 30 checks passed).
+The release commit adds the run records, the documents brought to them and
+the mutant proofs, and changes no RTL, constraint, layout script, testbench
+or sign-off configuration. The release record is ``runs/r06_release.rst``.
+
+The hand-off views are built by ``make gds views`` into ``build/handoff``,
+with a manifest that names each file, its corner or mode, and what produced
+it. They are listed below. None of them is committed.
+
+.. list-table:: Hand-off views of release 1.0
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents and read-back
+   * - GDS
+     - the routed layout merged with the kit's SRAM GDS; DRC and LVS clean
+       in the sign-off
+   * - LEF abstract
+     - pins and obstructions of Metal1 to TopMetal1, the ten TopMetal1 supply
+       pins, TopMetal2 free; ``make check-lef`` against the routed DEF
+   * - Liberty, slow, typical and fast
+     - one timing model a corner; ``make check-liberty`` within 50 ps of the
+       sign-off's port slack in every port group
+   * - Netlist, SPEF per corner, SDC per mode
+     - ``make check-views-timing`` gives the sign-off's worst setup and hold
+       slack of every mode within 2.1 ps
+   * - Drop map at the virus workload
+     - ``runs/ir_virus_VDD.png`` and ``runs/ir_virus_VSS.png``, worst tile
+       0.492% (VDD)
+   * - Memory BIST on the final netlist
+     - ``make bist-final``, every macro passing and a planted fault reported
+       in its macro alone, at both corners' routed delays
+
+What stays open is listed in the README. How the chip places and connects
+the block is in ``doc/integration.rst``.
+
+1.1 Closure findings
+--------------------
+
+A reading of the repository at commit ec0b486 listed eight weaknesses of the
+R04 sign-off. Each has a line below, with the test, run or document change
+that answers it.
+
+.. list-table:: Closure findings
+   :header-rows: 1
+   :widths: 5 25 12 58
+
+   * - No.
+     - Finding
+     - State
+     - Answer
+   * - 1
+     - The power workload did not meet its definition (sign-change share
+       0.406).
+     - fixed
+     - The power_virus run now changes the side of every hit in every pass
+       (``virus_sign_flip_share`` 1.000) and fails otherwise. Its templates
+       come from seeded hill climbs of 20,000 steps; ``make virus-search``
+       shows that only steep lines reach the full share (specification,
+       section 9). Power 58.1 mW in R05; the worst tile would reach the
+       1.6% limit at 189 mW.
+   * - 2
+     - BIST failure detection was untested.
+     - fixed
+     - The fault bench (``tb/segment_fitter_fault_tb.sv``, an extra bench of
+       the sign-off) plants stuck-at bits in the read data of macros 1, 6
+       and 10, and the bench must read back exactly that macro failing and
+       the others passing. A patch that narrows the BIST compare is a
+       sign-off fault and is caught. The sign-off's own bench may not reach
+       inside the design, so the fault runs are an extra bench (coverage
+       and mutants, and ``make check-bist-fault`` in CI) and ``make
+       bist-final`` on the final netlist, not runs of the main bench.
+   * - 3
+     - No assertions for review rows O1 and L2.
+     - fixed
+     - ``o1_fill_not_fit`` and ``l2_bist_en_quiet`` are bound in the fault
+       bench; each fires on its planted RTL fault, listed as a sign-off
+       fault.
+   * - 4
+     - A ring write that changes a used table entry was untested.
+     - fixed
+     - Interface, section 4.2 gives the access slot: hits accepted before it
+       see the old value, later hits the new one. ring_traffic writes new
+       t0, r(t) and geometry values among the hits and judges each segment
+       at the write's slot.
+   * - 5
+     - Four mutants survived by argument only, and three points were
+       uncovered.
+     - fixed
+     - Mutant 22 (March address order) is caught by the fault bench's March
+       order check. Mutants 24, 96 and 109 are proved equivalent (table
+       below). Two engines asking for seeds in one cycle is reached by the
+       edge run; the two solver shift clamps are unreachable (specification,
+       section 4.6) and excluded with that reason.
+   * - 6
+     - The bench ran only at two engines.
+     - fixed
+     - ``make check-engines`` runs all twelve bench runs at one and three
+       engines in CI. All passed, and no RTL change was needed.
+   * - 7
+     - No worst paths or placement by unit.
+     - fixed
+     - ``runs/worst_paths_r05.txt`` (five worst setup paths of each mode at
+       the slow corner, five worst hold paths at the fast corner, by unit)
+       and ``runs/segment_fitter_units_r05.png``.
+   * - 8
+     - The reset check ran one order.
+     - fixed
+     - ``make check-reset-x`` runs six orders: core first, ring first, both
+       together from X, core reset alone, ring reset alone, and a core reset
+       during BIST. 12 control outputs, none X.
+
+1.2 Surviving mutants
+---------------------
+
+The three mutants that survive the sign-off's draw are proved equivalent
+on the unchanged RTL. Each proof states the invariant under which the
+mutated expression takes its original value wherever it is read, and
+proves it by k-induction on one fit engine behind the iteration sequencer
+and the BIST controller, wired as in the block. Every other input is free
+in every cycle, except ``scan_en``, which is held low as the interface
+requires in functional use (Interface, section 1). The clock gate is
+modelled as the kit's latch gate, one proof step per clock edge. The
+results below are from ``make prove-mutants`` at commit b0b8366, with
+the proof times at engines 0 and 1.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 8 30 34 28
+
+   * - Mutant
+     - Change
+     - Invariant proved
+     - Result
+   * - 24
+     - ``acc_w[11]`` stuck at 0 in ``base_w``
+     - ``acc_w[11]`` is clear wherever ``base_w`` takes ``acc_w``
+     - proved, induction over 30 steps (15 cycles), 32 s and 18 s
+   * - 96
+     - ``cand_finish`` inverted as the load condition of ``fin_fitted``
+     - the mutant's ``fin_fitted`` equals the original's at every segment
+       issue, its only reader
+     - proved, induction over 10 steps (5 cycles), 54 s and 21 s
+   * - 109
+     - ``!cos_ready && !hit_valid`` stuck at 1 in ``pick_out``
+     - ``fin_pending`` is never set beside ``cos_ready`` or ``hit_valid``
+     - proved, induction over 54 steps (27 cycles), 66 s and 49 s
+
+Every proof checks the base case from the reset to 80 steps (40 cycles).
+Each proof was seen to fail on a bad input in bounded runs of 240 steps:
+the property of mutant 24 moved to bit 10 (failed in step 61), a start
+that ignores a waiting result (mutant 109 property, step 169) and a stop
+decision taken while no candidate runs (the decision held under a waiting
+result, step 215). The last two are RTL faults patched into a copy from
+``tests/cases/``. Reach points, all hit at both engines, show that the
+proofs are not vacuous: the eighth hit of a pass meets a sum of 1792 and sets
+``acc_w[11]``, a result waits behind the previous one, and the mutant's
+``fin_fitted`` differs from the original's between candidates.
+The equivalence tool of the project was tried first on mutant 24's
+synthesized netlist against the RTL from the reset and gave no answer in
+903 s (``make equivalence-mutants``), so the open prover stands in.
+
+2 Release 1.0.1
+===============
+
+Version 1.0.1 corrects the hand-off of 1.0 and adds the latency figure. The
+RTL, the constraints, the layout scripts and the locked limits are those of
+1.0, and the layout of 1.0.1 equals that of 1.0. The changes are listed
+below.
+
+.. list-table:: Changes of release 1.0.1
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Change
+   * - LEF abstract
+     - ``flow/abstract.tcl`` leaves each pin open on its own layer with the
+       layer's minimum spacing around it, and each signal pin open to its
+       edge. The rest of Metal1 to TopMetal1 stays obstructed, and TopMetal2
+       stays free (integration notes, section 2.3)
+   * - LEF read-back
+     - ``make check-lef`` fails on an opening outside the pins' rings and
+       channels, on an obstruction within a pin's spacing and on a signal
+       pin without a clear path to its edge; its bad cases are the 1.0
+       abstract and a stray hole. ``make check-lef-route`` routes the view
+       in a scratch top and fails on the 1.0 abstract
+   * - Scan shift with routed delays
+     - ``make check-scan-shift-sdf`` at the slow and the fast corner; its bad
+       case delays one scan flop's clock past its hold window and the wire
+       to ``scan_out[3]`` past the strobe
+   * - Queueing latency
+     - specification, section 5.3, with the bound and its derivation; the
+       bank_fill run and the latency figures of the bench; ``make
+       check-latency`` in CI with its bad case
+   * - Sign-off bench list
+     - bank_fill in place of the smoke run (README, open items)
+
+The sign-off run R07 (``make signoff SIGNOFF_ARGS=--record RUN=R07``) ran
+in a clean clone of commit 3dc2757 with an empty build folder, and the
+release run R08 (``signoff run signoff/segment_fitter.toml --release``)
+followed on the same build. R07 gave SIGNOFF PASS with 30 checks passed and
+every own script passing, and R08 gave SIGNOFF PASS with 31 checks passed,
+the record check comparing 27 figures. The release commit adds the records
+and documents, and one change of wording in a summary line of ``make
+check-scan-shift-sdf`` (``runs/r08_release.rst``). It is tagged
+``v1.0.1``. The run records are ``runs/r07_handoff_corrections.rst`` and
+``runs/r08_release.rst``.
+
+The hand-off views are those of section 1, built by ``make gds views``,
+with the LEF abstract of the table above. In R07 the new abstract was read
+back by ``make check-lef`` and ``make check-lef-route``, and the other views
+by ``make check-liberty`` and ``make check-views-timing``, each passing.
+
+3 Release 1.1
+=============
+
+Release 1.1 adds a ring-programmable chi-square ceiling on the segment
+output (CHI_CEILING at 0x1008) and a count of the segments held back
+(SUPPRESSED at 0x1015), as an ECO on the routed layout of release 1.0.1
+(specification, section 11; interface, sections 4.1, 4.6 and 6). The 1.0
+RTL, testbench and scripts are unchanged, so ``make`` still rebuilds the
+1.0.1 layout. The changes of 1.1 are patches in ``eco/`` that make applies
+to a copy, and the ECO is a script on the 1.0.1 routed database with its
+own sign-off configuration, ``eco/segment_fitter_eco.toml``, which includes
+the same locked limits.
+
+Release 1.1 is signed off. In a clean clone of commit 213907e with an
+empty build folder, ``make signoff ECO_SIGNOFF_ARGS=--record RUN=R10``
+rebuilt the 1.0.1 layout (byte for byte that of R07), placed and routed the
+ECO on it, and signed off both layouts with every own step: "SIGNOFF PASS
+segment_fitter: 30 passed" and "SIGNOFF PASS segment_fitter_eco: 30
+passed", then "signoff: both layouts passed every step". The release run
+R11 (``signoff run eco/segment_fitter_eco.toml --release``) on that build
+gave "SIGNOFF PASS segment_fitter_eco: 32 passed; not applicable:
+rebuilt, levels", its record check comparing 27 figures with R10. The release commit adds the records and documents to 213907e
+and is tagged ``v1.1``. The figures below come from R10.
+
+.. list-table:: Targets of release 1.1 against the ECO layout of run R10
+   :header-rows: 1
+   :widths: 34 16 26 24
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Ports, pin shapes, pin order, outline
+     - unchanged
+     - unchanged
+     - sign-off frozen check, ``make eco-compare``
+   * - Cells added, buffers included
+     - 600
+     - 561
+     - sign-off goals
+   * - Unchanged cells moved
+     - 0
+     - 0
+     - sign-off goals, ``make eco-compare``
+   * - Cells removed and resized
+     - no limit
+     - 254 removed (dead cones), 0 resized
+     - sign-off frozen figures
+   * - Setup at 140 MHz, every mode
+     - slack >= 0
+     - +0.262 ns (func, bist), +3.035 ns (shift, capture); 1.0.1: +0.510
+     - sign-off slack
+   * - Hold, every mode and corner
+     - slack >= 0
+     - +0.046 ns (shift, capture, fast), +0.084 ns (func, bist, fast)
+     - sign-off slack
+   * - Static drop at the virus power
+     - 1.6%
+     - VDD 0.494% (5.93 mV), VSS 0.482% at 58.45 mW; BIST workload VDD 0.344%
+     - sign-off ir
+   * - Die area
+     - 3,125,600 um2
+     - 3,125,587 um2
+     - sign-off goals
+   * - DRC, LVS
+     - clean
+     - 0 violations, LVS clean
+     - sign-off drc, lvs
+   * - Equivalence with the patched RTL
+     - proved
+     - sign-off equiv and rtl; the project's tool proves the routed ECO
+       netlist equal
+     - sign-off, ``make eco-equivalence``
+   * - Bench, coverage, mutants of the patched design
+     - 12 runs, 90%, 85% and 70%
+     - bench 12 of 12 runs, gate-level 24 of 24, lines and branches 100%
+       (99.8% and 99.9% by the bench alone), mutants 29 of 30 and 19 of 20
+     - sign-off bench, coverage, mutants, gatesim
+   * - Scan chains, balanced within one
+     - eight chains
+     - six of 724 and two of 723, shifted with and without routed delays
+     - ``make check-scan-shift``, ``check-scan-shift-sdf`` on the ECO
+   * - Shift hold on the new scan hops
+     - >= 0.05 ns
+     - +0.162 ns on the 66 new hops, both corners
+     - ``make eco-scan-hold``
+   * - Reset from X, six orders, on the ECO netlist
+     - no control output X
+     - 6 of 6 orders pass
+     - ``make eco-reset-x``
+   * - Memory BIST on the ECO netlist
+     - passes
+     - 12 of 12 macros, the planted fault in its macro alone, slow and fast
+     - ``make bist-final`` on the ECO
+   * - Hand-off views read back
+     - within the sign-off's windows
+     - LEF, routed LEF, Liberty and netlist timing pass
+     - the block's read-backs on the ECO
+
+The ECO's draw of mutants leaves 24 and 97 alive, the changes that 1.0's
+mutants 24 and 96 make in ``fit_engine``, which the ECO does not change, so
+the proofs of section 1.2 hold for them. At the release, mutant 22 survives
+the main bench alone, as in 1.0.
+
+The run record is ``runs/r10_eco.rst``, with the figures of both layouts
+side by side, and the release record ``runs/r11_release_1_1.rst``. The
+integration notes give what changed for the chip in section 11: the new
+registers, the segment stream without one segment for every seed, the
+clock figures and the Liberty arcs that moved. The review of the plan is
+section 4 of the review table, and each of its cases is covered by a run
+of the patched bench (specification, section 11.5).
+
+4 Release 1.2
+=============
+
+Release 1.2 adds a grade of the 1.1 design with ``clk_core`` at 6.25 ns
+(160 MHz), laid out anew on the footprint of 1.1 (specification, section
+12). Its configuration is ``signoff/segment_fitter_160.toml`` with the
+locked limits of the grade, its flow settings and scripts are in
+``grade160/``, and it builds in ``build/grade160``. The RTL is that of 1.1,
+unchanged, and the 1.0.1 and 1.1 layouts stay as released.
+
+The grade's first sign-off, run R15 (section 4.1), was open on one run of
+the testbench. Its ring clock ran at exactly 50 ns, eight periods of
+6.25 ns, so at the grade's period it met the ring crossing at one phase,
+and its ring_traffic run with seed 1 drew 9 table writes with one possible
+slot of 30 there and failed its own bar of more than a third. Release 1.2
+changes the testbench for three faults and nothing else (specification,
+section 13). The ring clock's period wanders between 49.975 and 50.025 ns,
+so every run meets all 32 phase bins of the core clock at any period. The
+r(t) bin of a hit below t0 is computed signed, and a ring read of a table
+entry that no write has loaded stops the run. Each pair of random values is
+drawn in separate statements in the order of the sign-off's simulator, so
+that both simulators draw the same stimulus. Every check, bar, run and
+message of the testbench stays, and the patch of 1.1 applies unchanged.
+
+.. list-table:: Changes of release 1.2
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Change
+   * - Testbench
+     - the three faults above; the diff against tag v1.1, line for line
+       with its reason, and the construction counts before and after are
+       in ``runs/r18_release_1_2.rst``
+   * - Ring runs at other periods
+     - ``make grade-ring-phases`` runs the ring runs at 6.17, 6.33 and
+       10.0 ns and checks the phase bins of each, in ``make signoff`` and
+       in CI, where it takes 4 s and its bad case 1 s. The runs at 5.0 ns
+       are a listed miss (``make grade-ring-5ns``)
+   * - Reads of unloaded entries
+     - ``make check-unloaded-read-bad`` shows the bench's new error
+   * - Grade's fault bench
+     - the edge run added, since at 6.25 ns only it fires
+       ``o1_fill_not_fit`` on the bank-swap fault (run R16)
+   * - CI
+     - the grade's function sign-off (lock, design, bench, coverage,
+       mutants) beside the mutant proofs
+   * - Open items
+     - the grade's rows of ``signoff/pending`` removed
+
+Release 1.2 is signed off. In a clean clone of commit 986b24a with an empty
+build folder, ``make signoff GRADE_SIGNOFF_ARGS=--record RUN=R17`` rebuilt
+the three layouts in 60 minutes and gave "SIGNOFF PASS segment_fitter: 31
+passed", "SIGNOFF PASS segment_fitter_eco: 32 passed" and "SIGNOFF PASS
+segment_fitter_160: 31 passed", with every own step passing, the final
+DEFs of 1.0.1 and 1.1 equal to those of R10 and that of the grade equal to
+that of R15, and "signoff: the three layouts passed every step". The
+release run R18 (``signoff run signoff/segment_fitter_160.toml
+--release``) on that build gave "SIGNOFF PASS segment_fitter_160: 32
+passed; not applicable: rebuilt, levels", its record check comparing 27
+figures with those of R17. At the release the design's own bench covers
+99.8% of lines and 99.9% of branches and catches 28 of 30 mutants and 19 of
+20 control mutants. The survivors are mutant 22 (March address order),
+which only the fault bench catches, and mutants 24 and 97, the changes of
+1.0's mutants 24 and 96 that section 1.2 proves equivalent. Run R16, on
+commit a45988d, had failed the grade's fault item of the bank-swap fault,
+which the edge run of the fault bench now reaches.
+
+The release commit adds to 986b24a the CI fix of commit a1e6ef5, the
+records and the documents, and is tagged ``v1.2``. The run records are ``runs/r16_r17_bench_fix.rst`` and
+``runs/r18_release_1_2.rst``, and the figures of both grades are in the
+README.
+
+4.1 First layout of the grade, run R15
+--------------------------------------
+
+After run R15 the grade was not signed off, and release 1.2 was not
+tagged. In a clean clone of commit 0df579c with an empty build folder, ``make signoff
+GRADE_SIGNOFF_ARGS=--record RUN=R15`` rebuilt the three layouts and signed
+them off side by side with every own step: "SIGNOFF PASS segment_fitter: 31
+passed", "SIGNOFF PASS segment_fitter_eco: 32 passed", and "SIGNOFF OPEN
+segment_fitter_160 (not signed off): 27 passed; open: bench, coverage,
+mutants, gatesim", the final DEFs of 1.0.1 and 1.1 equal to R10's, and
+"signoff: the three layouts passed every step, with items open on the
+pending list". The open items are one run of the locked testbench,
+ring_traffic with seed 1, whose own construction check failed at 6.25 ns in
+the sign-off's simulator, and the checks that need every run to pass. The
+grade's release run was therefore not made. The figures below
+come from R15, beside those of 1.1 from the same run.
+
+.. list-table:: Targets of the 160 MHz grade against run R15
+   :header-rows: 1
+   :widths: 30 16 27 27
+
+   * - Target
+     - Limit
+     - Grade
+     - 1.1
+   * - Setup, slow corner with 5% OCV, every mode
+     - slack >= 0
+     - +0.005 ns at 6.25 ns (func, bist), +3.239 ns (shift, capture)
+     - +0.262 ns at 7.142 ns, +3.035 ns
+   * - Hold, every mode and corner
+     - slack >= 0
+     - +0.078 ns
+     - +0.046 ns
+   * - Static drop at the virus power
+     - 1.6%
+     - VDD 0.535% (6.42 mV), VSS 0.514% at 66.22 mW
+     - VDD 0.494%, VSS 0.482% at 58.45 mW
+   * - Static drop at the BIST workload
+     - 1.6%
+     - VDD 0.343%, VSS 0.321%
+     - VDD 0.344%
+   * - Ports, pin shapes, pin order, outline of 1.1
+     - kept
+     - kept
+     - the reference
+   * - Utilization at the floorplan
+     - 53 +- 1%
+     - 52.94% (52.85% by the floorplan check)
+     - 52.97% (1.0.1)
+   * - Clock insertion and skew, slow, every clock
+     - 3.0 ns, 0.6 ns
+     - clk_core 2.542 ns and 0.266 ns, clk_ring 1.270 and 0.080, test_clk
+       2.634 and 0.266
+     - clk_core 2.382 ns and 0.126 ns
+   * - Hold buffers, share of cell area
+     - 8%
+     - 0.88%
+     - 1.07%
+   * - Cells, synthesized (size bar) and placed
+     - 96,000 synthesized
+     - 53,965 and 61,980
+     - 54,921 and 62,754
+   * - DRC, LVS
+     - clean
+     - 0 violations, LVS clean
+     - 0 violations, LVS clean
+   * - Bench at the grade's period, cycles per candidate, latency
+     - 12 runs, 64 cycles, 20,566 cycles
+     - 11 of 12 runs pass (ring_traffic seed 1 open), 63.86 cycles, worst
+       virus latency 8,030 cycles
+     - 12 of 12, 63.48, 8,029
+   * - Coverage and mutants
+     - 90%, 85% and 70%
+     - not counted, since one run fails (open)
+     - lines and branches 100%, mutants 29 of 30 and 19 of 20
+   * - Scan chains, balanced within one
+     - eight
+     - six of 724 and two of 723, shifted with and without routed delays at
+       25 MHz
+     - six of 724 and two of 723
+   * - Reset from X on the netlist, six orders
+     - no control output X
+     - 6 of 6 orders pass
+     - 6 of 6
+   * - Memory BIST on the final netlist, both corners
+     - passes
+     - 4 of 4 runs at 6.25 ns
+     - 4 of 4 runs at 7.142 ns
+   * - Hand-off views read back
+     - within the sign-off's windows
+     - LEF, routed LEF, Liberty (54 figures) and netlist timing pass
+     - pass
+
+The hand-off views of the grade are in ``build/grade160/handoff`` with a
+manifest, and the integration notes give what is the same for the chip and
+what differs in section 12. The run records are ``runs/r12_period_timing.rst``
+(the released layouts at 6.25 ns), ``r13_regions_trial.rst``,
+``r14_grade_trials.rst`` and ``r15_three_layouts.rst``. The review of the
+plan is section 5 of the review table. The layout of the grade:
+
+.. image:: runs/segment_fitter_160_final_r15.png
+   :alt: Final layout of the 160 MHz grade, run R15
+   :width: 320
+
+CI adds the grade's constraint copy, its fault runs and their bad cases (4
+steps, 4 s), and its synthesis with the early sign-off of the synthesized
+netlist (163 s), which runs beside the mutant proofs and adds no time. From
+a clean clone of commit 7ebbea5 with an empty home folder, ``.ci/run``
+printed "ci: 31 passed, 0 failed" after 15 minutes on a machine without
+other runs, against 20 minutes for the 26 steps of 1.1 beside a release
+run.
+
+5 Closed work items
+===================
+
+The work items below are closed. Each landed with its checks.
+
+.. list-table:: Closed
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Result
+   * - Specification, interface and review table
+     - ``doc/``, with the five cases of the second reading of the
+       architecture (R1 to R5), each fixed and covered by a testbench run
+   * - Reference model, RTL and testbench
+     - twelve bench runs in about 15 s, coverage and mutants over their bars
+   * - Constraints, synthesis and the flow through placement
+     - ENGINES = 2 from the trial synthesis (R01), placed slack +0.209 ns (R02)
+   * - Scan, clock trees, routing, GDS and the whole sign-off
+     - first pass with its misses listed and fixed (R03), second pass signed
+       off (R04), closure run with the area goal signed off (R05)
+   * - Power and static drop
+     - virus workload as the requirements define it, and the BIST workload,
+       with drop maps and the worst tile
+   * - Own checks and CI
+     - reset (six orders), engine count, latency, fault bench, mutant
+       proofs, scan shift, clock, hold-buffer, floorplan, equivalence and
+       drop map checks, each seen to fail on its bad case; ``make ci`` in
+       15 minutes from a clean clone of commit 7ebbea5 (31 steps passed,
+       none failed)
+   * - Hand-off views and their read-back
+     - GDS, LEF, Liberty per corner, SPEF per corner, netlist, SDC and the
+       mode constraints in ``build/handoff`` with a manifest; LEF, Liberty
+       and netlist timing read back against the routed DEF and the R05
+       sign-off; integration notes in ``doc/integration.rst``
+   * - RTL freeze
+     - declared at commit 54e63f0; the RTL has not changed since 0581459
+   * - Release 1.0.1: pin access in the LEF abstract
+     - each pin open on its layer with the layer's spacing around it and
+       each signal pin open to its edge; ``make check-lef`` judges the
+       openings, and ``make check-lef-route`` routes a scratch top to pins
+       of three edges and taps two supply pins (section 2)
+   * - Release 1.0.1: scan shift with routed delays
+     - ``make check-scan-shift-sdf`` shifts every chain of the final netlist
+       at 25 MHz with the slow and the fast corner's SDF and judges every
+       timing-check message
+   * - Release 1.0.1: queueing latency
+     - bound of 20,564 cycles in the specification, section 5.3, and the
+       worst and mean latency of the power_virus and bank_fill runs as
+       bench figures, each run failing above the bound
+   * - Release 1.1: plan, review and patches
+     - specification, section 11, interface, sections 4.1, 4.6 and 6,
+       review cases C1 to C7 (review table, section 4), each covered by a
+       run of the patched bench; ``eco/rtl.patch`` and ``eco/tb.patch`` on
+       a copy, twelve planted faults of the ceiling in ``make
+       eco-ceiling-bad``, the patched copy's function checks in CI
+   * - Release 1.1: layout ECO and its sign-off
+     - 561 cells added (limit 600), 254 removed, 0 resized, 0 moved, 1,575
+       nets rerouted; both layouts signed off in R10 with every own step,
+       the ECO released in R11 (section 3)
+   * - Release 1.2: plan and review of the 160 MHz grade
+     - specification, section 12, from the released layouts timed at
+       6.25 ns (R12); review cases G1 to G11 (review table, section 5), each
+       fixed or listed, with the test or run that covers it
+   * - Release 1.2: layout of the 160 MHz grade
+     - laid out anew on the footprint of 1.1 with setup, hold, drop, DRC,
+       LVS, the frozen footprint and every own step passing in R15, and
+       rebuilt byte for byte in R16 and R17
+   * - Release 1.2: testbench and sign-off of the grade
+     - ring clock, r(t) bin and draw order of the testbench fixed, ring runs
+       at 6.17, 6.33 and 10.0 ns with their phase bins, the grade signed off
+       in R17 and released in R18 (section 4)
+   * - Intermittent failure of ``make eco-bench-bad``
+     - its final check piped a grep of the 8 kB of failure lines into
+       ``grep -q``, which stops at the first match, so under pipefail the
+       first grep ended on SIGPIPE in 10 of 300 calls and the check failed.
+       The last grep of that check, and of three like it, now reads its
+       whole input. It failed once in a CI run on a busy machine in this
+       release's work, and in 2 of 8 calls during 1.1
+   * - Three layouts in one ``make signoff``
+     - 1.0.1 and 1.1 rebuilt byte for byte as in R10 and signed off again,
+       beside the grade, in R15 (80 minutes)
+
+6 Open items in detail
+======================
+
+The README lists the open items in short. The table below gives those that
+were open before release 1.2 in full, as the README of release 1.1 and the
+first layout of the grade stated them. The items of the grade's bench run,
+its ring runs at other phases and the stimulus by simulator were closed or
+restated by release 1.2 (section 4).
+
+.. list-table:: Open items before release 1.2
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - State
+   * - 160 MHz grade: setup margin
+     - +0.005 ns at the slow corner, on the reads of ``geom_ml0``, whose read
+       registers fill the eight rows between its halo and that of
+       ``rt_ml0``. 18 of 528 SRAM read bits still pass a repeater
+   * - 160 MHz grade: placement by unit
+     - neither engine sits between its own banks, and placement regions
+       were tried by register name only (run R13); regions by logic cone
+       and a synthesis that keeps the engines' hierarchy were not tried
+   * - 160 MHz grade: BIST data to the SRAMs
+     - one register feeds the BIST data pins of every macro through a chain
+       of buffers with about 0.3 ns of setup slack at the slow corner
+   * - Queueing latency bound
+     - derived by reading the RTL, not proved. The bank_fill run shows its
+       full banks at the hit port only, from its own traffic, and the bad
+       case of ``make check-latency`` lowers the bound just under today's
+       worst power_virus latency, so a change of that stimulus makes the
+       bad case report itself
+   * - Smoke run
+     - the sign-off takes at most twelve bench runs, so bank_fill took the
+       place of the smoke run in the list. The smoke run stays the bench's
+       default test, and its six candidates are of the kind the random runs
+       send
+   * - Scan shift with routed delays
+     - the run does not measure hold margins, so the fast corner's shift
+       hold slack is not compared with it. The simulator names neither the
+       checked pin nor the instance of a set of negative-limit checks that
+       cannot share a delayed clock, so the run finds the pin from the SDF
+       limits and puts the 12 such sets of the slow corner on the 12 SRAM
+       macros by a run of one macro
+   * - Timing checks of the BIST run on the final netlist
+     - they only report; after the reset they fire on the first stage of a
+       synchronizer and on the scan data input of
+       ``u_config.table_index[7]`` from a lockup latch while ``scan_en`` is
+       low, judged harmless by reading
+   * - Fault bench at a release
+     - the sign-off counts the main bench alone at a release, where mutant
+       22 (March address order) survives; only the fault bench catches it
+   * - Mutant proofs
+     - functional mode only (``scan_en`` low); the step from each proved
+       invariant to equivalence is an argument, not a tool check
+   * - Sign-off RTL check
+     - 625 of 19,771 compare points of the RTL check rest on random
+       simulation. The sign-off's equivalence check notes no such gap, and
+       the project's own proof of the placed netlist is complete.
+   * - Reset check of the ECO netlist
+     - judges 4 of the 12 control outputs. In the netlist each
+       ``scan_out`` is the last flop of its chain, which the RTL leaves
+       without reset in 6 of the 8 chains, so those outputs are X after a
+       reset in functional mode; the check samples them and reports the
+       count
+   * - Liberty views of release 1.1
+     - port arcs moved by up to +459 ps (``seg_data`` clock to output,
+       slow corner) against 1.0.1, within the port budgets that the ECO's
+       sign-off checks; the chip must take its port timing from the 1.1
+       views (integration notes, section 11.3)
+   * - LEF read-back by routing
+     - the routers at hand also reach pins under the obstructions of the 1.0
+       abstract, so the routed read-back judges the routed metal against the
+       obstructions itself. It routes 18 of 191 signal pins and taps 2 of 10
+       supply pins. The openings keep each layer's minimum spacing, not its
+       wider spacing for wide metal
