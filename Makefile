@@ -58,6 +58,7 @@ include scripts/checks.mk
 include scripts/bist.mk
 include eco/eco.mk
 include grade160/grade.mk
+include compact/compact.mk
 include scripts/period_timing.mk
 
 SHELL      := /bin/bash
