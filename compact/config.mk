@@ -29,6 +29,9 @@ export COMPACT_PIPELINE_BAND = 80
 export COMPACT_WEST_ROWS     = 40
 export COMPACT_OUTPUT_ROWS   = 40
 
+# The block's grid, with the tap bands at the derivative's taps
+export PDN_TCL = $(COMPACT_SCRIPTS)/pdn.tcl
+
 # Scan swap, then tie cells of their own for the tied SRAM pins
 export POST_FLOORPLAN_TCL = $(GRADE_SCRIPTS)/post_floorplan.tcl
 
@@ -48,3 +51,10 @@ export PLACE_DENSITY = 0.68
 # pins after global placement
 export POST_GLOBAL_PLACE_TCL = $(GRADE_SCRIPTS)/post_global_place.tcl
 export GRADE_MACRO_HALO      = $(firstword $(MACRO_PLACE_HALO))
+
+# ---------------------------------------------------------------------------
+# Global routing
+# ---------------------------------------------------------------------------
+
+# The block's layers and capacity, and antenna repair with margin
+export PRE_GLOBAL_ROUTE_TCL = $(COMPACT_SCRIPTS)/route_setup.tcl
