@@ -490,13 +490,15 @@ check-constraints: $(PLACED)
 check-placed: $(PLACED)
 	DB=$(PLACED) $(LAYOUT_RUN) flow/check_placed.tcl 2>&1 | tee $(BUILD)/check_placed.log
 
-# The block's settings, then those of a grade's own flow settings
-FLOORPLAN_CONFIGS = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+# The block's settings, then those of a grade's own flow settings; the
+# block's targets unless a derivative names its own
+FLOORPLAN_CONFIGS  = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+FLOORPLAN_TARGETS ?= scripts/floorplan_block.tcl
 
 check-floorplan: $(PLACED)
-	STAGE=floorplan DEF=$(FLOORPLAN:.odb=.def) CONFIG="$(FLOORPLAN_CONFIGS)" LEFS="$(LEFS)" \
+	STAGE=floorplan DEF=$(FLOORPLAN:.odb=.def) CONFIG="$(FLOORPLAN_CONFIGS)" LEFS="$(LEFS)" FLOORPLAN_TARGETS=$(FLOORPLAN_TARGETS) \
 	    $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
-	STAGE=placed DEF=$(PLACED:.odb=.def) CONFIG="$(FLOORPLAN_CONFIGS)" LEFS="$(LEFS)" \
+	STAGE=placed DEF=$(PLACED:.odb=.def) CONFIG="$(FLOORPLAN_CONFIGS)" LEFS="$(LEFS)" FLOORPLAN_TARGETS=$(FLOORPLAN_TARGETS) \
 	    $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee -a $(BUILD)/check_floorplan.log
 
 # The bad case must make the floorplan check fail, and on both of its faults
@@ -505,7 +507,7 @@ check-floorplan-bad: $(PLACED)
 	DB=$(PLACED) DEF=$(BUILD)/cases/macro_in_halo.def \
 	    $(LAYOUT_RUN) tests/cases/macro_in_halo.tcl > $(BUILD)/cases/macro_in_halo.log 2>&1
 	@log=$(BUILD)/cases/check_floorplan.log; \
-	if STAGE=placed DEF=$(BUILD)/cases/macro_in_halo.def CONFIG=flow/config.mk LEFS="$(LEFS)" \
+	if STAGE=placed DEF=$(BUILD)/cases/macro_in_halo.def CONFIG=flow/config.mk LEFS="$(LEFS)" FLOORPLAN_TARGETS=$(FLOORPLAN_TARGETS) \
 	    $(LAYOUT_RUN) scripts/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	fi; \

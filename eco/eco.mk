@@ -467,7 +467,7 @@ eco-scan-shift: $(ECO_ROUTED)
 
 # The floorplan check of the placed stage on the routed ECO layout
 eco-check-floorplan: $(ECO_ROUTED)
-	STAGE=placed DEF=$(ECO_ROUTED:.odb=.def) CONFIG=flow/config.mk LEFS="$(LEFS)" \
+	STAGE=placed DEF=$(ECO_ROUTED:.odb=.def) CONFIG=flow/config.mk LEFS="$(LEFS)" FLOORPLAN_TARGETS=$(FLOORPLAN_TARGETS) \
 	    $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_LAYOUT)/check_floorplan.log
 
 # Hold of the scan hops into and out of the new flops in shift mode, from

@@ -244,6 +244,7 @@ grade-check-floorplan-bad:
 	@{ cat $(GRADE_FLOW); echo 'export MACRO_PLACE_HALO = 20 20'; } > $(GRADE)/cases/config.mk
 	@log=$(GRADE)/cases/check_floorplan.log; \
 	if STAGE=placed DEF=$(GRADE_PLACED) CONFIG="flow/config.mk $(GRADE)/cases/config.mk" LEFS="$(LEFS)" \
+	    FLOORPLAN_TARGETS=$(FLOORPLAN_TARGETS) \
 	    $(LAYOUT_RUN) scripts/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "grade-check-floorplan-bad: the check passed a halo of 20 um in the grade's settings"; exit 1; \
 	fi; \

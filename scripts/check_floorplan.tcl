@@ -3,23 +3,9 @@
 # ---------------------------------------------------------------------------
 
 # STAGE=floorplan takes the floorplan's DEF, STAGE=placed the placed one.
-# A file or setting that is missing fails the check.
-
-# ---------------------------------------------------------------------------
-# Targets
-# ---------------------------------------------------------------------------
-
-set target(utilization)    53.0
-set target(tolerance)      1.0
-set target(aspect)         1.3
-set target(halo)           40.0
-set target(chains)         8
-set target(min_layer)      Metal2
-set target(max_layer)      Metal5
-set target(pin_layers)     {Metal2 Metal3}
-set target(grid_layers)    {Metal1 Metal4 Metal5 TopMetal1}
-set target(supply_pins)    5
-set target(clock_corner)   50.0
+# FLOORPLAN_TARGETS names the file of targets, such as
+# scripts/floorplan_block.tcl. A file, target or setting that is missing
+# fails the check.
 
 set failures 0
 proc check {ok text} {
@@ -42,19 +28,43 @@ proc finish {} {
     exit 0
 }
 
-foreach name {STAGE DEF CONFIG LEFS} {
+foreach name {STAGE DEF CONFIG LEFS FLOORPLAN_TARGETS} {
     if {![info exists ::env($name)]} {
         check 0 "$name is not given"
         finish
     }
 }
-foreach file [concat $::env(DEF) $::env(CONFIG) $::env(LEFS)] {
+foreach file [concat $::env(DEF) $::env(CONFIG) $::env(LEFS) $::env(FLOORPLAN_TARGETS)] {
     if {![file readable $file]} {
         check 0 "$file cannot be read"
         finish
     }
 }
 set stage $::env(STAGE)
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+# Targets file and its keys
+set targets_file $::env(FLOORPLAN_TARGETS)
+if {[catch {source $targets_file} message]} {
+    check 0 "$targets_file cannot be read: $message"
+    finish
+}
+set missing 0
+foreach key {utilization tolerance aspect halo chains min_layer max_layer grid_layers supply_pins
+             macros arrangement pin_layers clock_corner pin_spans} {
+    if {![info exists target($key)]} {
+        check 0 "target $key is missing from $targets_file"
+        incr missing
+    }
+}
+if {$missing} finish
+if {$target(arrangement) ne "columns"} {
+    check 0 "target arrangement is columns, not $target(arrangement)"
+    finish
+}
 
 # ---------------------------------------------------------------------------
 # Flow settings
@@ -132,7 +142,7 @@ foreach inst [$block getInsts] {
     check [expr {$kind ne ""}] "macro [$inst getName] is known to the floorplan"
     lappend macros $inst $kind
 }
-check [expr {[llength $macros] == 24}] "[expr {[llength $macros] / 2}] macros, target 12"
+check [expr {[llength $macros] == 2 * $target(macros)}] "[expr {[llength $macros] / 2}] macros, target $target(macros)"
 
 # Pin edge of a macro whose pins lie on its south edge in R0
 proc pin_edge {orient} {
@@ -194,6 +204,7 @@ if {$stage eq "floorplan"} {
         check [expr {$pins == $target(supply_pins) && [dict keys $pin_layers] eq "TopMetal1"}] \
             "$net_name has $pins pins on [dict keys $pin_layers], target $target(supply_pins) on TopMetal1"
     }
+
     finish
 }
 
@@ -207,45 +218,47 @@ if {$stage ne "placed"} {
 }
 
 # Columns and orientations
-set banks {}
-foreach {inst kind} $macros {
-    set name   [$inst getName]
-    set box    [$inst getBBox]
-    set orient [$inst getOrient]
-    set x_centre [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
-    set y_centre [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
-    switch [lindex $kind 0] {
-        table - seed {
-            set facing [expr {$y_centre > $middle ? "south" : "north"}]
-            check [expr {[$box getDX] > [$box getDY] && [pin_edge $orient] eq $facing
-                         && $x_centre < $die_x0 + ($die_x1 - $die_x0) / 3.0}] \
-                "$name in the west column, long side east-west, pins facing $facing ($orient)"
-        }
-        segment {
-            check [expr {$x_centre > $die_x0 + 2.0 * ($die_x1 - $die_x0) / 3.0
-                         && [um [$box yMin]] < $middle && [um [$box yMax]] > $middle}] \
-                "$name in the east column at mid-height ($orient)"
-        }
-        bank {
-            lassign $kind - engine side
-            dict set banks $engine $side [list $inst $x_centre $y_centre $orient]
+if {$target(arrangement) eq "columns"} {
+    set banks {}
+    foreach {inst kind} $macros {
+        set name   [$inst getName]
+        set box    [$inst getBBox]
+        set orient [$inst getOrient]
+        set x_centre [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+        set y_centre [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+        switch [lindex $kind 0] {
+            table - seed {
+                set facing [expr {$y_centre > $middle ? "south" : "north"}]
+                check [expr {[$box getDX] > [$box getDY] && [pin_edge $orient] eq $facing
+                             && $x_centre < $die_x0 + ($die_x1 - $die_x0) / 3.0}] \
+                    "$name in the west column, long side east-west, pins facing $facing ($orient)"
+            }
+            segment {
+                check [expr {$x_centre > $die_x0 + 2.0 * ($die_x1 - $die_x0) / 3.0
+                             && [um [$box yMin]] < $middle && [um [$box yMax]] > $middle}] \
+                    "$name in the east column at mid-height ($orient)"
+            }
+            bank {
+                lassign $kind - engine side
+                dict set banks $engine $side [list $inst $x_centre $y_centre $orient]
+            }
         }
     }
-}
-dict for {engine sides} $banks {
-    if {![dict exists $sides a] || ![dict exists $sides b]} {
-        check 0 "engine $engine has both banks"
-        continue
+    dict for {engine sides} $banks {
+        if {![dict exists $sides a] || ![dict exists $sides b]} {
+            check 0 "engine $engine has both banks"
+            continue
+        }
+        lassign [dict get $sides a] bank_a x_a y_a orient_a
+        lassign [dict get $sides b] bank_b x_b y_b orient_b
+        set half [expr {$engine == 0 ? "south" : "north"}]
+        check [expr {[[$bank_a getBBox] getDY] > [[$bank_a getBBox] getDX] && [[$bank_b getBBox] getDY] > [[$bank_b getBBox] getDX]}] \
+            "engine $engine banks stand north-south ($orient_a, $orient_b)"
+        check [expr {$x_a < $x_b && [pin_edge $orient_a] eq "east" && [pin_edge $orient_b] eq "west"}] \
+            "engine $engine banks face the multiplier column between them"
+        check [expr {($half eq "south") == ($y_a < $middle && $y_b < $middle)}] \
+            "engine $engine lies $half of the mid-line"
     }
-    lassign [dict get $sides a] bank_a x_a y_a orient_a
-    lassign [dict get $sides b] bank_b x_b y_b orient_b
-    set half [expr {$engine == 0 ? "south" : "north"}]
-    check [expr {[[$bank_a getBBox] getDY] > [[$bank_a getBBox] getDX] && [[$bank_b getBBox] getDY] > [[$bank_b getBBox] getDX]}] \
-        "engine $engine banks stand north-south ($orient_a, $orient_b)"
-    check [expr {$x_a < $x_b && [pin_edge $orient_a] eq "east" && [pin_edge $orient_b] eq "west"}] \
-        "engine $engine banks face the multiplier column between them"
-    check [expr {($half eq "south") == ($y_a < $middle && $y_b < $middle)}] \
-        "engine $engine lies $half of the mid-line"
 }
 
 # Halos: macros two halos apart, and no standard cell inside a halo
@@ -278,11 +291,24 @@ foreach inst [$block getInsts] {
 check [expr {!$intruders}] "macros at least two halos apart, and $intruders standard cells inside a halo"
 
 # Pins: edge, span and layer
-set height [expr {$die_y1 - $die_y0}]
-set rules [list \
-    {hit_* seed_*} west  [expr {$middle - $height / 6.0}] [expr {$middle + $height / 6.0}] \
-    {seg_*}        east  [expr {$middle - $height / 6.0}] [expr {$middle + $height / 6.0}] \
-    {ring_* scan_* test_* rst_* clk_ring} south $die_x0 $die_x1]
+set rules {}
+if {[catch {llength $target(pin_spans)} count] || $count % 4} { set count 0 }
+foreach {patterns side low high} [lrange $target(pin_spans) 0 [expr {$count - 1}]] {
+    if {$side ni {west east south north} || ![string is double -strict $low] || ![string is double -strict $high]} {
+        set count 0
+        break
+    }
+    if {$side in {west east}} {
+        lassign [list $die_y0 $die_y1] start end
+    } else {
+        lassign [list $die_x0 $die_x1] start end
+    }
+    lappend rules $patterns $side [expr {$start + $low * ($end - $start)}] [expr {$start + $high * ($end - $start)}]
+}
+if {!$count} {
+    check 0 "target pin_spans not understood: $target(pin_spans)"
+    set rules {}
+}
 set misplaced {}
 set pins 0
 foreach bterm [$block getBTerms] {
