@@ -10,6 +10,7 @@ COMPACT_FLOW    := compact/config.mk
 COMPACT_WORK    := $(COMPACT)/flow
 COMPACT_RESULTS := $(COMPACT_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 COMPACT_FINAL   := $(COMPACT_RESULTS)/6_final.odb
+COMPACT_TARGETS := scripts/floorplan_compact.tcl
 COMPACT_THREADS ?= 8
 
 # The block's settings and scripts, the derivative's own and the grade's
@@ -33,7 +34,8 @@ COMPACT_AS_BLOCK = BUILD=$(COMPACT_WORK) FLOW_CONFIG=$(COMPACT_FLOW) THREADS=$(C
                    SIGNOFF_ARGS="$(COMPACT_SIGNOFF_ARGS)" \
                    BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))" \
                    ECO_RESET_NETLIST=$(COMPACT_RESULTS)/6_final.v \
-                   SIGNOFF_BEFORE="check-floorplan eco-reset-x check-clock check-hold-buffers"
+                   SIGNOFF_BEFORE="check-floorplan eco-reset-x check-clock check-hold-buffers" \
+                   FLOORPLAN_TARGETS=$(COMPACT_TARGETS)
 
 # The block's sign-off steps on the derivative's final layout. Its pins come
 # in the order of the final layout of 1.1, which make signoff builds beside it.
@@ -43,3 +45,4 @@ compact-signoff: $(ECO_DESIGN) $(ECO_FINAL)
 # One of the block's steps on the derivative, such as compact-place
 compact-%: $(ECO_DESIGN) FORCE
 	@$(MAKE) --no-print-directory $* $(COMPACT_AS_BLOCK)
+

@@ -61,8 +61,8 @@ foreach key {utilization tolerance aspect halo chains min_layer max_layer grid_l
     }
 }
 if {$missing} finish
-if {$target(arrangement) ne "columns"} {
-    check 0 "target arrangement is columns, not $target(arrangement)"
+if {$target(arrangement) ni {columns regions} || ($target(arrangement) eq "regions" && ![info exists target(regions)])} {
+    check 0 "target arrangement is columns, or regions with a table of regions, not $target(arrangement)"
     finish
 }
 
@@ -150,6 +150,80 @@ proc pin_edge {orient} {
 }
 
 # ---------------------------------------------------------------------------
+# Supply sources of the sign-off configuration
+# ---------------------------------------------------------------------------
+
+# TOML line without its comment, and its change of bracket depth
+proc toml_line {line} {
+    set text ""
+    set depth 0
+    set quote ""
+    for {set i 0} {$i < [string length $line]} {incr i} {
+        set char [string index $line $i]
+        if {$quote ne ""} {
+            if {$char eq "\\" && $quote eq "\""} {
+                append text $char [string index $line [incr i]]
+                continue
+            }
+            if {$char eq $quote} { set quote "" }
+        } elseif {$char in {\" '}} {
+            set quote $char
+        } elseif {$char eq "#"} {
+            break
+        } elseif {$char eq "\["} {
+            incr depth
+        } elseif {$char eq "\]"} {
+            incr depth -1
+        }
+        append text $char
+    }
+    return [list $text $depth]
+}
+
+# TOML values as text, by full dotted key. Multi-line strings are not
+# read, and a line that is not understood stops the reading.
+proc toml_values {file} {
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set values {}
+    set table ""
+    set statement ""
+    set depth 0
+    foreach line $lines {
+        lassign [toml_line $line] text change
+        if {$statement eq ""} {
+            if {[string trim $text] eq ""} continue
+            if {[regexp {^\s*\[\[?\s*([^\[\]]+?)\s*\]\]?\s*$} $text -> table]} continue
+        }
+        append statement $text "\n"
+        incr depth $change
+        if {$depth > 0} continue
+        if {![regexp {^\s*([A-Za-z0-9_.-]+)\s*=\s*(.*?)\s*$} $statement -> key value]} {
+            error "line not understood: [string trim $statement]"
+        }
+        dict set values [string trimleft "$table.$key" .] $value
+        set statement ""
+        set depth 0
+    }
+    if {$statement ne ""} { error "unclosed array: [string trim $statement]" }
+    return $values
+}
+
+# Points of a TOML array of [layer, x, y]
+proc toml_points {value} {
+    set number {-?[0-9]+(?:\.[0-9]*)?}
+    set point "\\\[\\s*\"(\[^\"\]+)\"\\s*,\\s*($number)\\s*,\\s*($number)\\s*\\\]"
+    if {![regexp {^\[(.*)\]$} [string trim $value] -> inner]} { error "not an array: $value" }
+    set points {}
+    foreach {match layer x y} [regexp -all -inline $point $inner] {
+        lappend points [list $layer $x $y]
+    }
+    if {[string trim [regsub -all $point $inner ""] " ,\n\t"] ne ""} { error "not an array of points: $value" }
+    return $points
+}
+
+# ---------------------------------------------------------------------------
 # Floorplan stage: outline, utilization and grid
 # ---------------------------------------------------------------------------
 
@@ -205,6 +279,68 @@ if {$stage eq "floorplan"} {
             "$net_name has $pins pins on [dict keys $pin_layers], target $target(supply_pins) on TopMetal1"
     }
 
+    # Sign-off supply sources on the pins
+    if {[info exists target(supply_sources)]} {
+        set sources_file $target(supply_sources)
+        if {[catch {toml_values $sources_file} values]} {
+            check 0 "$sources_file cannot be read: $values"
+            set values {}
+        }
+        foreach net_name {VDD VSS} {
+            set key power.sources.$net_name
+            if {![dict exists $values $key]} {
+                check 0 "$sources_file has no sources.$net_name under \[power\]"
+                continue
+            }
+            if {[catch {toml_points [dict get $values $key]} sources] || ![llength $sources]} {
+                check 0 "sources.$net_name of $sources_file not understood: [dict get $values $key]"
+                continue
+            }
+            set net [$block findNet $net_name]
+            set pins {}
+            if {$net ne "NULL"} {
+                foreach bterm [$net getBTerms] {
+                    foreach bpin [$bterm getBPins] {
+                        foreach box [$bpin getBoxes] {
+                            if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+                            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                        }
+                    }
+                }
+            }
+            set covered {}
+            foreach source $sources {
+                lassign $source layer x y
+                set u [expr {round($x * $dbu)}]
+                set v [expr {round($y * $dbu)}]
+                set found ""
+                foreach pin $pins {
+                    lassign $pin x0 y0 x1 y1
+                    if {$layer eq "TopMetal1" && $u >= $x0 && $u <= $x1 && $v >= $y0 && $v <= $y1} {
+                        set found $pin
+                        dict set covered $pin 1
+                    }
+                }
+                if {$found eq ""} {
+                    check 0 [format "%s source %s (%.2f %.2f) of %s on no TopMetal1 pin of %s" $net_name $layer $x $y $sources_file $net_name]
+                } else {
+                    lassign $found x0 y0 x1 y1
+                    check 1 [format "%s source %s (%.2f %.2f) on the pin at (%.2f %.2f)-(%.2f %.2f)" \
+                        $net_name $layer $x $y [um $x0] [um $y0] [um $x1] [um $y1]]
+                }
+            }
+            foreach pin $pins {
+                if {[dict exists $covered $pin]} continue
+                lassign $pin x0 y0 x1 y1
+                check 0 [format "%s pin at (%.2f %.2f)-(%.2f %.2f) has no source in %s" $net_name [um $x0] [um $y0] [um $x1] [um $y1] $sources_file]
+            }
+            if {![llength $pins]} {
+                check 0 "$net_name has no TopMetal1 pin for the sources of $sources_file"
+            } elseif {[dict size $covered] == [llength $pins]} {
+                check 1 "$net_name: each of its [llength $pins] TopMetal1 pins holds a source of $sources_file"
+            }
+        }
+    }
     finish
 }
 
@@ -258,6 +394,51 @@ if {$target(arrangement) eq "columns"} {
             "engine $engine banks face the multiplier column between them"
         check [expr {($half eq "south") == ($y_a < $middle && $y_b < $middle)}] \
             "engine $engine lies $half of the mid-line"
+    }
+}
+
+# Regions and orientations. A macro belongs to the region that names its
+# instance or a parent of it.
+if {$target(arrangement) eq "regions"} {
+    set claimed {}
+    foreach line [split $target(regions) "\n"] {
+        set fields [string trim [regsub {#.*$} $line ""]]
+        if {$fields eq ""} continue
+        set understood [expr {![catch {llength $fields} count] && $count == 7}]
+        if {$understood} {
+            lassign $fields region orient edge x0 y0 x1 y1
+            foreach value [list $x0 $y0 $x1 $y1] {
+                if {![string is double -strict $value]} { set understood 0 }
+            }
+        }
+        if {!$understood || $x0 >= $x1 || $y0 >= $y1 || [catch {pin_edge $orient}] || $edge ni {north south east west}} {
+            check 0 "region line not understood: [string trim $line]"
+            continue
+        }
+        set found {}
+        foreach {inst kind} $macros {
+            set name [string map {\\ "" / .} [$inst getName]]
+            if {$name eq $region || [string equal -length [string length $region.] $region. $name]} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} {
+            check 0 "region $region holds [llength $found] macros, target 1"
+            continue
+        }
+        set inst   [lindex $found 0]
+        set box    [$inst getBBox]
+        set orient_placed [$inst getOrient]
+        dict set claimed $inst 1
+        set inside [expr {[$box xMin] >= round($x0 * $dbu) && [$box yMin] >= round($y0 * $dbu)
+                          && [$box xMax] <= round($x1 * $dbu) && [$box yMax] <= round($y1 * $dbu)}]
+        check [expr {$inside && $orient_placed eq $orient && [pin_edge $orient_placed] eq $edge}] \
+            [format "%s at (%.2f %.2f)-(%.2f %.2f) %s pins %s, target (%s %s)-(%s %s) %s pins %s" \
+                $region [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] \
+                $orient_placed [pin_edge $orient_placed] $x0 $y0 $x1 $y1 $orient $edge]
+    }
+    foreach {inst kind} $macros {
+        if {![dict exists $claimed $inst]} { check 0 "macro [$inst getName] lies in no region of $targets_file" }
     }
 }
 
@@ -345,6 +526,70 @@ foreach bterm [$block getBTerms] {
     }
 }
 check [expr {![llength $misplaced]}] "$pins signal pins on their edges, spans and layers; misplaced: [lrange $misplaced 0 9]"
+
+# Density of the columns after halos. The west and east columns take the
+# core beside the engine column, bank strips included, so that each row and
+# cell counts once.
+if {[info exists target(density)]} {
+    set a_east ""
+    set b_west ""
+    foreach {inst kind} $macros {
+        if {[lindex $kind 0] ne "bank"} continue
+        set box [$inst getBBox]
+        if {[lindex $kind 2] eq "a"} {
+            set a_east [expr {$a_east eq "" ? [$box xMax] : max($a_east, [$box xMax])}]
+        } else {
+            set b_west [expr {$b_west eq "" ? [$box xMin] : min($b_west, [$box xMin])}]
+        }
+    }
+    if {$a_east eq "" || $b_west eq "" || $a_east + 2 * $halo >= $b_west} {
+        check 0 "no engine column between A and B banks to measure the density in"
+    } else {
+        set columns [list \
+            west   [$core xMin]            [expr {$a_east + $halo}] \
+            engine [expr {$a_east + $halo}] [expr {$b_west - $halo}] \
+            east   [expr {$b_west - $halo}] [$core xMax]]
+        foreach {column x0 x1} $columns {
+            set row_area($column)  0.0
+            set cell_area($column) 0.0
+        }
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            foreach {column x0 x1} $columns {
+                set overlap [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+                if {$overlap > 0} {
+                    set row_area($column) [expr {$row_area($column) + [um $overlap] * [um [$box getDY]]}]
+                }
+            }
+        }
+        set unplaced 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+                incr unplaced
+                continue
+            }
+            set box [$inst getBBox]
+            foreach {column x0 x1} $columns {
+                set overlap [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+                if {$overlap > 0} {
+                    set cell_area($column) [expr {$cell_area($column) + [um $overlap] * [um [$box getDY]]}]
+                }
+            }
+        }
+        if {$unplaced} { check 0 "$unplaced standard cells are not placed, so the density is not known" }
+        foreach {column x0 x1} $columns {
+            if {$row_area($column) <= 0} {
+                check 0 [format "%s column from x %.2f to %.2f um holds no rows" $column [um $x0] [um $x1]]
+                continue
+            }
+            set density [expr {100.0 * $cell_area($column) / $row_area($column)}]
+            check [expr {$density <= $target(density)}] \
+                [format "%-6s column from x %7.2f to %7.2f um: cells %6.0f um2, rows %6.0f um2, density %.1f %%, target at most %.1f %%" \
+                    $column [um $x0] [um $x1] $cell_area($column) $row_area($column) $density $target(density)]
+        }
+    }
+}
 
 # Scan chains, traced from each scan input through scan data pins and
 # lockup latches
