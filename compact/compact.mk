@@ -2,7 +2,7 @@
 # compact.mk    Compact derivative of release 1.1 at 65% utilization
 # ---------------------------------------------------------------------------
 
-.PHONY: compact-signoff
+.PHONY: compact-signoff compact-check-floorplan-bad
 
 COMPACT         := build/compact
 COMPACT_CONFIG  := signoff/segment_fitter_compact.toml
@@ -46,3 +46,30 @@ compact-signoff: $(ECO_DESIGN) $(ECO_FINAL)
 compact-%: $(ECO_DESIGN) FORCE
 	@$(MAKE) --no-print-directory $* $(COMPACT_AS_BLOCK)
 
+# ---------------------------------------------------------------------------
+# Floorplan check of the derivative's regions
+# ---------------------------------------------------------------------------
+
+# The bad case moves engine 1's bank_b 100 um north in a copy of the placed
+# layout. The bank then also covers placed cells, so the check must fail on
+# the bank's region and on the cells in its halo, and on nothing else.
+COMPACT_PLACED := $(COMPACT_RESULTS)/3_place.odb
+
+compact-check-floorplan-bad:
+	@[ -s $(COMPACT_PLACED) ] || { echo "compact-check-floorplan-bad: FAIL, no placed compact layout $(COMPACT_PLACED)"; exit 1; }
+	@mkdir -p $(COMPACT)/cases
+	@DB=$(COMPACT_PLACED) DEF=$(COMPACT)/cases/bank_out_of_region.def \
+	    $(LAYOUT_RUN) tests/cases/bank_out_of_region.tcl > $(COMPACT)/cases/bank_out_of_region.log 2>&1 \
+	    || { tail -5 $(COMPACT)/cases/bank_out_of_region.log; exit 1; }
+	@log=$(COMPACT)/cases/check_floorplan.log; \
+	if STAGE=placed DEF=$(COMPACT)/cases/bank_out_of_region.def CONFIG="flow/config.mk $(COMPACT_FLOW)" LEFS="$(LEFS)" \
+	    FLOORPLAN_TARGETS=$(COMPACT_TARGETS) \
+	    $(LAYOUT_RUN) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "compact-check-floorplan-bad: the check passed a bank out of its region"; exit 1; \
+	fi; \
+	grep -h "FAIL" $$log; \
+	grep -q "FAIL  gen_engine\[1\]\.u_bank\.u_bank_b at .*, target (" $$log \
+	    && grep -q "FAIL  macros at least two halos apart, and [1-9][0-9]* standard cells inside a halo" $$log \
+	    && grep -q "^floorplan: FAIL, 2 findings$$" $$log \
+	    || { echo "compact-check-floorplan-bad: the check failed, but not on the bank's region alone"; exit 1; }; \
+	echo "compact-check-floorplan-bad: the check failed on engine 1's bank_b out of its region, as it must"
