@@ -56,5 +56,7 @@ export GRADE_MACRO_HALO      = $(firstword $(MACRO_PLACE_HALO))
 # Global routing
 # ---------------------------------------------------------------------------
 
-# The block's layers and capacity, and antenna repair with margin
+# The block's layers and capacity, and antenna repair with margin after
+# global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(COMPACT_SCRIPTS)/route_setup.tcl
+export PRE_DETAIL_ROUTE_TCL = $(COMPACT_SCRIPTS)/antenna_margin.tcl

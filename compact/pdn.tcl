@@ -38,20 +38,21 @@ add_pdn_stripe -grid core_grid -layer Metal5 -width $strap_width -pitch $strap_p
     -offset [expr {3.5 * $row_height}] -spacing [expr {7 * $row_height - $strap_width}]
 
 # At the chip's taps, one near each corner and one at the centre as
-# supply_taps.tcl places them, the six gaps inside the nearest regular pair
-# take straps too, so that the pair widens into a band of eight straps of
-# alternating nets across the tap's pin
+# supply_taps.tcl places them, the six rows of the gap between regular
+# straps that holds the tap's row take straps too, so that the gap becomes
+# a band of eight straps across the tap's pin
 set inset    [expr {round(0.1 * min([[$block getCoreArea] dx], [[$block getCoreArea] dy])) / double($dbu)}]
 set tap_rows {}
 foreach tap_y [list $inset [expr {$core_height / 2.0}] [expr {$core_height - $inset}]] {
-    lappend tap_rows [expr {round(($tap_y - 7 * $row_height) / $strap_pitch)}]
+    set gap [expr {int(floor(($tap_y / $row_height - 3.5) / 7.0))}]
+    lappend tap_rows [expr {3.5 + 7 * $gap}]
 }
 foreach row $tap_rows {
     add_pdn_stripe -grid core_grid -layer Metal5 -width $strap_width -pitch [expr {2 * $row_height}] \
-        -offset [expr {$row * $strap_pitch + 4.5 * $row_height}] \
+        -offset [expr {($row + 1) * $row_height}] \
         -spacing [expr {$row_height - $strap_width}] -number_of_straps 3
 }
-puts "pdn: tap bands in strap periods $tap_rows"
+puts "pdn: tap bands above the straps in rows $tap_rows"
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}

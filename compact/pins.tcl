@@ -11,10 +11,13 @@
 # buffers and the converter's first stages have rows (in 1.1 they face the
 # gap between rt_ml1 and geom_ml1). On the other edges each pin moves by the
 # ratio of the new die's side to that of 1.1, so that each group keeps its
-# share of the side and stays in its span, and snaps to the routing tracks;
-# where snapping would bring two pins closer than the smallest spacing that
-# 1.1 has on that edge, the later pin moves on by that spacing. The order is
-# kept exactly. The supply pins come from the floorplan.
+# share of the side and stays in its span, and snaps to the routing tracks.
+# Where snapping would bring two pins closer than the smallest spacing that
+# 1.1 has on that edge, the later pin moves on by that spacing. A run that
+# was moved on past the place of its last pin moves back until that pin
+# stands at its place, so that the run ends where its group ends in 1.1
+# (the south edge's scan pins end at half the side). The order is kept
+# exactly. The supply pins come from the floorplan.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -99,18 +102,40 @@ foreach edge {west east south north} {
 
     set previous ""
     set pushed 0
+    set places {}
     foreach entry $list {
-        lassign $entry along name layer x y width height
+        lassign $entry along
         if {$shift ne ""} {
             set new [expr {$along + $shift}]
         } else {
             set new [expr {round($along * $ratio / double($pitch($edge))) * $pitch($edge)}]
         }
+        set scaled $new
         if {$previous ne "" && $new < $previous + $spacing} {
             set new [expr {$previous + $spacing}]
             incr pushed
         }
         set previous $new
+        lappend places [list $new $scaled]
+    }
+
+    # Back from the end of the edge, no pin past its own place once a run
+    # has been moved on
+    set next ""
+    for {set index [expr {[llength $places] - 1}]} {$index >= 0} {incr index -1} {
+        lassign [lindex $places $index] new scaled
+        if {$next eq "" && $shift eq ""} {
+            set new [expr {min($new, $scaled)}]
+        } elseif {$next ne ""} {
+            set new [expr {min($new, $next - $spacing)}]
+        }
+        lset places $index 0 $new
+        set next $new
+    }
+
+    foreach entry $list place $places {
+        lassign $entry along name layer x y width height
+        set new [lindex $place 0]
         if {$new < $low || $new > $high} { error "pins: $name would leave the $edge edge" }
         switch $edge {
             west  { set px [expr {[$die xMin] + $width / 2}]; set py $new }

@@ -66,10 +66,11 @@ set target(density)        70.0
 
 # Ports by pattern, their edge, and the span along that edge in fractions
 # of the die's side from its west or south end: the block's spans on the
-# smaller die
+# smaller die, with the south edge's two groups of specification, section 8.3
 set target(pin_layers)     {Metal2 Metal3}
 set target(clock_corner)   50.0
 set target(pin_spans) [list \
     {hit_* seed_*}                          west   [expr {1 / 3.0}]  [expr {2 / 3.0}] \
     {seg_*}                                 east   [expr {1 / 3.0}]  [expr {2 / 3.0}] \
-    {ring_* scan_* test_* rst_* clk_ring}   south  0.0               1.0]
+    {test_* rst_* clk_ring scan_en}         south  0.03              0.25 \
+    {ring_* scan_in* scan_out*}             south  0.25              0.50]
