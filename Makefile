@@ -743,6 +743,14 @@ ir-map-bad:
 	    || { echo "ir-map-bad: the map failed, but not on the hot pin"; exit 1; }; \
 	echo "ir-map-bad: the map failed on the hot pin, as it must"
 
+# The worst slack of the solver's line broadcast to each engine, in the
+# layout's timer with the slow hand-off parasitics
+.PHONY: broadcast-slack
+broadcast-slack: views
+	LIBERTY="$(SLOW_LIBS)" LEFS="$(LEFS)" DEF=$(FINAL:.odb=.def) SPEF=$(VIEWS)/$(DESIGN)_slow.spef \
+	    SDC=$(HANDOFF)/constraints/func.sdc openroad -no_init -no_splash -threads 4 -exit scripts/broadcast_slack.tcl \
+	    2>&1 | tee $(REPORTS)/broadcast_slack.log | grep "^broadcast:"
+
 # ---------------------------------------------------------------------------
 # Liberty read-back
 # ---------------------------------------------------------------------------
@@ -765,9 +773,10 @@ check-liberty: views
 	$(READBACK) $(READBACK_VIEWS) --work $(BUILD)/readback 2>&1 | tee $(BUILD)/readback.log
 
 # The pin tables of the integration document, from the LEF view
-PIN_TABLE_RUN ?= R04
+PIN_TABLE_RUN  ?= R04
+PIN_TABLE_FILE ?= doc/integration_pins.rst
 pin-table: $(VIEWS)/$(DESIGN).lef
-	python3 scripts/pin_table.py $< doc/integration_pins.rst --run $(PIN_TABLE_RUN)
+	python3 scripts/pin_table.py $< $(PIN_TABLE_FILE) --run $(PIN_TABLE_RUN)
 
 # The bad case must fail the read-back on the dropped setup arc of seed_valid
 check-liberty-bad: views
