@@ -425,3 +425,161 @@ changed constraint lines, the hold-buffer share (0.98% in a trial), the
 cycle figures, the skew with the earlier SRAM clocks (0.295 ns at the slow
 corner against 0.6 ns), the port skew, a read's hold margin, and the
 utilization of 52.94%.
+
+6 Release 1.3
+=============
+
+The plan of the compact derivative (specification, section 14) was written
+with the cases C1 to C8 below, found while it was drawn up. A reviewer who
+had no part in the plan then read the requirements, the specification and
+the plan, with the scripts, the macros' views and the first routed trial
+(run R19) and its sign-off reports, and worked the cases K1 to K9 through
+it. The reviewer ran no bench, sign-off or DRC. The plan was amended as
+each row says before the final layout (run R20).
+
+.. list-table:: Cases of the release 1.3 plan
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At the 40 um halos of 1.0.1 the halos take about 644,000 um2 of the
+       core and leave the rows about 86% full.
+     - serious
+     - A halo of 12 um derived from pin access, the registers at the pins
+       and the channels (section 14.3). The rows are 60% full after repair.
+     - ``make compact-check-floorplan``, which reports the density of the
+       west, engine and east columns after halos against 70%
+   * - C2
+     - Banks lying east-west wall the solver off from the engines behind a
+       channel of about 405 nets on 212 to 297 tracks.
+     - serious
+     - The banks stand north-south on both sides of one engine column
+       (section 14.2).
+     - the unit picture of run R20 and the line broadcast's slack to both
+       engines in its worst paths
+   * - C3
+     - The floorplan check holds the 1.0.1 floorplan as fixed values and
+       fails every derivative floorplan.
+     - serious
+     - The check reads its targets from the file that
+       ``FLOORPLAN_TARGETS`` names: the block's by default, the
+       derivative's with 65 +- 1%, its halo and each macro's region,
+       orientation and pin edge. 1.0.1, 1.1, the grade and their bad cases
+       print the same lines as before.
+     - ``make compact-check-floorplan`` and ``make
+       compact-check-floorplan-bad``, which moves engine 1's bank B out of
+       its region
+   * - C4
+     - Tied SRAM mask pins failed sign-off slew in the grade's first trial
+       (0.684 ns against 0.595 ns), where the layout's timer saw 0.039 ns.
+     - serious
+     - The grade's macro-tie step runs after the floorplan.
+     - the sign-off's electrical items of runs R19 and R20 (worst SRAM
+       input slew 0.364 of 0.595 ns in R19)
+   * - C5
+     - A fourth job beside the others races on the patched copy's and the
+       reset bench's checksum files.
+     - serious
+     - The patched copy and the reset bench are made once, before the steps
+       that run side by side, in CI and in ``make signoff``, and read there
+       without rewriting their sums.
+     - CI and ``make signoff`` of run R21
+   * - C6
+     - The pins and supply sources of 1.1 or the grade lie outside the new
+       die.
+     - serious
+     - The pins script of the derivative, [frozen] with ``ports`` and
+       ``pin_order``, and the sources of its own ten supply pins, which the
+       floorplan check matches to the pins (section 14.5).
+     - the sign-off's frozen and ir items, and the floorplan check
+   * - C7
+     - The grade's final DEF had no committed reference.
+     - minor
+     - Built from a clean clone of v1.2 with an empty build folder: 1.0.1
+       and 1.1 equal R10, and the grade's hash is committed as the
+       reference of release 1.2 in ``runs/final_defs_v1_2.sha256``.
+     - ``make signoff``, beside R10's hashes
+   * - C8
+     - No floorplan might reach global routing without overflow.
+     - fallback
+     - Not needed. The floorplan of section 14 reached global routing with
+       no gcell edge over its tracks, and the detailed router left no
+       violation.
+     - runs R19 and R20
+   * - K1
+     - The width table gives the tables' 416.64 um for the first column,
+       but at the seed memory's rows that column is 596.48 um. At 40 um
+       halos the bank column would need 1,889 um of the 1,799 um core, so
+       the core height, not pin access, bounds the halo.
+     - minor
+     - Section 14.2 and 14.3 corrected.
+     - the macro plan's own stops and the floorplan check
+   * - K2
+     - The 70% limit holds per column, but 42 of 186 windows of
+       100 x 100 um exceed it, up to 83% in the segment output rows. The
+       unit areas had no source.
+     - minor
+     - Section 14.3 states that the limit is per column and gives the
+       local peak and the source of the unit areas. The check reports the
+       three columns.
+     - ``make compact-check-floorplan``
+   * - K3
+     - The west channel is tight on Metal2 (101% of the adjusted capacity
+       at its worst cut), and two of the three tap bands lie in the
+       east-west corridors that the plan relies on.
+     - minor
+     - Section 14.8 gives the cut figures. Routing passed with no
+       violation.
+     - the global route's overflow and the detailed route's violations
+   * - K4
+     - The drop estimate of about 0.494% was 1.4 to 1.6 times low: run R19
+       measured 0.703% (VDD) and 0.794% (VSS) at 57.7 mW, since the Metal1
+       rails and Metal5 straps stop at the standing banks. The centre band
+       lay half a period off its tap.
+     - serious
+     - Section 14.6 gives the measured drop and argues the strap pitch
+       from it. Each tap band now fills the gap between regular straps
+       that holds its tap.
+     - the sign-off's grid and ir items and the drop maps of run R20
+   * - K5
+     - Clock insertion and skew hold, but the check measures one clock pin
+       of each macro (12 of 24), not the BIST clock pins.
+     - minor
+     - Listed as a weakness of the clock check. The sign-off's clocks
+       items time every clock pin.
+     - ``make compact-check-clock`` and the sign-off's clocks items
+   * - K6
+     - The plan placed every read register beyond the halo, but 297 of the
+       528 reads of R19 pass a buffer that the placement's repair inserted
+       first, up to 200 um from the macro.
+     - minor
+     - Section 14.4 states what the layout holds. Every read meets timing
+       (worst +0.297 ns in R19).
+     - the sign-off's slack items
+   * - K7
+     - The slew limits of the SRAM inputs are 0.595 ns at the slow corner
+       and 0.38 ns at the fast corner. Every tied pin has its own tie cell.
+     - holds
+     - None.
+     - the sign-off's electrical items
+   * - K8
+     - ``scan_in[4]`` stood at 702.24 um, past half the south edge
+       (701.76 um), where the ring and scan group ends. The floorplan check
+       accepted the whole south edge.
+     - serious
+     - The pins script moves a run that was moved on back to its last
+       pin's place, and the derivative's targets give the south edge's two
+       groups of section 8.3.
+     - ``make compact-check-floorplan``
+   * - K9
+     - The die area was misstated (2,557,157 um2, 0.9% under the limit),
+       the first trials had no record, and the cell count leaves 1.7% to
+       its limit of 64,000.
+     - minor
+     - Section 14.1 corrected, run record ``runs/r19_r20_compact.rst``.
+     - the sign-off's size item and the die-area goal

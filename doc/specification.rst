@@ -1399,3 +1399,482 @@ random with seed 2 of the patched bench still differs between the two
 simulators, in the ceiling phase alone, whose choice of ceiling appends to
 a queue inside a loop over that queue. That loop is the likely cause, and
 it was not traced further.
+
+14 Compact derivative (release 1.3)
+===================================
+
+Release 1.3 adds a compact derivative of release 1.1 at 140 MHz, laid out
+anew in an outline derived at 65% utilization. The RTL, clocks, modes,
+ports, testbench and cycle figures are those of 1.1 (section 11). The
+chip places the derivative as a new macro, with the pins on the same edges
+and in the same order as 1.1. Releases 1.0.1, 1.1 and 1.2 stay as released.
+
+14.1 Targets
+------------
+
+Every limit of the block holds at 7.142 ns, except the die area, which is
+at most 2,580,000 um2 (1.0.1: 3,125,587 um2). The derivative's limits
+set the starting utilization at 65% in place of the block's 53%. The
+outline is derived from the synthesized netlist of 1.1 exactly as in
+section 8.1, at 65 +- 1%. The derivation is given below.
+
+.. list-table:: Outline derivation of the derivative
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Standard cells
+     - 741,939 um2
+     - 54,921 cells of the synthesized netlist of 1.1
+   * - Scan flop increase
+     - 84,043 um2
+     - flops at the area of their scan flops
+   * - Macros
+     - 790,961 um2
+     - twelve SRAM macros
+   * - Area at the floorplan
+     - 1,616,943 um2
+     - sum of the three above
+   * - Core area
+     - 2,487,604 um2
+     - 1,616,943 / 0.65
+   * - Core width
+     - 1383.36 um
+     - sqrt(2,487,604 / 1.3), rounded to 2882 sites of 0.48 um
+   * - Core height
+     - 1799.28 um
+     - 1.3 x 1383.36 um, rounded to 476 rows of 3.78 um
+   * - Utilization
+     - 64.96%
+     - after rounding
+   * - Die
+     - 1403.52 x 1821.96 um
+     - core plus 10.08 um east and west and 11.34 um north and south,
+       2,557,157 um2
+
+The die area leaves 0.9% to its limit, so about 15,000 um2 more area at
+the floorplan would cross it. The routed layout has about 63,000 cells
+against the limit of 64,000.
+
+14.2 Arrangement
+----------------
+
+The arrangement of section 8.2 carries over, with the halo and the widths
+derived for the smaller core. The banks stand north-south, each engine's
+bank A west and bank B east of one engine column, engine 0 south and
+engine 1 north. The engine column holds both engines, the solver and the
+sequencer, so no bank lies between an engine and the solver, and the
+solver's line broadcast reaches both engines through the same rows. The
+tables stack in the west column around a pipeline band at mid-height, as
+in 1.0.1, and the seed memory closes that column at its north end. The
+segment memory stands east at mid-height with its pins east, toward the
+segment pins.
+
+Banks lying east-west do not fit. Two side by side need 1,569 um of the
+1,383 um core width, and four in one stack would wall the solver off from
+the engines behind a side channel that must carry about 405 nets on 212 to
+297 tracks. Two banks stacked north-south take 2 x 784.48 + 24 =
+1,593 um of the 1,799 um core height at 12 um halos (1,649 um at 40 um).
+The seed memory (596.48 um wide) reaches past the tables into the A banks'
+column, so the banks stand as far south as the halo allows, and engine 1's
+banks end 69.8 um below the seed memory, which leaves 45.8 um of rows
+between the halos. These rows carry the solver's and the seed queue's
+wires westward. With the seed memory in the column, the A banks' column
+would need 1,889 um at 40 um halos, more than the core's height.
+
+Across the core at the banks' rows the widths are derived as the table
+below gives. The engine column takes what the other columns leave. At the
+seed memory's rows the first column is the seed memory (596.48 um) and
+its halo, and the rows east of it reach the B banks' column.
+
+.. list-table:: Widths across the core at 12 um halos
+   :header-rows: 1
+
+   * - Column
+     - Width
+     - Reason
+   * - Tables and seed memory
+     - 416.64 um
+     - the 256x32 tables; the 256x16 tables leave 180 um of rows beside them
+   * - West channel
+     - 24 + 40 um
+     - two halos and 40 um of rows for the converter's bank writes and the
+       seed reads, which run north-south past the tables
+   * - Bank A
+     - 118.78 um
+     - 256x64 standing, pins east
+   * - Engine column
+     - 445.7 um of rows
+     - what the others leave, between the A and B banks' halos
+   * - Bank B
+     - 118.78 um
+     - pins west
+   * - Channel
+     - 24 um
+     - two halos, no rows
+   * - Segment memory
+     - 118.78 um
+     - pins east
+   * - Segment output
+     - 12 + 40 um
+     - halo and 40 um of rows for the segment output and the seg_* port
+       buffers
+
+The macro plan (``compact/macros.tcl``) places the macros as listed below.
+It stops with an error when a macro would leave the core, two macros would
+come closer than two halos, or the engine column would be narrower than
+five halos.
+
+.. list-table:: Macro placement of the derivative
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower-left corner (um)
+     - Pins face
+   * - ``t0_ml1``
+     - R0
+     - 10.08, 1311.66
+     - south
+   * - ``geom_ml1``
+     - R0
+     - 10.08, 1137.78
+     - south
+   * - ``rt_ml1``
+     - R0
+     - 10.08, 963.90
+     - south
+   * - ``rt_ml0``
+     - MX
+     - 10.08, 737.10
+     - north
+   * - ``geom_ml0``
+     - MX
+     - 10.08, 563.22
+     - north
+   * - ``t0_ml0``
+     - MX
+     - 10.08, 389.34
+     - north
+   * - ``seed_mem``
+     - R0
+     - 10.08, 1689.66
+     - south
+   * - ``bank_a``, engine 0
+     - R90
+     - 491.04, 26.46
+     - east
+   * - ``bank_b``, engine 0
+     - R270
+     - 1079.52, 26.46
+     - west
+   * - ``bank_a``, engine 1
+     - R90
+     - 491.04, 835.38
+     - east
+   * - ``bank_b``, engine 1
+     - R270
+     - 1079.52, 835.38
+     - west
+   * - ``segment_mem``
+     - R90
+     - 1222.56, 517.86
+     - east
+
+The pipeline band between the two table stacks is planned at 80 um of rows
+between the halos and is 84.0 um once the tables are snapped to rows, wide
+enough for the west pins (section 14.5) and the port
+buffers beside them. Each other gap in the stack holds eight rows for the
+tables' capture registers, as in 1.0.1.
+
+14.3 Halos and density
+----------------------
+
+The halo is 12 um around every macro, derived from the SRAMs' pin access,
+the registers at their pins and the channels, not taken from 1.0.1. The
+core height bounds it from above (section 14.2).
+
+* Pin access. A 256x64 macro has 346 signal pins on its 784.48 um long
+  edge, 2.27 um apart. A standing bank's pins leave east or west on Metal3,
+  whose tracks are 0.42 um apart, so five tracks serve each pin, and the
+  router reaches a track within a few microns of the edge.
+* Registers. After global placement each read register that an SRAM
+  output drives alone moves to the first row beyond the halo, opposite
+  its pin (section 12.6), and the hold buffers of the inputs stand there
+  too. A halo of 12 um keeps these wires 28 um shorter than 40 um would.
+* Channels. Facing macros are two halos (24 um) apart and the channel
+  has no rows. A channel carries only the wires along it, on the two
+  layers of its direction: about 50 tracks each on Metal2 and Metal4
+  between the B banks and the segment memory, and 57 each on Metal3 and
+  Metal5 between the two engines' banks. The flows that cross a column
+  (the converter's bank writes, the seed reads, the segment output) get
+  rows of their own: the west channel, the pipeline band, the rows above
+  engine 1's banks and the segment output rows. The macros block Metal1 to
+  Metal4, so only Metal5 crosses them.
+
+The halos and the row cuts at the macros take 198,200 um2 of the core and
+leave 1,499,900 um2 of rows. 1.1 holds about 904,600 um2 of cells after
+repair, so the rows are 60% full. The density of each column after the
+halos is given below, as the floorplan check reports it on the placed
+layout of run R20 (``make compact-check-floorplan``). The west column
+runs to the east edge of the A banks and the east column from the west
+edge of the B banks, so that each row counts once. None may exceed 70%.
+The limit holds per column: in windows of 100 x 100 um the density
+reached 83% in run R19, in the segment output rows and beside engine 0's
+A bank.
+
+.. list-table:: Density by column after the halos (run R20, placed)
+   :header-rows: 1
+
+   * - Column
+     - Rows
+     - Cells
+     - Density
+   * - West, to the A banks' east edge (x 10.08 to 621.82 um)
+     - 460,122 um2
+     - 229,232 um2
+     - 49.8%
+   * - Engine, between the A and B banks (x 621.82 to 1067.52 um)
+     - 801,517 um2
+     - 511,684 um2
+     - 63.8%
+   * - East, from the B banks' west edge (x 1067.52 to 1393.44 um)
+     - 238,216 um2
+     - 128,645 um2
+     - 54.0%
+
+At the global route of trial T2 of run R19 the two engines took 259,300 and 247,300 um2, the
+solver 164,200 um2 and the sequencer 9,200 um2, each logic cell counted
+with the unit that most of its nearest registers belong to, as the unit
+picture counts them. Together they would fill the engine column's rows to
+85%, so by plan part of the solver and of engine 1 lies in the rows above
+the banks, east of the B banks and in the west column's north end, which
+the density figures above include.
+
+14.4 Read and write paths
+-------------------------
+
+At 7.142 ns the slowest SRAM read keeps 0.73 ns at the slow corner for the
+wire and the clock: 7.142 ns less 0.21 ns of uncertainty, 5.85 ns of
+clock-to-output with 5% OCV and 0.35 ns of setup. After global placement
+each read register that an SRAM output drives alone moves to the first
+rows beyond the halo, opposite its pin, as in section 12.6. In run R20 the
+step moved 214 of the 528 read registers. The other 314 outputs already
+drove a buffer or more than one load, which the repair inside global
+placement had inserted, and their registers stand where the placer put
+them, up to 200 um from the macro. Every read meets timing, the closest
+being those of ``geom_ml1`` (+0.297 ns in run R19).
+
+The writes into the banks come from the converter in the west column and
+cross the A banks on Metal5 or pass through the west channel. Hold into
+the SRAM inputs is repaired with the block's margin of 0.1 ns, and the
+SRAMs keep the clock of the block's tree.
+
+14.5 Pins and supply pins
+-------------------------
+
+The pins keep the edges and the order that each edge has in the routed
+layout of 1.1 (``compact/pins.tcl`` reads them from 1.1's final DEF). The
+west edge interleaves ``hit_data`` with the seed pins, an order that a new
+placement would not repeat, and the grade's absolute positions would put
+the 66 ``seg_*`` pins outside the smaller die. The pins move as follows.
+
+.. list-table:: Pin places of the derivative
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Places
+   * - west (Metal3)
+     - 84 ``hit_*`` and ``seed_*``
+     - the spacing of 1.1 (0.84 um and more), the run centred on the
+       pipeline band at mid-height (872.8 to 949.2 um)
+   * - east (Metal3)
+     - 66 ``seg_*``
+     - 1.1's places times 1821.96 / 2014.74 along the edge, on the
+       0.42 um tracks and at least 0.84 um apart (913.5 to 1176.8 um)
+   * - south (Metal2)
+     - 41 ``clk_core``, ``ring_*``, ``rst_*``, ``scan_*``, ``test_*``,
+       ``clk_ring``
+     - 1.1's places times 1403.52 / 1551.36 along the edge, on the 0.48 um
+       tracks and at least 0.96 um apart (7.2 to 701.3 um), ``clk_core``
+       first
+
+Where spacing moves a run of pins on past the place of its last pin, the
+run moves back until that pin stands at its place, so that each group ends
+where it ends in 1.1. The south edge's groups of section 8.3 hold on the
+smaller die: ``clk_ring``, the last of the test group, stands at 350.88 um
+(25.0% of the side) and ``scan_in[4]``, the last pin, at 701.28 um
+(49.97%). The floorplan check holds each edge's groups to their spans.
+The sign-off compares the ports and the pin order of each edge with 1.1's
+final DEF ([frozen] with ``ports`` and ``pin_order``). The pin table for the
+integration notes is written from the derivative's LEF view to a file of
+its own (``doc/integration_pins_compact.rst``).
+
+The chip feeds each rail at five taps, one 10% of the core's shorter side
+(138.3 um) in from each core corner and one at the centre, and each tap
+becomes a 10 um TopMetal1 pin on the nearest full-height strap of its net,
+as in section 9. The drop check's sources are these ten pins of the
+derivative's floorplan, listed below, and the floorplan check matches each
+source to a supply pin of its net.
+
+.. list-table:: Supply pins of the derivative
+   :header-rows: 1
+
+   * - Tap
+     - VDD pin (um)
+     - VSS pin (um)
+   * - south-west
+     - 160.08, 149.68
+     - 130.08, 149.68
+   * - south-east
+     - 1240.08, 149.68
+     - 1270.08, 149.68
+   * - north-west
+     - 160.08, 1672.28
+     - 130.08, 1672.28
+   * - north-east
+     - 1240.08, 1672.28
+     - 1270.08, 1672.28
+   * - centre
+     - 700.08, 910.98
+     - 730.08, 910.98
+
+14.6 Power grid
+---------------
+
+The grid is that of section 9 on the new outline. 1.1's virus power is
+about 58.5 mW. The die has 82% of 1.0.1's area, so the current density
+rises by 1 / 0.82 while the distances from the taps shrink by about 0.9.
+For a sheet fed at points, whose drop scales with the current density
+times the square of the distance, that gave an estimate near 1.1's
+0.494%. The grid is no such sheet: the Metal1 rails and the core's Metal5
+straps stop at the standing banks, so between the banks' ends only the
+straps in the gap between the two engines' banks and the TopMetal1 straps
+carry current across the bank columns to the engine column, the densest
+region. The first routed trial (run R19) measured 0.703% on VDD and 0.794%
+on VSS at 57.7 mW, 1.4 to 1.6 times the estimate, and run R20 0.678% and
+0.740% at 57.8 mW, under half the 1.6% limit. The worst tiles lie in
+engine 0's rows between (900, 200) and (1040, 300) um, farthest from the
+taps across the bank columns.
+
+The Metal5 straps keep a pitch of 14 rows (52.92 um). Straps over the
+engines' multiplier columns take tracks that the buses need, the known
+risk of section 9. In the first trial Metal5 carried 24.8% of its capacity
+after derating, against 40% to 42% on Metal2 to Metal4, but it is the only
+layer that crosses the banks, and 379 and 552 wires cross engine 0's and
+engine 1's A banks on it. Straps over the banks would lower the drop that
+is already under half the limit and take those tracks, so the banks get
+none, and the pitch stays, since the measured drop leaves more than half
+the limit.
+
+Each of the three tap bands fills with six straps the gap between
+regular straps that holds its tap's row (``compact/pdn.tcl``), so that the
+band of eight alternating straps lies across the tap's pin: above the
+straps in rows 31.5, 234.5 and 437.5 from the core's south edge, for the
+taps at 138.3, 899.6 and 1660.9 um. The first trial's rule took the
+nearest strap period, which put the centre band half a period off its tap.
+
+14.7 Clock
+----------
+
+The ``clk_core`` trunk of section 10.1 runs from the core clock's mux to
+the die centre (701.8, 911.0 um). In run R20 it has five
+``sg13g2_buf_16`` over 1,272 um, against 1,388 um in 1.0.1. The trees
+below it, of ``clk_ring`` and of ``test_clk`` are built as in section
+10.1, and the clock check measured them on the routed layout of run R20,
+as the table below gives. As in 1.1, the clock mux stands beside
+``test_clk``'s pin, about 313 um east of ``clk_core``'s, so the port net
+runs that far before the mux.
+
+.. list-table:: Clock insertion delay and skew of the derivative, run R20
+   :header-rows: 1
+
+   * - Clock
+     - Slow insertion, skew
+     - Fast insertion, skew
+   * - ``clk_core``
+     - 2.408 ns, 0.114 ns
+     - 1.083 ns, 0.062 ns
+   * - ``clk_ring``
+     - 1.100 ns, 0.079 ns
+     - 0.469 ns, 0.030 ns
+   * - ``test_clk``
+     - 2.507 ns, 0.159 ns
+     - 1.128 ns, 0.088 ns
+
+The limits are 3.0 ns and 0.6 ns. The check measures one clock pin of each
+SRAM (12 of the 24 clock pins of the macros), and the sign-off's clock
+items time every clock pin.
+
+14.8 Congestion budget
+----------------------
+
+Global routing is expected to be tightest where the vertical layers carry
+the west column's traffic: in the west channel between the tables and the
+A banks, where the seed memory's read data and the converter's bank writes
+run north-south past the tables, at the west pins, and at the banks' pins.
+The macros leave only Metal5 to cross them, so the band at mid-height and
+the rows above engine 1's banks take the east-west traffic.
+
+The router's capacity after the layer adjustments of the block (0.5 on
+Metal2 and Metal3, 0.1 above) is the budget. In the first routed trial
+(trial T3 of run R19) the global route left 141 gcell edges over that
+adjusted capacity by 168 tracks, all with free tracks on the layer, so no
+edge lacked real tracks. The tightest area, (662.4, 950.4) to
+(691.2, 979.2) um, was filled to 108% of what detailed routing can fill,
+and 0.3% of the die lay above 100%. The detailed router then left no
+violation. The first trial (T1), with the west pins scaled with the side
+behind ``geom_ml1`` and no west channel, left 332 edges over by
+633 tracks, in the gap between the tables and the A banks and along the
+west edge.
+
+The worst cuts of trial T3, counted from its route guides in gcells of
+7.2 um, are given below against the adjusted capacity. The west channel
+is tight on Metal2. Two of the three tap bands (section 14.6) lie in the
+pipeline band and in the rows above engine 1's banks, and their straps
+are counted in the Metal5 capacity there.
+
+.. list-table:: Worst cuts of the global route (run R19, trial T3)
+   :header-rows: 1
+
+   * - Cut
+     - Wires
+     - Adjusted capacity
+   * - West channel, at y 964.8 um
+     - 68 on Metal2, 101 on Metal4
+     - 67 on Metal2, 121 on Metal4
+   * - Pipeline band, at x 432 um
+     - 88 on Metal3, 78 on Metal5
+     - about 228 on both
+   * - Channel between the B banks and the segment memory
+     - 19 on Metal2, 26 on Metal4
+     - 70 on both
+   * - Rows above engine 1's banks
+     - 74 on Metal3, 91 on Metal5
+     - 83 on Metal3, about 108 on Metal5
+   * - Over the A banks on Metal5, at x 547 um
+     - 379 over engine 0's, 552 over engine 1's
+     - the Metal5 tracks over each bank
+
+14.9 Fixes carried from the grade
+---------------------------------
+
+The fixes of the 160 MHz grade that hold for any fresh layout of this
+netlist are applied as in section 12.4 and 12.6: after the floorplan each
+tied SRAM pin gets a tie cell of its own group (sign-off times the slew on
+those nets, which the layout's timer does not), and after global placement
+the port buffers move beside their pins and the SRAM read registers to
+the first rows beyond the halo. The SRAM clocks are not moved up the tree
+as in the grade, since at 7.142 ns the reads have time to spare.
+
+14.10 Build
+-----------
+
+The derivative builds in ``build/compact`` with its own settings
+(``compact/config.mk``) and the block's scripts, which find the macros by
+query and take their sizes from the outline. Its own scripts are the macro
+plan, the pins and the grid. The released constraint files and every file
+that the 1.0.1, 1.1 and grade builds hash are unchanged, so their stages
+are not redone, and their final DEFs stay byte for byte as released.
