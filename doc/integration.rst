@@ -925,3 +925,167 @@ SRAM clocks now arrive first. The virus power at 160 MHz is 66.2 mW against
 58.45 mW for 1.1 at 140 MHz, and the worst tile drops 0.535% (6.42 mV) on
 VDD and 0.514% on VSS against the 1.6% limit. The chip's supply taps serve
 either grade.
+
+13 The compact derivative (release 1.3)
+=======================================
+
+Release 1.3 adds a compact derivative of the 1.1 design at 140 MHz, laid
+out anew in a smaller outline derived at 65% utilization (specification,
+section 14). Its function, registers, cycle figures, modes and port
+budgets are those of 1.1. It is a new footprint: the chip places it as a
+new macro. The figures below come from run R20, whose layout the sign-off
+runs of the release rebuilt byte for byte.
+
+13.1 Footprint
+--------------
+
+The block measures 1403.52 x 1821.96 um (2,557,157 um2) against
+1551.36 x 2014.74 um (3,125,587 um2) for 1.1, 18.2% less, or 1.71 mm2 for
+the chip's three station blocks. The core is 1383.36 x 1799.28 um, inset
+10.08 um east and west and 11.34 um north and south, as in 1.1. Signals
+route on Metal2 to Metal5, the grid uses Metal1, Metal5 and TopMetal1, and
+nothing of the block is drawn on TopMetal2.
+
+13.2 Pins
+---------
+
+The ports keep the edges and, on each edge, the order of 1.1, so the chip's
+wiring to the block keeps its order. Their places along the edges are new.
+The west run is centred at mid-height with the spacing of 1.1, and the
+east and south pins are spread with the sides (specification,
+section 14.5). The two tables below are generated from the derivative's
+LEF view by ``make compact-pin-table PIN_TABLE_FILE=...``.
+
+.. include:: integration_pins_compact.rst
+
+13.3 Supply pins and power
+--------------------------
+
+The chip feeds each rail at the ten TopMetal1 pins of the table above, one
+of each net near each corner of the core (138.3 um in) and one at its
+centre, from its TopMetal2 taps. The positions differ from those of 1.1,
+so the chip's taps move with the footprint. The sign-off's drop analysis
+takes these ten pins as its only sources. The static drop is given below.
+
+.. list-table:: Power and static drop of the derivative, run R20
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - Worst VDD tile
+     - Worst VSS tile
+   * - power_virus, steady window
+     - 57.8 mW
+     - 8.14 mV (0.678%)
+     - 8.89 mV (0.740%)
+   * - bist, March test
+     - 32.0 mW
+     - 3.44 mV (0.287%)
+     - 3.23 mV (0.269%)
+
+The drop is 1.4 to 1.5 times that of 1.1 (0.494%), under half the 1.6%
+limit, since the rails stop at the standing banks and the smaller die
+carries the same current. The worst tiles lie in engine 0's rows near
+(900, 200) to (1040, 300) um.
+
+13.4 Clocks
+-----------
+
+The clock structure is that of 1.1 (section 10.1 of the specification),
+with the ``clk_core`` trunk of five ``sg13g2_buf_16`` over 1,272 um to the
+die centre. ``make compact-check-clock`` measured the figures below.
+
+.. list-table:: Clock insertion delay and skew of the derivative, run R20
+   :header-rows: 1
+
+   * - Clock
+     - Slow insertion, skew
+     - Fast insertion, skew
+   * - ``clk_core``
+     - 2.408 ns, 0.114 ns
+     - 1.083 ns, 0.062 ns
+   * - ``clk_ring``
+     - 1.100 ns, 0.079 ns
+     - 0.469 ns, 0.030 ns
+   * - ``test_clk``
+     - 2.507 ns, 0.159 ns
+     - 1.128 ns, 0.088 ns
+
+13.5 Views and timing
+---------------------
+
+The views are built as section 9 describes, in ``build/compact``, and its
+hand-off folder is ``build/compact/handoff`` with its own manifest. They
+were read back as those of 1.1: the LEF against the routed DEF and by a
+routed top, the Liberty views against the derivative's sign-off, and the
+netlist's timing in every mode against the sign-off's slack.
+
+The derivative's cells and wires are new, so its Liberty arcs differ from
+1.1's. The table below gives the largest change of each data port group
+from 1.1's views to the derivative's, by ``eco/liberty_compare.py`` on the
+views of run R20. A positive change is a later output or a larger setup
+requirement. 176 tables of the slow view and 172 of the fast view exist
+in 1.1's views alone, since their arcs have other shapes, and are not
+compared.
+
+.. list-table:: Largest change of the Liberty arcs from 1.1 to the derivative, run R20
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Ports
+     - Arc
+     - slow
+     - fast
+   * - ``hit_data``
+     - setup
+     - +1239 ps
+     - +482 ps
+   * - ``seed_data``
+     - setup
+     - +1672 ps
+     - +607 ps
+   * - ``hit_valid``
+     - setup
+     - -518 ps
+     - -333 ps
+   * - ``hit_ready``
+     - clock to output
+     - +521 ps
+     - +231 ps
+   * - ``seed_ready``
+     - clock to output
+     - -671 ps
+     - -202 ps
+   * - ``seg_data``
+     - clock to output
+     - +1625 ps
+     - +547 ps
+   * - ``seg_valid``
+     - clock to output
+     - +864 ps
+     - +354 ps
+   * - ``seg_ready``
+     - setup
+     - +541 ps
+     - +232 ps
+   * - ``ring_in_data``
+     - setup
+     - -799 ps
+     - -394 ps
+   * - ``ring_out_data``
+     - clock to output
+     - -1212 ps
+     - -537 ps
+
+Each port meets its budget in the derivative's sign-off, in every mode and
+corner. The chip must take the derivative's port timing from its own views.
+
+13.6 What differs from 1.1 for the chip
+---------------------------------------
+
+* The outline, the pins' places and the ten supply pins are new, so the
+  block is placed as a new macro, with its TopMetal2 taps at the new pins.
+* The ports and their order on each edge are those of 1.1.
+* The Liberty arcs moved as the table above gives, within the port budgets.
+* Power and clock figures are close to 1.1's; the worst static drop is
+  0.740% against 0.494%.

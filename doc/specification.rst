@@ -1465,7 +1465,7 @@ derived for the smaller core. The banks stand north-south, each engine's
 bank A west and bank B east of one engine column, engine 0 south and
 engine 1 north. The engine column holds both engines, the solver and the
 sequencer, so no bank lies between an engine and the solver, and the
-solver's line broadcast reaches both engines through the same rows. The
+solver's line broadcast reaches both engines alike. The
 tables stack in the west column around a pipeline band at mid-height, as
 in 1.0.1, and the seed memory closes that column at its north end. The
 segment memory stands east at mid-height with its pins east, toward the
@@ -1581,6 +1581,14 @@ five halos.
      - R90
      - 1222.56, 517.86
      - east
+
+The standard cells are not fenced. In run R20 the solver holds the north
+end of the engine column and the rows above engine 1's banks, engine 1 the
+middle of the column and engine 0 its south half and the rows east of
+engine 1, so the solver does not sit at mid-height between the engines as
+planned. The broadcast reaches engine 0's line registers with 3.114 ns and
+engine 1's with 3.001 ns of setup slack (``make compact-broadcast-slack``,
+slow corner, 5% OCV). The picture is ``runs/segment_fitter_compact_units_r20.png``.
 
 The pipeline band between the two table stacks is planned at 80 um of rows
 between the halos and is 84.0 um once the tables are snapped to rows, wide
