@@ -79,11 +79,14 @@ all: place
 # ---------------------------------------------------------------------------
 
 # A stage's sum file changes only when the content of its inputs changes, so
-# a stage reruns on new content and never on a new time stamp alone
+# a stage reruns on new content and never on a new time stamp alone. Each
+# make writes the new sum to a file of its own, named by the shell's process,
+# so that two makes that check an unchanged stage at once never remove each
+# other's file. A changed stage must still be built by one make alone.
 define content_sum
-	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@mkdir -p $(@D); new=$@.$$$$.new; \
+	{ echo '$(2)'; sha256sum $(1); } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # A grade or variant of the block names its own constraint folder and the
