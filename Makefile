@@ -89,6 +89,12 @@ define content_sum
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
+# The check of a sum that an earlier make wrote, for makes beside others,
+# which must not write it: $(3) message when it is missing or its inputs changed
+define content_sum_check
+	@{ echo '$(2)'; sha256sum $(1); } | cmp -s - $@ || { echo "$(3)"; exit 1; }
+endef
+
 # A grade or variant of the block names its own constraint folder and the
 # files that its synthesis and layout read besides the block's
 SDC_DIR       ?= constraints
@@ -659,8 +665,10 @@ SIGNOFF_KEEP   :=
 SUPPLY_VOLTS   := 1.2
 
 # The sign-off runs the fault commands with make in a copy of the project,
-# which must not inherit this make's variables, such as the ECO's folders
-SIGNOFF_COMMAND := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run
+# which must not inherit this make's variables, such as the ECO's folders.
+# Its faults in the project's RTL reach the patched copy only when that make
+# makes the copy again, so ECO_SRC_READY stays behind too.
+SIGNOFF_COMMAND := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u ECO_SRC_READY signoff run
 IR_LIMIT_PCT    = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(DESIGN).limits.toml)
 IR_MAP          = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct $(IR_LIMIT_PCT)
 

@@ -44,8 +44,25 @@ for patch in $(3); do \
 done
 endef
 
+ECO_SRC_INPUTS   = $(ECO_COPIED) $(ECO_PATCHES) eco/design_paths.py
+ECO_SRC_SETTINGS = patches=$(ECO_PATCHES)
+
+# Makes that run side by side, as in CI and make signoff, would each write
+# the sums of the patched copy and the reset bench. With ECO_SRC_READY=1 a
+# make only checks both copies against their sums and stops where one is
+# missing or out of date, so make eco-src runs once before such makes.
+ECO_SRC_READY ?=
+ECO_NOT_READY  = make eco-src first, since ECO_SRC_READY=1 makes no copy
+
+ifeq ($(ECO_SRC_READY),1)
 $(ECO)/sums/src.sum: FORCE
-	$(call content_sum,$(ECO_COPIED) $(ECO_PATCHES) eco/design_paths.py,patches=$(ECO_PATCHES))
+	$(call content_sum_check,$(ECO_SRC_INPUTS),$(ECO_SRC_SETTINGS),eco-src: FAIL$(,) the patched copy in $(ECO_SRC) is missing or older than its sources; $(ECO_NOT_READY))
+
+$(ECO_DESIGN): $(ECO)/sums/src.sum
+	@echo "eco-src: FAIL, no design file $@ of the patched copy; $(ECO_NOT_READY)"; exit 1
+else ifeq ($(ECO_SRC_READY),)
+$(ECO)/sums/src.sum: FORCE
+	$(call content_sum,$(ECO_SRC_INPUTS),$(ECO_SRC_SETTINGS))
 
 $(ECO_DESIGN): $(ECO)/sums/src.sum
 	@rm -f $@
@@ -53,6 +70,9 @@ $(ECO_DESIGN): $(ECO)/sums/src.sum
 	@python3 eco/design_paths.py $(ECO_SRC) > $@.new
 	@mv $@.new $@
 	@echo "eco-src: $(ECO_SRC) patched, design file $@"
+else
+$(error ECO_SRC_READY is 1 or empty, not $(ECO_SRC_READY))
+endif
 
 eco-src: $(ECO_DESIGN)
 
@@ -539,8 +559,17 @@ ECO_RESET_NETLIST ?= $(ECO_LAYOUT)/eco_route.v
 ECO_RESET_WORK    := $(CHECKS)/eco_reset
 ECO_RESET_BENCH   := $(ECO)/reset/tests/reset/reset_x_tb.sv
 
+ECO_RESET_INPUTS := tests/reset/reset_x_tb.sv eco/reset_x.patch
+
+ifeq ($(ECO_SRC_READY),1)
 $(ECO)/sums/reset.sum: FORCE
-	$(call content_sum,tests/reset/reset_x_tb.sv eco/reset_x.patch,patches=eco/reset_x.patch)
+	$(call content_sum_check,$(ECO_RESET_INPUTS),patches=eco/reset_x.patch,eco-reset-x: FAIL$(,) the patched reset bench in $(ECO)/reset is missing or older than its sources; $(ECO_NOT_READY))
+
+$(ECO_RESET_BENCH): $(ECO)/sums/reset.sum
+	@echo "eco-reset-x: FAIL, no patched reset bench $@; $(ECO_NOT_READY)"; exit 1
+else
+$(ECO)/sums/reset.sum: FORCE
+	$(call content_sum,$(ECO_RESET_INPUTS),patches=eco/reset_x.patch)
 
 # A copy that the patch did not take is removed, so that no run finds it
 $(ECO_RESET_BENCH): $(ECO)/sums/reset.sum
@@ -550,6 +579,10 @@ $(ECO_RESET_BENCH): $(ECO)/sums/reset.sum
 	@patch -d $(ECO)/reset -p1 --fuzz=0 --forward --no-backup-if-mismatch -s < eco/reset_x.patch \
 	    || { rm -rf $(ECO)/reset; echo "eco-reset-x: FAIL, eco/reset_x.patch does not apply to the copy"; exit 1; }
 	@echo "eco-reset-x: $@ patched"
+endif
+
+# make eco-src makes the reset bench's copy too, for the makes after it
+eco-src: $(ECO_RESET_BENCH)
 
 # $(1) name for messages, $(2) netlist, $(3) work folder
 define eco_reset_files
