@@ -674,24 +674,29 @@ IR_MAP          = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct
 
 # The three layouts side by side, since the ECO and the grade need only the
 # layouts before them, then the grade's ring runs at other core periods. The
-# final DEFs of 1.0.1 and 1.1 must equal those of R10 byte for byte.
+# patched copy and the reset bench are made once before, and the makes side
+# by side only read them. The final DEFs of 1.0.1 and 1.1 must equal those
+# of R10 byte for byte.
 FINAL_DEFS_R10 := runs/final_defs_r10.sha256
+SIGNOFF_LOGS    = $(foreach folder,$(SIGNOFF_DIR) $(ECO)/signoff $(GRADE)/signoff,$(folder)/full.log)
 
 signoff:
-	@status=0; $(MAKE) --no-print-directory -k -j3 signoff-block eco-signoff grade-signoff || status=$$?; \
+	@$(MAKE) --no-print-directory eco-src || { echo "signoff: FAIL, no patched copy"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j3 signoff-block eco-signoff grade-signoff ECO_SRC_READY=1 || status=$$?; \
 	$(MAKE) --no-print-directory eco-figures || status=1; \
-	$(MAKE) --no-print-directory grade-ring-phases | tee $(GRADE)/signoff/ring_phases.log; \
-	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	mkdir -p $(GRADE)/signoff; \
+	$(MAKE) --no-print-directory grade-ring-phases | tee $(GRADE)/signoff/ring_phases.log || status=1; \
 	sha256sum --check --strict $(FINAL_DEFS_R10) | sed 's/^/signoff: final DEF as in R10: /' || status=1; \
 	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF ' \
-	    $(SIGNOFF_DIR)/full.log $(ECO)/signoff/full.log $(GRADE)/signoff/full.log $(SIGNOFF_DIR)/steps.log \
-	    $(ECO)/signoff/steps.log $(GRADE)/signoff/steps.log $(GRADE)/signoff/ring_phases.log 2>/dev/null || true; \
+	    $(SIGNOFF_LOGS) $(SIGNOFF_LOGS:full.log=steps.log) $(GRADE)/signoff/ring_phases.log 2>/dev/null || true; \
 	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff and $(GRADE)/signoff"; exit 1; }; \
-	if grep -q '^SIGNOFF OPEN ' $(SIGNOFF_DIR)/full.log $(ECO)/signoff/full.log $(GRADE)/signoff/full.log; then \
-	    echo "signoff: the three layouts passed every step, with items open on the pending list"; \
-	else \
-	    echo "signoff: the three layouts passed every step"; \
-	fi
+	open=0; grep -q '^SIGNOFF OPEN ' $(SIGNOFF_LOGS) || open=$$?; \
+	case $$open in \
+	    0) echo "signoff: the three layouts passed every step, with items open on the pending list";; \
+	    1) echo "signoff: the three layouts passed every step";; \
+	    *) echo "signoff: FAIL, no sign-off log to read the open items from"; exit 1;; \
+	esac
 
 signoff-block: handoff picture-final
 	@mkdir -p $(SIGNOFF_DIR); failed=""; \
