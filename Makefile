@@ -69,7 +69,7 @@ SHELL      := /bin/bash
         equivalence-mutants prove-mutants \
         check-constraints check-placed check-floorplan check-floorplan-bad \
         check-clock check-clock-bad check-hold-buffers check-hold-buffers-bad \
-        report-place report-cts report-grt report-route report-final picture picture-final picture-units signoff signoff-block ir-map-bad worst-paths worst-paths-bad \
+        report-place report-cts report-grt report-route report-final picture picture-final picture-units signoff signoff-block check-final-defs ir-map-bad worst-paths worst-paths-bad \
         check-lef check-lef-bad check-lef-route check-lef-route-bad check-views-timing check-views-timing-bad \
         clean-flow FORCE
 all: place
@@ -653,7 +653,8 @@ check-hold-buffers-bad: $(FINAL)
 # the target fails at the end if any of them failed. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv. The ECO of release 1.1 and the 160 MHz grade run
 # the same steps on their own layouts (make eco-signoff, make grade-signoff),
-# with their own lists of checks, and make signoff runs all three.
+# with their own lists of checks, as does the compact derivative (make
+# compact-signoff), and make signoff runs all four.
 SIGNOFF_DIR    := build/signoff
 SIGNOFF_CONF   := signoff/$(DESIGN).toml
 SIGNOFF_NAME   := signoff-block
@@ -672,31 +673,40 @@ SIGNOFF_COMMAND := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u ECO_SRC_READY sign
 IR_LIMIT_PCT    = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(DESIGN).limits.toml)
 IR_MAP          = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct $(IR_LIMIT_PCT)
 
-# The three layouts side by side, since the ECO and the grade need only the
-# layouts before them, then the grade's ring runs at other core periods. The
-# patched copy and the reset bench are made once before, and the makes side
-# by side only read them. The final DEFs of 1.0.1 and 1.1 must equal those
-# of R10 byte for byte.
-FINAL_DEFS_R10 := runs/final_defs_r10.sha256
-SIGNOFF_LOGS    = $(foreach folder,$(SIGNOFF_DIR) $(ECO)/signoff $(GRADE)/signoff,$(folder)/full.log)
+# The four layouts side by side, since the ECO, the grade and the compact
+# derivative need only the layouts before them, then the grade's ring runs at
+# other core periods. The patched copy and the reset bench are made once
+# before, and the makes side by side only read them. The final DEFs of 1.0.1
+# and 1.1 must equal those of R10 byte for byte, and the grade's that of
+# release 1.2.
+FINAL_DEFS_R10  := runs/final_defs_r10.sha256
+FINAL_DEFS_V1_2 := runs/final_defs_v1_2.sha256
+SIGNOFF_LOGS     = $(foreach folder,$(SIGNOFF_DIR) $(ECO)/signoff $(GRADE)/signoff $(COMPACT)/signoff,$(folder)/full.log)
 
 signoff:
 	@$(MAKE) --no-print-directory eco-src || { echo "signoff: FAIL, no patched copy"; exit 1; }
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j3 signoff-block eco-signoff grade-signoff ECO_SRC_READY=1 || status=$$?; \
+	$(MAKE) --no-print-directory -k -j4 signoff-block eco-signoff grade-signoff compact-signoff ECO_SRC_READY=1 || status=$$?; \
 	$(MAKE) --no-print-directory eco-figures || status=1; \
 	mkdir -p $(GRADE)/signoff; \
 	$(MAKE) --no-print-directory grade-ring-phases | tee $(GRADE)/signoff/ring_phases.log || status=1; \
-	sha256sum --check --strict $(FINAL_DEFS_R10) | sed 's/^/signoff: final DEF as in R10: /' || status=1; \
-	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF ' \
+	$(MAKE) --no-print-directory check-final-defs || status=1; \
+	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^compact-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF ' \
 	    $(SIGNOFF_LOGS) $(SIGNOFF_LOGS:full.log=steps.log) $(GRADE)/signoff/ring_phases.log 2>/dev/null || true; \
-	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff and $(GRADE)/signoff"; exit 1; }; \
+	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff, $(GRADE)/signoff and $(COMPACT)/signoff"; exit 1; }; \
 	open=0; grep -q '^SIGNOFF OPEN ' $(SIGNOFF_LOGS) || open=$$?; \
 	case $$open in \
-	    0) echo "signoff: the three layouts passed every step, with items open on the pending list";; \
-	    1) echo "signoff: the three layouts passed every step";; \
+	    0) echo "signoff: the four layouts passed every step, with items open on the pending list";; \
+	    1) echo "signoff: the four layouts passed every step";; \
 	    *) echo "signoff: FAIL, no sign-off log to read the open items from"; exit 1;; \
 	esac
+
+# Final DEFs against their recorded sums
+check-final-defs:
+	@status=0; \
+	sha256sum --check --strict $(FINAL_DEFS_R10) 2>&1 | sed 's/^/signoff: final DEF as in R10: /' || status=1; \
+	sha256sum --check --strict $(FINAL_DEFS_V1_2) 2>&1 | sed 's/^/signoff: final DEF as in release 1.2: /' || status=1; \
+	exit $$status
 
 signoff-block: handoff picture-final
 	@mkdir -p $(SIGNOFF_DIR); failed=""; \
