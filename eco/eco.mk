@@ -2,7 +2,7 @@
 # eco.mk    Patched copy of release 1.1 and its checks
 # ---------------------------------------------------------------------------
 
-.PHONY: eco-src eco-src-bad eco-bench eco-bench-bad eco-synth eco-bist-fault eco-bist-fault-bad
+.PHONY: eco-src eco-src-bad eco-src-ready-bad eco-bench eco-bench-bad eco-synth eco-bist-fault eco-bist-fault-bad
 
 ECO         := build/eco
 
@@ -75,6 +75,22 @@ $(error ECO_SRC_READY is 1 or empty, not $(ECO_SRC_READY))
 endif
 
 eco-src: $(ECO_DESIGN)
+
+# The bad case reads a folder that holds no patched copy, which a make with
+# ECO_SRC_READY=1 must refuse without making one
+ECO_READY_CASE := $(CHECKS)/cases/eco_ready
+
+eco-src-ready-bad:
+	@rm -rf $(ECO_READY_CASE); mkdir -p $(ECO_READY_CASE)
+	@log=$(CHECKS)/cases/eco_ready.log; \
+	if $(MAKE) --no-print-directory ECO_SRC_READY=1 ECO=$(ECO_READY_CASE) eco-src > $$log 2>&1; then \
+	    cat $$log; echo "eco-src-ready-bad: the make read a patched copy that is not there"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep -q '^eco-src: FAIL, the patched copy in $(ECO_READY_CASE)/src is missing or older than its sources; make eco-src first' $$log \
+	    && [ -z "$$(ls -A $(ECO_READY_CASE))" ] \
+	    || { echo "eco-src-ready-bad: the make failed, but not on the missing copy alone"; exit 1; }; \
+	echo "eco-src-ready-bad: the make stopped on the missing copy, as it must"
 
 # The bad case adds a patch whose first context line no longer matches the
 # copy, which patch would take with its default fuzz. The copy must stop on
