@@ -31,11 +31,12 @@ step() {
     fi
 }
 
-# sign-off verdict line must be the one given
+# sign-off verdict line must be the one given. The sign-off's fault
+# commands must make the patched copy again, so ECO_SRC_READY stays behind.
 signoff_step() {
     local verdict=$1
     shift
-    signoff run "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF $verdict "
+    env -u ECO_SRC_READY signoff run "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF $verdict "
 }
 
 # The grade's synthesis, then its constraints and taps on that netlist
@@ -46,8 +47,7 @@ grade_early() {
 }
 
 # The grade's function sign-off, which reads the design file of the grade-src
-# step, since two make calls beside each other would both rewrite the
-# patched copy's checksum file
+# step, so that it needs no make call beside the grade's synthesis
 grade_function() {
     signoff_step PARTIAL signoff/segment_fitter_160.toml -j 4 \
         --only lock,design,bench,coverage,mutants --out build/signoff/grade_function
@@ -99,10 +99,16 @@ step latency-bad make check-latency-bad
 step bist-fault make check-bist-fault
 step bist-fault-bad make check-bist-fault-bad
 
-# The patched copy's sign-off runs beside the mutant proofs, which take
-# longer and use two cores
+# The patched copy and the reset bench, made once. From here on makes run
+# beside other steps, so they read both as made here and never write their
+# sums.
 step eco-src make eco-src
 step eco-src-bad make eco-src-bad
+step eco-src-ready-bad make eco-src-ready-bad
+export ECO_SRC_READY=1
+
+# The patched copy's sign-off runs beside the mutant proofs, which take
+# longer and use two cores
 start_step eco-function signoff_step PARTIAL eco/segment_fitter_eco.toml -j 4 \
     --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
 step eco-bench make eco-bench
