@@ -53,6 +53,14 @@ grade_function() {
         --only lock,design,bench,coverage,mutants --out build/signoff/grade_function
 }
 
+# The compact derivative's synthesis to placement, then its constraints and
+# taps on the placed DEF
+compact_early() {
+    make compact-place \
+        && signoff_step PARTIAL signoff/segment_fitter_compact.toml \
+            --early build/compact/flow/results/ihp-sg13g2/segment_fitter/base/3_place.def --out build/signoff/compact_early
+}
+
 # A long step that runs beside the next ones, and is counted at its wait
 start_step() {
     local name=$1
@@ -141,6 +149,14 @@ wait_step grade-early
 # ---------------------------------------------------------------------------
 
 step flow make flow-ci
+
+# The final layout of 1.1, whose pins the compact derivative takes: 1.0.1
+# from placement to its final layout, then the ECO
+step eco-final make eco-final
+
+# The compact derivative's layout and early sign-off beside the checks of
+# the placed 1.0.1 layout, which share no build file with them
+start_step compact-early compact_early
 step floorplan-bad make check-floorplan-bad
 step equivalence make equivalence
 step equivalence-bad make equivalence-bad
@@ -148,6 +164,8 @@ step early signoff_step PARTIAL signoff/segment_fitter.toml \
     --early build/flow/results/ihp-sg13g2/segment_fitter/base/3_place.def --out build/signoff/early
 step scan-shift make check-scan-shift NETLIST_STAGE=place
 step scan-shift-bad make check-scan-shift-bad NETLIST_STAGE=place
+wait_step compact-early
+step compact-floorplan make compact-check-floorplan
 
 # ---------------------------------------------------------------------------
 # Summary
