@@ -687,6 +687,7 @@ signoff:
 	@$(MAKE) --no-print-directory eco-src || { echo "signoff: FAIL, no patched copy"; exit 1; }
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j4 signoff-block eco-signoff grade-signoff compact-signoff ECO_SRC_READY=1 || status=$$?; \
+	$(if $(SIGNOFF_DRY_RUN),exit $$status;) \
 	$(MAKE) --no-print-directory eco-figures || status=1; \
 	mkdir -p $(GRADE)/signoff; \
 	$(MAKE) --no-print-directory grade-ring-phases | tee $(GRADE)/signoff/ring_phases.log || status=1; \
@@ -708,8 +709,13 @@ check-final-defs:
 	sha256sum --check --strict $(FINAL_DEFS_V1_2) 2>&1 | sed 's/^/signoff: final DEF as in release 1.2: /' || status=1; \
 	exit $$status
 
+# make runs a recipe line that names $(MAKE) even under make -n, and the
+# sign-off's recipes are such lines with the sign-off runs in them, so under
+# -n they stop before any sign-off runs
+SIGNOFF_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 signoff-block: handoff picture-final
-	@mkdir -p $(SIGNOFF_DIR); failed=""; \
+	@$(if $(SIGNOFF_DRY_RUN),exit 0;) mkdir -p $(SIGNOFF_DIR); failed=""; \
 	for check in $(SIGNOFF_BEFORE); do \
 	    $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $$check || failed="$$failed $$check"; \
 	done; \
