@@ -69,7 +69,7 @@ SHELL      := /bin/bash
         equivalence-mutants prove-mutants \
         check-constraints check-placed check-floorplan check-floorplan-bad \
         check-clock check-clock-bad check-hold-buffers check-hold-buffers-bad \
-        report-place report-cts report-grt report-route report-final picture picture-final picture-units signoff signoff-block ir-map-bad worst-paths worst-paths-bad \
+        report-place report-cts report-grt report-route report-final picture picture-final picture-units signoff signoff-block check-final-defs ir-map-bad worst-paths worst-paths-bad \
         check-lef check-lef-bad check-lef-route check-lef-route-bad check-views-timing check-views-timing-bad \
         clean-flow FORCE
 all: place
@@ -79,11 +79,20 @@ all: place
 # ---------------------------------------------------------------------------
 
 # A stage's sum file changes only when the content of its inputs changes, so
-# a stage reruns on new content and never on a new time stamp alone
+# a stage reruns on new content and never on a new time stamp alone. Each
+# make writes the new sum to a file of its own, named by the shell's process,
+# so that two makes that check an unchanged stage at once never remove each
+# other's file. A changed stage must still be built by one make alone.
 define content_sum
-	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@mkdir -p $(@D); new=$@.$$$$.new; \
+	{ echo '$(2)'; sha256sum $(1); } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# The check of a sum that an earlier make wrote, for makes beside others,
+# which must not write it: $(3) message when it is missing or its inputs changed
+define content_sum_check
+	@{ echo '$(2)'; sha256sum $(1); } | cmp -s - $@ || { echo "$(3)"; exit 1; }
 endef
 
 # A grade or variant of the block names its own constraint folder and the
@@ -646,7 +655,8 @@ check-hold-buffers-bad: $(FINAL)
 # the target fails at the end if any of them failed. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv. The ECO of release 1.1 and the 160 MHz grade run
 # the same steps on their own layouts (make eco-signoff, make grade-signoff),
-# with their own lists of checks, and make signoff runs all three.
+# with their own lists of checks, as does the compact derivative (make
+# compact-signoff), and make signoff runs all four.
 SIGNOFF_DIR    := build/signoff
 SIGNOFF_CONF   := signoff/$(DESIGN).toml
 SIGNOFF_NAME   := signoff-block
@@ -658,34 +668,56 @@ SIGNOFF_KEEP   :=
 SUPPLY_VOLTS   := 1.2
 
 # The sign-off runs the fault commands with make in a copy of the project,
-# which must not inherit this make's variables, such as the ECO's folders
-SIGNOFF_COMMAND := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run
+# which must not inherit this make's variables, such as the ECO's folders.
+# Its faults in the project's RTL reach the patched copy only when that make
+# makes the copy again, so ECO_SRC_READY stays behind too.
+SIGNOFF_COMMAND := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u ECO_SRC_READY signoff run
 IR_LIMIT_PCT    = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(DESIGN).limits.toml)
 IR_MAP          = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct $(IR_LIMIT_PCT)
 
-# The three layouts side by side, since the ECO and the grade need only the
-# layouts before them, then the grade's ring runs at other core periods. The
-# final DEFs of 1.0.1 and 1.1 must equal those of R10 byte for byte.
-FINAL_DEFS_R10 := runs/final_defs_r10.sha256
+# The four layouts side by side, since the ECO, the grade and the compact
+# derivative need only the layouts before them, then the grade's ring runs at
+# other core periods. The patched copy and the reset bench are made once
+# before, and the makes side by side only read them. The final DEFs of 1.0.1
+# and 1.1 must equal those of R10 byte for byte, and the grade's that of
+# release 1.2.
+FINAL_DEFS_R10  := runs/final_defs_r10.sha256
+FINAL_DEFS_V1_2 := runs/final_defs_v1_2.sha256
+SIGNOFF_LOGS     = $(foreach folder,$(SIGNOFF_DIR) $(ECO)/signoff $(GRADE)/signoff $(COMPACT)/signoff,$(folder)/full.log)
 
 signoff:
-	@status=0; $(MAKE) --no-print-directory -k -j3 signoff-block eco-signoff grade-signoff || status=$$?; \
+	@$(MAKE) --no-print-directory eco-src || { echo "signoff: FAIL, no patched copy"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j4 signoff-block eco-signoff grade-signoff compact-signoff ECO_SRC_READY=1 || status=$$?; \
+	$(if $(SIGNOFF_DRY_RUN),exit $$status;) \
 	$(MAKE) --no-print-directory eco-figures || status=1; \
-	$(MAKE) --no-print-directory grade-ring-phases | tee $(GRADE)/signoff/ring_phases.log; \
-	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	sha256sum --check --strict $(FINAL_DEFS_R10) | sed 's/^/signoff: final DEF as in R10: /' || status=1; \
-	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF ' \
-	    $(SIGNOFF_DIR)/full.log $(ECO)/signoff/full.log $(GRADE)/signoff/full.log $(SIGNOFF_DIR)/steps.log \
-	    $(ECO)/signoff/steps.log $(GRADE)/signoff/steps.log $(GRADE)/signoff/ring_phases.log 2>/dev/null || true; \
-	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff and $(GRADE)/signoff"; exit 1; }; \
-	if grep -q '^SIGNOFF OPEN ' $(SIGNOFF_DIR)/full.log $(ECO)/signoff/full.log $(GRADE)/signoff/full.log; then \
-	    echo "signoff: the three layouts passed every step, with items open on the pending list"; \
-	else \
-	    echo "signoff: the three layouts passed every step"; \
-	fi
+	mkdir -p $(GRADE)/signoff; \
+	$(MAKE) --no-print-directory grade-ring-phases | tee $(GRADE)/signoff/ring_phases.log || status=1; \
+	$(MAKE) --no-print-directory check-final-defs || status=1; \
+	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^compact-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF ' \
+	    $(SIGNOFF_LOGS) $(SIGNOFF_LOGS:full.log=steps.log) $(GRADE)/signoff/ring_phases.log 2>/dev/null || true; \
+	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff, $(GRADE)/signoff and $(COMPACT)/signoff"; exit 1; }; \
+	open=0; grep -q '^SIGNOFF OPEN ' $(SIGNOFF_LOGS) || open=$$?; \
+	case $$open in \
+	    0) echo "signoff: the four layouts passed every step, with items open on the pending list";; \
+	    1) echo "signoff: the four layouts passed every step";; \
+	    *) echo "signoff: FAIL, no sign-off log to read the open items from"; exit 1;; \
+	esac
+
+# Final DEFs against their recorded sums
+check-final-defs:
+	@status=0; \
+	sha256sum --check --strict $(FINAL_DEFS_R10) 2>&1 | sed 's/^/signoff: final DEF as in R10: /' || status=1; \
+	sha256sum --check --strict $(FINAL_DEFS_V1_2) 2>&1 | sed 's/^/signoff: final DEF as in release 1.2: /' || status=1; \
+	exit $$status
+
+# make runs a recipe line that names $(MAKE) even under make -n, and the
+# sign-off's recipes are such lines with the sign-off runs in them, so under
+# -n they stop before any sign-off runs
+SIGNOFF_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 signoff-block: handoff picture-final
-	@mkdir -p $(SIGNOFF_DIR); failed=""; \
+	@$(if $(SIGNOFF_DRY_RUN),exit 0;) mkdir -p $(SIGNOFF_DIR); failed=""; \
 	for check in $(SIGNOFF_BEFORE); do \
 	    $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $$check || failed="$$failed $$check"; \
 	done; \
