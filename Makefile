@@ -685,10 +685,14 @@ FINAL_DEFS_R10  := runs/final_defs_r10.sha256
 FINAL_DEFS_V1_2 := runs/final_defs_v1_2.sha256
 SIGNOFF_LOGS     = $(foreach folder,$(SIGNOFF_DIR) $(ECO)/signoff $(GRADE)/signoff $(COMPACT)/signoff,$(folder)/full.log)
 
+# Two sign-offs run at a time: with four side by side and a layout beside
+# them the machine ran out of memory in one of them (run R19).
+SIGNOFF_JOBS ?= 2
+
 signoff:
 	@$(MAKE) --no-print-directory eco-src || { echo "signoff: FAIL, no patched copy"; exit 1; }
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j4 signoff-block eco-signoff grade-signoff compact-signoff ECO_SRC_READY=1 || status=$$?; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-block eco-signoff grade-signoff compact-signoff ECO_SRC_READY=1 || status=$$?; \
 	$(if $(SIGNOFF_DRY_RUN),exit $$status;) \
 	$(MAKE) --no-print-directory eco-figures || status=1; \
 	mkdir -p $(GRADE)/signoff; \

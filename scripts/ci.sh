@@ -166,6 +166,7 @@ step scan-shift make check-scan-shift NETLIST_STAGE=place
 step scan-shift-bad make check-scan-shift-bad NETLIST_STAGE=place
 wait_step compact-early
 step compact-floorplan make compact-check-floorplan
+step compact-floorplan-bad make compact-check-floorplan-bad
 
 # ---------------------------------------------------------------------------
 # Summary
