@@ -526,7 +526,106 @@ printed "ci: 31 passed, 0 failed" after 15 minutes on a machine without
 other runs, against 20 minutes for the 26 steps of 1.1 beside a release
 run.
 
-5 Closed work items
+5 Release 1.3
+=============
+
+Release 1.3 adds a compact derivative of the 1.1 design at 140 MHz, laid
+out anew in an outline derived at 65% utilization (specification,
+section 14). Its configuration is ``signoff/segment_fitter_compact.toml``
+with the limits ``signoff/segment_fitter_compact.limits.toml``: the block's
+limits at 7.142 ns with the die area at most 2,580,000 um2. The RTL,
+constraints and testbench are those of 1.1, and releases 1.0.1, 1.1 and
+1.2 stay as released. ``make signoff`` now builds and signs off the four
+layouts and checks the final DEFs of 1.0.1 and 1.1 against R10 and the
+grade's against release 1.2.
+
+The derivative's own files are ``compact/`` (flow settings, macro plan,
+pins, grid, antenna margin and make rules) and
+``scripts/floorplan_compact.tcl`` (the floorplan check's targets). The
+floorplan check now reads its targets from a file per layout, with the
+block's as the default, and reports the density of each column after the
+halos and matches the drop check's sources to the supply pins where a
+layout's targets ask for it. The patched copy and the reset bench are made
+once before the steps that run side by side, in CI and in ``make
+signoff``, which read them with ``ECO_SRC_READY=1``, and each content sum
+is written through a file of its own make. The new section 14 of the
+specification changed the copied specification's sum once. It redid no
+layout stage: after it ``make eco-final grade-final compact-grt`` took
+under a second and wrote only the grade's design file, and the final DEFs
+stayed equal to their references.
+
+The floorplan was fixed at global route in the trials of run R19 and
+reviewed (review, section 6); run R20 routed and signed off the reviewed
+plan. Runs R21 (``make signoff`` from a clean clone) and R22 (the release
+run) signed off the four layouts and released the derivative
+(``runs/r21_r22_release_1_3.rst``).
+
+.. list-table:: The derivative against 1.1
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (R17)
+     - 1.3 (R21)
+   * - Die
+     - 1551.36 x 2014.74 um, 3,125,587 um2
+     - 1403.52 x 1821.96 um, 2,557,157 um2
+   * - Utilization at the floorplan
+     - 52.97% (1.0.1)
+     - 64.96%
+   * - Density after halos, highest column
+     - not measured
+     - 63.8% (engine column)
+   * - Setup, hold
+     - +0.262 ns, +0.046 ns
+     - +0.288 ns, +0.091 ns
+   * - Worst tile at the virus workload
+     - VDD 0.494%, VSS 0.482%
+     - VDD 0.678%, VSS 0.740%
+   * - Global route, edges over the adjusted capacity
+     - 5 edges by 5 tracks (1.0.1)
+     - 176 edges by 197 tracks, each with free tracks
+   * - Cells placed
+     - 62,754
+     - 62,853
+
+The items below are open on the derivative, beside those of the README.
+
+.. list-table:: Open items of the derivative
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - State
+   * - Placement by unit
+     - the cells are not fenced. The solver holds the north end of the
+       engine column and the rows above engine 1's banks, not mid-height
+       between the engines as planned; the line broadcast keeps 3.114 ns
+       to engine 0 and 3.001 ns to engine 1
+   * - Static drop
+     - 0.678% on VDD and 0.740% on VSS, 1.4 to 1.5 times 1.1's, since the
+       Metal1 rails and the core's Metal5 straps stop at the standing banks.
+       A grid with Metal5 straps over the banks was not tried, since Metal5
+       is the only layer that crosses them
+   * - SRAM reads
+     - the read-register step moved 214 of 528 read registers to their
+       pins; the others sit behind buffers that the repair inside global
+       placement added first. Every read meets timing (worst +0.288 ns)
+   * - Density
+     - judged per column; 100 um windows reached 83% in run R19, in the
+       segment output rows and beside engine 0's A bank
+   * - Clock check
+     - measures one clock pin of each SRAM, not its BIST clock pin; the
+       sign-off's clock items time every clock pin
+   * - Pins from 1.1
+     - the derivative's placement sum does not cover 1.1's final DEF, whose
+       pin order its pins script reads, so a changed 1.1 layout would not
+       place the derivative again. CI and ``make signoff`` build 1.1 first
+   * - Ready mode of the patched copy
+     - ``ECO_SRC_READY=1`` travels to recipes in the environment. The
+       sign-off commands drop it, but a sign-off run typed under it would
+       fail its fault commands, which must make the copy again
+
+6 Closed work items
 ===================
 
 The work items below are closed. Each landed with its checks.
@@ -609,7 +708,7 @@ The work items below are closed. Each landed with its checks.
      - 1.0.1 and 1.1 rebuilt byte for byte as in R10 and signed off again,
        beside the grade, in R15 (80 minutes)
 
-6 Open items in detail
+7 Open items in detail
 ======================
 
 The README lists the open items in short. The table below gives those that

@@ -44,6 +44,22 @@ as R17 recorded them. ``signoff_r17.txt``, ``signoff_r17_eco.txt``,
 ``signoff_r17_160.txt`` and ``signoff_r18_release.txt`` are excerpts of the
 reports of R17 and of the release run R18.
 
+R19 and R20 fixed and routed the compact derivative of release 1.3 in the
+working build folder (``r19_r20_compact.rst``), and R21 and R22 signed off
+the four layouts from a clean clone and released the derivative
+(``r21_r22_release_1_3.rst``). ``signoff_r19_compact.txt``,
+``signoff_r20_compact.txt``, ``signoff_r21_compact.txt`` and
+``signoff_r22_release.txt`` are excerpts of their reports.
+``segment_fitter_compact_final_r20.png``,
+``segment_fitter_compact_units_r20.png`` and ``ir_virus_VSS_r20_compact.png``
+are the derivative's layout, units and VSS drop map, drawn as those of
+R05, and ``segment_fitter_compact_congestion_r20.png`` its global route's
+congestion over the macros (``scripts/congestion_picture.py``). R21
+rebuilt the derivative's layout of R20 byte for byte, so these stand for
+R21. ``signoff.csv`` holds the derivative's figures as R21 recorded them,
+``final_defs_v1_2.sha256`` the grade's final DEF at release 1.2, and
+``worst_paths_r21_compact.txt`` the derivative's worst paths.
+
 The hand-off views of R04 were read back after the run, and
 ``r04_handoff_views.rst`` records the parasitics that this changed.
 
@@ -263,3 +279,45 @@ of 3,125,587 um2.
      - 0
      - 900,519 (grade, sign-off)
      - r18_release_1_2.rst
+   * - R19
+     - 31250fe to 73b7681
+     - the derivative's trials at global route and first routed trial
+       (antenna failed on one net, DRC not reached)
+     - +0.086 (ECO stage)
+     - 0
+     - +0.052
+     - 141 edges, free tracks
+     - 0
+     - 905,019 (own step)
+     - r19_r20_compact.rst
+   * - R20
+     - b1f063e
+     - the derivative routed and signed off (record missing)
+     - +0.288
+     - 0
+     - +0.091
+     - 176 edges, free tracks
+     - 0
+     - 906,476 (sign-off)
+     - r19_r20_compact.rst
+   * - R21
+     - 7a23115
+     - make signoff of the four layouts from a clean clone (PASS for all
+       four)
+     - +0.288 (derivative)
+     - 0
+     - +0.091 (derivative)
+     - as R20
+     - 0
+     - 906,476 (derivative, sign-off)
+     - r21_r22_release_1_3.rst
+   * - R22
+     - 7a23115
+     - release run of the derivative on the layout of R21 (PASS)
+     - +0.288 (derivative)
+     - 0
+     - +0.091 (derivative)
+     - as R20
+     - 0
+     - 906,476 (derivative, sign-off)
+     - r21_r22_release_1_3.rst

@@ -10,7 +10,9 @@ utilization (specification, section 14). Run R19 is the series of trials
 that fixed the floorplan, judged at global route, and its first routed
 trial with its sign-off. Run R20 is the second routed trial, after the
 review of the plan (review, section 6), with the whole sign-off and every
-own step. Both ran in the working build folder on 8 threads.
+own step. Both ran in the working build folder on 8 threads, with the
+settings in the working tree before each commit: those of trial T3 are
+the settings of commit 73b7681, and those of R20 of commit b1f063e.
 
 2 Trials at global route (R19)
 ==============================
