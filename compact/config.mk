@@ -44,6 +44,13 @@ export POST_FLOORPLAN_TCL = $(GRADE_SCRIPTS)/post_floorplan.tcl
 export PRE_IO_PLACEMENT_TCL = $(COMPACT_SCRIPTS)/pins.tcl
 export COMPACT_START_DEF    = $(WORK_HOME)/../../eco/flow/results/ihp-sg13g2/segment_fitter/base/6_final.def
 
+# Spare cell clusters on the rows, placed and fixed before the main global
+# placement, after the scan chains are stitched (specification, section 15.2)
+export PRE_GLOBAL_PLACE_TCL = $(COMPACT_SCRIPTS)/spares.tcl
+export SPARE_CLUSTERS       = 76
+export SPARE_CLUSTERS_MAX   = 78
+export SPARE_CONTROL_WEIGHT = 3
+
 # The rows after halos are about 60% full after repair
 export PLACE_DENSITY = 0.68
 

@@ -591,6 +591,163 @@ if {[info exists target(density)]} {
     }
 }
 
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Spares are named by one pattern and counted apart from the design's cells.
+# Each row sample, every fourth row line at 20 um steps, is measured to the
+# nearest cluster. Near the control logic means within 100 um of a register
+# of its units.
+set spare_names {}
+if {[info exists target(spares)] && $stage ne "floorplan"} {
+    set spare_cells 0
+    set spare_area 0.0
+    set spare_types {}
+    set clusters {}
+    set design_cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![string match CORE* [$master getType]]} continue
+        if {![string match $target(spares) [$inst getName]]} {
+            incr design_cells
+            continue
+        }
+        dict set spare_names [$inst getName] 1
+        incr spare_cells
+        set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        dict incr spare_types [$master getName]
+        set cluster [join [lrange [split [$inst getName] _] 0 1] _]
+        if {![dict exists $clusters $cluster]} {
+            dict set clusters $cluster [$inst getLocation]
+        }
+        if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "FIXED"} {
+            check 0 "spare [$inst getName] is [$inst getPlacementStatus], not fixed in place"
+        }
+    }
+    check [expr {$spare_cells > 0 && $spare_cells <= $target(spare_cells)}] \
+        [format "%d spare cells in %d clusters, %.0f um2 (%.2f %% of the core), at most %d; %d other cells" \
+            $spare_cells [dict size $clusters] $spare_area [expr {100.0 * $spare_area / ([um [$core dx]] * [um [$core dy]])}] \
+            $target(spare_cells) $design_cells]
+    puts "       spare cells by type: [join [lmap {name count} $spare_types {format %s=%d $name $count}] {, }]"
+
+    # Tie cells within the kit's fanout
+    set overloaded 0
+    foreach inst [$block getInsts] {
+        if {![string match $target(spares) [$inst getName]] || ![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+        set net [[$inst getFirstOutput] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] - 1 > 8} { incr overloaded }
+    }
+    check [expr {!$overloaded}] "$overloaded spare tie cells drive more than eight inputs or nothing"
+
+    # Reach and spread
+    set register_masters [concat [dict keys $setting(SCAN_FLOP_MAP)] [dict values $setting(SCAN_FLOP_MAP)]]
+    set control_registers {}
+    foreach inst [$block getInsts] {
+        if {[lindex [split [$inst getName] .] 0] ni $target(spare_control_units)} continue
+        if {[[$inst getMaster] getName] ni $register_masters} continue
+        lappend control_registers [$inst getLocation]
+    }
+    proc near_control {x y registers} {
+        foreach register $registers {
+            if {abs([lindex $register 0] - $x) <= 100 * $::dbu && abs([lindex $register 1] - $y) <= 100 * $::dbu} { return 1 }
+        }
+        return 0
+    }
+    set row_lines [lsort -integer -unique [lmap row [$block getRows] {[$row getBBox] yMin}]]
+    set sampled {}
+    set index 0
+    foreach y $row_lines {
+        if {$index % 4 == 0} { dict set sampled $y 1 }
+        incr index
+    }
+    set samples 0
+    set within 0
+    set worst 0.0
+    set near_samples 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {![dict exists $sampled [$box yMin]]} continue
+        for {set x [$box xMin]} {$x <= [$box xMax]} {incr x [expr {20 * $dbu}]} {
+            set nearest ""
+            dict for {cluster location} $clusters {
+                set distance [expr {hypot($x - [lindex $location 0], [$box yMin] - [lindex $location 1]) / $dbu}]
+                if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+            }
+            incr samples
+            if {$nearest ne "" && $nearest <= $target(spare_reach)} { incr within }
+            if {$nearest ne "" && $nearest > $worst} { set worst $nearest }
+            incr near_samples [near_control $x [$box yMin] $control_registers]
+        }
+    }
+    check [expr {$samples && $worst <= $target(spare_reach_max)}] \
+        [format "rows within %.0f um of a spare cluster: %.1f %% of %d samples; farthest %.1f um, at most %.0f um" \
+            $target(spare_reach) [expr {$samples ? 100.0 * $within / $samples : 0}] $samples $worst $target(spare_reach_max)]
+    set near_clusters 0
+    dict for {cluster location} $clusters {
+        incr near_clusters [near_control {*}$location $control_registers]
+    }
+    set near_density  [expr {$near_samples ? double($near_clusters) / $near_samples : 0}]
+    set other_density [expr {$samples > $near_samples ? double([dict size $clusters] - $near_clusters) / ($samples - $near_samples) : 0}]
+    check [expr {$near_samples && $near_density >= $other_density}] \
+        [format "%d clusters near the control logic over %d row samples (%.4f), %d elsewhere over %d (%.4f)" \
+            $near_clusters $near_samples $near_density [expr {[dict size $clusters] - $near_clusters}] \
+            [expr {$samples - $near_samples}] $other_density]
+
+    # Clusters by column, with the columns of the density check
+    if {[info exists columns]} {
+        foreach {column x0 x1} $columns {
+            set count 0
+            dict for {cluster location} $clusters {
+                if {[lindex $location 0] >= $x0 && [lindex $location 0] < $x1} { incr count }
+            }
+            puts [format "       spare clusters in the %-6s column: %d" $column $count]
+        }
+    }
+
+    # Spares for the drop logic of each engine: at least twice the cells of
+    # each kind that the change maps to, within the radius of its registers
+    if {[info exists target(spare_demand)]} {
+        lassign $target(spare_demand) pattern_list radius demand
+        foreach pattern $pattern_list {
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach inst [$block getInsts] {
+                if {![string match $pattern [$inst getName]]} continue
+                lassign [$inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+            if {!$count} {
+                check 0 "no registers match $pattern"
+                continue
+            }
+            set centre_x [expr {$sum_x / $count}]
+            set centre_y [expr {$sum_y / $count}]
+            set held {}
+            foreach inst [$block getInsts] {
+                if {![string match $target(spares) [$inst getName]]} continue
+                lassign [$inst getLocation] x y
+                if {hypot($x - $centre_x, $y - $centre_y) / $dbu <= $radius} {
+                    dict incr held [[$inst getMaster] getName]
+                }
+            }
+            set short {}
+            foreach {master needed} $demand {
+                set have [expr {[dict exists $held $master] ? [dict get $held $master] : 0}]
+                if {$have < 2 * $needed} { lappend short "$master $have of [expr {2 * $needed}]" }
+            }
+            check [expr {![llength $short]}] \
+                [format "spares within %.0f um of %s at (%.1f, %.1f) hold twice its change (%s)%s" \
+                    $radius $pattern [um $centre_x] [um $centre_y] \
+                    [join [lmap {master needed} $demand {format "%s %d of %d" $master [expr {[dict exists $held $master] ? [dict get $held $master] : 0}] [expr {2 * $needed}]}] ", "] \
+                    [expr {[llength $short] ? ", short: [join $short {, }]" : ""}]]
+        }
+    }
+}
+
 # Scan chains, traced from each scan input through scan data pins and
 # lockup latches
 set scan_masters [dict values $setting(SCAN_FLOP_MAP)]
@@ -599,6 +756,7 @@ set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[dict exists $spare_names [$inst getName]]} continue
     if {$master in $scan_masters} { incr scan_flops }
     if {$master in $plain_masters} { incr plain_flops }
 }

@@ -74,3 +74,16 @@ set target(pin_spans) [list \
     {seg_*}                                 east   [expr {1 / 3.0}]  [expr {2 / 3.0}] \
     {test_* rst_* clk_ring scan_en}         south  0.03              0.25 \
     {ring_* scan_in* scan_out*}             south  0.25              0.50]
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Spares are counted apart by their name pattern, at most about 1,100 cells.
+# Every row lies within about 100 um of a cluster, and none farther than the
+# reach limit. The control logic is found by the registers of its units.
+set target(spares)              spare_*
+set target(spare_cells)         1100
+set target(spare_reach)         100
+set target(spare_reach_max)     150
+set target(spare_control_units) {u_sequencer u_segment_output u_ring_node u_ring_bridge u_config u_mbist}

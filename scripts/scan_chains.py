@@ -8,6 +8,7 @@
 # still runs and shows what the chains really do.
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -229,6 +230,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--include", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spares", default="spare_*")
     options = parser.parse_args()
 
     lines = []
@@ -306,6 +308,12 @@ def main():
 
     scan_flops = sorted(name for name, (master, _) in netlist.instances.items()
                         if kinds.get(master, {}).get("kind") == "scan_flop")
+
+    # Spare flip-flops stay off the chains, with every input tied, so that
+    # a metal-only change can take one. They are the one exception to full
+    # scan, counted here apart.
+    spare_flops = [name for name in scan_flops if fnmatch.fnmatchcase(plain(name), options.spares)]
+    scan_flops = [name for name in scan_flops if name not in spare_flops]
     plain_flops = sorted(name for name, (master, _) in netlist.instances.items()
                          if kinds.get(master, {}).get("kind") == "flop")
     if not scan_flops:
@@ -420,6 +428,15 @@ def main():
     if traced and max(traced) - min(traced) > 1:
         fail(f"chains are unbalanced: {min(traced)} to {max(traced)} flops, limit one apart")
     trees = sorted({clock_root(pin_bit(netlist.instances[name][1], "CLK")) for name in scan_flops})
+    for name in spare_flops:
+        if name in chain_of:
+            fail(f"spare flop {plain(name)} is on chain {chain_of[name]}")
+        for pin in ("CLK", "SCE"):
+            driver = source(pin_bit(netlist.instances[name][1], pin))[0]
+            if driver[0] in ("port", "open", "loop") or not fnmatch.fnmatchcase(plain(driver[0]), options.spares):
+                fail(f"spare flop {plain(name)} has {pin} from {plain(driver[0] if driver[0] not in ('port', 'open', 'loop') else driver[1])}, not a spare tie cell")
+    if spare_flops:
+        say(f"scan_chains: {len(spare_flops)} spare flops ({options.spares}) off the chains, their clock and scan enable tied")
     say(f"scan_chains: {len(scan_flops)} scan flops on {len(trees)} clock trees ({', '.join(trees)}), "
         f"{len(chain_of)} on chains, lengths {min(lengths)} to {max(lengths)}")
 
