@@ -23,6 +23,7 @@ UNITS = [
     ("output", ["u_segment_output"], 0xe6c619),
     ("seed queue", ["u_seed_queue"], 0x17becf),
     ("ring and BIST", ["u_ring_node", "u_ring_bridge", "u_config", "u_mbist"], 0x8c564b),
+    ("spare cells", ["spare"], 0x000000),
 ]
 OTHER = ("clock, reset and scan", 0x9a9a9a)
 
@@ -38,7 +39,7 @@ MAX_PINS = 24
 def unit_by_name(name):
     for index, (_, prefixes, _) in enumerate(UNITS):
         for prefix in prefixes:
-            if name.startswith(prefix + "."):
+            if name.startswith(prefix + ".") or name.startswith(prefix + "_"):
                 return index
     return None
 
@@ -122,7 +123,7 @@ def assign_units(cells, nets, blocks):
     """Unit index of each cell, -1 for the grey class, None for physical cells."""
     unit = {}
     for name, (master, _, _, _) in cells.items():
-        if PHYSICAL.match(master):
+        if PHYSICAL.match(master) and unit_by_name(name) is None:
             unit[name] = None
         elif FIXED_OTHER.match(name):
             unit[name] = -1
