@@ -2,7 +2,7 @@
 # compact.mk    Compact derivative of release 1.1 at 65% utilization
 # ---------------------------------------------------------------------------
 
-.PHONY: compact-signoff compact-check-floorplan-bad
+.PHONY: compact-signoff compact-check-floorplan-bad compact-spares-bad
 
 COMPACT         := build/compact
 COMPACT_CONFIG  := signoff/segment_fitter_compact.toml
@@ -74,3 +74,44 @@ compact-check-floorplan-bad:
 	    && grep -q "^floorplan: FAIL, 2 findings$$" $$log \
 	    || { echo "compact-check-floorplan-bad: the check failed, but not on the bank's region alone"; exit 1; }; \
 	echo "compact-check-floorplan-bad: the check failed on engine 1's bank_b out of its region, as it must"
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Two bad cases of the spare checks. In a copy of the placed layout one tie
+# cell takes the inputs of another and a spare NAND2 is left free to move,
+# so the floorplan check must fail on both. In a copy of the final netlist
+# the first spare flop is clocked from the clock tree, so the chain trace
+# must fail on it.
+COMPACT_FINAL_NETLIST := $(COMPACT_RESULTS)/6_final.v
+
+compact-spares-bad:
+	@[ -s $(COMPACT_PLACED) ] && [ -s $(COMPACT_FINAL_NETLIST) ] \
+	    || { echo "compact-spares-bad: FAIL, no placed and final compact layout"; exit 1; }
+	@mkdir -p $(COMPACT)/cases
+	@DB=$(COMPACT_PLACED) DEF=$(COMPACT)/cases/spare_faults.def \
+	    $(LAYOUT_RUN) tests/cases/spare_faults.tcl > $(COMPACT)/cases/spare_faults.log 2>&1 \
+	    || { tail -5 $(COMPACT)/cases/spare_faults.log; exit 1; }
+	@log=$(COMPACT)/cases/check_floorplan_spares.log; \
+	if STAGE=placed DEF=$(COMPACT)/cases/spare_faults.def CONFIG="flow/config.mk $(COMPACT_FLOW)" LEFS="$(LEFS)" \
+	    FLOORPLAN_TARGETS=$(COMPACT_TARGETS) \
+	    $(LAYOUT_RUN) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "compact-spares-bad: the floorplan check passed an overloaded tie and a loose spare"; exit 1; \
+	fi; \
+	grep -h "FAIL" $$log; \
+	grep -q "FAIL  spare spare_00_nand2 is PLACED, not fixed in place" $$log \
+	    && grep -q "FAIL  2 spare tie cells drive more than eight inputs or nothing" $$log \
+	    && grep -q "^floorplan: FAIL, 2 findings$$" $$log \
+	    || { echo "compact-spares-bad: the floorplan check failed, but not on the two spare faults alone"; exit 1; }
+	@python3 tests/cases/spare_flop_clocked.py $(COMPACT_FINAL_NETLIST) $(COMPACT)/cases/spare_flop_clocked.v
+	@log=$(COMPACT)/cases/scan_chains_spare.log; \
+	if python3 scripts/scan_chains.py --liberty $(CELL_TYP_LIB) --netlist $(COMPACT)/cases/spare_flop_clocked.v \
+	    --chains $(SCAN_CHAINS) --include $(COMPACT)/cases/spare_chains.svh --report $(COMPACT)/cases/spare_chains.txt > $$log 2>&1; then \
+	    echo "compact-spares-bad: the chain trace passed a clocked spare flop"; exit 1; \
+	fi; \
+	grep -h "FAIL" $$log; \
+	grep -q "^scan_chains: FAIL spare flop spare_00_dff has CLK from " $$log \
+	    && grep -q "^scan_chains: FAIL, 1 failures$$" $$log \
+	    || { echo "compact-spares-bad: the chain trace failed, but not on the spare flop alone"; exit 1; }
+	@echo "compact-spares-bad: both checks failed on the spare faults, as they must"

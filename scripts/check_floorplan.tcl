@@ -636,7 +636,12 @@ if {[info exists target(spares)] && $stage ne "floorplan"} {
     foreach inst [$block getInsts] {
         if {![string match $target(spares) [$inst getName]] || ![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
         set net [[$inst getFirstOutput] getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] - 1 > 8} { incr overloaded }
+        if {$net eq "NULL"} {
+            incr overloaded
+            continue
+        }
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$loads < 1 || $loads > 8} { incr overloaded }
     }
     check [expr {!$overloaded}] "$overloaded spare tie cells drive more than eight inputs or nothing"
 
