@@ -96,15 +96,18 @@ define content_sum_check
 endef
 
 # A grade or variant of the block names its own constraint folder and the
-# files that its synthesis and layout read besides the block's
+# files that its synthesis, its layout and its placement alone read besides
+# the block's
 SDC_DIR       ?= constraints
 SYNTH_EXTRA   ?=
 LAYOUT_INPUTS ?=
+PLACE_EXTRA   ?=
 
 SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard $(SDC_DIR)/*.sdc) $(SYNTH_EXTRA)
 FLOORPLAN_INPUTS = $(NETLIST) tools/tools.mk $(FLOW_CONFIG) flow/outline.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_taps.tcl $(wildcard $(SDC_DIR)/*.sdc) $(LAYOUT_INPUTS)
-PLACE_INPUTS     = $(SUMS)/floorplan.sum tools/tools.mk $(FLOW_CONFIG) flow/scan_stitch.tcl flow/pins.tcl $(LAYOUT_INPUTS)
+PLACE_INPUTS     = $(SUMS)/floorplan.sum tools/tools.mk $(FLOW_CONFIG) flow/scan_stitch.tcl flow/pins.tcl $(LAYOUT_INPUTS) \
+                   $(PLACE_EXTRA)
 CTS_INPUTS       = $(SUMS)/place.sum tools/tools.mk $(FLOW_CONFIG) flow/cts_prepare.tcl \
                    flow/scan_enable_tree.tcl flow/clock_trunk.tcl flow/cts_repair.tcl $(wildcard $(SDC_DIR)/*.sdc) $(LAYOUT_INPUTS)
 GRT_INPUTS       = $(SUMS)/cts.sum tools/tools.mk $(FLOW_CONFIG) flow/route_setup.tcl $(LAYOUT_INPUTS)

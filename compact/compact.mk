@@ -18,6 +18,12 @@ COMPACT_THREADS ?= 8
 COMPACT_INPUTS = flow/config.mk $(sort $(wildcard compact/*.tcl)) \
                  $(addprefix grade160/,post_floorplan.tcl macro_ties.tcl post_global_place.tcl read_registers.tcl port_buffers.tcl)
 
+# The final DEF of 1.1, whose pin order compact/pins.tcl reads, joins the
+# placement's sum, so that a new DEF redoes the placement. Its path is the
+# one that compact/config.mk gives, taken relative to the project.
+COMPACT_START_DEF := $(patsubst $(CURDIR)/%,%,$(abspath $(subst $$(WORK_HOME),$(COMPACT_WORK), \
+                     $(shell sed -n 's/^export COMPACT_START_DEF *= *//p' $(COMPACT_FLOW)))))
+
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
@@ -29,6 +35,7 @@ COMPACT_RUN ?= $(RUN)_compact
 COMPACT_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 COMPACT_AS_BLOCK = BUILD=$(COMPACT_WORK) FLOW_CONFIG=$(COMPACT_FLOW) THREADS=$(COMPACT_THREADS) \
                    RTL_FILES="$(ECO_RTL_FILES)" LAYOUT_INPUTS="$(COMPACT_INPUTS)" \
+                   PLACE_EXTRA="$(or $(COMPACT_START_DEF),$(error no COMPACT_START_DEF in $(COMPACT_FLOW)))" \
                    HANDOFF=$(COMPACT)/handoff CHECKS=$(COMPACT)/checks SIGNOFF_DIR=$(COMPACT)/signoff \
                    SIGNOFF_CONF=$(COMPACT_CONFIG) SIGNOFF_NAME=compact-signoff RUN=$(COMPACT_RUN) \
                    SIGNOFF_ARGS="$(COMPACT_SIGNOFF_ARGS)" \
