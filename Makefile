@@ -513,7 +513,9 @@ check-floorplan: $(PLACED)
 	STAGE=placed DEF=$(PLACED:.odb=.def) CONFIG="$(FLOORPLAN_CONFIGS)" LEFS="$(LEFS)" FLOORPLAN_TARGETS=$(FLOORPLAN_TARGETS) \
 	    $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee -a $(BUILD)/check_floorplan.log
 
-# The bad case must make the floorplan check fail, and on both of its faults
+# The bad case must fail the floorplan check on engine 0's banks under two
+# halos, on the cells in the halo and on the t0 table's pins, and on
+# nothing else
 check-floorplan-bad: $(PLACED)
 	@mkdir -p $(BUILD)/cases
 	DB=$(PLACED) DEF=$(BUILD)/cases/macro_in_halo.def \
@@ -524,9 +526,12 @@ check-floorplan-bad: $(PLACED)
 	    echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	fi; \
 	grep -h "FAIL" $$log; \
-	grep -q "FAIL .*two halos apart" $$log && grep -q "FAIL .*t0_ml0.*pins facing north" $$log \
-	    || { echo "check-floorplan-bad: the check failed, but not on the case's faults"; exit 1; }; \
-	echo "check-floorplan-bad: the check failed on both faults, as it must"
+	grep -Eq '^floorplan: FAIL  gen_engine\\?\[0\\?\]\.u_bank\.u_bank_b\.gen_macro\.u_macro and gen_engine\\?\[0\\?\]\.u_bank\.u_bank_a\.gen_macro\.u_macro are [0-9.]+ um apart, under two halos$$' $$log \
+	    && grep -Eq '^floorplan: FAIL  macros at least two halos apart, and [1-9][0-9]* standard cells inside a halo$$' $$log \
+	    && grep -Eq '^floorplan: FAIL  u_converter\.u_t0_ml0\.gen_macro\.u_macro in the west column, .* pins facing north' $$log \
+	    && grep -q '^floorplan: FAIL, 3 findings$$' $$log \
+	    || { echo "check-floorplan-bad: the check failed, but not on the case's faults alone"; exit 1; }; \
+	echo "check-floorplan-bad: the check failed on engine 0's banks under two halos, the cells in the halo and the t0 table's pins, as it must"
 
 # ---------------------------------------------------------------------------
 # Equivalence
