@@ -230,8 +230,8 @@ The plan of the chi-square ceiling (specification, section 11, and
 interface, section 4.6) was read by a reviewer who had no part in it, with
 the requirements, the specification and the architecture plan, and worked
 cycle by cycle against the 1.0 RTL. The plan was changed as each row says
-before the patch was written. The tests named are those of the patched
-copy.
+before the patch was written. Its cases carry the prefix E, and the tests
+named are those of the patched copy.
 
 .. list-table:: Cases of the release 1.1 reading
    :header-rows: 1
@@ -242,7 +242,7 @@ copy.
      - Severity
      - Fix
      - Covered by
-   * - C1
+   * - E1
      - The sign-off list of bench runs is full at twelve. A thirteenth run
        fails the design check, an extra bench is not judged at a release,
        and the new logic's coverage and mutants count only through the list.
@@ -253,7 +253,7 @@ copy.
      - the ECO configuration's bench, coverage and mutant checks (``make
        eco-src``, then ``signoff run eco/segment_fitter_eco.toml``), with the
        cases as phases of seven runs (specification, section 11.5)
-   * - C2
+   * - E2
      - A segment offered under a low ``seg_ready`` has left the memory and
        been judged but is in neither counter, which the sum rule of the plan
        denied. SEGMENTS also lags a transfer by one cycle.
@@ -262,7 +262,7 @@ copy.
        that lag, and drops the sum rule.
      - counter read-backs against the model at the end of each phase, and
        while a segment waits (random, seed 3)
-   * - C3
+   * - E3
      - A transfer in the first cycle of a BIST start's flush is not counted in
        SEGMENTS (also true of 1.0), and the outcome of a segment judged in
        that cycle was not stated.
@@ -273,28 +273,28 @@ copy.
      - BIST starts with a segment offered, one each with a transfer, a
        held-back segment and a segment to be sent in the first cycle of the
        flush, and SEGMENTS and SUPPRESSED read after each (bist)
-   * - C4
+   * - E4
      - The change adds 33 flip-flops, not 32, so four in each chain leaves
        one over and unbalances the chains.
      - minor
      - Five join one chain of 719 and four each of the others, giving six
        chains of 724 and two of 723.
      - chain check and scan shift of the ECO netlist
-   * - C5
+   * - E5
      - The interface named the cycle of the decision, not the memory read
        from which a CHI_CEILING write takes effect.
      - minor
      - Interface, section 4.6: a write in register cycle c applies to
        segments whose read starts in cycle c - 3 or later.
      - the ceiling write during traffic
-   * - C6
+   * - E6
      - A segment behind k sent segments is k + 1 cycles later than in 1.0,
        not one, and the bounds for one and three engines were missing.
      - minor
      - Specification, section 11.2 gives the rule and the bound formula:
        20,566, 41,017 and 13,875 cycles for two, one and three engines.
      - latency check of the patched copy
-   * - C7
+   * - E7
      - The ID gap of held-back segments was stated loosely. A run of 255
        shows two equal IDs, a run of 256 shows none, and a segment of
        chi-square 0 is sent even at a ceiling of 0.
@@ -583,3 +583,74 @@ each row says before the final layout (run R20).
      - minor
      - Section 14.1 corrected, run record ``runs/r19_r20_compact.rst``.
      - the sign-off's size item and the die-area goal
+
+7 Release 1.4
+=============
+
+The cases below were found in the plan of release 1.4. Each row gives the
+fix that the plan takes and the test or run planned to cover it.
+
+.. list-table:: Cases of the release 1.4 plan
+   :header-rows: 1
+   :widths: 6 34 32 28
+
+   * - Case
+     - Finding
+     - Fix
+     - Test or run
+   * - M1
+     - DROPPED_HITS counts the hits beyond the eighth of a group, not the
+       hits that a fit drops. A register check that expects fewer drops
+       from the release's change fails on a counter that the change leaves
+       as it was.
+     - The register check expects DROPPED_HITS as in release 1.3.
+     - the directed case, which reads the counters
+   * - M2
+     - The release's change reaches the port as a fourth hit kept in the
+       mask and a higher chi-square. Under a ceiling between the two
+       chi-squares a segment that 1.3 sent is held back.
+     - The directed case sets its ceiling between the two values and
+       expects the segment held back and counted.
+     - the directed case with its ceiling, SEGMENTS and SUPPRESSED, on the
+       RTL and on the final netlist
+   * - M3
+     - One tie cell drives about 25 spare inputs, where the kit allows a
+       fanout of 8.
+     - Each tie cell drives at most eight spare inputs.
+     - the sign-off's electrical items on the base layout
+   * - M4
+     - The scan stitch takes every scan flip-flop, the spares too, and puts
+       lockup latches around the flops whose clock is tied, so that every
+       chain shifts a constant. With ``dont_touch`` on the spares the stitch
+       stops before that.
+     - The spares are inserted after the stitch and stay off the chains.
+     - the chain check and the scan shift on the base layout
+   * - M5
+     - A ``dont_touch`` on a spare flip-flop stops the clock tree builder,
+       and on any spare it keeps the ECO from connecting the spare.
+     - The spare flip-flops are left free, and the ECO clears
+       ``dont_touch`` on each spare that it binds.
+     - the clock tree stage of the base layout and the log of the ECO's
+       script
+   * - M6
+     - Spares added in an RTL patch grow the derived outline to
+       2,581,819 um2, over the limit.
+     - A flow step inserts the spares after the outline is derived.
+     - the outline line of the floorplan check and the die-area goal
+   * - M7
+     - About 1,230 spare cells take the placed cell count over 64,000.
+     - The spares are held to about 1,100 cells and reported apart from
+       the design's cells.
+     - the cell row of the README's targets
+   * - M8
+     - The spares move the recorded figures of the base layout by about 1.6
+       to 2%.
+     - The figures of the base layout are recorded again.
+     - the base layout's sign-off with ``--record``
+   * - M9
+     - A goal on the spares used names no figure that the sign-off reports,
+       and a tight bound on the rerouted nets fails when the router moves
+       neighbouring nets and trunks.
+     - An own script counts the spares used and has its bad case, and the
+       rerouted nets are bounded by held wiring or by a trial route.
+     - the goals item of the ECO's sign-off

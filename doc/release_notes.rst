@@ -677,7 +677,7 @@ The work items below are closed. Each landed with its checks.
        bench figures, each run failing above the bound
    * - Release 1.1: plan, review and patches
      - specification, section 11, interface, sections 4.1, 4.6 and 6,
-       review cases C1 to C7 (review table, section 4), each covered by a
+       review cases E1 to E7 (review table, section 4), each covered by a
        run of the patched bench; ``eco/rtl.patch`` and ``eco/tb.patch`` on
        a copy, twelve planted faults of the ceiling in ``make
        eco-ceiling-bad``, the patched copy's function checks in CI
