@@ -59,6 +59,7 @@ include scripts/bist.mk
 include eco/eco.mk
 include grade160/grade.mk
 include compact/compact.mk
+include eco/compact_eco_reset.mk
 include scripts/period_timing.mk
 
 SHELL      := /bin/bash
