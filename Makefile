@@ -59,6 +59,7 @@ include scripts/bist.mk
 include eco/eco.mk
 include grade160/grade.mk
 include compact/compact.mk
+include eco/compact_eco_reset.mk
 include scripts/period_timing.mk
 
 SHELL      := /bin/bash
@@ -96,15 +97,18 @@ define content_sum_check
 endef
 
 # A grade or variant of the block names its own constraint folder and the
-# files that its synthesis and layout read besides the block's
+# files that its synthesis, its layout and its placement alone read besides
+# the block's
 SDC_DIR       ?= constraints
 SYNTH_EXTRA   ?=
 LAYOUT_INPUTS ?=
+PLACE_EXTRA   ?=
 
 SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard $(SDC_DIR)/*.sdc) $(SYNTH_EXTRA)
 FLOORPLAN_INPUTS = $(NETLIST) tools/tools.mk $(FLOW_CONFIG) flow/outline.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_taps.tcl $(wildcard $(SDC_DIR)/*.sdc) $(LAYOUT_INPUTS)
-PLACE_INPUTS     = $(SUMS)/floorplan.sum tools/tools.mk $(FLOW_CONFIG) flow/scan_stitch.tcl flow/pins.tcl $(LAYOUT_INPUTS)
+PLACE_INPUTS     = $(SUMS)/floorplan.sum tools/tools.mk $(FLOW_CONFIG) flow/scan_stitch.tcl flow/pins.tcl $(LAYOUT_INPUTS) \
+                   $(PLACE_EXTRA)
 CTS_INPUTS       = $(SUMS)/place.sum tools/tools.mk $(FLOW_CONFIG) flow/cts_prepare.tcl \
                    flow/scan_enable_tree.tcl flow/clock_trunk.tcl flow/cts_repair.tcl $(wildcard $(SDC_DIR)/*.sdc) $(LAYOUT_INPUTS)
 GRT_INPUTS       = $(SUMS)/cts.sum tools/tools.mk $(FLOW_CONFIG) flow/route_setup.tcl $(LAYOUT_INPUTS)
@@ -510,7 +514,9 @@ check-floorplan: $(PLACED)
 	STAGE=placed DEF=$(PLACED:.odb=.def) CONFIG="$(FLOORPLAN_CONFIGS)" LEFS="$(LEFS)" FLOORPLAN_TARGETS=$(FLOORPLAN_TARGETS) \
 	    $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee -a $(BUILD)/check_floorplan.log
 
-# The bad case must make the floorplan check fail, and on both of its faults
+# The bad case must fail the floorplan check on engine 0's banks under two
+# halos, on the cells in the halo and on the t0 table's pins, and on
+# nothing else
 check-floorplan-bad: $(PLACED)
 	@mkdir -p $(BUILD)/cases
 	DB=$(PLACED) DEF=$(BUILD)/cases/macro_in_halo.def \
@@ -521,9 +527,12 @@ check-floorplan-bad: $(PLACED)
 	    echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	fi; \
 	grep -h "FAIL" $$log; \
-	grep -q "FAIL .*two halos apart" $$log && grep -q "FAIL .*t0_ml0.*pins facing north" $$log \
-	    || { echo "check-floorplan-bad: the check failed, but not on the case's faults"; exit 1; }; \
-	echo "check-floorplan-bad: the check failed on both faults, as it must"
+	grep -Eq '^floorplan: FAIL  gen_engine\\?\[0\\?\]\.u_bank\.u_bank_b\.gen_macro\.u_macro and gen_engine\\?\[0\\?\]\.u_bank\.u_bank_a\.gen_macro\.u_macro are [0-9.]+ um apart, under two halos$$' $$log \
+	    && grep -Eq '^floorplan: FAIL  macros at least two halos apart, and [1-9][0-9]* standard cells inside a halo$$' $$log \
+	    && grep -Eq '^floorplan: FAIL  u_converter\.u_t0_ml0\.gen_macro\.u_macro in the west column, .* pins facing north' $$log \
+	    && grep -q '^floorplan: FAIL, 3 findings$$' $$log \
+	    || { echo "check-floorplan-bad: the check failed, but not on the case's faults alone"; exit 1; }; \
+	echo "check-floorplan-bad: the check failed on engine 0's banks under two halos, the cells in the halo and the t0 table's pins, as it must"
 
 # ---------------------------------------------------------------------------
 # Equivalence
