@@ -330,13 +330,15 @@ foreach cluster $clusters {
         incr cell_index
     }
 
-    # Inputs tied low, at most eight on a tie cell
+    # Inputs tied low, at most eight on a tie cell. The nets take names of
+    # their own, since a net named as its tie cell is not annotated by
+    # the sign-off's timer.
     if {[llength $inputs] > [llength $ties] * $tie_fanout} {
         error "spares: $prefix has [llength $inputs] inputs for [llength $ties] tie cells"
     }
     set tie_index 0
     foreach tie $ties {
-        set net [odb::dbNet_create $block ${prefix}_tie$tie_index]
+        set net [odb::dbNet_create $block ${prefix}_low$tie_index]
         [$tie findITerm L_LO] connect $net
         foreach iterm [lrange $inputs [expr {$tie_index * $tie_fanout}] [expr {$tie_index * $tie_fanout + $tie_fanout - 1}]] {
             $iterm connect $net

@@ -9,8 +9,8 @@
 read_db $::env(DB)
 
 set block [ord::get_db_block]
-set first  [$block findNet spare_00_tie0]
-set second [$block findNet spare_00_tie1]
+set first  [$block findNet spare_00_low0]
+set second [$block findNet spare_00_low1]
 set nand   [$block findInst spare_00_nand2]
 if {$first eq "NULL" || $second eq "NULL" || $nand eq "NULL"} {
     error "spare_faults: the first spare cluster is missing"
