@@ -41,7 +41,7 @@ COMPACT_AS_BLOCK = BUILD=$(COMPACT_WORK) FLOW_CONFIG=$(COMPACT_FLOW) THREADS=$(C
                    SIGNOFF_ARGS="$(COMPACT_SIGNOFF_ARGS)" \
                    BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))" \
                    ECO_RESET_NETLIST=$(COMPACT_RESULTS)/6_final.v \
-                   SIGNOFF_BEFORE="check-floorplan eco-reset-x check-clock check-hold-buffers" \
+                   SIGNOFF_BEFORE="check-floorplan compact-base-reset-x check-clock check-hold-buffers" \
                    SIGNOFF_AFTER="$(SIGNOFF_AFTER) broadcast-slack" \
                    FLOORPLAN_TARGETS=$(COMPACT_TARGETS)
 

@@ -2,7 +2,7 @@
 # compact_eco_reset.mk    Reset check of the compact derivative's ECO netlist
 # ---------------------------------------------------------------------------
 
-.PHONY: compact-eco-reset-x compact-eco-reset-x-bad
+.PHONY: compact-eco-reset-x compact-eco-reset-x-bad compact-base-reset-x
 
 # The reset check of release 1.1 with eco/reset_x_compact.patch on top, on
 # the final netlist of the derivative's ECO. Besides the four handshake
@@ -56,6 +56,10 @@ endef
 
 compact-eco-reset-x:
 	@$(call compact_reset_x,compact-eco-reset-x,$(COMPACT_ECO_RESET_NETLIST),$(COMPACT_ECO_RESET_WORK))
+
+# The same check on the base's final netlist, in a folder of its own
+compact-base-reset-x:
+	@$(call compact_reset_x,compact-base-reset-x,$(COMPACT_WORK)/results/ihp-sg13g2/$(DESIGN)/base/6_final.v,$(COMPACT)/checks/base_reset)
 
 # The bad case holds the last flop of chain 1, a judged chain end, through
 # the core reset in a copy of the netlist. The check must fail on the X of
