@@ -2,7 +2,7 @@
 # compact.mk    Compact derivative of release 1.1 at 65% utilization
 # ---------------------------------------------------------------------------
 
-.PHONY: compact-signoff compact-check-floorplan-bad compact-spares-bad
+.PHONY: compact-signoff compact-check-floorplan-bad compact-spares-bad compact-spare-chains-bad
 
 COMPACT         := build/compact
 COMPACT_CONFIG  := signoff/segment_fitter_compact.toml
@@ -94,8 +94,7 @@ compact-check-floorplan-bad:
 COMPACT_FINAL_NETLIST := $(COMPACT_RESULTS)/6_final.v
 
 compact-spares-bad:
-	@[ -s $(COMPACT_PLACED) ] && [ -s $(COMPACT_FINAL_NETLIST) ] \
-	    || { echo "compact-spares-bad: FAIL, no placed and final compact layout"; exit 1; }
+	@[ -s $(COMPACT_PLACED) ] || { echo "compact-spares-bad: FAIL, no placed compact layout $(COMPACT_PLACED)"; exit 1; }
 	@mkdir -p $(COMPACT)/cases
 	@DB=$(COMPACT_PLACED) DEF=$(COMPACT)/cases/spare_faults.def \
 	    $(LAYOUT_RUN) tests/cases/spare_faults.tcl > $(COMPACT)/cases/spare_faults.log 2>&1 \
@@ -111,14 +110,19 @@ compact-spares-bad:
 	    && grep -q "FAIL  2 spare tie cells drive more than eight inputs or nothing" $$log \
 	    && grep -q "^floorplan: FAIL, 2 findings$$" $$log \
 	    || { echo "compact-spares-bad: the floorplan check failed, but not on the two spare faults alone"; exit 1; }
+	@echo "compact-spares-bad: the floorplan check failed on the overloaded tie and the loose spare, as it must"
+
+compact-spare-chains-bad:
+	@[ -s $(COMPACT_FINAL_NETLIST) ] || { echo "compact-spare-chains-bad: FAIL, no final compact netlist"; exit 1; }
+	@mkdir -p $(COMPACT)/cases
 	@python3 tests/cases/spare_flop_clocked.py $(COMPACT_FINAL_NETLIST) $(COMPACT)/cases/spare_flop_clocked.v
 	@log=$(COMPACT)/cases/scan_chains_spare.log; \
 	if python3 scripts/scan_chains.py --liberty $(CELL_TYP_LIB) --netlist $(COMPACT)/cases/spare_flop_clocked.v \
 	    --chains $(SCAN_CHAINS) --include $(COMPACT)/cases/spare_chains.svh --report $(COMPACT)/cases/spare_chains.txt > $$log 2>&1; then \
-	    echo "compact-spares-bad: the chain trace passed a clocked spare flop"; exit 1; \
+	    echo "compact-spare-chains-bad: the chain trace passed a clocked spare flop"; exit 1; \
 	fi; \
 	grep -h "FAIL" $$log; \
 	grep -q "^scan_chains: FAIL spare flop spare_00_dff has CLK from " $$log \
 	    && grep -q "^scan_chains: FAIL, 1 failures$$" $$log \
-	    || { echo "compact-spares-bad: the chain trace failed, but not on the spare flop alone"; exit 1; }
-	@echo "compact-spares-bad: both checks failed on the spare faults, as they must"
+	    || { echo "compact-spare-chains-bad: the chain trace failed, but not on the spare flop alone"; exit 1; }
+	@echo "compact-spare-chains-bad: the chain trace failed on the clocked spare flop, as it must"
