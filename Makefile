@@ -57,6 +57,7 @@ include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/bist.mk
 include eco/eco.mk
+include eco/compact_eco.mk
 include grade160/grade.mk
 include compact/compact.mk
 include scripts/period_timing.mk
