@@ -2,20 +2,36 @@
 # compact_eco.mk    Drop floor of release 1.4 on the compact derivative
 # ---------------------------------------------------------------------------
 
-.PHONY: compact-eco-src compact-eco-src-ready-bad
+.PHONY: compact-eco-src compact-eco-src-ready-bad compact-eco-bench compact-eco-drop-floor compact-eco-drop-floor-bad
 
 COMPACT_ECO        := build/compact_eco
 COMPACT_ECO_SRC    := $(COMPACT_ECO)/src
 COMPACT_ECO_DESIGN := $(COMPACT_ECO)/design.json
 
-# The patches of 1.4 go on top of those of 1.1
+# The copy takes the directed case, which the patched bench includes, beside
+# the files of the 1.1 copy. The patches of 1.4 go on top of those of 1.1.
+COMPACT_ECO_CASES   := tests/cases/drop_floor.svh
 COMPACT_ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/drop_floor.patch eco/drop_floor_tb.patch
+
+COMPACT_ECO_RTL_FILES = $(addprefix $(COMPACT_ECO_SRC)/,$(sort $(wildcard rtl/*.v)))
+
+# A value of a design file, a list one item a line: $(1) design file,
+# $(2) key, such as bench.top or bench.inc
+compact_eco_design_list = python3 -c 'import functools, json, sys; \
+    value = functools.reduce(lambda value, key: value[key], sys.argv[2].split("."), json.load(open(sys.argv[1]))); \
+    print(value if isinstance(value, str) else "\n".join(value))' $(1) $(2)
 
 # ---------------------------------------------------------------------------
 # Patched copy
 # ---------------------------------------------------------------------------
 
-COMPACT_ECO_INPUTS   = $(ECO_COPIED) $(COMPACT_ECO_PATCHES) eco/design_paths.py
+# $(1) name for messages, $(2) copy folder, $(3) patches
+define compact_eco_copy
+$(call eco_copy,$(1),$(2),$(3)); \
+cp --parents $(COMPACT_ECO_CASES) $(2)/
+endef
+
+COMPACT_ECO_INPUTS   = $(ECO_COPIED) $(COMPACT_ECO_CASES) $(COMPACT_ECO_PATCHES) eco/design_paths.py
 COMPACT_ECO_SETTINGS = patches=$(COMPACT_ECO_PATCHES)
 
 # ECO_SRC_READY=1 checks the copy against its sum and makes none, as for
@@ -32,7 +48,7 @@ $(COMPACT_ECO)/sums/src.sum: FORCE
 
 $(COMPACT_ECO_DESIGN): $(COMPACT_ECO)/sums/src.sum
 	@rm -f $@
-	@$(call eco_copy,compact-eco-src,$(COMPACT_ECO_SRC),$(COMPACT_ECO_PATCHES))
+	@$(call compact_eco_copy,compact-eco-src,$(COMPACT_ECO_SRC),$(COMPACT_ECO_PATCHES))
 	@python3 eco/design_paths.py $(COMPACT_ECO_SRC) > $@.new
 	@mv $@.new $@
 	@echo "compact-eco-src: $(COMPACT_ECO_SRC) patched, design file $@"
@@ -55,3 +71,63 @@ compact-eco-src-ready-bad:
 	    && [ -z "$$(ls -A $(COMPACT_ECO_READY_CASE))" ] \
 	    || { echo "compact-eco-src-ready-bad: the make failed, but not on the missing copy alone"; exit 1; }; \
 	echo "compact-eco-src-ready-bad: the make stopped on the missing copy, as it must"
+
+# ---------------------------------------------------------------------------
+# Bench runs
+# ---------------------------------------------------------------------------
+
+# The simulator takes the bench's include folders in its file list
+# $(1) design file, $(2) work folder, $(3) RTL files
+define compact_eco_bench_files
+mkdir -p $(2); \
+{ printf '%s\n' $(3) tests/models/kit_cells.v $(SRAM_MODELS); \
+  $(call compact_eco_design_list,$(1),bench.inc) | sed -n 's/^./+incdir+&/p'; \
+  $(call compact_eco_design_list,$(1),bench.files); } > $(2)/files.f
+endef
+
+# $(1) name for messages, $(2) design file, $(3) work folder
+COMPACT_ECO_BENCH = NAME=$(1) TOP=$$($(call compact_eco_design_list,$(2),bench.top)) FILES=$(3)/files.f WORK=$(3) \
+                    SIMULATE="$(SIM_RUN)" SECONDS=$(SIM_SECONDS) scripts/bench_runs.sh
+
+COMPACT_ECO_BENCH_WORK := $(CHECKS)/compact_eco_bench
+COMPACT_ECO_FLOOR_RUN  := +test=drop_floor
+
+# Every run of the copy's design file
+compact-eco-bench: $(COMPACT_ECO_DESIGN)
+	@$(call compact_eco_bench_files,$(COMPACT_ECO_DESIGN),$(COMPACT_ECO_BENCH_WORK),$(COMPACT_ECO_RTL_FILES))
+	@$(call compact_eco_design_list,$(COMPACT_ECO_DESIGN),bench.plusargs) \
+	    | $(call COMPACT_ECO_BENCH,compact-eco-bench,$(COMPACT_ECO_DESIGN),$(COMPACT_ECO_BENCH_WORK))
+
+# The directed case alone, which the sign-off runs as the last phase of the
+# edge run, since the bench's list of twelve runs is full
+compact-eco-drop-floor: $(COMPACT_ECO_DESIGN)
+	@$(call compact_eco_bench_files,$(COMPACT_ECO_DESIGN),$(COMPACT_ECO_BENCH_WORK),$(COMPACT_ECO_RTL_FILES))
+	@echo '$(COMPACT_ECO_FLOOR_RUN)' \
+	    | $(call COMPACT_ECO_BENCH,compact-eco-drop-floor,$(COMPACT_ECO_DESIGN),$(COMPACT_ECO_BENCH_WORK))
+	@grep -h '^drop floor: ' $(COMPACT_ECO_BENCH_WORK)/run.test=drop_floor.log
+
+# The bad case makes the copy without the drop floor of the RTL, as
+# released in 1.1 and 1.3. The four-hit candidate then ends with three hits
+# and is sent, so the directed run must fail on its transfer and on the
+# SUPPRESSED count.
+COMPACT_ECO_FLOOR_CASE := $(CHECKS)/cases/compact_eco_drop_floor
+
+compact-eco-drop-floor-bad:
+	@mkdir -p $(COMPACT_ECO_FLOOR_CASE)
+	@( $(call compact_eco_copy,compact-eco-drop-floor-bad,$(COMPACT_ECO_FLOOR_CASE)/src,$(filter-out eco/drop_floor.patch,$(COMPACT_ECO_PATCHES))) )
+	@grep -q "(count >= 4'd4)" $(COMPACT_ECO_FLOOR_CASE)/src/rtl/iteration_sequencer.v \
+	    || { echo "compact-eco-drop-floor-bad: FAIL, the copy does not drop from four hits"; exit 1; }
+	@python3 eco/design_paths.py $(COMPACT_ECO_FLOOR_CASE)/src > $(COMPACT_ECO_FLOOR_CASE)/design.json
+	@$(call compact_eco_bench_files,$(COMPACT_ECO_FLOOR_CASE)/design.json,$(COMPACT_ECO_FLOOR_CASE), \
+	    $(addprefix $(COMPACT_ECO_FLOOR_CASE)/src/,$(sort $(wildcard rtl/*.v))))
+	@log=$(COMPACT_ECO_FLOOR_CASE)/bench_runs.log; run=$(COMPACT_ECO_FLOOR_CASE)/run.test=drop_floor.log; \
+	if echo '$(COMPACT_ECO_FLOOR_RUN)' | $(call COMPACT_ECO_BENCH,compact-eco-drop-floor,$(COMPACT_ECO_FLOOR_CASE)/design.json,$(COMPACT_ECO_FLOOR_CASE)) \
+	    > $$log 2>&1; then \
+	    cat $$log; echo "compact-eco-drop-floor-bad: the directed run passed on the RTL that drops from four hits"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep -h '^drop floor: \|^BENCH FAIL drop_floor: .*: drop floor: ' $$run; \
+	grep '^BENCH FAIL drop_floor: .*: drop floor: candidate [0-9a-f]* of four usable hits sent with 3 hits as ' $$run > /dev/null \
+	    && grep '^BENCH FAIL drop_floor: .*: drop floor: SUPPRESSED [0-9a-f]*, expected [0-9a-f]* with the four-hit candidate held back' $$run > /dev/null \
+	    || { echo "compact-eco-drop-floor-bad: the run failed, but not on the four-hit candidate"; exit 1; }; \
+	echo "compact-eco-drop-floor-bad: the run failed on the four-hit candidate cut to three hits and sent, as it must"
