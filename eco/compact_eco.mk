@@ -2,11 +2,13 @@
 # compact_eco.mk    Drop floor of release 1.4 on the compact derivative
 # ---------------------------------------------------------------------------
 
-.PHONY: compact-eco-src compact-eco-src-ready-bad compact-eco-bench compact-eco-drop-floor compact-eco-drop-floor-bad
+.PHONY: compact-eco-src compact-eco-src-ready-bad compact-eco-bench compact-eco-drop-floor compact-eco-drop-floor-bad \
+        compact-eco-synth compact-eco-bist-fault compact-eco-bist-fault-bad
 
 COMPACT_ECO        := build/compact_eco
 COMPACT_ECO_SRC    := $(COMPACT_ECO)/src
 COMPACT_ECO_DESIGN := $(COMPACT_ECO)/design.json
+COMPACT_ECO_CONFIG := eco/segment_fitter_compact_eco.toml
 
 # The copy takes the directed case, which the patched bench includes, beside
 # the files of the 1.1 copy. The patches of 1.4 go on top of those of 1.1.
@@ -131,3 +133,68 @@ compact-eco-drop-floor-bad:
 	    && grep '^BENCH FAIL drop_floor: .*: drop floor: SUPPRESSED [0-9a-f]*, expected [0-9a-f]* with the four-hit candidate held back' $$run > /dev/null \
 	    || { echo "compact-eco-drop-floor-bad: the run failed, but not on the four-hit candidate"; exit 1; }; \
 	echo "compact-eco-drop-floor-bad: the run failed on the four-hit candidate cut to three hits and sent, as it must"
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# The patched copy with the block's own settings, as make eco-synth
+# synthesizes the copy of 1.1
+COMPACT_ECO_NETLIST := $(COMPACT_ECO)/synth/$(DESIGN).v
+
+$(COMPACT_ECO)/sums/synth.sum: $(COMPACT_ECO_DESIGN) FORCE
+	$(call content_sum,$(COMPACT_ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc),top=$(DESIGN))
+
+$(COMPACT_ECO_NETLIST): private RTL_FILES = $(COMPACT_ECO_RTL_FILES)
+$(COMPACT_ECO_NETLIST): private NETLIST = $(COMPACT_ECO_NETLIST)
+$(COMPACT_ECO_NETLIST): private BUILD = $(COMPACT_ECO)
+$(COMPACT_ECO_NETLIST): private THREADS = $(ECO_THREADS)
+$(COMPACT_ECO_NETLIST): $(COMPACT_ECO)/sums/synth.sum
+	@mkdir -p $(@D)
+	$(SYNTH_COMMAND) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+compact-eco-synth: $(COMPACT_ECO_NETLIST) $(ECO_NETLIST)
+	@read before before_flops < <($(call synth_count,$(ECO)/synth/synth_cells.txt)) \
+	    || { echo "compact-eco-synth: FAIL, no cell count in $(ECO)/synth/synth_cells.txt"; exit 1; }; \
+	read after after_flops < <($(call synth_count,$(COMPACT_ECO)/synth/synth_cells.txt)) \
+	    || { echo "compact-eco-synth: FAIL, no cell count in $(COMPACT_ECO)/synth/synth_cells.txt"; exit 1; }; \
+	echo "compact-eco-synth: 1.1 $$before cells with $$before_flops flip-flops, 1.4 $$after cells with $$after_flops flip-flops"; \
+	echo "compact-eco-synth: $$((after - before)) cells and $$((after_flops - before_flops)) flip-flops added"
+
+# ---------------------------------------------------------------------------
+# Fault runs
+# ---------------------------------------------------------------------------
+
+# The runs of the fault bench in the sign-off configuration, on the patched
+# copy, which a fault planted in the project's RTL reaches
+COMPACT_ECO_FAULT_WORK := $(CHECKS)/compact_eco_bist
+
+COMPACT_ECO_FAULT_RUNS = python3 -c 'import sys, tomllib; \
+    config = tomllib.load(open(sys.argv[1], "rb")); \
+    print("\n".join(run for bench in config.get("extra_bench", []) if bench["top"] == sys.argv[2] \
+                    for run in bench["plusargs"]))' $(COMPACT_ECO_CONFIG) $(FAULT_TOP)
+
+compact-eco-bist-fault: $(COMPACT_ECO_DESIGN)
+	@mkdir -p $(COMPACT_ECO_FAULT_WORK)
+	@{ printf '%s\n' $(COMPACT_ECO_RTL_FILES) tests/models/kit_cells.v $(SRAM_MODELS); \
+	   $(call compact_eco_design_list,$(COMPACT_ECO_DESIGN),bench.inc) | sed -n 's/^./+incdir+&/p'; \
+	   printf '%s\n' $(addprefix $(COMPACT_ECO_SRC)/,$(BENCH_FILES)); } > $(COMPACT_ECO_FAULT_WORK)/files.f
+	@$(COMPACT_ECO_FAULT_RUNS) > $(COMPACT_ECO_FAULT_WORK)/runs.txt
+	@$(call BENCH_RUNS,compact-eco-bist-fault,$(COMPACT_ECO_FAULT_WORK)) < $(COMPACT_ECO_FAULT_WORK)/runs.txt
+
+# The bad case plants the fault in macro 3 and has the bench expect macro 4,
+# so the run must fail on the BIST_FAIL read-back
+COMPACT_ECO_FAULT_CASE := $(CHECKS)/cases/compact_eco_bist
+
+compact-eco-bist-fault-bad: compact-eco-bist-fault
+	@mkdir -p $(COMPACT_ECO_FAULT_CASE)
+	@cp $(COMPACT_ECO_FAULT_WORK)/files.f $(COMPACT_ECO_FAULT_CASE)/files.f
+	@log=$(COMPACT_ECO_FAULT_CASE)/bench_runs.log; \
+	if echo "+test=bist +fault_macro=3 +fault_bit=5 +fault_value=0 +bist_fail=4" \
+	    | $(call BENCH_RUNS,compact-eco-bist-fault,$(COMPACT_ECO_FAULT_CASE)) > $$log 2>&1; then \
+	    cat $$log; echo "compact-eco-bist-fault-bad: the run passed with the fault in another macro"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep -q 'BIST_FAIL 0008, expected 0010' $$log \
+	    || { echo "compact-eco-bist-fault-bad: the run failed, but not on the BIST_FAIL read-back"; exit 1; }; \
+	echo "compact-eco-bist-fault-bad: the run failed on macro 3 against the expected macro 4, as it must"
