@@ -521,6 +521,44 @@ sent ones is (ID after - ID before - 1) modulo 256, which is exact for
 fewer than 256. A run of 255 shows two equal IDs in a row, and a run of 256
 looks like no gap. SUPPRESSED gives the total.
 
+4.7 Drop floor (release 1.4)
+----------------------------
+
+In release 1.4 a pass drops a hit only with at least five hits in its mask
+(specification, section 15.1), so the mask of a fitted segment holds at
+least four hits, or three where the candidate had no more usable hits.
+The segment word, the registers and the counters' timing (sections 4.4
+and 4.6) are unchanged. DROPPED_HITS counts the hits beyond the eighth of a group,
+and no drops of the fit.
+
+A segment differs from that of 1.3 only where a pass of its candidate had
+exactly four hits in the mask and a hit above the residual cut, which 1.3
+dropped. That takes four to six usable hits at the start. The table below
+gives the outcome of a four-hit candidate with one hit above the cut,
+under a CHI_CEILING between the chi-square of its three hits and that of
+all four.
+
+.. list-table:: Four-hit candidate with one hit above the residual cut
+   :header-rows: 1
+
+   * - Release
+     - Hits in the mask
+     - Chi-square
+     - At the segment port
+   * - 1.1 to 1.3
+     - three
+     - of the three hits
+     - sent, counted in SEGMENTS
+   * - 1.4
+     - four
+     - of all four hits, higher
+     - held back, counted in SUPPRESSED, with a gap in the IDs
+
+The held-back segment leaves the gap in the IDs on ``seg_data`` that
+section 4.6 describes. Under the reset ceiling 0xFFFF every segment is
+sent, and 1.4 differs from 1.3 only in the mask, line and chi-square of
+such segments.
+
 5 Shared resources
 ==================
 

@@ -134,7 +134,8 @@ After pass p the following rules are applied in order.
 The settle test compares the 24-bit chi-square values of section 4.3, after
 their saturation at 2^24 - 1, and never the 16-bit segment field. A hit is
 never dropped below three hits, so a fit that starts with three or more hits
-never runs short of them.
+never runs short of them. Release 1.4 raises the count of rule 2 to five
+(section 15.1).
 
 2.5 The segment
 ---------------
@@ -1886,3 +1887,74 @@ query and take their sizes from the outline. Its own scripts are the macro
 plan, the pins and the grid. The released constraint files and every file
 that the 1.0.1, 1.1 and grade builds hash are unchanged, so their stages
 are not redone, and their final DEFs stay byte for byte as released.
+
+15 Release 1.4
+==============
+
+Release 1.4 changes the drop rule of the fit, since the track fitter's
+resolution model takes at least four hits on a segment. The change is a
+functional ECO on top of release 1.1, for the compact derivative of
+section 14. As for 1.1, the RTL, model and testbench stay in place, and
+the change is a patch that the build applies to the copy after those of
+1.1.
+
+15.1 Drop rule
+--------------
+
+Rule 2 of section 2.4 reads as follows from release 1.4 on.
+
+2. The pass has a drop when a worst hit exists and at least five hits are
+   in the mask.
+
+A hit is therefore never dropped below four. The rule is the same in every
+engine, and the other rules of section 2.4 are unchanged. The table below
+gives the most drops of a candidate by its usable hits at the start, where
+drops can follow passes 1 to 3 only.
+
+.. list-table:: Most drops of a candidate
+   :header-rows: 1
+
+   * - Usable hits at the start
+     - Releases 1.1 to 1.3
+     - Release 1.4
+   * - 0 to 2
+     - not fitted (0xFFFF)
+     - not fitted (0xFFFF)
+   * - 3
+     - 0
+     - 0
+   * - 4
+     - 1
+     - 0
+   * - 5
+     - 2
+     - 1
+   * - 6
+     - 3
+     - 2
+   * - 7 or 8
+     - 3
+     - 3
+
+A candidate that starts with three or four usable hits is fitted with no
+drop. A pass still takes 32 cycles and a candidate at most four passes, so
+the 64 cycles a candidate, the latency bound of section 11.2, the ports and
+the registers are those of 1.1. DROPPED_HITS counts the hits beyond the
+eighth of a group and no drops of the fit, so it does not change. What the
+segment port shows is given in the interface specification, section 4.7.
+
+15.2 Verification
+-----------------
+
+The model takes the same rule, and can still fit with the rule of 1.1 to
+give the segment that a candidate had before. A directed case sends a
+candidate of four usable hits and one of five, each with one hit far
+above the residual cut, under a CHI_CEILING between the chi-square of the
+four-hit candidate cut to three hits and its chi-square with all four.
+The four-hit candidate must keep its four hits and be held back, and the
+five-hit candidate must drop that hit and be sent. SUPPRESSED and
+SEGMENTS are read over the ring before and after, and each must rise by
+one. The sign-off takes at most twelve runs, and the list is full, so the
+case runs as the last phase of the edge run and alone as the run
+drop_floor. On the RTL of 1.1 the run fails, since the four-hit candidate
+is sent with three hits.
