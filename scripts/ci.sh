@@ -113,18 +113,28 @@ step bist-fault-bad make check-bist-fault-bad
 step eco-src make eco-src
 step eco-src-bad make eco-src-bad
 step eco-src-ready-bad make eco-src-ready-bad
+step compact-eco-src make compact-eco-src
+step compact-eco-src-ready-bad make compact-eco-src-ready-bad
 export ECO_SRC_READY=1
 
 # The patched copy's sign-off runs beside the mutant proofs, which take
 # longer and use two cores
 start_step eco-function signoff_step PARTIAL eco/segment_fitter_eco.toml -j 4 \
     --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+start_step compact-eco-function signoff_step PARTIAL eco/segment_fitter_compact_eco.toml -j 4 \
+    --only lock,design,bench,coverage,mutants --out build/signoff/compact_eco_function
 step eco-bench make eco-bench
 step eco-bench-bad make eco-bench-bad
 step eco-bist-fault make eco-bist-fault
 step eco-bist-fault-bad make eco-bist-fault-bad
 step eco-ceiling-bad make eco-ceiling-bad
 step eco-reset-x-rtl make eco-reset-x-rtl
+
+# Release 1.4's change on its own patched copy
+step compact-eco-drop-floor make compact-eco-drop-floor
+step compact-eco-drop-floor-bad make compact-eco-drop-floor-bad
+step compact-eco-bist-fault make compact-eco-bist-fault
+step compact-eco-bist-fault-bad make compact-eco-bist-fault-bad
 
 # The 160 MHz grade's checks of the patched copy, then its function
 # sign-off, and its synthesis and early sign-off on the synthesized netlist,
@@ -141,6 +151,7 @@ start_step grade-function grade_function
 start_step grade-early grade_early
 step mutant-proofs make prove-mutants
 wait_step eco-function
+wait_step compact-eco-function
 wait_step grade-function
 wait_step grade-early
 
@@ -167,6 +178,7 @@ step scan-shift-bad make check-scan-shift-bad NETLIST_STAGE=place
 wait_step compact-early
 step compact-floorplan make compact-check-floorplan
 step compact-floorplan-bad make compact-check-floorplan-bad
+step compact-spares-bad make compact-spares-bad
 
 # ---------------------------------------------------------------------------
 # Summary
