@@ -2,7 +2,7 @@
 # compact_eco_checks.mk    Mask list and spare use of the metal-only ECO
 # ---------------------------------------------------------------------------
 
-.PHONY: compact-eco-masks compact-eco-masks-bad compact-eco-spares compact-eco-spares-bad
+.PHONY: compact-eco-masks compact-eco-masks-bad compact-eco-spares compact-eco-spares-bad compact-eco-final-copy compact-eco-signoff
 
 COMPACT_ECO_RESULTS  = $(COMPACT_WORK)/results/ihp-sg13g2/$(DESIGN)/spare_eco
 COMPACT_BASE_GDS     = $(COMPACT_RESULTS)/6_final.gds
@@ -79,3 +79,54 @@ compact-eco-spares-bad:
 	    && grep -q "^spare_use: FAIL, 2 failures$$" $$log \
 	    || { echo "compact-eco-spares-bad: the count failed, but not on the two faults alone"; exit 1; }; \
 	echo "compact-eco-spares-bad: the count took the spare and failed on the moved and the resized cell, as it must"
+
+# ---------------------------------------------------------------------------
+# Sign-off steps
+# ---------------------------------------------------------------------------
+
+# The ECO's final layout, written by the flow as its spare_eco variant, is
+# copied under the names of the flow's final stage into a folder of its own,
+# so that the block's views and checks read it as they read the base and
+# never share a folder with the base's.
+COMPACT_ECO_WORK   = $(COMPACT_ECO)/flow
+COMPACT_ECO_COPY   = $(COMPACT_ECO_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+COMPACT_ECO_FINAL  = $(COMPACT_ECO_COPY)/6_final.odb
+COMPACT_ECO_FILES := odb def v sdc spef gds
+
+ifneq ($(abspath $(COMPACT_ECO_WORK)),$(abspath $(BUILD)))
+$(COMPACT_ECO_WORK)/sums/final.sum: FORCE
+	@for kind in $(COMPACT_ECO_FILES); do \
+	    [ -s $(COMPACT_ECO_RESULTS)/6_final.$$kind ] || { echo "compact-eco-final: FAIL, no $(COMPACT_ECO_RESULTS)/6_final.$$kind; make compact-eco-route first"; exit 1; }; \
+	done
+	$(call content_sum,$(foreach kind,$(COMPACT_ECO_FILES),$(COMPACT_ECO_RESULTS)/6_final.$(kind)),)
+
+$(COMPACT_ECO_FINAL): $(COMPACT_ECO_WORK)/sums/final.sum
+	@mkdir -p $(COMPACT_ECO_COPY) $(COMPACT_ECO_WORK)/reports/ihp-sg13g2/$(DESIGN)/base $(COMPACT_ECO_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
+	for kind in $(COMPACT_ECO_FILES); do cp $(COMPACT_ECO_RESULTS)/6_final.$$kind $(COMPACT_ECO_COPY)/; done
+	cp $(COMPACT_RESULTS)/*.sdc $(COMPACT_ECO_COPY)/
+	cp $(COMPACT_ECO_RESULTS)/6_final.sdc $(COMPACT_ECO_COPY)/6_final.sdc
+endif
+
+compact-eco-final-copy: $(COMPACT_ECO_FINAL)
+
+COMPACT_ECO_RUN          ?= $(RUN)_compact_eco
+COMPACT_ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+COMPACT_ECO_KEEP = -o $(COMPACT_ECO_FINAL) -o $(COMPACT_ECO_COPY)/6_final.gds
+COMPACT_ECO_AS_BLOCK = BUILD=$(COMPACT_ECO_WORK) FLOW_CONFIG=$(COMPACT_FLOW) THREADS=$(COMPACT_THREADS) \
+                       RTL_FILES="$(COMPACT_ECO_RTL_FILES)" LAYOUT_INPUTS="$(COMPACT_INPUTS)" \
+                       HANDOFF=$(COMPACT_ECO)/handoff CHECKS=$(COMPACT_ECO_CHECKS) SIGNOFF_DIR=$(COMPACT_ECO)/signoff \
+                       SIGNOFF_CONF=$(COMPACT_ECO_CONFIG) SIGNOFF_NAME=compact-eco-signoff RUN=$(COMPACT_ECO_RUN) \
+                       SIGNOFF_ARGS="$(COMPACT_ECO_SIGNOFF_ARGS)" \
+                       BENCH_FILES="$(addprefix $(COMPACT_ECO_SRC)/,$(BENCH_FILES))" SIGNOFF_KEEP="$(COMPACT_ECO_KEEP)" \
+                       COMPACT_ECO_RESET_NETLIST=$(COMPACT_ECO_COPY)/6_final.v \
+                       SIGNOFF_BEFORE="compact-eco-spares compact-eco-reset-x check-clock check-hold-buffers" \
+                       SIGNOFF_AFTER="$(SIGNOFF_AFTER) compact-eco-masks"
+
+# The block's sign-off steps on the ECO's final layout
+compact-eco-signoff: $(COMPACT_ECO_FINAL) $(COMPACT_ECO_DESIGN)
+	@$(MAKE) --no-print-directory signoff-block $(COMPACT_ECO_AS_BLOCK) $(COMPACT_ECO_KEEP)
+
+# One of the block's steps on the ECO's final layout, such as
+# compact-eco-block-check-clock
+compact-eco-block-%: $(COMPACT_ECO_FINAL) $(COMPACT_ECO_DESIGN)
+	@$(MAKE) --no-print-directory $* $(COMPACT_ECO_AS_BLOCK) $(COMPACT_ECO_KEEP)
