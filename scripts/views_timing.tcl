@@ -30,6 +30,23 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 }
 puts $annotation
 
+# An output that drives nothing, such as a spare cell's, has no parasitics
+# to annotate and times nothing, so it is counted apart
+set open_outputs 0
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {![regexp {^\S+/\S+$} $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+    if {![llength $loads] && ($net eq "" || ![llength [get_ports -quiet -of_objects $net]])} {
+        incr open_outputs
+    }
+}
+set unannotated [expr {$unannotated - $open_outputs}]
+puts "views_timing: $open_outputs unannotated drivers drive nothing and are left out"
+
 puts [format "views_timing: mode %s corner %s setup %.4f hold %.4f unannotated %d partial %d" \
     $::env(MODE) $::env(CORNER) [worst_slack -max] [worst_slack -min] $unannotated $partial]
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 4
