@@ -686,36 +686,38 @@ SIGNOFF_COMMAND := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u ECO_SRC_READY sign
 IR_LIMIT_PCT    = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(DESIGN).limits.toml)
 IR_MAP          = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct $(IR_LIMIT_PCT)
 
-# The four layouts side by side, since the ECO, the grade and the compact
-# derivative need only the layouts before them, then the grade's ring runs at
-# other core periods. The patched copy and the reset bench are made once
-# before, and the makes side by side only read them. The final DEFs of 1.0.1
-# and 1.1 must equal those of R10 byte for byte, and the grade's that of
-# release 1.2.
+# The five layouts side by side, since the ECO, the grade, the compact base
+# and its metal-only ECO need only the layouts before them, then the grade's
+# ring runs at other core periods. The patched copies and the reset bench
+# are made once before, and the makes side by side only read them. The
+# final DEFs of 1.0.1 and 1.1 must equal those of R10 byte for byte, and the
+# grade's that of release 1.2. Release 1.3's final DEF is checked from its
+# tag, since the base of 1.4 replaces its layout on main.
 FINAL_DEFS_R10  := runs/final_defs_r10.sha256
 FINAL_DEFS_V1_2 := runs/final_defs_v1_2.sha256
-SIGNOFF_LOGS     = $(foreach folder,$(SIGNOFF_DIR) $(ECO)/signoff $(GRADE)/signoff $(COMPACT)/signoff,$(folder)/full.log)
+SIGNOFF_LOGS     = $(foreach folder,$(SIGNOFF_DIR) $(ECO)/signoff $(GRADE)/signoff $(COMPACT)/signoff $(COMPACT_ECO)/signoff,$(folder)/full.log)
 
 # Two sign-offs run at a time: with four side by side and a layout beside
 # them the machine ran out of memory in one of them (run R19).
 SIGNOFF_JOBS ?= 2
 
 signoff:
-	@$(MAKE) --no-print-directory eco-src || { echo "signoff: FAIL, no patched copy"; exit 1; }
+	@$(MAKE) --no-print-directory eco-src compact-eco-src || { echo "signoff: FAIL, no patched copy"; exit 1; }
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-block eco-signoff grade-signoff compact-signoff ECO_SRC_READY=1 || status=$$?; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-block eco-signoff grade-signoff compact-signoff compact-eco-signoff \
+	    ECO_SRC_READY=1 || status=$$?; \
 	$(if $(SIGNOFF_DRY_RUN),exit $$status;) \
 	$(MAKE) --no-print-directory eco-figures || status=1; \
 	mkdir -p $(GRADE)/signoff; \
 	$(MAKE) --no-print-directory grade-ring-phases | tee $(GRADE)/signoff/ring_phases.log || status=1; \
 	$(MAKE) --no-print-directory check-final-defs || status=1; \
-	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^compact-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF ' \
+	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^compact-signoff: \|^compact-eco-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF ' \
 	    $(SIGNOFF_LOGS) $(SIGNOFF_LOGS:full.log=steps.log) $(GRADE)/signoff/ring_phases.log 2>/dev/null || true; \
-	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff, $(GRADE)/signoff and $(COMPACT)/signoff"; exit 1; }; \
+	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff, $(GRADE)/signoff, $(COMPACT)/signoff and $(COMPACT_ECO)/signoff"; exit 1; }; \
 	open=0; grep -q '^SIGNOFF OPEN ' $(SIGNOFF_LOGS) || open=$$?; \
 	case $$open in \
-	    0) echo "signoff: the four layouts passed every step, with items open on the pending list";; \
-	    1) echo "signoff: the four layouts passed every step";; \
+	    0) echo "signoff: the five layouts passed every step, with items open on the pending list";; \
+	    1) echo "signoff: the five layouts passed every step";; \
 	    *) echo "signoff: FAIL, no sign-off log to read the open items from"; exit 1;; \
 	esac
 
