@@ -1958,3 +1958,144 @@ one. The sign-off takes at most twelve runs, and the list is full, so the
 case runs as the last phase of the edge run and alone as the run
 drop_floor. On the RTL of 1.1 the run fails, since the four-hit candidate
 is sent with three hits.
+
+15.3 Spare cells
+----------------
+
+The base of release 1.4 is the compact derivative of section 14 laid out
+anew with spare cells in its rows, so that a later fix can be made in the
+metal and via masks alone. The RTL, the synthesized netlist, the outline,
+the macro plan, the pins and every target of section 14 are unchanged.
+The spares are not in the netlist that sizes the outline, since 18,000 um2
+more at the derivation of section 14.1 give a 1411.20 x 1829.52 um die,
+over the limit of 2,580,000 um2.
+
+A cluster holds the cells that typical logic fixes need, as listed in the
+table below. Its inputs are tied low and its outputs are open. Each tie
+cell drives at most eight inputs, the kit's fanout limit, as the macro ties
+of section 14.9 do. The flip-flop's clock, data, scan data, scan enable and
+reset are tied, so an unused spare draws no clock power and holds 0. A
+spare NAND2 or NOR2 with its inputs joined serves as a second inverter, so
+one inverter a cluster suffices.
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Inputs
+     - Area
+   * - ``spare_NN_inv``
+     - sg13g2_inv_1
+     - 1
+     - 5.44 um2
+   * - ``spare_NN_nand2``, ``spare_NN_nor2``
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - 7.26 um2 each
+   * - ``spare_NN_aoi21``, ``spare_NN_oai21``
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 3 each
+     - 9.07 um2 each
+   * - ``spare_NN_mux2``
+     - sg13g2_mux2_1
+     - 3
+     - 18.14 um2
+   * - ``spare_NN_xor2``, ``spare_NN_xnor2``
+     - sg13g2_xor2_1, sg13g2_xnor2_1
+     - 2 each
+     - 14.52 um2 each
+   * - ``spare_NN_buf4``
+     - sg13g2_buf_4, for hold and drive fixes
+     - 1
+     - 14.52 um2
+   * - ``spare_NN_dff``
+     - sg13g2_sdfrbpq_1, a register with reset
+     - 5
+     - 63.50 um2
+   * - ``spare_NN_diode``
+     - sg13g2_antennanp, for antenna repair
+     - open
+     - 5.44 um2
+   * - ``spare_NN_tie0`` to ``spare_NN_tie2``
+     - sg13g2_tielo, nets ``spare_NN_low0`` to ``spare_NN_low2``
+     - none
+     - 7.26 um2 each
+
+A cluster is 14 cells and 190.5 um2 on two rows, 25.4 um wide. Every spare
+is named ``spare_NN_TYPE`` with the cluster number NN, and the floorplan
+check, the chain trace and the spare count find them by that pattern.
+
+Every row should lie within about 100 um of a cluster, and the count is
+held to about 1,100 cells, so that the placed total stays under 64,000.
+The cluster centres are placed by k-means over samples of the rows, every
+fourth row line at 20 um steps, starting from the farthest-point choice,
+so that the distance from a row to its cluster is as even as the count
+allows. Samples within 100 um of a register of the control logic
+(sequencer, segment output, ring node and bridge, configuration registers
+and BIST) weigh three times, since late fixes gather there, which draws
+clusters to it. Each centre then takes the nearest two adjacent rows with
+a free span of 25.4 um. The figures below are those of the floorplan check
+on the placed base of trial T1, whose layout make signoff rebuilds.
+
+.. list-table:: Spare cells of the base (trial T1, placed)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Clusters
+     - 76: 30 in the west column, 31 in the engine column, 15 in the east
+   * - Spare cells
+     - 1,064 (14,479 um2, 0.58% of the core), apart from 61,211 other cells
+   * - Utilization at the outline derivation
+     - 64.96% without spares, 65.54% with them
+   * - Rows within 100 um of a cluster
+     - 95.2% of 5,115 samples, the farthest 139.9 um away
+   * - Clusters near the control logic
+     - 32 over 1,817 samples (0.0176 a sample), against 44 over 3,298
+       (0.0133) elsewhere
+   * - Tie cells over eight inputs
+     - none
+
+The 4.8% of samples beyond 100 um lie along the edges of the engine column
+and the die, where the rows run beside the banks and the k-means centres
+stand inward. Their farthest distance is under 140 um. The density after
+the halos with the spares is given below.
+
+.. list-table:: Density by column after the halos with spares (trial T1, placed)
+   :header-rows: 1
+
+   * - Column
+     - Rows
+     - Cells
+     - Density
+   * - West (x 10.08 to 621.82 um)
+     - 460,122 um2
+     - 234,647 um2
+     - 51.0%
+   * - Engine (x 621.82 to 1067.52 um)
+     - 801,517 um2
+     - 515,461 um2
+     - 64.3%
+   * - East (x 1067.52 to 1393.44 um)
+     - 238,216 um2
+     - 134,026 um2
+     - 56.3%
+
+The spares are placed by a step of the flow (``compact/spares.tcl``,
+PRE_GLOBAL_PLACE_TCL), after the outline is derived, after the first
+global placement and the scan stitch, and before the main global
+placement. It finds the rows, and so the halos, by query. The clusters are
+fixed in place (FIRM), so the global placement and the legalizer work
+round them and no later step moves them. dont_touch is set on the
+combinational spares and the tie cells, so that the repairs leave them as
+they are. The spare flip-flops are left free, since a dont_touch flop
+stops the clock tree builder, and their tied clock keeps them out of every
+tree.
+
+The spare flip-flops are the one exception to full scan. They stand off
+the chains, because the stitch would take every scan flop and string
+lockup latches around the tied clocks, and each chain would then shift a
+constant. The chain trace counts them apart and checks that their clock
+and scan enable come from spare tie cells. The base's chains are those of
+1.3: eight chains of 723 and 724 flops.
