@@ -57,8 +57,11 @@ include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/bist.mk
 include eco/eco.mk
+include eco/compact_eco.mk
+include eco/compact_eco_checks.mk
 include grade160/grade.mk
 include compact/compact.mk
+include eco/compact_eco_reset.mk
 include scripts/period_timing.mk
 
 SHELL      := /bin/bash
@@ -96,15 +99,18 @@ define content_sum_check
 endef
 
 # A grade or variant of the block names its own constraint folder and the
-# files that its synthesis and layout read besides the block's
+# files that its synthesis, its layout and its placement alone read besides
+# the block's
 SDC_DIR       ?= constraints
 SYNTH_EXTRA   ?=
 LAYOUT_INPUTS ?=
+PLACE_EXTRA   ?=
 
 SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard $(SDC_DIR)/*.sdc) $(SYNTH_EXTRA)
 FLOORPLAN_INPUTS = $(NETLIST) tools/tools.mk $(FLOW_CONFIG) flow/outline.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_taps.tcl $(wildcard $(SDC_DIR)/*.sdc) $(LAYOUT_INPUTS)
-PLACE_INPUTS     = $(SUMS)/floorplan.sum tools/tools.mk $(FLOW_CONFIG) flow/scan_stitch.tcl flow/pins.tcl $(LAYOUT_INPUTS)
+PLACE_INPUTS     = $(SUMS)/floorplan.sum tools/tools.mk $(FLOW_CONFIG) flow/scan_stitch.tcl flow/pins.tcl $(LAYOUT_INPUTS) \
+                   $(PLACE_EXTRA)
 CTS_INPUTS       = $(SUMS)/place.sum tools/tools.mk $(FLOW_CONFIG) flow/cts_prepare.tcl \
                    flow/scan_enable_tree.tcl flow/clock_trunk.tcl flow/cts_repair.tcl $(wildcard $(SDC_DIR)/*.sdc) $(LAYOUT_INPUTS)
 GRT_INPUTS       = $(SUMS)/cts.sum tools/tools.mk $(FLOW_CONFIG) flow/route_setup.tcl $(LAYOUT_INPUTS)
@@ -510,7 +516,9 @@ check-floorplan: $(PLACED)
 	STAGE=placed DEF=$(PLACED:.odb=.def) CONFIG="$(FLOORPLAN_CONFIGS)" LEFS="$(LEFS)" FLOORPLAN_TARGETS=$(FLOORPLAN_TARGETS) \
 	    $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee -a $(BUILD)/check_floorplan.log
 
-# The bad case must make the floorplan check fail, and on both of its faults
+# The bad case must fail the floorplan check on engine 0's banks under two
+# halos, on the cells in the halo and on the t0 table's pins, and on
+# nothing else
 check-floorplan-bad: $(PLACED)
 	@mkdir -p $(BUILD)/cases
 	DB=$(PLACED) DEF=$(BUILD)/cases/macro_in_halo.def \
@@ -521,9 +529,12 @@ check-floorplan-bad: $(PLACED)
 	    echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	fi; \
 	grep -h "FAIL" $$log; \
-	grep -q "FAIL .*two halos apart" $$log && grep -q "FAIL .*t0_ml0.*pins facing north" $$log \
-	    || { echo "check-floorplan-bad: the check failed, but not on the case's faults"; exit 1; }; \
-	echo "check-floorplan-bad: the check failed on both faults, as it must"
+	grep -Eq '^floorplan: FAIL  gen_engine\\?\[0\\?\]\.u_bank\.u_bank_b\.gen_macro\.u_macro and gen_engine\\?\[0\\?\]\.u_bank\.u_bank_a\.gen_macro\.u_macro are [0-9.]+ um apart, under two halos$$' $$log \
+	    && grep -Eq '^floorplan: FAIL  macros at least two halos apart, and [1-9][0-9]* standard cells inside a halo$$' $$log \
+	    && grep -Eq '^floorplan: FAIL  u_converter\.u_t0_ml0\.gen_macro\.u_macro in the west column, .* pins facing north' $$log \
+	    && grep -q '^floorplan: FAIL, 3 findings$$' $$log \
+	    || { echo "check-floorplan-bad: the check failed, but not on the case's faults alone"; exit 1; }; \
+	echo "check-floorplan-bad: the check failed on engine 0's banks under two halos, the cells in the halo and the t0 table's pins, as it must"
 
 # ---------------------------------------------------------------------------
 # Equivalence
@@ -675,36 +686,38 @@ SIGNOFF_COMMAND := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u ECO_SRC_READY sign
 IR_LIMIT_PCT    = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(DESIGN).limits.toml)
 IR_MAP          = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct $(IR_LIMIT_PCT)
 
-# The four layouts side by side, since the ECO, the grade and the compact
-# derivative need only the layouts before them, then the grade's ring runs at
-# other core periods. The patched copy and the reset bench are made once
-# before, and the makes side by side only read them. The final DEFs of 1.0.1
-# and 1.1 must equal those of R10 byte for byte, and the grade's that of
-# release 1.2.
+# The five layouts side by side, since the ECO, the grade, the compact base
+# and its metal-only ECO need only the layouts before them, then the grade's
+# ring runs at other core periods. The patched copies and the reset bench
+# are made once before, and the makes side by side only read them. The
+# final DEFs of 1.0.1 and 1.1 must equal those of R10 byte for byte, and the
+# grade's that of release 1.2. Release 1.3's final DEF is checked from its
+# tag, since the base of 1.4 replaces its layout on main.
 FINAL_DEFS_R10  := runs/final_defs_r10.sha256
 FINAL_DEFS_V1_2 := runs/final_defs_v1_2.sha256
-SIGNOFF_LOGS     = $(foreach folder,$(SIGNOFF_DIR) $(ECO)/signoff $(GRADE)/signoff $(COMPACT)/signoff,$(folder)/full.log)
+SIGNOFF_LOGS     = $(foreach folder,$(SIGNOFF_DIR) $(ECO)/signoff $(GRADE)/signoff $(COMPACT)/signoff $(COMPACT_ECO)/signoff,$(folder)/full.log)
 
 # Two sign-offs run at a time: with four side by side and a layout beside
 # them the machine ran out of memory in one of them (run R19).
 SIGNOFF_JOBS ?= 2
 
 signoff:
-	@$(MAKE) --no-print-directory eco-src || { echo "signoff: FAIL, no patched copy"; exit 1; }
+	@$(MAKE) --no-print-directory eco-src compact-eco-src || { echo "signoff: FAIL, no patched copy"; exit 1; }
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-block eco-signoff grade-signoff compact-signoff ECO_SRC_READY=1 || status=$$?; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-block eco-signoff grade-signoff compact-signoff compact-eco-signoff \
+	    ECO_SRC_READY=1 || status=$$?; \
 	$(if $(SIGNOFF_DRY_RUN),exit $$status;) \
 	$(MAKE) --no-print-directory eco-figures || status=1; \
 	mkdir -p $(GRADE)/signoff; \
 	$(MAKE) --no-print-directory grade-ring-phases | tee $(GRADE)/signoff/ring_phases.log || status=1; \
 	$(MAKE) --no-print-directory check-final-defs || status=1; \
-	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^compact-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF ' \
+	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^compact-signoff: \|^compact-eco-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF ' \
 	    $(SIGNOFF_LOGS) $(SIGNOFF_LOGS:full.log=steps.log) $(GRADE)/signoff/ring_phases.log 2>/dev/null || true; \
-	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff, $(GRADE)/signoff and $(COMPACT)/signoff"; exit 1; }; \
+	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff, $(GRADE)/signoff, $(COMPACT)/signoff and $(COMPACT_ECO)/signoff"; exit 1; }; \
 	open=0; grep -q '^SIGNOFF OPEN ' $(SIGNOFF_LOGS) || open=$$?; \
 	case $$open in \
-	    0) echo "signoff: the four layouts passed every step, with items open on the pending list";; \
-	    1) echo "signoff: the four layouts passed every step";; \
+	    0) echo "signoff: the five layouts passed every step, with items open on the pending list";; \
+	    1) echo "signoff: the five layouts passed every step";; \
 	    *) echo "signoff: FAIL, no sign-off log to read the open items from"; exit 1;; \
 	esac
 
