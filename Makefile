@@ -62,6 +62,7 @@ include eco/compact_eco_checks.mk
 include grade160/grade.mk
 include compact/compact.mk
 include eco/compact_eco_reset.mk
+include eco/spare_eco.mk
 include scripts/period_timing.mk
 
 SHELL      := /bin/bash

@@ -1,0 +1,121 @@
+# ---------------------------------------------------------------------------
+# spare_eco.mk    Metal-only ECO of release 1.4 on the compact base
+# ---------------------------------------------------------------------------
+
+.PHONY: compact-eco-map compact-eco-route compact-eco-final compact-eco-equivalence compact-eco-equivalence-bad
+
+# The ECO starts from the compact base's final layout and writes the flow's
+# spare_eco variant beside it, in the base's work folder
+SPARE_ECO        := $(COMPACT_ECO)/spare
+SPARE_PATCH      := $(SPARE_ECO)/patch.txt
+SPARE_RESULTS    := $(COMPACT_WORK)/results/ihp-sg13g2/$(DESIGN)/spare_eco
+SPARE_LOGS       := $(COMPACT_WORK)/logs/ihp-sg13g2/$(DESIGN)/spare_eco
+SPARE_REPORTS    := $(COMPACT_WORK)/reports/ihp-sg13g2/$(DESIGN)/spare_eco
+SPARE_ROUTED     := $(SPARE_RESULTS)/6_1_fill.odb
+SPARE_FINAL      := $(SPARE_RESULTS)/6_final.odb
+SPARE_GDS        := $(SPARE_RESULTS)/6_final.gds
+SPARE_THREADS    ?= 4
+SPARE_FLOW        = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_VARIANT=spare_eco \
+                    DESIGN_CONFIG=$(abspath $(COMPACT_FLOW)) WORK_HOME=$(abspath $(COMPACT_WORK)) \
+                    SYNTH_NETLIST_FILES=$(abspath $(COMPACT_WORK)/synth/$(DESIGN).v) NUM_CORES=$(SPARE_THREADS)
+
+# ---------------------------------------------------------------------------
+# Mapping
+# ---------------------------------------------------------------------------
+
+# The cut points in the base's final netlist and the new drop over the spare
+# types, proved against the resynthesized patched RTL
+SPARE_MAP = python3 eco/spare_map.py --lef $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+            --liberty $(CELL_SLOW_LIB)
+
+$(SPARE_ECO)/sums/map.sum: $(COMPACT_FINAL) $(COMPACT_ECO_NETLIST) FORCE
+	$(call content_sum,$(COMPACT_RESULTS)/6_final.v $(COMPACT_ECO_NETLIST) eco/spare_map.py eco/eco_netlist.py,)
+
+$(SPARE_PATCH): $(SPARE_ECO)/sums/map.sum
+	@mkdir -p $(@D)
+	$(SPARE_MAP) --netlist $(COMPACT_RESULTS)/6_final.v --reference $(COMPACT_ECO_NETLIST) \
+	    --patch $@.new --report $(SPARE_ECO)/map.txt 2>&1 | tee $(SPARE_ECO)/map.log
+	@mv $@.new $@
+
+compact-eco-map: $(SPARE_PATCH)
+	@grep -v '^  ' $(SPARE_ECO)/map.log
+	@cat $<
+
+# ---------------------------------------------------------------------------
+# Binding and routing
+# ---------------------------------------------------------------------------
+
+# The spares bound and wired on the base's final database, written as the
+# fill stage of the flow's spare_eco variant
+$(SPARE_ECO)/sums/route.sum: $(SPARE_PATCH) FORCE
+	$(call content_sum,$(SPARE_PATCH) $(COMPACT_FINAL) $(COMPACT_RESULTS)/6_final.sdc eco/spare_route.tcl tools/tools.mk,threads=$(SPARE_THREADS))
+
+$(SPARE_ROUTED): private THREADS = $(SPARE_THREADS)
+$(SPARE_ROUTED): $(SPARE_ECO)/sums/route.sum
+	@mkdir -p $(@D) $(SPARE_LOGS) $(SPARE_REPORTS)
+	DB=$(COMPACT_FINAL) SDC=$(COMPACT_RESULTS)/6_final.sdc PATCH=$(SPARE_PATCH) OUTPUT=$@ REPORTS=$(SPARE_REPORTS) \
+	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" $(LAYOUT_RUN) eco/spare_route.tcl > $(SPARE_LOGS)/spare_route.log 2>&1 \
+	    || { tail -20 $(SPARE_LOGS)/spare_route.log; exit 1; }
+
+# The flow's final report and GDS merge of the variant, with the pins on
+# their drawing datatype as in the base's GDS
+$(SPARE_ECO)/sums/final.sum: $(SPARE_ROUTED) FORCE
+	$(call content_sum,$(SPARE_ROUTED) $(SPARE_ROUTED:.odb=.sdc) flow/gds_pins.py tools/tools.mk $(COMPACT_FLOW),threads=$(SPARE_THREADS))
+
+$(SPARE_GDS): $(SPARE_ECO)/sums/final.sum
+	cp $(SPARE_ROUTED:.odb=.sdc) $(SPARE_RESULTS)/6_final.sdc
+	$(SPARE_FLOW) do-6_report > $(SPARE_LOGS)/6_report_make.log 2>&1 || { tail -20 $(SPARE_LOGS)/6_report_make.log; exit 1; }
+	$(SPARE_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged > $(SPARE_LOGS)/6_gds_make.log 2>&1 \
+	    || { tail -20 $(SPARE_LOGS)/6_gds_make.log; exit 1; }
+	klayout -b -r flow/gds_pins.py -rd input_gds=$(SPARE_RESULTS)/6_1_merged.gds -rd output_gds=$@ \
+	    -rd pin_datatype=$(PIN_DATATYPE) -rd drawing_datatype=$(DRAWING_DATATYPE) > $(SPARE_LOGS)/6_gds_pins.log 2>&1
+
+compact-eco-route: $(SPARE_GDS)
+	@grep -h '^spare_route: ' $(SPARE_LOGS)/spare_route.log
+	@grep -h 'Number of violations' $(SPARE_LOGS)/spare_route.log | tail -1
+
+compact-eco-final: $(SPARE_GDS)
+	@for kind in odb def v sdc spef gds; do \
+	    [ -s $(SPARE_RESULTS)/6_final.$$kind ] || { echo "compact-eco-final: FAIL, no $(SPARE_RESULTS)/6_final.$$kind"; exit 1; }; \
+	done
+	@ls -l $(SPARE_RESULTS)/6_final.*
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# The ECO's final netlist against the patched RTL of release 1.4, as make
+# eco-equivalence proves the netlist of release 1.1. The scan outputs,
+# which the RTL ties low, leave the netlist's port list.
+SPARE_EQUIV := $(COMPACT_ECO)/equivalence
+
+$(SPARE_EQUIV)/in/rtl.v: private BUILD = $(COMPACT_ECO)
+$(SPARE_EQUIV)/in/rtl.v: private RTL_FILES = $(COMPACT_ECO_RTL_FILES)
+$(SPARE_EQUIV)/in/rtl.v: $(COMPACT_ECO)/sums/synth.sum
+	@mkdir -p $(@D)
+	$(EQUIV_REF) > $(SPARE_EQUIV)/rtl.log 2>&1 || { tail $(SPARE_EQUIV)/rtl.log; exit 1; }
+
+$(SPARE_EQUIV)/in/final.v: $(SPARE_GDS)
+	@mkdir -p $(@D)
+	sed -e '/^module $(DESIGN) (/,/);/{/^    scan_out,$$/d}' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
+	    $(SPARE_RESULTS)/6_final.v > $@
+	grep -q '^ wire \[7:0\] scan_out;' $@
+
+compact-eco-equivalence: private BUILD = $(COMPACT_ECO)
+compact-eco-equivalence: $(SPARE_EQUIV)/in/rtl.v $(SPARE_EQUIV)/in/final.v
+	$(call EQUIV_JOB,final)
+	$(call EQUIV_COMMAND,final)
+
+# The bad case rewires the first bound spare's output in a copy of the
+# netlist back onto its tie net, so that the old drop returns in part and
+# the proof must find the difference
+compact-eco-equivalence-bad: private BUILD = $(COMPACT_ECO)
+compact-eco-equivalence-bad: $(SPARE_EQUIV)/in/rtl.v $(SPARE_EQUIV)/in/final.v
+	python3 tests/cases/spare_unbound.py $(SPARE_EQUIV)/in/final.v $(SPARE_PATCH) $(SPARE_EQUIV)/in/spare_unbound.v
+	$(call EQUIV_JOB,spare_unbound)
+	@if ( $(call EQUIV_COMMAND,spare_unbound) ); then \
+	    echo "compact-eco-equivalence-bad: a netlist with the old drop passed"; exit 1; \
+	fi; \
+	grep -q "NOT-EQUIVALENT (exit 1)" $(SPARE_EQUIV)/spare_unbound.out \
+	    || { echo "compact-eco-equivalence-bad: the check failed, but gave no difference"; exit 1; }; \
+	echo "compact-eco-equivalence-bad: the old drop was found, as it must"
