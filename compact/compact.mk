@@ -41,8 +41,8 @@ COMPACT_AS_BLOCK = BUILD=$(COMPACT_WORK) FLOW_CONFIG=$(COMPACT_FLOW) THREADS=$(C
                    SIGNOFF_ARGS="$(COMPACT_SIGNOFF_ARGS)" \
                    BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))" \
                    ECO_RESET_NETLIST=$(COMPACT_RESULTS)/6_final.v \
-                   SIGNOFF_BEFORE="check-floorplan compact-base-reset-x check-clock check-hold-buffers" \
-                   SIGNOFF_AFTER="$(SIGNOFF_AFTER) broadcast-slack compact-spare-chains-bad" \
+                   SIGNOFF_BEFORE="check-floorplan compact-spare-check compact-base-reset-x check-clock check-hold-buffers" \
+                   SIGNOFF_AFTER="$(SIGNOFF_AFTER) broadcast-slack compact-spare-chains-bad compact-spare-check-bad" \
                    FLOORPLAN_TARGETS=$(COMPACT_TARGETS)
 
 # The block's sign-off steps on the derivative's final layout. Its pins come

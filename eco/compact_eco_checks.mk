@@ -2,7 +2,8 @@
 # compact_eco_checks.mk    Mask list and spare use of the metal-only ECO
 # ---------------------------------------------------------------------------
 
-.PHONY: compact-eco-masks compact-eco-masks-bad compact-eco-spares compact-eco-spares-bad compact-eco-final-copy compact-eco-signoff
+.PHONY: compact-eco-masks compact-eco-masks-bad compact-eco-spares compact-eco-spares-bad compact-eco-final-copy compact-eco-signoff \
+        compact-spare-check compact-spare-check-bad
 
 COMPACT_ECO_RESULTS  = $(COMPACT_WORK)/results/ihp-sg13g2/$(DESIGN)/spare_eco
 COMPACT_BASE_GDS     = $(COMPACT_RESULTS)/6_final.gds
@@ -130,3 +131,38 @@ compact-eco-signoff: $(COMPACT_ECO_FINAL) $(COMPACT_ECO_DESIGN)
 # compact-eco-block-check-clock
 compact-eco-block-%: $(COMPACT_ECO_FINAL) $(COMPACT_ECO_DESIGN)
 	@$(MAKE) --no-print-directory $* $(COMPACT_ECO_AS_BLOCK) $(COMPACT_ECO_KEEP)
+
+# ---------------------------------------------------------------------------
+# Spares near the change
+# ---------------------------------------------------------------------------
+
+# Before the base is frozen, the change of release 1.4 is synthesized over
+# the spare types with at most half of the spares of each type that lie
+# within 150 um of each engine's drop net, so that those spares hold it
+# twice over. The check runs on the base's final layout.
+SPARE_CHECK = cd eco && python3 spare_check.py --lef $(abspath $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)) \
+              --liberty $(CELL_SLOW_LIB) --netlist $(abspath $(COMPACT_RESULTS)/6_final.v)
+
+compact-spare-check:
+	@[ -s $(COMPACT_RESULTS)/6_final.v ] && [ -s $(COMPACT_BASE_DEF) ] || { echo "compact-spare-check: FAIL, no final base layout"; exit 1; }
+	@mkdir -p $(COMPACT)/checks
+	$(SPARE_CHECK) --def $(abspath $(COMPACT_BASE_DEF)) --report $(abspath $(COMPACT)/checks/spare_check.txt)
+
+# The bad case moves every spare within 250 um of engine 0's mask registers
+# 500 um north in a copy of the base's DEF, so the check must fail on
+# engine 0 alone
+compact-spare-check-bad:
+	@[ -s $(COMPACT_RESULTS)/6_final.v ] && [ -s $(COMPACT_BASE_DEF) ] || { echo "compact-spare-check-bad: FAIL, no final base layout"; exit 1; }
+	@mkdir -p $(COMPACT)/cases
+	@python3 tests/cases/def_spares_far.py $(COMPACT_BASE_DEF) $(COMPACT)/cases/spares_far.def
+	@log=$(COMPACT)/cases/spare_check.log; \
+	if ( $(SPARE_CHECK) --def $(abspath $(COMPACT)/cases/spares_far.def) --report $(abspath $(COMPACT)/cases/spare_check.txt) ) > $$log 2>&1; then \
+	    cat $$log; echo "compact-spare-check-bad: the check passed without spares near engine 0"; exit 1; \
+	fi; \
+	grep "^spare_check: " $$log; \
+	grep -q "^spare_check: FAIL engine 0: no circuit of at most" $$log \
+	    && ! grep -q "^spare_check: FAIL engine 1" $$log \
+	    && grep -q "^spare_check: FAIL, 1 of 2 engines without room$$" $$log \
+	    || { echo "compact-spare-check-bad: the check failed, but not on engine 0 alone"; exit 1; }; \
+	rm -f $(COMPACT)/cases/spares_far.def; \
+	echo "compact-spare-check-bad: the check failed on engine 0 without spares near its drop logic, as it must"

@@ -709,48 +709,6 @@ if {[info exists target(spares)] && $stage ne "floorplan"} {
             puts [format "       spare clusters in the %-6s column: %d" $column $count]
         }
     }
-
-    # Spares for the drop logic of each engine: at least twice the cells of
-    # each kind that the change maps to, within the radius of its registers
-    if {[info exists target(spare_demand)]} {
-        lassign $target(spare_demand) pattern_list radius demand
-        foreach pattern $pattern_list {
-            set sum_x 0
-            set sum_y 0
-            set count 0
-            foreach inst [$block getInsts] {
-                if {![string match $pattern [$inst getName]]} continue
-                lassign [$inst getLocation] x y
-                incr sum_x $x
-                incr sum_y $y
-                incr count
-            }
-            if {!$count} {
-                check 0 "no registers match $pattern"
-                continue
-            }
-            set centre_x [expr {$sum_x / $count}]
-            set centre_y [expr {$sum_y / $count}]
-            set held {}
-            foreach inst [$block getInsts] {
-                if {![string match $target(spares) [$inst getName]]} continue
-                lassign [$inst getLocation] x y
-                if {hypot($x - $centre_x, $y - $centre_y) / $dbu <= $radius} {
-                    dict incr held [[$inst getMaster] getName]
-                }
-            }
-            set short {}
-            foreach {master needed} $demand {
-                set have [expr {[dict exists $held $master] ? [dict get $held $master] : 0}]
-                if {$have < 2 * $needed} { lappend short "$master $have of [expr {2 * $needed}]" }
-            }
-            check [expr {![llength $short]}] \
-                [format "spares within %.0f um of %s at (%.1f, %.1f) hold twice its change (%s)%s" \
-                    $radius $pattern [um $centre_x] [um $centre_y] \
-                    [join [lmap {master needed} $demand {format "%s %d of %d" $master [expr {[dict exists $held $master] ? [dict get $held $master] : 0}] [expr {2 * $needed}]}] ", "] \
-                    [expr {[llength $short] ? ", short: [join $short {, }]" : ""}]]
-        }
-    }
 }
 
 # Scan chains, traced from each scan input through scan data pins and
