@@ -46,16 +46,39 @@ compact-eco-map: $(SPARE_PATCH)
 # ---------------------------------------------------------------------------
 
 # The spares bound and wired on the base's final database, written as the
-# fill stage of the flow's spare_eco variant
+# fill stage of the flow's spare_eco variant. With SPARE_HOLD=1 the changed
+# nets are routed in a scratch session around the other nets' wiring, which
+# is held, and spliced into the patched DEF; with SPARE_HOLD=0 the router
+# routes them incrementally on the database and may move their neighbours.
+SPARE_HOLD       ?= 1
+SPARE_PIN_MARGIN ?= 0.5
+SPARE_LAYOUT_ENV  = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" LEFS="$(LEFS)"
+
 $(SPARE_ECO)/sums/route.sum: $(SPARE_PATCH) FORCE
-	$(call content_sum,$(SPARE_PATCH) $(COMPACT_FINAL) $(COMPACT_RESULTS)/6_final.sdc eco/spare_route.tcl tools/tools.mk,threads=$(SPARE_THREADS))
+	$(call content_sum,$(SPARE_PATCH) $(COMPACT_FINAL) $(COMPACT_RESULTS)/6_final.sdc eco/spare_route.tcl eco/spare_hold.tcl \
+	    eco/def_splice.py eco/spare_read.tcl tools/tools.mk,threads=$(SPARE_THREADS) hold=$(SPARE_HOLD) margin=$(SPARE_PIN_MARGIN))
 
 $(SPARE_ROUTED): private THREADS = $(SPARE_THREADS)
 $(SPARE_ROUTED): $(SPARE_ECO)/sums/route.sum
 	@mkdir -p $(@D) $(SPARE_LOGS) $(SPARE_REPORTS)
+	@rm -f $(SPARE_REPORTS)/released_nets.txt
 	DB=$(COMPACT_FINAL) SDC=$(COMPACT_RESULTS)/6_final.sdc PATCH=$(SPARE_PATCH) OUTPUT=$@ REPORTS=$(SPARE_REPORTS) \
-	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" $(LAYOUT_RUN) eco/spare_route.tcl > $(SPARE_LOGS)/spare_route.log 2>&1 \
+	    $(if $(filter 1,$(SPARE_HOLD)),HELD_DEF=$(SPARE_ECO)/patched.def) $(SPARE_LAYOUT_ENV) \
+	    $(LAYOUT_RUN) eco/spare_route.tcl > $(SPARE_LOGS)/spare_route.log 2>&1 \
 	    || { tail -20 $(SPARE_LOGS)/spare_route.log; exit 1; }
+ifeq ($(SPARE_HOLD),1)
+	DEF=$(SPARE_ECO)/patched.def CHANGED=$(SPARE_REPORTS)/touched_nets.txt RELEASED=$(SPARE_REPORTS)/released_nets.txt \
+	    PIN_MARGIN=$(SPARE_PIN_MARGIN) OUTPUT=$(SPARE_ECO)/held_route.def DRC_REPORT=$(SPARE_REPORTS)/spare_hold_drc.rpt \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(SPARE_LAYOUT_ENV) \
+	    $(LAYOUT_RUN) eco/spare_hold.tcl > $(SPARE_LOGS)/spare_hold.log 2>&1 \
+	    || { tail -20 $(SPARE_LOGS)/spare_hold.log; exit 1; }
+	cat $(SPARE_REPORTS)/touched_nets.txt $(SPARE_REPORTS)/released_nets.txt > $(SPARE_REPORTS)/changed_nets.txt
+	python3 eco/def_splice.py --patched $(SPARE_ECO)/patched.def --routed $(SPARE_ECO)/held_route.def \
+	    --changed $(SPARE_REPORTS)/changed_nets.txt --output $(SPARE_ECO)/spliced.def
+	DEF=$(SPARE_ECO)/spliced.def SDC=$(COMPACT_RESULTS)/6_final.sdc OUTPUT=$@ ANTENNA_REPORT=$(SPARE_REPORTS)/spare_route_antennas.rpt \
+	    $(SPARE_LAYOUT_ENV) $(LAYOUT_RUN) eco/spare_read.tcl > $(SPARE_LOGS)/spare_read.log 2>&1 \
+	    || { tail -20 $(SPARE_LOGS)/spare_read.log; exit 1; }
+endif
 
 # The flow's final report and GDS merge of the variant, with the pins on
 # their drawing datatype as in the base's GDS
@@ -71,8 +94,9 @@ $(SPARE_GDS): $(SPARE_ECO)/sums/final.sum
 	    -rd pin_datatype=$(PIN_DATATYPE) -rd drawing_datatype=$(DRAWING_DATATYPE) > $(SPARE_LOGS)/6_gds_pins.log 2>&1
 
 compact-eco-route: $(SPARE_GDS)
-	@grep -h '^spare_route: ' $(SPARE_LOGS)/spare_route.log
-	@grep -h 'Number of violations' $(SPARE_LOGS)/spare_route.log | tail -1
+	@grep -h '^spare_route: \|^spare_hold: \|^spare_read: ' $(SPARE_LOGS)/spare_route.log \
+	    $(if $(filter 1,$(SPARE_HOLD)),$(SPARE_LOGS)/spare_hold.log $(SPARE_LOGS)/spare_read.log)
+	@grep -h 'Number of violations' $(SPARE_LOGS)/spare_$(if $(filter 1,$(SPARE_HOLD)),hold,route).log | tail -1
 
 compact-eco-final: $(SPARE_GDS)
 	@for kind in odb def v sdc spef gds; do \

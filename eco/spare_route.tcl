@@ -172,6 +172,13 @@ dict for {name net} $touched {
 close $channel
 puts "spare_route: [llength $bound] spares bound, [llength $moves] loads moved, [dict size $touched] nets routed again"
 
+# With HELD_DEF the changed nets are routed in a scratch session around the
+# held wiring, from this DEF
+if {[info exists ::env(HELD_DEF)]} {
+    write_def $::env(HELD_DEF)
+    exit
+}
+
 global_route -end_incremental
 
 set bottom [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
