@@ -51,12 +51,16 @@ compact-eco-map: $(SPARE_PATCH)
 # is held, and spliced into the patched DEF; with SPARE_HOLD=0 the router
 # routes them incrementally on the database and may move their neighbours.
 SPARE_HOLD       ?= 1
-SPARE_PIN_MARGIN ?= 0.5
+SPARE_PIN_MARGIN ?= 0.2
+
+# The changed nets stay below Metal4, so that only the nets that they
+# replace change the upper masks
+SPARE_TOP_LAYER  ?= Metal3
 SPARE_LAYOUT_ENV  = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" LEFS="$(LEFS)"
 
 $(SPARE_ECO)/sums/route.sum: $(SPARE_PATCH) FORCE
 	$(call content_sum,$(SPARE_PATCH) $(COMPACT_FINAL) $(COMPACT_RESULTS)/6_final.sdc eco/spare_route.tcl eco/spare_hold.tcl \
-	    eco/def_splice.py eco/spare_read.tcl tools/tools.mk,threads=$(SPARE_THREADS) hold=$(SPARE_HOLD) margin=$(SPARE_PIN_MARGIN))
+	    eco/def_splice.py eco/spare_read.tcl tools/tools.mk,threads=$(SPARE_THREADS) hold=$(SPARE_HOLD) margin=$(SPARE_PIN_MARGIN) top=$(SPARE_TOP_LAYER))
 
 $(SPARE_ROUTED): private THREADS = $(SPARE_THREADS)
 $(SPARE_ROUTED): $(SPARE_ECO)/sums/route.sum
@@ -69,7 +73,7 @@ $(SPARE_ROUTED): $(SPARE_ECO)/sums/route.sum
 ifeq ($(SPARE_HOLD),1)
 	DEF=$(SPARE_ECO)/patched.def CHANGED=$(SPARE_REPORTS)/touched_nets.txt RELEASED=$(SPARE_REPORTS)/released_nets.txt \
 	    PIN_MARGIN=$(SPARE_PIN_MARGIN) OUTPUT=$(SPARE_ECO)/held_route.def DRC_REPORT=$(SPARE_REPORTS)/spare_hold_drc.rpt \
-	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(SPARE_LAYOUT_ENV) \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(SPARE_TOP_LAYER) $(SPARE_LAYOUT_ENV) \
 	    $(LAYOUT_RUN) eco/spare_hold.tcl > $(SPARE_LOGS)/spare_hold.log 2>&1 \
 	    || { tail -20 $(SPARE_LOGS)/spare_hold.log; exit 1; }
 	cat $(SPARE_REPORTS)/touched_nets.txt $(SPARE_REPORTS)/released_nets.txt > $(SPARE_REPORTS)/changed_nets.txt

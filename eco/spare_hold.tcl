@@ -30,16 +30,17 @@ close $channel
 # ---------------------------------------------------------------------------
 
 # A spare's output was open in the base, so the wires of other nets may
-# cover it. Nets with Metal1 or Metal2 shapes within a margin of a bound
-# spare's pins are routed again with the changed nets, or the router finds
-# no access to those pins.
+# cover it. The binding takes spares whose output no Metal2 wire or Via1 cut
+# covers; nets with such shapes within a margin of a bound spare's output
+# are still routed again with the changed nets, or the router finds no
+# access to that pin.
 set margin [expr {round($::env(PIN_MARGIN) * [$block getDbUnitsPerMicron])}]
 set windows {}
 dict for {name -} $changed {
     set net [$block findNet $name]
     if {$net eq "NULL" || [string match spare_*_low* $name]} continue
     foreach iterm [$net getITerms] {
-        if {![string match spare_* [[$iterm getInst] getName]]} continue
+        if {![string match spare_* [[$iterm getInst] getName]] || ![$iterm isOutputSignal]} continue
         set box [$iterm getBBox]
         lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
                               [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
@@ -47,7 +48,7 @@ dict for {name -} $changed {
 }
 set lowest [lmap index {0 1 2 3} { tcl::mathfunc::min {*}[lmap window $windows { lindex $window $index }] }]
 set highest [lmap index {0 1 2 3} { tcl::mathfunc::max {*}[lmap window $windows { lindex $window $index }] }]
-set near_layers {Metal1 Via1 Metal2}
+set near_layers {Metal2}
 
 proc near_pins {shape} {
     global windows lowest highest near_layers

@@ -71,8 +71,54 @@ foreach inst [$block getInsts] {
         dict lappend spares $type $inst
     }
 }
+# A spare whose open output lies under another net's Metal2 wiring or Via1
+# cuts is left out, since the router reaches that pin only by moving the
+# other net. The ties' own nets are routed again anyway.
+set bin 20000
+set outputs {}
 dict for {type list} $spares {
-    puts "spare_route: [llength $list] free spares of type $type"
+    foreach inst $list {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set box [$iterm getBBox]
+            set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+                for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+                    dict lappend outputs $x,$y [list $inst $area]
+                }
+            }
+        }
+    }
+}
+set covered {}
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [string match spare_*_low* [$net getName]]} continue
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal1"} continue
+        } elseif {[[$shape getTechLayer] getName] ne "Metal2"} {
+            continue
+        }
+        set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
+        for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+            for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+                if {![dict exists $outputs $x,$y]} continue
+                foreach pin [dict get $outputs $x,$y] {
+                    lassign [lindex $pin 1] px0 py0 px1 py1
+                    if {$x1 > $px0 && $x0 < $px1 && $y1 > $py0 && $y0 < $py1} { dict set covered [lindex $pin 0] 1 }
+                }
+            }
+        }
+    }
+}
+dict for {type list} $spares {
+    set open [lmap inst $list { expr {[dict exists $covered $inst] ? [continue] : $inst} }]
+    dict set spares $type $open
+    puts "spare_route: [llength $open] free spares of type $type, [expr {[llength $list] - [llength $open]}] more with their output under other wiring"
 }
 
 # Where each new net's pins lie: the drivers of its inputs and the loads
