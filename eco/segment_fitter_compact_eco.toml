@@ -27,7 +27,28 @@ gds   = "build/compact/flow/results/ihp-sg13g2/segment_fitter/spare_eco/6_final.
 # Frozen layout
 # ---------------------------------------------------------------------------
 
-# [frozen] and the goals of the metal-only ECO are set with its layout
+# The ECO binds spare gates of the compact base and rewires them: every
+# cell, the fill included, keeps its master and place, and the ports, pins
+# and outline stay those of the base. The changed nets are routed on Metal2
+# and Metal3 around the held wiring of all other nets, so Metal5 and the top
+# metals keep every shape. Metal4 loses the few shapes of the two rerouted
+# nets that had them, and every new pin connection puts a Via1 on Metal1.
+[frozen]
+start  = "build/compact/flow/results/ihp-sg13g2/segment_fitter/base/6_final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.4 is a metal-only ECO of the compact base, made with its spare cells and wiring alone"
+
+# ---------------------------------------------------------------------------
+# Goals of the ECO
+# ---------------------------------------------------------------------------
+
+# The mapped change has 8 spare gates with 8 new nets, 12 nets that gain a
+# spare input, the 2 cut nets whose loads move and the 8 tie nets that lose
+# the bound spares' inputs: 30 nets. The held wiring keeps every other net.
+[[goal]]
+figure = "nets_rerouted"
+max    = 30
 
 # ---------------------------------------------------------------------------
 # Macros
