@@ -58,11 +58,11 @@ include scripts/checks.mk
 include scripts/bist.mk
 include eco/eco.mk
 include eco/compact_eco.mk
-include eco/compact_eco_checks.mk
 include grade160/grade.mk
 include compact/compact.mk
 include eco/compact_eco_reset.mk
 include eco/spare_eco.mk
+include eco/compact_eco_checks.mk
 include scripts/period_timing.mk
 
 SHELL      := /bin/bash

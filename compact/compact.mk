@@ -45,9 +45,20 @@ COMPACT_AS_BLOCK = BUILD=$(COMPACT_WORK) FLOW_CONFIG=$(COMPACT_FLOW) THREADS=$(C
                    SIGNOFF_AFTER="$(SIGNOFF_AFTER) broadcast-slack compact-spare-chains-bad compact-spare-check-bad" \
                    FLOORPLAN_TARGETS=$(COMPACT_TARGETS)
 
+# The derivative's final layout and GDS, made once by the top make, since
+# its sign-off and the metal-only ECO both start from it
+.PHONY: compact-layout
+
+compact-layout: $(ECO_DESIGN) $(ECO_FINAL)
+	@$(MAKE) --no-print-directory final gds $(COMPACT_AS_BLOCK)
+
+ifneq ($(abspath $(COMPACT_FINAL)),$(abspath $(FINAL)))
+$(COMPACT_FINAL): compact-layout ;
+endif
+
 # The block's sign-off steps on the derivative's final layout. Its pins come
 # in the order of the final layout of 1.1, which make signoff builds beside it.
-compact-signoff: $(ECO_DESIGN) $(ECO_FINAL)
+compact-signoff: $(ECO_DESIGN) $(ECO_FINAL) compact-layout
 	@$(MAKE) --no-print-directory signoff-block $(COMPACT_AS_BLOCK)
 
 # One of the block's steps on the derivative, such as compact-place

@@ -95,7 +95,7 @@ COMPACT_ECO_FINAL  = $(COMPACT_ECO_COPY)/6_final.odb
 COMPACT_ECO_FILES := odb def v sdc spef gds
 
 ifneq ($(abspath $(COMPACT_ECO_WORK)),$(abspath $(BUILD)))
-$(COMPACT_ECO_WORK)/sums/final.sum: FORCE
+$(COMPACT_ECO_WORK)/sums/final.sum: $(SPARE_GDS) FORCE
 	@for kind in $(COMPACT_ECO_FILES); do \
 	    [ -s $(COMPACT_ECO_RESULTS)/6_final.$$kind ] || { echo "compact-eco-final: FAIL, no $(COMPACT_ECO_RESULTS)/6_final.$$kind; make compact-eco-route first"; exit 1; }; \
 	done
@@ -118,7 +118,8 @@ COMPACT_ECO_AS_BLOCK = BUILD=$(COMPACT_ECO_WORK) FLOW_CONFIG=$(COMPACT_FLOW) THR
                        HANDOFF=$(COMPACT_ECO)/handoff CHECKS=$(COMPACT_ECO_CHECKS) SIGNOFF_DIR=$(COMPACT_ECO)/signoff \
                        SIGNOFF_CONF=$(COMPACT_ECO_CONFIG) SIGNOFF_NAME=compact-eco-signoff RUN=$(COMPACT_ECO_RUN) \
                        SIGNOFF_ARGS="$(COMPACT_ECO_SIGNOFF_ARGS)" \
-                       BENCH_FILES="$(addprefix $(COMPACT_ECO_SRC)/,$(BENCH_FILES))" SIGNOFF_KEEP="$(COMPACT_ECO_KEEP)" \
+                       BENCH_FILES="+incdir+$(COMPACT_ECO_SRC)/tests/cases $(addprefix $(COMPACT_ECO_SRC)/,$(BENCH_FILES))" \
+                       SIGNOFF_KEEP="$(COMPACT_ECO_KEEP)" \
                        COMPACT_ECO_RESET_NETLIST=$(COMPACT_ECO_COPY)/6_final.v \
                        SIGNOFF_BEFORE="compact-eco-spares compact-eco-reset-x check-clock check-hold-buffers" \
                        SIGNOFF_AFTER="$(SIGNOFF_AFTER) compact-eco-masks compact-eco-masks-bad compact-eco-spares-bad compact-eco-reset-x-bad"
