@@ -12,7 +12,6 @@ SPARE_RESULTS    := $(COMPACT_WORK)/results/ihp-sg13g2/$(DESIGN)/spare_eco
 SPARE_LOGS       := $(COMPACT_WORK)/logs/ihp-sg13g2/$(DESIGN)/spare_eco
 SPARE_REPORTS    := $(COMPACT_WORK)/reports/ihp-sg13g2/$(DESIGN)/spare_eco
 SPARE_ROUTED     := $(SPARE_RESULTS)/6_1_fill.odb
-SPARE_FINAL      := $(SPARE_RESULTS)/6_final.odb
 SPARE_GDS        := $(SPARE_RESULTS)/6_final.gds
 SPARE_THREADS    ?= 4
 SPARE_FLOW        = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_VARIANT=spare_eco \

@@ -71,10 +71,11 @@ foreach inst [$block getInsts] {
         dict lappend spares $type $inst
     }
 }
+
 # A spare whose open output lies under another net's Metal2 wiring or Via1
 # cuts is left out, since the router reaches that pin only by moving the
 # other net. The ties' own nets are routed again anyway.
-set bin 20000
+set bin [expr {20 * [$block getDbUnitsPerMicron]}]
 set outputs {}
 dict for {type list} $spares {
     foreach inst $list {
