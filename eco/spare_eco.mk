@@ -2,7 +2,7 @@
 # spare_eco.mk    Metal-only ECO of release 1.4 on the compact base
 # ---------------------------------------------------------------------------
 
-.PHONY: compact-eco-map compact-eco-route compact-eco-final compact-eco-equivalence compact-eco-equivalence-bad
+.PHONY: compact-eco-map compact-eco-map-bad compact-eco-route compact-eco-final compact-eco-equivalence compact-eco-equivalence-bad
 
 # The ECO starts from the compact base's final layout and writes the flow's
 # spare_eco variant beside it, in the base's work folder
@@ -39,6 +39,21 @@ $(SPARE_PATCH): $(SPARE_ECO)/sums/map.sum
 compact-eco-map: $(SPARE_PATCH)
 	@grep -v '^  ' $(SPARE_ECO)/map.log
 	@cat $<
+
+# The bad case takes the synthesis of release 1.1, which still drops from
+# four hits, as the reference, so the proof must refute the registers
+# behind the new drop
+compact-eco-map-bad: $(COMPACT_FINAL) $(ECO_NETLIST)
+	@mkdir -p $(SPARE_ECO)/cases
+	@log=$(SPARE_ECO)/cases/map_old_reference.log; \
+	if $(SPARE_MAP) --netlist $(COMPACT_RESULTS)/6_final.v --reference $(ECO_NETLIST) \
+	    --patch $(SPARE_ECO)/cases/patch.txt --report $(SPARE_ECO)/cases/map.txt > $$log 2>&1; then \
+	    grep -v '^spare-map:   ' $$log; echo "compact-eco-map-bad: the map was proved against the RTL of release 1.1"; exit 1; \
+	fi; \
+	grep -v '^spare-map:   ' $$log; \
+	grep -q '^spare-map: FAIL, 18 register inputs differ from the resynthesized RTL' $$log \
+	    || { echo "compact-eco-map-bad: the map failed, but not on the 18 registers behind the drop"; exit 1; }; \
+	echo "compact-eco-map-bad: the proof refuted the registers behind the new drop, as it must"
 
 # ---------------------------------------------------------------------------
 # Binding and routing

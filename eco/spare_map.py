@@ -436,7 +436,7 @@ def main():
     if outputs:
         fail(f"the moved loads reach the outputs {sorted(outputs)[:4]}")
     names = {instance: name for name, instance in base_registers.items()}
-    pairs = {}
+    pairs, labels = {}, {}
     for instance, pin in sorted(reached):
         register = names.get(instance)
         if register is None or register not in new_registers:
@@ -445,14 +445,15 @@ def main():
         if pin not in connections:
             fail(f"{register} has no pin {pin} in the resynthesized netlist")
         pairs[connections[pin]] = base.cells[instance][1][pin]
+        labels[connections[pin]] = f"{register}/{pin}"
     proven = netlists.prove(base, new, pairs, functions, directions, base_registers, new_registers,
                             arguments.proof_solver)
     report.append(f"proof: {len(proven)} of {len(pairs)} register inputs behind the moved loads equal those of "
                   f"the resynthesized RTL")
     report += [f"  {names[instance]}/{pin}" for instance, pin in sorted(reached)]
     if len(proven) != len(pairs):
-        refuted = sorted(set(pairs) - set(proven))
-        fail(f"{len(refuted)} register inputs differ from the resynthesized RTL, such as {refuted[:3]}")
+        refuted = sorted(labels[net] for net in set(pairs) - set(proven))
+        fail(f"{len(refuted)} register inputs differ from the resynthesized RTL, such as {', '.join(refuted[:3])}")
 
     # Patch
     for name, kind, connections in gates:
