@@ -2,7 +2,7 @@
 # spare_eco.mk    Metal-only ECO of release 1.4 on the compact base
 # ---------------------------------------------------------------------------
 
-.PHONY: compact-eco-map compact-eco-route compact-eco-final compact-eco-equivalence compact-eco-equivalence-bad
+.PHONY: compact-eco-map compact-eco-map-bad compact-eco-route compact-eco-final compact-eco-equivalence compact-eco-equivalence-bad
 
 # The ECO starts from the compact base's final layout and writes the flow's
 # spare_eco variant beside it, in the base's work folder
@@ -12,7 +12,6 @@ SPARE_RESULTS    := $(COMPACT_WORK)/results/ihp-sg13g2/$(DESIGN)/spare_eco
 SPARE_LOGS       := $(COMPACT_WORK)/logs/ihp-sg13g2/$(DESIGN)/spare_eco
 SPARE_REPORTS    := $(COMPACT_WORK)/reports/ihp-sg13g2/$(DESIGN)/spare_eco
 SPARE_ROUTED     := $(SPARE_RESULTS)/6_1_fill.odb
-SPARE_FINAL      := $(SPARE_RESULTS)/6_final.odb
 SPARE_GDS        := $(SPARE_RESULTS)/6_final.gds
 SPARE_THREADS    ?= 4
 SPARE_FLOW        = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_VARIANT=spare_eco \
@@ -40,6 +39,21 @@ $(SPARE_PATCH): $(SPARE_ECO)/sums/map.sum
 compact-eco-map: $(SPARE_PATCH)
 	@grep -v '^  ' $(SPARE_ECO)/map.log
 	@cat $<
+
+# The bad case takes the synthesis of release 1.1, which still drops from
+# four hits, as the reference, so the proof must refute the registers
+# behind the new drop
+compact-eco-map-bad: $(COMPACT_FINAL) $(ECO_NETLIST)
+	@mkdir -p $(SPARE_ECO)/cases
+	@log=$(SPARE_ECO)/cases/map_old_reference.log; \
+	if $(SPARE_MAP) --netlist $(COMPACT_RESULTS)/6_final.v --reference $(ECO_NETLIST) \
+	    --patch $(SPARE_ECO)/cases/patch.txt --report $(SPARE_ECO)/cases/map.txt > $$log 2>&1; then \
+	    grep -v '^spare-map:   ' $$log; echo "compact-eco-map-bad: the map was proved against the RTL of release 1.1"; exit 1; \
+	fi; \
+	grep -v '^spare-map:   ' $$log; \
+	grep -q '^spare-map: FAIL, 18 register inputs differ from the resynthesized RTL' $$log \
+	    || { echo "compact-eco-map-bad: the map failed, but not on the 18 registers behind the drop"; exit 1; }; \
+	echo "compact-eco-map-bad: the proof refuted the registers behind the new drop, as it must"
 
 # ---------------------------------------------------------------------------
 # Binding and routing
@@ -134,9 +148,11 @@ compact-eco-equivalence: $(SPARE_EQUIV)/in/rtl.v $(SPARE_EQUIV)/in/final.v
 	$(call EQUIV_JOB,final)
 	$(call EQUIV_COMMAND,final)
 
-# The bad case rewires the first bound spare's output in a copy of the
-# netlist back onto its tie net, so that the old drop returns in part and
-# the proof must find the difference
+# The bad case puts the first moved load back onto its cut net in a copy of
+# the netlist, so that one register of engine 0 reads the old drop again.
+# With the registers free the checker then finds no relation between them
+# and ends without a proof (exit 2) rather than with a difference, since the
+# fault reaches no output within a cycle; either verdict fails the case.
 compact-eco-equivalence-bad: private BUILD = $(COMPACT_ECO)
 compact-eco-equivalence-bad: $(SPARE_EQUIV)/in/rtl.v $(SPARE_EQUIV)/in/final.v
 	python3 tests/cases/spare_unbound.py $(SPARE_EQUIV)/in/final.v $(SPARE_PATCH) $(SPARE_EQUIV)/in/spare_unbound.v
@@ -144,6 +160,7 @@ compact-eco-equivalence-bad: $(SPARE_EQUIV)/in/rtl.v $(SPARE_EQUIV)/in/final.v
 	@if ( $(call EQUIV_COMMAND,spare_unbound) ); then \
 	    echo "compact-eco-equivalence-bad: a netlist with the old drop passed"; exit 1; \
 	fi; \
-	grep -q "NOT-EQUIVALENT (exit 1)" $(SPARE_EQUIV)/spare_unbound.out \
-	    || { echo "compact-eco-equivalence-bad: the check failed, but gave no difference"; exit 1; }; \
-	echo "compact-eco-equivalence-bad: the old drop was found, as it must"
+	grep -q "NOT-EQUIVALENT (exit 1)\|INCONCLUSIVE (exit 2): no-proof no relation between the registers was found" \
+	    $(SPARE_EQUIV)/spare_unbound.out \
+	    || { echo "compact-eco-equivalence-bad: the check failed, but on neither a difference nor the registers"; exit 1; }; \
+	echo "compact-eco-equivalence-bad: the netlist with the old drop was not proved, as it must"
