@@ -122,7 +122,8 @@ COMPACT_ECO_AS_BLOCK = BUILD=$(COMPACT_ECO_WORK) FLOW_CONFIG=$(COMPACT_FLOW) THR
                        SIGNOFF_KEEP="$(COMPACT_ECO_KEEP)" \
                        COMPACT_ECO_RESET_NETLIST=$(COMPACT_ECO_COPY)/6_final.v \
                        SIGNOFF_BEFORE="compact-eco-spares compact-eco-reset-x check-clock check-hold-buffers" \
-                       SIGNOFF_AFTER="$(SIGNOFF_AFTER) compact-eco-masks compact-eco-masks-bad compact-eco-spares-bad compact-eco-reset-x-bad"
+                       SIGNOFF_AFTER="$(SIGNOFF_AFTER) compact-eco-masks compact-eco-masks-bad compact-eco-spares-bad compact-eco-reset-x-bad \
+                                      compact-eco-equivalence compact-eco-equivalence-bad compact-eco-map-bad"
 
 # The block's sign-off steps on the ECO's final layout
 compact-eco-signoff: $(COMPACT_ECO_FINAL) $(COMPACT_ECO_DESIGN)
