@@ -2099,3 +2099,120 @@ lockup latches around the tied clocks, and each chain would then shift a
 constant. The chain trace counts them apart and checks that their clock
 and scan enable come from spare tie cells. The base's chains are those of
 1.3: eight chains of 723 and 724 flops.
+
+15.4 Room for the change
+------------------------
+
+Before the base is frozen, the change of section 15.1 is mapped onto the
+spare cell types, and the spares near the logic that it changes must hold
+it at least twice over. ``make compact-spare-check`` finds each engine's
+drop net in the base's final netlist (section 15.5) and counts the spares
+of each type within 150 um of the cell that drives it. It then
+synthesizes the new drop over the spare types with at most half of each
+type's count, so that the spares there could take the change twice. The
+check does not size the kit to this change, which the plan of section 15.3
+does not know. The figures below are those of the base of trial T1.
+
+.. list-table:: Spares within 150 um of the drop logic (trial T1)
+   :header-rows: 1
+
+   * - Engine
+     - Drop net, driver place
+     - Spares near, of each type
+     - Mapping within half of them
+   * - 0
+     - ``_011074_``, (1244.2, 389.3) um
+     - 3
+     - 4 gates: AOI21, MUX2, NAND2, OAI21
+   * - 1
+     - ``_024369_``, (963.8, 597.2) um
+     - 4
+     - 4 gates: AOI21, NOR2, two MUX2
+
+15.5 Metal-only ECO
+-------------------
+
+The change is made on the base's routed database with spare cells and
+wiring alone. No cell is added, removed, resized or moved, the fill
+included. The flow writes the result as its ``spare_eco`` variant, and the
+level ``segment_fitter_compact_eco`` signs it off (its configuration is
+``eco/segment_fitter_compact_eco.toml``).
+
+Mapping. The flat netlist names its registers but not its gates, so each
+engine's drop net is found by its function. Every pattern of the
+engine's 17 registers that reach the drop (mask, usable and
+``worst_found``), 131,072 in all, is simulated through the gates that
+depend on them alone, and the net that equals the drop or its inverse is
+the cut. Engine 0's cut carries the inverted drop, engine 1's the drop. No
+net of either cone equals a bit of the hit count, since synthesis built it
+from carry-save groups. The new drop is synthesized from the nets of the
+cut's cone over the spare types by an exact synthesis, which proves three
+gates too few and finds four for each engine. The circuit is checked on
+every pattern, and the 18 register inputs behind the moved loads are
+proved equal to those of the resynthesized patched RTL
+(``eco/spare_map.py``, ``make compact-eco-map``).
+
+Binding. Each new gate takes the nearest free spare of its type. A spare
+whose open output lies under another net's Metal2 wire or Via1 cut is
+passed over, since the router could reach that pin only by moving the
+other net. dont_touch is cleared on each bound spare, its inputs leave the
+tie nets, and the cut's loads move to the new drop net. The wires of every
+touched net are destroyed (``eco/spare_route.tcl``).
+
+Routing. The router moves neighbouring nets and the clock trunks when it
+routes on a finished database, so every other net is held. A scratch
+session reads the patched DEF, makes each other routed net special with
+its shapes as special wires, and routes only the changed nets, on Metal2
+and Metal3. Their wiring is spliced into the patched DEF, which becomes
+the variant's fill stage (``eco/spare_hold.tcl``, ``eco/def_splice.py``,
+``eco/spare_read.tcl``). The flow's final report and GDS merge follow.
+
+Masks. ``make compact-eco-masks`` XORs the base's and the ECO's GDS layer
+by layer. Every front-end and contact layer must be equal, and the metal
+and via layers that differ are the ECO's masks. Metal4 and Via3 change
+only where two rerouted nets lose shapes that they had in the base. The
+spares used are counted by ``make compact-eco-spares``, which also fails
+on any cell added, removed, resized or moved.
+
+.. list-table:: The ECO (trial T2)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Gates, spares used
+     - 8 (4 for each engine): 5 MUX2, 3 AOI21
+   * - Loads moved
+     - 6 (3 for each engine)
+   * - Nets rerouted
+     - 30: 8 new, 12 that gain a spare input, 2 cuts, 8 tie nets
+   * - Masks
+     - Metal2, Metal3, Metal4, Via1, Via2, Via3
+   * - Cells added, removed, resized, moved
+     - none
+
+Sign-off. The ECO's configuration includes the derivative's limits, and
+its ``[frozen]`` table starts from the base's final DEF and keeps
+``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``, with
+Via4 to TopMetal2 unchanged. Its goal bounds ``nets_rerouted`` by the 30
+nets of the mapped change, since the held wiring keeps every other net.
+``cells_added`` cannot fail under ``base_layers`` and is no goal.
+``files.synth`` is the patched RTL's resynthesis, against which ``equiv``
+proves the final netlist. The bench, coverage and mutants are those of
+the patched copy with the directed case of section 15.2.
+
+15.6 Build
+----------
+
+``make compact-final`` lays out the base, ``make compact-eco-final`` maps,
+binds and routes the ECO on it, and ``make compact-signoff`` and ``make
+compact-eco-signoff`` sign them off with every own step of the block: the
+floorplan check counting spares, the spare check of section 15.4, the clock
+check of the three clocks, hold buffers, the chain trace, scan shift with
+and without routed delays, the four-state reset check, the BIST run on the
+final netlist at both corners, drop maps at the virus and BIST workloads,
+views with their read-backs, worst paths and the placement by unit with
+the spares drawn. The ECO adds the spare count, the mask list, its
+equivalence and their bad cases. ``make signoff`` builds and signs off
+the five layouts of releases 1.0.1, 1.1, 1.2 and 1.4. Release 1.3 is built
+from its tag, and its final DEF's sum is kept in
+``runs/final_defs_v1_3.sha256``.
