@@ -122,12 +122,20 @@ COMPACT_ECO_AS_BLOCK = BUILD=$(COMPACT_ECO_WORK) FLOW_CONFIG=$(COMPACT_FLOW) THR
                        SIGNOFF_KEEP="$(COMPACT_ECO_KEEP)" \
                        COMPACT_ECO_RESET_NETLIST=$(COMPACT_ECO_COPY)/6_final.v \
                        SIGNOFF_BEFORE="compact-eco-spares compact-eco-reset-x check-clock check-hold-buffers" \
-                       SIGNOFF_AFTER="$(SIGNOFF_AFTER) compact-eco-masks compact-eco-masks-bad compact-eco-spares-bad compact-eco-reset-x-bad \
-                                      compact-eco-equivalence compact-eco-equivalence-bad compact-eco-map-bad"
+                       SIGNOFF_AFTER="$(SIGNOFF_AFTER) compact-eco-masks compact-eco-masks-bad compact-eco-spares-bad compact-eco-reset-x-bad"
 
-# The block's sign-off steps on the ECO's final layout
+# The block's sign-off steps on the ECO's final layout. The mapping's bad
+# case and the equivalence with its bad case follow in the top make, since
+# the block's folders and flow settings of the steps' make would send their
+# prerequisites into other layouts' rules (run R23).
 compact-eco-signoff: $(COMPACT_ECO_FINAL) $(COMPACT_ECO_DESIGN)
 	@$(MAKE) --no-print-directory signoff-block $(COMPACT_ECO_AS_BLOCK) $(COMPACT_ECO_KEEP)
+	@failed=""; \
+	for check in compact-eco-equivalence compact-eco-equivalence-bad compact-eco-map-bad; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "compact-eco-signoff: failed:$$failed" | tee -a $(COMPACT_ECO)/signoff/steps.log; exit 1; fi; \
+	echo "compact-eco-signoff: the equivalence and the mapping's bad case passed" | tee -a $(COMPACT_ECO)/signoff/steps.log
 
 # One of the block's steps on the ECO's final layout, such as
 # compact-eco-block-check-clock
