@@ -588,7 +588,7 @@ each row says before the final layout (run R20).
 =============
 
 The cases below were found in the plan of release 1.4. Each row gives the
-fix that the plan takes and the test or run planned to cover it.
+fix that the plan takes and the test or run that covered it.
 
 .. list-table:: Cases of the release 1.4 plan
    :header-rows: 1
@@ -604,7 +604,9 @@ fix that the plan takes and the test or run planned to cover it.
        from the release's change fails on a counter that the change leaves
        as it was.
      - The register check expects DROPPED_HITS as in release 1.3.
-     - the directed case, which reads the counters
+     - the directed case, which reads DROPPED_HITS, SEGMENTS and
+       SUPPRESSED over the ring: passed in the bench runs of the ECO's
+       sign-off in R23 and at its release run R24
    * - M2
      - The release's change reaches the port as a fourth hit kept in the
        mask and a higher chi-square. Under a ceiling between the two
@@ -612,45 +614,57 @@ fix that the plan takes and the test or run planned to cover it.
      - The directed case sets its ceiling between the two values and
        expects the segment held back and counted.
      - the directed case with its ceiling, SEGMENTS and SUPPRESSED, on the
-       RTL and on the final netlist
+       RTL and on the synthesized and final netlists (gate-level runs of
+       the ECO's sign-off, R23); on the RTL of 1.1 it fails
+       (``make compact-eco-drop-floor-bad``)
    * - M3
      - One tie cell drives about 25 spare inputs, where the kit allows a
        fanout of 8.
      - Each tie cell drives at most eight spare inputs.
-     - the sign-off's electrical items on the base layout
+     - the floorplan check counts no tie cell over eight inputs, and the
+       sign-off's electrical items pass on the base (R23)
    * - M4
      - The scan stitch takes every scan flip-flop, the spares too, and puts
        lockup latches around the flops whose clock is tied, so that every
        chain shifts a constant. With ``dont_touch`` on the spares the stitch
        stops before that.
      - The spares are inserted after the stitch and stay off the chains.
-     - the chain check and the scan shift on the base layout
+     - the chain trace counts 76 spare flops off the chains with their
+       clock and scan enable from spare ties, and the scan shift passes
+       on the base and the ECO (R23); ``make compact-spare-chains-bad``
    * - M5
      - A ``dont_touch`` on a spare flip-flop stops the clock tree builder,
        and on any spare it keeps the ECO from connecting the spare.
      - The spare flip-flops are left free, and the ECO clears
        ``dont_touch`` on each spare that it binds.
-     - the clock tree stage of the base layout and the log of the ECO's
-       script
+     - the base's clock tree stage ran with the spare flops free, and the
+       ECO's script clears dont_touch on the 8 spares that it binds and
+       sets it again on the 904 free spares and ties (R23)
    * - M6
      - Spares added in an RTL patch grow the derived outline to
        2,581,819 um2, over the limit.
      - A flow step inserts the spares after the outline is derived.
-     - the outline line of the floorplan check and the die-area goal
+     - the floorplan check's outline and utilization lines and the
+       die-area goal pass with the outline of 1.3 (R23)
    * - M7
      - About 1,230 spare cells take the placed cell count over 64,000.
      - The spares are held to about 1,100 cells and reported apart from
        the design's cells.
-     - the cell row of the README's targets
+     - the README's cell row: 1,064 spares, counted apart. The placed
+       total is 64,118, 118 over the plan's 64,000, since the base's own
+       cells grew by 201 over R21 (open)
    * - M8
      - The spares move the recorded figures of the base layout by about 1.6
        to 2%.
      - The figures of the base layout are recorded again.
-     - the base layout's sign-off with ``--record``
+     - the base's sign-off with ``--record`` in R23, and its record item
+       at the release run R24
    * - M9
      - A goal on the spares used names no figure that the sign-off reports,
        and a tight bound on the rerouted nets fails when the router moves
        neighbouring nets and trunks.
      - An own script counts the spares used and has its bad case, and the
        rerouted nets are bounded by held wiring or by a trial route.
-     - the goals item of the ECO's sign-off
+     - ``make compact-eco-spares`` and its bad case, held wiring, and the
+       goals item of the ECO's sign-off with ``nets_rerouted`` at most 30
+       (R23)

@@ -1089,3 +1089,100 @@ corner. The chip must take the derivative's port timing from its own views.
 * The Liberty arcs moved as the table above gives, within the port budgets.
 * Power and clock figures are close to 1.1's; the worst static drop is
   0.740% against 0.494%.
+
+14 Release 1.4: spare cells and the metal-only ECO
+==================================================
+
+Release 1.4 lays the compact derivative out anew as a base with spare
+cells, and changes the fit's drop rule on the base with those spares and
+new wiring alone (specification, section 15). The chip takes the ECO's
+layout. Its base layers equal the base's, so a later change of the same
+kind needs new metal and via masks only. The figures below come from run
+R23.
+
+14.1 Footprint, pins and supply
+-------------------------------
+
+The outline, the ports, the pin shapes and their order, the supply pins
+and the layers are those of release 1.3 (section 13), and the sign-off's
+frozen items hold them for the ECO against the base. The chip's wiring to
+the block, its taps and its place for the macro do not change.
+
+14.2 Spare cells
+----------------
+
+The base holds 76 clusters of 14 spare cells, 1,064 cells and 14,479 um2,
+spread over the rows (specification, section 15.3). A cluster has an
+inverter, a NAND2, a NOR2, an AOI21, an OAI21, a 2-input multiplexer, an
+XOR2, an XNOR2, a buffer of drive 4, a scan flip-flop with reset, an
+antenna diode and three tie cells. Every spare is named
+``spare_NN_TYPE``. The spare flip-flops are the block's only flops off the
+scan chains. Their clock, data and scan pins are tied low and their reset
+is held, so they draw no clock power and hold 0. The ECO uses 8 spares
+(5 MUX2 and 3 AOI21), and 1,056 remain for later changes.
+
+14.3 The change at the ports
+----------------------------
+
+A pass drops its worst hit only while at least five hits are in the mask,
+so a segment keeps at least four hits. A four-hit segment that release 1.3
+cut to three keeps its fourth hit and reports the higher chi-square of
+that fit. Under a CHI_CEILING between the two figures a segment that 1.3
+sent is therefore held back, SUPPRESSED counts it, and the segment IDs on
+the port show the gap of interface section 4.6. Ports, registers, cycle
+counts and the latency bound are those of 1.1 (interface, section 4.7).
+
+14.4 Masks
+----------
+
+The ECO binds 8 spares and rewires 30 nets. Every other net keeps its
+wiring, which the router held while the changed nets were routed. ``make
+compact-eco-masks`` compares the base's and the ECO's GDS layer by layer.
+Every front-end and contact layer is equal. The layers in the table below
+differ, and they are the ECO's masks.
+
+.. list-table:: Masks of the 1.4 ECO against its base (run R23)
+   :header-rows: 1
+
+   * - Layer
+     - Changed shapes
+   * - Metal2, Metal3
+     - the wiring of the 30 rerouted nets
+   * - Metal4
+     - shapes that two rerouted nets had in the base and lost
+   * - Via1, Via2, Via3
+     - the cuts of the rerouted nets
+
+14.5 Port timing
+----------------
+
+The ECO's Liberty views equal the base's within 1 ps in every table at the
+slow and fast corners, and the pin capacitances are equal. Against the
+views of release 1.3 the base's arcs moved with the new placement and
+clock tree. The table below gives the largest change of any table of each
+group at the slow corner. Every port meets its budget in the sign-off.
+
+.. list-table:: Largest change of the base's slow view against release 1.3 (run R23)
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - Change
+   * - ``hit_data``, ``hit_valid``, ``seed_data``
+     - setup and hold constraints
+     - up to +0.97 ns
+   * - ``seed_valid``, ``seg_ready``
+     - setup and hold constraints
+     - up to -0.55 ns
+   * - ``seg_data``, ``seg_valid``, ``hit_ready``, ``seed_ready``
+     - clock to output
+     - up to -0.60 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - constraints and clock to output
+     - up to +0.69 ns and -0.36 ns
+   * - ``scan_en``, ``test_mode``
+     - constraints, constant in function mode
+     - up to -3.06 ns and +0.67 ns
+   * - ``clk_core``, ``test_clk``
+     - clock insertion
+     - -0.15 ns

@@ -625,7 +625,128 @@ The items below are open on the derivative, beside those of the README.
        sign-off commands drop it, but a sign-off run typed under it would
        fail its fault commands, which must make the copy again
 
-6 Closed work items
+6 Release 1.4
+=============
+
+Release 1.4 lays the compact derivative of release 1.3 out anew as a base
+with spare cells in its rows, and makes a functional change on that base
+with spare cells and wiring alone (specification, section 15). The base
+stays the level ``segment_fitter_compact`` with the locked limits of 1.3,
+and the change is the new level ``segment_fitter_compact_eco``, with its
+configuration ``eco/segment_fitter_compact_eco.toml``. The RTL of the base
+is that of 1.1. The change is ``eco/drop_floor.patch`` on top of
+``eco/rtl.patch``, and ``eco/drop_floor_tb.patch`` changes the bench's
+model alike on top of ``eco/tb.patch``: a pass drops its worst hit only
+while at least five hits are in the mask (specification, section 15.1;
+interface, section 4.7).
+
+Releases 1.0.1, 1.1 and 1.2 stay as released, and ``make signoff`` checks
+their final DEFs against ``runs/final_defs_r10.sha256`` and
+``runs/final_defs_v1_2.sha256``. The base replaces the layout of 1.3 on
+main. Release 1.3 stays buildable from its tag ``v1.3``, and its final
+DEF's sum from run R21 is kept in ``runs/final_defs_v1_3.sha256``. That
+sum is checked from the tag, not by main's ``make signoff``.
+
+The base was laid out in trial T1 and the ECO in trial T2 of the working
+build folder, and run R23 (``make signoff`` from a clean clone of commit
+9501653) rebuilt both byte for byte and signed off the five layouts. Run
+R24 applied the release bars to the base and the ECO on the build of R23
+and passed (``runs/r23_r24_release_1_4.rst``). Three own steps of the ECO
+(its equivalence, that step's bad case and the mapping's bad case) failed
+inside R23's ``make signoff``, since the make of the block's steps sent
+them to wrong folders and rules. Commit 764e709 runs them in the top make,
+and run R25 passed them on R23's build. Release 1.4 is not tagged until one
+``make signoff`` of the fixed commit passes from a clean clone. The table
+below compares the base and the ECO with release 1.3.
+
+.. list-table:: Release 1.4 against 1.3
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (R21)
+     - 1.4 base (R23)
+     - 1.4 ECO (R23)
+   * - Spare cells
+     - none
+     - 1,064 in 76 clusters, 14,479 um2
+     - 8 used, 1,056 free
+   * - Utilization at the floorplan
+     - 64.96%
+     - 64.96%, 65.54% with the spares
+     - as the base
+   * - Density after halos, highest column
+     - 63.8% (engine column)
+     - 64.3% (engine column)
+     - as the base
+   * - Setup, hold
+     - +0.288 ns, +0.091 ns
+     - +0.278 ns, +0.019 ns
+     - +0.278 ns, +0.019 ns
+   * - Worst tile at the virus workload
+     - VDD 0.678%, VSS 0.740%
+     - VDD 0.693%, VSS 0.774%
+     - VDD 0.693%, VSS 0.774%
+   * - Cells placed
+     - 62,853
+     - 64,118 with the spares
+     - as the base
+   * - Nets rerouted, masks
+     - 
+     - 
+     - 30; Metal2 to Metal4, Via1 to Via3
+
+Three small items of the reading of 1.3 were closed. The derivative's
+placement sum now covers 1.1's final DEF, whose pin order it reads. The
+block's floorplan bad case fails on the lines that it names. The review
+table gives each release's cases a prefix of their own (E1 to E7 for 1.1).
+The views of each corner are written in a session of their own, with only
+that corner's Liberty loaded, as they were since release 1.0.1.
+
+The items below are open on release 1.4, beside those of the README.
+
+.. list-table:: Open items of release 1.4
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - State
+   * - Spare reach
+     - 95.2% of the row samples lie within 100 um of a cluster, and the
+       farthest 139.9 um, along the edges of the engine column and the die,
+       where the k-means centres stand inward. More clusters would cross
+       the budget of about 1,100 cells
+   * - Binding
+     - greedy, one gate at a time, to the nearest free spare of its type.
+       Four of the eight gates are bound 148 to 165 um from their pins.
+       The ECO's registers keep over 4.3 ns of setup slack
+   * - Masks
+     - Metal4 and Via3 change where two rerouted nets lose shapes that they
+       had in the base, since whole nets are routed again
+   * - Fill stage of the ECO
+     - written through a DEF, which loses the 22 soft blockages round the
+       macros (used by placement only); dont_touch is set again on the free
+       spares by the script
+   * - Equivalence bad case
+     - the equivalence checker ends undecided (exit 2), not with a
+       counterexample, on the netlist with a load moved back; the bad case
+       takes either as the failure that it must show
+   * - Reset check
+     - judges 6 of the 12 control outputs of the base and the ECO: the
+       four handshake outputs and the two scan outputs whose chains end on
+       registers that the reset sets. The other six chains end on datapath
+       registers without reset
+   * - CI
+     - builds neither the base's final layout nor the ECO, so their own
+       steps and bad cases run in ``make signoff`` only
+   * - Cell count
+     - 64,118 placed with the 1,064 spares, 118 over the plan's 64,000,
+       since the base's own cells grew by 201 over R21 in repair. About 67
+       clusters would meet it, under the 70 that the spread asks for
+   * - Release
+     - not tagged; one clean ``make signoff`` of commit 764e709 or later is
+       due
+
+7 Closed work items
 ===================
 
 The work items below are closed. Each landed with its checks.
@@ -708,7 +829,7 @@ The work items below are closed. Each landed with its checks.
      - 1.0.1 and 1.1 rebuilt byte for byte as in R10 and signed off again,
        beside the grade, in R15 (80 minutes)
 
-7 Open items in detail
+8 Open items in detail
 ======================
 
 The README lists the open items in short. The table below gives those that

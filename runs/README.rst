@@ -60,6 +60,21 @@ R21. ``signoff.csv`` holds the derivative's figures as R21 recorded them,
 ``final_defs_v1_2.sha256`` the grade's final DEF at release 1.2, and
 ``worst_paths_r21_compact.txt`` the derivative's worst paths.
 
+R23 built and signed off the five layouts of release 1.4 from a clean
+clone, and R24 released the 1.4 base and ECO on its build
+(``r23_r24_release_1_4.rst``, with the trials T1 and T2 of the working
+build folder). ``signoff_r23_compact.txt``, ``signoff_r23_compact_eco.txt``
+and ``signoff_r24_release.txt`` are excerpts of their reports, and
+``worst_paths_r23_compact.txt`` and ``worst_paths_r25_compact_eco.txt`` (from R25, on the same layout) the
+worst paths of the base and the ECO. ``segment_fitter_compact_base_final_r23.png``,
+``segment_fitter_compact_base_units_r23.png`` and
+``ir_virus_VSS_r23_compact.png`` are the base's layout, units with the
+spares in black and VSS drop map, and
+``segment_fitter_compact_eco_units_r23.png`` the ECO's units, drawn as
+those of R05. ``signoff.csv`` holds the base's and the ECO's figures as
+R23 recorded them, and ``final_defs_v1_3.sha256`` the final DEF of release
+1.3 (R21), which is checked from the tag ``v1.3``.
+
 The hand-off views of R04 were read back after the run, and
 ``r04_handoff_views.rst`` records the parasitics that this changed.
 
@@ -321,3 +336,24 @@ of 3,125,587 um2.
      - 0
      - 906,476 (derivative, sign-off)
      - r21_r22_release_1_3.rst
+   * - R23
+     - 9501653
+     - make signoff of the five layouts from a clean clone (PASS for all
+       five)
+     - +0.278 (base, ECO)
+     - 0
+     - +0.019 (base, ECO)
+     - no router violation
+     - 0
+     - 923,680 (base and ECO, sign-off)
+     - r23_r24_release_1_4.rst
+   * - R24
+     - 9501653
+     - release runs of the base and the ECO on the layouts of R23 (PASS)
+     - +0.278
+     - 0
+     - +0.019
+     - as R23
+     - 0
+     - 923,680
+     - r23_r24_release_1_4.rst

@@ -61,19 +61,44 @@ segment_fitter_compact,bench_virus_latency_worst_cycles,8028
 segment_fitter_compact,bench_virus_passes_per_candidate,4
 segment_fitter_compact,bench_virus_sign_flip_share,1
 segment_fitter_compact,bench_virus_start_ns,115311
-segment_fitter_compact,cell_area_um2,906476
+segment_fitter_compact,cell_area_um2,923680
 segment_fitter_compact,core_area_um2,2.48905e+06
 segment_fitter_compact,die_area_um2,2.55716e+06
 segment_fitter_compact,excepted_endpoints,228
 segment_fitter_compact,exceptions,17
-segment_fitter_compact,hold_slack_ns,0.091266
+segment_fitter_compact,hold_slack_ns,0.01883
 segment_fitter_compact,max_delays_ns,7.142
 segment_fitter_compact,period_ns,7.142
-segment_fitter_compact,power_mw,57.8357
-segment_fitter_compact,setup_slack_ns,0.287529
+segment_fitter_compact,power_mw,58.0366
+segment_fitter_compact,setup_slack_ns,0.277804
 segment_fitter_compact,synth_cells,54921
 segment_fitter_compact,timed_endpoints,51945
-segment_fitter_compact,wire_length_um,3.59166e+06
+segment_fitter_compact,wire_length_um,3.64155e+06
+segment_fitter_compact_eco,bench_bank_fill_latency_mean_cycles,11960.5
+segment_fitter_compact_eco,bench_bank_fill_latency_worst_cycles,16421
+segment_fitter_compact_eco,bench_bist_end_ns,318534
+segment_fitter_compact_eco,bench_bist_start_ns,94949.3
+segment_fitter_compact_eco,bench_cycles,23953
+segment_fitter_compact_eco,bench_cycles_per_candidate,63.48
+segment_fitter_compact_eco,bench_virus_end_ns,165634
+segment_fitter_compact_eco,bench_virus_latency_mean_cycles,4123
+segment_fitter_compact_eco,bench_virus_latency_worst_cycles,8028
+segment_fitter_compact_eco,bench_virus_passes_per_candidate,4
+segment_fitter_compact_eco,bench_virus_sign_flip_share,1
+segment_fitter_compact_eco,bench_virus_start_ns,115311
+segment_fitter_compact_eco,cell_area_um2,923680
+segment_fitter_compact_eco,core_area_um2,2.48905e+06
+segment_fitter_compact_eco,die_area_um2,2.55716e+06
+segment_fitter_compact_eco,excepted_endpoints,228
+segment_fitter_compact_eco,exceptions,17
+segment_fitter_compact_eco,hold_slack_ns,0.01883
+segment_fitter_compact_eco,max_delays_ns,7.142
+segment_fitter_compact_eco,period_ns,7.142
+segment_fitter_compact_eco,power_mw,58.0381
+segment_fitter_compact_eco,setup_slack_ns,0.277809
+segment_fitter_compact_eco,synth_cells,55093
+segment_fitter_compact_eco,timed_endpoints,51945
+segment_fitter_compact_eco,wire_length_um,3.64413e+06
 segment_fitter_eco,bench_bank_fill_latency_mean_cycles,11961.6
 segment_fitter_eco,bench_bank_fill_latency_worst_cycles,16421
 segment_fitter_eco,bench_bist_end_ns,318476
