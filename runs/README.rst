@@ -357,3 +357,14 @@ of 3,125,587 um2.
      - 0
      - 923,680
      - r23_r24_release_1_4.rst
+   * - R25
+     - 764e709
+     - the ECO's sign-off steps again on the build of R23, with the three
+       steps that failed in R23 in the top make (PASS, every step)
+     - +0.278
+     - 0
+     - +0.019
+     - as R23
+     - 0
+     - 923,680
+     - r23_r24_release_1_4.rst

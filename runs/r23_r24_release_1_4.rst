@@ -1,6 +1,6 @@
-==========================
- R23 and R24 Release 1.4
-==========================
+=========================
+ R23 to R25 Release 1.4
+=========================
 
 1 Purpose
 =========
@@ -99,7 +99,19 @@ steps in the top make after the ECO's block steps.
 Run R25 then ran ``make eco-final check-final-defs`` and ``make
 compact-eco-signoff RUN=R25`` on the build of R23 at commit 764e709. The
 first rebuilt 1.1's ECO, whose placement sum R23 had rewritten, and its
-final DEF again equals R10's. @R25RESULT@
+final DEF again equals R10's. The second took 37 minutes (with
+CI beside it) and passed every step:
+
+.. code-block:: text
+
+   SIGNOFF PASS segment_fitter_compact_eco: 32 passed; not applicable: rebuilt, levels
+   compact-eco-signoff: every step passed
+   equivalence final: EQUIVALENT (exit 0)
+   compact-eco-equivalence-bad: the netlist with the old drop was not proved, as it must
+   compact-eco-map-bad: the proof refuted the registers behind the new drop, as it must
+   compact-eco-signoff: the equivalence and the mapping's bad case passed
+
+Its record item compared 27 figures with those that R23 wrote and passed.
 
 Each record item wrote 25 figures to ``signoff.csv``.
 
@@ -107,7 +119,7 @@ The base's final DEF equals that of trial T1 and the ECO's that of trial
 T2 byte for byte. The excerpts with the items and own steps of the base
 and the ECO are ``signoff_r23_compact.txt`` and
 ``signoff_r23_compact_eco.txt``, and their worst paths by unit are
-``worst_paths_r23_compact.txt`` and ``worst_paths_r25_compact_eco.txt`` (from R25, on the same layout).
+``worst_paths_r23_compact.txt`` and ``worst_paths_r25_compact_eco.txt``, from R25 on the same layout.
 
 .. list-table:: The base and the ECO in run R23
    :header-rows: 1
