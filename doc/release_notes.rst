@@ -655,9 +655,12 @@ and passed (``runs/r23_r24_release_1_4.rst``). Three own steps of the ECO
 (its equivalence, that step's bad case and the mapping's bad case) failed
 inside R23's ``make signoff``, since the make of the block's steps sent
 them to wrong folders and rules. Commit 764e709 runs them in the top make,
-and run R25 passed them on R23's build. Release 1.4 is not tagged until one
-``make signoff`` of the fixed commit passes from a clean clone. The table
-below compares the base and the ECO with release 1.3.
+and run R25 passed them on R23's build. Run R26 (``make signoff`` from a
+clean clone of commit 91b8bcb) then passed all five configurations and
+every own step, with the base's and the ECO's final DEFs and recorded
+figures equal to R23's, and run R27 applied the release bars to the base
+and the ECO on its build and passed. Release 1.4 is tagged ``v1.4``. The
+table below compares the base and the ECO with release 1.3.
 
 .. list-table:: Release 1.4 against 1.3
    :header-rows: 1
@@ -742,9 +745,6 @@ The items below are open on release 1.4, beside those of the README.
      - 64,118 placed with the 1,064 spares, 118 over the plan's 64,000,
        since the base's own cells grew by 201 over R21 in repair. About 67
        clusters would meet it, under the 70 that the spread asks for
-   * - Release
-     - not tagged; one clean ``make signoff`` of commit 764e709 or later is
-       due
 
 7 Closed work items
 ===================

@@ -74,6 +74,11 @@ spares in black and VSS drop map, and
 those of R05. ``signoff.csv`` holds the base's and the ECO's figures as
 R23 recorded them, and ``final_defs_v1_3.sha256`` the final DEF of release
 1.3 (R21), which is checked from the tag ``v1.3``.
+R26 rebuilt the five layouts of 1.4 from a clean clone of commit 91b8bcb
+with every own step passing, and R27 made the release runs on its build;
+``signoff_r27_release.txt`` holds their check lines, and
+``worst_paths_r26_compact.txt`` and ``worst_paths_r26_compact_eco.txt``
+the worst paths, as R23's but for the heading.
 
 The hand-off views of R04 were read back after the run, and
 ``r04_handoff_views.rst`` records the parasitics that this changed.
@@ -365,6 +370,27 @@ of 3,125,587 um2.
      - 0
      - +0.019
      - as R23
+     - 0
+     - 923,680
+     - r23_r24_release_1_4.rst
+   * - R26
+     - 91b8bcb
+     - make signoff of the five layouts from a clean clone (PASS for all
+       five, every own step)
+     - +0.278 (base, ECO)
+     - 0
+     - +0.019 (base, ECO)
+     - no router violation
+     - 0
+     - 923,680 (base and ECO, sign-off)
+     - r23_r24_release_1_4.rst
+   * - R27
+     - 91b8bcb
+     - release runs of the base and the ECO on the layouts of R26 (PASS)
+     - +0.278
+     - 0
+     - +0.019
+     - as R26
      - 0
      - 923,680
      - r23_r24_release_1_4.rst

@@ -1,5 +1,5 @@
 =========================
- R23 to R25 Release 1.4
+ R23 to R27 Release 1.4
 =========================
 
 1 Purpose
@@ -212,10 +212,10 @@ as at 1.3. Each check's line is in ``signoff_r24_release.txt``.
    PASS  record       27 of 27 items passed, 0 s
    SIGNOFF PASS segment_fitter_compact_eco: 32 passed; not applicable: rebuilt, levels
 
-Release 1.4 is not tagged. The release bars ask for one ``make signoff``
-from a clean clone with every own step passing, and R23 failed three of
-the ECO's. R25 passed them on R23's build after the fix, but a clean run of
-the fixed commit was not made in this session.
+The release bars ask for one ``make signoff`` from a clean clone with
+every own step passing, and R23 failed three of the ECO's. R25 passed them
+on R23's build after the fix, and runs R26 and R27 (section 7) made the
+clean run of the fixed commit and the release runs on its build.
 
 6 Not checked
 =============
@@ -226,3 +226,56 @@ The sign-off's size item limits the logic cells (52,677, at most 96,000)
 and passes. The items of the README's open list stand. R23 ran two
 sign-offs at a time and CI and the base's release run beside them, so its
 durations are not those of a quiet machine.
+
+7 Runs R26 and R27
+==================
+
+In a clean clone of commit 91b8bcb (764e709 with the records of R23 to
+R25) with an empty build folder, ``make signoff
+COMPACT_SIGNOFF_ARGS=--record COMPACT_ECO_SIGNOFF_ARGS=--record RUN=R26``
+took 101 minutes and 54 seconds on a quiet machine, with two sign-offs at
+a time. Every configuration and every own step passed:
+
+.. code-block:: text
+
+   signoff: final DEF as in R10: build/flow/results/ihp-sg13g2/segment_fitter/base/6_final.def: OK
+   signoff: final DEF as in R10: build/eco/flow/results/ihp-sg13g2/segment_fitter/base/6_final.def: OK
+   signoff: final DEF as in release 1.2: build/grade160/flow/results/ihp-sg13g2/segment_fitter/base/6_final.def: OK
+   SIGNOFF PASS segment_fitter: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS segment_fitter_eco: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS segment_fitter_160: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS segment_fitter_compact: 31 passed; not applicable: rebuilt, levels, record
+   SIGNOFF PASS segment_fitter_compact_eco: 31 passed; not applicable: rebuilt, levels, record
+   compact-signoff: every step passed
+   compact-eco-signoff: every step passed
+   compact-eco-signoff: the equivalence and the mapping's bad case passed
+   grade-ring-phases: PASS, 9 of 9 runs
+   signoff: the five layouts passed every step
+
+The base's final DEF (sha256 1854b050...) and the ECO's (018ecfe2...)
+equal those of R23 byte for byte. The record items wrote the same 25
+figures of each level to ``signoff.csv`` as R23, and the worst paths
+(``worst_paths_r26_compact.txt``, ``worst_paths_r26_compact_eco.txt``)
+differ from R23's and R25's in their heading only. The ECO's own steps
+counted 8 of 1,064 spares used (3 sg13g2_a21oi_1, 5 sg13g2_mux2_1) and
+the mask list Metal2, Metal3, Metal4, Via1, Via2 and Via3, with every
+front-end and contact layer equal; the bad cases of the mask comparison
+and the spare count failed as they must. 1.1's table of ECO figures came
+out as R10's but for the power of 1.0.1 at the virus workload, 58.15 mW
+against R10's 58.14 mW, with both final DEFs equal to R10's; that table
+is not committed again.
+
+Run R27 then ran ``signoff run ... --release`` for the base and the ECO
+side by side on the build of R26, 13 minutes each. Both passed, with 32
+checks passed and none failed; the frozen items (2 of 2 for the base, 11
+of 11 for the ECO), the goals (2 of 2, 3 of 3) and the record (27 of 27
+against the figures of R26) among them. Each check's line is in
+``signoff_r27_release.txt``.
+
+.. code-block:: text
+
+   SIGNOFF PASS segment_fitter_compact: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS segment_fitter_compact_eco: 32 passed; not applicable: rebuilt, levels
+
+With these, release 1.4 meets its release bars and is tagged ``v1.4`` on
+the commit that adds these records.
