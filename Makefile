@@ -63,6 +63,8 @@ include compact/compact.mk
 include eco/compact_eco_reset.mk
 include eco/spare_eco.mk
 include eco/compact_eco_checks.mk
+include lowpower/lowpower.mk
+include tests/lockstep/lockstep.mk
 include scripts/period_timing.mk
 
 SHELL      := /bin/bash
