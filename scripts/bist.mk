@@ -2,7 +2,7 @@
 # bist.mk    Memory BIST with planted faults, on RTL and routed netlist
 # ---------------------------------------------------------------------------
 
-.PHONY: check-bist-fault check-bist-fault-bad bist-final bist-final-bad
+.PHONY: check-bist-fault check-bist-fault-bad bist-final bist-final-bad bist-final-late-bad
 
 BIST_WORK    := $(CHECKS)/bist
 FAULT_TOP    := segment_fitter_fault_tb
@@ -54,7 +54,8 @@ check-bist-fault-bad:
 # routed delays of each corner and scan held off by the bench. Like the scan
 # check it reads the layout as it stands and never starts the flow. The
 # bench runs clk_core at BENCH_PERIOD (ns) where given, else at its own
-# default period.
+# default period. Every timing-check message fails its run unless it is of
+# a kind that the check accepts by name.
 BIST_FINAL     := $(CHECKS)/bist_final
 BIST_NETLIST   ?= $(RESULTS)/6_final.v
 BIST_CORNERS   := slow fast
@@ -66,6 +67,8 @@ SDF_SCOPE      := $(FAULT_TOP).bench.dut
 CELL_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 FINAL_FILES     = $(CELL_MODELS) $(SRAM_MODELS) $(BIST_NETLIST) $(BENCH_FILES)
+BENCH_SOURCE    = $(filter %/segment_fitter_tb.sv,$(BENCH_FILES))
+BIST_PERIOD     = $(or $(BENCH_PERIOD),$(shell sed -n 's/^ *real *period_ns *= *\([0-9.]*\);.*/\1/p' $(BENCH_SOURCE)))
 
 # $(1) name, $(2) corners, $(3) work folder, $(4) files that must exist besides
 define routed_sdf
@@ -86,11 +89,18 @@ endef
 # $(1) name, $(2) corners, $(3) expected macro, $(4) work folder
 define bist_final
 $(call routed_sdf,$(1),$(2),$(4),$(BIST_NETLIST)); \
+$(call bist_runs,$(1),$(2),$(3),$(4))
+endef
+
+# The runs alone, on the SDF files that the work folder holds already
+define bist_runs
 printf '%s\n' $(FINAL_FILES) > $(4)/files.f; \
 NAME=$(1) TOP=$(FAULT_TOP) FILES=$(4)/files.f WORK=$(4) \
     CORNERS="$(2)" SECONDS=$(BIST_SECONDS) FAULT_MACRO=3 FAULT_BIT=5 FAULT_VALUE=0 EXPECT_MACRO=$(3) \
-    PERIOD="$(BENCH_PERIOD)" NOTES="$(SIM_DELAY_NOTES)" \
-    $(foreach corner,$(2),SIMULATE_$(corner)="$(DELAY_SIM_RUN) $(call SIM_SDF,$(SDF_PICK_$(corner)),$(SDF_SCOPE),$(4)/$(corner).sdf,$(4)/$(corner).@RUN@.tchk.txt)") \
+    PERIOD="$(BENCH_PERIOD)" NOTES="$(SIM_DELAY_NOTES)" CHECK_PERIOD="$(BIST_PERIOD)" \
+    NETLIST=$(BIST_NETLIST) LIBERTY=$(CELL_TYP_LIB) CONFIG=$(SIGNOFF_CONF) SCOPE=$(SDF_SCOPE) \
+    $(foreach corner,$(2),SIMULATE_$(corner)="$(DELAY_SIM_RUN) $(call SIM_SDF,$(SDF_PICK_$(corner)),$(SDF_SCOPE),$(4)/$(corner).sdf,$(4)/$(corner).@RUN@.tchk.txt)" \
+        SDF_$(corner)=$(4)/$(corner).sdf PICK_$(corner)=$(SDF_PICK_$(corner))) \
     scripts/bist_final.sh
 endef
 
@@ -109,3 +119,31 @@ bist-final-bad:
 	    && grep -q '^bist-final fast: fault on macro 3 bit 5 stuck at 0, reported macro 3, FAIL' $$log \
 	    || { echo "bist-final-bad: the check failed, but not on the fault run alone"; exit 1; }; \
 	echo "bist-final-bad: the fault run failed with macro 3 reported against macro 4, as it must"
+
+# The late bad case moves one functional flop's data wire into the setup
+# window before the next edge in the slow SDF. A flop of the converter's
+# drift pipeline takes a new value with every hit of the clean run, which
+# must fail on that flop alone.
+LATE_FLOPS := u_converter.drift_q*
+
+bist-final-late-bad:
+	@work=$(CHECKS)/cases/bist_late; log=$$work/run.log; \
+	$(call routed_sdf,bist-final-late-bad,slow,$$work,$(BIST_NETLIST)); \
+	mv $$work/slow.sdf $$work/intact.sdf; \
+	python3 tests/cases/bist_late_data.py $(BIST_NETLIST) $$work/intact.sdf $$work/slow.sdf '$(LATE_FLOPS)' \
+	    $(BIST_PERIOD) > $$work/edit.log 2>&1 \
+	    || { cat $$work/edit.log; echo "bist-final-late-bad: no SDF edited"; exit 1; }; \
+	head -1 $$work/edit.log; \
+	victim=$$(sed -n 's/^victim //p' $$work/edit.log); \
+	if ( $(call bist_runs,bist-final,slow,3,$$work) ) > $$log 2>&1; then \
+	    cat $$log; echo "bist-final-late-bad: the run passed with the data of $$victim late"; exit 1; \
+	fi; \
+	grep '^bist-final slow: \(clean\|fault\)[ ,]\|^bist-final: ' $$log; \
+	grep -h '^other: ' $$work/slow.clean.checks.txt $$work/slow.fault.checks.txt > $$work/other.txt; \
+	head -2 $$work/other.txt; \
+	[ -s $$work/other.txt ] && ! grep -vF "on $$victim at " $$work/other.txt > /dev/null \
+	    && grep -q '^bist-final slow: clean PASS' $$log \
+	    && grep -q '^bist-final slow: fault on .* PASS$$' $$log \
+	    && ! grep -q '^bist-final slow: [a-z]*: FAIL' $$log \
+	    || { echo "bist-final-late-bad: the run failed, but not on the late data input of $$victim alone"; exit 1; }; \
+	echo "bist-final-late-bad: the run failed on the late data input of $$victim, as it must"

@@ -8,16 +8,22 @@
 # the run's name, FILES its file list, and NOTES the command that picks the
 # simulator's summary of annotation and timing checks from a log. PERIOD,
 # where set, is the clk_core period in ns that both runs pass to the bench.
+# The timing checks are judged on NETLIST with SDF_<corner> and PICK_<corner>,
+# the crossings of CONFIG and the clk_core period CHECK_PERIOD of the runs.
 
 set -u -o pipefail
 
-for setting in NAME TOP FILES WORK CORNERS SECONDS FAULT_MACRO FAULT_BIT FAULT_VALUE NOTES; do
+for setting in NAME TOP FILES WORK CORNERS SECONDS FAULT_MACRO FAULT_BIT FAULT_VALUE NOTES \
+               NETLIST LIBERTY CONFIG SCOPE CHECK_PERIOD; do
     [ -n "${!setting:-}" ] || { echo "${NAME:-bist_final}: FAIL, $setting is not set"; exit 1; }
 done
 for corner in $CORNERS; do
-    simulate=SIMULATE_$corner
-    [ -n "${!simulate:-}" ] || { echo "$NAME: FAIL, $simulate is not set"; exit 1; }
+    for setting in SIMULATE_$corner SDF_$corner PICK_$corner; do
+        [ -n "${!setting:-}" ] || { echo "$NAME: FAIL, $setting is not set"; exit 1; }
+    done
 done
+[[ "$CHECK_PERIOD" =~ ^[0-9]+(\.[0-9]+)?$ ]] && awk -v p="$CHECK_PERIOD" 'BEGIN { exit !(p > 0) }' \
+    || { echo "$NAME: FAIL, clk_core period '$CHECK_PERIOD' is no positive number of ns"; exit 1; }
 
 # The bench expects the planted macro to fail, unless EXPECT_MACRO names
 # another one for a bad case
@@ -46,7 +52,7 @@ for corner in $CORNERS; do
     for run in clean fault; do
         args=${run}_args
         log=$WORK/$corner.$run.log
-        rm -f "$log" "$log.status"
+        rm -f "$log" "$log.status" "$WORK/$corner.$run.tchk.txt"
         command=${!simulate}
         ( timeout "$SECONDS" ${command//@RUN@/$run} -f "$FILES" --top "$TOP" ${!args} > "$log" 2>&1
           echo $? > "$log.status" ) &
@@ -89,12 +95,14 @@ total=0
 for corner in $CORNERS; do
     clean=$WORK/$corner.clean.log
     fault=$WORK/$corner.fault.log
+    clean_bench=FAIL
+    fault_bench=FAIL
 
     judge "$clean"
     total=$((total + 1))
     if [ "$bench" = PASS ] && [[ "$first" =~ ^([0-9]+)\ of\ ([0-9]+)\ macros\ pass,\ BIST_FAIL\ 0000$ ]] \
        && [ "${BASH_REMATCH[1]}" = "${BASH_REMATCH[2]}" ]; then
-        passed=$((passed + 1))
+        clean_bench=PASS
         echo "$NAME $corner: clean PASS, ${BASH_REMATCH[1]} of ${BASH_REMATCH[2]} macros pass"
     else
         echo "$NAME $corner: clean FAIL, ${first:-no BIST result} ($bench), see $clean"
@@ -107,7 +115,7 @@ for corner in $CORNERS; do
     macros=$(failing_macros "${reported:-0}")
     if [ "$bench" = PASS ] && [ -n "$reported" ] && [ $((16#$reported)) -eq $((1 << FAULT_MACRO)) ] \
        && [ "$EXPECT_MACRO" = "$FAULT_MACRO" ]; then
-        passed=$((passed + 1))
+        fault_bench=PASS
         echo "$NAME $corner: fault on macro $FAULT_MACRO bit $FAULT_BIT stuck at $FAULT_VALUE, reported macro $macros only, PASS"
     else
         echo "$NAME $corner: fault on macro $FAULT_MACRO bit $FAULT_BIT stuck at $FAULT_VALUE, reported ${reported:+macro }$macros, FAIL ($bench), see $fault"
@@ -116,6 +124,19 @@ for corner in $CORNERS; do
 
     for run in clean fault; do
         eval "$NOTES" "$WORK/$corner.$run.log" | sed "s/^/$NAME $corner: $run: /"
+    done
+
+    # A run passes on its bench verdict and on timing checks of accepted kinds alone
+    sdf=SDF_$corner
+    pick=PICK_$corner
+    for run in clean fault; do
+        python3 scripts/bist_checks.py --name "$NAME $corner" --run $run --log "$WORK/$corner.$run.log" \
+            --report "$WORK/$corner.$run.tchk.txt" --sdf "${!sdf}" --pick "${!pick}" --scope "$SCOPE" \
+            --netlist "$NETLIST" --liberty "$LIBERTY" --config "$CONFIG" --period "$CHECK_PERIOD" \
+            --record "$WORK/$corner.$run.checks.txt"
+        timing=$?
+        verdict=${run}_bench
+        [ $timing -eq 0 ] && [ "${!verdict}" = PASS ] && passed=$((passed + 1))
     done
 done
 

@@ -165,6 +165,50 @@ def read_def_masters(path, names):
 
 
 # ---------------------------------------------------------------------------
+# Timing-check messages
+# ---------------------------------------------------------------------------
+
+def read_messages(log, report, fail):
+    """Rows of the timing-check report and the picoseconds of its time unit,
+    or None where the summary line or the report is missing."""
+    summaries = [line for line in log if line.startswith("[tchk]")]
+    if len(summaries) != 1 or not TCHK_LINE.match(summaries[0]):
+        fail(f"no single [tchk] summary line in the log ({len(summaries)} found)")
+        return None
+    tchk = TCHK_LINE.match(summaries[0])
+    scale = int(tchk.group("unit")) * PICOSECONDS[tchk.group("scale")]
+    try:
+        with open(report) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"no timing-check report: {error}")
+        return None
+    if not lines or lines[0].split("\t") != REPORT_HEADER:
+        fail(f"the timing-check report {report} has no header line")
+        return None
+
+    rows = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(REPORT_HEADER) or not all(re.fullmatch(r"-?\d+", fields[index]) for index in (0, 4, 5, 6, 7)) \
+           or not re.fullmatch(r"\$\w+", fields[3]):
+            fail(f"unparsed timing-check line {number}: {line}")
+            continue
+        rows.append(dict(zip(REPORT_HEADER, fields)))
+    if len(rows) != int(tchk.group("violations")) \
+       or len({row["instance"] for row in rows}) != int(tchk.group("instances")):
+        fail(f"the report holds {len(rows)} messages on {len({row['instance'] for row in rows})} instances, "
+             f"the simulator counts {tchk.group('violations')} on {tchk.group('instances')}")
+    return rows, scale
+
+
+def limit_pins(limits, name, check, limit):
+    """Pins of an instance whose limit in the SDF for a check ($setup or
+    $hold) equals the reported one, in ps."""
+    return sorted({pin for kind, pin, value in limits.get(name, []) if kind == check[1:].upper() and value == limit})
+
+
+# ---------------------------------------------------------------------------
 # Verdicts
 # ---------------------------------------------------------------------------
 
@@ -331,34 +375,10 @@ def main():
     # Timing-check messages
     # -----------------------------------------------------------------------
 
-    summaries = [line for line in log if line.startswith("[tchk]")]
-    if len(summaries) != 1 or not TCHK_LINE.match(summaries[0]):
-        fail(f"no single [tchk] summary line in the log ({len(summaries)} found)")
+    messages = read_messages(log, options.report, fail)
+    if messages is None:
         finish()
-    tchk = TCHK_LINE.match(summaries[0])
-    scale = int(tchk.group("unit")) * PICOSECONDS[tchk.group("scale")]
-    try:
-        with open(options.report) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        fail(f"no timing-check report: {error}")
-        finish()
-    if not lines or lines[0].split("\t") != REPORT_HEADER:
-        fail(f"the timing-check report {options.report} has no header line")
-        finish()
-
-    rows = []
-    for number, line in enumerate(lines[1:], start=2):
-        fields = line.split("\t")
-        if len(fields) != len(REPORT_HEADER) or not all(re.fullmatch(r"-?\d+", fields[index]) for index in (0, 4, 5, 6, 7)) \
-           or not re.fullmatch(r"\$\w+", fields[3]):
-            fail(f"unparsed timing-check line {number}: {line}")
-            continue
-        rows.append(dict(zip(REPORT_HEADER, fields)))
-    if len(rows) != int(tchk.group("violations")) \
-       or len({row["instance"] for row in rows}) != int(tchk.group("instances")):
-        fail(f"the report holds {len(rows)} messages on {len({row['instance'] for row in rows})} instances, "
-             f"the simulator counts {tchk.group('violations')} on {tchk.group('instances')}")
+    rows, scale = messages
 
     accepted = defaultdict(list)
     failing = defaultdict(list)
@@ -387,8 +407,7 @@ def main():
             failing[name].append((when, "clock or reset of a chain flop"))
             continue
         limit = round(int(row["limit"]) * scale)
-        pins = sorted({pin for check, pin, value in limits.get(name, [])
-                       if check == row["check"][1:].upper() and value == limit})
+        pins = limit_pins(limits, name, row["check"], limit)
         if not pins:
             failing[name].append((when, f"limit {limit} ps matches no {row['check'][1:]} limit of the SDF"))
         elif pins == ["D"]:
