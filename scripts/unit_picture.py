@@ -5,6 +5,7 @@
 # Run in KLayout: klayout -zz -r scripts/unit_picture.py -rd def_file=FILE
 # -rd lefs="FILES" -rd png=FILE [-rd height=800]
 
+import fnmatch
 import re
 from collections import Counter
 
@@ -23,9 +24,15 @@ UNITS = [
     ("output", ["u_segment_output"], 0xe6c619),
     ("seed queue", ["u_seed_queue"], 0x17becf),
     ("ring and BIST", ["u_ring_node", "u_ring_bridge", "u_config", "u_mbist"], 0x8c564b),
-    ("spare cells", ["spare"], 0x000000),
+    ("spare cells", [], 0x000000),
 ]
 OTHER = ("clock, reset and scan", 0x9a9a9a)
+
+# Spares go by their instance name alone. They neither take a unit from
+# their nets nor give one, since tie cells and the ECO's cells share nets
+# with them.
+SPARE = len(UNITS) - 1
+SPARE_NAME = "spare_*"
 
 # The clock and scan_en trees, the synchronizers and the clock muxes stay
 # grey and pass no unit on
@@ -37,6 +44,8 @@ MAX_PINS = 24
 
 
 def unit_by_name(name):
+    if fnmatch.fnmatchcase(name, SPARE_NAME):
+        return SPARE
     for index, (_, prefixes, _) in enumerate(UNITS):
         for prefix in prefixes:
             if name.startswith(prefix + ".") or name.startswith(prefix + "_"):
@@ -147,7 +156,7 @@ def assign_units(cells, nets, blocks):
             for members in neighbours[name]:
                 for member in members:
                     value = unit.get(member)
-                    if value is not None and value >= 0:
+                    if value is not None and value >= 0 and value != SPARE:
                         votes[value] += 1
             if votes:
                 found[name] = min(votes.items(), key=lambda item: (-item[1], item[0]))[0]
@@ -273,3 +282,5 @@ counts = draw(units, die, cells, unit, sizes, blocks, png, int(globals().get("he
 named = sum(1 for name, value in unit.items() if value is not None and value >= 0 and unit_by_name(name) is not None)
 print(f"unit_picture: {png}, {len(cells)} instances, {named} named by unit, "
       + ", ".join(f"{UNITS[index][0] if index >= 0 else OTHER[0]} {count}" for index, count in sorted(counts.items())))
+spares = sum(1 for name in cells if unit_by_name(name) == SPARE)
+print(f"unit_picture: {counts[SPARE]} spare cells drawn, {spares} instances named {SPARE_NAME}")
