@@ -689,38 +689,41 @@ SIGNOFF_COMMAND := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u ECO_SRC_READY sign
 IR_LIMIT_PCT    = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(DESIGN).limits.toml)
 IR_MAP          = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct $(IR_LIMIT_PCT)
 
-# The five layouts side by side, since the ECO, the grade, the compact base
-# and its metal-only ECO need only the layouts before them, then the grade's
-# ring runs at other core periods. The patched copies and the reset bench
-# are made once before, and the makes side by side only read them. The
-# final DEFs of 1.0.1 and 1.1 must equal those of R10 byte for byte, and the
-# grade's that of release 1.2. Release 1.3's final DEF is checked from its
-# tag, since the base of 1.4 replaces its layout on main.
+# The six layouts side by side, since the ECO, the grade, the compact base,
+# its metal-only ECO and the low-power revision need only the layouts before
+# them, then the grade's ring runs at other core periods. The patched copies
+# and the reset bench are made once before, and the makes side by side only
+# read them. The final DEFs of 1.0.1 and 1.1 must equal those of R10 byte
+# for byte, the grade's that of release 1.2, and the 1.4 base's and ECO's
+# those of R26. Release 1.3's final DEF is checked from its tag, since the
+# base of 1.4 replaces its layout on main.
 FINAL_DEFS_R10  := runs/final_defs_r10.sha256
 FINAL_DEFS_V1_2 := runs/final_defs_v1_2.sha256
-SIGNOFF_LOGS     = $(foreach folder,$(SIGNOFF_DIR) $(ECO)/signoff $(GRADE)/signoff $(COMPACT)/signoff $(COMPACT_ECO)/signoff,$(folder)/full.log)
+FINAL_DEFS_V1_4 := runs/final_defs_v1_4.sha256
+SIGNOFF_LOGS     = $(foreach folder,$(SIGNOFF_DIR) $(ECO)/signoff $(GRADE)/signoff $(COMPACT)/signoff $(COMPACT_ECO)/signoff $(LP)/signoff,$(folder)/full.log)
 
 # Two sign-offs run at a time: with four side by side and a layout beside
 # them the machine ran out of memory in one of them (run R19).
 SIGNOFF_JOBS ?= 2
 
 signoff:
-	@$(MAKE) --no-print-directory eco-src compact-eco-src || { echo "signoff: FAIL, no patched copy"; exit 1; }
+	@$(MAKE) --no-print-directory eco-src compact-eco-src lp-src || { echo "signoff: FAIL, no patched copy"; exit 1; }
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-block eco-signoff grade-signoff compact-signoff compact-eco-signoff \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-block eco-signoff grade-signoff compact-signoff compact-eco-signoff lp-signoff \
 	    ECO_SRC_READY=1 || status=$$?; \
 	$(if $(SIGNOFF_DRY_RUN),exit $$status;) \
 	$(MAKE) --no-print-directory eco-figures || status=1; \
 	mkdir -p $(GRADE)/signoff; \
 	$(MAKE) --no-print-directory grade-ring-phases | tee $(GRADE)/signoff/ring_phases.log || status=1; \
 	$(MAKE) --no-print-directory check-final-defs || status=1; \
-	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^compact-signoff: \|^compact-eco-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF ' \
-	    $(SIGNOFF_LOGS) $(SIGNOFF_LOGS:full.log=steps.log) $(GRADE)/signoff/ring_phases.log 2>/dev/null || true; \
-	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff, $(GRADE)/signoff, $(COMPACT)/signoff and $(COMPACT_ECO)/signoff"; exit 1; }; \
+	mkdir -p $(CHECKS); $(MAKE) --no-print-directory bist-final-late-bad | tee $(CHECKS)/bist_late_bad.log || status=1; \
+	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^compact-signoff: \|^compact-eco-signoff: \|^lp-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF \|^bist-final-late-bad: ' \
+	    $(SIGNOFF_LOGS) $(SIGNOFF_LOGS:full.log=steps.log) $(GRADE)/signoff/ring_phases.log $(CHECKS)/bist_late_bad.log 2>/dev/null || true; \
+	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff, $(GRADE)/signoff, $(COMPACT)/signoff, $(COMPACT_ECO)/signoff and $(LP)/signoff"; exit 1; }; \
 	open=0; grep -q '^SIGNOFF OPEN ' $(SIGNOFF_LOGS) || open=$$?; \
 	case $$open in \
-	    0) echo "signoff: the five layouts passed every step, with items open on the pending list";; \
-	    1) echo "signoff: the five layouts passed every step";; \
+	    0) echo "signoff: the six layouts passed every step, with items open on the pending list";; \
+	    1) echo "signoff: the six layouts passed every step";; \
 	    *) echo "signoff: FAIL, no sign-off log to read the open items from"; exit 1;; \
 	esac
 
@@ -729,6 +732,7 @@ check-final-defs:
 	@status=0; \
 	sha256sum --check --strict $(FINAL_DEFS_R10) 2>&1 | sed 's/^/signoff: final DEF as in R10: /' || status=1; \
 	sha256sum --check --strict $(FINAL_DEFS_V1_2) 2>&1 | sed 's/^/signoff: final DEF as in release 1.2: /' || status=1; \
+	sha256sum --check --strict $(FINAL_DEFS_V1_4) 2>&1 | sed 's/^/signoff: final DEF as in release 1.4: /' || status=1; \
 	exit $$status
 
 # make runs a recipe line that names $(MAKE) even under make -n, and the

@@ -113,7 +113,7 @@ LP_AS_BLOCK = BUILD=$(LP_WORK) FLOW_CONFIG=$(LP_FLOW) THREADS=$(LP_THREADS) \
               BENCH_FILES="+incdir+$(LP_SRC)/tests/cases $(addprefix $(LP_SRC)/,$(BENCH_FILES))" \
               SIGNOFF_BEFORE="check-floorplan lp-reset-x check-clock check-hold-buffers" \
               SIGNOFF_AFTER="$(SIGNOFF_AFTER) broadcast-slack" \
-              FLOORPLAN_TARGETS=$(COMPACT_TARGETS)
+              FLOORPLAN_TARGETS=$(COMPACT_TARGETS) FLOORPLAN_CONFIGS="flow/config.mk $(COMPACT_FLOW) $(LP_FLOW)"
 
 # The revision's final layout and GDS, made once by the top make
 lp-layout: $(LP_DESIGN) compact-layout

@@ -115,6 +115,8 @@ step eco-src-bad make eco-src-bad
 step eco-src-ready-bad make eco-src-ready-bad
 step compact-eco-src make compact-eco-src
 step compact-eco-src-ready-bad make compact-eco-src-ready-bad
+step lp-src make lp-src
+step lp-src-ready-bad make lp-src-ready-bad
 export ECO_SRC_READY=1
 
 # The patched copy's sign-off runs beside the mutant proofs, which take
@@ -123,6 +125,8 @@ start_step eco-function signoff_step PARTIAL eco/segment_fitter_eco.toml -j 4 \
     --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
 start_step compact-eco-function signoff_step PARTIAL eco/segment_fitter_compact_eco.toml -j 4 \
     --only lock,design,bench,coverage,mutants --out build/signoff/compact_eco_function
+start_step lp-function signoff_step PARTIAL signoff/segment_fitter_lp.toml -j 4 \
+    --only lock,design,bench,coverage,mutants --out build/signoff/lp_function
 step eco-bench make eco-bench
 step eco-bench-bad make eco-bench-bad
 step eco-bist-fault make eco-bist-fault
@@ -135,6 +139,11 @@ step compact-eco-drop-floor make compact-eco-drop-floor
 step compact-eco-drop-floor-bad make compact-eco-drop-floor-bad
 step compact-eco-bist-fault make compact-eco-bist-fault
 step compact-eco-bist-fault-bad make compact-eco-bist-fault-bad
+
+# The low-power revision against 1.4 in lockstep, and its directed case
+step lp-lockstep-short make lp-lockstep-short
+step lp-lockstep-bad make lp-lockstep-bad
+step lp-drop-floor make lp-drop-floor
 
 # The 160 MHz grade's checks of the patched copy, then its function
 # sign-off, and its synthesis and early sign-off on the synthesized netlist,
@@ -152,6 +161,7 @@ start_step grade-early grade_early
 step mutant-proofs make prove-mutants
 wait_step eco-function
 wait_step compact-eco-function
+wait_step lp-function
 wait_step grade-function
 wait_step grade-early
 
@@ -179,6 +189,10 @@ wait_step compact-early
 step compact-floorplan make compact-check-floorplan
 step compact-floorplan-bad make compact-check-floorplan-bad
 step compact-spares-bad make compact-spares-bad
+
+# The low-power revision placed on the compact base's outline and pins
+step lp-place make lp-place
+step lp-floorplan make lp-check-floorplan
 
 # ---------------------------------------------------------------------------
 # Summary
