@@ -29,14 +29,7 @@ export PRE_IO_PLACEMENT_TCL = $(LOWPOWER_SCRIPTS)/pins.tcl
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# Smaller cells and larger sink clusters than the block's buffers of 8 and
-# 16: in the 1.4 base the tree's own cells drew 17.6 of its 58.0 mW at the
-# virus workload. Leaves of buf_2 cut that to 11.1 mW on the 1.4 netlist (T3),
-# but with the group gates the tree was 17 levels deep and 3.10 ns late, so
-# the tree keeps buf_8 and the root buf_16 (2.74 ns at most, 4.7 against
-# 5.9 mW at the virus workload in trials T4 and T5).
-export CLOCK_TRUNK_BUFFER = sg13g2_buf_8
-export CTS_CLUSTER_SIZE   = 16
-export CTS_BUFFERS        = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CTS_ARGS           = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.3 -apply_ndr none \
-                            -buf_list "$(CTS_BUFFERS)" -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8
+# The block's tree and trunk. Smaller cells saved 1.5 to 2.9 mW at the
+# virus workload (trials T4, T5 and T7), but behind the group gates the
+# test clock then reached its last register 2.97 to 3.10 ns late, at or over
+# the 3.0 ns limit, against 2.77 ns with the block's cells (trial T6).

@@ -2,7 +2,8 @@
 # lowpower.mk    Low-power revision of release 1.4
 # ---------------------------------------------------------------------------
 
-.PHONY: lp-src lp-src-ready-bad lp-bench lp-drop-floor lp-bist-fault lp-layout lp-signoff lp-power
+.PHONY: lp-src lp-src-ready-bad lp-bench lp-drop-floor lp-bist-fault lp-layout lp-signoff lp-reset-x \
+        lp-power-windows lp-power-windows-bad lp-power lp-power-units-bad
 
 LP         := build/lowpower
 LP_SRC     := $(LP)/src
@@ -130,6 +131,88 @@ lp-signoff: $(LP_DESIGN) lp-layout
 lp-%: $(LP_DESIGN) FORCE
 	@$(MAKE) --no-print-directory $* $(LP_AS_BLOCK)
 
-# The four-state reset check of the final netlist
+# The four-state reset check of the final netlist, with the revision's
+# table of chain-end registers
+lp-reset-x: COMPACT_CHAIN_ENDS = lowpower/reset_chain_ends.txt
 lp-reset-x:
 	@$(call compact_reset_x,lp-reset-x,$(LP_RESULTS)/6_final.v,$(LP_CHECKS)/reset)
+
+# ---------------------------------------------------------------------------
+# Power at three workloads
+# ---------------------------------------------------------------------------
+
+# The typical and idle windows come from the port waveform of the random
+# run with seed 1, on the revision's RTL, and must equal the numbers that
+# the measurement configurations hold
+LP_PROBE := $(LP_CHECKS)/power_windows
+
+lp-power-windows: $(LP_DESIGN)
+	@$(call compact_eco_bench_files,$(LP_DESIGN),$(LP_PROBE),$(LP_RTL_FILES))
+	@echo tests/power/port_probe.sv >> $(LP_PROBE)/files.f
+	@timeout $(SIM_SECONDS) $(SIM_RUN) -f $(LP_PROBE)/files.f --top segment_fitter_tb --top port_probe \
+	    +test=random +seed=1 +probe_vcd=$(LP_PROBE)/random1.vcd > $(LP_PROBE)/random1.log 2>&1 \
+	    && grep -q '^BENCH PASS$$' $(LP_PROBE)/random1.log \
+	    || { tail -5 $(LP_PROBE)/random1.log; echo "lp-power-windows: FAIL, the random run did not pass"; exit 1; }
+	@python3 scripts/power_windows.py $(LP_PROBE)/random1.vcd | tee $(LP_PROBE)/windows.txt
+	@status=0; for workload in typical idle; do \
+	    for config in signoff/segment_fitter_compact_$$workload.toml signoff/segment_fitter_lp_$$workload.toml; do \
+	        python3 -c 'import sys, tomllib; power = tomllib.load(open(sys.argv[1], "rb"))["power"]; \
+	            print(power["from_ns"], power["to_ns"])' $$config > $(LP_PROBE)/$$workload.window; \
+	        read start stop < $(LP_PROBE)/$$workload.window; \
+	        case $$workload in \
+	            typical) line=$$(sed -n 's/^traffic: \([0-9.]*\) to \([0-9.]*\) ns.*/\1 \2/p' $(LP_PROBE)/windows.txt);; \
+	            idle)    line=$$(sed -n 's/^idle: \([0-9.]*\) to \([0-9.]*\) ns.*/\1 \2/p' $(LP_PROBE)/windows.txt);; \
+	        esac; \
+	        if awk -v a="$$start" -v b="$$stop" -v line="$$line" 'BEGIN { split(line, w, " "); \
+	            exit !(line != "" && a >= w[1] - 10 && a <= w[1] + 1000 && b <= w[2] + 10 && b >= w[2] - 1000) }'; then \
+	            echo "lp-power-windows: $$config window $$start to $$stop ns lies on the $$workload stretch $$line"; \
+	        else \
+	            echo "lp-power-windows: FAIL, $$config window $$start to $$stop ns against the $$workload stretch $${line:-none}"; status=1; \
+	        fi; \
+	    done; \
+	done; exit $$status
+
+# The bad case cuts the segment port out of the waveform, so the script
+# must refuse it
+lp-power-windows-bad: lp-power-windows
+	@grep -v ' seg_valid \| seg_ready ' $(LP_PROBE)/random1.vcd > $(LP_PROBE)/no_seg.vcd
+	@log=$(LP_PROBE)/no_seg.log; \
+	if python3 scripts/power_windows.py $(LP_PROBE)/no_seg.vcd > $$log 2>&1; then \
+	    cat $$log; echo "lp-power-windows-bad: a waveform without the segment port was read"; exit 1; \
+	fi; \
+	cat $$log; grep -q '^power_windows: FAIL, .* has no seg_ready, seg_valid$$' $$log \
+	    || { echo "lp-power-windows-bad: the script failed, but not on the missing port"; exit 1; }; \
+	echo "lp-power-windows-bad: the waveform without the segment port was refused, as it must"
+
+# Each workload's power in a sign-off run of its own, for the 1.4 base and
+# the revision, then by unit and class. Three runs go side by side.
+LP_POWER := $(LP)/power
+LP_POWER_CONFIGS = base14_virus:signoff/segment_fitter_compact.toml base14_typical:signoff/segment_fitter_compact_typical.toml \
+                   base14_idle:signoff/segment_fitter_compact_idle.toml lp_virus:$(LP_CONFIG) \
+                   lp_typical:signoff/segment_fitter_lp_typical.toml lp_idle:signoff/segment_fitter_lp_idle.toml
+
+lp-power:
+	@mkdir -p $(LP_POWER)
+	@printf '%s\n' $(LP_POWER_CONFIGS) | xargs -P 3 -I{} sh -c 'name=$${1%%:*}; config=$${1#*:}; \
+	    $(SIGNOFF_COMMAND) $$config --only power --out $(LP_POWER)/$$name > $(LP_POWER)/$$name.log 2>&1' _ {}
+	@status=0; for entry in $(LP_POWER_CONFIGS); do \
+	    name=$${entry%%:*}; \
+	    python3 scripts/power_units.py $(LP_POWER)/$$name --label $$name --tsv $(LP_POWER)/$$name.tsv \
+	        > $(LP_POWER)/$$name.txt 2>&1 || status=1; \
+	    head -1 $(LP_POWER)/$$name.txt; \
+	done; exit $$status
+
+# The bad case drops the clock tree's rows from a copy of a run's
+# instances, so the sum by unit must miss the run's power figure
+lp-power-units-bad:
+	@[ -s $(LP_POWER)/lp_virus/power/instances.tsv ] || { echo "lp-power-units-bad: FAIL, no power run in $(LP_POWER)/lp_virus; make lp-power first"; exit 1; }
+	@rm -rf $(LP_POWER)/cases/short; mkdir -p $(LP_POWER)/cases/short/power
+	@cp -r $(LP_POWER)/lp_virus/report.json $(LP_POWER)/lp_virus/activity $(LP_POWER)/cases/short/
+	@grep -v '^clkbuf_' $(LP_POWER)/lp_virus/power/instances.tsv > $(LP_POWER)/cases/short/power/instances.tsv
+	@log=$(LP_POWER)/cases/short.log; \
+	if python3 scripts/power_units.py $(LP_POWER)/cases/short > $$log 2>&1; then \
+	    cat $$log; echo "lp-power-units-bad: a run without its clock tree was summed"; exit 1; \
+	fi; \
+	cat $$log; grep -q '^power_units: FAIL, instances sum to [0-9.]* mW against power_mw [0-9.]*$$' $$log \
+	    || { echo "lp-power-units-bad: the script failed, but not on the sum"; exit 1; }; \
+	echo "lp-power-units-bad: the instances without the clock tree were refused, as it must"

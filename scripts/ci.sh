@@ -144,6 +144,8 @@ step compact-eco-bist-fault-bad make compact-eco-bist-fault-bad
 step lp-lockstep-short make lp-lockstep-short
 step lp-lockstep-bad make lp-lockstep-bad
 step lp-drop-floor make lp-drop-floor
+step lp-power-windows make lp-power-windows
+step lp-power-windows-bad make lp-power-windows-bad
 
 # The 160 MHz grade's checks of the patched copy, then its function
 # sign-off, and its synthesis and early sign-off on the synthesized netlist,
