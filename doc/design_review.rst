@@ -668,3 +668,73 @@ fix that the plan takes and the test or run that covered it.
      - ``make compact-eco-spares`` and its bad case, held wiring, and the
        goals item of the ECO's sign-off with ``nets_rerouted`` at most 30
        (R23)
+
+8 Release 1.5
+=============
+
+The plan of the low-power revision was read before work started, by
+working cases through it. The table below gives each case, the answer in
+the revision and the test or run that covers it.
+
+.. list-table:: Cases of the release 1.5 plan
+   :header-rows: 1
+   :widths: 6 32 30 32
+
+   * - Case
+     - Finding
+     - Answer
+     - Test or run
+   * - P1
+     - The BIST runs on the final netlists print timing-check messages on
+       the first stage of the ring bridge's request synchronizer and on a
+       scan-data input fed by a lockup latch while ``scan_en`` is low.
+       Failing on any message would fail every layout.
+     - ``bist-final`` fails on every message except named, counted kinds:
+       the first stage of a listed synchronizer (data pin only), the scan
+       data of a lockup-fed flop (scan pin only), and, found on 1.0.1,
+       the settling before the first clk_core edge (setup and hold checks
+       whose edge comes before the second edge at the port).
+     - ``bist-final`` on each of the six layouts in ``make signoff``, and
+       ``make bist-final-late-bad``, which delays one converter flop's
+       data input into its setup window and fails on that flop alone.
+       The third kind is not in the plan and is listed as open
+   * - P2
+     - About 1,690 flip-flops take every edge in a 1.4 idle window, 528 of
+       them the capture registers and 230 the bank port registers. Gating
+       a capture register on the functional read alone breaks the BIST.
+     - The capture registers load one cycle after a functional or BIST
+       read, the bank port registers on a write or read request.
+     - 1,699 flip-flops on a free clk_core in 1.4 and 128 in 1.5 by
+       ``make lp-gated-flops``, the idle power by unit before and after
+       (``make lp-power``), ``bist-final`` on the revision and the BIST
+       runs of the bench and fault bench on its RTL
+   * - P3
+     - The bench prints window figures for the virus and the BIST only, a
+       value passed with ``-D`` reaches ``from_ns`` as a string, and
+       ``bank_fill`` is the virus again.
+     - The typical and idle windows are numbers in measurement
+       configurations, taken from the port waveform of the random run
+       with seed 1.
+     - ``make lp-power-windows`` and its bad case, and the three power
+       runs of 1.4 and 1.5 in ``make lp-power``
+   * - P4
+     - The seed queue's 48-bit write data cannot take its enable from a
+       register one cycle ahead, since the seed would be lost.
+     - Its gate opens on ``seed_valid`` AND the registered ``seed_ready``,
+       as the converter's does on the hit port.
+     - the lockstep run (1,358 seeds accepted in 200,000 cycles, 0
+       differences), and the seed port's setup paths in the worst-path
+       excerpt of the revision's sign-off
+   * - P5
+     - With gates the revision is over the plan's 64,000 placed cells by
+       construction, since 1.4 already counted 64,118 with its spares.
+     - The size row counts the design's own placed cells against 64,000
+       and the spares apart, for 1.4 too.
+     - the README's size row
+   * - P6
+     - With the first engine and solver groups alone the removed clock
+       edges give about 5.8 to 11.8 mW against the 9.04 mW needed.
+     - The accumulators, current-candidate, result and cosine registers
+       join the engine's groups, and the memory ports and the ungated
+       units get gates of their own.
+     - the virus power against the goal in the revision's sign-off

@@ -29,7 +29,8 @@ export PRE_IO_PLACEMENT_TCL = $(LOWPOWER_SCRIPTS)/pins.tcl
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# The block's tree and trunk. Smaller cells saved 1.5 to 2.9 mW at the
-# virus workload (trials T4, T5 and T7), but behind the group gates the
-# test clock then reached its last register 2.97 to 3.10 ns late, at or over
-# the 3.0 ns limit, against 2.77 ns with the block's cells (trial T6).
+# The block's tree and trunk. Smaller cells saved 1.5 to 3.0 mW at the
+# virus workload (trials T3, T4 and T7), but behind the group gates the
+# test clock then reached its last register 2.97 to 3.05 ns late, at or
+# over the 3.0 ns limit (T5, T7), against 2.77 ns with the block's cells
+# (T6).

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 .PHONY: lp-src lp-src-ready-bad lp-bench lp-drop-floor lp-bist-fault lp-layout lp-signoff lp-reset-x \
-        lp-power-windows lp-power-windows-bad lp-power lp-power-units-bad
+        lp-power-windows lp-power-windows-bad lp-power lp-power-units-bad lp-gated-flops lp-gated-flops-bad
 
 LP         := build/lowpower
 LP_SRC     := $(LP)/src
@@ -216,3 +216,30 @@ lp-power-units-bad:
 	cat $$log; grep -q '^power_units: FAIL, instances sum to [0-9.]* mW against power_mw [0-9.]*$$' $$log \
 	    || { echo "lp-power-units-bad: the script failed, but not on the sum"; exit 1; }; \
 	echo "lp-power-units-bad: the instances without the clock tree were refused, as it must"
+
+# ---------------------------------------------------------------------------
+# Gated flip-flops
+# ---------------------------------------------------------------------------
+
+# The clock gates ahead of each flip-flop of the final netlists of the 1.4
+# base and the revision, with the gates of 1.4, which stop whole units,
+# named apart
+LP_UNIT_GATES := lowpower/unit_gates.txt
+
+lp-gated-flops:
+	@for netlist in $(COMPACT_RESULTS)/6_final.v $(LP_RESULTS)/6_final.v; do \
+	    echo "lp-gated-flops: $$netlist"; \
+	    python3 scripts/gated_flops.py $$netlist --unit-gates $(LP_UNIT_GATES) || exit 1; \
+	done
+
+# The bad case names a unit gate that the netlist does not hold
+lp-gated-flops-bad:
+	@mkdir -p $(LP_CHECKS)/cases
+	@{ cat $(LP_UNIT_GATES); echo "u_solver.u_missing_gate.u_cell"; } > $(LP_CHECKS)/cases/unit_gates.txt
+	@log=$(LP_CHECKS)/cases/gated_flops.log; \
+	if python3 scripts/gated_flops.py $(LP_RESULTS)/6_final.v --unit-gates $(LP_CHECKS)/cases/unit_gates.txt > $$log 2>&1; then \
+	    cat $$log; echo "lp-gated-flops-bad: a gate missing from the netlist was taken"; exit 1; \
+	fi; \
+	cat $$log; grep -q '^gated_flops: FAIL, unit gates not in the netlist: u_solver.u_missing_gate.u_cell$$' $$log \
+	    || { echo "lp-gated-flops-bad: the script failed, but not on the missing gate"; exit 1; }; \
+	echo "lp-gated-flops-bad: the missing unit gate was refused, as it must"
