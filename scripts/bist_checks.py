@@ -8,8 +8,9 @@
 #     samples a clock that wanders over every phase of its own
 #   - SCD of a flop fed by a scan lockup latch, unselected because the bench
 #     holds scan_en low for the whole run
-#   - any flop at the first rising edge of clk_core, where data is still
-#     settling from the start of the simulation and no edge launched it
+#   - any flop or clock gate at the first rising edge of clk_core, where
+#     data and scan_en are still settling from the start of the simulation
+#     and no edge launched them
 # Every other message fails the run. As in the scan shift check, the pin of
 # a message is the one whose limit in the SDF equals the reported limit.
 
@@ -240,7 +241,7 @@ def main():
         elif timed and name in lockup_fed and pins == ["SCD"]:
             accepted[f"scan data while scan_en is low on {name}"] += 1
             continue
-        elif timed and int(row["t_ref"]) * scale < second_edge and structure.kind(name) in ("flop", "scan_flop"):
+        elif timed and int(row["t_ref"]) * scale < second_edge and structure.kind(name) in ("flop", "scan_flop", "clock_gate"):
             accepted["at the first clock edge"] += 1
             continue
         elif not timed:
