@@ -1186,3 +1186,83 @@ group at the slow corner. Every port meets its budget in the sign-off.
    * - ``clk_core``, ``test_clk``
      - clock insertion
      - -0.15 ns
+
+15 Release 1.5: the low-power revision
+======================================
+
+Release 1.5 replaces the 1.4 block with the same function, outline, ports
+and pins, so the chip's wiring and floorplan stay as they are. Its views
+are in ``build/lowpower/handoff`` with their manifest, written and read
+back as 1.4's (run R28).
+
+15.1 Power
+----------
+
+The table below gives the block's power at three workloads of the bench,
+each in a sign-off run of its own (run R29). The chip's budget for three
+blocks falls from 174.1 mW to 72.4 mW at the virus workload.
+
+.. list-table:: Power of one block, 1.4 against 1.5 (run R29)
+   :header-rows: 1
+
+   * - Workload
+     - 1.4
+     - 1.5
+   * - Virus (steady window of power_virus)
+     - 58.04 mW
+     - 24.12 mW
+   * - Typical (random run, seed 1, with its gaps)
+     - 52.63 mW
+     - 22.91 mW
+   * - Idle (clk_core running, tables loaded, no transfer)
+     - 18.22 mW
+     - 4.58 mW
+   * - BIST (R28)
+     - not measured
+     - 19.49 mW
+
+15.2 Static drop
+----------------
+
+At the virus power the worst 20 um tile drops 3.66 mV (0.305%) on VDD and
+4.26 mV (0.355%) on VSS, against 0.693% and 0.774% for 1.4, at the same
+five supply pins per rail. The map is ``runs/ir_virus_VSS_r28_lp.png``.
+The BIST workload drops 0.254% and 0.232%.
+
+15.3 Port timing
+----------------
+
+Every port meets its budget in the revision's sign-off, whose port
+constraints are the budgets of the interface specification. Against the
+1.4 base's views the arcs moved with the new clock tree and placement:
+the clock insertion grew by 0.38 ns at the slow corner, since the units'
+registers now sit behind a second gate. The table below gives the
+largest change of any table of each group at the slow corner. 156 tables
+of the 1.4 slow view (85 of the fast) have no counterpart under the same
+key in 1.5's; those listed by the comparison are output transition
+tables.
+
+.. list-table:: Largest change of 1.5's slow view against the 1.4 base's
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - Change
+   * - ``hit_data``, ``seed_data``
+     - setup and hold constraints
+     - up to -1.39 ns
+   * - ``hit_valid``, ``seed_valid``, ``seg_ready``
+     - setup and hold constraints
+     - up to +0.99 ns
+   * - ``seg_data``, ``seg_valid``, ``hit_ready``, ``seed_ready``
+     - clock to output
+     - up to +1.43 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - constraints and clock to output
+     - up to -0.57 ns and +0.78 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - constraints and clock to output, constant in function mode
+     - up to +3.21 ns
+   * - ``clk_core``, ``test_clk``
+     - clock insertion
+     - +0.38 ns

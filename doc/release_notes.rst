@@ -746,7 +746,127 @@ The items below are open on release 1.4, beside those of the README.
        since the base's own cells grew by 201 over R21 in repair. About 67
        clusters would meet it, under the 70 that the spread asks for
 
-7 Closed work items
+7 Release 1.5
+=============
+
+Release 1.5 is a low-power revision of the 1.4 block, with the function of
+1.4 and the outline, ports and pins of the 1.4 base, that the chip drops
+in where 1.4 sits (specification, section 16). It is the new level
+``segment_fitter_lp`` with the locked limits of the compact derivative
+and a goal of at most 49.0 mW at the power-virus workload, and its
+configuration is ``signoff/segment_fitter_lp.toml``. Its RTL is the 1.4
+copy with ``lowpower/power.patch`` on top, which adds 85 clock gates
+inside the units, and its layout takes the 1.4 base's flow settings with
+the base's outline and pins and its spare plan. Releases 1.0.1, 1.1, 1.2
+and 1.4 stay as released: ``make signoff`` builds them and checks their
+final DEFs against ``runs/final_defs_r10.sha256``,
+``runs/final_defs_v1_2.sha256`` and, new, ``runs/final_defs_v1_4.sha256``
+with the sums of the 1.4 base's and ECO's final DEFs of R26.
+
+The 1.4 base was rebuilt (final DEF equal to R26's) and measured at three
+workloads before any change (trial T1). The clock tree was tried with
+smaller cells on the 1.4 netlist (T2) and on the revision's (T3 to T7),
+and the revision keeps the block's tree (T6), since smaller cells took the
+test clock's insertion to 2.97 to 3.05 ns against the 3.0 ns limit. Run
+R28 signed the revision off with ``--record`` and every own step of the
+1.4 base, and passed all but the BIST run on the final netlist, whose new
+message check refused two setup messages on the scan enable of two clock
+gates at 5.1 and 5.2 ns, before any edge launched it. Commit 18688c5
+counts the settling at the first edge on clock gates as on flip-flops, and
+the BIST run then passed 4 of 4 runs on R28's build. Run R29 measured the
+1.4 base and the revision at the three workloads side by side (``make
+lp-power``). Run R30, ``make signoff`` of the six layouts from a clean clone of commit
+c8b616e, started at 20:06 and was still running when this record was
+written; its figures so far are in ``runs/r28_r30_release_1_5.rst``.
+Since c8b616e precedes 18688c5, R30's BIST run on the revision's final
+netlist will refuse the two clock-gate messages that R28's did.
+
+The table below compares the revision with the 1.4 base.
+
+.. list-table:: Release 1.5 against the 1.4 base
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 base (R26, T1)
+     - 1.5 (R28, R29)
+   * - Power, virus, typical, idle
+     - 58.04, 52.63, 18.22 mW
+     - 24.12, 22.91, 4.58 mW
+   * - Power, BIST workload
+     - not measured at 1.4 (32.1 mW at 1.0)
+     - 19.49 mW
+   * - Clock gates; flip-flops behind a group gate
+     - 6; none
+     - 91; 4,819 of 5,804 (83.0%)
+   * - Flip-flops on every clk_core edge, idle window
+     - 1,699
+     - 128
+   * - Setup, hold
+     - +0.278 ns, +0.019 ns
+     - +0.206 ns, +0.049 ns
+   * - Worst tile at the virus workload
+     - VDD 0.693%, VSS 0.774%
+     - VDD 0.305%, VSS 0.355%
+   * - clk_core insertion and skew, slow
+     - 2.286 ns, 0.151 ns
+     - 2.693 ns, 0.306 ns
+   * - Cells synthesized; placed, spares apart
+     - 54,921; 63,054 and 1,064
+     - 52,702; 61,303 and 1,064
+
+The function is that of 1.4: the bench's twelve runs, the directed case
+and the fault bench pass on the revision's RTL and final netlist, and the
+lockstep run holds its outputs equal to 1.4's over 200,000 clk_core
+cycles (``make lp-lockstep``), and stops on a planted gate enable that
+misses one load condition. Mutants: 28 of 30 and 19 of 20 (R28). The
+survivors are 24, bit 11 of the weight sum held at 0, which by reading a
+sum of at most eight weights of at most 256 never sets, 27, bit 2 of the
+current candidate's slope held at 1, which by reading reaches an output
+only for a candidate that is not fitted, and 108, the reset term of the
+cosine gate's enable held at 1, which leaves the gate open and changes no
+output in the lockstep's reading; the sign-off's proof did not decide it
+within its time.
+
+Small items of the reading of 1.4 were closed. The BIST runs on the final
+netlists fail on every timing-check message outside named, counted kinds,
+on every layout, with a bad case of a late data input. The placement
+picture counts spares by name alone (1,064 on both 1.4 layouts, where the
+ECO's picture showed 1,106). The review table gives this plan's cases the
+prefix P. The size row counts the design's own placed cells against the
+plan's 64,000 and the spares apart, so 1.4's 64,118 read 63,054 and 1,064.
+
+The items below are open on release 1.5, beside those of the README.
+
+.. list-table:: Open items of release 1.5
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - State
+   * - Levers not taken
+     - the solver at mid-height with engine 0 in one piece, and the
+       downsizing of cells with setup slack to spare, were not tried. The
+       gates went in as one patch and were judged by unit on the final
+       layout, not one by one at placement
+   * - Proof of the two RTLs
+     - the equivalence checker compares registers, and the gates change
+       what some registers hold while nothing reads them, so it was not
+       run on the two RTLs. The lockstep run stands
+   * - Mutant 108
+     - survives without a proof or a test, since no output changes
+   * - Third message kind
+     - the BIST runs accept the settling before the second clk_core edge
+       on flip-flops and clock gates (104 messages at the slow corner of
+       1.5, 142 on 1.0.1), which the plan did not name
+   * - Reset check
+     - judges 5 of the 12 control outputs of 1.5: the four handshake
+       outputs and ``scan_out[0]``. The other seven chains end on
+       registers without reset
+   * - CI
+     - builds no final layout of 1.5; its own steps run in ``make
+       signoff`` and ``make lp-signoff``
+
+8 Closed work items
 ===================
 
 The work items below are closed. Each landed with its checks.
@@ -829,7 +949,7 @@ The work items below are closed. Each landed with its checks.
      - 1.0.1 and 1.1 rebuilt byte for byte as in R10 and signed off again,
        beside the grade, in R15 (80 minutes)
 
-8 Open items in detail
+9 Open items in detail
 ======================
 
 The README lists the open items in short. The table below gives those that

@@ -2216,3 +2216,620 @@ equivalence and their bad cases. ``make signoff`` builds and signs off
 the five layouts of releases 1.0.1, 1.1, 1.2 and 1.4. Release 1.3 is built
 from its tag, and its final DEF's sum is kept in
 ``runs/final_defs_v1_3.sha256``.
+
+16 Low-power revision (release 1.5)
+===================================
+
+Release 1.5 is a low-power revision of the 1.4 block that the chip drops
+in where 1.4 sits, three times, one block per chamber station. Its
+function is exactly that of release 1.4: every output port in every cycle
+from reset on equals that of the 1.4 RTL. Its outline, ports and pins are
+those of the 1.4 base's final layout, and every mask is new. The spare
+plan of section 15.3 applies unchanged. The RTL is the 1.4 copy with one
+more patch, ``lowpower/power.patch``, which adds clock gates, and the
+layout takes the compact base's flow settings with the base's outline
+and pins (``lowpower/``).
+
+16.1 Targets
+------------
+
+The targets are those of the compact derivative and of 1.4, with a power
+goal. The table below gives the new ones.
+
+.. list-table:: Targets of the revision
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Power at the virus workload, 140 MHz, window of the virus figures
+     - at most 49.0 mW (1.4 base: 58.04 mW in R26)
+   * - Power at the idle workload
+     - at most half of 1.4's
+   * - Power at the typical workload
+     - reported against 1.4's
+   * - Outline, ports, pins, pin order
+     - those of the 1.4 base's final DEF
+   * - Placed cells
+     - the design's own at most 64,000, spares counted apart
+
+The drop is judged at the virus power, as before, so the revision's lower
+power also lowers its drop.
+
+16.2 Workloads
+--------------
+
+The virus workload is the power_virus run between its FIGUREs
+``virus_start_ns`` and ``virus_end_ns``, as in the compact configuration.
+The bench prints no window for other stretches, and a value given with
+``-D`` reaches the power item as a figure name, so the typical and idle
+windows are numbers in measurement configurations of their own
+(``signoff/segment_fitter_compact_typical.toml``, ``..._idle.toml`` and
+the revision's pair). Both come from the port waveform of the random run
+with seed 1 (``make lp-power-windows``), which is the same in 1.4 and 1.5
+since their outputs are equal in every cycle.
+
+.. list-table:: Windows of the power runs
+   :header-rows: 1
+
+   * - Workload
+     - Run
+     - Window
+     - What runs
+   * - virus
+     - power_virus
+     - 115,311.2 to 165,633.7 ns
+     - four templates back to back, both engines in four passes
+   * - typical
+     - random, seed 1
+     - 274,400 to 622,100 ns
+     - from the first transfer on the hit, seed or segment port to the
+       last, with the traffic's gaps (4,550 hits, 1,113 seeds, 304
+       segments)
+   * - idle
+     - random, seed 1
+     - 623,100 to 627,700 ns
+     - from 1 us after the last transfer to 1 us before the run's end,
+       while the bench reads the counters over the ring (645 clk_core
+       edges, tables loaded, no hit, seed or segment transfer)
+
+16.3 Where the power goes in 1.4
+--------------------------------
+
+The 1.4 base was rebuilt (its final DEF equals R26's) and measured by the
+sign-off's power item, each workload in a run of its own (trial T1). The
+table below gives the item's classes.
+
+.. list-table:: Power of the 1.4 base by class (mW, trial T1)
+   :header-rows: 1
+
+   * - Class
+     - Virus
+     - Typical
+     - Idle
+   * - Clock tree
+     - 17.57
+     - 16.59
+     - 7.08
+   * - Sequential
+     - 30.00
+     - 26.39
+     - 10.61
+   * - Combinational
+     - 8.20
+     - 6.75
+     - 0.17
+   * - SRAM macros
+     - 2.28
+     - 2.90
+     - 0.35
+   * - Leakage
+     - 0.01
+     - 0.01
+     - 0.01
+   * - Total
+     - 58.04
+     - 52.63
+     - 18.22
+
+``make lp-power`` sums ``power/instances.tsv`` by instance prefix. The
+synthesized logic carries no unit in its names, so it is a row of its own,
+as are the clock tree, the clock gates and the cells that the flow adds.
+The by-unit figures of 1.4 are those of section 16.8, where they stand
+beside the revision's. The groups of the table are those above 0.1 mW,
+and the last two columns count the flip-flops whose clock pin toggles on
+every clk_core edge in the idle window.
+
+At the virus workload the clock tree and the flip-flops draw 47.6 of the
+58.0 mW. Both engines' unit gates are open in 99.8% of the cycles, so
+their 2,506 flip-flops take every edge, while a pass stage takes a valid
+hit in about a quarter of them. In the idle window 1,699 flip-flops still
+take every edge: 528 capture registers of the SRAM wrappers, 230 port
+registers of the hit banks, the tables' and cuts' registers, the seed
+queue, the segment output, the sequencer, the BIST controller and the
+ring bridge's core side. The engines and the solver draw nothing there,
+since their unit gates are closed.
+
+16.4 Levers
+-----------
+
+Of the 9.04 mW that the goal asks, the engines' groups alone can give
+most: a flip-flop of the engines draws about 6.2 uW at the virus workload,
+most of it on its clock pin, and gating each pass stage on its valid hit
+and each register group on its load removes 79% of the engines' clock
+edges (counted in simulation of the virus window). That is about 9 to 11
+mW with the tree's leaves behind the gates, near the need, so the other
+levers were taken too. The table below gives each lever in the order that
+the breakdown gives, its expected share and what it gave.
+
+.. list-table:: Levers at the virus workload, 1.4 base against 1.5 (mW, run R29)
+   :header-rows: 1
+
+   * - Lever
+     - Units
+     - Expected
+     - 1.4
+     - 1.5
+   * - Gates inside the engines
+     - both fit engines
+     - 9 to 11 with the tree
+     - 15.56
+     - 4.44
+   * - Solver per stage
+     - fit solver
+     - about 2.5
+     - 3.73
+     - 1.12
+   * - Memory ports
+     - hit banks (with four wrappers)
+     - about 2
+     - 3.75
+     - 1.73
+   * - Ungated rest
+     - converter, configuration, segment output, seed queue, BIST
+       controller, ring bridge, sequencer
+     - about 4
+     - 9.19
+     - 3.47
+   * - Clock tree behind the gates
+     - tree and gates
+     - most of the tree's leaves
+     - 17.61
+     - 7.83
+   * - Held register outputs
+     - logic and repair buffers
+     - none planned
+     - 8.00
+     - 5.29
+
+Two levers were not taken. The solver at mid-height between the engines
+and engine 0 in one piece, which section 14 leaves open, and the
+downsizing of cells with setup slack to spare were not tried, since the
+gates alone took the virus power to 24.12 mW, 24.9 mW below
+the goal, and either would move the timing that the revision holds. The
+macro enables are registered from an access already, and the idle
+multipliers' inputs are held registers, so neither is a lever.
+
+16.5 Clock gates
+----------------
+
+Every new gate is a ``clock_gate`` instance with ``scan_en`` on its test
+enable, so every gated clock is controllable from the test clock in shift
+and capture and full scan holds. Every enable is ``!rst_n || load``: the
+unit's synchronous reset opens the gate, so a reset reaches every gated
+register as it does today. A register that drives an output port
+directly, or whose gate opens on more than its load, keeps its own
+``if``, since a load during reset would show at the port. Each enable
+comes from a register or from state one cycle ahead, or is a port's valid
+AND the registered ready, as the seed queue's write data and the segment
+output's result register take it. The groups of the engines and the
+solver take their clock from the unit's gate, so that idle and BIST stop
+them as before, and two gates stand in series on their clock path.
+
+.. list-table:: Clock gates by unit
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Flip-flops behind them
+     - Enables
+   * - Fit engine (each of two)
+     - 20
+     - 1,224 of 1,270
+     - pass stages s1 to s6 on the stage's valid hit, the shared
+       multiplier on any pick, sums on stage 5, chi-square on stage 6,
+       line, next, current, finish, result and cosine registers on their
+       loads; current, finish and line from a register of the last phase
+   * - Fit solver
+     - 12
+     - 818 of 841
+     - each of stages 0 to 5, 7, 9 and 11 on its stage bit, each shared
+       multiplier on the stages that use it
+   * - SRAM wrappers (twelve)
+     - 12
+     - 528
+     - the macro's functional or BIST read, registered
+   * - Hit banks (each of two)
+     - 2
+     - 106
+     - port registers on a write or read request, roles and counts on a
+       fill, take, release or a fill in flight
+   * - Configuration registers
+     - 4
+     - 269
+     - table word on a table write, settings on a register write, answer
+       on a command, counters on their four increments
+   * - Converter
+     - 3
+     - 148
+     - control and table ports on the pipeline's enable, answer and fill
+       registers on their registered conditions
+   * - Seed queue
+     - 2
+     - 75
+     - pointers on a hold, pop or retire, write data on valid AND ready
+   * - Segment output
+     - 3
+     - 148
+     - pointers, result and output registers on their transfers
+   * - Iteration sequencer (each of two)
+     - 1
+     - 46
+     - a running candidate or the beat's last phase
+   * - BIST controller
+     - 1
+     - 64
+     - a start or a state other than idle
+   * - Ring bridge, core side
+     - 2
+     - 49
+     - command on the synchronized request in idle, response on the done
+       command
+
+The netlist holds 91 clock gates, 85 more than 1.4's six
+unit gates. Of its 5,804 flip-flops (spares left out) 4,819 (83.0%) sit
+behind a gate other than a unit's, 773 (13.3%) behind a unit gate alone and
+212 (3.7%) on a free clock (128 on clk_core, 84 on clk_ring), against
+69.2% behind a unit gate and 1,783 on a free clock in 1.4 (``make
+lp-gated-flops``).
+
+16.6 Clock tree
+---------------
+
+The tree is built from each gate's output, balanced over the gated
+branches, and the placer puts each gate by its sinks. Each gate sits in
+the module of the registers that it drives, so no gate's sinks span two
+units and none is cloned. Smaller tree cells saved 1.5 to 3.0 mW
+at the virus workload, but with two gates in series the test clock then
+reached its last register 2.97 to 3.05 ns late, at or over the 3.0 ns
+limit. The revision keeps the block's tree cells and trunk, which give
+2.77 ns. The table below gives the trials.
+
+.. list-table:: Clock tree trials
+   :header-rows: 1
+
+   * - Trial
+     - RTL
+     - Tree cells, sinks a cluster, trunk
+     - Virus power
+     - Latest register, slow
+   * - T2
+     - 1.4
+     - buf_2 to buf_8, 24, buf_8
+     - 51.02 mW (tree 11.13)
+     - 2.82 ns by the tree builder
+   * - T3
+     - 1.5
+     - buf_2 to buf_8, 24, buf_8
+     - 21.14 mW
+     - 3.10 ns by the tree builder
+   * - T4, T5
+     - 1.5
+     - buf_4 to buf_16, 16, buf_8
+     - 22.42 mW
+     - test_clk 3.050 ns, over the limit (T5)
+   * - T7
+     - 1.5
+     - buf_4 to buf_16, 12, buf_16
+     - 22.67 mW
+     - test_clk 2.967 ns
+   * - T6, R28
+     - 1.5
+     - buf_8 and buf_16, 8, buf_16 (the block's)
+     - 24.12 mW
+     - test_clk 2.768 ns, clk_core 2.693 ns
+
+16.7 Function
+-------------
+
+The revision's outputs equal 1.4's in every cycle. Three checks cover it.
+The bench of 1.4 runs on the revision's RTL and final netlist (twelve
+runs, the directed case of section 15.2 and the fault bench). A lockstep
+run of the project's own (``make lp-lockstep``) holds the 1.4 RTL and the
+revision's RTL side by side, driven alike by the bench's generator with
+random and directed traffic, back-pressure on the segment port, table and
+register writes in mid-traffic, two resets of each domain in mid-traffic
+and a BIST of all twelve macros, over 200,000 clk_core cycles, and stops
+at the first output bit that differs. A planted gate that misses the
+segment output pick of the shared multiplier stops it at cycle 6031. The
+equivalence checker proves netlists against their RTL register by
+register, and the gates change what some registers hold while their
+values are not used, so it cannot prove the two RTLs equal at their
+outputs. It was not run on them, and the lockstep run stands.
+
+16.8 Results
+------------
+
+Run R28 signed the revision off with ``--record`` and every own step, and
+run R29 measured the 1.4 base and the revision at the three workloads.
+The tables below give the power by class and by unit.
+
+.. list-table:: Power by class, 1.4 base against 1.5 (mW, run R29)
+   :header-rows: 1
+
+   * - Class
+     - 1.4 virus
+     - 1.5 virus
+     - 1.4 typical
+     - 1.5 typical
+     - 1.4 idle
+     - 1.5 idle
+   * - Clock tree
+     - 17.57
+     - 7.77
+     - 16.59
+     - 7.65
+     - 7.08
+     - 3.02
+   * - Sequential
+     - 30.00
+     - 8.58
+     - 26.39
+     - 7.88
+     - 10.61
+     - 1.08
+   * - Combinational
+     - 8.20
+     - 5.55
+     - 6.75
+     - 4.55
+     - 0.17
+     - 0.15
+   * - SRAM macros
+     - 2.28
+     - 2.22
+     - 2.90
+     - 2.83
+     - 0.35
+     - 0.34
+   * - Leakage
+     - 0.01
+     - 0.01
+     - 0.01
+     - 0.01
+     - 0.01
+     - 0.01
+   * - Total
+     - 58.04
+     - 24.12
+     - 52.63
+     - 22.91
+     - 18.22
+     - 4.58
+
+.. list-table:: Power by unit (mW) and flip-flops on every clk_core edge, run R29
+   :header-rows: 1
+
+   * - Unit
+     - 1.4 virus
+     - 1.5 virus
+     - 1.4 typical
+     - 1.5 typical
+     - 1.4 idle
+     - 1.5 idle
+     - Every edge, 1.4 idle
+     - Every edge, 1.5 idle
+   * - Clock tree
+     - 17.58
+     - 7.54
+     - 16.60
+     - 7.42
+     - 7.11
+     - 2.99
+     - 0
+     - 0
+   * - Fit engine 0
+     - 7.75
+     - 2.23
+     - 6.54
+     - 1.84
+     - 0.01
+     - 0.02
+     - 0
+     - 1
+   * - Fit engine 1
+     - 7.81
+     - 2.21
+     - 6.66
+     - 1.83
+     - 0.02
+     - 0.02
+     - 0
+     - 1
+   * - Fit solver
+     - 3.73
+     - 1.12
+     - 3.13
+     - 0.91
+     - 0.00
+     - 0.00
+     - 0
+     - 0
+   * - Hit bank 0
+     - 1.86
+     - 0.86
+     - 1.87
+     - 0.95
+     - 1.51
+     - 0.09
+     - 243
+     - 11
+   * - Hit bank 1
+     - 1.89
+     - 0.87
+     - 1.87
+     - 0.94
+     - 1.52
+     - 0.09
+     - 243
+     - 11
+   * - Converter
+     - 3.59
+     - 1.97
+     - 3.66
+     - 2.39
+     - 2.29
+     - 0.45
+     - 335
+     - 33
+   * - Configuration registers
+     - 1.65
+     - 0.04
+     - 1.54
+     - 0.04
+     - 1.66
+     - 0.03
+     - 274
+     - 5
+   * - Segment output
+     - 1.54
+     - 0.43
+     - 1.48
+     - 0.55
+     - 1.44
+     - 0.16
+     - 230
+     - 19
+   * - Seed queue
+     - 1.05
+     - 0.38
+     - 1.21
+     - 0.64
+     - 0.97
+     - 0.23
+     - 153
+     - 31
+   * - Iteration sequencer
+     - 0.57
+     - 0.55
+     - 0.53
+     - 0.47
+     - 0.60
+     - 0.06
+     - 97
+     - 5
+   * - BIST controller
+     - 0.40
+     - 0.01
+     - 0.40
+     - 0.01
+     - 0.39
+     - 0.01
+     - 65
+     - 1
+   * - Ring bridge
+     - 0.39
+     - 0.10
+     - 0.35
+     - 0.09
+     - 0.38
+     - 0.10
+     - 57
+     - 8
+   * - Ring node
+     - 0.02
+     - 0.02
+     - 0.04
+     - 0.04
+     - 0.15
+     - 0.15
+     - 0
+     - 0
+   * - Clock gates
+     - 0.03
+     - 0.30
+     - 0.03
+     - 0.29
+     - 0.01
+     - 0.08
+     - 0
+     - 0
+   * - Logic without a unit name
+     - 6.56
+     - 4.24
+     - 5.17
+     - 3.29
+     - 0.05
+     - 0.06
+     - 0
+     - 0
+   * - Buffers of the repair
+     - 1.44
+     - 1.05
+     - 1.42
+     - 1.04
+     - 0.07
+     - 0.02
+     - 0
+     - 0
+   * - Other cells
+     - 0.17
+     - 0.21
+     - 0.15
+     - 0.18
+     - 0.04
+     - 0.03
+     - 2
+     - 2
+   * - Total
+     - 58.04
+     - 24.12
+     - 52.63
+     - 22.91
+     - 18.22
+     - 4.58
+     - 1699
+     - 128
+
+The virus power is 24.12 mW, 58.4% below 1.4's and 24.9 mW below the
+goal. The typical power is 22.91 mW against 52.63 mW. The idle power is
+4.58 mW, 25% of 1.4's 18.22 mW and under the target of half. In the idle
+window 128 flip-flops still take every clk_core edge: 33 in the converter,
+31 in the seed queue, 22 in the hit banks, 19 in the segment output, 8 in
+the ring bridge, 5 each in the configuration registers and the
+sequencers, 2 in the engines, 2 in the reset synchronizer and 1 in the
+BIST controller. They are the read registers that open the SRAM wrappers'
+gates, the units' state and valid bits, and the registers whose reset
+value is not their idle value. The drop at the virus workload is
+VDD 0.305% and VSS 0.355%, against 0.693% and 0.774% in 1.4.
+
+The worst hold of the 1.4 base, +0.019 ns from ``u_config.table_wdata``
+to ``geom_ml0``'s data input at the fast corner, came from a register on
+the free clock with a short wire to a macro whose hold time is 0.258 ns.
+In the revision that register sits behind the table gate, whose cell adds
+0.12 ns to its clock, and the same path has +0.120 ns in the layout's
+timer with 5% derate. The revision's worst hold is +0.049 ns, on the
+segment memory's data input from its own write data register.
+
+16.9 Build
+----------
+
+``make lp-layout`` lays out the revision after the 1.4 base, and ``make
+lp-signoff`` signs it off with every own step of the 1.4 base: the
+floorplan check counting spares, the clock check of the three clocks,
+hold buffers, the chain trace, scan shift with and without routed
+delays, the four-state reset check, the BIST run on the final netlist at
+both corners, drop maps at the virus and BIST workloads, views with their
+read-backs, worst paths and the placement by unit with the spares drawn.
+``make lp-power`` measures 1.4 and 1.5 at the three workloads. ``make
+signoff`` builds and signs off the six layouts of releases 1.0.1, 1.1,
+1.2, 1.4 (base and ECO) and 1.5.

@@ -79,6 +79,13 @@ with every own step passing, and R27 made the release runs on its build;
 ``signoff_r27_release.txt`` holds their check lines, and
 ``worst_paths_r26_compact.txt`` and ``worst_paths_r26_compact_eco.txt``
 the worst paths, as R23's but for the heading.
+R28 signed off the low-power revision of 1.5 and R29 measured its power
+and the 1.4 base's at three workloads. ``signoff_r28_lp.txt`` is the
+excerpt of R28's checks, ``worst_paths_r28_lp.txt`` its worst paths,
+``segment_fitter_lp_units_r28.png`` its units with the spares in black
+and ``ir_virus_VSS_r28_lp.png`` its VSS drop map, drawn as those of R05.
+``signoff.csv`` holds the revision's figures as R28 recorded them, and
+``final_defs_v1_4.sha256`` the final DEFs of the 1.4 base and ECO of R26.
 
 The hand-off views of R04 were read back after the run, and
 ``r04_handoff_views.rst`` records the parasitics that this changed.
@@ -394,3 +401,26 @@ of 3,125,587 um2.
      - 0
      - 923,680
      - r23_r24_release_1_4.rst
+   * - R28
+     - 0bd373f
+     - the revision of 1.5 signed off with ``--record`` and every own
+       step (SIGNOFF PASS; the BIST run on the final netlist failed on two
+       clock gates and passed again with 18688c5 on R28's build)
+     - +0.206
+     - 0
+     - +0.049
+     - no router violation
+     - 0
+     - 917,783
+     - r28_r30_release_1_5.rst
+   * - R29
+     - 0bd373f
+     - power of the 1.4 base and 1.5 at three workloads (``make
+       lp-power``)
+     - as R26 and R28
+     - 0
+     - as R26 and R28
+     - as R26 and R28
+     - 0
+     - as R26 and R28
+     - r28_r30_release_1_5.rst

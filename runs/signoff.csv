@@ -124,3 +124,28 @@ segment_fitter_eco,setup_slack_ns,0.26218
 segment_fitter_eco,synth_cells,54921
 segment_fitter_eco,timed_endpoints,51953
 segment_fitter_eco,wire_length_um,3.83616e+06
+segment_fitter_lp,bench_bank_fill_latency_mean_cycles,11960.5
+segment_fitter_lp,bench_bank_fill_latency_worst_cycles,16421
+segment_fitter_lp,bench_bist_end_ns,318534
+segment_fitter_lp,bench_bist_start_ns,94949.3
+segment_fitter_lp,bench_cycles,23953
+segment_fitter_lp,bench_cycles_per_candidate,63.48
+segment_fitter_lp,bench_virus_end_ns,165634
+segment_fitter_lp,bench_virus_latency_mean_cycles,4123
+segment_fitter_lp,bench_virus_latency_worst_cycles,8028
+segment_fitter_lp,bench_virus_passes_per_candidate,4
+segment_fitter_lp,bench_virus_sign_flip_share,1
+segment_fitter_lp,bench_virus_start_ns,115311
+segment_fitter_lp,cell_area_um2,917783
+segment_fitter_lp,core_area_um2,2.48905e+06
+segment_fitter_lp,die_area_um2,2.55716e+06
+segment_fitter_lp,excepted_endpoints,228
+segment_fitter_lp,exceptions,17
+segment_fitter_lp,hold_slack_ns,0.049152
+segment_fitter_lp,max_delays_ns,7.142
+segment_fitter_lp,period_ns,7.142
+segment_fitter_lp,power_mw,24.1207
+segment_fitter_lp,setup_slack_ns,0.2055
+segment_fitter_lp,synth_cells,52702
+segment_fitter_lp,timed_endpoints,52341
+segment_fitter_lp,wire_length_um,3.53397e+06
