@@ -853,7 +853,9 @@ The items below are open on release 1.5, beside those of the README.
        what some registers hold while nothing reads them, so it was not
        run on the two RTLs. The lockstep run stands
    * - Mutant 108
-     - survives without a proof or a test, since no output changes
+     - survives without a proof. With it applied to the revision's copy
+       (``tests/faults/lp_mutant_108.patch``) the lockstep run showed no
+       difference over 200,000 cycles, which is evidence, not a proof
    * - Third message kind
      - the BIST runs accept the settling before the second clk_core edge
        on flip-flops and clock gates (104 messages at the slow corner of

@@ -2334,10 +2334,9 @@ table below gives the item's classes.
 ``make lp-power`` sums ``power/instances.tsv`` by instance prefix. The
 synthesized logic carries no unit in its names, so it is a row of its own,
 as are the clock tree, the clock gates and the cells that the flow adds.
-The by-unit figures of 1.4 are those of section 16.8, where they stand
-beside the revision's. The groups of the table are those above 0.1 mW,
-and the last two columns count the flip-flops whose clock pin toggles on
-every clk_core edge in the idle window.
+The by-unit figures of 1.4 stand beside the revision's in section 16.8,
+where the last two columns count the flip-flops whose clock pin toggles
+on every clk_core edge in the idle window.
 
 At the virus workload the clock tree and the flip-flops draw 47.6 of the
 58.0 mW. Both engines' unit gates are open in 99.8% of the cycles, so
@@ -2359,45 +2358,38 @@ and each register group on its load removes 79% of the engines' clock
 edges (counted in simulation of the virus window). That is about 9 to 11
 mW with the tree's leaves behind the gates, near the need, so the other
 levers were taken too. The table below gives each lever in the order that
-the breakdown gives, its expected share and what it gave.
+the breakdown gives, with the power of its units before and after.
 
 .. list-table:: Levers at the virus workload, 1.4 base against 1.5 (mW, run R29)
    :header-rows: 1
 
    * - Lever
      - Units
-     - Expected
      - 1.4
      - 1.5
    * - Gates inside the engines
      - both fit engines
-     - 9 to 11 with the tree
      - 15.56
      - 4.44
    * - Solver per stage
      - fit solver
-     - about 2.5
      - 3.73
      - 1.12
    * - Memory ports
      - hit banks (with four wrappers)
-     - about 2
      - 3.75
      - 1.73
    * - Ungated rest
      - converter, configuration, segment output, seed queue, BIST
        controller, ring bridge, sequencer
-     - about 4
      - 9.19
      - 3.47
    * - Clock tree behind the gates
      - tree and gates
-     - most of the tree's leaves
      - 17.61
      - 7.83
-   * - Held register outputs
+   * - Logic behind registers that now hold (no lever of its own)
      - logic and repair buffers
-     - none planned
      - 8.00
      - 5.29
 

@@ -186,6 +186,10 @@ or later is the condition of the tag.
 
 The equivalence checker was not run on the two RTLs, since it proves
 registers, not outputs; the lockstep run (200,000 cycles, 0 differences)
-stands. Mutant 108 survives without a proof. The solver's place and the
+stands. Mutant 108 survives without a proof. With it planted in the revision's
+copy, ``make lp-lockstep-bad LOCKSTEP_FAULT=tests/faults/lp_mutant_108.patch
+LOCKSTEP_SHORT_CYCLES=200000 LOCKSTEP_SHORT_BIST_MASK=0FFF`` printed
+"lockstep: PASS, 200000 clk_core cycles, 0 differences", which is
+evidence that it changes no output, not a proof. The solver's place and the
 downsizing lever were not tried. The revision was not run with
 ``--release``, and release 1.5 is not tagged.
