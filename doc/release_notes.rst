@@ -776,10 +776,12 @@ counts the settling at the first edge on clock gates as on flip-flops, and
 the BIST run then passed 4 of 4 runs on R28's build. Run R29 measured the
 1.4 base and the revision at the three workloads side by side (``make
 lp-power``). Run R30, ``make signoff`` of the six layouts from a clean clone of commit
-c8b616e, started at 20:06 and was still running when this record was
-written; its figures so far are in ``runs/r28_r30_release_1_5.rst``.
-Since c8b616e precedes 18688c5, R30's BIST run on the revision's final
-netlist will refuse the two clock-gate messages that R28's did.
+c8b616e, had passed 1.0.1, 1.1, the grade and the 1.4 base (SIGNOFF PASS,
+and every own step of 1.0.1 and 1.1) when the work landed, with their
+final DEFs equal to their references, and was still running. Since
+c8b616e precedes 18688c5, its BIST run on the revision would refuse the
+two clock-gate messages, so release 1.5 awaits a clean ``make signoff`` of
+18688c5 or later and its release run, and is not tagged.
 
 The table below compares the revision with the 1.4 base.
 

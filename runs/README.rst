@@ -424,3 +424,15 @@ of 3,125,587 um2.
      - 0
      - as R26 and R28
      - r28_r30_release_1_5.rst
+   * - R30
+     - c8b616e
+     - make signoff of six layouts from a clean clone, still running at
+       landing: 1.0.1, 1.1, the grade and the 1.4 base SIGNOFF PASS, their
+       final DEFs equal to the references
+     - as R26, R17 and R28
+     - 0
+     - as R26, R17 and R28
+     - no router violation (four layouts)
+     - 0
+     - as R26
+     - r28_r30_release_1_5.rst

@@ -168,18 +168,27 @@ lp-gated-flops`` ran after it. The 1.4 figures equal T1's.
 
 ``make signoff LP_SIGNOFF_ARGS=--record RUN=R30`` from a clean clone of
 commit c8b616e (the code of R28 with the comment of the clock tree's
-settings), two sign-offs at a time, started at 20:06. It was still running
-when this record was written. So far::
+settings), two sign-offs at a time, started at 20:06 and was still running
+at 22:45, when this record was written and the session's work landed. By
+then four configurations had passed::
 
    SIGNOFF PASS segment_fitter: 31 passed; not applicable: frozen, rebuilt, levels
    SIGNOFF PASS segment_fitter_eco: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS segment_fitter_160: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS segment_fitter_compact: 32 passed; not applicable: rebuilt, levels
+   signoff-block: every step passed          (1.0.1 and 1.1, each)
+   bist-final: PASS, 4 of 4 runs at the bench's default period   (1.0.1 and 1.1, with the strict message check)
 
-DRC took 54 minutes for each of these two layouts beside R28 and a CI run,
-against about 20 minutes in R26 on a quiet machine. Since c8b616e
-precedes 18688c5, R30's BIST run on the revision's final netlist will
-refuse the two clock-gate messages that R28's did, so R30 cannot pass
-every own step of the revision, and a clean ``make signoff`` of 18688c5
-or later is the condition of the tag.
+The final DEFs of 1.0.1, 1.1 and the grade equalled their references
+(``runs/final_defs_r10.sha256``, ``runs/final_defs_v1_2.sha256``), and the
+1.4 base's equalled R26's (sha256 1854b050...), checked by hand from the
+build. The grade's and the base's own steps were running, and the 1.4 ECO
+and the revision had not started. DRC took about 54 minutes a layout
+beside R28 and two CI runs, against about 20 minutes in R26 on a quiet
+machine, so the time of ``make signoff`` of six layouts is not known from
+this run. Since c8b616e precedes 18688c5, R30's BIST run on the revision's
+final netlist would refuse the two clock-gate messages that R28's did, so
+a clean ``make signoff`` of 18688c5 or later is the condition of the tag.
 
 6 Not run or open
 =================
