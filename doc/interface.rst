@@ -120,7 +120,10 @@ also low in the cases listed below.
        pipeline
    * - ``hit_ready``
      - for the first hit of a group, while no seed is stored that pairing has
-       not yet taken
+       not yet taken, as the port sees it. The port sees a seed two cycles
+       after it is accepted and sees pairing take the last stored seed three
+       cycles after the take, so a first hit accepted in the two cycles after
+       that take waits at the head of the buffer for the next seed.
    * - ``seed_ready``
      - while 256 accepted seeds have not yet had their segments written into
        the segment memory
@@ -268,8 +271,9 @@ core half that leaves reset while a request is still high waits for the
 request to fall and does not perform it. A ring reset drops the packet in the
 node, but a command whose request the core has already seen is still
 performed. The ring half then starts no new command until the acknowledge of
-the core has fallen. After a ring reset the ring master reads back what it
-last wrote.
+the core has fallen. After a ring reset the ring master reads back what it last
+wrote, and sends the even half of an unfinished table word again before its
+odd half, because a read never shows the staging register.
 
 4 Registers
 ===========

@@ -56,8 +56,11 @@ Accepted hits are converted and then wait in a four-entry buffer ahead of
 pairing. At most four accepted hits are in the conversion pipeline and the
 buffer together, and the comparison above is made when the first hit of a
 group reaches the head of the buffer. The first hit of a group is accepted only
-while a seed is stored that pairing has not yet taken. The rest of the group
-is accepted without that condition.
+while a seed is stored that pairing has not yet taken, as the hit port sees
+it. The port sees a seed two cycles after it is accepted and sees pairing take
+the last stored seed three cycles after the take, so a first hit accepted in
+the two cycles after that take waits at the head of the buffer for the next
+seed. The rest of the group is accepted without that condition.
 
 A seed whose hit group never arrives is resolved only when the first hit of a
 later group reaches the head of the buffer. Until then its segment, and every
@@ -144,11 +147,10 @@ A fitted candidate reports the line solved from the sums of its last pass,
 converted to the chamber frame, together with that pass's hit mask and
 chi-square. The line therefore rests on exactly the hits in the reported mask.
 The chi-square is measured against the line that entered the last pass, with
-the same tangent points and mask. Because the solved line minimizes the
-weighted sum over those points, the reported chi-square is an upper bound on
-that of the reported line, and the two agree once the fit has settled. A
-closed form for the reported line's own chi-square was rejected, because its
-cancellation needs about 2^-31 of precision.
+the same tangent points and mask. It is not a bound on the chi-square of the
+reported line, from which it can differ by a few per cent. A closed form for
+the reported line's own chi-square was rejected, because its cancellation
+needs about 2^-31 of precision.
 
 Chi-square saturates at 0xFFFE in the segment word. The code 0xFFFF marks a
 candidate that was not fitted (fewer than three hits, or a singular solve in
