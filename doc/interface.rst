@@ -200,7 +200,8 @@ The input and output words are laid out as follows.
 The register ring is a byte-wide daisy chain on ``clk_ring``. A packet is five
 bytes on five consecutive cycles with ``ring_in_valid`` high, and packets are
 separated by at least one cycle with ``ring_in_valid`` low. A valid run of
-other length is passed on unchanged and not performed.
+other length is passed on unchanged, 16 ``clk_ring`` cycles later, and not
+performed.
 
 .. list-table:: Packet bytes
    :header-rows: 1
@@ -242,11 +243,15 @@ and the outcome is marked in the leaving packet.
    * - reserved command, or a flag set on entry
      - Not performed, and passed on unchanged but for the hop count.
 
-The bridge is busy from the decision on a started packet until that packet
-has left the node and its four-phase handshake has returned to idle. The
-minimum spacing between two packets addressed to one node is 16 ``clk_ring``
-cycles, header to header. A packet sent earlier than that can meet a busy
-bridge and is then marked not accepted, so the ring master can send it again.
+The bridge is busy from the decision on a started packet until the last byte
+of that packet leaves the node and its four-phase handshake has returned to
+idle. The minimum spacing between two packets addressed to one node is 16
+``clk_ring`` cycles, header to header. A packet whose header follows that of a
+started packet by 14 cycles or fewer meets a busy bridge. At 15 cycles the
+packet is performed only if the handshake has already returned to idle, which
+the ports do not show, so the ring master must allow for either outcome. A
+packet that meets a busy bridge is marked not accepted, so the ring master can
+send it again.
 
 The answer to a started packet is due when its header reaches the last stage
 of the node, nine ``clk_ring`` cycles after the decision. A register or table
@@ -271,7 +276,8 @@ core half that leaves reset while a request is still high waits for the
 request to fall and does not perform it. A ring reset drops the packet in the
 node, but a command whose request the core has already seen is still
 performed. The ring half then starts no new command until the acknowledge of
-the core has fallen. After a ring reset the ring master reads back what it last
+the core has fallen, and an addressed packet that arrives meanwhile is marked
+not accepted. After a ring reset the ring master reads back what it last
 wrote, and sends the even half of an unfinished table word again before its
 odd half, because a read never shows the staging register.
 
@@ -282,7 +288,8 @@ odd half, because a read never shows the staging register.
 -------
 
 Addresses are 16 bits and registers 16 bits. An address not listed reads as 0
-and ignores writes.
+and ignores writes. Bits that a register's row does not name read 0 and ignore
+writes, except that BIST_MASK stores all 16 bits (section 4.5).
 
 .. list-table:: Register map
    :header-rows: 1
@@ -405,8 +412,8 @@ the odd address is bits 31:16 (r(t) slope, tube z). A write to an even address
 goes to one staging register, shared by all these tables, and leaves the
 table unchanged. A write to an odd address writes the whole word, with bits
 15:0 from the staging register. A read returns the addressed half of the
-stored word, never the staging register. A core reset clears the staging
-register.
+stored word, never the staging register. An odd write and a BIST start leave
+the staging register unchanged. A core reset clears the staging register.
 
 Table accesses are not performed while BIST is busy, and their reads then
 return 0. A write to an even address is still staged during BIST.
@@ -488,6 +495,9 @@ BIST_MASK and BIST_FAIL number the macros as follows.
      - segment memory
    * - 8 + 2e, 9 + 2e
      - hit banks A and B of engine e
+
+A BIST_MASK bit without a macro, such as bits 12 to 15 with two engines, is
+stored and read back and selects nothing, and its BIST_FAIL bit reads 0.
 
 4.6 Chi-square ceiling (release 1.1)
 ------------------------------------
@@ -645,7 +655,11 @@ as follows, or the table says that the order is free.
 6 Resets and BIST start
 =======================
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. A word that
+a sender still holds on a closed port transfers as new input when the port
+opens, and the first hit accepted after a core reset or a BIST flush starts a
+group. The rest of a group cut by the reset or the flush is therefore compared
+as a group of its own.
 
 .. list-table:: Effect of a reset
    :header-rows: 1
@@ -665,8 +679,9 @@ No port accepts a transfer while the logic behind it is in reset.
    * - Ring reset alone
      - The packet inside the node is dropped, ``ring_out_valid`` is low until
        new packets pass, and the ring half of the bridge returns to idle. The
-       node ignores input bytes until it sees a cycle with
-       ``ring_in_valid`` low. The core is untouched.
+       node ignores input bytes until it sees a cycle with ``ring_in_valid``
+       low after its synchronized reset has ended, and cycles during the
+       reset do not count. The core is untouched.
    * - BIST start
      - Both input ports close within two cycles of the write to CONTROL, and
        a word they accept in those cycles is dropped with the rest. A
