@@ -439,12 +439,15 @@ passes therefore occupies its engine for exactly 128 cycles. A candidate that
 is not fitted for lack of hits takes one pass (32 cycles), and one that is
 singular ends with the pass in which the solve failed.
 
-With two engines the block delivers one four-pass candidate every 64 cycles
-in the steady state. A bench of the datapath alone measured 63.76 cycles per
-candidate with two engines. The figure of the whole block is the
-``cycles_per_candidate`` figure of the testbench's power_virus run
-(``+test=power_virus``), which measures it over the last 112 of its 128
-segments.
+With ``ENGINES`` engines the steady state gives one four-pass candidate every
+128 / ``ENGINES`` cycles, so two engines deliver one every 64 cycles. The
+steady state begins once the fit bank of every engine holds 32 candidates.
+Before that a bank swap can cost a beat (section 5.3). A bench of the datapath
+alone measured 63.76 cycles per candidate with two engines. The figure of the
+whole block is the ``cycles_per_candidate`` figure of the testbench's
+power_virus run (``+test=power_virus``), which measures it over the last 112
+of its 128 segments. That window begins while the fit banks are still short,
+so the power_virus figure holds for input without gaps.
 
 5.3 Queueing bound
 ------------------
