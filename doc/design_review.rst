@@ -189,8 +189,7 @@ architecture. Each is listed below with the fix as built.
      - serious
      - The segment reports the line solved from the sums of its last pass,
        which rest on exactly the hits of the reported mask. Its chi-square is
-       that of the last pass, an upper bound for the reported line
-       (specification, section 2.5).
+       that of the last pass (specification, section 2.5).
      - tb run +test=edge
    * - R3
      - A BIST start in mid-traffic waited for the datapath to drain, but a
