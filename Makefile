@@ -65,6 +65,7 @@ include eco/spare_eco.mk
 include eco/compact_eco_checks.mk
 include lowpower/lowpower.mk
 include tests/lockstep/lockstep.mk
+include repair/repair.mk
 include scripts/period_timing.mk
 
 SHELL      := /bin/bash
