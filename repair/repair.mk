@@ -99,3 +99,128 @@ repair-core-reset-bad:
 
 lp-repair-core-reset-bad:
 	$(call repair_case_bad,lp-repair-core-reset-bad,$(LP_REPAIR)/checks/cases/core_reset,$(filter-out repair/core_reset_lp.patch,$(LP_REPAIR_PATCHES)))
+
+# ---------------------------------------------------------------------------
+# BIST fault bench
+# ---------------------------------------------------------------------------
+
+# The fault bench on a copy, with the runs of its sign-off configuration
+# $(1) name, $(2) folder with design.json and src, $(3) configuration
+define repair_bist_fault
+@mkdir -p $(2)/bist
+@{ printf '%s\n' $(addprefix $(2)/src/,$(sort $(wildcard rtl/*.v))) tests/models/kit_cells.v $(SRAM_MODELS); \
+   $(call compact_eco_design_list,$(2)/design.json,bench.inc) | sed -n 's/^./+incdir+&/p'; \
+   printf '%s\n' $(addprefix $(2)/src/,$(BENCH_FILES)); } > $(2)/bist/files.f
+@python3 -c 'import sys, tomllib; \
+    config = tomllib.load(open(sys.argv[1], "rb")); \
+    print("\n".join(run for bench in config.get("extra_bench", []) if bench["top"] == sys.argv[2] \
+                    for run in bench["plusargs"]))' $(3) $(FAULT_TOP) > $(2)/bist/runs.txt
+@$(call BENCH_RUNS,$(1),$(2)/bist) < $(2)/bist/runs.txt
+endef
+
+.PHONY: repair-bist-fault lp-repair-bist-fault
+
+repair-bist-fault: $(REPAIR)/design.json
+	$(call repair_bist_fault,repair-bist-fault,$(REPAIR),$(REPAIR_CONFIG))
+
+lp-repair-bist-fault: $(LP_REPAIR)/design.json
+	$(call repair_bist_fault,lp-repair-bist-fault,$(LP_REPAIR),$(LP_REPAIR_CONFIG))
+
+# ---------------------------------------------------------------------------
+# Layouts
+# ---------------------------------------------------------------------------
+
+# Both repaired designs are laid out anew on the outline and pins of the 1.4
+# base, as 1.5 is: the 1.4 line with the compact base's settings, 1.5.1 with
+# those of 1.5. The spare-cell ECO of 1.4 is not needed for either.
+REPAIR_CONFIG      := signoff/segment_fitter_compact_repair.toml
+REPAIR_FLOW        := repair/config.mk
+REPAIR_WORK        := $(REPAIR)/flow
+REPAIR_RESULTS     := $(REPAIR_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+REPAIR_FINAL       := $(REPAIR_RESULTS)/6_final.odb
+REPAIR_THREADS     ?= 8
+REPAIR_CHAIN_ENDS  := repair/reset_chain_ends.txt
+
+LP_REPAIR_CONFIG     := signoff/segment_fitter_lp_repair.toml
+LP_REPAIR_WORK       := $(LP_REPAIR)/flow
+LP_REPAIR_RESULTS    := $(LP_REPAIR_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+LP_REPAIR_FINAL      := $(LP_REPAIR_RESULTS)/6_final.odb
+LP_REPAIR_CHECKS     := $(LP_REPAIR)/checks
+LP_REPAIR_CHAIN_ENDS := repair/reset_chain_ends_lp.txt
+
+REPAIR_RUN    ?= $(RUN)_repair
+LP_REPAIR_RUN ?= $(RUN)_lp_repair
+REPAIR_SIGNOFF_ARGS    ?= $(SIGNOFF_ARGS)
+LP_REPAIR_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
+# $(1) folder, $(2) flow settings, $(3) work folder, $(4) configuration,
+# $(5) name of the sign-off, $(6) run, $(7) sign-off arguments, $(8) reset check
+repair_as_block = BUILD=$(3) FLOW_CONFIG=$(2) THREADS=$(REPAIR_THREADS) \
+                  RTL_FILES="$(addprefix $(1)/src/,$(sort $(wildcard rtl/*.v)))" \
+                  LAYOUT_INPUTS="$(LP_INPUTS) $(filter-out $(LP_FLOW),$(2))" \
+                  HANDOFF=$(1)/handoff CHECKS=$(1)/checks SIGNOFF_DIR=$(1)/signoff \
+                  SIGNOFF_CONF=$(4) SIGNOFF_NAME=$(5) RUN=$(6) SIGNOFF_ARGS="$(7)" \
+                  BENCH_FILES="+incdir+$(1)/src/tests/cases $(addprefix $(1)/src/,$(BENCH_FILES))" \
+                  SIGNOFF_BEFORE="check-floorplan $(8) check-clock check-hold-buffers" \
+                  SIGNOFF_AFTER="$(SIGNOFF_AFTER) broadcast-slack" \
+                  FLOORPLAN_TARGETS=$(COMPACT_TARGETS) \
+                  FLOORPLAN_CONFIGS="flow/config.mk $(COMPACT_FLOW) $(LP_FLOW) $(filter-out $(LP_FLOW),$(2))"
+
+REPAIR_AS_BLOCK    = $(call repair_as_block,$(REPAIR),$(REPAIR_FLOW),$(REPAIR_WORK),$(REPAIR_CONFIG),repair-signoff,$(REPAIR_RUN),$(REPAIR_SIGNOFF_ARGS),repair-reset-x)
+LP_REPAIR_AS_BLOCK = $(call repair_as_block,$(LP_REPAIR),$(LP_FLOW),$(LP_REPAIR_WORK),$(LP_REPAIR_CONFIG),lp-repair-signoff,$(LP_REPAIR_RUN),$(LP_REPAIR_SIGNOFF_ARGS),lp-repair-reset-x)
+
+.PHONY: repair-layout lp-repair-layout repair-signoff lp-repair-signoff repair-reset-x lp-repair-reset-x
+
+repair-layout: $(REPAIR)/design.json compact-layout
+	@$(MAKE) --no-print-directory final gds $(REPAIR_AS_BLOCK)
+
+lp-repair-layout: $(LP_REPAIR)/design.json compact-layout
+	@$(MAKE) --no-print-directory final gds $(LP_REPAIR_AS_BLOCK)
+
+ifneq ($(abspath $(REPAIR_FINAL)),$(abspath $(FINAL)))
+$(REPAIR_FINAL): repair-layout ;
+endif
+ifneq ($(abspath $(LP_REPAIR_FINAL)),$(abspath $(FINAL)))
+$(LP_REPAIR_FINAL): lp-repair-layout ;
+endif
+
+repair-signoff: $(REPAIR)/design.json repair-layout
+	@$(MAKE) --no-print-directory signoff-block $(REPAIR_AS_BLOCK)
+
+lp-repair-signoff: $(LP_REPAIR)/design.json lp-repair-layout
+	@$(MAKE) --no-print-directory signoff-block $(LP_REPAIR_AS_BLOCK)
+
+# One of the block's steps on a repaired layout, such as repair-block-place
+repair-block-%: $(REPAIR)/design.json FORCE
+	@$(MAKE) --no-print-directory $* $(REPAIR_AS_BLOCK)
+
+lp-repair-block-%: $(LP_REPAIR)/design.json FORCE
+	@$(MAKE) --no-print-directory $* $(LP_REPAIR_AS_BLOCK)
+
+# The four-state reset check of each final netlist, with its own table of
+# chain-end registers
+repair-reset-x: COMPACT_CHAIN_ENDS = $(REPAIR_CHAIN_ENDS)
+repair-reset-x:
+	@$(call compact_reset_x,repair-reset-x,$(REPAIR_RESULTS)/6_final.v,$(REPAIR_CHECKS)/reset)
+
+lp-repair-reset-x: COMPACT_CHAIN_ENDS = $(LP_REPAIR_CHAIN_ENDS)
+lp-repair-reset-x:
+	@$(call compact_reset_x,lp-repair-reset-x,$(LP_REPAIR_RESULTS)/6_final.v,$(LP_REPAIR_CHECKS)/reset)
+
+# ---------------------------------------------------------------------------
+# Lockstep
+# ---------------------------------------------------------------------------
+
+# Release 1.5.1 against 1.4.1 in one simulation, as 1.5 runs against 1.4
+LP_REPAIR_LOCKSTEP := $(LP_REPAIR_CHECKS)/lockstep
+
+.PHONY: lp-repair-lockstep
+
+$(LP_REPAIR_LOCKSTEP)/files.f: $(REPAIR)/design.json $(LP_REPAIR)/design.json tests/lockstep/rename_modules.py FORCE
+	@rm -rf $(@D)/lp_rtl; mkdir -p $(@D)
+	@python3 tests/lockstep/rename_modules.py --suffix _lp --output $(@D)/lp_rtl $(LP_REPAIR)/src/rtl/*.v
+	@{ printf '%s\n' $(addprefix $(REPAIR)/src/,$(sort $(wildcard rtl/*.v))) $(@D)/lp_rtl/*.v tests/models/kit_cells.v \
+	      $(SRAM_MODELS) $(REPAIR)/src/tb/fit_model.sv $(REPAIR)/src/tb/fit_stimulus.sv tests/lockstep/lockstep_tb.sv; } > $@
+
+lp-repair-lockstep: $(LP_REPAIR_LOCKSTEP)/files.f
+	@$(call lockstep_run,lp-repair-lockstep,$(LP_REPAIR_LOCKSTEP),$(LP_REPAIR_LOCKSTEP)/full.log,$(LOCKSTEP_CYCLES),$(LOCKSTEP_BIST_MASK),$(LOCKSTEP_SECONDS))
