@@ -212,7 +212,7 @@ lp-repair-reset-x:
 # ---------------------------------------------------------------------------
 
 # Release 1.5.1 against 1.4.1 in one simulation, as 1.5 runs against 1.4
-LP_REPAIR_LOCKSTEP := $(LP_REPAIR_CHECKS)/lockstep
+LP_REPAIR_LOCKSTEP := $(LP_REPAIR)/lockstep
 
 .PHONY: lp-repair-lockstep
 
