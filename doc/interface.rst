@@ -271,9 +271,11 @@ The bridge carries a command from ``clk_ring`` to ``clk_core`` and its response
 back by a four-phase request and acknowledge. The command (address, data and
 read or write) and the response are held in registers while their strobe
 crosses through a two-stage synchronizer. A reset of either side returns its
-half to idle, and no command is ever performed twice or without a request. A
-core half that leaves reset while a request is still high waits for the
-request to fall and does not perform it. A ring reset drops the packet in the
+half to idle, and no command is ever performed twice or without a request.
+The response register keeps its value over a core reset, so a read answered
+before a core reset returns the register as it stood then. A core half that
+leaves reset while a request is still high waits for the request to fall and
+does not perform it. A ring reset drops the packet in the
 node, but a command whose request the core has already seen is still
 performed. The ring half then starts no new command until the acknowledge of
 the core has fallen, and an addressed packet that arrives meanwhile is marked
@@ -413,7 +415,8 @@ goes to one staging register, shared by all these tables, and leaves the
 table unchanged. A write to an odd address writes the whole word, with bits
 15:0 from the staging register. A read returns the addressed half of the
 stored word, never the staging register. An odd write and a BIST start leave
-the staging register unchanged. A core reset clears the staging register.
+the staging register unchanged. A core reset leaves the staging register
+unchanged, as it leaves the tables.
 
 Table accesses are not performed while BIST is busy, and their reads then
 return 0. A write to an even address is still staged during BIST.
