@@ -701,30 +701,33 @@ IR_MAP          = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct
 FINAL_DEFS_R10  := runs/final_defs_r10.sha256
 FINAL_DEFS_V1_2 := runs/final_defs_v1_2.sha256
 FINAL_DEFS_V1_4 := runs/final_defs_v1_4.sha256
-SIGNOFF_LOGS     = $(foreach folder,$(SIGNOFF_DIR) $(ECO)/signoff $(GRADE)/signoff $(COMPACT)/signoff $(COMPACT_ECO)/signoff $(LP)/signoff,$(folder)/full.log)
+FINAL_DEFS_V1_5 := runs/final_defs_v1_5.sha256
+SIGNOFF_LOGS     = $(foreach folder,$(SIGNOFF_DIR) $(ECO)/signoff $(GRADE)/signoff $(COMPACT)/signoff $(LP)/signoff $(REPAIR)/signoff $(LP_REPAIR)/signoff,$(folder)/full.log)
 
 # Two sign-offs run at a time: with four side by side and a layout beside
 # them the machine ran out of memory in one of them (run R19).
 SIGNOFF_JOBS ?= 2
 
+# The 1.4 ECO on the spares is not built here, since 1.4.1 takes its change
+# into the RTL. Its scripts stay in eco/ and run at release 1.4's tag.
 signoff:
-	@$(MAKE) --no-print-directory eco-src compact-eco-src lp-src || { echo "signoff: FAIL, no patched copy"; exit 1; }
+	@$(MAKE) --no-print-directory eco-src compact-eco-src lp-src repair-src lp-repair-src || { echo "signoff: FAIL, no patched copy"; exit 1; }
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-block eco-signoff grade-signoff compact-signoff compact-eco-signoff lp-signoff \
-	    ECO_SRC_READY=1 || status=$$?; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-block eco-signoff grade-signoff compact-signoff lp-signoff \
+	    repair-signoff lp-repair-signoff ECO_SRC_READY=1 || status=$$?; \
 	$(if $(SIGNOFF_DRY_RUN),exit $$status;) \
 	$(MAKE) --no-print-directory eco-figures || status=1; \
 	mkdir -p $(GRADE)/signoff; \
 	$(MAKE) --no-print-directory grade-ring-phases | tee $(GRADE)/signoff/ring_phases.log || status=1; \
 	$(MAKE) --no-print-directory check-final-defs || status=1; \
 	mkdir -p $(CHECKS); $(MAKE) --no-print-directory bist-final-late-bad | tee $(CHECKS)/bist_late_bad.log || status=1; \
-	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^compact-signoff: \|^compact-eco-signoff: \|^lp-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF \|^bist-final-late-bad: ' \
+	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^compact-signoff: \|^lp-signoff: \|^repair-signoff: \|^lp-repair-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF \|^bist-final-late-bad: ' \
 	    $(SIGNOFF_LOGS) $(SIGNOFF_LOGS:full.log=steps.log) $(GRADE)/signoff/ring_phases.log $(CHECKS)/bist_late_bad.log 2>/dev/null || true; \
-	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff, $(GRADE)/signoff, $(COMPACT)/signoff, $(COMPACT_ECO)/signoff and $(LP)/signoff"; exit 1; }; \
+	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff, $(GRADE)/signoff, $(COMPACT)/signoff, $(LP)/signoff, $(REPAIR)/signoff and $(LP_REPAIR)/signoff"; exit 1; }; \
 	open=0; grep -q '^SIGNOFF OPEN ' $(SIGNOFF_LOGS) || open=$$?; \
 	case $$open in \
-	    0) echo "signoff: the six layouts passed every step, with items open on the pending list";; \
-	    1) echo "signoff: the six layouts passed every step";; \
+	    0) echo "signoff: the seven layouts passed every step, with items open on the pending list";; \
+	    1) echo "signoff: the seven layouts passed every step";; \
 	    *) echo "signoff: FAIL, no sign-off log to read the open items from"; exit 1;; \
 	esac
 
@@ -733,7 +736,9 @@ check-final-defs:
 	@status=0; \
 	sha256sum --check --strict $(FINAL_DEFS_R10) 2>&1 | sed 's/^/signoff: final DEF as in R10: /' || status=1; \
 	sha256sum --check --strict $(FINAL_DEFS_V1_2) 2>&1 | sed 's/^/signoff: final DEF as in release 1.2: /' || status=1; \
-	sha256sum --check --strict $(FINAL_DEFS_V1_4) 2>&1 | sed 's/^/signoff: final DEF as in release 1.4: /' || status=1; \
+	grep ' $(COMPACT_RESULTS)/6_final.def$$' $(FINAL_DEFS_V1_4) | sha256sum --check --strict 2>&1 \
+	    | sed 's/^/signoff: final DEF as in release 1.4: /' || status=1; \
+	sha256sum --check --strict $(FINAL_DEFS_V1_5) 2>&1 | sed 's/^/signoff: final DEF as in release 1.5: /' || status=1; \
 	exit $$status
 
 # make runs a recipe line that names $(MAKE) even under make -n, and the

@@ -26,7 +26,20 @@ endef
 # Patched copies
 # ---------------------------------------------------------------------------
 
+# With ECO_SRC_READY=1 a make only checks a copy against its sum, as for
+# the copies of 1.1 and 1.4, so that makes side by side never write it.
 # $(1) name, $(2) folder, $(3) patches
+ifeq ($(ECO_SRC_READY),1)
+define repair_source
+$(2)/sums/src.sum: FORCE
+	$$(call content_sum_check,$$(COMPACT_ECO_INPUTS) $$(REPAIR_CASES) $(3),patches=$(3),$(1): FAIL$$(,) the patched copy in $(2)/src is missing or older than its sources; make $(1) first$$(,) since ECO_SRC_READY=1 makes no copy)
+
+$(2)/design.json: $(2)/sums/src.sum
+	@echo "$(1): FAIL, no design file $$@ of the patched copy; make $(1) first"; exit 1
+
+$(1): $(2)/design.json
+endef
+else
 define repair_source
 $(2)/sums/src.sum: FORCE
 	$$(call content_sum,$$(COMPACT_ECO_INPUTS) $$(REPAIR_CASES) $(3),patches=$(3))
@@ -40,6 +53,7 @@ $(2)/design.json: $(2)/sums/src.sum
 
 $(1): $(2)/design.json
 endef
+endif
 
 $(eval $(call repair_source,repair-src,$(REPAIR),$(REPAIR_PATCHES)))
 $(eval $(call repair_source,lp-repair-src,$(LP_REPAIR),$(LP_REPAIR_PATCHES)))

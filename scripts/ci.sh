@@ -53,6 +53,19 @@ grade_function() {
         --only lock,design,bench,coverage,mutants --out build/signoff/grade_function
 }
 
+# With ECO_SRC_READY=1 the make must refuse a repaired copy that is not
+# there, and make none
+repair_ready_bad() {
+    local case=build/checks/cases/repair_ready log=build/checks/cases/repair_ready.log
+    rm -rf $case; mkdir -p $case
+    if make repair-src ECO_SRC_READY=1 REPAIR=$case > $log 2>&1; then
+        cat $log; echo "repair-src-ready-bad: the make read a patched copy that is not there"; return 1
+    fi
+    cat $log
+    grep -q "^repair-src: FAIL, the patched copy in $case/src is missing or older than its sources" $log \
+        && [ -z "$(ls -A $case)" ]
+}
+
 # The compact derivative's synthesis to placement, then its constraints and
 # taps on the placed DEF
 compact_early() {
@@ -117,6 +130,9 @@ step compact-eco-src make compact-eco-src
 step compact-eco-src-ready-bad make compact-eco-src-ready-bad
 step lp-src make lp-src
 step lp-src-ready-bad make lp-src-ready-bad
+step repair-src make repair-src
+step lp-repair-src make lp-repair-src
+step repair-src-ready-bad repair_ready_bad
 export ECO_SRC_READY=1
 
 # The patched copy's sign-off runs beside the mutant proofs, which take
@@ -127,6 +143,10 @@ start_step compact-eco-function signoff_step PARTIAL eco/segment_fitter_compact_
     --only lock,design,bench,coverage,mutants --out build/signoff/compact_eco_function
 start_step lp-function signoff_step PARTIAL signoff/segment_fitter_lp.toml -j 4 \
     --only lock,design,bench,coverage,mutants --out build/signoff/lp_function
+start_step repair-function signoff_step PARTIAL signoff/segment_fitter_compact_repair.toml -j 4 \
+    --only lock,design,bench,coverage,mutants --out build/signoff/repair_function
+start_step lp-repair-function signoff_step PARTIAL signoff/segment_fitter_lp_repair.toml -j 4 \
+    --only lock,design,bench,coverage,mutants --out build/signoff/lp_repair_function
 step eco-bench make eco-bench
 step eco-bench-bad make eco-bench-bad
 step eco-bist-fault make eco-bist-fault
@@ -144,6 +164,17 @@ step compact-eco-bist-fault-bad make compact-eco-bist-fault-bad
 step lp-lockstep-short make lp-lockstep-short
 step lp-lockstep-bad make lp-lockstep-bad
 step lp-drop-floor make lp-drop-floor
+
+# The core-reset repair of 1.4.1 and 1.5.1: the directed case on both copies
+# and on both without the RTL repair, their fault benches and 1.5.1 against
+# 1.4.1 in lockstep
+step repair-core-reset make repair-core-reset
+step repair-core-reset-bad make repair-core-reset-bad
+step lp-repair-core-reset make lp-repair-core-reset
+step lp-repair-core-reset-bad make lp-repair-core-reset-bad
+step repair-bist-fault make repair-bist-fault
+step lp-repair-bist-fault make lp-repair-bist-fault
+step lp-repair-lockstep make lp-repair-lockstep
 step lp-power-windows make lp-power-windows
 step lp-power-windows-bad make lp-power-windows-bad
 
@@ -164,6 +195,8 @@ step mutant-proofs make prove-mutants
 wait_step eco-function
 wait_step compact-eco-function
 wait_step lp-function
+wait_step repair-function
+wait_step lp-repair-function
 wait_step grade-function
 wait_step grade-early
 
@@ -195,6 +228,10 @@ step compact-spares-bad make compact-spares-bad
 # The low-power revision placed on the compact base's outline and pins
 step lp-place make lp-place
 step lp-floorplan make lp-check-floorplan
+step repair-place make repair-block-place
+step repair-floorplan make repair-block-check-floorplan
+step lp-repair-place make lp-repair-block-place
+step lp-repair-floorplan make lp-repair-block-check-floorplan
 
 # ---------------------------------------------------------------------------
 # Summary
