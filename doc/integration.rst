@@ -1266,3 +1266,29 @@ tables.
    * - ``clk_core``, ``test_clk``
      - clock insertion
      - +0.38 ns
+
+16 Releases 1.4.1 and 1.5.1: core-reset repair
+==============================================
+
+Releases 1.4.1 and 1.5.1 replace the 1.4 block with the same function,
+outline, ports and pins, so the chip's wiring and floorplan stay as they
+are. Their views are in ``build/repair/handoff`` and
+``build/lp_repair/handoff`` with their manifests, written and read back
+as those of 1.5.
+
+16.1 Ring master
+----------------
+
+With either release a read that meets a core reset returns the register
+as it stood before the reset, or the error flag, and an odd table write
+after a core reset completes the word whose even half was written before
+it (interface specification, sections 3.2 and 4.2).
+
+Releases 1.0 to 1.5 clear both registers at a core reset. A chip with one
+of them avoids the two defects when its ring master follows two rules.
+
+1. A read whose packet was inside the node while ``rst_core_n`` was low,
+   that is within 16 ``clk_ring`` cycles after its header, is read again,
+   even when it returns as performed.
+2. After a core reset the even half of an unfinished table word is sent
+   again before its odd half.

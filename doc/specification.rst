@@ -2830,3 +2830,67 @@ read-backs, worst paths and the placement by unit with the spares drawn.
 ``make lp-power`` measures 1.4 and 1.5 at the three workloads. ``make
 signoff`` builds and signs off the six layouts of releases 1.0.1, 1.1,
 1.2, 1.4 (base and ECO) and 1.5.
+
+17 Core-reset repair (releases 1.4.1 and 1.5.1)
+===============================================
+
+Releases 1.4.1 and 1.5.1 are the 1.4 block and the 1.5 revision with two
+registers that keep their values over a core reset. Their function is
+otherwise that of 1.4 and 1.5, and every cycle figure of this
+specification holds for them. Both drop in where the 1.4 block sits, with
+the outline, ports and pins of the 1.4 base's final layout, and every mask
+is new.
+
+17.1 Registers kept over a core reset
+-------------------------------------
+
+The response register of the ring bridge has no reset. It loads only in
+the core state that waits for the answer, with the acknowledge low, and
+holds while the ring half takes it in the two ``clk_ring`` cycles after
+the acknowledge, so the qualified crossing holds in a core reset too. A
+read that meets a core reset therefore returns the register as it stood
+before the reset, or the error flag (interface specification, section
+3.2). In 1.5.1 the response's clock gate opens on that load alone.
+
+The staging register of the tables has no reset either, so an odd write
+after a core reset completes the word whose even half was written before
+it (interface specification, section 4.2). The tables keep their contents
+over a core reset, and the staging register is part of the word that they
+receive.
+
+The command travels the other way beside the request. The core takes it
+at most three ``clk_core`` cycles after the request rises, and the ring
+half changes it, at a new command or a ring reset, no sooner than one
+``clk_ring`` period after that rise, which is seven ``clk_core`` periods
+at the clocks of section 6. The held command is therefore stable whenever
+the core takes it, and its registers keep their ring reset.
+
+17.2 Verification
+-----------------
+
+A directed case of the testbench reads RESIDUAL_CUT (set to 0x0123) and a
+GEOM_ML0 entry (0x1357) with a core reset of 4 to 8 cycles at each of the
+78 ``clk_core`` cycles from the node's decision to its answer. Each answer
+must be the value before the reset, the value after it or the error flag.
+Two table sequences follow, an even half written before a core reset with
+its odd half after it, and an odd half refused in reset and repeated. The
+case is the last phase of both reset runs and a run of its own (``make
+repair-core-reset``, ``lp-repair-core-reset``). On the RTL of 1.4 and 1.5
+it fails with 26 of 156 reads returned as performed with 0x0000 and with
+both table words read back with bits 15:0 at 0 (``make
+repair-core-reset-bad``, ``lp-repair-core-reset-bad``). A lockstep run
+compares 1.5.1 with 1.4.1 over 200,000 cycles (``make
+lp-repair-lockstep``).
+
+17.3 Build
+----------
+
+The RTL of 1.4.1 is the 1.4 copy with ``repair/core_reset.patch`` on top,
+and that of 1.5.1 is the 1.5 copy with ``repair/core_reset_lp.patch``,
+since the power patch moved both registers behind clock gates. The bench
+patch ``repair/core_reset_tb.patch`` joins both. ``make repair-layout``
+and ``lp-repair-layout`` lay out both anew with the flow settings of 1.5
+(``repair/config.mk`` for 1.4.1), on the 1.4 base's outline and pins
+with its spare plan, and ``make repair-signoff`` and ``lp-repair-signoff``
+sign them off with every own step of 1.5. The spare-cell ECO of section
+15.5 is not used by either, and ``make signoff`` no longer builds it.
