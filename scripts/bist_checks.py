@@ -13,6 +13,8 @@
 #     and no edge launched them
 # Every other message fails the run. As in the scan shift check, the pin of
 # a message is the one whose limit in the SDF equals the reported limit.
+# Where D and SCD share that limit, the message is accepted only if each
+# of the two pins would be on its own.
 
 import argparse
 import re
@@ -240,6 +242,9 @@ def main():
             continue
         elif timed and name in lockup_fed and pins == ["SCD"]:
             accepted[f"scan data while scan_en is low on {name}"] += 1
+            continue
+        elif timed and name in first_stages and name in lockup_fed and pins == ["D", "SCD"]:
+            accepted[f"first synchronizer stage or scan data while scan_en is low on {name}"] += 1
             continue
         elif timed and int(row["t_ref"]) * scale < second_edge and structure.kind(name) in ("flop", "scan_flop", "clock_gate"):
             accepted["at the first clock edge"] += 1
