@@ -13,8 +13,11 @@
 #     and no edge launched them
 # Every other message fails the run. As in the scan shift check, the pin of
 # a message is the one whose limit in the SDF equals the reported limit.
-# Where D and SCD share that limit, the message is accepted only if each
-# of the two pins would be on its own.
+# Where D and SCD share that limit, a pin whose whole input cone starts at
+# flops on the checked flop's own clock tree is ruled out, since the
+# sign-off's timing covers that cone at the run's period in every mode.
+# A message whose pin is still not known is accepted only if each of its
+# pins would be on its own.
 
 import argparse
 import re
@@ -88,6 +91,34 @@ class Structure:
 
     def clock_root(self, name):
         return self.source(pin_bit(self.instances[name][1], "CLK"), through_gates=True)
+
+    def own_clock_cone(self, name, pin):
+        """True if every path into the pin starts at a flop on the
+        instance's own clock tree, through logic alone."""
+        root = self.clock_root(name)
+        seen = set()
+        waiting = list(self.instances[name][1].get(pin, []))
+        while waiting:
+            bit = waiting.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            if bit in self.assigns:
+                waiting.append(self.assigns[bit])
+                continue
+            driver = self.drivers.get(bit)
+            if driver is None:
+                return False
+            master, pins = self.instances[driver]
+            kind = self.kinds[master]
+            if kind["kind"] in ("flop", "scan_flop"):
+                if self.clock_root(driver) != root:
+                    return False
+                continue
+            if kind["kind"] in SEQUENTIAL:
+                return False
+            waiting.extend(bit for input_pin in kind["inputs"] for bit in pins.get(input_pin, []))
+        return True
 
     def data_loads(self, bit):
         """Flops whose D input the bit reaches through logic alone."""
@@ -233,6 +264,8 @@ def main():
         master = structure.instances.get(name, (None,))[0]
         timed = row["check"] in ("$setup", "$hold")
         pins = limit_pins(limits, name, row["check"], limit) if timed else []
+        if len(pins) > 1 and master == row["cell"]:
+            pins = [pin for pin in pins if not structure.own_clock_cone(name, pin)] or pins
         if master is None:
             reason = "no instance of the netlist under the bench's dut"
         elif master != row["cell"]:
