@@ -775,13 +775,15 @@ gates at 5.1 and 5.2 ns, before any edge launched it. Commit 18688c5
 counts the settling at the first edge on clock gates as on flip-flops, and
 the BIST run then passed 4 of 4 runs on R28's build. Run R29 measured the
 1.4 base and the revision at the three workloads side by side (``make
-lp-power``). Run R30, ``make signoff`` of the six layouts from a clean clone of commit
-c8b616e, had passed 1.0.1, 1.1, the grade and the 1.4 base (SIGNOFF PASS,
-and every own step of 1.0.1 and 1.1) when the work landed, with their
-final DEFs equal to their references, and was still running. Since
-c8b616e precedes 18688c5, its BIST run on the revision would refuse the
-two clock-gate messages, so release 1.5 awaits a clean ``make signoff`` of
-18688c5 or later and its release run, and is not tagged.
+lp-power``). Run R30 (``make signoff`` of c8b616e) was still running when
+that work landed, and run R31 (of 247810f) was stopped after the machine
+ran out of memory with four sign-offs at a time. Run R32, ``make signoff``
+of the seven layouts from a clean clone of commit 7652af0, signed the
+revision off again with every own step and rebuilt its layout byte for
+byte (sha256 ce78a65b..., kept in ``runs/final_defs_v1_5.sha256``), and
+run R33 applied the release bars on R32's build: "SIGNOFF PASS
+segment_fitter_lp: 32 passed". Release 1.5 is tagged ``v1.5``. Its
+mutants in R32 were 29 of 30 and 19 of 20, against 28 of 30 in R28.
 
 The table below compares the revision with the 1.4 base.
 
@@ -821,7 +823,7 @@ and the fault bench pass on the revision's RTL and final netlist, and the
 lockstep run holds its outputs equal to 1.4's over 200,000 clk_core
 cycles (``make lp-lockstep``), and stops on a planted gate enable that
 misses one load condition. Mutants: 28 of 30 and 19 of 20 (R28). The
-survivors are 24, bit 11 of the weight sum held at 0, which by reading a
+survivors of R28 are 24, bit 11 of the weight sum held at 0, which by reading a
 sum of at most eight weights of at most 256 never sets, 27, bit 2 of the
 current candidate's slope held at 1, which by reading reaches an output
 only for a candidate that is not fitted, and 108, the reset term of the
@@ -870,7 +872,145 @@ The items below are open on release 1.5, beside those of the README.
      - builds no final layout of 1.5; its own steps run in ``make
        signoff`` and ``make lp-signoff``
 
-8 Closed work items
+8 Releases 1.4.1 and 1.5.1
+==========================
+
+Releases 1.4.1 and 1.5.1 repair two defects of the core reset in the 1.4
+block and the 1.5 revision (specification, section 17). Both are laid out
+anew on the outline, ports and pins of the 1.4 base, so the chip takes
+either in place of 1.4 without a change to its wiring. Release 1.4.1 is
+the level ``segment_fitter_compact_repair`` with the locked limits of the
+compact derivative (``signoff/segment_fitter_compact_repair.toml``), and
+1.5.1 the level ``segment_fitter_lp_repair`` with those of 1.5
+(``signoff/segment_fitter_lp_repair.toml``).
+
+Every release from 1.0 to 1.5 carries both defects, since they are in the
+RTL of 1.0. A core reset in the two ``clk_ring`` cycles in which the ring
+half takes the bridge's response cleared that response, so a read left the
+node as performed with 0x0000. A core reset cleared the staging register,
+so a table word whose even half was written before a core reset and its
+odd half after it, or repeated after it, was stored with bits 15:0 at 0.
+Neither shows in any flag or status. The integration notes, section 16.1,
+give the ring master's rules that avoid both on a chip with an earlier
+release. Releases 1.0.1, 1.1 and 1.2 are not repaired, since the chip
+takes the 1.4 line.
+
+The RTL of 1.4.1 is the 1.4 copy with ``repair/core_reset.patch`` on top,
+so the drop floor of 1.4 is in its RTL, and that of 1.5.1 is the 1.5 copy
+with ``repair/core_reset_lp.patch``. The directed case of the bench
+(``tests/cases/core_reset.svh``, through ``repair/core_reset_tb.patch``
+after the locked bench patches) failed on the RTL of 1.4 and 1.5 with 28
+errors: 26 of 156 reads returned as performed with 0x0000, and both table
+words read back with bits 15:0 at 0. On the repaired RTL 143 reads returned
+the value before the reset, 13 the error flag and none a wrong value, and
+both table words read back as written. ``make repair-core-reset-bad`` and
+``lp-repair-core-reset-bad`` keep the failing case. The lockstep run
+compares 1.5.1 with 1.4.1 over 200,000 cycles with 0 differences.
+
+The spare-cell ECO of 1.4 is not needed by 1.4.1, whose layout carries the
+drop floor in its RTL. Its scripts stay in ``eco/`` (``spare_eco.mk``,
+``compact_eco_checks.mk`` and the mapping, routing and comparison scripts)
+and run at the tag ``v1.4`` (commit 7c171b6), whose ``make signoff``
+builds the ECO. Main's ``make signoff`` no longer builds it, checks the 1.4
+base's final DEF against its sum from R26 and that of 1.5 against
+``runs/final_defs_v1_5.sha256``, and builds and signs off 1.4.1 and 1.5.1.
+Released layouts stay byte for byte as released.
+
+Both were laid out in the working build folder first (trials T9 and T10
+of ``runs/r31_r35_releases.rst``). Run R32, ``make signoff`` of the seven
+layouts from a clean clone of commit 7652af0, rebuilt both byte for byte
+and signed them off: "SIGNOFF PASS segment_fitter_compact_repair: 31
+passed" and "SIGNOFF PASS segment_fitter_lp_repair: 31 passed". Every own
+step of 1.4.1 passed, and run R34 applied the release bars to it on R32's
+build: "SIGNOFF PASS segment_fitter_compact_repair: 32 passed". Release
+1.4.1 is tagged ``v1.4.1``. Release 1.5.1 failed two own steps in R32.
+Its routed BIST run refused eight setup messages on the first stage of
+the request synchronizer, whose limit D and SCD share, and commit 7ac516c
+rules out a pin whose cone starts only at flops on the flop's own clock,
+after which its four runs pass on R32's logs. Its Liberty view of the
+slow corner gives ``seed_valid`` 1.383 ns of setup slack against the
+sign-off's 1.560 ns for the group, 0.177 ns under it and outside the
+read-back's window of 0.05 ns. Release 1.5.1 is therefore not tagged.
+Run R35 applied the release bars to it on R32's build: "SIGNOFF PASS segment_fitter_lp_repair: 32 passed".
+
+The table below compares the repaired layouts with 1.4 and 1.5.
+
+.. list-table:: Releases 1.4.1 and 1.5.1 against 1.4 and 1.5
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 base (R26)
+     - 1.4.1 (R32)
+     - 1.5 (R32)
+     - 1.5.1 (R32)
+   * - Setup; shift and capture
+     - +0.278 ns; +4.384 ns
+     - +0.105 ns; +4.349 ns
+     - +0.205 ns; +3.992 ns
+     - +0.174 ns; +4.024 ns
+   * - Hold
+     - +0.019 ns
+     - +0.099 ns
+     - +0.049 ns
+     - +0.089 ns
+   * - Power, virus workload
+     - 58.04 mW
+     - 57.99 mW
+     - 24.12 mW
+     - 23.45 mW
+   * - Worst tile, virus workload
+     - VDD 0.693%, VSS 0.774%
+     - VDD 0.702%, VSS 0.795%
+     - VDD 0.305%, VSS 0.355%
+     - VDD 0.299%, VSS 0.352%
+   * - clk_core insertion and skew, slow
+     - 2.286 ns, 0.151 ns
+     - 2.359 ns, 0.180 ns
+     - 2.693 ns, 0.306 ns
+     - 2.650 ns, 0.245 ns
+   * - Cells synthesized; placed, spares apart
+     - 54,921; 63,054
+     - 55,122; 62,845
+     - 52,702; 61,303
+     - 52,711; 60,787
+   * - Cycles a candidate; worst latency (virus, bank_fill)
+     - 63.48; 8,028 and 16,421
+     - 63.48; 8,028 and 16,421
+     - 63.48; 8,028 and 16,421
+     - 63.48; 8,028 and 16,421
+
+No cycle figure moved. Mutants are 29 of 30 and 19 of 20 on both.
+
+The items below are open on releases 1.4.1 and 1.5.1, beside those of
+release 1.5.
+
+.. list-table:: Open items of releases 1.4.1 and 1.5.1
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - State
+   * - Metal-only repair
+     - the repair was laid out anew, not made on the spares of the 1.4
+       ECO, so every mask of 1.4.1 is new
+   * - Reset check
+     - judges 6 of the 12 control outputs of 1.4.1 (the four handshake
+       outputs, ``scan_out[0]`` and ``scan_out[1]``) and 4 of 1.5.1,
+       whose eight chains end on datapath registers without reset
+   * - Port timing views
+     - the Liberty views of 1.4.1 and 1.5.1 were written and read back
+       but not compared arc by arc with those of 1.4
+   * - Releases 1.0.1, 1.1 and 1.2
+     - carry both defects and are not repaired
+   * - Release 1.5.1
+     - not tagged: its Liberty view of the slow corner is 0.177 ns
+       pessimistic on ``seed_valid``, and its routed BIST passed only on
+       R32's logs with the check of 7ac516c
+   * - CI
+     - places 1.4.1 and 1.5.1 but builds no final layout of either; their
+       own steps run in ``make signoff``
+
+9 Closed work items
 ===================
 
 The work items below are closed. Each landed with its checks.
@@ -952,9 +1092,24 @@ The work items below are closed. Each landed with its checks.
    * - Three layouts in one ``make signoff``
      - 1.0.1 and 1.1 rebuilt byte for byte as in R10 and signed off again,
        beside the grade, in R15 (80 minutes)
+   * - Release 1.5: release run
+     - rebuilt byte for byte and signed off with every own step in R32,
+       release bars passed in R33, tagged ``v1.5`` (section 7)
+   * - Release 1.4.1: core-reset repair
+     - directed case failing on 1.4 and passing on 1.4.1 and 1.5.1, both
+       laid out anew, 1.4.1 signed off with every own step in R32 and
+       released in R34, tagged ``v1.4.1`` (section 8)
+   * - Ports in the documents
+     - three statements of the interface specification and the
+       specification made true at the ports (first-hit gate, recovery
+       after a ring reset, the reported chi-square) and ten cases given
+       (other run lengths, packet spacing, the first packet after a ring
+       reset, a packet during the acknowledge, unnamed bits, the staging
+       register, BIST_MASK bits without a macro, throughput by engine
+       count, words held over a reset, the steady state)
 
-9 Open items in detail
-======================
+10 Open items in detail
+=======================
 
 The README lists the open items in short. The table below gives those that
 were open before release 1.2 in full, as the README of release 1.1 and the

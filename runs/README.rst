@@ -86,6 +86,16 @@ excerpt of R28's checks, ``worst_paths_r28_lp.txt`` its worst paths,
 and ``ir_virus_VSS_r28_lp.png`` its VSS drop map, drawn as those of R05.
 ``signoff.csv`` holds the revision's figures as R28 recorded them, and
 ``final_defs_v1_4.sha256`` the final DEFs of the 1.4 base and ECO of R26.
+R32 built and signed off the seven layouts of 1.0.1, 1.1, the grade, the
+1.4 base, 1.5, 1.4.1 and 1.5.1, and R33 to R35 applied the release bars to
+1.5, 1.4.1 and 1.5.1 (``r31_r35_releases.rst``). ``signoff_r32_repair.txt``
+and ``signoff_r32_lp_repair.txt`` are excerpts of R32's reports of 1.4.1
+and 1.5.1, ``worst_paths_r32_repair.txt`` and
+``worst_paths_r32_lp_repair.txt`` their worst paths,
+``segment_fitter_compact_repair_units_r32.png`` the units of 1.4.1 and
+``ir_virus_VSS_r32_repair.png`` its VSS drop map, drawn as those of R05.
+``signoff.csv`` holds the figures of 1.4.1 and 1.5.1 as R32 recorded them,
+and ``final_defs_v1_5.sha256`` the final DEF of 1.5 of R31 and R32.
 
 The hand-off views of R04 were read back after the run, and
 ``r04_handoff_views.rst`` records the parasitics that this changed.
@@ -436,3 +446,37 @@ of 3,125,587 um2.
      - 0
      - as R26
      - r28_r30_release_1_5.rst
+   * - R31
+     - 247810f
+     - make signoff of six layouts from a clean clone, stopped after the
+       machine ran out of memory: 1.0.1 and 1.1 SIGNOFF PASS, 1.5's final
+       DEF equal to R28's
+     - as R26, R17 and R28
+     - 0
+     - as R26, R17 and R28
+     - no router violation (two layouts)
+     - 0
+     - as R26
+     - r31_r35_releases.rst
+   * - R32
+     - 7652af0
+     - make signoff of seven layouts from a clean clone: every
+       configuration SIGNOFF PASS; routed BIST of the grade, the 1.4 base
+       and 1.5.1 and the view read-back of 1.5.1 failed
+     - +0.105 (1.4.1), +0.174 (1.5.1)
+     - 0
+     - +0.099 (1.4.1), +0.089 (1.5.1)
+     - no router violation (seven layouts)
+     - 0
+     - 918,077 (1.4.1), 911,291 (1.5.1)
+     - r31_r35_releases.rst
+   * - R33 to R35
+     - 7652af0
+     - release runs of 1.5, 1.4.1 and 1.5.1 on R32's build: SIGNOFF PASS
+     - as R32
+     - 0
+     - as R32
+     - as R32
+     - 0
+     - as R32
+     - r31_r35_releases.rst

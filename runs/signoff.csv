@@ -99,6 +99,31 @@ segment_fitter_compact_eco,setup_slack_ns,0.277809
 segment_fitter_compact_eco,synth_cells,55093
 segment_fitter_compact_eco,timed_endpoints,51945
 segment_fitter_compact_eco,wire_length_um,3.64413e+06
+segment_fitter_compact_repair,bench_bank_fill_latency_mean_cycles,11960.5
+segment_fitter_compact_repair,bench_bank_fill_latency_worst_cycles,16421
+segment_fitter_compact_repair,bench_bist_end_ns,318534
+segment_fitter_compact_repair,bench_bist_start_ns,94949.3
+segment_fitter_compact_repair,bench_cycles,23953
+segment_fitter_compact_repair,bench_cycles_per_candidate,63.48
+segment_fitter_compact_repair,bench_virus_end_ns,165634
+segment_fitter_compact_repair,bench_virus_latency_mean_cycles,4123
+segment_fitter_compact_repair,bench_virus_latency_worst_cycles,8028
+segment_fitter_compact_repair,bench_virus_passes_per_candidate,4
+segment_fitter_compact_repair,bench_virus_sign_flip_share,1
+segment_fitter_compact_repair,bench_virus_start_ns,115311
+segment_fitter_compact_repair,cell_area_um2,918077
+segment_fitter_compact_repair,core_area_um2,2.48905e+06
+segment_fitter_compact_repair,die_area_um2,2.55716e+06
+segment_fitter_compact_repair,excepted_endpoints,228
+segment_fitter_compact_repair,exceptions,17
+segment_fitter_compact_repair,hold_slack_ns,0.098944
+segment_fitter_compact_repair,max_delays_ns,7.142
+segment_fitter_compact_repair,period_ns,7.142
+segment_fitter_compact_repair,power_mw,57.9894
+segment_fitter_compact_repair,setup_slack_ns,0.105387
+segment_fitter_compact_repair,synth_cells,55122
+segment_fitter_compact_repair,timed_endpoints,51945
+segment_fitter_compact_repair,wire_length_um,3.69923e+06
 segment_fitter_eco,bench_bank_fill_latency_mean_cycles,11961.6
 segment_fitter_eco,bench_bank_fill_latency_worst_cycles,16421
 segment_fitter_eco,bench_bist_end_ns,318476
@@ -149,3 +174,28 @@ segment_fitter_lp,setup_slack_ns,0.2055
 segment_fitter_lp,synth_cells,52702
 segment_fitter_lp,timed_endpoints,52341
 segment_fitter_lp,wire_length_um,3.53397e+06
+segment_fitter_lp_repair,bench_bank_fill_latency_mean_cycles,11960.5
+segment_fitter_lp_repair,bench_bank_fill_latency_worst_cycles,16421
+segment_fitter_lp_repair,bench_bist_end_ns,318534
+segment_fitter_lp_repair,bench_bist_start_ns,94949.3
+segment_fitter_lp_repair,bench_cycles,23953
+segment_fitter_lp_repair,bench_cycles_per_candidate,63.48
+segment_fitter_lp_repair,bench_virus_end_ns,165634
+segment_fitter_lp_repair,bench_virus_latency_mean_cycles,4123
+segment_fitter_lp_repair,bench_virus_latency_worst_cycles,8028
+segment_fitter_lp_repair,bench_virus_passes_per_candidate,4
+segment_fitter_lp_repair,bench_virus_sign_flip_share,1
+segment_fitter_lp_repair,bench_virus_start_ns,115311
+segment_fitter_lp_repair,cell_area_um2,911291
+segment_fitter_lp_repair,core_area_um2,2.48905e+06
+segment_fitter_lp_repair,die_area_um2,2.55716e+06
+segment_fitter_lp_repair,excepted_endpoints,228
+segment_fitter_lp_repair,exceptions,17
+segment_fitter_lp_repair,hold_slack_ns,0.088939
+segment_fitter_lp_repair,max_delays_ns,7.142
+segment_fitter_lp_repair,period_ns,7.142
+segment_fitter_lp_repair,power_mw,23.4546
+segment_fitter_lp_repair,setup_slack_ns,0.174026
+segment_fitter_lp_repair,synth_cells,52711
+segment_fitter_lp_repair,timed_endpoints,52341
+segment_fitter_lp_repair,wire_length_um,3.52944e+06
