@@ -62,8 +62,11 @@ def corner_folder(mode_dir, corner):
 def signoff_ports(tsv):
     """Worst setup and hold slack of each port group, from the sign-off's
     slack rows of one mode and corner (inputs by startpoint, outputs by
-    endpoint)."""
+    endpoint), and the ports that those rows name for each group and check.
+    The rows give one path per endpoint, so a port whose every endpoint has
+    a worse path from elsewhere is named by no row."""
     worst = {}
+    named = {}
     rows = 0
     with open(tsv, newline="") as handle:
         for row in csv.reader(handle, delimiter="\t"):
@@ -77,17 +80,20 @@ def signoff_ports(tsv):
             except ValueError:
                 fail(f"{tsv}: slack {row[4]!r} is no number")
             if kind in ("setup", "hold"):
-                group, check = group_of(startpoint), kind
+                port, check = startpoint, kind
             elif kind in ("output setup", "output hold"):
-                group, check = group_of(endpoint), kind.split()[1]
+                port, check = endpoint, kind.split()[1]
             else:
                 continue
+            group = group_of(port)
             rows += 1
-            if group and ((group, check) not in worst or slack < worst[(group, check)]):
-                worst[(group, check)] = slack
+            if group:
+                named.setdefault((group, check), set()).add(port)
+                if (group, check) not in worst or slack < worst[(group, check)]:
+                    worst[(group, check)] = slack
     if not rows:
         fail(f"{tsv} holds no slack rows")
-    return worst
+    return worst, named
 
 
 # ---------------------------------------------------------------------------
@@ -149,6 +155,7 @@ def main():
 
     lines = []
     failures = []
+    masked = []
     for corner in args.corners:
         for name, table in (("cell library", cell_libs), ("view", views)):
             if corner not in table or not Path(table[corner]).exists():
@@ -161,14 +168,19 @@ def main():
                 fail(f"{report} has no figure {key}")
             means[clock] = float(figures[key])
 
-        signoff = signoff_ports(folder / "sta.tsv")
+        signoff, named = signoff_ports(folder / "sta.tsv")
         ports = run_harness(corner, cell_libs[corner], views[corner], means, args.work)
 
+        # A port that no sign-off row names has no sign-off figure, so its
+        # view slack is listed and left out of its group's comparison
         harness = {}
-        for port, (group, setup, hold) in ports.items():
+        for port, (group, setup, hold) in sorted(ports.items()):
             for check, slack in (("setup", setup), ("hold", hold)):
                 if not math.isfinite(slack) or abs(slack) >= UNCONSTRAINED_NS:
                     failures.append(f"{corner} {port}: no {check} check in the view")
+                    continue
+                if port not in named.get((group, check), set()):
+                    masked.append(f"{corner} {port} {check} {slack:+.3f} ns")
                     continue
                 if (group, check) not in harness or slack < harness[(group, check)]:
                     harness[(group, check)] = slack
@@ -196,12 +208,14 @@ def main():
     print(f"{'corner':5} {'group':10} {'check':6} {'view':>9} {'sign-off':>9} {'diff':>8}   window           verdict")
     for line in lines:
         print(line)
+    for text in masked:
+        print(f"liberty-readback: not compared, no sign-off path from or to the port: {text}")
     if failures:
         for text in failures:
             print(f"liberty-readback: out: {text}")
         print(f"liberty-readback: FAIL, {len(failures)} figures out of their window")
         sys.exit(1)
-    print(f"liberty-readback: PASS, {len(lines)} figures within their window")
+    print(f"liberty-readback: PASS, {len(lines)} figures within their window, {len(masked)} port figures not compared")
 
 
 if __name__ == "__main__":
