@@ -926,12 +926,19 @@ build: "SIGNOFF PASS segment_fitter_compact_repair: 32 passed". Release
 1.4.1 is tagged ``v1.4.1``. Release 1.5.1 failed two own steps in R32.
 Its routed BIST run refused eight setup messages on the first stage of
 the request synchronizer, whose limit D and SCD share, and commit 7ac516c
-rules out a pin whose cone starts only at flops on the flop's own clock,
-after which its four runs pass on R32's logs. Its Liberty view of the
-slow corner gives ``seed_valid`` 1.383 ns of setup slack against the
-sign-off's 1.560 ns for the group, 0.177 ns under it and outside the
-read-back's window of 0.05 ns. Release 1.5.1 is therefore not tagged.
-Run R35 applied the release bars to it on R32's build: "SIGNOFF PASS segment_fitter_lp_repair: 32 passed".
+rules out a pin whose cone starts only at flops on the flop's own clock.
+Its Liberty read-back compared the view's ``seed_valid`` (1.383 ns of
+setup slack at the slow corner) with the sign-off's worst of the seed
+group (1.560 ns), although no sign-off row holds a setup figure of
+``seed_valid``, since each of its endpoints has a worse path from inside.
+Commit 828d1c8 lists such ports and leaves them out of the comparison.
+Run R35 applied the release bars to 1.5.1 on R32's build: "SIGNOFF PASS
+segment_fitter_lp_repair: 32 passed". Run R36, ``make lp-repair-signoff``
+from a clean clone of 828d1c8, rebuilt 1.5.1 byte for byte (sha256
+c9ca94c4...) and passed the sign-off ("SIGNOFF PASS
+segment_fitter_lp_repair: 32 passed", record 27 of 27) and every own step,
+the read-back naming 28 port figures not compared. Release 1.5.1 is tagged
+``v1.5.1``.
 
 The table below compares the repaired layouts with 1.4 and 1.5.
 
@@ -1002,10 +1009,11 @@ release 1.5.
        but not compared arc by arc with those of 1.4
    * - Releases 1.0.1, 1.1 and 1.2
      - carry both defects and are not repaired
-   * - Release 1.5.1
-     - not tagged: its Liberty view of the slow corner is 0.177 ns
-       pessimistic on ``seed_valid``, and its routed BIST passed only on
-       R32's logs with the check of 7ac516c
+   * - Liberty read-back
+     - a port that no sign-off row names, because each of its endpoints
+       has a worse path from elsewhere, is listed and not compared (28
+       port figures of 1.5.1, 233 of 1.4.1, most of them hold of
+       ``hit_data`` bits)
    * - CI
      - places 1.4.1 and 1.5.1 but builds no final layout of either; their
        own steps run in ``make signoff``
@@ -1095,10 +1103,11 @@ The work items below are closed. Each landed with its checks.
    * - Release 1.5: release run
      - rebuilt byte for byte and signed off with every own step in R32,
        release bars passed in R33, tagged ``v1.5`` (section 7)
-   * - Release 1.4.1: core-reset repair
+   * - Releases 1.4.1 and 1.5.1: core-reset repair
      - directed case failing on 1.4 and passing on 1.4.1 and 1.5.1, both
-       laid out anew, 1.4.1 signed off with every own step in R32 and
-       released in R34, tagged ``v1.4.1`` (section 8)
+       laid out anew and signed off with every own step (R32, R36),
+       released in R34 and R35, tagged ``v1.4.1`` and ``v1.5.1``
+       (section 8)
    * - Ports in the documents
      - three statements of the interface specification and the
        specification made true at the ports (first-hit gate, recovery

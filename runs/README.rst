@@ -88,7 +88,8 @@ and ``ir_virus_VSS_r28_lp.png`` its VSS drop map, drawn as those of R05.
 ``final_defs_v1_4.sha256`` the final DEFs of the 1.4 base and ECO of R26.
 R32 built and signed off the seven layouts of 1.0.1, 1.1, the grade, the
 1.4 base, 1.5, 1.4.1 and 1.5.1, and R33 to R35 applied the release bars to
-1.5, 1.4.1 and 1.5.1 (``r31_r35_releases.rst``). ``signoff_r32_repair.txt``
+1.5, 1.4.1 and 1.5.1, and R36 signed 1.5.1 off again after the check
+fixes (``r31_r35_releases.rst``). ``signoff_r32_repair.txt``
 and ``signoff_r32_lp_repair.txt`` are excerpts of R32's reports of 1.4.1
 and 1.5.1, ``worst_paths_r32_repair.txt`` and
 ``worst_paths_r32_lp_repair.txt`` their worst paths,
@@ -479,4 +480,15 @@ of 3,125,587 um2.
      - as R32
      - 0
      - as R32
+     - r31_r35_releases.rst
+   * - R36
+     - 828d1c8
+     - make lp-repair-signoff from a clean clone: 1.5.1 SIGNOFF PASS and
+       every own step, final DEF equal to R32's
+     - +0.174
+     - 0
+     - +0.089
+     - no router violation
+     - 0
+     - 911,291
      - r31_r35_releases.rst

@@ -1,5 +1,5 @@
 ==============================================
- R31 to R35 Releases 1.5, 1.4.1 and 1.5.1
+ R31 to R36 Releases 1.5, 1.4.1 and 1.5.1
 ==============================================
 
 1 Purpose
@@ -10,8 +10,9 @@ Release 1.5 awaited a clean ``make signoff`` and its release run. Releases
 (specification, section 17; release notes, section 8). Run R31 was the
 clean ``make signoff`` of the six layouts at commit 247810f and did not
 finish. Run R32 is the clean ``make signoff`` of the seven layouts at
-commit 7652af0, and runs R33 to R35 apply the release bars to 1.5, 1.4.1
-and 1.5.1 on R32's build.
+commit 7652af0, runs R33 to R35 apply the release bars to 1.5, 1.4.1
+and 1.5.1 on R32's build, and run R36 signs 1.5.1 off again with the
+checks fixed after R32.
 
 2 Defects and repair
 ====================
@@ -124,9 +125,14 @@ on one figure::
 
 The view gives ``seed_valid`` 1.383 ns of setup slack, and the sign-off
 gives the group 1.560 ns (``seed_data[32]``, whose view slack is 1.564
-ns). ``seed_valid`` enables the clock gate of the seed register, and the
-view is the pessimistic one. The cause was not found, and 1.5.1 is not
-tagged.
+ns). The sign-off's rows give one path per endpoint, and none names
+``seed_valid``: its three endpoints have worse paths from inside
+(``u_seed_queue.unpaired`` 0.986 ns from ``prefetch_state``, the seed gate
+1.154 ns and ``held_q`` 1.796 ns from the reset synchronizer), so no
+sign-off figure of ``seed_valid`` exists to compare with. Commit 828d1c8
+lists such ports and leaves them out of the group's comparison. With it
+the read-back of every layout of R32 passes, and ``make
+check-liberty-bad`` still fails on its dropped arc.
 
 The table below gives the figures of the new layouts from R32's reports.
 
@@ -196,11 +202,26 @@ and its worst hold path on the seed memory's data input (+0.099 ns)
    SIGNOFF PASS segment_fitter_compact_repair: 32 passed; not applicable: rebuilt, levels  (R34, 509 s)
    SIGNOFF PASS segment_fitter_lp_repair: 32 passed; not applicable: rebuilt, levels       (R35, 512 s)
 
-Releases 1.5 and 1.4.1 are tagged ``v1.5`` and ``v1.4.1`` on the commit
-that adds these records. 1.5.1 passed the release bars, but not every own
-step, and is not tagged.
+Releases 1.5 and 1.4.1 are tagged ``v1.5`` and ``v1.4.1``.
 
-7 Not run or open
+7 Run R36
+=========
+
+``make lp-repair-signoff ECO_SRC_READY=1 RUN=R36`` from a clean clone of
+commit 828d1c8, after ``make eco-src compact-eco-src lp-src repair-src
+lp-repair-src``, in 33 minutes, rebuilt 1.0.1, 1.1, the 1.4 base and
+1.5.1 and signed 1.5.1 off::
+
+   SIGNOFF PASS segment_fitter_lp_repair: 32 passed; not applicable: rebuilt, levels
+   PASS  record       27 of 27 items passed
+   liberty-readback: PASS, 54 figures within their window, 28 port figures not compared
+   bist-final: PASS, 4 of 4 runs at the bench's default period
+   lp-repair-signoff: every step passed
+
+Its final DEF equals R32's (sha256 c9ca94c4...), so R35's release run
+stands for it, and release 1.5.1 is tagged ``v1.5.1``.
+
+8 Not run or open
 =================
 
 The repair was laid out anew, not made on the spares of the 1.4 ECO. The
@@ -208,5 +229,7 @@ Liberty views of 1.4.1 and 1.5.1 were written and read back, but not
 compared arc by arc with 1.4's. Typical and idle power of 1.4.1 and 1.5.1
 were not measured. The reset check judges 6 of 12 control outputs of
 1.4.1 and 4 of 1.5.1. The grade's routed BIST fails as above, and the
-base's and 1.5.1's pass on R32's logs with the check of 7ac516c, not in a
-new ``make signoff``. The Liberty view of 1.5.1 stays outside its window.
+base's passes on R32's logs with the check of 7cb1c71, not in a new
+``make signoff``. No ``make signoff`` of all seven layouts ran with the
+checks of 828d1c8. The read-back leaves out the ports that no sign-off row
+names (28 port figures of 1.5.1, 233 of 1.4.1).
