@@ -147,10 +147,10 @@ A fitted candidate reports the line solved from the sums of its last pass,
 converted to the chamber frame, together with that pass's hit mask and
 chi-square. The line therefore rests on exactly the hits in the reported mask.
 The chi-square is measured against the line that entered the last pass, with
-the same tangent points and mask. It is not a bound on the chi-square of the
-reported line, from which it can differ by a few per cent. A closed form for
-the reported line's own chi-square was rejected, because its cancellation
-needs about 2^-31 of precision.
+the same tangent points and mask. It is not the chi-square of the reported
+line and can differ from it widely, in either direction, even in a settled
+fit. A closed form for the reported line's own chi-square was rejected,
+because its cancellation needs about 2^-31 of precision.
 
 Chi-square saturates at 0xFFFE in the segment word. The code 0xFFFF marks a
 candidate that was not fitted (fewer than three hits, or a singular solve in
