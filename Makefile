@@ -690,14 +690,14 @@ SIGNOFF_COMMAND := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u ECO_SRC_READY sign
 IR_LIMIT_PCT    = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(DESIGN).limits.toml)
 IR_MAP          = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct $(IR_LIMIT_PCT)
 
-# The six layouts side by side, since the ECO, the grade, the compact base,
-# its metal-only ECO and the low-power revision need only the layouts before
-# them, then the grade's ring runs at other core periods. The patched copies
+# The seven layouts side by side, since each needs only the layouts before
+# it, then the grade's ring runs at other core periods. The patched copies
 # and the reset bench are made once before, and the makes side by side only
 # read them. The final DEFs of 1.0.1 and 1.1 must equal those of R10 byte
-# for byte, the grade's that of release 1.2, and the 1.4 base's and ECO's
-# those of R26. Release 1.3's final DEF is checked from its tag, since the
-# base of 1.4 replaces its layout on main.
+# for byte, the grade's that of release 1.2, the 1.4 base's that of R26 and
+# 1.5's that of R28. Release 1.3's final DEF is checked from its tag, since
+# the base of 1.4 replaces its layout on main. The routed BIST check's bad
+# cases run last, on 1.0.1's late data and on the grade's pin watch.
 FINAL_DEFS_R10  := runs/final_defs_r10.sha256
 FINAL_DEFS_V1_2 := runs/final_defs_v1_2.sha256
 FINAL_DEFS_V1_4 := runs/final_defs_v1_4.sha256
@@ -721,8 +721,10 @@ signoff:
 	$(MAKE) --no-print-directory grade-ring-phases | tee $(GRADE)/signoff/ring_phases.log || status=1; \
 	$(MAKE) --no-print-directory check-final-defs || status=1; \
 	mkdir -p $(CHECKS); $(MAKE) --no-print-directory bist-final-late-bad | tee $(CHECKS)/bist_late_bad.log || status=1; \
-	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^compact-signoff: \|^lp-signoff: \|^repair-signoff: \|^lp-repair-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF \|^bist-final-late-bad: ' \
-	    $(SIGNOFF_LOGS) $(SIGNOFF_LOGS:full.log=steps.log) $(GRADE)/signoff/ring_phases.log $(CHECKS)/bist_late_bad.log 2>/dev/null || true; \
+	$(MAKE) --no-print-directory grade-bist-final-watch-bad | tee $(CHECKS)/bist_watch_bad.log || status=1; \
+	grep -h '^signoff: \|^eco-signoff: \|^grade-signoff: \|^compact-signoff: \|^lp-signoff: \|^repair-signoff: \|^lp-repair-signoff: \|^grade-ring-phases: PASS\|^grade-ring-phases: FAIL\|^SIGNOFF \|^bist-final-late-bad: \|^bist-final-watch-bad: ' \
+	    $(SIGNOFF_LOGS) $(SIGNOFF_LOGS:full.log=steps.log) $(GRADE)/signoff/ring_phases.log $(CHECKS)/bist_late_bad.log \
+	    $(CHECKS)/bist_watch_bad.log 2>/dev/null || true; \
 	[ $$status -eq 0 ] || { echo "signoff: FAIL, see the steps.log of build/signoff, $(ECO)/signoff, $(GRADE)/signoff, $(COMPACT)/signoff, $(LP)/signoff, $(REPAIR)/signoff and $(LP_REPAIR)/signoff"; exit 1; }; \
 	open=0; grep -q '^SIGNOFF OPEN ' $(SIGNOFF_LOGS) || open=$$?; \
 	case $$open in \

@@ -2,7 +2,7 @@
 # bist.mk    Memory BIST with planted faults, on RTL and routed netlist
 # ---------------------------------------------------------------------------
 
-.PHONY: check-bist-fault check-bist-fault-bad bist-final bist-final-bad bist-final-late-bad
+.PHONY: check-bist-fault check-bist-fault-bad bist-final bist-final-bad bist-final-late-bad bist-final-watch-bad
 
 BIST_WORK    := $(CHECKS)/bist
 FAULT_TOP    := segment_fitter_fault_tb
@@ -68,6 +68,7 @@ CELL_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 FINAL_FILES     = $(CELL_MODELS) $(SRAM_MODELS) $(BIST_NETLIST) $(BENCH_FILES)
 BENCH_SOURCE    = $(filter %/segment_fitter_tb.sv,$(BENCH_FILES))
+PIN_WATCH_TOP  := bist_pin_watch
 BIST_PERIOD     = $(or $(BENCH_PERIOD),$(shell sed -n 's/^ *real *period_ns *= *\([0-9.]*\);.*/\1/p' $(BENCH_SOURCE)))
 
 # $(1) name, $(2) corners, $(3) work folder, $(4) files that must exist besides
@@ -95,7 +96,7 @@ endef
 # The runs alone, on the SDF files that the work folder holds already
 define bist_runs
 printf '%s\n' $(FINAL_FILES) > $(4)/files.f; \
-NAME=$(1) TOP=$(FAULT_TOP) FILES=$(4)/files.f WORK=$(4) \
+NAME=$(1) TOPS="$(call SIM_TOPS,$(FAULT_TOP) $(PIN_WATCH_TOP))" FILES=$(4)/files.f WORK=$(4) \
     CORNERS="$(2)" SECONDS=$(BIST_SECONDS) FAULT_MACRO=3 FAULT_BIT=5 FAULT_VALUE=0 EXPECT_MACRO=$(3) \
     PERIOD="$(BENCH_PERIOD)" NOTES="$(SIM_DELAY_NOTES)" CHECK_PERIOD="$(BIST_PERIOD)" \
     NETLIST=$(BIST_NETLIST) LIBERTY=$(CELL_TYP_LIB) CONFIG=$(SIGNOFF_CONF) SCOPE=$(SDF_SCOPE) \
@@ -147,3 +148,25 @@ bist-final-late-bad:
 	    && ! grep -q '^bist-final slow: [a-z]*: FAIL' $$log \
 	    || { echo "bist-final-late-bad: the run failed, but not on the late data input of $$victim alone"; exit 1; }; \
 	echo "bist-final-late-bad: the run failed on the late data input of $$victim, as it must"
+
+# The watch's bad case swaps D and SCD in a copy of the watch of a fast clean
+# run in which the watch placed messages on one pin. Those messages then fall
+# on D of a flop fed by a lockup latch, which no accepted kind covers, and
+# the verdict must fail on them alone.
+bist-final-watch-bad:
+	@work=$(CHECKS)/cases/bist_watch; run=$(BIST_FINAL)/fast.clean; mkdir -p $$work; \
+	grep -q 'placed on one pin by the pin watch' $$run.checks.txt 2>/dev/null \
+	    || { echo "bist-final-watch-bad: FAIL, $$run.checks.txt holds no message that the pin watch placed"; exit 1; }; \
+	sed 's/ D$$/ @/; s/ SCD$$/ D/; s/ @$$/ SCD/' $$run.watch.txt > $$work/watch.txt; \
+	if python3 scripts/bist_checks.py --name bist-final-watch-bad --run fast.clean --log $$run.log \
+	    --report $$run.tchk.txt --sdf $(BIST_FINAL)/fast.sdf --pick $(SDF_PICK_fast) --scope $(SDF_SCOPE) \
+	    --netlist $(BIST_NETLIST) --liberty $(CELL_TYP_LIB) --config $(SIGNOFF_CONF) --period $(BIST_PERIOD) \
+	    --watch $$work/watch.txt --record $$work/checks.txt > $$work/run.log 2>&1; then \
+	    cat $$work/run.log; echo "bist-final-watch-bad: the verdict passed with D and SCD swapped"; exit 1; \
+	fi; \
+	grep '^other: ' $$work/checks.txt | head -2; \
+	placed=$$(sed -n 's/.*, \([0-9]*\) placed on one pin by the pin watch$$/\1/p' $$run.checks.txt); \
+	swapped=$$(grep -c '^other: .*: D, limit ' $$work/checks.txt); \
+	[ "$$swapped" = "$$placed" ] && [ "$$(grep -c '^other: ' $$work/checks.txt)" = "$$placed" ] \
+	    || { echo "bist-final-watch-bad: the verdict failed, but not on the $$placed swapped messages alone"; exit 1; }; \
+	echo "bist-final-watch-bad: the verdict failed on $$placed messages placed on D, as it must"

@@ -16,10 +16,13 @@
 # Where D and SCD share that limit, a pin whose whole input cone starts at
 # flops on the checked flop's own clock tree is ruled out, since the
 # sign-off's timing covers that cone at the run's period in every mode.
-# A message whose pin is still not known is accepted only if each of its
-# pins would be on its own.
+# On a flop fed by a lockup latch, the run watches D and SCD (pin_watch.py),
+# and a message whose data event falls on a change of exactly one of them
+# belongs to that pin. A message whose pin is still not known is accepted
+# only if each of its pins would be on its own.
 
 import argparse
+import bisect
 import re
 import sys
 import tomllib
@@ -157,6 +160,53 @@ def registers(structure, register):
     return found
 
 
+def lockup_fed_flops(structure):
+    """Scan flops whose SCD comes from a latch, with that latch."""
+    fed = {}
+    for name in structure.flops():
+        if structure.kind(name) != "scan_flop":
+            continue
+        driver = structure.source(pin_bit(structure.instances[name][1], "SCD"))
+        if driver in structure.instances and structure.kind(driver) == "latch":
+            fed[name] = driver
+    return fed
+
+
+WATCH_HEADER = re.compile(r"^pin watch: (\d+) flops$")
+WATCH_LINE = re.compile(r"^(\d+(?:\.\d+)?) (\S+) (D|SCD)$")
+
+
+def read_watch(path, fail):
+    """Times in ps at which each watched flop's D and SCD changed, and the
+    count of flops that the watch names in its first line."""
+    changes = defaultdict(lambda: defaultdict(list))
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"no pin watch: {error}")
+        return None, changes
+    header = WATCH_HEADER.match(lines[0]) if lines else None
+    if not header:
+        fail(f"the pin watch {path} has no header line")
+        return None, changes
+    for number, line in enumerate(lines[1:], start=2):
+        match = WATCH_LINE.match(line)
+        if not match:
+            fail(f"unparsed pin-watch line {number}: {line}")
+            continue
+        changes[match.group(2)][match.group(3)].append(float(match.group(1)))
+    for pins in changes.values():
+        for times in pins.values():
+            times.sort()
+    return int(header.group(1)), changes
+
+
+def changed_at(times, at, tolerance):
+    index = bisect.bisect_left(times, at - tolerance)
+    return index < len(times) and times[index] <= at + tolerance
+
+
 # ---------------------------------------------------------------------------
 # Verdicts
 # ---------------------------------------------------------------------------
@@ -174,6 +224,7 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--config", required=True, help="sign-off configuration with the [[crossing]] entries")
     parser.add_argument("--period", type=float, required=True, help="clk_core period of the run in ns")
+    parser.add_argument("--watch", required=True, help="pin watch of the run (pin_watch.py)")
     parser.add_argument("--record", required=True)
     options = parser.parse_args()
 
@@ -231,15 +282,16 @@ def main():
     record.append(f"first synchronizer stages: "
                   + ", ".join(f"{name} ({reason})" for name, reason in sorted(first_stages.items())))
 
-    lockup_fed = {}
-    for name in structure.flops():
-        if structure.kind(name) != "scan_flop":
-            continue
-        driver = structure.source(pin_bit(structure.instances[name][1], "SCD"))
-        if driver in structure.instances and structure.kind(driver) == "latch":
-            lockup_fed[name] = driver
+    lockup_fed = lockup_fed_flops(structure)
     record.append("flops fed by a lockup latch: "
                   + (", ".join(f"{name} (after {latch})" for name, latch in sorted(lockup_fed.items())) or "none"))
+
+    watched, watch = read_watch(options.watch, fail)
+    if watched is not None and watched != len(lockup_fed):
+        fail(f"the pin watch names {watched} flops, the netlist has {len(lockup_fed)} fed by a lockup latch")
+    unknown = sorted(set(watch) - set(lockup_fed))
+    if unknown:
+        fail(f"the pin watch names flops that no lockup latch feeds: {', '.join(unknown[:5])}")
 
     # -----------------------------------------------------------------------
     # Messages
@@ -249,6 +301,7 @@ def main():
     if messages is None:
         finish(f"{heading}, FAIL, {problems[-1]}")
     rows, scale = messages
+    tolerance = scale / 2
 
     # Flops on clk_core see their first edge before the second one at the port
     second_edge = 1.5 * options.period * 1000
@@ -256,6 +309,7 @@ def main():
     prefix = options.scope + "."
     accepted = Counter()
     others = []
+    decided = 0
     for row in rows:
         name = row["instance"][len(prefix):] if row["instance"].startswith(prefix) else None
         at = int(row["t"]) * scale / 1000
@@ -266,6 +320,12 @@ def main():
         pins = limit_pins(limits, name, row["check"], limit) if timed else []
         if len(pins) > 1 and master == row["cell"]:
             pins = [pin for pin in pins if not structure.own_clock_cone(name, pin)] or pins
+        if len(pins) > 1 and name in lockup_fed:
+            event = int(row["t_event"]) * scale
+            changed = [pin for pin in pins if changed_at(watch[name][pin], event, tolerance)]
+            if len(changed) == 1:
+                pins = changed
+                decided += 1
         if master is None:
             reason = "no instance of the netlist under the bench's dut"
         elif master != row["cell"]:
@@ -303,7 +363,8 @@ def main():
     kinds = sorted(accepted.items(), key=lambda item: (item[0] == "at the first clock edge", item[0]))
     summary = (f"{heading}, {len(rows)} timing-check messages, {sum(accepted.values())} accepted"
                + (f" ({', '.join(f'{count} {kind}' for kind, count in kinds)})" if kinds else "")
-               + f", {len(others)} other")
+               + f", {len(others)} other"
+               + (f", {decided} placed on one pin by the pin watch" if decided else ""))
     if others or problems:
         fail("messages of no accepted kind")
         finish(f"{summary}, FAIL")

@@ -5,7 +5,8 @@
 
 # Settings come from bist.mk in the environment. SIMULATE_<corner> holds the
 # simulator's command line with that corner's delays, where @RUN@ stands for
-# the run's name, FILES its file list, and NOTES the command that picks the
+# the run's name, FILES its file list, TOPS the options that name the bench
+# and the pin watch as tops, and NOTES the command that picks the
 # simulator's summary of annotation and timing checks from a log. PERIOD,
 # where set, is the clk_core period in ns that both runs pass to the bench.
 # The timing checks are judged on NETLIST with SDF_<corner> and PICK_<corner>,
@@ -13,7 +14,7 @@
 
 set -u -o pipefail
 
-for setting in NAME TOP FILES WORK CORNERS SECONDS FAULT_MACRO FAULT_BIT FAULT_VALUE NOTES \
+for setting in NAME TOPS FILES WORK CORNERS SECONDS FAULT_MACRO FAULT_BIT FAULT_VALUE NOTES \
                NETLIST LIBERTY CONFIG SCOPE CHECK_PERIOD; do
     [ -n "${!setting:-}" ] || { echo "${NAME:-bist_final}: FAIL, $setting is not set"; exit 1; }
 done
@@ -24,6 +25,14 @@ for corner in $CORNERS; do
 done
 [[ "$CHECK_PERIOD" =~ ^[0-9]+(\.[0-9]+)?$ ]] && awk -v p="$CHECK_PERIOD" 'BEGIN { exit !(p > 0) }' \
     || { echo "$NAME: FAIL, clk_core period '$CHECK_PERIOD' is no positive number of ns"; exit 1; }
+
+# D and SCD of the flops fed by a lockup latch are watched in every run
+watch=$WORK/pin_watch.sv
+python3 scripts/pin_watch.py --netlist "$NETLIST" --liberty "$LIBERTY" --scope "$SCOPE" --output "$watch" \
+    | sed "s/^pin-watch: /$NAME: /" || { echo "$NAME: FAIL, no pin watch"; exit 1; }
+[ -s "$watch" ] || { echo "$NAME: FAIL, no pin watch"; exit 1; }
+files=$WORK/files.watch.f
+{ cat "$FILES"; echo "$watch"; } > "$files"
 
 # The bench expects the planted macro to fail, unless EXPECT_MACRO names
 # another one for a bad case
@@ -52,9 +61,10 @@ for corner in $CORNERS; do
     for run in clean fault; do
         args=${run}_args
         log=$WORK/$corner.$run.log
-        rm -f "$log" "$log.status" "$WORK/$corner.$run.tchk.txt"
+        rm -f "$log" "$log.status" "$WORK/$corner.$run.tchk.txt" "$WORK/$corner.$run.watch.txt"
         command=${!simulate}
-        ( timeout "$SECONDS" ${command//@RUN@/$run} -f "$FILES" --top "$TOP" ${!args} > "$log" 2>&1
+        ( timeout "$SECONDS" ${command//@RUN@/$run} -f "$files" $TOPS ${!args} \
+              +pin_watch="$WORK/$corner.$run.watch.txt" > "$log" 2>&1
           echo $? > "$log.status" ) &
     done
 done
@@ -133,7 +143,7 @@ for corner in $CORNERS; do
         python3 scripts/bist_checks.py --name "$NAME $corner" --run $run --log "$WORK/$corner.$run.log" \
             --report "$WORK/$corner.$run.tchk.txt" --sdf "${!sdf}" --pick "${!pick}" --scope "$SCOPE" \
             --netlist "$NETLIST" --liberty "$LIBERTY" --config "$CONFIG" --period "$CHECK_PERIOD" \
-            --record "$WORK/$corner.$run.checks.txt"
+            --watch "$WORK/$corner.$run.watch.txt" --record "$WORK/$corner.$run.checks.txt"
         timing=$?
         verdict=${run}_bench
         [ $timing -eq 0 ] && [ "${!verdict}" = PASS ] && passed=$((passed + 1))
