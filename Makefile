@@ -694,14 +694,17 @@ IR_MAP          = python3 scripts/ir_map.py --supply $(SUPPLY_VOLTS) --limit-pct
 # it, then the grade's ring runs at other core periods. The patched copies
 # and the reset bench are made once before, and the makes side by side only
 # read them. The final DEFs of 1.0.1 and 1.1 must equal those of R10 byte
-# for byte, the grade's that of release 1.2, the 1.4 base's that of R26 and
-# 1.5's that of R28. Release 1.3's final DEF is checked from its tag, since
-# the base of 1.4 replaces its layout on main. The routed BIST check's bad
-# cases run last, on 1.0.1's late data and on the grade's pin watch.
-FINAL_DEFS_R10  := runs/final_defs_r10.sha256
-FINAL_DEFS_V1_2 := runs/final_defs_v1_2.sha256
-FINAL_DEFS_V1_4 := runs/final_defs_v1_4.sha256
-FINAL_DEFS_V1_5 := runs/final_defs_v1_5.sha256
+# for byte, the grade's that of release 1.2, the 1.4 base's that of R26,
+# 1.5's that of R28, and those of 1.4.1 and 1.5.1 those of R32. Release
+# 1.3's final DEF is checked from its tag, since the base of 1.4 replaces
+# its layout on main. The routed BIST check's bad cases run last, on
+# 1.0.1's late data and on the grade's pin watch.
+FINAL_DEFS_R10    := runs/final_defs_r10.sha256
+FINAL_DEFS_V1_2   := runs/final_defs_v1_2.sha256
+FINAL_DEFS_V1_4   := runs/final_defs_v1_4.sha256
+FINAL_DEFS_V1_5   := runs/final_defs_v1_5.sha256
+FINAL_DEFS_V1_4_1 := runs/final_defs_v1_4_1.sha256
+FINAL_DEFS_V1_5_1 := runs/final_defs_v1_5_1.sha256
 SIGNOFF_LOGS     = $(foreach folder,$(SIGNOFF_DIR) $(ECO)/signoff $(GRADE)/signoff $(COMPACT)/signoff $(LP)/signoff $(REPAIR)/signoff $(LP_REPAIR)/signoff,$(folder)/full.log)
 
 # Two sign-offs run at a time: with four side by side and a layout beside
@@ -741,6 +744,8 @@ check-final-defs:
 	grep ' $(COMPACT_RESULTS)/6_final.def$$' $(FINAL_DEFS_V1_4) | sha256sum --check --strict 2>&1 \
 	    | sed 's/^/signoff: final DEF as in release 1.4: /' || status=1; \
 	sha256sum --check --strict $(FINAL_DEFS_V1_5) 2>&1 | sed 's/^/signoff: final DEF as in release 1.5: /' || status=1; \
+	sha256sum --check --strict $(FINAL_DEFS_V1_4_1) 2>&1 | sed 's/^/signoff: final DEF as in release 1.4.1: /' || status=1; \
+	sha256sum --check --strict $(FINAL_DEFS_V1_5_1) 2>&1 | sed 's/^/signoff: final DEF as in release 1.5.1: /' || status=1; \
 	exit $$status
 
 # make runs a recipe line that names $(MAKE) even under make -n, and the
