@@ -1292,3 +1292,58 @@ of them avoids the two defects when its ring master follows two rules.
    even when it returns as performed.
 2. After a core reset the even half of an unfinished table word is sent
    again before its odd half.
+
+16.2 Port timing
+----------------
+
+Both releases are laid out anew, so their Liberty arcs differ from the 1.4
+base's although the pins do not move. Every port meets its budget in each
+release's sign-off. The table below gives the largest change of any table
+of each group at the slow corner, by ``make repair-view-compare`` on the
+views of run R32. A positive change is a later output or a larger
+constraint. 138 tables of the 1.4 slow view have no counterpart under the
+same key in 1.4.1's, and 134 in 1.5.1's. At the fast corner every change
+is smaller, up to +1.36 ns (1.4.1) and +1.63 ns (1.5.1) on ``scan_en``
+and within 0.53 ns on every functional port.
+
+.. list-table:: Largest change of the slow views of 1.4.1 and 1.5.1 against the 1.4 base's, run R32
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - 1.4.1
+     - 1.5.1
+   * - ``hit_data``, ``seed_data``
+     - setup and hold constraints
+     - up to -1.11 ns
+     - up to -1.32 ns
+   * - ``hit_valid``, ``seed_valid``, ``seg_ready``
+     - setup and hold constraints
+     - +0.79 ns to -0.55 ns
+     - +0.65 ns to -0.95 ns
+   * - ``seg_data``, ``seg_valid``, ``hit_ready``, ``seed_ready``
+     - clock to output
+     - +0.93 ns to -0.31 ns
+     - up to +0.79 ns
+   * - ``ring_in_*``
+     - setup and hold constraints
+     - up to -0.64 ns
+     - -0.53 ns to +0.25 ns
+   * - ``ring_out_*``
+     - clock to output
+     - up to +0.22 ns
+     - up to +0.61 ns
+   * - ``rst_core_n``, ``rst_ring_n``
+     - recovery and removal
+     - within 0.04 ns
+     - up to -0.37 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - constraints and clock to output, constant in function mode
+     - up to +3.23 ns
+     - up to +3.88 ns
+   * - ``clk_core``
+     - clock insertion
+     - +0.08 ns
+     - +0.35 ns
+
+The chip must take the port timing of either release from its own views.

@@ -183,7 +183,8 @@ repair_as_block = BUILD=$(3) FLOW_CONFIG=$(2) THREADS=$(REPAIR_THREADS) \
 REPAIR_AS_BLOCK    = $(call repair_as_block,$(REPAIR),$(REPAIR_FLOW),$(REPAIR_WORK),$(REPAIR_CONFIG),repair-signoff,$(REPAIR_RUN),$(REPAIR_SIGNOFF_ARGS),repair-reset-x)
 LP_REPAIR_AS_BLOCK = $(call repair_as_block,$(LP_REPAIR),$(LP_FLOW),$(LP_REPAIR_WORK),$(LP_REPAIR_CONFIG),lp-repair-signoff,$(LP_REPAIR_RUN),$(LP_REPAIR_SIGNOFF_ARGS),lp-repair-reset-x)
 
-.PHONY: repair-layout lp-repair-layout repair-signoff lp-repair-signoff repair-reset-x lp-repair-reset-x
+.PHONY: repair-layout lp-repair-layout repair-signoff lp-repair-signoff repair-reset-x lp-repair-reset-x \
+        repair-view-compare
 
 repair-layout: $(REPAIR)/design.json compact-layout
 	@$(MAKE) --no-print-directory final gds $(REPAIR_AS_BLOCK)
@@ -220,6 +221,20 @@ repair-reset-x:
 lp-repair-reset-x: COMPACT_CHAIN_ENDS = $(LP_REPAIR_CHAIN_ENDS)
 lp-repair-reset-x:
 	@$(call compact_reset_x,lp-repair-reset-x,$(LP_REPAIR_RESULTS)/6_final.v,$(LP_REPAIR_CHECKS)/reset)
+
+# The Liberty views of both repaired layouts against the 1.4 base's, arc by
+# arc, from the hand-off folders that their sign-offs write
+REPAIR_VIEW_CORNERS := slow fast
+
+repair-view-compare:
+	@status=0; \
+	for corner in $(REPAIR_VIEW_CORNERS); do \
+	    for level in $(REPAIR) $(LP_REPAIR); do \
+	        python3 eco/liberty_compare.py --before $(COMPACT)/handoff/$(DESIGN)_$$corner.lib \
+	            --after $$level/handoff/$(DESIGN)_$$corner.lib --name "$$(basename $$level) $$corner" || status=1; \
+	    done; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Lockstep
