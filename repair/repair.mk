@@ -253,3 +253,112 @@ $(LP_REPAIR_LOCKSTEP)/files.f: $(REPAIR)/design.json $(LP_REPAIR)/design.json te
 
 lp-repair-lockstep: $(LP_REPAIR_LOCKSTEP)/files.f
 	@$(call lockstep_run,lp-repair-lockstep,$(LP_REPAIR_LOCKSTEP),$(LP_REPAIR_LOCKSTEP)/full.log,$(LOCKSTEP_CYCLES),$(LOCKSTEP_BIST_MASK),$(LOCKSTEP_SECONDS))
+
+# ---------------------------------------------------------------------------
+# Power at the typical and idle workloads
+# ---------------------------------------------------------------------------
+
+# Each release's windows come from the port waveform of the random run with
+# seed 1 on its own repaired copy, since the repair patches the bench, and
+# must equal the numbers that its two measurement configurations hold. A
+# window passes as in make lp-power-windows.
+REPAIR_PROBE_RUN := +test=random +seed=1
+
+# $(1) name, $(2) folder with design.json and src, $(3) probe folder
+define repair_power_probe
+@$(call compact_eco_bench_files,$(2)/design.json,$(3),$(addprefix $(2)/src/,$(sort $(wildcard rtl/*.v))))
+@echo tests/power/port_probe.sv >> $(3)/files.f
+@timeout $(SIM_SECONDS) $(SIM_RUN) -f $(3)/files.f --top segment_fitter_tb --top port_probe \
+    $(REPAIR_PROBE_RUN) +probe_vcd=$(3)/random1.vcd > $(3)/random1.log 2>&1 \
+    && grep -q '^BENCH PASS$$' $(3)/random1.log \
+    || { tail -5 $(3)/random1.log; echo "$(1): FAIL, the random run on $(2) did not pass"; exit 1; }
+@echo "$(1): $(2)"
+@python3 scripts/power_windows.py $(3)/random1.vcd | tee $(3)/windows.txt
+endef
+
+# $(1) name, $(2) windows report, $(3) typical configuration, $(4) idle configuration
+define repair_window_check
+status=0; for entry in typical:traffic:$(3) idle:idle:$(4); do \
+    workload=$${entry%%:*}; stretch=$${entry#*:}; stretch=$${stretch%%:*}; config=$${entry##*:}; \
+    window=$$(python3 -c 'import sys, tomllib; power = tomllib.load(open(sys.argv[1], "rb"))["power"]; \
+        print(power["from_ns"], power["to_ns"])' $$config); \
+    line=$$(sed -n "s/^$$stretch: \([0-9.]*\) to \([0-9.]*\) ns.*/\1 \2/p" $(2)); \
+    if awk -v window="$$window" -v line="$$line" 'BEGIN { split(window, a, " "); split(line, w, " "); \
+        exit !(window != "" && line != "" && a[1] >= w[1] - 10 && a[1] <= w[1] + 1000 && a[2] <= w[2] + 10 && a[2] >= w[2] - 1000) }'; then \
+        echo "$(1): $$config window $$window ns lies on the $$workload stretch $$line"; \
+    else \
+        echo "$(1): FAIL, $$config window $${window:-none} ns against the $$workload stretch $${line:-none}"; status=1; \
+    fi; \
+done; exit $$status
+endef
+
+REPAIR_PROBE    := $(REPAIR_CHECKS)/power_windows
+LP_REPAIR_PROBE := $(LP_REPAIR_CHECKS)/power_windows
+
+.PHONY: repair-power-windows repair-power-windows-bad repair-power
+
+repair-power-windows: $(REPAIR)/design.json $(LP_REPAIR)/design.json
+	$(call repair_power_probe,repair-power-windows,$(REPAIR),$(REPAIR_PROBE))
+	$(call repair_power_probe,repair-power-windows,$(LP_REPAIR),$(LP_REPAIR_PROBE))
+	@status=0; \
+	( $(call repair_window_check,repair-power-windows,$(REPAIR_PROBE)/windows.txt,signoff/segment_fitter_compact_repair_typical.toml,signoff/segment_fitter_compact_repair_idle.toml) ) || status=1; \
+	( $(call repair_window_check,repair-power-windows,$(LP_REPAIR_PROBE)/windows.txt,signoff/segment_fitter_lp_repair_typical.toml,signoff/segment_fitter_lp_repair_idle.toml) ) || status=1; \
+	exit $$status
+
+# The bad cases cut the segment port out of the 1.5.1 waveform, which the
+# script must refuse, and move the typical window of a copy of 1.5.1's
+# configuration 2 us later, which the window check must refuse
+REPAIR_WINDOW_CASES := $(LP_REPAIR_CHECKS)/cases/power_windows
+
+repair-power-windows-bad: repair-power-windows
+	@rm -rf $(REPAIR_WINDOW_CASES); mkdir -p $(REPAIR_WINDOW_CASES)
+	@grep -v ' seg_valid \| seg_ready ' $(LP_REPAIR_PROBE)/random1.vcd > $(REPAIR_WINDOW_CASES)/no_seg.vcd
+	@log=$(REPAIR_WINDOW_CASES)/no_seg.log; \
+	if python3 scripts/power_windows.py $(REPAIR_WINDOW_CASES)/no_seg.vcd > $$log 2>&1; then \
+	    cat $$log; echo "repair-power-windows-bad: a waveform without the segment port was read"; exit 1; \
+	fi; \
+	cat $$log; grep -q '^power_windows: FAIL, .* has no seg_ready, seg_valid$$' $$log \
+	    || { echo "repair-power-windows-bad: the script failed, but not on the missing port"; exit 1; }; \
+	echo "repair-power-windows-bad: the waveform without the segment port was refused, as it must"
+	@awk '$$1 == "from_ns" { $$3 = sprintf("%.1f", $$3 + 2000) } 1' signoff/segment_fitter_lp_repair_typical.toml \
+	    > $(REPAIR_WINDOW_CASES)/late_typical.toml
+	@log=$(REPAIR_WINDOW_CASES)/late_typical.log; late=$(REPAIR_WINDOW_CASES)/late_typical.toml; \
+	if ( $(call repair_window_check,repair-power-windows,$(LP_REPAIR_PROBE)/windows.txt,$(REPAIR_WINDOW_CASES)/late_typical.toml,signoff/segment_fitter_lp_repair_idle.toml) ) > $$log 2>&1; then \
+	    cat $$log; echo "repair-power-windows-bad: a typical window 2 us late was taken"; exit 1; \
+	fi; \
+	cat $$log; grep -q "^repair-power-windows: FAIL, $$late window [0-9.]* [0-9.]* ns against the typical stretch " $$log \
+	    && [ $$(grep -c FAIL $$log) -eq 1 ] \
+	    || { echo "repair-power-windows-bad: the check failed, but not on the late window alone"; exit 1; }; \
+	echo "repair-power-windows-bad: the late typical window was refused, as it must"
+
+# Each workload's power in a sign-off run of its own, two side by side with
+# four cores each, then by unit and class. The virus figures are those of
+# each release's own sign-off run, which make repair-signoff and make
+# lp-repair-signoff leave.
+REPAIR_POWER         := $(REPAIR)/power
+REPAIR_POWER_JOBS    ?= 2
+REPAIR_POWER_THREADS ?= 4
+REPAIR_POWER_CONFIGS  = repair_typical:signoff/segment_fitter_compact_repair_typical.toml \
+                        repair_idle:signoff/segment_fitter_compact_repair_idle.toml \
+                        lp_repair_typical:signoff/segment_fitter_lp_repair_typical.toml \
+                        lp_repair_idle:signoff/segment_fitter_lp_repair_idle.toml
+REPAIR_POWER_RUNS     = repair_virus:$(REPAIR)/signoff/full lp_repair_virus:$(LP_REPAIR)/signoff/full \
+                        $(foreach entry,$(REPAIR_POWER_CONFIGS),$(firstword $(subst :, ,$(entry))):$(REPAIR_POWER)/$(firstword $(subst :, ,$(entry))))
+
+repair-power: $(REPAIR)/design.json $(LP_REPAIR)/design.json
+	@mkdir -p $(REPAIR_POWER)
+	@status=0; \
+	printf '%s\n' $(REPAIR_POWER_CONFIGS) | xargs -P $(REPAIR_POWER_JOBS) -I{} sh -c 'name=$${1%%:*}; config=$${1#*:}; \
+	    start=$$(date +%s); \
+	    $(SIGNOFF_COMMAND) $$config -j $(REPAIR_POWER_THREADS) --only power --out $(REPAIR_POWER)/$$name > $(REPAIR_POWER)/$$name.log 2>&1; \
+	    result=$$?; echo "repair-power: $$name, $$config, $$(( $$(date +%s) - start )) s, exit $$result" >> $(REPAIR_POWER)/$$name.log; \
+	    exit $$result' _ {} || status=1; \
+	for entry in $(REPAIR_POWER_CONFIGS); do \
+	    name=$${entry%%:*}; grep -h '^PASS \|^FAIL \|^SIGNOFF \|^repair-power: ' $(REPAIR_POWER)/$$name.log; \
+	done; \
+	for entry in $(REPAIR_POWER_RUNS); do \
+	    name=$${entry%%:*}; run=$${entry#*:}; \
+	    python3 scripts/power_units.py $$run --label $$name --tsv $(REPAIR_POWER)/$$name.tsv \
+	        > $(REPAIR_POWER)/$$name.txt 2>&1 || status=1; \
+	    head -1 $(REPAIR_POWER)/$$name.txt; \
+	done; exit $$status
