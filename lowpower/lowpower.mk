@@ -149,7 +149,7 @@ LP_PROBE := $(LP_CHECKS)/power_windows
 lp-power-windows: $(LP_DESIGN)
 	@$(call compact_eco_bench_files,$(LP_DESIGN),$(LP_PROBE),$(LP_RTL_FILES))
 	@echo tests/power/port_probe.sv >> $(LP_PROBE)/files.f
-	@timeout $(SIM_SECONDS) $(SIM_RUN) -f $(LP_PROBE)/files.f --top segment_fitter_tb --top port_probe \
+	@timeout $(SIM_SECONDS) $(SIM_RUN) -f $(LP_PROBE)/files.f $(call SIM_TOPS,segment_fitter_tb port_probe) \
 	    +test=random +seed=1 +probe_vcd=$(LP_PROBE)/random1.vcd > $(LP_PROBE)/random1.log 2>&1 \
 	    && grep -q '^BENCH PASS$$' $(LP_PROBE)/random1.log \
 	    || { tail -5 $(LP_PROBE)/random1.log; echo "lp-power-windows: FAIL, the random run did not pass"; exit 1; }

@@ -268,7 +268,7 @@ REPAIR_PROBE_RUN := +test=random +seed=1
 define repair_power_probe
 @$(call compact_eco_bench_files,$(2)/design.json,$(3),$(addprefix $(2)/src/,$(sort $(wildcard rtl/*.v))))
 @echo tests/power/port_probe.sv >> $(3)/files.f
-@timeout $(SIM_SECONDS) $(SIM_RUN) -f $(3)/files.f --top segment_fitter_tb --top port_probe \
+@timeout $(SIM_SECONDS) $(SIM_RUN) -f $(3)/files.f $(call SIM_TOPS,segment_fitter_tb port_probe) \
     $(REPAIR_PROBE_RUN) +probe_vcd=$(3)/random1.vcd > $(3)/random1.log 2>&1 \
     && grep -q '^BENCH PASS$$' $(3)/random1.log \
     || { tail -5 $(3)/random1.log; echo "$(1): FAIL, the random run on $(2) did not pass"; exit 1; }

@@ -177,6 +177,8 @@ step lp-repair-bist-fault make lp-repair-bist-fault
 step lp-repair-lockstep make lp-repair-lockstep
 step lp-power-windows make lp-power-windows
 step lp-power-windows-bad make lp-power-windows-bad
+step repair-power-windows make repair-power-windows
+step repair-power-windows-bad make repair-power-windows-bad
 
 # The 160 MHz grade's checks of the patched copy, then its function
 # sign-off, and its synthesis and early sign-off on the synthesized netlist,
