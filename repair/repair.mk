@@ -305,21 +305,13 @@ repair-power-windows: $(REPAIR)/design.json $(LP_REPAIR)/design.json
 	( $(call repair_window_check,repair-power-windows,$(LP_REPAIR_PROBE)/windows.txt,signoff/segment_fitter_lp_repair_typical.toml,signoff/segment_fitter_lp_repair_idle.toml) ) || status=1; \
 	exit $$status
 
-# The bad cases cut the segment port out of the 1.5.1 waveform, which the
-# script must refuse, and move the typical window of a copy of 1.5.1's
-# configuration 2 us later, which the window check must refuse
+# The bad case moves the typical window of a copy of 1.5.1's configuration
+# 2 us later, which the window check must refuse. The window script's own
+# bad case is make lp-power-windows-bad.
 REPAIR_WINDOW_CASES := $(LP_REPAIR_CHECKS)/cases/power_windows
 
 repair-power-windows-bad: repair-power-windows
 	@rm -rf $(REPAIR_WINDOW_CASES); mkdir -p $(REPAIR_WINDOW_CASES)
-	@grep -v ' seg_valid \| seg_ready ' $(LP_REPAIR_PROBE)/random1.vcd > $(REPAIR_WINDOW_CASES)/no_seg.vcd
-	@log=$(REPAIR_WINDOW_CASES)/no_seg.log; \
-	if python3 scripts/power_windows.py $(REPAIR_WINDOW_CASES)/no_seg.vcd > $$log 2>&1; then \
-	    cat $$log; echo "repair-power-windows-bad: a waveform without the segment port was read"; exit 1; \
-	fi; \
-	cat $$log; grep -q '^power_windows: FAIL, .* has no seg_ready, seg_valid$$' $$log \
-	    || { echo "repair-power-windows-bad: the script failed, but not on the missing port"; exit 1; }; \
-	echo "repair-power-windows-bad: the waveform without the segment port was refused, as it must"
 	@awk '$$1 == "from_ns" { $$3 = sprintf("%.1f", $$3 + 2000) } 1' signoff/segment_fitter_lp_repair_typical.toml \
 	    > $(REPAIR_WINDOW_CASES)/late_typical.toml
 	@log=$(REPAIR_WINDOW_CASES)/late_typical.log; late=$(REPAIR_WINDOW_CASES)/late_typical.toml; \
