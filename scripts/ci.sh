@@ -235,6 +235,13 @@ step repair-floorplan make repair-block-check-floorplan
 step lp-repair-place make lp-repair-block-place
 step lp-repair-floorplan make lp-repair-block-check-floorplan
 
+# Release 1.5.1 from placement to its final layout, which must equal that of
+# run R32 byte for byte, then its views and the routed BIST at both corners
+step lp-repair-final make lp-repair-block-final
+step lp-repair-final-def sha256sum --check --strict runs/final_defs_v1_5_1.sha256
+step lp-repair-views make lp-repair-block-views
+step lp-repair-bist-final make lp-repair-block-bist-final
+
 # ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
