@@ -965,6 +965,11 @@ The table below compares the repaired layouts with 1.4 and 1.5.
      - 57.99 mW
      - 24.12 mW
      - 23.45 mW
+   * - Power, typical and idle workloads (R29, R38)
+     - 52.63 mW, 18.22 mW
+     - 52.60 mW, 18.25 mW
+     - 22.91 mW, 4.58 mW
+     - 22.31 mW, 4.06 mW
    * - Worst tile, virus workload
      - VDD 0.693%, VSS 0.774%
      - VDD 0.702%, VSS 0.795%
@@ -986,7 +991,24 @@ The table below compares the repaired layouts with 1.4 and 1.5.
      - 63.48; 8,028 and 16,421
      - 63.48; 8,028 and 16,421
 
-No cycle figure moved. Mutants are 29 of 30 and 19 of 20 on both.
+No cycle figure moved. Mutants are 29 of 30 and 19 of 20 on both. Run
+R38 (``make repair-power``) measured the typical and idle workloads on
+R32's layouts with 1.5's windows, which ``make repair-power-windows``
+finds on both repaired benches. 1.5.1's idle power is 22% of 1.4.1's. The
+Liberty views of both were compared arc by arc with the 1.4 base's
+(``make repair-view-compare``), and integration notes, section 16.2,
+give the largest changes.
+
+Run R37, ``make signoff`` of the seven layouts from a clean clone of
+commit e6ef338, rebuilt every layout byte for byte, 1.4.1 and 1.5.1 as in
+R32, and ended "signoff: the seven layouts passed every step" after 108
+minutes. It is the first such run in which the grade's routed BIST
+passed. Its fast run had two setup messages on
+``u_ring_node.data_q[1][5]`` whose limit D and SCD share, and the pin
+watch of every routed BIST run now records both pins of each flop fed by
+a lockup latch and places both messages on SCD, scan data while
+``scan_en`` is low. CI now takes 1.5.1 from placement to its final layout,
+checks its DEF against R32's and runs its routed BIST.
 
 The items below are open on releases 1.4.1 and 1.5.1, beside those of
 release 1.5.
@@ -1004,9 +1026,6 @@ release 1.5.
      - judges 6 of the 12 control outputs of 1.4.1 (the four handshake
        outputs, ``scan_out[0]`` and ``scan_out[1]``) and 4 of 1.5.1,
        whose eight chains end on datapath registers without reset
-   * - Port timing views
-     - the Liberty views of 1.4.1 and 1.5.1 were written and read back
-       but not compared arc by arc with those of 1.4
    * - Releases 1.0.1, 1.1 and 1.2
      - carry both defects and are not repaired
    * - Liberty read-back
@@ -1015,8 +1034,9 @@ release 1.5.
        port figures of 1.5.1, 233 of 1.4.1, most of them hold of
        ``hit_data`` bits)
    * - CI
-     - places 1.4.1 and 1.5.1 but builds no final layout of either; their
-       own steps run in ``make signoff``
+     - places 1.4.1 but builds no final layout of it, and runs no
+       sign-off, reset check or scan shift on 1.5.1's final layout; those
+       steps run in ``make signoff``
 
 9 Closed work items
 ===================
@@ -1108,6 +1128,14 @@ The work items below are closed. Each landed with its checks.
        laid out anew and signed off with every own step (R32, R36),
        released in R34 and R35, tagged ``v1.4.1`` and ``v1.5.1``
        (section 8)
+   * - Routed BIST of the grade
+     - the pin watch places messages whose limit D and SCD share on a flop
+       fed by a lockup latch; the grade's four runs pass in R37, and
+       ``make grade-bist-final-watch-bad`` fails on the two messages with
+       the pins swapped
+   * - Releases 1.4.1 and 1.5.1: power and views
+     - typical and idle power measured in R38, views compared arc by arc
+       with the 1.4 base's (section 8)
    * - Ports in the documents
      - three statements of the interface specification and the
        specification made true at the ports (first-hit gate, recovery

@@ -97,6 +97,12 @@ and 1.5.1, ``worst_paths_r32_repair.txt`` and
 ``ir_virus_VSS_r32_repair.png`` its VSS drop map, drawn as those of R05.
 ``signoff.csv`` holds the figures of 1.4.1 and 1.5.1 as R32 recorded them,
 and ``final_defs_v1_5.sha256`` the final DEF of 1.5 of R31 and R32.
+``final_defs_v1_4_1.sha256`` and ``final_defs_v1_5_1.sha256`` hold the
+final DEFs of 1.4.1 and 1.5.1 of R32, which R36 and R37 rebuilt. R37 built
+and signed off the seven layouts again with the routed BIST's pin watch,
+and R38 measured 1.4.1 and 1.5.1 at the typical and idle workloads
+(``r37_r38_watch_power.rst``). ``signoff_r37_160.txt`` is the excerpt of
+R37's report of the grade with its fast BIST verdict.
 
 The hand-off views of R04 were read back after the run, and
 ``r04_handoff_views.rst`` records the parasitics that this changed.
@@ -492,3 +498,26 @@ of 3,125,587 um2.
      - 0
      - 911,291
      - r31_r35_releases.rst
+   * - R37
+     - e6ef338
+     - make signoff of seven layouts from a clean clone: every
+       configuration SIGNOFF PASS and every own step, the grade's routed
+       BIST with the pin watch
+     - as R32
+     - 0
+     - as R32
+     - no router violation (seven layouts)
+     - 0
+     - as R32
+     - r37_r38_watch_power.rst
+   * - R38
+     - a78c24b
+     - make repair-power on R32's layouts: 1.4.1 typical 52.60 mW, idle
+       18.25 mW; 1.5.1 22.31 mW, 4.06 mW
+     - as R32
+     - 0
+     - as R32
+     - as R32
+     - 0
+     - as R32
+     - r37_r38_watch_power.rst
